@@ -1,0 +1,146 @@
+Kluang-CAF design review
+========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second reading added S1 to S4. Each row gives the
+failing case, its severity, the change made, and the test or run that covers
+it. Bench runs are named by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The FIR history SRAM is single-port. Four channels at 2.048 MS/s leave
+       14.6 core cycles per output, one of them the history write. A longer,
+       folded filter would need two reads a cycle and lose samples.
+     - serious
+     - ``chan_fir`` has 13 taps, one read per tap and cycle, and 16 history
+       words per channel.
+     - ``workload``: every map word is compared with the model, so a dropped
+       input shows as a mismatch.
+   * - R2
+     - The channel bus reaches slice k 2k cycles after slice 0, so a capture
+       command that lands in one cycle everywhere can start the snapshots one
+       output interval apart.
+     - serious
+     - Captures are armed at the source. The sequencer waits for all four
+       slices to be armed, then the channelizer marks the next output instant,
+       and each slice starts on its own channel's marked word.
+     - ``capture``: commands at every cycle offset to the instants and the
+       feedthrough delay.
+   * - R3
+     - A lane count of 3, 5 or 6 does not divide the 128-cell slice map, so
+       passes either leave stale cells or write into the next slice's region.
+     - serious
+     - The map is programmed as rows by columns. A row takes
+       ceil(COLS / LANES) passes and lanes past the last column are discarded.
+     - ``geometry``: column counts that are not a multiple of LANES, with
+       every other map word checked unchanged.
+   * - R4
+     - The north strip's order sent each result east to the power unit and
+       back west to the map SRAMs, about 5 mm of wire per result.
+     - minor
+     - The map SRAMs sit over slices 1 and 2, with the batch, power, map and
+       peak logic at their pin rows.
+     - Top placement: layout picture and placed timing of the map paths.
+   * - R5
+     - A saturated peak gives three equal cells and a division of 0 by 0. A
+       peak on an edge column has no neighbour.
+     - serious
+     - Power is clamped at 2^32 - 1 and flagged. The peak offset is 0 with a
+       flag for a saturated cell, a denominator that is not negative, or an
+       edge column.
+     - ``peaks``: a saturating station and a peak on each edge column.
+   * - R6
+     - A reset of one domain alone left a crossing out of step: the AHB bridge
+       replayed the last transfer after a core reset, and the ADC FIFO read 11
+       entries from 8 after an ADC reset.
+     - serious
+     - Both halves of every crossing are reset together. An AHB transfer open
+       during a core reset ends in ERROR. The ADC FIFO is emptied by either
+       reset.
+     - ``resets`` and ``reset_sweep``: each reset alone in mid-traffic, at its
+       minimum length, in each cycle of a crossing transfer, all together, and
+       an access in the first cycle after each reset.
+   * - R7
+     - Every scan of the MBIST register passes Update-DR, so reading the
+       status restarted the run. One BIST command per slice could not select
+       one SRAM of two.
+     - serious
+     - The MBIST register has a start bit, and a run starts only when it is 1.
+       Slices take a two-bit SRAM select.
+     - ``mbist``: a run started through the TAP, polled with start at 0, and a
+       single slice SRAM alone.
+   * - R8
+     - The SRAM datasheet forbids an access in the cycle before and after
+       BIST_EN changes, which no timing check covers.
+     - minor
+     - BIST_EN comes from a core register, and the mission users are idle
+       around each change.
+     - Assertion ``bist_switch_idle`` in every SRAM wrapper, active in every
+       run.
+   * - R9
+     - SRAM input hold was taken from the smallest-slew table entry. At real
+       slews it is up to 1.12 ns slow and 0.50 ns fast, about 0.22 ns worse on
+       some 512 data and mask pins per slice.
+     - serious
+     - Hold budget of 1.12 ns slow and 0.50 ns fast plus uncertainty and
+       derate, early SRAM clock taps sized from it, and about 500 hold cells
+       per slice at the pin rows.
+     - Hold at the SRAM pins after the clock tree at both corners, and the
+       sign-off slack check in every mode.
+   * - R10
+     - A Gray pointer bounded to one destination period is unsafe from fast
+       to slow: the ADC side could read a pointer one ahead and overwrite an
+       unread entry.
+     - serious
+     - Gray buses are bounded to less than one period of the faster clock of
+       the pair (6 ns with the core clock). Single bits and held data keep one
+       destination period.
+     - The constraints as read by the sign-off timing checks in every mode,
+       and ``fifo``: a run that keeps the ADC FIFO full.
+   * - S1
+     - The plan downloaded the reference before the capture it must match.
+       Broadcast content does not repeat, so the reference covered another
+       interval, the map held only noise, and nothing recorded which interval
+       had been captured.
+     - serious
+     - Capture and run are separate commands. The number of the marked output
+       instant is latched in ``CAPTURE_TIME``, so the host fetches the
+       matching reference after the capture.
+     - ``workload`` and ``collisions``: the reference is built from the
+       interval that ``CAPTURE_TIME`` names.
+   * - S2
+     - A two-cycle map read that leaves the memory enabled starts a second
+       read at the middle edge, whose data is valid only after the capture
+       edge. Timing and RTL simulation both pass it.
+     - serious
+     - Every port B read, mission and BIST, is a two-cycle access with the
+       memory enable low and the address held in the second cycle.
+     - Assertion ``b_read_two_cycle`` in ``sram_dp_512x32``, active in every
+       run, which is also the proof of the multicycle path.
+   * - S3
+     - An ADC reset during a capture drops samples, and the slice joins the
+       pieces before and after without an error, so the peak moves and the
+       batch still reports a delay.
+     - serious
+     - An ADC reset seen between the capture command and the end of the
+       capture marks it failed (``CAPTURE_ERROR``), RUN is refused until a good
+       capture, and the channelizer is flushed.
+     - ``collisions``: an ADC reset in the middle of a capture.
+   * - S4
+     - Between two passes the slice is idle, so a reference write retried by
+       the host is accepted there and the rest of the batch uses a partly new
+       reference.
+     - serious
+     - The top refuses reference writes from the acceptance of RUN until the
+       run has ended, including the gaps between passes.
+     - ``collisions``: reference writes retried throughout a run, each
+       checked to end in ERROR.
