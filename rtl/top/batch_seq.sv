@@ -1,0 +1,396 @@
+module batch_seq #(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  // commands and settings
+  input  logic             start_capture,
+  input  logic             start_run,
+  input  logic             halt,
+  input  logic [7:0]       slice_channel,
+  input  logic [7:0]       map_rows,
+  input  logic [7:0]       map_cols,
+  input  logic [15:0]      doppler_start,
+  input  logic [15:0]      doppler_step,
+  input  logic [9:0]       delay_start,
+
+  // status
+  output logic             capture_busy,
+  output logic             capture_valid,
+  output logic             capture_done,
+  output logic             capture_error,
+  output logic             run_busy,
+  output logic             run_done,
+  output logic             slice_error,
+  output logic [15:0]      pass_cycles,
+  output logic [31:0]      batch_count,
+  output logic             display,
+
+  // channelizer
+  output logic             mark_req,
+  input  logic             adc_flush,
+
+  // slices
+  output logic [3:0]       cfg_we,
+  output logic [3:0]       cfg_addr,
+  output logic [31:0]      cfg_wdata,
+  output logic             cmd_capture,
+  output logic             cmd_pass,
+  input  logic [3:0]       sts_ready,
+  input  logic [3:0]       sts_armed,
+  input  logic [3:0]       sts_busy,
+  input  logic [3:0]       sts_error,
+  input  logic [3:0]       res_valid,
+  input  logic [3:0][2:0]  res_lane,
+  input  logic [3:0][27:0] res_i,
+  input  logic [3:0][27:0] res_q,
+  output logic [3:0]       res_pop,
+  output logic [3:0]       slice_ready,
+  output logic [3:0]       slice_idle,
+
+  // map
+  output logic             result_valid,
+  output logic [27:0]      result_i,
+  output logic [27:0]      result_q,
+  output logic [1:0]       result_slice,
+  output logic [6:0]       result_word,
+  output logic [6:0]       result_row,
+  output logic [6:0]       result_col,
+  output logic             map_clear,
+  output logic [7:0]       run_cols,
+  input  logic             map_busy,
+  output logic             peak_start,
+  input  logic             peak_done
+);
+
+  localparam logic [7:0] LANE_STEP = 8'(LANES);
+
+  // slice status, registered at the top side of the ports
+  logic [3:0]      armed_q;
+  logic [3:0]      busy_q;
+  logic [3:0]      valid_q;
+  logic [3:0][2:0] lane_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_ready <= 4'd0;
+      armed_q     <= 4'd0;
+      busy_q      <= 4'd0;
+      valid_q     <= 4'd0;
+      lane_q      <= '0;
+      slice_error <= 1'b0;
+    end else begin
+      slice_ready <= sts_ready;
+      armed_q     <= sts_armed;
+      busy_q      <= sts_busy;
+      valid_q     <= res_valid;
+      lane_q      <= res_lane;
+      slice_error <= |sts_error;
+    end
+  end
+
+  logic all_ready;
+  logic all_idle;
+
+  assign slice_idle = slice_ready & ~armed_q & ~busy_q;
+  assign all_ready  = &slice_ready;
+  assign all_idle   = &slice_idle;
+
+  // sequencer
+  typedef enum logic [3:0] {
+    IDLE,
+    CAPTURE_CONFIG,
+    CAPTURE_ARM,
+    CAPTURE_WAIT_ARMED,
+    CAPTURE_WAIT_END,
+    RUN_FREQ,
+    RUN_DELAY,
+    RUN_PASS,
+    RUN_WAIT,
+    RUN_DRAIN,
+    RUN_PEAK
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  config_slice;
+  logic        flush_seen;
+  logic [7:0]  rows;
+  logic [6:0]  row;
+  logic [6:0]  row_base;
+  logic [7:0]  col_base;
+  logic [15:0] pass_freq;
+  logic [9:0]  pass_delay;
+  logic [15:0] pass_count;
+  logic        collecting;
+  logic        results_ready;
+  logic        row_end;
+  logic        last_pass;
+
+  assign results_ready = &valid_q && !collecting;
+  assign row_end       = col_base + LANE_STEP >= run_cols;
+  assign last_pass     = row_end && {1'b0, row} == rows - 8'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      config_slice  <= 2'd0;
+      capture_busy  <= 1'b0;
+      capture_valid <= 1'b0;
+      capture_done  <= 1'b0;
+      capture_error <= 1'b0;
+      flush_seen    <= 1'b0;
+      run_busy      <= 1'b0;
+      run_done      <= 1'b0;
+      mark_req      <= 1'b0;
+      cfg_we        <= 4'd0;
+      cfg_addr      <= 4'd0;
+      cfg_wdata     <= 32'd0;
+      cmd_capture   <= 1'b0;
+      cmd_pass      <= 1'b0;
+      map_clear     <= 1'b0;
+      peak_start    <= 1'b0;
+      display       <= 1'b0;
+      rows          <= 8'd0;
+      run_cols      <= 8'd0;
+      row           <= 7'd0;
+      row_base      <= 7'd0;
+      col_base      <= 8'd0;
+      pass_freq     <= 16'd0;
+      pass_delay    <= 10'd0;
+      pass_count    <= 16'd0;
+      pass_cycles   <= 16'd0;
+    end else begin
+      capture_done  <= 1'b0;
+      capture_error <= 1'b0;
+      run_done      <= 1'b0;
+      mark_req      <= 1'b0;
+      cfg_we        <= 4'd0;
+      cmd_capture   <= 1'b0;
+      cmd_pass      <= 1'b0;
+      map_clear     <= 1'b0;
+      peak_start    <= 1'b0;
+      if (capture_busy && adc_flush) begin
+        flush_seen <= 1'b1;
+      end
+      if (halt) begin
+        capture_valid <= 1'b0;
+      end
+      if (pass_count != 16'hFFFF) begin
+        pass_count <= pass_count + 16'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start_capture) begin
+            state         <= CAPTURE_CONFIG;
+            config_slice  <= 2'd0;
+            capture_busy  <= 1'b1;
+            capture_valid <= 1'b0;
+            flush_seen    <= adc_flush;
+          end else if (start_run) begin
+            state       <= RUN_FREQ;
+            run_busy    <= 1'b1;
+            map_clear   <= 1'b1;
+            rows        <= map_rows;
+            run_cols    <= map_cols;
+            row         <= 7'd0;
+            row_base    <= 7'd0;
+            col_base    <= 8'd0;
+            pass_freq   <= doppler_start;
+            pass_delay  <= delay_start;
+            pass_cycles <= 16'd0;
+          end
+        end
+
+        // channel of each slice, one write a cycle
+        CAPTURE_CONFIG: begin
+          if (all_ready) begin
+            cfg_we[config_slice] <= 1'b1;
+            cfg_addr             <= 4'd0;
+            cfg_wdata            <= {30'd0, slice_channel[2 * config_slice +: 2]};
+            config_slice         <= config_slice + 2'd1;
+            if (config_slice == 2'd3) begin
+              state <= CAPTURE_ARM;
+            end
+          end
+        end
+        CAPTURE_ARM: begin
+          if (all_idle) begin
+            cmd_capture <= 1'b1;
+            state       <= CAPTURE_WAIT_ARMED;
+          end
+        end
+        CAPTURE_WAIT_ARMED: begin
+          if (&armed_q) begin
+            mark_req <= 1'b1;
+            state    <= CAPTURE_WAIT_END;
+          end
+        end
+        CAPTURE_WAIT_END: begin
+          if (!(|armed_q) && !(|busy_q)) begin
+            state         <= IDLE;
+            capture_busy  <= 1'b0;
+            capture_valid <= !flush_seen;
+            capture_done  <= !flush_seen;
+            capture_error <= flush_seen;
+          end
+        end
+
+        // one pass: doppler, first delay, start
+        RUN_FREQ: begin
+          if (all_idle) begin
+            cfg_we    <= 4'hF;
+            cfg_addr  <= 4'd1;
+            cfg_wdata <= {16'd0, pass_freq};
+            state     <= RUN_DELAY;
+          end
+        end
+        RUN_DELAY: begin
+          cfg_we    <= 4'hF;
+          cfg_addr  <= 4'd2;
+          cfg_wdata <= {22'd0, pass_delay};
+          state     <= RUN_PASS;
+        end
+        RUN_PASS: begin
+          cmd_pass   <= 1'b1;
+          pass_count <= 16'd0;
+          state      <= RUN_WAIT;
+        end
+
+        // the previous results are collected while the next pass runs
+        RUN_WAIT: begin
+          if (results_ready) begin
+            if (pass_count > pass_cycles) begin
+              pass_cycles <= pass_count;
+            end
+            if (row_end) begin
+              row        <= row + 7'd1;
+              row_base   <= row_base + run_cols[6:0];
+              col_base   <= 8'd0;
+              pass_freq  <= pass_freq + doppler_step;
+              pass_delay <= delay_start;
+            end else begin
+              col_base   <= col_base + LANE_STEP;
+              pass_delay <= pass_delay + 10'(LANES);
+            end
+            state <= last_pass ? RUN_DRAIN : RUN_FREQ;
+          end
+        end
+        RUN_DRAIN: begin
+          if (!collecting && !map_busy) begin
+            display    <= ~display;
+            peak_start <= 1'b1;
+            state      <= RUN_PEAK;
+          end
+        end
+        RUN_PEAK: begin
+          if (peak_done) begin
+            run_busy <= 1'b0;
+            run_done <= 1'b1;
+            state    <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  gated_register #(.WIDTH(32)) u_batch_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (run_done),
+    .d         (batch_count + 32'd1),
+    .q         (batch_count)
+  );
+
+  // result collection, one lane of one slice at a time
+  logic       collect_start;
+  logic [1:0] collect_slice;
+  logic       fresh;
+  logic       waiting;
+  logic [2:0] lane_taken;
+  logic [7:0] collect_col_base;
+  logic [6:0] collect_row_base;
+  logic [6:0] collect_row;
+  logic       valid_selected;
+  logic [2:0] lane_selected;
+  logic       take;
+  logic       slice_end;
+
+  assign collect_start  = state == RUN_WAIT && results_ready;
+  assign valid_selected = valid_q[collect_slice];
+  assign lane_selected  = lane_q[collect_slice];
+  assign take           = collecting && !fresh && valid_selected && (!waiting || lane_selected != lane_taken);
+  assign slice_end      = collecting && !fresh && waiting && !valid_selected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collecting       <= 1'b0;
+      collect_slice    <= 2'd0;
+      fresh            <= 1'b0;
+      waiting          <= 1'b0;
+      lane_taken       <= 3'd0;
+      collect_col_base <= 8'd0;
+      collect_row_base <= 7'd0;
+      collect_row      <= 7'd0;
+      res_pop          <= 4'd0;
+    end else begin
+      res_pop <= 4'd0;
+      fresh   <= 1'b0;
+      if (collect_start) begin
+        collecting       <= 1'b1;
+        collect_slice    <= 2'd0;
+        fresh            <= 1'b1;
+        waiting          <= 1'b0;
+        collect_col_base <= col_base;
+        collect_row_base <= row_base;
+        collect_row      <= row;
+      end
+      if (take) begin
+        waiting                <= 1'b1;
+        lane_taken             <= lane_selected;
+        res_pop[collect_slice] <= 1'b1;
+      end
+      // the data register follows the new slice one cycle later
+      if (slice_end) begin
+        waiting       <= 1'b0;
+        fresh         <= 1'b1;
+        collect_slice <= collect_slice + 2'd1;
+        if (collect_slice == 2'd3) begin
+          collecting <= 1'b0;
+        end
+      end
+    end
+  end
+
+  gated_register #(.WIDTH(56)) u_result_data (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (collecting),
+    .d         ({res_i[collect_slice], res_q[collect_slice]}),
+    .q         ({result_i, result_q})
+  );
+
+  // map cell of the taken lane, lanes past the last column are dropped
+  logic [7:0] column;
+  logic [6:0] word;
+
+  assign column       = collect_col_base + {5'd0, lane_selected};
+  assign word         = collect_row_base + column[6:0];
+  assign result_valid = take && column < run_cols;
+  assign result_slice = collect_slice;
+  assign result_word  = word;
+  assign result_row   = collect_row;
+  assign result_col   = column[6:0];
+
+  // one pop per presented result
+  single_pop: assert property (@(posedge clk) disable iff (!rst_n)
+    |res_pop |=> !(|res_pop));
+
+endmodule
