@@ -57,7 +57,7 @@ module march_engine #(
   assign write_value     = element == 3'd1 || element == 3'd3;
   assign last_address    = descending ? address == '0 : address == '1;
 
-  // one cycle a word for w0, then read, read hold on two-port, write
+  // per address the read, a hold cycle on two-port and the write
   always_comb begin
     if (element == 3'd0) begin
       last_step = 2'd0;

@@ -60,7 +60,7 @@ module doppler_rot (
   assign sin_next      = quadrant[1] ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
   assign cos_next      = (quadrant[1] ^ quadrant[0]) ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
 
-  // stage 1: table and sample
+  // table and sample
   logic              take_clk;
   logic signed [9:0] sin_value;
   logic signed [9:0] cos_value;
@@ -81,7 +81,7 @@ module doppler_rot (
     in_q      <= sample[7:0];
   end
 
-  // stage 2: products
+  // products
   logic               multiply_clk;
   logic signed [17:0] i_cos;
   logic signed [17:0] q_sin;
@@ -102,7 +102,7 @@ module doppler_rot (
     i_sin <= 18'(in_i) * 18'(sin_value);
   end
 
-  // stage 3: sum and round, at most 511 in magnitude
+  // sum and round, at most 511 in magnitude
   logic               round_clk;
   logic signed [18:0] sum_i;
   logic signed [18:0] sum_q;

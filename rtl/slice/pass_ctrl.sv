@@ -26,8 +26,9 @@ module pass_ctrl #(
   output logic        accumulate_enable
 );
 
-  // the reference leads the rover by the delay chain pre-fill, and the
-  // rover by the three rotator stages, so the earlier stream starts at cycle 0
+  // The reference is read LANES - 1 samples early to pre-fill the delay chain,
+  // and the rover three cycles early to cover the rotator. The earlier of the
+  // two streams starts in the first cycle of the pass.
   localparam int LEAD         = LANES > 3 ? LANES : 3;
   localparam int ROVER_FIRST  = LEAD - 3;
   localparam int REF_FIRST    = LEAD - LANES;

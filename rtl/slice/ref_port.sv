@@ -38,7 +38,7 @@ module ref_port (
   assign write   = write_q && !block;
   assign refused = write_q && block;
 
-  // half-word address: bit 0 picks the half
+  // bit 0 of the half-word address picks the half
   assign mem_men  = write || read_men;
   assign mem_wen  = write;
   assign mem_ren  = read_men;
