@@ -1,0 +1,308 @@
+module chan_cic (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  input  logic               enable,
+  input  logic               restart,
+  input  logic [6:0]         decim,
+  input  logic [4:0]         cic_shift,
+  input  logic               mix_valid,
+  input  logic [1:0]         mix_channel,
+  input  logic signed [13:0] mix_i,
+  input  logic signed [13:0] mix_q,
+  output logic               cic_valid,
+  output logic [1:0]         cic_channel,
+  output logic signed [15:0] cic_i,
+  output logic signed [15:0] cic_q
+);
+
+  // decimation count, shared by the four channels of a sample
+  logic [6:0] count;
+  logic       count_done;
+  logic       dump_hold;
+  logic       dump;
+
+  logic mix_take;
+
+  assign mix_take = mix_valid & enable;
+  assign count_done = {1'b0, count} + 8'd1 >= {1'b0, decim};
+  assign dump = mix_channel == 2'd0 ? count_done : dump_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 7'd0;
+      dump_hold <= 1'b0;
+    end else if (restart) begin
+      count <= 7'd0;
+      dump_hold <= 1'b0;
+    end else if (mix_take && mix_channel == 2'd0) begin
+      count <= count_done ? 7'd0 : count + 7'd1;
+      dump_hold <= count_done;
+    end
+  end
+
+  // stage tags
+  logic       stage1_valid;
+  logic       stage2_valid;
+  logic       stage3_valid;
+  logic       stage4_valid;
+  logic       stage5_valid;
+  logic       stage6_valid;
+  logic       stage1_dump;
+  logic       stage2_dump;
+  logic       stage3_dump;
+  logic [1:0] stage1_channel;
+  logic [1:0] stage2_channel;
+  logic [1:0] stage3_channel;
+  logic [1:0] stage4_channel;
+  logic [1:0] stage5_channel;
+  logic [1:0] stage6_channel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
+      stage6_valid <= 1'b0;
+      cic_valid <= 1'b0;
+      stage1_dump <= 1'b0;
+      stage2_dump <= 1'b0;
+      stage3_dump <= 1'b0;
+      stage1_channel <= 2'd0;
+      stage2_channel <= 2'd0;
+      stage3_channel <= 2'd0;
+      stage4_channel <= 2'd0;
+      stage5_channel <= 2'd0;
+      stage6_channel <= 2'd0;
+      cic_channel <= 2'd0;
+    end else begin
+      stage1_valid <= mix_take;
+      stage2_valid <= stage1_valid & enable;
+      stage3_valid <= stage2_valid & enable;
+      stage4_valid <= stage3_valid & stage3_dump & enable;
+      stage5_valid <= stage4_valid & enable;
+      stage6_valid <= stage5_valid & enable;
+      cic_valid <= stage6_valid & enable;
+      stage1_dump <= dump;
+      stage2_dump <= stage1_dump;
+      stage3_dump <= stage2_dump;
+      stage1_channel <= mix_channel;
+      stage2_channel <= stage1_channel;
+      stage3_channel <= stage2_channel;
+      stage4_channel <= stage3_channel;
+      stage5_channel <= stage4_channel;
+      stage6_channel <= stage5_channel;
+      cic_channel <= stage6_channel;
+    end
+  end
+
+  // per-channel state, {I, Q} in each word
+  logic [63:0] integ1 [4];
+  logic [63:0] integ2 [4];
+  logic [63:0] integ3 [4];
+  logic [63:0] integ3_last [4];
+  logic [63:0] comb1_last [4];
+  logic [63:0] comb2_last [4];
+
+  logic [63:0] integ1_next;
+  logic [63:0] integ2_next;
+  logic [63:0] integ3_next;
+  logic [63:0] comb1_next;
+  logic [63:0] comb2_next;
+  logic [63:0] comb3_next;
+  logic [63:0] comb1;
+  logic [63:0] comb2;
+  logic [63:0] comb3;
+
+  // integrators, each stage a cycle after the one before
+  logic [63:0] integ1_old;
+  logic [63:0] integ2_old;
+  logic [63:0] integ3_old;
+  logic [63:0] integ1_new;
+  logic [63:0] integ2_new;
+  logic [63:0] integ3_new;
+
+  assign integ1_old = integ1[mix_channel];
+  assign integ2_old = integ2[stage1_channel];
+  assign integ3_old = integ3[stage2_channel];
+  assign integ1_new = integ1[stage1_channel];
+  assign integ2_new = integ2[stage2_channel];
+  assign integ3_new = integ3[stage3_channel];
+
+  assign integ1_next[63:32] = integ1_old[63:32] + 32'(mix_i);
+  assign integ1_next[31:0] = integ1_old[31:0] + 32'(mix_q);
+  assign integ2_next[63:32] = integ2_old[63:32] + integ1_new[63:32];
+  assign integ2_next[31:0] = integ2_old[31:0] + integ1_new[31:0];
+  assign integ3_next[63:32] = integ3_old[63:32] + integ2_new[63:32];
+  assign integ3_next[31:0] = integ3_old[31:0] + integ2_new[31:0];
+
+  // combs, one output sample late
+  assign comb1_next[63:32] = integ3_new[63:32] - integ3_last[stage3_channel][63:32];
+  assign comb1_next[31:0] = integ3_new[31:0] - integ3_last[stage3_channel][31:0];
+  assign comb2_next[63:32] = comb1[63:32] - comb1_last[stage4_channel][63:32];
+  assign comb2_next[31:0] = comb1[31:0] - comb1_last[stage4_channel][31:0];
+  assign comb3_next[63:32] = comb2[63:32] - comb2_last[stage5_channel][63:32];
+  assign comb3_next[31:0] = comb2[31:0] - comb2_last[stage5_channel][31:0];
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+    logic integ1_clk;
+    logic integ2_clk;
+    logic integ3_clk;
+    logic integ3_last_clk;
+    logic comb1_last_clk;
+    logic comb2_last_clk;
+    logic [63:0] integ1_value;
+    logic [63:0] integ2_value;
+    logic [63:0] integ3_value;
+    logic [63:0] integ3_last_value;
+    logic [63:0] comb1_last_value;
+    logic [63:0] comb2_last_value;
+
+    clock_gate u_integ1_gate (
+      .clk       (clk),
+      .enable    (restart || (mix_take && mix_channel == 2'(channel))),
+      .test_mode (test_mode),
+      .gated_clk (integ1_clk)
+    );
+
+    clock_gate u_integ2_gate (
+      .clk       (clk),
+      .enable    (restart || (stage1_valid && stage1_channel == 2'(channel))),
+      .test_mode (test_mode),
+      .gated_clk (integ2_clk)
+    );
+
+    clock_gate u_integ3_gate (
+      .clk       (clk),
+      .enable    (restart || (stage2_valid && stage2_channel == 2'(channel))),
+      .test_mode (test_mode),
+      .gated_clk (integ3_clk)
+    );
+
+    clock_gate u_integ3_last_gate (
+      .clk       (clk),
+      .enable    (restart || (stage3_valid && stage3_dump && stage3_channel == 2'(channel))),
+      .test_mode (test_mode),
+      .gated_clk (integ3_last_clk)
+    );
+
+    clock_gate u_comb1_last_gate (
+      .clk       (clk),
+      .enable    (restart || (stage4_valid && stage4_channel == 2'(channel))),
+      .test_mode (test_mode),
+      .gated_clk (comb1_last_clk)
+    );
+
+    clock_gate u_comb2_last_gate (
+      .clk       (clk),
+      .enable    (restart || (stage5_valid && stage5_channel == 2'(channel))),
+      .test_mode (test_mode),
+      .gated_clk (comb2_last_clk)
+    );
+
+    always_ff @(posedge integ1_clk) begin
+      integ1_value <= restart ? 64'd0 : integ1_next;
+    end
+
+    assign integ1[channel] = integ1_value;
+
+    always_ff @(posedge integ2_clk) begin
+      integ2_value <= restart ? 64'd0 : integ2_next;
+    end
+
+    assign integ2[channel] = integ2_value;
+
+    always_ff @(posedge integ3_clk) begin
+      integ3_value <= restart ? 64'd0 : integ3_next;
+    end
+
+    assign integ3[channel] = integ3_value;
+
+    always_ff @(posedge integ3_last_clk) begin
+      integ3_last_value <= restart ? 64'd0 : integ3_new;
+    end
+
+    assign integ3_last[channel] = integ3_last_value;
+
+    always_ff @(posedge comb1_last_clk) begin
+      comb1_last_value <= restart ? 64'd0 : comb1;
+    end
+
+    assign comb1_last[channel] = comb1_last_value;
+
+    always_ff @(posedge comb2_last_clk) begin
+      comb2_last_value <= restart ? 64'd0 : comb2;
+    end
+
+    assign comb2_last[channel] = comb2_last_value;
+  end
+
+  // comb pipeline
+  logic comb1_clk;
+  logic comb2_clk;
+  logic comb3_clk;
+
+  clock_gate u_comb1_gate (
+    .clk       (clk),
+    .enable    (stage3_valid && stage3_dump),
+    .test_mode (test_mode),
+    .gated_clk (comb1_clk)
+  );
+
+  clock_gate u_comb2_gate (
+    .clk       (clk),
+    .enable    (stage4_valid),
+    .test_mode (test_mode),
+    .gated_clk (comb2_clk)
+  );
+
+  clock_gate u_comb3_gate (
+    .clk       (clk),
+    .enable    (stage5_valid),
+    .test_mode (test_mode),
+    .gated_clk (comb3_clk)
+  );
+
+  always_ff @(posedge comb1_clk) begin
+    comb1 <= comb1_next;
+  end
+
+  always_ff @(posedge comb2_clk) begin
+    comb2 <= comb2_next;
+  end
+
+  always_ff @(posedge comb3_clk) begin
+    comb3 <= comb3_next;
+  end
+
+  // rounding and saturation
+  function automatic logic signed [15:0] round_saturate(input logic signed [31:0] value, input logic [4:0] shift);
+    logic signed [32:0] rounded;
+    logic signed [32:0] shifted;
+    rounded = 33'(value) + ((33'd1 << shift) >> 1);
+    shifted = rounded >>> shift;
+    if (shifted > 33'sd32767) begin
+      return 16'sh7fff;
+    end else if (shifted < -33'sd32768) begin
+      return 16'sh8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (stage6_valid),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    cic_i <= round_saturate(comb3[63:32], cic_shift);
+    cic_q <= round_saturate(comb3[31:0], cic_shift);
+  end
+
+endmodule

@@ -1,0 +1,187 @@
+module chan_mixer (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  input  logic               enable,
+  input  logic               restart,
+  input  logic [31:0]        nco_freq0,
+  input  logic [31:0]        nco_freq1,
+  input  logic [31:0]        nco_freq2,
+  input  logic [31:0]        nco_freq3,
+  input  logic               sample_ready,
+  output logic               sample_pop,
+  input  logic [11:0]        sample_i,
+  input  logic [11:0]        sample_q,
+  output logic               mix_valid,
+  output logic [1:0]         mix_channel,
+  output logic signed [13:0] mix_i,
+  output logic signed [13:0] mix_q
+);
+
+  // slot sequence, one channel a cycle
+  logic       busy;
+  logic [1:0] slot;
+  logic       live;
+
+  assign sample_pop = sample_ready & (!busy | slot == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      slot <= 2'd0;
+      live <= 1'b0;
+    end else begin
+      busy <= sample_pop | (busy & slot != 2'd3);
+      if (busy) begin
+        slot <= slot + 2'd1;
+      end
+      if (sample_pop) begin
+        live <= enable;
+      end else begin
+        live <= live & enable;
+      end
+    end
+  end
+
+  logic slot_valid;
+
+  assign slot_valid = busy & live & enable;
+
+  // phase accumulators
+  logic [31:0] frequency [4];
+  logic [31:0] phase [4];
+  logic [31:0] phase_next;
+
+  assign frequency[0] = nco_freq0;
+  assign frequency[1] = nco_freq1;
+  assign frequency[2] = nco_freq2;
+  assign frequency[3] = nco_freq3;
+  assign phase_next = restart ? 32'd0 : phase[slot] + frequency[slot];
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_phase
+    logic phase_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (restart || (slot_valid && slot == 2'(channel))),
+      .test_mode (test_mode),
+      .gated_clk (phase_clk)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge phase_clk) begin
+      value <= phase_next;
+    end
+
+    assign phase[channel] = value;
+  end
+
+  // quarter-wave lookup
+  logic [9:0] index;
+  logic [8:0] table_a;
+  logic [8:0] table_b;
+  logic [8:0] sine_magnitude;
+  logic [8:0] cosine_magnitude;
+  logic       sine_negative;
+  logic       cosine_negative;
+
+  assign index = phase[slot][31:22];
+
+  sine_quarter u_table_a (
+    .index     (index[7:0]),
+    .magnitude (table_a)
+  );
+
+  sine_quarter u_table_b (
+    .index     (~index[7:0]),
+    .magnitude (table_b)
+  );
+
+  logic signed [9:0] sine_positive;
+  logic signed [9:0] cosine_positive;
+
+  assign sine_magnitude = index[8] ? table_b : table_a;
+  assign cosine_magnitude = index[8] ? table_a : table_b;
+  assign sine_negative = index[9];
+  assign cosine_negative = index[9] ^ index[8];
+  assign sine_positive = {1'b0, sine_magnitude};
+  assign cosine_positive = {1'b0, cosine_magnitude};
+
+  // sine, cosine and sample
+  logic               stage1_valid;
+  logic [1:0]         stage1_channel;
+  logic signed [9:0]  sine;
+  logic signed [9:0]  cosine;
+  logic signed [11:0] stage1_i;
+  logic signed [11:0] stage1_q;
+  logic               stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (slot_valid),
+    .test_mode (test_mode),
+    .gated_clk (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_channel <= slot;
+    sine <= sine_negative ? -sine_positive : sine_positive;
+    cosine <= cosine_negative ? -cosine_positive : cosine_positive;
+    stage1_i <= sample_i;
+    stage1_q <= sample_q;
+  end
+
+  // products
+  logic               stage2_valid;
+  logic [1:0]         stage2_channel;
+  logic signed [21:0] product_ic;
+  logic signed [21:0] product_qs;
+  logic signed [21:0] product_qc;
+  logic signed [21:0] product_is;
+  logic               stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (stage1_valid),
+    .test_mode (test_mode),
+    .gated_clk (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_channel <= stage1_channel;
+    product_ic <= stage1_i * cosine;
+    product_qs <= stage1_q * sine;
+    product_qc <= stage1_q * cosine;
+    product_is <= stage1_i * sine;
+  end
+
+  // rounded sums
+  logic stage3_clk;
+
+  clock_gate u_stage3_gate (
+    .clk       (clk),
+    .enable    (stage2_valid),
+    .test_mode (test_mode),
+    .gated_clk (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    mix_channel <= stage2_channel;
+    mix_i <= 14'((23'(product_ic) + 23'(product_qs) + 23'sd128) >>> 8);
+    mix_q <= 14'((23'(product_qc) - 23'(product_is) + 23'sd128) >>> 8);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      mix_valid <= 1'b0;
+    end else begin
+      stage1_valid <= slot_valid;
+      stage2_valid <= stage1_valid & enable;
+      mix_valid <= stage2_valid & enable;
+    end
+  end
+
+endmodule
