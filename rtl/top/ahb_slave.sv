@@ -28,6 +28,7 @@ module ahb_slave (
     WARM,
     IDLE,
     WRITE_DATA,
+    BRIDGE_WAIT,
     WAIT,
     ERROR_FIRST,
     ERROR_LAST
@@ -35,7 +36,7 @@ module ahb_slave (
 
   state_t      state;
   state_t      state_next;
-  logic [1:0]  warm_count;
+  logic [2:0]  count;
   logic [13:0] addr_q;
   logic        write_q;
 
@@ -52,20 +53,21 @@ module ahb_slave (
   assign register_window  = haddr[15:8] == 8'h00;
   assign reference_window = haddr[15:13] == 3'b001;
   assign map_window       = haddr[15:11] == 5'b01000;
-  assign decode_ok        = size_ok && bridge_up
-                            && (register_window || (reference_window && hwrite) || (map_window && !hwrite));
+  assign decode_ok        = size_ok && (register_window || (reference_window && hwrite) || (map_window && !hwrite));
 
   always_comb begin
     state_next = state;
     case (state)
       WARM: begin
-        if (warm_count == 2'd3) begin
+        if (count == 3'd3) begin
           state_next = IDLE;
         end
       end
       IDLE, ERROR_LAST: begin
         if (accept && !decode_ok) begin
           state_next = ERROR_FIRST;
+        end else if (accept && !bridge_up) begin
+          state_next = BRIDGE_WAIT;
         end else if (accept && hwrite) begin
           state_next = WRITE_DATA;
         end else if (accept) begin
@@ -76,6 +78,13 @@ module ahb_slave (
       end
       WRITE_DATA: begin
         state_next = WAIT;
+      end
+      BRIDGE_WAIT: begin
+        if (bridge_up) begin
+          state_next = WAIT;
+        end else if (count == 3'd7) begin
+          state_next = ERROR_FIRST;
+        end
       end
       WAIT: begin
         if (xfer_done) begin
@@ -93,18 +102,24 @@ module ahb_slave (
     endcase
   end
 
-  // hreadyout stays low through reset and until the bridge half has left its own reset
+  // hreadyout stays low through reset and until the bridge half has left its own reset.
+  // a transfer that finds the core side in reset waits a few cycles, so one that comes
+  // just as the core reset is released is still served
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= WARM;
-      warm_count <= 2'd0;
-      hreadyout  <= 1'b0;
-      hresp      <= 1'b0;
+      state     <= WARM;
+      count     <= 3'd0;
+      hreadyout <= 1'b0;
+      hresp     <= 1'b0;
     end else begin
-      state      <= state_next;
-      warm_count <= warm_count + {1'b0, state == WARM};
-      hreadyout  <= state_next == IDLE || state_next == ERROR_LAST;
-      hresp      <= state_next == ERROR_FIRST || state_next == ERROR_LAST;
+      state     <= state_next;
+      hreadyout <= state_next == IDLE || state_next == ERROR_LAST;
+      hresp     <= state_next == ERROR_FIRST || state_next == ERROR_LAST;
+      if (state_next != state) begin
+        count <= 3'd0;
+      end else if (count != 3'd7) begin
+        count <= count + 3'd1;
+      end
     end
   end
 
@@ -119,9 +134,12 @@ module ahb_slave (
   end
 
   // reads start in the address phase, writes once hwdata is on the bus
-  assign xfer_start = (accept && decode_ok && !hwrite) || state == WRITE_DATA;
-  assign xfer_write = state == WRITE_DATA;
-  assign xfer_addr  = state == WRITE_DATA ? addr_q : haddr[15:2];
+  logic start_now;
+
+  assign start_now  = accept && decode_ok && bridge_up && !hwrite;
+  assign xfer_start = start_now || state == WRITE_DATA || (state == BRIDGE_WAIT && bridge_up);
+  assign xfer_write = start_now ? 1'b0 : write_q;
+  assign xfer_addr  = start_now ? haddr[15:2] : addr_q;
   assign xfer_wdata = hwdata;
 
   // read data
@@ -155,6 +173,6 @@ module ahb_slave (
 
   // data phase never starts while a transfer is open
   one_open_transfer: assert property (@(posedge clk) disable iff (!rst_n)
-    (state == WAIT || state == WRITE_DATA || state == ERROR_FIRST) |-> !hreadyout);
+    (state == WAIT || state == WRITE_DATA || state == BRIDGE_WAIT || state == ERROR_FIRST) |-> !hreadyout);
 
 endmodule
