@@ -146,6 +146,21 @@ module chan_cic (
   assign comb3_next[63:32] = comb2[63:32] - comb2_last[stage5_channel][63:32];
   assign comb3_next[31:0] = comb2[31:0] - comb2_last[stage5_channel][31:0];
 
+  // a restart loads zero into every channel at once
+  logic [63:0] integ1_load;
+  logic [63:0] integ2_load;
+  logic [63:0] integ3_load;
+  logic [63:0] integ3_last_load;
+  logic [63:0] comb1_last_load;
+  logic [63:0] comb2_last_load;
+
+  assign integ1_load = restart ? 64'd0 : integ1_next;
+  assign integ2_load = restart ? 64'd0 : integ2_next;
+  assign integ3_load = restart ? 64'd0 : integ3_next;
+  assign integ3_last_load = restart ? 64'd0 : integ3_new;
+  assign comb1_last_load = restart ? 64'd0 : comb1;
+  assign comb2_last_load = restart ? 64'd0 : comb2;
+
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic integ1_clk;
     logic integ2_clk;
@@ -203,37 +218,37 @@ module chan_cic (
     );
 
     always_ff @(posedge integ1_clk) begin
-      integ1_value <= restart ? 64'd0 : integ1_next;
+      integ1_value <= integ1_load;
     end
 
     assign integ1[channel] = integ1_value;
 
     always_ff @(posedge integ2_clk) begin
-      integ2_value <= restart ? 64'd0 : integ2_next;
+      integ2_value <= integ2_load;
     end
 
     assign integ2[channel] = integ2_value;
 
     always_ff @(posedge integ3_clk) begin
-      integ3_value <= restart ? 64'd0 : integ3_next;
+      integ3_value <= integ3_load;
     end
 
     assign integ3[channel] = integ3_value;
 
     always_ff @(posedge integ3_last_clk) begin
-      integ3_last_value <= restart ? 64'd0 : integ3_new;
+      integ3_last_value <= integ3_last_load;
     end
 
     assign integ3_last[channel] = integ3_last_value;
 
     always_ff @(posedge comb1_last_clk) begin
-      comb1_last_value <= restart ? 64'd0 : comb1;
+      comb1_last_value <= comb1_last_load;
     end
 
     assign comb1_last[channel] = comb1_last_value;
 
     always_ff @(posedge comb2_last_clk) begin
-      comb2_last_value <= restart ? 64'd0 : comb2;
+      comb2_last_value <= comb2_last_load;
     end
 
     assign comb2_last[channel] = comb2_last_value;
