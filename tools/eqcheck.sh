@@ -1,0 +1,68 @@
+#!/bin/sh
+# usage: eqcheck.sh LEVEL_DIR TOP NETLIST STAGES "CLOCKS" -- RTL FILES
+
+# the checker refuses linked paths and inputs in its own folder, so it runs
+# in the real build folder with its inputs one folder below
+set -e
+level_dir=$(realpath "$1")
+top=$2
+netlist=$(realpath "$3")
+stages=$(realpath "$4")
+clocks=$5
+shift 6
+
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+
+work=$level_dir/eqcheck
+rm -rf "$work"
+mkdir -p "$work/in"
+
+lib_args=""
+lib_list=""
+for lib in $libs; do
+  lib_args="$lib_args --lib $lib"
+  lib_list="$lib_list${lib_list:+, }'$lib'"
+done
+
+gatesyn ref --top "$top" $lib_args --remove-port scan_out -o "$work/in/ref.v" \
+  --findings "$work/in/ref.findings" "$@"
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+clock_list=""
+for clock in $clocks; do
+  clock_list="$clock_list${clock_list:+, }$clock"
+done
+
+# two jobs: the functional mode with the rule against pulses on clocks and
+# resets, and every value of test_mode without it, because the reset bypass
+# multiplexer may pulse while test_mode changes, which it does only between tests
+write_job() {
+  cat > "$work/$1.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$clock_list]
+constants: {$2}
+hints: ['in/stages']
+budget_wall_s: 900
+threads: 8
+report_json: '$1.json'
+log_file: '$1.log'
+JOB
+}
+write_job functional "scan_en: 0, test_mode: 0"
+write_job test_mode "scan_en: 0"
+echo "control_rule: off" >> "$work/test_mode.yaml"
+
+cd "$work"
+eqcheck --config functional.yaml
+eqcheck --config test_mode.yaml

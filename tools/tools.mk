@@ -1,0 +1,16 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_REF := gatesyn ref
+
+# place and route, with OpenROAD's Tcl
+PNR := laypnr -exit
+
+# equivalence
+EQCHECK_RUN := sh tools/eqcheck.sh
+
+# simulation
+SIM := poppy
+
+# pictures and anything that needs OpenROAD itself
+OPENROAD := openroad -no_init -exit
