@@ -1,0 +1,104 @@
+include tools/tools.mk
+
+THREADS ?= 8
+CORNER ?= slow
+export THREADS
+
+SLICE := build/caf_slice
+TOP := build/kluang_caf
+SLICE_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# sources from the design description, else every file of the level
+design_files = $(or $(shell test -f designs/$(1).json && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(2))
+SLICE_RTL := $(call design_files,caf_slice,$(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(call design_files,kluang_caf,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/slice/caf_slice.sv)
+SLICE_SDC := constraints/caf_slice/func.sdc
+TOP_SDC := constraints/kluang_caf/func.sdc
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+.DELETE_ON_ERROR:
+.PHONY: all slice top slice-synth slice-floorplan slice-place slice-views slice-eqcheck \
+        top-synth top-floorplan top-place ci-flow check-floorplan pictures clean-slice clean-top FORCE
+
+all: slice top
+
+# content sums: a stage reruns when the content of its inputs changes, not their dates
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+PNR_ENV = BUILD_DIR=$(@D) THREADS=$(THREADS) CORNER=$(CORNER)
+
+# slice synthesis
+$(SLICE)/1_synth.sum: FORCE
+	$(call content_sum,$(SLICE_RTL) $(wildcard constraints/caf_slice/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk,$(SLICE_RTL))
+
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.sum
+	SYNTH_OUT=$(@D) SYNTH_TOP=caf_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) \
+	SYNTH_BLOCK_LIBS= SYNTH_BLACKBOXES= $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/1_synth.log 2>&1 || (tail -20 $(@D)/1_synth.log; exit 1)
+
+# slice floorplan, scan flops and grid
+$(SLICE)/2_1_floorplan.sum: FORCE $(SLICE)/1_synth.v
+	$(call content_sum,$(SLICE)/1_synth.v $(FLOW_LIB) flow/caf_slice/setup.tcl flow/caf_slice/floorplan.tcl $(wildcard constraints/caf_slice/*.sdc) tools/tools.mk)
+
+$(SLICE)/2_1_floorplan.odb: $(SLICE)/2_1_floorplan.sum
+	$(PNR_ENV) SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/floorplan.tcl > $(@D)/2_1_floorplan.log 2>&1 || (tail -20 $(@D)/2_1_floorplan.log; exit 1)
+
+$(SLICE)/2_floorplan.sum: FORCE $(SLICE)/2_1_floorplan.odb
+	$(call content_sum,$(SLICE)/2_1_floorplan.def $(FLOW_LIB) flow/caf_slice/setup.tcl flow/caf_slice/pdn.tcl tools/tools.mk)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/2_floorplan.sum
+	$(PNR_ENV) $(PNR) flow/caf_slice/pdn.tcl > $(@D)/2_floorplan.log 2>&1 || (tail -20 $(@D)/2_floorplan.log; exit 1)
+
+# slice placement, with the scan chains stitched after global placement
+$(SLICE)/3_place.sum: FORCE $(SLICE)/2_floorplan.odb
+	$(call content_sum,$(SLICE)/2_floorplan.def $(FLOW_LIB) flow/caf_slice/setup.tcl flow/caf_slice/place.tcl $(wildcard constraints/caf_slice/*.sdc) tools/tools.mk)
+
+$(SLICE)/3_place.odb: $(SLICE)/3_place.sum
+	$(PNR_ENV) SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/place.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; exit 1)
+	@grep '^timing ' $(@D)/3_place.log
+
+# slice views for the top, one corner a session
+$(SLICE)/views/caf_slice_%.lib: $(SLICE)/3_place.odb flow/caf_slice/views.tcl $(FLOW_LIB)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(SLICE) THREADS=$(THREADS) CORNER=$* SDC=$(SLICE_SDC) SDC_VIEWS=1 $(PNR) flow/caf_slice/views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+
+# slice equivalence of the globally placed netlist
+$(SLICE)/3_1_global.equivalence.v: $(SLICE)/3_place.odb flow/lib/equivalence_netlist.tcl
+	BUILD_DIR=$(SLICE) STAGE=3_1_global MACROS="$(SLICE_MACROS)" $(PNR) flow/lib/equivalence_netlist.tcl > $(SLICE)/equivalence_netlist.log 2>&1
+
+slice-eqcheck: $(SLICE)/3_1_global.equivalence.v
+	$(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
+
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-place: $(SLICE)/3_place.odb
+$(SLICE)/views/caf_slice.lef: $(SLICE)/views/caf_slice_slow.lib
+
+slice-views: $(SLICE)/views/caf_slice.lef $(SLICE)/views/caf_slice_slow.lib $(SLICE)/views/caf_slice_fast.lib $(SLICE)/views/caf_slice_typ.lib
+slice: slice-place slice-views
+
+# the check must also be seen to fail, on the placed layout with the reference memory flipped
+check-floorplan: $(SLICE)/3_place.odb
+	BUILD_DIR=$(SLICE) DEF=$(SLICE)/3_place.def MACROS="$(SLICE_MACROS)" $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_floorplan.log 2>&1 || (cat $(SLICE)/check_floorplan.log; exit 1)
+	@grep -v '^\[INFO' $(SLICE)/check_floorplan.log | tail -8
+	sed -e '/^ *- u_ref_mem\\\/u_macro RM_/s/) N ;/) FS ;/' $(SLICE)/3_place.def > $(SLICE)/flipped.def
+	@if BUILD_DIR=$(SLICE) DEF=$(SLICE)/flipped.def MACROS="$(SLICE_MACROS)" $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_flipped.log 2>&1; then \
+	  echo "floorplan check passed a flipped memory"; exit 1; fi
+	@grep '^FAIL' $(SLICE)/check_flipped.log
+
+# continuous integration: slice flow through placement, equivalence, floorplan targets
+ci-flow: slice-place
+	$(MAKE) slice-eqcheck
+	$(MAKE) check-floorplan
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)
+
+# targets of simulation, sign-off and ci follow

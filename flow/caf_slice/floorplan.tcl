@@ -1,0 +1,74 @@
+source [file dirname [info script]]/setup.tcl
+
+read_verilog [build_path 1_synth.v]
+link_design $design
+read_constraints $::env(SDC)
+kit_dont_use
+
+# outline from the netlist area
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site_width 0.48
+set row_height 3.78
+set utilization 0.52
+set sram_width 784.48
+set sram_height 118.78
+set halo_x 10.0
+set halo_y 5.04
+set column_width 110.0
+
+set width [expr {ceil(($sram_width + $halo_x + $column_width) / $site_width) * $site_width}]
+set height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row_height) * $row_height}]
+# rails stop short of the west and east edges, where they would become supply pins
+set rail_inset 1.44
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $rail_inset 0 [expr {$width - $rail_inset}] $height] -site CoreSite
+kit_tracks
+puts [format "outline: cells %.0f um2, macros %.0f um2, target %.1f%%, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area [expr {$utilization * 100}] $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# memories
+set ref_mem [$block findInst u_ref_mem/u_macro]
+set rover_mem [$block findInst u_rover_mem/u_macro]
+proc fix_macro {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+fix_macro $ref_mem 0 [expr {$height - $sram_height}] R0
+fix_macro $rover_mem 0 0 MX
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+set_routing_layers -signal Metal2-TopMetal1
+
+# channel bus on the west and east edges at equal heights
+set ref_bottom [expr {$height - $sram_height}]
+set pin_pitch 2.52
+set pin_top [expr {floor(($ref_bottom - $halo_y - 5.0) / 0.42) * 0.42}]
+set index 0
+foreach suffix [concat valid [lmap bit [lsort -integer -decreasing [lmap port [get_ports ch_in_data*] {regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {format "data\[%d\]" $bit}]] {
+  set y [expr {$pin_top - $index * $pin_pitch}]
+  place_pin -pin_name ch_in_$suffix -layer Metal3 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name ch_out_$suffix -layer Metal3 -location [list $width $y] -force_to_die_boundary
+  incr index
+}
+
+# everything else on the north edge above the column
+set column_left [expr {$sram_width + $halo_x}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$column_left + 2.0}] [expr {$width - 2.0}]] \
+  -pin_names [lmap port [get_ports -filter "name !~ ch_*"] {get_name $port}]
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+swap_scan_flops
+
+save_stage 2_1_floorplan

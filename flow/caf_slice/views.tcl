@@ -1,0 +1,12 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage 3_place
+read_constraints $::env(SDC)
+kit_wire_rc
+estimate_parasitics -placement
+
+file mkdir [build_path views]
+write_timing_model -library_name caf_slice_$corner [build_path views/caf_slice_$corner.lib]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [build_path views/caf_slice.lef]
+}

@@ -1,0 +1,59 @@
+# a constraint that matches nothing is an error, not a warning
+proc read_constraints {sdc} {
+  with_output_to_variable messages { read_sdc $sdc }
+  puts -nonewline $messages
+  if {[regexp {WARNING STA-\d+} $messages]} {
+    error "constraints: $sdc has lines that match nothing or do nothing"
+  }
+}
+
+proc check_constraints {} {
+  with_output_to_variable messages { check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks }
+  puts -nonewline $messages
+  if {[regexp {Warning} $messages]} {
+    error "constraints: check_setup reports gaps"
+  }
+}
+
+proc check_supplies {nets} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "supply: $open pins not connected"
+  }
+  foreach net $nets {
+    check_power_grid -net $net -error_file [build_path $net.grid.rpt]
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro: [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro: [$inst getName] leaves the die"
+    }
+    foreach other $boxes {
+      lassign $other name xl yl xh yh
+      if {[$box xMin] < $xh && [$box xMax] > $xl && [$box yMin] < $yh && [$box yMax] > $yl} {
+        error "macro: [$inst getName] overlaps $name"
+      }
+    }
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}

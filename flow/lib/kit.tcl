@@ -1,0 +1,40 @@
+set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+array set ::corner_lib {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+}
+
+proc read_kit_lefs {macros} {
+  read_lef $::platform_dir/lef/sg13g2_tech.lef
+  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $::sram_dir/lef/$macro.lef
+  }
+}
+
+proc read_kit_libs {corner macros} {
+  lassign $::corner_lib($corner) cell_lib macro_suffix
+  read_liberty $::platform_dir/lib/$cell_lib.lib
+  foreach macro $macros {
+    read_liberty $::sram_dir/lib/${macro}_$macro_suffix.lib
+  }
+}
+
+proc kit_dont_use {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
+}
+
+proc kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc kit_wire_rc {} {
+  source $::platform_dir/setRC.tcl
+}

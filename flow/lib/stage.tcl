@@ -1,0 +1,49 @@
+proc build_path {name} {
+  return $::env(BUILD_DIR)/$name
+}
+
+proc save_stage {name} {
+  write_db [build_path $name.odb]
+  write_def [build_path $name.def]
+}
+
+proc load_stage {name} {
+  read_db [build_path $name.odb]
+}
+
+proc set_placement_derates {} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+}
+
+# worst and total slack of each clock, and the paths behind them
+proc report_stage_timing {name} {
+  set report [build_path $name.timing.rpt]
+  with_output_to_variable paths {
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -group_path_count 3 -digits 3
+  }
+  set file [open $report w]
+  puts $file $paths
+  close $file
+  foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    foreach delay {max min} {
+      set worst ""
+      set total 0.0
+      foreach path [find_timing_paths -path_group $clock_name -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [get_property $path slack]
+        set total [expr {$total + $slack}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst eq ""} {
+        set worst [get_property [lindex [find_timing_paths -path_group $clock_name -path_delay $delay -group_path_count 1] 0] slack]
+      }
+      puts [format "timing %s %s %s: worst %.3f ns, total %.3f ns" $name $clock_name [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+  }
+}
