@@ -118,8 +118,6 @@ module peak_refine (
     WAIT_MINUS,
     READ_PLUS,
     WAIT_PLUS,
-    DIFFERENCE,
-    DENOMINATOR,
     CHECK,
     DIVIDE,
     RESULT
@@ -132,17 +130,13 @@ module peak_refine (
   logic [6:0]  column;
   logic        peak_data;
   logic [31:0] power_minus;
-  logic [31:0] power_plus;
-  logic [32:0] difference;
-  logic [32:0] total;
-  logic [33:0] denominator;
   logic        numerator_negative;
   logic [31:0] numerator;
   logic        edge_flag;
   logic        saturated_flag;
   logic        flat_flag;
   logic [33:0] remainder;
-  logic [32:0] divisor;
+  logic [33:0] divisor;
   logic [14:0] quotient;
   logic [3:0]  step;
   logic [32:0] reduced;
@@ -156,8 +150,8 @@ module peak_refine (
   assign peak_addr    = {slice, state == READ_MINUS ? word - 7'd1 : word + 7'd1};
 
   // restoring division of |N| 2^14 by |D|, one quotient bit a cycle
-  assign quotient_bit = remainder >= {1'b0, divisor};
-  assign reduced      = remainder[32:0] - divisor;
+  assign quotient_bit = remainder >= divisor;
+  assign reduced      = remainder[32:0] - divisor[32:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,17 +159,13 @@ module peak_refine (
       slice              <= 2'd0;
       done               <= 1'b0;
       power_minus        <= 32'd0;
-      power_plus         <= 32'd0;
-      difference         <= 33'd0;
-      total              <= 33'd0;
-      denominator        <= 34'd0;
       numerator_negative <= 1'b0;
       numerator          <= 32'd0;
       edge_flag          <= 1'b0;
       saturated_flag     <= 1'b0;
       flat_flag          <= 1'b0;
       remainder          <= 34'd0;
-      divisor            <= 33'd0;
+      divisor            <= 34'd0;
       quotient           <= 15'd0;
       step               <= 4'd0;
     end else begin
@@ -214,30 +204,21 @@ module peak_refine (
             state <= WAIT_PLUS;
           end
         end
+        // N = Pm - Pp as sign and magnitude, and -D = 2 P0 - Pm - Pp
         WAIT_PLUS: begin
           if (peak_data) begin
-            power_plus <= read_data;
-            state      <= DIFFERENCE;
+            numerator_negative <= power_minus < read_data;
+            numerator          <= power_minus < read_data ? read_data - power_minus : power_minus - read_data;
+            divisor            <= {1'b0, power_centre, 1'b0} - {2'b00, power_minus} - {2'b00, read_data};
+            saturated_flag     <= saturated_flag || power_minus == SATURATED || read_data == SATURATED;
+            state              <= CHECK;
           end
         end
-        DIFFERENCE: begin
-          difference     <= {1'b0, power_minus} - {1'b0, power_plus};
-          total          <= {1'b0, power_minus} + {1'b0, power_plus};
-          saturated_flag <= saturated_flag || power_minus == SATURATED || power_plus == SATURATED;
-          state          <= DENOMINATOR;
-        end
-        DENOMINATOR: begin
-          denominator        <= {1'b0, total} - {1'b0, power_centre, 1'b0};
-          numerator_negative <= difference[32];
-          numerator          <= difference[32] ? 32'(-difference) : difference[31:0];
-          state              <= CHECK;
-        end
         CHECK: begin
-          flat_flag <= !denominator[33];
+          flat_flag <= divisor[33] || divisor == 34'd0;
           remainder <= {2'b00, numerator};
-          divisor   <= 33'(-denominator);
           step      <= 4'd0;
-          if (!denominator[33] || saturated_flag) begin
+          if (divisor[33] || divisor == 34'd0 || saturated_flag) begin
             state <= RESULT;
           end else begin
             state <= DIVIDE;
@@ -285,6 +266,6 @@ module peak_refine (
 
   // |N| never exceeds |D| because the centre is the largest cell of its slice
   quotient_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    state == CHECK && denominator[33] |-> {2'b00, numerator} <= 34'(-denominator));
+    state == DIVIDE && step == 4'd0 |-> remainder <= divisor);
 
 endmodule
