@@ -103,8 +103,8 @@ module ahb_slave (
   end
 
   // hreadyout stays low through reset and until the bridge half has left its own reset.
-  // a transfer that finds the core side in reset waits a few cycles, so one that comes
-  // just as the core reset is released is still served
+  // a transfer that finds the core side in reset waits up to seven cycles, so that one
+  // arriving just as the core reset is released is still served
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= WARM;

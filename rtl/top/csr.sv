@@ -407,7 +407,7 @@ module csr (
     endcase
   end
 
-  // windows that wait: reference writes hold until the slice is ready, map reads until the data returns
+  // reference writes wait for the slice to be ready, map reads for their data
   typedef enum logic [1:0] {
     IDLE,
     REFERENCE,

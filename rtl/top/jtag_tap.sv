@@ -139,8 +139,8 @@ module jtag_tap #(
     end
   end
 
-  // update of the mbist register, handed over with a toggle; successive updates
-  // are at least four tck periods apart, far longer than the core side needs
+  // update of the mbist register, handed over with a toggle and no acknowledge, because
+  // successive updates are at least four tck periods apart, far longer than the core side needs
   always_ff @(posedge tck or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
       update_toggle  <= 1'b0;

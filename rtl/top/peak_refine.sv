@@ -32,7 +32,7 @@ module peak_refine (
 
   localparam logic [31:0] SATURATED = 32'hFFFF_FFFF;
 
-  // port b: one read at a time, address held and port idle for two cycles after the enable
+  // port b, one read at a time with the address held and the port idle for two cycles after the enable
   logic       peak_request;
   logic [8:0] peak_addr;
   logic       host_pending;

@@ -30,7 +30,7 @@ module power_calc (
 
   assign busy = valid_shift || valid_square || out_valid;
 
-  // shift and magnitude; a magnitude of 2^16 or more squares past the 32-bit range
+  // shift and magnitude, where one of 2^16 or more only marks the square as saturated
   logic signed [27:0] shifted_i;
   logic signed [27:0] shifted_q;
   logic [27:0]        magnitude_i;
