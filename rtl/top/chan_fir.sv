@@ -103,6 +103,7 @@ module chan_fir (
   // history access, straight from registers
   logic [3:0] tap;
   logic [3:0] history_index;
+  logic [5:0] history_address;
 
   assign tap = step - 4'd1;
   assign history_index = step == 4'd0 ? pointer : pointer - tap;
@@ -112,14 +113,17 @@ module chan_fir (
       hist_men <= 1'b0;
       hist_wen <= 1'b0;
       hist_ren <= 1'b0;
-      hist_addr <= 8'd0;
+      history_address <= 6'd0;
     end else begin
       hist_men <= busy & access_enable;
       hist_wen <= busy & step == 4'd0;
       hist_ren <= busy & step != 4'd0;
-      hist_addr <= {2'b00, channel, history_index};
+      history_address <= {channel, history_index};
     end
   end
+
+  // words 16 c to 16 c + 15 hold channel c
+  assign hist_addr = {2'b00, history_address};
 
   logic write_clk;
 
@@ -144,7 +148,6 @@ module chan_fir (
   logic       issue_last;
   logic       issue_written;
   logic [2:0] issue_coef;
-  logic [1:0] issue_channel;
   logic       access_valid;
   logic       access_first;
   logic       access_last;
@@ -175,7 +178,6 @@ module chan_fir (
       issue_last <= 1'b0;
       issue_written <= 1'b0;
       issue_coef <= 3'd0;
-      issue_channel <= 2'd0;
       access_valid <= 1'b0;
       access_first <= 1'b0;
       access_last <= 1'b0;
@@ -204,13 +206,12 @@ module chan_fir (
       issue_last <= step == 4'd13;
       issue_written <= tap <= filled;
       issue_coef <= tap <= 4'd6 ? tap[2:0] : 3'(4'd12 - tap);
-      issue_channel <= channel;
       access_valid <= issue_valid & enable;
       access_first <= issue_first;
       access_last <= issue_last;
       access_written <= issue_written;
       access_coef <= issue_coef;
-      access_channel <= issue_channel;
+      access_channel <= history_address[5:4];
       data_valid <= access_valid & enable;
       data_first <= access_first;
       data_last <= access_last;
