@@ -1,0 +1,25 @@
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+create_clock -name clk_fab -period $fabric_period [get_ports clk_fab]
+set_clock_uncertainty -setup 0.5 [get_clocks clk_fab]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_fab]
+
+create_clock -name clk_adc -period $adc_period [get_ports clk_adc]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_adc]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_adc]
+
+create_clock -name tck -period $test_period [get_ports tck]
+set_clock_uncertainty -setup 0.5 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks tck]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

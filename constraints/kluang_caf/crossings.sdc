@@ -1,0 +1,89 @@
+proc synchronizer_inputs {pattern} {
+    get_pins -of_objects [get_cells -hierarchical $pattern] -filter "name == D"
+}
+
+set gray_bound 6.0
+
+# adc fifo pointers
+
+# the write pointer is Gray coded and must settle within one clk_core period,
+# so that no two of its values meet at the synchronizer
+set write_pointer [synchronizer_inputs *u_adc_cdc?g_sync*u_write_sync?stage1*]
+set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks clk_adc] -to $write_pointer
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_clocks clk_adc] -to $write_pointer
+
+# the read pointer is Gray coded too, and bounded below one period of the
+# faster clock rather than one clk_adc period, which would let a pointer one
+# ahead reach the write side
+set read_pointer [synchronizer_inputs *u_adc_cdc?g_sync*u_read_sync?stage1*]
+set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_clocks clk_core] -to $read_pointer
+
+# fifo entries are written before the write pointer that exposes them, so
+# they are held while the core side reads them
+set fifo_entries [get_cells -hierarchical *u_adc_cdc?g_entry*value*]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_core]
+# held fifo entries need no hold check at the core side
+set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
+
+# the overflow toggle changes at most once per clk_adc period
+set overflow [synchronizer_inputs *u_adc_cdc?u_overflow_sync?stage1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_adc] -to $overflow
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_clocks clk_adc] -to $overflow
+
+# ahb bridge
+
+# the request toggle changes once per transfer
+set request [synchronizer_inputs *u_ahb_bridge?u_request_sync?stage1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to $request
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_clocks clk_fab] -to $request
+
+# the request fields are loaded before the toggle and held until the
+# acknowledge returns
+set request_fields [get_cells -hierarchical *u_ahb_bridge?held_*]
+set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks clk_core]
+# held request fields need no hold check at the core side
+set_false_path -hold -from $request_fields -to [get_clocks clk_core]
+
+# the acknowledge toggle changes once per transfer
+set acknowledge [synchronizer_inputs *u_ahb_bridge?u_acknowledge_sync?stage1*]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_clocks clk_core] -to $acknowledge
+
+# the response is loaded before the acknowledge toggle and held until the
+# next request
+set response [get_cells -hierarchical *u_ahb_bridge?response_*]
+set_max_delay $fabric_period -ignore_clock_latency -from $response -to [get_clocks clk_fab]
+# held response needs no hold check at the fabric side
+set_false_path -hold -from $response -to [get_clocks clk_fab]
+
+# the interrupt is a level from a core register
+set interrupt [synchronizer_inputs *u_ahb_slave?u_irq_sync?stage1*]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk_core] -to $interrupt
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_clocks clk_core] -to $interrupt
+
+# mbist register
+
+# the update toggle changes once per Update-DR, at least four tck periods apart
+set update [synchronizer_inputs *u_mbist_ctrl?u_update_sync?stage1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to $update
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_clocks tck] -to $update
+
+# the update fields are loaded with the toggle and held until the next Update-DR
+set update_fields [get_cells -hierarchical {*u_jtag_tap?update_start* *u_jtag_tap?update_select* *u_jtag_tap?update_sig_sel*}]
+set_max_delay $core_period -ignore_clock_latency -from $update_fields -to [get_clocks clk_core]
+# held update fields need no hold check at the core side
+set_false_path -hold -from $update_fields -to [get_clocks clk_core]
+
+# each status bit is held in the core while the tap samples it
+set status [synchronizer_inputs *u_jtag_tap?g_status_sync*u_sync?stage1*]
+set_max_delay $test_period -ignore_clock_latency -from [get_clocks clk_core] -to $status
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_clocks clk_core] -to $status
