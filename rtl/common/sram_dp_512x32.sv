@@ -1,5 +1,6 @@
 module sram_dp_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic [8:0]  a_addr,
@@ -62,25 +63,30 @@ module sram_dp_512x32 (
   logic       any_men_q;
   logic       b_read_q;
   logic [8:0] b_addr_q;
-  logic       checked;
 
-  always_ff @(posedge clk) begin
-    bist_en_q <= bist_en;
-    any_men_q <= a_men | b_men | bist_a_men | bist_b_men;
-    b_read_q  <= bist_en ? bist_b_men : b_men;
-    b_addr_q  <= bist_en ? bist_b_addr : b_addr;
-    checked   <= 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      any_men_q <= 1'b0;
+      b_read_q  <= 1'b0;
+      b_addr_q  <= 9'd0;
+    end else begin
+      bist_en_q <= bist_en;
+      any_men_q <= a_men | b_men | bist_a_men | bist_b_men;
+      b_read_q  <= bist_en ? bist_b_men : b_men;
+      b_addr_q  <= bist_en ? bist_b_addr : b_addr;
+    end
   end
 
   // no access in the cycle before or after a change of bist_en (macro datasheet)
-  bist_switch_idle: assert property (@(posedge clk)
-    (checked && !$isunknown(bist_en) && !$isunknown(bist_en_q) && bist_en != bist_en_q)
+  bist_switch_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    (bist_en != bist_en_q)
     |-> (!a_men && !b_men && !bist_a_men && !bist_b_men && !any_men_q));
 
   // port B reads take two cycles: the timing exception on B_DOUT holds only
   // while the port stays idle and its address stays put in the second cycle
-  b_read_two_cycle: assert property (@(posedge clk)
-    (checked && b_read_q == 1'b1)
+  b_read_two_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    b_read_q
     |-> (!(bist_en ? bist_b_men : b_men) && (bist_en ? bist_b_addr : b_addr) == b_addr_q));
 
 endmodule

@@ -1,5 +1,6 @@
 module sram_sp_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -39,15 +40,18 @@ module sram_sp_256x64 (
   // no access in the cycle before or after a change of bist_en (macro datasheet)
   logic bist_en_q;
   logic any_men_q;
-  logic checked;
 
-  always_ff @(posedge clk) begin
-    bist_en_q <= bist_en;
-    any_men_q <= men | bist_men;
-    checked   <= 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      any_men_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+      any_men_q <= men | bist_men;
+    end
   end
 
-  bist_switch_idle: assert property (@(posedge clk)
-    (checked && !$isunknown(bist_en) && !$isunknown(bist_en_q) && bist_en != bist_en_q) |-> (!men && !bist_men && !any_men_q));
+  bist_switch_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    (bist_en != bist_en_q) |-> (!men && !bist_men && !any_men_q));
 
 endmodule

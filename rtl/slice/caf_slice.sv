@@ -1,5 +1,5 @@
 module caf_slice #(
-  parameter int LANES = 4
+  parameter int LANES = caf_pkg::LANES
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -263,6 +263,7 @@ module caf_slice #(
 
   sram_sp_256x64 u_rover_mem (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .men       (rover_men),
     .wen       (rover_wen),
     .ren       (rover_ren),
@@ -317,6 +318,7 @@ module caf_slice #(
 
   sram_sp_256x64 u_ref_mem (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .men       (ref_men),
     .wen       (ref_wen),
     .ren       (ref_ren),

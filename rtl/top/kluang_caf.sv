@@ -40,7 +40,7 @@ module kluang_caf #(
 );
 
   // must equal the lane count of caf_slice
-  localparam int LANES = 4;
+  localparam int LANES = caf_pkg::LANES;
 
   // resets, each crossing half also by a synchronized copy of the other side
   logic rst_core_sync_n;
@@ -597,6 +597,7 @@ module kluang_caf #(
   // top memories
   sram_sp_256x32 u_fir_hist (
     .clk       (clk_core),
+    .rst_n     (rst_core_sync_n),
     .men       (hist_men),
     .wen       (hist_wen),
     .ren       (hist_ren),
@@ -615,6 +616,7 @@ module kluang_caf #(
 
   sram_dp_512x32 u_map0 (
     .clk         (clk_core),
+    .rst_n       (rst_core_sync_n),
     .a_men       (map0_a_men),
     .a_wen       (map0_a_men),
     .a_addr      (map_a_addr),
@@ -635,6 +637,7 @@ module kluang_caf #(
 
   sram_dp_512x32 u_map1 (
     .clk         (clk_core),
+    .rst_n       (rst_core_sync_n),
     .a_men       (map1_a_men),
     .a_wen       (map1_a_men),
     .a_addr      (map_a_addr),
