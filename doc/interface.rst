@@ -58,7 +58,12 @@ ERROR response. Every NONSEQ or SEQ transfer has at least one wait state,
 because it is carried out in the core domain. IDLE and BUSY transfers get a
 zero-wait OKAY. While its own reset is held or being released, the slave
 holds ``ahb_hreadyout`` low, so that no transfer is accepted. While the core
-domain is in reset, every transfer ends with ERROR.
+domain is in reset, every transfer ends with ERROR: the slave waits up to
+seven ``clk_fab`` cycles for the core side, so that a transfer just after
+``rst_core_n`` rises is still served, and answers ERROR after that. Size,
+alignment, address and direction errors are answered in the ``clk_fab``
+domain without a core access. A reference write waits until its slice
+reports ``sts_ready``.
 
 Address map
 ~~~~~~~~~~~
@@ -121,7 +126,15 @@ input scaled by 2^-8 (with ``FIR_SHIFT`` 22).
 Flush), and the first ADC sample accepted after it is input sample 0.
 ``PASS_CYCLES`` counts from the cycle in which the batch sequencer drives
 ``cmd_pass`` to the first cycle in which it sees ``res_valid`` from all four
-slices. The largest count of the last run is kept. It must not exceed 1,040.
+slices. The largest count of the last run is kept, in 16 bits saturating, and
+it is cleared when a run is accepted. It must not exceed 1,040.
+
+``ROWS`` and ``COLS`` are taken when ``CMD.RUN`` is accepted.
+``DOPPLER_START``, ``DOPPLER_STEP`` and ``DELAY_START`` are read at the start
+of each row. ``CAPTURE_TIME`` is loaded one cycle after the marked instant's
+channel-0 word leaves and is cleared only by ``rst_core_n``. The peak
+registers are loaded slice by slice during the refinement, before
+``RUN_DONE`` is set.
 
 STATUS
 ~~~~~~
@@ -227,7 +240,16 @@ Slice behaviour
   ``res_valid`` to change before the next pulse. A pass that ends while
   results are still presented overwrites them and pulses ``sts_error``.
 * ``sts_ready`` is low while the slice's synchronized reset is asserted.
-  Until it rises the slice takes no command.
+  Until it rises the slice ignores every command without an error pulse.
+* Commands that arrive in the same cycle are taken in the order capture,
+  pass, BIST. Each command that loses pulses ``sts_error``.
+* A reference write during BIST is refused like one during a pass.
+* A configuration write in the same cycle as ``cmd_pass`` is used by that
+  pass. ``CHANNEL`` is read throughout arming and capture, so a write in the
+  same cycle as ``cmd_capture`` applies to that capture.
+* ``cmd_bist`` with ``bist_sel`` of 0 ends two cycles after it is sampled.
+  ``bist_fail`` bits of SRAMs that were not selected read 0, and
+  ``bist_sig`` of such an SRAM shows its last run's signature.
 
 Test access port
 ----------------
@@ -263,7 +285,19 @@ sets ``SIG_SEL``. A run starts only when ``START`` is 1, on the SRAMs that
 ``SELECT`` names, so a host can poll with ``START`` at 0. ``DONE`` falls when
 a run starts and rises when it ends. ``FAIL`` bits of unselected SRAMs read 0.
 An Update-DR with ``START`` at 1 while a run is pending or running is
-ignored.
+ignored. A ``SIG_SEL`` of 11 to 15 reads a signature of 0. Every MBIST run
+clears ``STATUS.CAPTURE_VALID``.
+
+The status bits cross to ``tck`` through a synchronizer each, so a
+Capture-DR right after an Update-DR may still show the previous signature.
+The ``SIG_SEL`` field that is captured with it tells which one it is. In
+March C- every word read is all zeros or all ones, so the good signature is
+the same for every SRAM of one size. A signature tells a failing SRAM from a
+good one. The ``FAIL`` bits name the SRAM.
+
+The instruction register and the MBIST register act on the rising edge of
+``tck`` that leaves Update-IR or Update-DR. ``tdo`` is 0 outside Shift-IR and
+Shift-DR, since the block has no three-state outputs.
 
 Colliding requests
 ------------------
@@ -290,4 +324,10 @@ MBIST start during a batch                 waits for the batch to end;
 MBIST and channelizer                      channelizer output stopped
 JTAG and functional mode                   independent, but for MBIST
 ADC reset during a capture                 capture failed, CAPTURE_ERROR
+host map read during MBIST                 ERROR
 =========================================  ==================================
+
+A capture needs the channelizer to run until its last sample. If
+``CHAN_EN`` is cleared or the ADC domain is held in reset after
+``CMD.CAPTURE``, the capture stays busy until the channelizer runs again,
+and a pending MBIST waits with it. Only ``rst_core_n`` ends it sooner.
