@@ -81,6 +81,48 @@ $(SLICE)/views/caf_slice.lef: $(SLICE)/views/caf_slice_slow.lib
 slice-views: $(SLICE)/views/caf_slice.lef $(SLICE)/views/caf_slice_slow.lib $(SLICE)/views/caf_slice_fast.lib $(SLICE)/views/caf_slice_typ.lib
 slice: slice-place slice-views
 
+# top synthesis, with the slice as a hardened block
+TOP_ENV = SLICE_VIEWS=$(SLICE)/views
+
+$(TOP)/1_synth.sum: FORCE $(SLICE)/views/caf_slice_slow.lib
+	$(call content_sum,$(TOP_RTL) $(wildcard constraints/kluang_caf/*.sdc) $(SLICE)/views/caf_slice_slow.lib $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_RTL))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	SYNTH_OUT=$(@D) SYNTH_TOP=kluang_caf SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_BLOCK_LIBS=$(SLICE)/views/caf_slice_slow.lib SYNTH_BLACKBOXES=caf_slice $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/1_synth.log 2>&1 || (tail -20 $(@D)/1_synth.log; exit 1)
+
+# top floorplan, scan flops and grid
+$(TOP)/2_1_floorplan.sum: FORCE $(TOP)/1_synth.v $(SLICE)/views/caf_slice.lef
+	$(call content_sum,$(TOP)/1_synth.v $(SLICE)/views/caf_slice.lef $(FLOW_LIB) flow/kluang_caf/setup.tcl flow/kluang_caf/floorplan.tcl $(wildcard constraints/kluang_caf/*.sdc) tools/tools.mk)
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.sum
+	$(PNR_ENV) $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/floorplan.tcl > $(@D)/2_1_floorplan.log 2>&1 || (tail -20 $(@D)/2_1_floorplan.log; exit 1)
+
+$(TOP)/2_floorplan.sum: FORCE $(TOP)/2_1_floorplan.odb
+	$(call content_sum,$(TOP)/2_1_floorplan.def $(FLOW_LIB) flow/kluang_caf/setup.tcl flow/kluang_caf/pdn.tcl tools/tools.mk)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
+	$(PNR_ENV) $(TOP_ENV) $(PNR) flow/kluang_caf/pdn.tcl > $(@D)/2_floorplan.log 2>&1 || (tail -20 $(@D)/2_floorplan.log; exit 1)
+
+# top placement, with its seven chains stitched after global placement
+$(TOP)/3_place.sum: FORCE $(TOP)/2_floorplan.odb
+	$(call content_sum,$(TOP)/2_floorplan.def $(SLICE)/views/caf_slice_slow.lib $(FLOW_LIB) flow/kluang_caf/setup.tcl flow/kluang_caf/place.tcl $(wildcard constraints/kluang_caf/*.sdc) tools/tools.mk)
+
+$(TOP)/3_place.odb: $(TOP)/3_place.sum
+	$(PNR_ENV) $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/place.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; exit 1)
+	@grep '^timing ' $(@D)/3_place.log
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+top: top-place
+
+# layout pictures
+%.png: %.def flow/lib/picture.tcl
+	MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl > $@.log 2>&1
+
+pictures: $(SLICE)/3_place.png $(TOP)/3_place.png
+
 # the check must also be seen to fail, on the placed layout with the reference memory flipped
 check-floorplan: $(SLICE)/3_place.odb
 	BUILD_DIR=$(SLICE) DEF=$(SLICE)/3_place.def MACROS="$(SLICE_MACROS)" $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_floorplan.log 2>&1 || (cat $(SLICE)/check_floorplan.log; exit 1)

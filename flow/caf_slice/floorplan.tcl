@@ -2,8 +2,6 @@ source [file dirname [info script]]/setup.tcl
 
 read_verilog [build_path 1_synth.v]
 link_design $design
-read_constraints $::env(SDC)
-kit_dont_use
 
 # outline from the netlist area
 set block [ord::get_db_block]
@@ -18,6 +16,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# scan flops replace the plain ones before the constraints name them
+swap_scan_flops
+read_constraints $::env(SDC)
+kit_dont_use
 
 set site_width 0.48
 set row_height 3.78
@@ -69,6 +72,5 @@ set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$column_left + 2.0}
   -pin_names [lmap port [get_ports -filter "name !~ ch_*"] {get_name $port}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
-swap_scan_flops
 
 save_stage 2_1_floorplan

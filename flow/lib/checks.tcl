@@ -7,11 +7,28 @@ proc read_constraints {sdc} {
   }
 }
 
+# an endpoint whose hold check is cut on purpose still counts as constrained
+# when a setup or delay bound reaches it
 proc check_constraints {} {
   with_output_to_variable messages { check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks }
   puts -nonewline $messages
-  if {[regexp {Warning} $messages]} {
-    error "constraints: check_setup reports gaps"
+  set gaps 0
+  set section ""
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Warning: .*unconstrained endpoint} $line]} {
+      set section endpoints
+    } elseif {[regexp {^Warning:} $line]} {
+      set section other
+      incr gaps
+    } elseif {$section eq "endpoints" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {[llength [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1]] == 0} {
+        puts "constraints: $pin has no timing check"
+        incr gaps
+      }
+    }
+  }
+  if {$gaps > 0} {
+    error "constraints: check_setup reports $gaps gaps"
   }
 }
 

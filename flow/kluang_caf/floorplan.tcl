@@ -1,0 +1,88 @@
+source [file dirname [info script]]/setup.tcl
+
+read_verilog [build_path 1_synth.v]
+link_design $design
+
+# scan flops replace the plain ones before the constraints name them
+swap_scan_flops
+read_constraints $::env(SDC)
+kit_dont_use
+
+set block [ord::get_db_block]
+set slices [lsort [lmap inst [get_cells -filter "ref_name == caf_slice"] {get_full_name $inst}]]
+set slice_master [[ord::get_db] findMaster caf_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+
+# slices in a row along the south, the shared strip above them
+set site_width 0.48
+set row_height 3.78
+set width 3760.32
+set channel 20.16
+set south_margin 20.16
+set strip_height 350.0
+set west_margin [expr {($width - [llength $slices] * $slice_width - ([llength $slices] - 1) * $channel) / 2}]
+set height [expr {ceil(($south_margin + $slice_height + $strip_height) / $row_height) * $row_height}]
+set rail_inset 1.44
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $rail_inset 0 [expr {$width - $rail_inset}] $height] -site CoreSite
+kit_tracks
+puts [format "outline: die %.2f x %.2f um, slices %.2f x %.2f um, channels %.2f um, west margin %.2f um" \
+  $width $height $slice_width $slice_height $channel $west_margin]
+
+proc fix_macro {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+set index 0
+foreach name $slices {
+  set x [expr {$west_margin + $index * ($slice_width + $channel)}]
+  fix_macro [$block findInst $name] [expr {round($x / $site_width) * $site_width}] $south_margin R0
+  incr index
+}
+
+# memories on the north edge, pin rows facing south; the map pair leaves the centre free
+set map_gap 390.0
+set map_width 685.49
+set map_height 219.77
+set fir_height 118.78
+set fir_hist [$block findInst u_fir_hist/u_macro]
+set map0 [$block findInst u_map0/u_macro]
+set map1 [$block findInst u_map1/u_macro]
+fix_macro $fir_hist $west_margin [expr {$height - $fir_height}] R0
+fix_macro $map0 [expr {round(($width / 2 - $map_gap / 2 - $map_width) / $site_width) * $site_width}] [expr {$height - $map_height}] R0
+fix_macro $map1 [expr {round(($width / 2 + $map_gap / 2) / $site_width) * $site_width}] [expr {$height - $map_height}] R0
+
+set halo_x 10.0
+set halo_y 5.04
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+set_routing_layers -signal Metal2-TopMetal1
+
+# pins: adc on the west edge over slice 0, the rest on the north edge outside the memories
+proc macro_span {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+lassign [macro_span $fir_hist] fir_left fir_right
+lassign [macro_span $map0] map0_left map0_right
+lassign [macro_span $map1] map1_left map1_right
+set strip_bottom [expr {$south_margin + $slice_height}]
+
+place_pin -pin_name clk_core -layer Metal4 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer Metal4 -location [list [expr {$width / 2 + 4.8}] $height] -force_to_die_boundary
+
+proc port_names {pattern} {
+  return [lmap port [get_ports $pattern] {get_name $port}]
+}
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$strip_bottom + 10}] [expr {$height - 10}]] \
+  -pin_names [port_names {clk_adc rst_adc_n adc_*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map0_right + $halo_x}] [expr {$map1_left - $halo_x}]] \
+  -pin_names [port_names {tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map1_right + $halo_x}] [expr {$width - 10}]] \
+  -pin_names [port_names {clk_fab rst_fab_n ahb_* irq}]
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+
+save_stage 2_1_floorplan

@@ -1,0 +1,71 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage 2_1_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and topmetal1 straps in the strip, margins and channels; topmetal2 across the die
+define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 6.0 -pitch 75.6 -offset 18.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 10.0 -pitch 60.48 -offset 8.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# slices: their topmetal1 supply pins meet the topmetal2 straps
+define_pdn_grid -name slices -macro -cells {caf_slice} -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
+
+# metal5 across the memories' vertical metal4 supply pins
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -spacing 4.0 -pitch 25.2 -offset 6.3
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+pdngen
+
+# five taps a net on the outermost topmetal2 straps, alternating along the north and south edges
+proc edge_strap {net edge} {
+  set best ""
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      if {$best eq "" || ($edge eq "north" && [$wire yMax] > [$best yMax]) || ($edge eq "south" && [$wire yMin] < [$best yMin])} {
+        set best $wire
+      }
+    }
+  }
+  return $best
+}
+
+set block [ord::get_db_block]
+set tap_length [ord::microns_to_dbu 20.0]
+set die_width [[$block getDieArea] dx]
+foreach {edge order} {north {VDD VSS VDD VSS VDD} south {VSS VDD VSS VDD VSS}} {
+  set index 0
+  foreach supply $order {
+    set net [$block findNet $supply]
+    set bterm [$block findBTerm $supply]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $supply]
+      $bterm setIoType INOUT
+      $bterm setSigType [$net getSigType]
+    }
+    set strap [edge_strap $net $edge]
+    set x [expr {$die_width * (2 * $index + 1) / 10}]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$strap getTechLayer] [expr {$x - $tap_length / 2}] [$strap yMin] [expr {$x + $tap_length / 2}] [$strap yMax]
+    $pin setPlacementStatus FIRM
+    incr index
+  }
+}
+
+save_stage 2_floorplan

@@ -1,0 +1,34 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage 2_floorplan
+read_constraints $::env(SDC)
+kit_dont_use
+kit_wire_rc
+set_routing_layers -signal Metal2-TopMetal1
+check_macros
+
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# scan chains by location, one clock a chain, then place again around the new wires
+stitch_scan_chains {{clk_core 4 16} {clk_fab 1 20} {clk_adc 1 21} {tck 1 22}}
+global_connect
+global_placement -incremental -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+write_verilog [build_path 3_1_global.v]
+save_stage 3_1_global
+check_constraints
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+set_placement_derates
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+estimate_parasitics -placement
+report_stage_timing 3_place
+report_design_area
+save_stage 3_place
