@@ -247,6 +247,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set net [$start getNet]
   set clocks {}
+  set rising_seen 0
   set last ""
   set length 0
   while {1} {
@@ -265,7 +266,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       break
     }
     dict set on_chain [$next getName] $chain
-    lappend clocks [clock_root [$next findITerm CLK]]
+    lassign [clock_root [$next findITerm CLK]] clock inverted
+    lappend clocks $clock
+    if {$inverted && $rising_seen} {
+      fail "chain $chain has a falling-edge flop [$next getName] behind a rising-edge one"
+    }
+    set rising_seen [expr {$rising_seen || !$inverted}]
     set last $next
     incr length
     set net [[$next findITerm Q] getNet]

@@ -40,13 +40,15 @@ proc swap_scan_flops {} {
   puts "scan: $count flops swapped"
 }
 
-# follows a clock pin back through buffers, inverters and gates to its port
+# follows a clock pin back through buffers, inverters and gates to its port,
+# and counts the inversions on the way
 proc clock_root {iterm} {
   set net [$iterm getNet]
+  set inverted 0
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [list [$bterm getName] $inverted]
       }
     }
     set driver ""
@@ -57,9 +59,12 @@ proc clock_root {iterm} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      return {}
     }
     set inst [$driver getInst]
+    if {[string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
     set next ""
     foreach pin {CLK A} {
       set input [$inst findITerm $pin]
@@ -69,11 +74,11 @@ proc clock_root {iterm} {
       }
     }
     if {$next eq ""} {
-      return ""
+      return {}
     }
     set net [$next getNet]
   }
-  return ""
+  return {}
 }
 
 proc scan_flops {} {
@@ -174,12 +179,19 @@ proc drive_scan_out {port flop} {
   $buffer setPlacementStatus PLACED
 }
 
-# domains: list of {clock_port chain_count first_chain}; chains are split by x
+# domains: list of {clock_port chain_count first_chain}; chains are split by x,
+# and falling-edge flops lead their chain so that each bit moves one stage a cycle
 proc stitch_scan_chains {domains} {
   set block [ord::get_db_block]
   set by_clock [dict create]
+  set falling [dict create]
   foreach inst [scan_flops] {
-    dict lappend by_clock [clock_root [$inst findITerm CLK]] $inst
+    lassign [clock_root [$inst findITerm CLK]] clock inverted
+    if {$inverted} {
+      dict lappend falling $clock $inst
+    } else {
+      dict lappend by_clock $clock $inst
+    }
   }
   foreach domain $domains {
     lassign $domain clock count first
@@ -188,10 +200,18 @@ proc stitch_scan_chains {domains} {
     }
     set flops [lsort -command {apply {{a b} {expr {[lindex [inst_xy $a] 0] - [lindex [inst_xy $b] 0]}}}} [dict get $by_clock $clock]]
     dict unset by_clock $clock
+    set leading {}
+    if {[dict exists $falling $clock]} {
+      set leading [snake_order [dict get $falling $clock] [expr {[[$block getDieArea] dy] / 40}]]
+      dict unset falling $clock
+    }
     set total [llength $flops]
     for {set chain 0} {$chain < $count} {incr chain} {
       set part [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
       set order [snake_order $part [expr {[[$block getDieArea] dy] / 40}]]
+      if {$chain == 0} {
+        set order [concat $leading $order]
+      }
       set last [lindex $order end]
       if {[is_sync_first_stage $last]} {
         set order [linsert [lrange $order 0 end-1] end-1 $last]
@@ -203,13 +223,17 @@ proc stitch_scan_chains {domains} {
         set previous [connect_output [$inst findITerm Q] [$inst getName]_scan_q]
       }
       drive_scan_out "scan_out\[$index\]" [lindex $order end]
-      puts "scan: chain $index on $clock, [llength $order] flops, ends at [[lindex $order end] getName]"
+      puts "scan: chain $index on $clock, [llength $order] flops ([llength [expr {$chain == 0 ? $leading : {}}]] on the falling edge), ends at [[lindex $order end] getName]"
     }
   }
-  if {[dict size $by_clock] > 0} {
-    foreach {clock flops} $by_clock {
+  set left 0
+  foreach groups [list $by_clock $falling] {
+    dict for {clock flops} $groups {
       puts "scan: [llength $flops] flops on '$clock' left out"
+      incr left
     }
+  }
+  if {$left > 0} {
     error "scan: flops on clocks without chains"
   }
 }
