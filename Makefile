@@ -9,8 +9,8 @@ TOP := build/kluang_caf
 SLICE_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# sources from the design description, else every file of the level
-design_files = $(or $(shell test -f designs/$(1).json && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(2))
+# sources from the level's design description, else every file of the level
+design_files = $(or $(shell python3 -c 'import json,sys,os; [print(" ".join(d["files"])) for d in [json.load(open(f)) for f in sys.argv[2:] if os.path.exists(f)] if d["top"] == sys.argv[1]][:1]' $(1) designs/$(1).json design.json),$(2))
 SLICE_RTL := $(call design_files,caf_slice,$(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(call design_files,kluang_caf,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/slice/caf_slice.sv)
 SLICE_SDC := constraints/caf_slice/func.sdc

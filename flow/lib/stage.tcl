@@ -28,8 +28,7 @@ proc report_stage_timing {name} {
   set file [open $report w]
   puts $file $paths
   close $file
-  foreach clock [get_clocks *] {
-    set clock_name [get_name $clock]
+  foreach clock_name [concat [lmap clock [get_clocks *] {get_name $clock}] asynchronous] {
     foreach delay {max min} {
       set worst ""
       set total 0.0
@@ -41,7 +40,11 @@ proc report_stage_timing {name} {
         }
       }
       if {$worst eq ""} {
-        set worst [get_property [lindex [find_timing_paths -path_group $clock_name -path_delay $delay -group_path_count 1] 0] slack]
+        set paths [find_timing_paths -path_group $clock_name -path_delay $delay -group_path_count 1]
+        if {[llength $paths] == 0} {
+          continue
+        }
+        set worst [get_property [lindex $paths 0] slack]
       }
       puts [format "timing %s %s %s: worst %.3f ns, total %.3f ns" $name $clock_name [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total]
     }
