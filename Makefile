@@ -19,7 +19,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .DELETE_ON_ERROR:
 .PHONY: all slice top slice-synth slice-floorplan slice-place slice-views slice-eqcheck \
-        top-synth top-floorplan top-place ci-flow check-floorplan pictures clean-slice clean-top FORCE
+        top-synth top-floorplan top-place ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
 
 all: slice top
 
@@ -115,7 +115,7 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sum
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
-top: top-place
+top: slice-views top-place
 
 # layout pictures
 %.png: %.def flow/lib/picture.tcl
@@ -124,13 +124,19 @@ top: top-place
 pictures: $(SLICE)/3_place.png $(TOP)/3_place.png
 
 # the check must also be seen to fail, on the placed layout with the reference memory flipped
+CHECK_SLICE = LEVEL=caf_slice BUILD_DIR=$(SLICE) MACROS="$(SLICE_MACROS)" $(OPENROAD) scripts/check_floorplan.tcl
 check-floorplan: $(SLICE)/3_place.odb
-	BUILD_DIR=$(SLICE) DEF=$(SLICE)/3_place.def MACROS="$(SLICE_MACROS)" $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_floorplan.log 2>&1 || (cat $(SLICE)/check_floorplan.log; exit 1)
-	@grep -v '^\[INFO' $(SLICE)/check_floorplan.log | tail -8
+	DEF=$(SLICE)/3_place.def $(CHECK_SLICE) > $(SLICE)/check_floorplan.log 2>&1 || (grep -v '^\[INFO' $(SLICE)/check_floorplan.log; exit 1)
+	@grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(SLICE)/check_floorplan.log
 	sed -e '/^ *- u_ref_mem\\\/u_macro RM_/s/) N ;/) FS ;/' $(SLICE)/3_place.def > $(SLICE)/flipped.def
-	@if BUILD_DIR=$(SLICE) DEF=$(SLICE)/flipped.def MACROS="$(SLICE_MACROS)" $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_flipped.log 2>&1; then \
+	@if DEF=$(SLICE)/flipped.def $(CHECK_SLICE) > $(SLICE)/check_flipped.log 2>&1; then \
 	  echo "floorplan check passed a flipped memory"; exit 1; fi
 	@grep '^FAIL' $(SLICE)/check_flipped.log
+
+check-floorplan-top: $(TOP)/3_place.odb
+	LEVEL=kluang_caf BUILD_DIR=$(TOP) DEF=$(TOP)/3_place.def MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef \
+	$(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1 || (grep -v '^\[INFO' $(TOP)/check_floorplan.log; exit 1)
+	@grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(TOP)/check_floorplan.log
 
 # continuous integration: slice flow through placement, equivalence, floorplan targets
 ci-flow: slice-place

@@ -1,20 +1,18 @@
 source [file dirname [info script]]/../flow/lib/kit.tcl
 source [file dirname [info script]]/../flow/lib/scan.tcl
 
-set level caf_slice
-set netlist $::env(BUILD_DIR)/1_synth.v
+set level $::env(LEVEL)
 set def $::env(DEF)
-set chains 4
-set utilization_target 52.0
-set utilization_margin 1.5
 set halo_x 10.0
 set halo_y 5.04
 set tolerance 0.5
 
 read_kit_lefs $::env(MACROS)
+if {$level eq "kluang_caf"} {
+  read_lef $::env(SLICE_LEF)
+}
 read_def $def
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set failures 0
 
 proc fail {message} {
@@ -30,7 +28,179 @@ proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+proc find_instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {/ \\/} $name]]
+  }
+  if {$inst eq "NULL"} {
+    fail "instance $name not found"
+  }
+  return $inst
+}
+
+proc pin_box {bterm} {
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "port [$bterm getName] has no pin"
+    return {}
+  }
+  return [box_um [[lindex $pins 0] getBBox]]
+}
+
+lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+
+# memories and blocks: orientation and edges
+
+proc check_macro {name orient edges {margin 0.5}} {
+  set inst [find_instance $name]
+  if {$inst eq "NULL"} {
+    return
+  }
+  if {[$inst getOrient] ne $orient} {
+    fail "$name is [$inst getOrient], not $orient"
+  }
+  lassign [box_um [$inst getBBox]] left bottom right top
+  foreach edge $edges {
+    set gap [dict get [dict create \
+      north [expr {$::die_top - $top}] south [expr {$bottom - $::die_bottom}] \
+      west [expr {$left - $::die_left}] east [expr {$::die_right - $right}]] $edge]
+    if {$gap < -$::tolerance || $gap > $margin} {
+      fail "$name is not on the $edge edge"
+    }
+  }
+}
+
+# no cell and no row within the halo of a memory
+proc check_keepout {name} {
+  set inst [find_instance $name]
+  if {$inst eq "NULL"} {
+    return
+  }
+  lassign [box_um [$inst getBBox]] left bottom right top
+  set left [expr {$left - $::halo_x + 0.01}]
+  set right [expr {$right + $::halo_x - 0.01}]
+  set bottom [expr {$bottom - $::halo_y + 0.01}]
+  set top [expr {$top + $::halo_y - 0.01}]
+  set intruders 0
+  set boxes {}
+  foreach cell [$::block getInsts] {
+    if {![[$cell getMaster] isBlock]} {
+      lappend boxes [$cell getBBox]
+    }
+  }
+  foreach row [$::block getRows] {
+    lappend boxes [$row getBBox]
+  }
+  foreach box $boxes {
+    lassign [box_um $box] x0 y0 x1 y1
+    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+      incr intruders
+    }
+  }
+  if {$intruders > 0} {
+    fail "$intruders cells or rows inside the keep-out of $name"
+  }
+}
+
+# grid layers, supply pins, and topmetal2 for power alone
+
+proc check_supply_layers {grid_layers pin_layer} {
+  set used {}
+  set wide {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        lappend used $layer
+        if {$layer eq "TopMetal2"} {
+          lappend wide [box_um $wire]
+        }
+      }
+    }
+  }
+  set used [lsort -unique $used]
+  puts "grid layers: $used"
+  foreach layer $used {
+    if {$layer ni $grid_layers} {
+      fail "grid shapes on $layer"
+    }
+  }
+  foreach supply {VDD VSS} {
+    set bterm [$::block findBTerm $supply]
+    if {$bterm eq "NULL"} {
+      fail "no supply pin $supply"
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $pin_layer} {
+          fail "supply pin $supply on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+          fail "signal port [$bterm getName] on TopMetal2"
+        }
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      fail "signal net [$net getName] has special wires"
+    }
+  }
+
+  # topmetal2 lines over 5 um wide keep 5 um from a neighbour beside them for over 50 um
+  set count [llength $wide]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $wide $i] ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $wide $j] bx0 by0 bx1 by1
+      if {min($ay1 - $ay0, $ax1 - $ax0) <= 5.0 && min($by1 - $by0, $bx1 - $bx0) <= 5.0} {
+        continue
+      }
+      set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
+      set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
+      if {($run_x > 50.0 && $gap_y > 0 && $gap_y < 5.0) || ($run_y > 50.0 && $gap_x > 0 && $gap_x < 5.0)} {
+        fail [format "TopMetal2 lines at (%.1f %.1f) and (%.1f %.1f) closer than 5 um" $ax0 $ay0 $bx0 $by0]
+      }
+    }
+  }
+}
+
+proc check_routing_layers {} {
+  set script [file dirname [info script]]/../flow/$::level/place.tcl
+  set file [open $script]
+  set text [read $file]
+  close $file
+  if {![regexp {set_routing_layers -signal (\w+)-(\w+)} $text -> lowest highest] || $highest ne "TopMetal1"} {
+    fail "signal routing does not end on TopMetal1 in $script"
+  }
+}
+
 # scan chains, followed through the buffers and inverter pairs that repair put in
+
 proc chain_nets {net {inverted 0}} {
   set nets [list [list $net $inverted]]
   foreach iterm [$net getITerms] {
@@ -64,246 +234,277 @@ proc chain_loads {net} {
   return $loads
 }
 
-proc find_instance {block name} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {/ \\/} $name]]
-  }
-  return $inst
-}
-
-lassign [box_um $die] die_left die_bottom die_right die_top
-
-# utilization of the synthesized netlist in the outline
-set area 0.0
-set file [open $netlist]
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S} $line -> cell]} {
-    set master [[ord::get_db] findMaster $cell]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-}
-close $file
-set utilization [expr {100.0 * $area / (($die_right - $die_left) * ($die_top - $die_bottom))}]
-puts [format "utilization %.2f%% of %.2f x %.2f um" $utilization [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
-if {abs($utilization - $utilization_target) > $utilization_margin} {
-  fail [format "utilization %.2f%% is not %.1f%% +- %.1f" $utilization $utilization_target $utilization_margin]
-}
-
-# memories: reference north-west in R0, rover on the south edge in MX
-set ref_mem [find_instance $block u_ref_mem/u_macro]
-set rover_mem [find_instance $block u_rover_mem/u_macro]
-if {$ref_mem eq "NULL" || $rover_mem eq "NULL"} {
-  fail "memories u_ref_mem/u_macro and u_rover_mem/u_macro not found"
-} else {
-  lassign [box_um [$ref_mem getBBox]] ref_left ref_bottom ref_right ref_top
-  lassign [box_um [$rover_mem getBBox]] rover_left rover_bottom rover_right rover_top
-  if {[$ref_mem getOrient] ne "R0"} {
-    fail "u_ref_mem is [$ref_mem getOrient], not R0"
-  }
-  if {abs($ref_top - $die_top) > $tolerance || abs($ref_left - $die_left) > $tolerance} {
-    fail "u_ref_mem is not at the north-west corner"
-  }
-  if {[$rover_mem getOrient] ne "MX"} {
-    fail "u_rover_mem is [$rover_mem getOrient], not MX"
-  }
-  if {abs($rover_bottom - $die_bottom) > $tolerance} {
-    fail "u_rover_mem is not on the south edge"
-  }
-}
-
-# keep-outs around the memories
-foreach macro [list $ref_mem $rover_mem] {
-  if {$macro eq "NULL"} {
-    continue
-  }
-  lassign [box_um [$macro getBBox]] left bottom right top
-  set left [expr {$left - $halo_x}]
-  set right [expr {$right + $halo_x}]
-  set bottom [expr {$bottom - $halo_y}]
-  set top [expr {$top + $halo_y}]
-  set intruders 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+# chains: list of {index clock}; every scan flop of the level must be on one
+proc check_chains {chains} {
+  set on_chain [dict create]
+  foreach item $chains {
+    lassign $item chain expected
+    set start [$::block findBTerm "scan_in\[$chain\]"]
+    set finish [$::block findBTerm "scan_out\[$chain\]"]
+    if {$start eq "NULL" || $finish eq "NULL"} {
+      fail "chain $chain has no ports"
       continue
     }
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    if {$x0 < $right - 0.01 && $x1 > $left + 0.01 && $y0 < $top - 0.01 && $y1 > $bottom + 0.01} {
-      incr intruders
-    }
-  }
-  foreach row [$block getRows] {
-    lassign [box_um [$row getBBox]] x0 y0 x1 y1
-    if {$x0 < $right - 0.01 && $x1 > $left + 0.01 && $y0 < $top - 0.01 && $y1 > $bottom + 0.01} {
-      incr intruders
-    }
-  }
-  if {$intruders > 0} {
-    fail "$intruders cells or rows inside the keep-out of [$macro getName]"
-  }
-}
-
-# pin sides
-set west_heights [dict create]
-set east_heights [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins [$bterm getBPins]
-  if {[llength $pins] == 0} {
-    fail "port $name has no pin"
-    continue
-  }
-  lassign [box_um [[lindex $pins 0] getBBox]] x0 y0 x1 y1
-  if {[string match ch_in_* $name]} {
-    if {$x0 > $die_left + $tolerance} {
-      fail "port $name is not on the west edge"
-    }
-    dict set west_heights [string range $name 6 end] [expr {($y0 + $y1) / 2}]
-  } elseif {[string match ch_out_* $name]} {
-    if {$x1 < $die_right - $tolerance} {
-      fail "port $name is not on the east edge"
-    }
-    dict set east_heights [string range $name 7 end] [expr {($y0 + $y1) / 2}]
-  } else {
-    if {$y1 < $die_top - $tolerance} {
-      fail "port $name is not on the north edge"
-    } elseif {$ref_mem ne "NULL" && $x0 < $ref_right} {
-      fail "port $name lies over u_ref_mem, west of the port column"
-    }
-  }
-}
-dict for {suffix y} $west_heights {
-  if {![dict exists $east_heights $suffix] || abs([dict get $east_heights $suffix] - $y) > 0.01} {
-    fail "ch_in_$suffix and ch_out_$suffix are not at the same height"
-  }
-  if {$ref_mem ne "NULL" && ($y > $ref_bottom || $y < $rover_top)} {
-    fail "ch_in_$suffix is not between the memories"
-  }
-}
-
-# supply pins and layers of the grid
-set grid_layers {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia]} {
-        lappend grid_layers [[$wire getTechLayer] getName]
+    set net [$start getNet]
+    set clocks {}
+    set rising_seen 0
+    set last ""
+    set length 0
+    while {1} {
+      set next ""
+      foreach iterm [chain_loads $net] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next [$iterm getInst]
+          break
+        }
       }
-    }
-  }
-}
-set grid_layers [lsort -unique $grid_layers]
-puts "grid layers: $grid_layers"
-foreach layer $grid_layers {
-  if {$layer ni {Metal1 Metal5 TopMetal1}} {
-    fail "grid shapes on $layer"
-  }
-}
-foreach supply {VDD VSS} {
-  set bterm [$block findBTerm $supply]
-  if {$bterm eq "NULL"} {
-    fail "no supply pin $supply"
-    continue
-  }
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-        fail "supply pin $supply on [[$box getTechLayer] getName]"
+      if {$next eq ""} {
+        break
       }
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
-        fail "port [$bterm getName] on TopMetal2"
+      if {[dict exists $on_chain [$next getName]]} {
+        fail "chain $chain runs into [$next getName] twice"
+        break
       }
-    }
-  }
-}
-set place_script [file dirname [info script]]/../flow/$level/place.tcl
-set file [open $place_script]
-set text [read $file]
-close $file
-if {![regexp {set_routing_layers -signal (\w+)-(\w+)} $text -> lowest highest] || $highest ne "TopMetal1"} {
-  fail "signal routing does not end on TopMetal1 in $place_script"
-}
-
-# scan chains
-set on_chain [dict create]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set start [$block findBTerm "scan_in\[$chain\]"]
-  set finish [$block findBTerm "scan_out\[$chain\]"]
-  if {$start eq "NULL" || $finish eq "NULL"} {
-    fail "chain $chain has no ports"
-    continue
-  }
-  set net [$start getNet]
-  set clocks {}
-  set rising_seen 0
-  set last ""
-  set length 0
-  while {1} {
-    set next ""
-    foreach iterm [chain_loads $net] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
+      dict set on_chain [$next getName] $chain
+      lassign [clock_root [$next findITerm CLK]] clock inverted
+      lappend clocks $clock
+      if {$inverted && $rising_seen} {
+        fail "chain $chain has a falling-edge flop [$next getName] behind a rising-edge one"
+      }
+      set rising_seen [expr {$rising_seen || !$inverted}]
+      set last $next
+      incr length
+      set net [[$next findITerm Q] getNet]
+      if {$net eq "NULL"} {
         break
       }
     }
-    if {$next eq ""} {
-      break
+    set clocks [lsort -unique $clocks]
+    puts "chain $chain: $length flops on $clocks"
+    if {$length == 0} {
+      fail "chain $chain is empty"
+      continue
     }
-    if {[dict exists $on_chain [$next getName]]} {
-      fail "chain $chain runs into [$next getName] twice"
-      break
+    if {$clocks ne [list $expected]} {
+      fail "chain $chain runs on $clocks, not $expected alone"
     }
-    dict set on_chain [$next getName] $chain
-    lassign [clock_root [$next findITerm CLK]] clock inverted
-    lappend clocks $clock
-    if {$inverted && $rising_seen} {
-      fail "chain $chain has a falling-edge flop [$next getName] behind a rising-edge one"
+    if {[is_sync_first_stage $last]} {
+      fail "chain $chain ends on the synchronizer stage [$last getName]"
     }
-    set rising_seen [expr {$rising_seen || !$inverted}]
-    set last $next
-    incr length
-    set net [[$next findITerm Q] getNet]
-    if {$net eq "NULL"} {
-      break
+    if {[list [$finish getNet] 0] ni [chain_nets [[$last findITerm Q] getNet]]} {
+      fail "chain $chain does not reach scan_out\[$chain\]"
     }
   }
-  set clocks [lsort -unique $clocks]
-  puts "chain $chain: $length flops on $clocks"
-  if {$length == 0} {
-    fail "chain $chain is empty"
-    continue
+  set unchained 0
+  foreach inst [scan_flops] {
+    if {![dict exists $on_chain [$inst getName]]} {
+      incr unchained
+    }
   }
-  if {[llength $clocks] != 1} {
-    fail "chain $chain spans clocks $clocks"
-  }
-  if {[is_sync_first_stage $last]} {
-    fail "chain $chain ends on the synchronizer stage [$last getName]"
-  }
-  set reaches [expr {[list [$finish getNet] 0] in [chain_nets [[$last findITerm Q] getNet]]}]
-  if {!$reaches} {
-    fail "chain $chain does not reach scan_out\[$chain\]"
+  if {$unchained > 0} {
+    fail "$unchained scan flops are on no chain"
   }
 }
-set unchained 0
-foreach inst [scan_flops] {
-  if {![dict exists $on_chain [$inst getName]]} {
-    incr unchained
+
+# slice: outline at 52% of the synthesized area, memories, pin sides
+
+proc check_slice {} {
+  set netlist $::env(BUILD_DIR)/1_synth.v
+  set area 0.0
+  set file [open $netlist]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S} $line -> cell]} {
+      set master [[ord::get_db] findMaster $cell]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
   }
+  close $file
+  set utilization [expr {100.0 * $area / ($::die_width * $::die_height)}]
+  puts [format "utilization %.2f%% of %.2f x %.2f um" $utilization $::die_width $::die_height]
+  if {abs($utilization - 52.0) > 1.5} {
+    fail [format "utilization %.2f%% is not 52%% +- 1.5" $utilization]
+  }
+
+  check_macro u_ref_mem/u_macro R0 {north west}
+  check_macro u_rover_mem/u_macro MX {south}
+  check_keepout u_ref_mem/u_macro
+  check_keepout u_rover_mem/u_macro
+  set ref_mem [find_instance u_ref_mem/u_macro]
+  set rover_mem [find_instance u_rover_mem/u_macro]
+  if {$ref_mem eq "NULL" || $rover_mem eq "NULL"} {
+    return
+  }
+  lassign [box_um [$ref_mem getBBox]] ref_left ref_bottom ref_right ref_top
+  lassign [box_um [$rover_mem getBBox]] rover_left rover_bottom rover_right rover_top
+
+  # channel bus west and east at equal heights between the memories, the rest north of the column
+  set west [dict create]
+  set east [dict create]
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [pin_box $bterm] x0 y0 x1 y1
+    if {$x0 eq ""} {
+      continue
+    }
+    if {[string match ch_in_* $name]} {
+      if {$x0 > $::die_left + $::tolerance} {
+        fail "port $name is not on the west edge"
+      }
+      dict set west [string range $name 6 end] [expr {($y0 + $y1) / 2}]
+    } elseif {[string match ch_out_* $name]} {
+      if {$x1 < $::die_right - $::tolerance} {
+        fail "port $name is not on the east edge"
+      }
+      dict set east [string range $name 7 end] [expr {($y0 + $y1) / 2}]
+    } elseif {$y1 < $::die_top - $::tolerance} {
+      fail "port $name is not on the north edge"
+    } elseif {$x0 < $ref_right} {
+      fail "port $name lies over u_ref_mem, west of the port column"
+    }
+  }
+  dict for {suffix y} $west {
+    if {![dict exists $east $suffix] || abs([dict get $east $suffix] - $y) > 0.01} {
+      fail "ch_in_$suffix and ch_out_$suffix are not at the same height"
+    }
+    if {$y > $ref_bottom || $y < $rover_top} {
+      fail "ch_in_$suffix is not between the memories"
+    }
+  }
+
+  check_supply_layers {Metal1 Metal5 TopMetal1} TopMetal1
+  check_routing_layers
+  check_chains {{0 clk_core} {1 clk_core} {2 clk_core} {3 clk_core}}
 }
-if {$unchained > 0} {
-  fail "$unchained scan flops are on no chain"
+
+# top: slices in a row along the south, memories along the north, pins, taps
+
+proc check_top {} {
+  set slices {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "caf_slice"} {
+      lappend slices $inst
+    }
+  }
+  set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+  if {[llength $slices] != 4} {
+    fail "[llength $slices] slices, not 4"
+  }
+  set previous ""
+  set index 0
+  foreach inst $slices {
+    if {[$inst getName] ne "u_slice$index"} {
+      fail "[$inst getName] is slice $index from the west"
+    }
+    check_macro [$inst getName] R0 {south} 25.0
+    if {$previous ne ""} {
+      set channel [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
+      if {$channel > 25.0 || $channel < 0} {
+        fail [format "channel of %.2f um west of %s" $channel [$inst getName]]
+      }
+    }
+    set previous $inst
+    incr index
+  }
+
+  check_macro u_fir_hist/u_macro R0 {north}
+  check_macro u_map0/u_macro R0 {north}
+  check_macro u_map1/u_macro R0 {north}
+  foreach name {u_fir_hist/u_macro u_map0/u_macro u_map1/u_macro} {
+    check_keepout $name
+  }
+  set spans {}
+  foreach name {u_fir_hist/u_macro u_map0/u_macro u_map1/u_macro} {
+    set inst [find_instance $name]
+    if {$inst ne "NULL"} {
+      lassign [box_um [$inst getBBox]] left bottom right top
+      lappend spans [list $left $right]
+    }
+  }
+  if {[llength $spans] == 3} {
+    lassign $spans fir map0 map1
+    set gap [expr {[lindex $map1 0] - [lindex $map0 1]}]
+    set centre [expr {([lindex $map1 0] + [lindex $map0 1]) / 2}]
+    puts [format "map gap %.2f um, centred at %.2f of %.2f" $gap $centre [expr {$::die_width / 2}]]
+    if {abs($gap - 390.0) > 20.0 || abs($centre - $::die_width / 2) > 10.0} {
+      fail "the map memories do not leave 390 um at the centre"
+    }
+    if {[lindex $fir 1] > [lindex $map0 0]} {
+      fail "u_fir_hist is not west of the maps"
+    }
+  }
+
+  # adc pins west, clk_core at the centre, all else north outside the memories
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [pin_box $bterm] x0 y0 x1 y1
+    if {$x0 eq ""} {
+      continue
+    }
+    if {[string match adc_* $name] || $name in {clk_adc rst_adc_n}} {
+      if {$x0 > $::die_left + $::tolerance} {
+        fail "port $name is not on the west edge"
+      }
+      continue
+    }
+    if {$y1 < $::die_top - $::tolerance} {
+      fail "port $name is not on the north edge"
+      continue
+    }
+    foreach span $spans {
+      if {$x1 > [lindex $span 0] && $x0 < [lindex $span 1]} {
+        fail "port $name lies over a memory"
+      }
+    }
+    if {$name eq "clk_core" && abs(($x0 + $x1) / 2 - $::die_width / 2) > 20.0} {
+      fail "clk_core is not at the centre of the north edge"
+    }
+  }
+
+  # five taps a net, alternating along the north and south edges
+  set taps {}
+  foreach supply {VDD VSS} {
+    set bterm [$::block findBTerm $supply]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      lassign [box_um [$pin getBBox]] x0 y0 x1 y1
+      set edge [expr {$y1 > $::die_height / 2 ? "north" : "south"}]
+      lappend taps [list $edge [expr {($x0 + $x1) / 2}] $supply]
+    }
+  }
+  foreach supply {VDD VSS} {
+    set count [llength [lsearch -all -index 2 $taps $supply]]
+    if {$count != 5} {
+      fail "$count taps of $supply, not 5"
+    }
+  }
+  foreach edge {north south} {
+    set row [lsort -real -index 1 [lsearch -all -inline -index 0 $taps $edge]]
+    set nets [lmap tap $row {lindex $tap 2}]
+    puts "taps $edge: $nets"
+    for {set i 1} {$i < [llength $nets]} {incr i} {
+      if {[lindex $nets $i] eq [lindex $nets $i-1]} {
+        fail "taps on the $edge edge do not alternate"
+      }
+    }
+  }
+
+  check_supply_layers {Metal1 Metal5 TopMetal1 TopMetal2} TopMetal2
+  check_routing_layers
+  check_chains {{16 clk_core} {17 clk_core} {18 clk_core} {19 clk_core} {20 clk_fab} {21 clk_adc} {22 tck}}
+}
+
+if {$level eq "caf_slice"} {
+  check_slice
+} else {
+  check_top
 }
 
 if {$failures > 0} {

@@ -212,10 +212,8 @@ proc stitch_scan_chains {domains} {
       if {$chain == 0} {
         set order [concat $leading $order]
       }
-      set last [lindex $order end]
-      if {[is_sync_first_stage $last]} {
-        set order [linsert [lrange $order 0 end-1] end-1 $last]
-      }
+      for {set tail [expr {[llength $order] - 1}]} {$tail > 0 && [is_sync_first_stage [lindex $order $tail]]} {incr tail -1} {}
+      set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
       set index [expr {$first + $chain}]
       set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
       foreach inst $order {
