@@ -32,10 +32,12 @@ set halo_y 5.04
 set column_width 110.0
 
 set width [expr {ceil(($sram_width + $halo_x + $column_width) / $site_width) * $site_width}]
-set height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row_height) * $row_height}]
-# rails stop short of the west and east edges, where they would become supply pins
-set rail_inset 1.44
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $rail_inset 0 [expr {$width - $rail_inset}] $height] -site CoreSite
+# rails stop short of the die edges, where they would become supply pins or stick out
+set rail_inset_x 1.44
+set rail_inset_y 0.42
+set height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row_height) * $row_height + 2 * $rail_inset_y}]
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $rail_inset_x $rail_inset_y [expr {$width - $rail_inset_x}] [expr {$height - $rail_inset_y}]] -site CoreSite
 kit_tracks
 puts [format "outline: cells %.0f um2, macros %.0f um2, target %.1f%%, die %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area [expr {$utilization * 100}] $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]

@@ -32,3 +32,9 @@ estimate_parasitics -placement
 report_stage_timing 3_place
 report_design_area
 save_stage 3_place
+
+# routability at placement; the routes are not kept
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_report_file [build_path 3_place.congestion.rpt]

@@ -20,14 +20,32 @@ set row_height 3.78
 set width 3760.32
 set channel 20.16
 set south_margin 20.16
-set strip_height 350.0
+
+# the strip holds the top's cells at 55% density after some 15% of repair buffers,
+# and no less than 350 um
+set cell_area 0.0
+set memory_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_width [ord::dbu_to_microns [$master getWidth]]
+  set master_height [ord::dbu_to_microns [$master getHeight]]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $master_width * $master_height}]
+  } elseif {[$master getName] ne "caf_slice"} {
+    set memory_area [expr {$memory_area + ($master_width + 20.0) * ($master_height + 5.04)}]
+  }
+}
+set strip_height [expr {max(350.0, ($cell_area * 1.15 / 0.55 + $memory_area) / $width)}]
 set west_margin [expr {($width - [llength $slices] * $slice_width - ([llength $slices] - 1) * $channel) / 2}]
-set height [expr {ceil(($south_margin + $slice_height + $strip_height) / $row_height) * $row_height}]
-set rail_inset 1.44
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $rail_inset 0 [expr {$width - $rail_inset}] $height] -site CoreSite
+# rails stop short of the die edges, where they would become supply pins or stick out
+set rail_inset_x 1.44
+set rail_inset_y 0.42
+set height [expr {ceil(($south_margin + $slice_height + $strip_height) / $row_height) * $row_height + 2 * $rail_inset_y}]
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $rail_inset_x $rail_inset_y [expr {$width - $rail_inset_x}] [expr {$height - $rail_inset_y}]] -site CoreSite
 kit_tracks
-puts [format "outline: die %.2f x %.2f um, slices %.2f x %.2f um, channels %.2f um, west margin %.2f um" \
-  $width $height $slice_width $slice_height $channel $west_margin]
+puts [format "outline: cells %.0f um2, memories with halos %.0f um2, strip %.2f um, die %.2f x %.2f um, slices %.2f x %.2f um, channels %.2f um, west margin %.2f um" \
+  $cell_area $memory_area $strip_height $width $height $slice_width $slice_height $channel $west_margin]
 
 proc fix_macro {inst x y orient} {
   $inst setOrient $orient
@@ -58,6 +76,10 @@ set halo_x 10.0
 set halo_y 5.04
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# no logic below the strip, where its wires could only run through the margins
+set strip_bottom [expr {$south_margin + $slice_height}]
+odb::dbBlockage_create $block 0 0 [ord::microns_to_dbu $width] [ord::microns_to_dbu $strip_bottom]
+
 set_routing_layers -signal Metal2-TopMetal1
 
 # pins: adc on the west edge over slice 0, the rest on the north edge outside the memories
@@ -68,7 +90,6 @@ proc macro_span {inst} {
 lassign [macro_span $fir_hist] fir_left fir_right
 lassign [macro_span $map0] map0_left map0_right
 lassign [macro_span $map1] map1_left map1_right
-set strip_bottom [expr {$south_margin + $slice_height}]
 
 place_pin -pin_name clk_core -layer Metal4 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer Metal4 -location [list [expr {$width / 2 + 4.8}] $height] -force_to_die_boundary
