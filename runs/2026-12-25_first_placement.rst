@@ -27,6 +27,31 @@ placed area, utilization    469,756 um2, 58%
 The outline is 140 um lower than the 1,050 um of the plan, because the
 slice's cells take about 15 um2 each, not 18.
 
+Power grid
+----------
+
+The slice grid has Metal1 rails, TopMetal1 straps of 3.0 um at a 75.6 um
+pitch as its supply pins, and Metal5 straps of 2.2 um at a 25.2 um pitch over
+each memory, joined to the memories' Metal4 pins. The top adds TopMetal2
+straps of 6.0 um, 10 um apart within a pair and 60.48 um in pitch, over the
+whole die. The strap widths were set against the electromigration limit, 35%
+of the technology LEF's DC density at 1.25 times the current:
+
+==============================  ===============  ==================  ===========
+wire                            limit            current             margin
+==============================  ===============  ==================  ===========
+Metal5 strap, 2.2 um            1.54 mA          0.1 mA a segment    15 times
+TopMetal1 strap, 3.0 um         15.8 mA          1.8 mA a strap      9 times
+TopMetal2 strap, 6.0 um         33.6 mA          22 mA a tap         1.5 times
+==============================  ===============  ==================  ===========
+
+The currents assume 8.7 mW for a memory at 120 MHz (its datasheet's
+72.56 uW/MHz), 20 mW a slice and 105 mW for the chip, all at 1.2 V and
+times 1.25. Each memory is crossed by four Metal5 straps a net, each fed by
+ten TopMetal1 straps, and each of the five taps a net feeds one TopMetal2
+strap. These are estimates from the plan's power figures; the grid has not
+been analysed for drop or current yet.
+
 Findings
 --------
 
