@@ -35,6 +35,13 @@ lib = { slow = "build/caf_slice/views/caf_slice_slow.lib", typical = "build/caf_
 
 # asynchronous resets
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_slice*.rst_core_n"]
+modes = ["func", "bist"]
+reason = "each slice releases rst_core_n through its own reset synchronizer, checked in the slice's sign-off"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n", "rst_adc_n", "trst_n"]
 modes = ["func", "bist"]
@@ -86,6 +93,18 @@ reason = "response, held from the acknowledge toggle until the next request"
 scheme = "qualified"
 from = ["u_jtag_tap*update_start", "u_jtag_tap*update_select", "u_jtag_tap*update_sig_sel"]
 reason = "MBIST register fields, held from the update toggle until the next Update-DR"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "bist"]
+reason = "the slice chains take scan_in only with scan_en high, which only the shift mode has"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave serves every beat alone and ignores protection and locking, and htrans[1] alone tells a transfer from IDLE or BUSY"
 
 [[inserted]]
 hold = { scan_en = 0 }
