@@ -30,7 +30,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "caf_slice"
 lef = "build/caf_slice/views/caf_slice.lef"
-gds = "build/caf_slice/views/caf_slice.gds"
+gds = "build/caf_slice/final.gds"
 lib = { slow = "build/caf_slice/views/caf_slice_slow.lib", typical = "build/caf_slice/views/caf_slice_typ.lib", fast = "build/caf_slice/views/caf_slice_fast.lib" }
 
 # asynchronous resets
