@@ -26,7 +26,12 @@ for lib in $libs; do
   lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 
-gatesyn ref --top "$top" $lib_args --remove-port scan_out -o "$work/in/ref.v" \
+box_args=""
+for box in $EQ_BLACKBOXES; do
+  box_args="$box_args --blackbox $box"
+done
+
+gatesyn ref --top "$top" $lib_args $box_args --remove-port scan_out -o "$work/in/ref.v" \
   --findings "$work/in/ref.findings" "$@"
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
@@ -62,6 +67,11 @@ JOB
 write_job functional "scan_en: 0, test_mode: 0"
 write_job test_mode "scan_en: 0"
 echo "control_rule: off" >> "$work/test_mode.yaml"
+
+# the rule needs one clock; with several, crossings and pulses go unchecked here
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+  echo "control_rule: off" >> "$work/functional.yaml"
+fi
 
 cd "$work"
 eqcheck --config functional.yaml
