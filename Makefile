@@ -19,7 +19,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .DELETE_ON_ERROR:
 .PHONY: all slice top slice-synth slice-floorplan slice-place slice-views slice-eqcheck \
-        top-synth top-floorplan top-place ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
+        top-synth top-floorplan top-place top-eqcheck ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
 
 all: slice top
 
@@ -111,6 +111,13 @@ $(TOP)/3_place.sum: FORCE $(TOP)/2_floorplan.odb
 $(TOP)/3_place.odb: $(TOP)/3_place.sum
 	$(PNR_ENV) $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/place.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; exit 1)
 	@grep '^timing ' $(@D)/3_place.log
+
+# top equivalence, with the slices compared at their pins
+$(TOP)/3_1_global.equivalence.v: $(TOP)/3_place.odb flow/lib/equivalence_netlist.tcl
+	BUILD_DIR=$(TOP) STAGE=3_1_global MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef $(PNR) flow/lib/equivalence_netlist.tcl > $(TOP)/equivalence_netlist.log 2>&1
+
+top-eqcheck: $(TOP)/3_1_global.equivalence.v
+	EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
