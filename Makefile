@@ -18,8 +18,8 @@ TOP_SDC := constraints/kluang_caf/func.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .DELETE_ON_ERROR:
-.PHONY: all slice top slice-synth slice-floorplan slice-place slice-views slice-eqcheck \
-        top-synth top-floorplan top-place top-eqcheck ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
+.PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-eco slice-views slice-eqcheck \
+        top-synth top-floorplan top-place top-clock top-eco top-eqcheck ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
 
 all: slice top
 
@@ -61,8 +61,16 @@ $(SLICE)/3_place.odb: $(SLICE)/3_place.sum
 	$(PNR_ENV) SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/place.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; exit 1)
 	@grep '^timing ' $(@D)/3_place.log
 
+# slice clock tree and hold repair
+$(SLICE)/4_clock.sum: FORCE $(SLICE)/3_place.odb
+	$(call content_sum,$(SLICE)/3_place.def $(FLOW_LIB) flow/caf_slice/setup.tcl flow/caf_slice/clock.tcl $(wildcard constraints/caf_slice/*.sdc) tools/tools.mk)
+
+$(SLICE)/4_clock.odb: $(SLICE)/4_clock.sum
+	$(PNR_ENV) SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/clock.tcl > $(@D)/4_clock.log 2>&1 || (tail -20 $(@D)/4_clock.log; exit 1)
+	@grep '^timing \|^clock:' $(@D)/4_clock.log
+
 # slice views for the top, one corner a session
-$(SLICE)/views/caf_slice_%.lib: $(SLICE)/3_place.odb flow/caf_slice/views.tcl $(FLOW_LIB)
+$(SLICE)/views/caf_slice_%.lib: $(SLICE)/4_clock.odb flow/caf_slice/views.tcl $(FLOW_LIB)
 	@mkdir -p $(@D)
 	BUILD_DIR=$(SLICE) THREADS=$(THREADS) CORNER=$* SDC=$(SLICE_SDC) SDC_VIEWS=1 $(PNR) flow/caf_slice/views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
 
@@ -76,6 +84,14 @@ slice-eqcheck: $(SLICE)/3_1_global.equivalence.v
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
+slice-clock: $(SLICE)/4_clock.odb
+
+# an ECO on the slice: make slice-eco ECO_PATCH=eco/NAME.tcl [ECO_FROM=4_clock]
+ECO_FROM ?= 4_clock
+slice-eco: $(SLICE)/$(ECO_FROM).odb
+	$(if $(ECO_PATCH),,$(error ECO_PATCH names no patch))
+	BUILD_DIR=$(SLICE) THREADS=$(THREADS) CORNER=$(CORNER) SDC=$(SLICE_SDC) ECO_FROM=$(ECO_FROM) ECO_PATCH=$(ECO_PATCH) \
+	$(PNR) flow/caf_slice/eco.tcl > $(SLICE)/5_eco.log 2>&1 || (tail -20 $(SLICE)/5_eco.log; exit 1)
 $(SLICE)/views/caf_slice.lef: $(SLICE)/views/caf_slice_slow.lib
 
 slice-views: $(SLICE)/views/caf_slice.lef $(SLICE)/views/caf_slice_slow.lib $(SLICE)/views/caf_slice_fast.lib $(SLICE)/views/caf_slice_typ.lib
@@ -119,9 +135,23 @@ $(TOP)/3_1_global.equivalence.v: $(TOP)/3_place.odb flow/lib/equivalence_netlist
 top-eqcheck: $(TOP)/3_1_global.equivalence.v
 	EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
 
+# top clock trees and hold repair
+$(TOP)/4_clock.sum: FORCE $(TOP)/3_place.odb
+	$(call content_sum,$(TOP)/3_place.def $(SLICE)/views/caf_slice_slow.lib $(FLOW_LIB) flow/kluang_caf/setup.tcl flow/kluang_caf/clock.tcl $(wildcard constraints/kluang_caf/*.sdc) tools/tools.mk)
+
+$(TOP)/4_clock.odb: $(TOP)/4_clock.sum
+	$(PNR_ENV) $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/clock.tcl > $(@D)/4_clock.log 2>&1 || (tail -20 $(@D)/4_clock.log; exit 1)
+	@grep '^timing \|^clock:' $(@D)/4_clock.log
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-clock: $(TOP)/4_clock.odb
+
+top-eco: $(TOP)/$(ECO_FROM).odb
+	$(if $(ECO_PATCH),,$(error ECO_PATCH names no patch))
+	BUILD_DIR=$(TOP) THREADS=$(THREADS) CORNER=$(CORNER) $(TOP_ENV) SDC=$(TOP_SDC) ECO_FROM=$(ECO_FROM) ECO_PATCH=$(ECO_PATCH) \
+	$(PNR) flow/kluang_caf/eco.tcl > $(TOP)/5_eco.log 2>&1 || (tail -20 $(TOP)/5_eco.log; exit 1)
 top: slice-views top-place
 
 # layout pictures

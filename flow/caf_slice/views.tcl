@@ -1,6 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage 3_place
+# views come from the slice with its clock tree, so that the top sees its latency and
+# a clock pin of one buffer, not of every register
+load_stage 4_clock
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
 kit_wire_rc
 estimate_parasitics -placement
