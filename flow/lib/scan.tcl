@@ -6,7 +6,7 @@ array set ::scan_twin {
 }
 
 # first stages of the synchronizer wrappers, which must not end a chain
-set ::sync_first_stage {*u_sync*stage1* *stage1*}
+set ::sync_first_stage {/stage1(\$|$)}
 
 proc scan_enable_net {} {
   set block [ord::get_db_block]
@@ -92,12 +92,7 @@ proc scan_flops {} {
 }
 
 proc is_sync_first_stage {inst} {
-  foreach pattern $::sync_first_stage {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
+  return [regexp $::sync_first_stage [$inst getName]]
 }
 
 proc inst_xy {inst} {
