@@ -6,6 +6,6 @@ set_input_delay {*}$core_arrival -max $host_budget $host_inputs
 set_input_delay {*}$core_arrival -min 0.0 $host_inputs
 
 # status, results and bist results
-set host_outputs [get_ports {sts_* res_valid res_lane* res_i* res_q* bist_done bist_fail* bist_sig[*]}]
+set host_outputs [get_ports {sts_* res_valid res_lane* res_i* res_q* bist_done bist_fail* bist_sig}]
 set_output_delay {*}$core_arrival -max $host_budget $host_outputs
 set_output_delay {*}$core_arrival -min 0.0 $host_outputs
