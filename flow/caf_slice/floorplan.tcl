@@ -22,11 +22,13 @@ swap_scan_flops
 read_constraints $::env(SDC)
 kit_dont_use
 
+set ref_mem [$block findInst u_ref_mem/u_macro]
+set rover_mem [$block findInst u_rover_mem/u_macro]
+lassign [master_size $ref_mem] sram_width sram_height
+
 set site_width 0.48
 set row_height 3.78
 set utilization 0.52
-set sram_width 784.48
-set sram_height 118.78
 set halo_x 10.0
 set halo_y 5.04
 set column_width 110.0
@@ -43,13 +45,6 @@ puts [format "outline: cells %.0f um2, macros %.0f um2, target %.1f%%, die %.2f 
   $cell_area $macro_area [expr {$utilization * 100}] $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # memories
-set ref_mem [$block findInst u_ref_mem/u_macro]
-set rover_mem [$block findInst u_rover_mem/u_macro]
-proc fix_macro {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-}
 fix_macro $ref_mem 0 [expr {$height - $sram_height}] R0
 fix_macro $rover_mem 0 0 MX
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
@@ -73,6 +68,5 @@ set column_left [expr {$sram_width + $halo_x}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$column_left + 2.0}] [expr {$width - 2.0}]] \
   -pin_names [lmap port [get_ports -filter "name !~ ch_*"] {get_name $port}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
-
 
 save_stage 2_1_floorplan

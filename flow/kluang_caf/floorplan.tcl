@@ -10,9 +10,7 @@ kit_dont_use
 
 set block [ord::get_db_block]
 set slices [lsort [lmap inst [get_cells -filter "ref_name == caf_slice"] {get_full_name $inst}]]
-set slice_master [[ord::get_db] findMaster caf_slice]
-set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
-set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+lassign [master_size [$block findInst [lindex $slices 0]]] slice_width slice_height
 
 # slices in a row along the south, the shared strip above them
 set site_width 0.48
@@ -47,11 +45,6 @@ kit_tracks
 puts [format "outline: cells %.0f um2, memories with halos %.0f um2, strip %.2f um, die %.2f x %.2f um, slices %.2f x %.2f um, channels %.2f um, west margin %.2f um" \
   $cell_area $memory_area $strip_height $width $height $slice_width $slice_height $channel $west_margin]
 
-proc fix_macro {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-}
 
 set index 0
 foreach name $slices {
@@ -62,12 +55,11 @@ foreach name $slices {
 
 # memories on the north edge, pin rows facing south; the map pair leaves the centre free
 set map_gap 390.0
-set map_width 685.49
-set map_height 219.77
-set fir_height 118.78
 set fir_hist [$block findInst u_fir_hist/u_macro]
 set map0 [$block findInst u_map0/u_macro]
 set map1 [$block findInst u_map1/u_macro]
+lassign [master_size $map0] map_width map_height
+set fir_height [lindex [master_size $fir_hist] 1]
 fix_macro $fir_hist $west_margin [expr {$height - $fir_height}] R0
 fix_macro $map0 [expr {round(($width / 2 - $map_gap / 2 - $map_width) / $site_width) * $site_width}] [expr {$height - $map_height}] R0
 fix_macro $map1 [expr {round(($width / 2 + $map_gap / 2) / $site_width) * $site_width}] [expr {$height - $map_height}] R0
@@ -104,6 +96,5 @@ set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map0_right + $halo
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map1_right + $halo_x}] [expr {$width - 10}]] \
   -pin_names [port_names {clk_fab rst_fab_n ahb_* irq}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
-
 
 save_stage 2_1_floorplan

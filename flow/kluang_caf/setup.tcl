@@ -2,6 +2,7 @@ source [file dirname [info script]]/../lib/kit.tcl
 source [file dirname [info script]]/../lib/stage.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 source [file dirname [info script]]/../lib/checks.tcl
+source [file dirname [info script]]/../lib/floorplan.tcl
 
 set design kluang_caf
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
