@@ -45,7 +45,6 @@ kit_tracks
 puts [format "outline: cells %.0f um2, memories with halos %.0f um2, strip %.2f um, die %.2f x %.2f um, slices %.2f x %.2f um, channels %.2f um, west margin %.2f um" \
   $cell_area $memory_area $strip_height $width $height $slice_width $slice_height $channel $west_margin]
 
-
 set index 0
 foreach name $slices {
   set x [expr {$west_margin + $index * ($slice_width + $channel)}]
@@ -79,7 +78,6 @@ proc macro_span {inst} {
   set box [$inst getBBox]
   return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
 }
-lassign [macro_span $fir_hist] fir_left fir_right
 lassign [macro_span $map0] map0_left map0_right
 lassign [macro_span $map1] map1_left map1_right
 
