@@ -81,19 +81,21 @@ $(SLICE)/3_1_global.equivalence.v: $(SLICE)/3_place.odb flow/lib/equivalence_net
 slice-eqcheck: $(SLICE)/3_1_global.equivalence.v
 	$(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
 
-slice-synth: $(SLICE)/1_synth.v
-slice-floorplan: $(SLICE)/2_floorplan.odb
-slice-place: $(SLICE)/3_place.odb
-slice-clock: $(SLICE)/4_clock.odb
+# the abstract is written in the slow corner's session
+$(SLICE)/views/caf_slice.lef: $(SLICE)/views/caf_slice_slow.lib
+	@test -f $@
 
-# an ECO on the slice: make slice-eco ECO_PATCH=eco/NAME.tcl [ECO_FROM=4_clock]
+# an ECO: make slice-eco ECO_PATCH=eco/NAME.tcl [ECO_FROM=4_clock]
 ECO_FROM ?= 4_clock
 slice-eco: $(SLICE)/$(ECO_FROM).odb
 	$(if $(ECO_PATCH),,$(error ECO_PATCH names no patch))
 	BUILD_DIR=$(SLICE) THREADS=$(THREADS) CORNER=$(CORNER) SDC=$(SLICE_SDC) ECO_FROM=$(ECO_FROM) ECO_PATCH=$(ECO_PATCH) \
 	$(PNR) flow/caf_slice/eco.tcl > $(SLICE)/5_eco.log 2>&1 || (tail -20 $(SLICE)/5_eco.log; exit 1)
-$(SLICE)/views/caf_slice.lef: $(SLICE)/views/caf_slice_slow.lib
 
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-place: $(SLICE)/3_place.odb
+slice-clock: $(SLICE)/4_clock.odb
 slice-views: $(SLICE)/views/caf_slice.lef $(SLICE)/views/caf_slice_slow.lib $(SLICE)/views/caf_slice_fast.lib $(SLICE)/views/caf_slice_typ.lib
 slice: slice-place slice-views
 
@@ -143,15 +145,15 @@ $(TOP)/4_clock.odb: $(TOP)/4_clock.sum
 	$(PNR_ENV) $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/clock.tcl > $(@D)/4_clock.log 2>&1 || (tail -20 $(@D)/4_clock.log; exit 1)
 	@grep '^timing \|^clock:' $(@D)/4_clock.log
 
-top-synth: $(TOP)/1_synth.v
-top-floorplan: $(TOP)/2_floorplan.odb
-top-place: $(TOP)/3_place.odb
-top-clock: $(TOP)/4_clock.odb
-
 top-eco: $(TOP)/$(ECO_FROM).odb
 	$(if $(ECO_PATCH),,$(error ECO_PATCH names no patch))
 	BUILD_DIR=$(TOP) THREADS=$(THREADS) CORNER=$(CORNER) $(TOP_ENV) SDC=$(TOP_SDC) ECO_FROM=$(ECO_FROM) ECO_PATCH=$(ECO_PATCH) \
 	$(PNR) flow/kluang_caf/eco.tcl > $(TOP)/5_eco.log 2>&1 || (tail -20 $(TOP)/5_eco.log; exit 1)
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+top-clock: $(TOP)/4_clock.odb
 top: slice-views top-place
 
 # layout pictures
