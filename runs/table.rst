@@ -15,4 +15,5 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_top_strip (top)             7c6a90a  kluang_caf  placement  +0.969  0.000  -0.484  70 tracks, free left    --     4,220,050
 2026-12-25_clock_first_cut (slice)     6365cb2  caf_slice   clock      +0.989  0.000  +0.100  --                      --     480,706
 2026-12-25_clock_first_cut (top)       6365cb2  kluang_caf  clock      +0.879  0.000  +0.106  --                      --     4,240,508
+2026-12-25_top_regions (top)           --       kluang_caf  failed     --      --     --      --                      --     --
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
