@@ -2,7 +2,13 @@ include tools/tools.mk
 
 THREADS ?= 8
 CORNER ?= slow
+FLOW_CORNERS ?= slow fast
 export THREADS
+
+KLAYOUT := klayout -zz
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_MERGE = $(KLAYOUT) -rd lyt=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map -r flow/lib/gds.py
 
 SLICE := build/caf_slice
 TOP := build/kluang_caf
@@ -18,8 +24,8 @@ TOP_SDC := constraints/kluang_caf/func.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .DELETE_ON_ERROR:
-.PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-eco slice-views slice-eqcheck \
-        top-synth top-floorplan top-place top-clock top-eco top-eqcheck ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
+.PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-views slice-eqcheck \
+        top-synth top-floorplan top-place top-clock top-route top-eco top-eqcheck ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
 
 all: slice top
 
@@ -61,18 +67,35 @@ $(SLICE)/3_place.odb: $(SLICE)/3_place.sum
 	$(PNR_ENV) SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/place.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; exit 1)
 	@grep '^timing ' $(@D)/3_place.log
 
-# slice clock tree and hold repair
+# slice clock tree and hold repair, at both corners
 $(SLICE)/4_clock.sum: FORCE $(SLICE)/3_place.odb
 	$(call content_sum,$(SLICE)/3_place.def $(FLOW_LIB) flow/caf_slice/setup.tcl flow/caf_slice/clock.tcl $(wildcard constraints/caf_slice/*.sdc) tools/tools.mk)
 
 $(SLICE)/4_clock.odb: $(SLICE)/4_clock.sum
-	$(PNR_ENV) SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/clock.tcl > $(@D)/4_clock.log 2>&1 || (tail -20 $(@D)/4_clock.log; exit 1)
-	@grep '^timing \|^clock:' $(@D)/4_clock.log
+	$(PNR_ENV) CORNER="$(FLOW_CORNERS)" SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/clock.tcl > $(@D)/4_clock.log 2>&1 || (tail -20 $(@D)/4_clock.log; exit 1)
+	@grep '^timing \|^clock' $(@D)/4_clock.log
 
-# slice views for the top, one corner a session
-$(SLICE)/views/caf_slice_%.lib: $(SLICE)/4_clock.odb flow/caf_slice/views.tcl $(FLOW_LIB)
+# slice routing, fill and the final database
+$(SLICE)/5_route.sum: FORCE $(SLICE)/4_clock.odb
+	$(call content_sum,$(SLICE)/4_clock.def $(FLOW_LIB) flow/caf_slice/setup.tcl flow/caf_slice/route.tcl $(wildcard constraints/caf_slice/*.sdc) tools/tools.mk)
+
+$(SLICE)/final.odb: $(SLICE)/5_route.sum
+	$(PNR_ENV) CORNER="$(FLOW_CORNERS)" SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/route.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; exit 1)
+	@grep '^timing 5_route \|^clock 5_route\|^route:' $(@D)/5_route.log
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+	@test -f $@
+
+$(SLICE)/final.gds: $(SLICE)/final.def flow/lib/gds.py
+	$(GDS_MERGE) -rd def_file=$< -rd out=$@ -rd top=caf_slice \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SLICE_MACROS:%=$(SRAM_KIT)/lef/%.lef)" \
+	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SLICE_MACROS:%=$(SRAM_KIT)/gds/%.gds)" > $(@D)/final_gds.log 2>&1 || (tail -20 $(@D)/final_gds.log; exit 1)
+
+# slice views for the top from the final slice, one corner a session
+$(SLICE)/views/caf_slice_%.lib: $(SLICE)/final.odb flow/caf_slice/views.tcl $(FLOW_LIB)
 	@mkdir -p $(@D)
 	BUILD_DIR=$(SLICE) THREADS=$(THREADS) CORNER=$* SDC=$(SLICE_SDC) SDC_VIEWS=1 $(PNR) flow/caf_slice/views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+	@grep '^clock views' $(@D)/$*.log
 
 # slice equivalence of the globally placed netlist
 $(SLICE)/3_1_global.equivalence.v: $(SLICE)/3_place.odb flow/lib/equivalence_netlist.tcl
@@ -96,8 +119,9 @@ slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
 slice-clock: $(SLICE)/4_clock.odb
+slice-route: $(SLICE)/final.odb
 slice-views: $(SLICE)/views/caf_slice.lef $(SLICE)/views/caf_slice_slow.lib $(SLICE)/views/caf_slice_fast.lib $(SLICE)/views/caf_slice_typ.lib
-slice: slice-place slice-views
+slice: $(SLICE)/final.gds $(SLICE)/final.v slice-views
 
 # top synthesis, with the slice as a hardened block
 TOP_ENV = SLICE_VIEWS=$(SLICE)/views
@@ -189,3 +213,27 @@ clean-top:
 	rm -rf $(TOP)
 
 # targets of simulation, sign-off and ci follow
+
+# simulation and sign-off of the RTL, per level
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS ?= lock,design,bench
+
+function-%:
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function_$* | tee build/signoff_function_$*.log
+	@tail -1 build/signoff_function_$*.log | grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)'
+
+early-caf_slice: slice-place
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/caf_slice.toml --early $(SLICE)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_caf_slice | tee build/signoff_early_caf_slice.log
+	@tail -1 build/signoff_early_caf_slice.log | grep -q '^SIGNOFF PARTIAL'
+
+early-kluang_caf: top-place
+	$(SIGNOFF) run signoff/kluang_caf.toml --early $(TOP)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_kluang_caf | tee build/signoff_early_kluang_caf.log
+	@tail -1 build/signoff_early_kluang_caf.log | grep -q '^SIGNOFF PARTIAL'
+
+# continuous integration, from an empty build folder
+ci: function-caf_slice function-kluang_caf ci-flow early-caf_slice early-kluang_caf
+	@echo "ci: all steps passed"
+.PHONY: ci early-caf_slice early-kluang_caf

@@ -67,6 +67,12 @@ foreach suffix [concat valid [lmap bit [lsort -integer -decreasing [lmap port [g
 set column_left [expr {$sram_width + $halo_x}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$column_left + 2.0}] [expr {$width - 2.0}]] \
   -pin_names [lmap port [get_ports -filter "name !~ ch_*"] {get_name $port}]
+# north pins keep clear of the via stacks between the top row's rails and each strap
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] {
+    exclude_io_pin_region -region [format "top:%.2f-%.2f" [expr {$left - 0.5}] [expr {$left + $strap_width + 0.5}]]
+  }
+}
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 save_stage 2_1_floorplan

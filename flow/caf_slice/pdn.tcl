@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and topmetal1 straps, which are the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 6.0 -pitch 75.6 -offset 18.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # metal5 across the memories' vertical metal4 supply pins

@@ -7,6 +7,14 @@ kit_wire_rc
 set_routing_layers -signal Metal2-TopMetal1
 check_macros
 
+# ties get a cell a load, and the placer leaves the reset and scan enable nets
+# unbuffered until their trees are built
+repair_ties
+set reset_roots [reset_drivers]
+foreach driver [concat $reset_roots [list [[ord::get_db_block] findBTerm scan_en]]] {
+  [$driver getNet] setDoNotTouch 1
+}
+
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # scan chains by location, then place again around the new wires
@@ -16,6 +24,12 @@ global_placement -incremental -timing_driven -density 0.6 -pad_left 1 -pad_right
 write_verilog [build_path 3_1_global.v]
 save_stage 3_1_global
 check_constraints
+
+# resets and the scan enable as trees of buffers
+foreach driver $reset_roots {
+  build_fanout_tree $driver 8 [string map {/ _ [ _ ] _ . _ $ _} [[$driver getInst] getName]]
+}
+build_fanout_tree [[ord::get_db_block] findBTerm scan_en] 8 scan_en
 
 estimate_parasitics -placement
 repair_design

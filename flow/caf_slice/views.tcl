@@ -1,12 +1,14 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/clock.tcl
 
-# views come from the slice with its clock tree, so that the top sees its latency and
-# a clock pin of one buffer, not of every register
-load_stage 4_clock
+# views come from the routed slice, so that the top sees its latency and a
+# clock pin of one buffer, not of every register
+load_stage final
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 kit_wire_rc
-estimate_parasitics -placement
+read_spef [build_path final.spef]
+report_clock_trees views $corners
 
 file mkdir [build_path views]
 write_timing_model -library_name caf_slice_$corner [build_path views/caf_slice_$corner.lib]

@@ -93,6 +93,12 @@ set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map0_right + $halo
   -pin_names [port_names {tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map1_right + $halo_x}] [expr {$width - 10}]] \
   -pin_names [port_names {clk_fab rst_fab_n ahb_* irq}]
+# north pins keep clear of the via stacks between the top row's rails and each strap
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] {
+    exclude_io_pin_region -region [format "top:%.2f-%.2f" [expr {$left - 0.5}] [expr {$left + $strap_width + 0.5}]]
+  }
+}
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 save_stage 2_1_floorplan

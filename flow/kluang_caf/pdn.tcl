@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and topmetal1 straps in the strip, margins and channels; topmetal2 across the die
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 6.0 -pitch 75.6 -offset 18.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 10.0 -pitch 60.48 -offset 8.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -3,14 +3,21 @@ source [file dirname [info script]]/../lib/stage.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 source [file dirname [info script]]/../lib/checks.tcl
 source [file dirname [info script]]/../lib/floorplan.tcl
+source [file dirname [info script]]/../lib/fanout.tcl
 
 set design kluang_caf
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set corner $::env(CORNER)
+set corners $::env(CORNER)
+set corner [lindex $corners 0]
 set slice_views $::env(SLICE_VIEWS)
+
+# topmetal1 supply straps, in pairs
+set strap_width 3.0
+set strap_spacing 6.0
+set strap_pitch 75.6
+set strap_offset 18.0
 
 set_thread_count $::env(THREADS)
 read_kit_lefs $macros
 read_lef $slice_views/caf_slice.lef
-read_kit_libs $corner $macros
-read_liberty $slice_views/caf_slice_$corner.lib
+read_kit_libs $corners $macros [list $slice_views/caf_slice_%CORNER%.lib]

@@ -33,3 +33,131 @@ proc count_cells {pattern} {
   }
   return $count
 }
+
+# late arrival of the rising clock edge at a pin in one corner, in ns
+proc clock_arrival {iterm corner} {
+  set pin [sta::db_to_sta_pin $iterm]
+  set scope [expr {[llength [sta::scenes]] > 1 ? [list -scene $corner] : {}}]
+  with_output_to_variable text { report_arrival {*}$scope -digits 4 $pin }
+  foreach line [split $text "\n"] {
+    if {[regexp {\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      return $late
+    }
+  }
+  error "clock: no rising arrival at [get_full_name $pin]"
+}
+
+# mean latency of a clock's registers in one corner, in ns
+proc register_latency {clock corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [clock_arrival [sta::sta_to_db_pin $pin] $corner]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# clock nets from the port down to the net of a pin, root first
+proc clock_ancestors {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set nets [linsert $nets 0 $net]
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+# memory clock pins are fed from a buffer of their own, hung on the tree
+# where its arrival is nearest early ns before the registers of the clock,
+# so that memory inputs need less hold and read data has more time
+proc tap_memory_clocks {clock early corner} {
+  set block [ord::get_db_block]
+  set target [expr {[register_latency $clock $corner] - $early}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "caf_slice"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      # the port net is left out, because a wire from it loads every register's path
+      set candidates [lrange [clock_ancestors $iterm] 1 end-1]
+      if {[llength $candidates] == 0} {
+        continue
+      }
+      set tap_name [string map {/ _} [$inst getName]]_[[$iterm getMTerm] getName]_tap
+      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $iterm] \
+        -buffer_name $tap_name -net_name $tap_name]]]
+      set input [$buffer findITerm A]
+      set before [clock_arrival $iterm $corner]
+      set best ""
+      foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [clock_arrival $iterm $corner]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $net $arrival]
+        }
+      }
+      $input disconnect
+      $input connect [lindex $best 0]
+      estimate_parasitics -placement
+      puts [format "clock: %s/%s tapped from %s, %.3f ns, was %.3f ns, registers %.3f ns" [$inst getName] \
+        [[$iterm getMTerm] getName] [[lindex $best 0] getName] [lindex $best 1] $before [expr {$target + $early}]]
+    }
+  }
+}
+
+# insertion delay, skew and the largest clock pin slew of each clock and corner
+proc report_clock_trees {stage corners} {
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+    report_clock_latency {*}$scope -digits 3
+    report_clock_skew {*}$scope -digits 3
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set low ""
+      set high ""
+      set slew 0.0
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+          continue
+        }
+        set arrival [clock_arrival [sta::sta_to_db_pin $pin] $corner]
+        if {$low eq "" || $arrival < $low} {
+          set low $arrival
+        }
+        if {$high eq "" || $arrival > $high} {
+          set high $arrival
+        }
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$low ne ""} {
+        puts [format "clock %s %s %s: latency %.3f to %.3f ns, skew %.3f ns, slew %.3f ns" $stage $corner $name $low $high [expr {$high - $low}] $slew]
+      }
+    }
+  }
+}

@@ -15,11 +15,25 @@ proc read_kit_lefs {macros} {
   }
 }
 
-proc read_kit_libs {corner macros} {
-  lassign $::corner_lib($corner) cell_lib macro_suffix
-  read_liberty $::platform_dir/lib/$cell_lib.lib
-  foreach macro $macros {
-    read_liberty $::sram_dir/lib/${macro}_$macro_suffix.lib
+# several corners share one session, each with its own libraries; block_libs
+# name a block's views with %CORNER% in place of the corner
+proc read_kit_libs {corners macros {block_libs {}}} {
+  set scope {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set scope [list -corner $corner]
+    }
+    lassign $::corner_lib($corner) cell_lib macro_suffix
+    read_liberty {*}$scope $::platform_dir/lib/$cell_lib.lib
+    foreach macro $macros {
+      read_liberty {*}$scope $::sram_dir/lib/${macro}_$macro_suffix.lib
+    }
+    foreach lib $block_libs {
+      read_liberty {*}$scope [string map [list %CORNER% $corner] $lib]
+    }
   }
 }
 

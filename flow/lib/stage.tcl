@@ -18,35 +18,43 @@ proc set_placement_derates {} {
   set_timing_derate -late 1.05 -net_delay
 }
 
-# worst and total slack of each clock, and the paths behind them
+# worst and total slack of each clock and corner, and the paths behind them
 proc report_stage_timing {name} {
+  set corners $::corners
   set report [build_path $name.timing.rpt]
-  with_output_to_variable paths {
-    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
-    report_checks -path_delay min -group_path_count 3 -digits 3
-  }
   set file [open $report w]
-  puts $file $paths
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+    with_output_to_variable paths {
+      report_checks {*}$scope -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+      report_checks {*}$scope -path_delay min -group_path_count 3 -digits 3
+    }
+    puts $file "corner $corner"
+    puts $file $paths
+  }
   close $file
-  foreach clock_name [concat [lmap clock [get_clocks *] {get_name $clock}] asynchronous] {
-    foreach delay {max min} {
-      set worst ""
-      set total 0.0
-      foreach path [find_timing_paths -path_group $clock_name -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-        set slack [get_property $path slack]
-        set total [expr {$total + $slack}]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+    foreach clock_name [concat [lmap clock [get_clocks *] {get_name $clock}] asynchronous] {
+      foreach delay {max min} {
+        set worst ""
+        set total 0.0
+        foreach path [find_timing_paths {*}$scope -path_group $clock_name -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+          set slack [get_property $path slack]
+          set total [expr {$total + $slack}]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
         }
-      }
-      if {$worst eq ""} {
-        set paths [find_timing_paths -path_group $clock_name -path_delay $delay -group_path_count 1]
-        if {[llength $paths] == 0} {
-          continue
+        if {$worst eq ""} {
+          set paths [find_timing_paths {*}$scope -path_group $clock_name -path_delay $delay -group_path_count 1]
+          if {[llength $paths] == 0} {
+            continue
+          }
+          set worst [get_property [lindex $paths 0] slack]
         }
-        set worst [get_property [lindex $paths 0] slack]
+        puts [format "timing %s %s %s %s: worst %.3f ns, total %.3f ns" $name $corner $clock_name [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total]
       }
-      puts [format "timing %s %s %s: worst %.3f ns, total %.3f ns" $name $clock_name [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total]
     }
   }
 }
