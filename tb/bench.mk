@@ -29,17 +29,22 @@ $(BENCH_EXE): $(BENCH_DIR)/files.f $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || (grep -m 20 %Error $(BENCH_DIR)/verilator.log; exit 1)
 
-# one run: its log ends in BENCH PASS or the target fails
+# one run: its log must end in BENCH PASS
+define bench_run
+start=$$(date +%s.%N); $(BENCH_EXE) +test=$(1) > $(BENCH_DIR)/logs/$(1).log 2>&1; \
+  end=$$(date +%s.%N); \
+  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$(1).log | tail -1); \
+  printf '%-12s %6.1f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$${result:-no verdict}"; \
+  grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$(1).log && ! grep -q -E '^BENCH FAIL|%Error|Assertion failed' $(BENCH_DIR)/logs/$(1).log
+endef
+
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_EXE)
 	@mkdir -p $(BENCH_DIR)/logs
-	@start=$$(date +%s.%N); $(BENCH_EXE) +test=$* > $(BENCH_DIR)/logs/$*.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$*.log | tail -1); \
-	  printf '%-12s %6.1f s  %s\n' $* $$(echo "$$end - $$start" | bc) "$${result:-no verdict}"; \
-	  grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$*.log && ! grep -q -E '^BENCH FAIL|%Error|Assertion failed' $(BENCH_DIR)/logs/$*.log
+	@$(call bench_run,$*)
 
 bench: $(BENCH_EXE)
-	@status=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory bench-$$run || status=1; done; exit $$status
+	@mkdir -p $(BENCH_DIR)/logs
+	@status=0; for run in $(BENCH_RUNS); do { $(call bench_run,$$run); } || status=1; done; exit $$status
 
 bench-poppy: $(BENCH_DIR)/files.f
 	@mkdir -p $(BENCH_DIR)/logs
