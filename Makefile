@@ -166,19 +166,36 @@ $(TOP)/4_clock.sum: FORCE $(TOP)/3_place.odb
 	$(call content_sum,$(TOP)/3_place.def $(SLICE)/views/caf_slice_slow.lib $(FLOW_LIB) flow/kluang_caf/setup.tcl flow/kluang_caf/clock.tcl $(wildcard constraints/kluang_caf/*.sdc) tools/tools.mk)
 
 $(TOP)/4_clock.odb: $(TOP)/4_clock.sum
-	$(PNR_ENV) $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/clock.tcl > $(@D)/4_clock.log 2>&1 || (tail -20 $(@D)/4_clock.log; exit 1)
-	@grep '^timing \|^clock:' $(@D)/4_clock.log
+	$(PNR_ENV) CORNER="$(FLOW_CORNERS)" $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/clock.tcl > $(@D)/4_clock.log 2>&1 || (tail -20 $(@D)/4_clock.log; exit 1)
+	@grep '^timing \|^clock' $(@D)/4_clock.log
 
 top-eco: $(TOP)/$(ECO_FROM).odb
 	$(if $(ECO_PATCH),,$(error ECO_PATCH names no patch))
 	BUILD_DIR=$(TOP) THREADS=$(THREADS) CORNER=$(CORNER) $(TOP_ENV) SDC=$(TOP_SDC) ECO_FROM=$(ECO_FROM) ECO_PATCH=$(ECO_PATCH) \
 	$(PNR) flow/kluang_caf/eco.tcl > $(TOP)/5_eco.log 2>&1 || (tail -20 $(TOP)/5_eco.log; exit 1)
 
+# top routing, fill and the final database
+$(TOP)/5_route.sum: FORCE $(TOP)/4_clock.odb
+	$(call content_sum,$(TOP)/4_clock.def $(SLICE)/views/caf_slice_slow.lib $(FLOW_LIB) flow/kluang_caf/setup.tcl flow/kluang_caf/route.tcl $(wildcard constraints/kluang_caf/*.sdc) tools/tools.mk)
+
+$(TOP)/final.odb: $(TOP)/5_route.sum
+	$(PNR_ENV) CORNER="$(FLOW_CORNERS)" $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/route.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; exit 1)
+	@grep '^timing 5_route \|^clock 5_route\|^route:' $(@D)/5_route.log
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+	@test -f $@
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/lib/gds.py
+	$(GDS_MERGE) -rd def_file=$< -rd out=$@ -rd top=kluang_caf \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_MACROS:%=$(SRAM_KIT)/lef/%.lef) $(SLICE)/views/caf_slice.lef" \
+	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_MACROS:%=$(SRAM_KIT)/gds/%.gds) $(SLICE)/final.gds" > $(@D)/final_gds.log 2>&1 || (tail -20 $(@D)/final_gds.log; exit 1)
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-clock: $(TOP)/4_clock.odb
-top: slice-views top-place
+top-route: $(TOP)/final.odb
+top: slice $(TOP)/final.gds $(TOP)/final.v
 
 # layout pictures
 %.png: %.def flow/lib/picture.tcl

@@ -25,11 +25,15 @@ write_verilog [build_path 3_1_global.v]
 save_stage 3_1_global
 check_constraints
 
+# every port behind a buffer of its own
+[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 0
+buffer_ports -inputs -outputs
+
 # resets and the scan enable as trees of buffers
 foreach driver $reset_roots {
-  build_fanout_tree $driver 8 [string map {/ _ [ _ ] _ . _ $ _} [[$driver getInst] getName]]
+  build_fanout_tree $driver 8 [string map {\\ {} / _ [ _ ] _ . _ $ _} [[$driver getInst] getName]]
 }
-build_fanout_tree [[ord::get_db_block] findBTerm scan_en] 8 scan_en
+build_fanout_tree [port_driver scan_en] 8 scan_en
 
 estimate_parasitics -placement
 repair_design

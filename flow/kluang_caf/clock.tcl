@@ -11,12 +11,17 @@ set_routing_layers -signal Metal2-TopMetal1
 # the kit's fanout limit of 8 binds the leaves too
 create_ndr -name clock_trunk -width *2 -spacing *2
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
-assign_trunk_rule clock_trunk
-set_placement_derates
 estimate_parasitics -placement
-report_clock_skew -digits 3
+report_clock_trees 4_tree $corners
 
-# memory inputs need about 1 ns of hold at the slow corner; the margin covers extraction
+# memory inputs ask up to 1.12 ns of hold at the slow corner and 0.50 ns at the
+# fast one; with the uncertainty and derates, less the launching register's own
+# delay, the taps take about 0.9 ns of it at the slow corner
+tap_memory_clocks clk_core 0.9 slow
+assign_trunk_rule clock_trunk
+report_clock_trees 4_clock $corners
+
+# hold at both corners, with a margin for extraction at the memory inputs
 set delay_cells [count_cells sg13g2_dlygate*]
 set buffers [count_cells sg13g2_buf_*]
 repair_timing -hold -hold_margin 0.1

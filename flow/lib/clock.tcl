@@ -40,7 +40,7 @@ proc clock_arrival {iterm corner} {
   set scope [expr {[llength [sta::scenes]] > 1 ? [list -scene $corner] : {}}]
   with_output_to_variable text { report_arrival {*}$scope -digits 4 $pin }
   foreach line [split $text "\n"] {
-    if {[regexp {\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+    if {[regexp {\^\)\s+r\s+(-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
       return $late
     }
   }
@@ -107,23 +107,37 @@ proc tap_memory_clocks {clock early corner} {
       if {[llength $candidates] == 0} {
         continue
       }
-      set tap_name [string map {/ _} [$inst getName]]_[[$iterm getMTerm] getName]_tap
+      set tap_name [string map {\\ {} / _} [$inst getName]]_[[$iterm getMTerm] getName]_tap
       set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $iterm] \
         -buffer_name $tap_name -net_name $tap_name]]]
       set input [$buffer findITerm A]
       set before [clock_arrival $iterm $corner]
       set best ""
+      # the buffer stands by the driver of the net it taps, so that the long wire
+      # to the memory hangs on the buffer and not on the tree
       foreach net $candidates {
         $input disconnect
         $input connect $net
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            $buffer setLocation {*}[inst_xy [$candidate getInst]]
+          }
+        }
         estimate_parasitics -placement
-        set arrival [clock_arrival $iterm $corner]
+        if {[catch {clock_arrival $iterm $corner} arrival]} {
+          continue
+        }
         if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
           set best [list $net $arrival]
         }
       }
       $input disconnect
       $input connect [lindex $best 0]
+      foreach candidate [[lindex $best 0] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          $buffer setLocation {*}[inst_xy [$candidate getInst]]
+        }
+      }
       estimate_parasitics -placement
       puts [format "clock: %s/%s tapped from %s, %.3f ns, was %.3f ns, registers %.3f ns" [$inst getName] \
         [[$iterm getMTerm] getName] [[lindex $best 0] getName] [lindex $best 1] $before [expr {$target + $early}]]

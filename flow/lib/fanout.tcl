@@ -151,3 +151,13 @@ proc repair_ties {} {
   repair_tie_fanout
   puts "fanout: [llength $old] buffers removed behind tie cells"
 }
+
+# the buffer behind an input port if it has one, else the port
+proc port_driver {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match {sg13g2_buf_*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[lindex $loads 0] getInst] findITerm X]
+  }
+  return $bterm
+}

@@ -1,0 +1,91 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/clock.tcl
+
+load_stage 4_clock
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+kit_dont_use
+kit_wire_rc
+set_routing_layers -signal Metal2-TopMetal1
+
+# the sign-off decks count a gate inside a slice against the top's wire to its
+# pin, so a diode stands beside each slice input and beside each top gate that
+# a slice output drives; the channel bus is left out, as its nets are only as
+# long as a channel is wide and the channels hold no rows
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "caf_slice"} {
+    continue
+  }
+  set slice_top [[$slice getBBox] yMax]
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getBBox] yMax] < $slice_top} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set gates [list $iterm]
+    } else {
+      set gates [lmap load [$net getITerms] {expr {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]}}]
+    }
+    foreach gate $gates {
+      set box [$gate getBBox]
+      set y [expr {$gate eq $iterm ? $slice_top : ([$box yMin] + [$box yMax]) / 2}]
+      set diode [odb::dbInst_create $block $diode_master antenna_[incr diodes]]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$diode findITerm A] connect $net
+      $net setDoNotTouch $held
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+      $diode setPlacementStatus PLACED
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "route: $diodes diodes beside the slice pins and the gates they drive"
+
+# crowding Metal2 slows detailed routing most
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_report_file [build_path 5_1_global_route.congestion.rpt]
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global_route
+
+# repair on the routes, then route again around the changed cells
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+release_fanout_trees
+global_route -congestion_report_file [build_path 5_1_global_route.congestion.rpt]
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global_route_repaired
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
+
+detailed_route -output_drc [build_path 5_2_detailed_route.drc.rpt] -verbose 1
+
+# plain fill cells only, since decap cells break Metal1 spacing
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement -verbose
+save_stage 5_route
+
+set rules $::platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+report_stage_timing 5_route
+report_clock_trees 5_route $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "route: [check_antennas -report_file [build_path 5_route.antenna.rpt]] antenna violations"
+puts "route: [check_wiring] wiring faults"
+drt::check_drc -output_file [build_path 5_route.drc.rpt]
+report_design_area
+
+write_spef [build_path final.spef]
+save_stage final
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} [build_path final.v]
