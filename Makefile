@@ -197,11 +197,18 @@ top-clock: $(TOP)/4_clock.odb
 top-route: $(TOP)/final.odb
 top: slice $(TOP)/final.gds $(TOP)/final.v
 
-# layout pictures
-%.png: %.def flow/lib/picture.tcl
-	MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl > $@.log 2>&1
+# layout pictures of the final levels, committed under doc/images
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
 
-pictures: $(SLICE)/3_place.png $(TOP)/3_place.png
+doc/images/caf_slice.png: $(SLICE)/final.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	WIDTH=400 MACROS="$(SLICE_MACROS)" SLICE_LEF=none DEF=$< IMAGE=$@ $(PICTURE) > $(SLICE)/picture.log 2>&1 || (tail -5 $(SLICE)/picture.log; exit 1)
+
+doc/images/kluang_caf.png: $(TOP)/final.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	WIDTH=1000 MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef DEF=$< IMAGE=$@ $(PICTURE) > $(TOP)/picture.log 2>&1 || (tail -5 $(TOP)/picture.log; exit 1)
+
+pictures: doc/images/caf_slice.png doc/images/kluang_caf.png
 
 # the check must also be seen to fail, on the placed layout with the reference memory flipped
 CHECK_SLICE = LEVEL=caf_slice BUILD_DIR=$(SLICE) MACROS="$(SLICE_MACROS)" $(OPENROAD) scripts/check_floorplan.tcl

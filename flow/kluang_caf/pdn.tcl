@@ -47,6 +47,7 @@ proc edge_strap {net edge} {
 }
 
 set block [ord::get_db_block]
+set taps [dict create]
 set tap_length [ord::microns_to_dbu 20.0]
 set die_width [[$block getDieArea] dx]
 foreach {edge order} {north {VDD VSS VDD VSS VDD} south {VSS VDD VSS VDD VSS}} {
@@ -64,8 +65,16 @@ foreach {edge order} {north {VDD VSS VDD VSS VDD} south {VSS VDD VSS VDD VSS}} {
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin [$strap getTechLayer] [expr {$x - $tap_length / 2}] [$strap yMin] [expr {$x + $tap_length / 2}] [$strap yMax]
     $pin setPlacementStatus FIRM
+    dict lappend taps $supply [format {["TopMetal2", %.2f, %.2f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {([$strap yMin] + [$strap yMax]) / 2}]]]
     incr index
   }
 }
+
+# tap centres as feed points for the drop analysis
+set file [open [build_path supply_taps.toml] w]
+dict for {supply points} $taps {
+  puts $file "sources.$supply = \[[join $points {, }]\]"
+}
+close $file
 
 save_stage 2_floorplan

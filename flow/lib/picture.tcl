@@ -5,4 +5,7 @@ if {[file exists $::env(SLICE_LEF)]} {
   read_lef $::env(SLICE_LEF)
 }
 read_def $::env(DEF)
-save_image -resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 1200.0}] $::env(IMAGE)
+
+# cells, memories and the supply grid; signal wires would only grey the picture
+save_image -width $::env(WIDTH) -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Instances/Physical/Fill\ cell false} $::env(IMAGE)
