@@ -88,6 +88,8 @@
     "top": "kluang_caf_tb",
     "files": [
       "tb/caf_model_pkg.sv",
+      "tb/kluang_caf_bus.sv",
+      "tb/caf_bench_pkg.sv",
       "tb/kluang_caf_tb.sv"
     ],
     "inc": [

@@ -57,6 +57,8 @@
       "rtl/top/peak_refine.sv",
       "rtl/top/power_calc.sv",
       "tb/caf_model_pkg.sv",
+      "tb/kluang_caf_bus.sv",
+      "tb/caf_bench_pkg.sv",
       "tb/kluang_caf_tb.sv"
     ],
     "inc": [
