@@ -25,7 +25,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .DELETE_ON_ERROR:
 .PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-views slice-eqcheck \
-        top-synth top-floorplan top-place top-clock top-route top-eco top-eqcheck ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
+        top-synth top-floorplan top-place top-clock top-route top-eco top-eqcheck flat-timing ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
 
 all: slice top
 
@@ -189,6 +189,15 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/lib/gds.py
 	$(GDS_MERGE) -rd def_file=$< -rd out=$@ -rd top=kluang_caf \
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_MACROS:%=$(SRAM_KIT)/lef/%.lef) $(SLICE)/views/caf_slice.lef" \
 	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_MACROS:%=$(SRAM_KIT)/gds/%.gds) $(SLICE)/final.gds" > $(@D)/final_gds.log 2>&1 || (tail -20 $(@D)/final_gds.log; exit 1)
+
+# flat timing of the top with the routed slices inside, one corner a session
+$(TOP)/flat_%.log: $(TOP)/final.odb $(SLICE)/final.odb flow/lib/flat_timing.tcl
+	BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE) THREADS=$(THREADS) CORNER=$* SDC=$(TOP_SDC) MACROS="$(TOP_MACROS)" \
+	$(PNR) flow/lib/flat_timing.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	@mv $@.new $@
+	@grep '^flat' $@
+
+flat-timing: $(TOP)/flat_slow.log $(TOP)/flat_fast.log
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
