@@ -11,6 +11,7 @@ set_routing_layers -signal Metal2-TopMetal1
 # the kit's fanout limit of 8 binds the leaves too
 create_ndr -name clock_trunk -width *2 -spacing *2
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+buffer_clock_ports 8
 estimate_parasitics -placement
 report_clock_trees 4_tree $corners
 

@@ -175,3 +175,22 @@ proc report_clock_trees {stage corners} {
     }
   }
 }
+
+# clock gates that the tree builder leaves on a clock port can take its fanout
+# past the limit, so they get a buffer of their own there
+proc buffer_clock_ports {limit} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set gates [lmap iterm $loads {expr {[string match {clkbuf_*} [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $gates -buffer_name [$bterm getName]_gates -net_name [$bterm getName]_gates
+    puts "clock: [llength $gates] pins on [$bterm getName] moved behind a buffer"
+  }
+}

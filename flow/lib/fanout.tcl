@@ -46,8 +46,8 @@ proc net_loads {net} {
 }
 
 # timing repair strings high-fanout nets such as resets and scan enables into
-# long chains, so they are rebuilt as trees of at most fanout loads a buffer
-# and kept from repair until routing
+# long chains, so they are rebuilt as trees of at most fanout loads a buffer,
+# whose nets are kept from repair until routing
 proc build_fanout_tree {driver fanout name} {
   set block [ord::get_db_block]
   set net [$driver getNet]
@@ -73,11 +73,11 @@ proc build_fanout_tree {driver fanout name} {
     }
     incr level
   }
+  # the root net stays free, so that repair can size or buffer its driver
   foreach inst $added {
     $inst setDoNotTouch 1
     [[$inst findITerm X] getNet] setDoNotTouch 1
   }
-  $net setDoNotTouch 1
   puts "fanout: $name rebuilt with [llength $added] buffers in $level levels, [llength $old] buffers removed"
 }
 
