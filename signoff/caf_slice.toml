@@ -21,6 +21,13 @@ sdc = ["constraints/caf_slice/bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the top's memories, for the top's testbench that tests the slice where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # registered ports, 40% of the period on the slice side
 [[timing.port]]
 name = "*"
