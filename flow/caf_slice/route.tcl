@@ -19,6 +19,7 @@ report_stage_timing 5_1_global_route
 # repair on the routes, then route again around the changed cells
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 release_fanout_trees

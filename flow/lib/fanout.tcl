@@ -161,3 +161,28 @@ proc port_driver {name} {
   }
   return $bterm
 }
+
+# repair may take out a port's buffer, so ports that meet logic get one back
+proc buffer_bare_ports {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set side [expr {[$bterm getIoType] eq "INPUT" ? "isInputSignal" : "isOutputSignal"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm $side] && ![string match {sg13g2_buf_*} [$master getName]] && ![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [string map {[ _ ] _} [$bterm getName]]
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name ${name}_port -net_name ${name}_port
+      incr count
+    }
+  }
+  puts "fanout: $count ports buffered again"
+}
