@@ -21,7 +21,7 @@ SLICE_RTL := $(call design_files,caf_slice,$(wildcard rtl/common/*.sv) $(wildcar
 TOP_RTL := $(call design_files,kluang_caf,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/slice/caf_slice.sv)
 SLICE_SDC := constraints/caf_slice/func.sdc
 TOP_SDC := constraints/kluang_caf/func.sdc
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := $(filter-out flow/lib/flat_timing.tcl flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
 
 .DELETE_ON_ERROR:
 .PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-views slice-eqcheck \
@@ -195,9 +195,9 @@ $(TOP)/flat_%.log: $(TOP)/final.odb $(SLICE)/final.odb flow/lib/flat_timing.tcl
 	BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE) THREADS=$(THREADS) CORNER=$* SDC=$(TOP_SDC) MACROS="$(TOP_MACROS)" \
 	$(PNR) flow/lib/flat_timing.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
 	@mv $@.new $@
-	@grep '^flat' $@
+	@grep '^flat\|^clock flat' $@
 
-flat-timing: $(TOP)/flat_slow.log $(TOP)/flat_fast.log
+flat-timing: $(TOP)/flat_slow.log $(TOP)/flat_fast.log $(TOP)/flat_typ.log
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -270,3 +270,5 @@ early-kluang_caf: top-place
 ci: function-caf_slice function-kluang_caf ci-flow early-caf_slice early-kluang_caf
 	@echo "ci: all steps passed"
 .PHONY: ci early-caf_slice early-kluang_caf
+
+include mk/sim_checks.mk

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/stage.tcl
+source [file dirname [info script]]/clock.tcl
 
 # both levels from their final netlists and parasitics, each slice copy with its own
 set corners $::env(CORNER)
@@ -30,3 +31,6 @@ foreach delay {max min} {
   set all [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
   puts [format "flat %s %s: across slice edges %s ns, all paths %.3f ns" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst [get_property [lindex $all 0] slack]]
 }
+
+# insertion delay and skew over the registers of both levels
+report_clock_trees flat $corners
