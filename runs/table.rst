@@ -3,8 +3,10 @@ Runs
 
 Slack is in ns at the slow corner with 5% derates, ideal clocks before the
 clock tree. Hold before the tree is read at the memory inputs, which wait for
-the early clock taps and hold cells. Overflow is of global routing at
-placement, and area is the placed cell area with the memories.
+the early clock taps and hold cells. Routed rows give setup at the slow corner
+and hold at the worse of the slow and fast corners, on extracted wires, or on
+global routes where the route did not finish. Overflow is of global routing,
+and area is the placed cell area with the memories.
 
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
 run                                    commit   level       stage      WNS     TNS    hold    overflow                DRC    area (um2)
@@ -16,4 +18,8 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_clock_first_cut (slice)     6365cb2  caf_slice   clock      +0.989  0.000  +0.100  --                      --     480,706
 2026-12-25_clock_first_cut (top)       6365cb2  kluang_caf  clock      +0.879  0.000  +0.106  --                      --     4,240,508
 2026-12-25_top_regions (top)           --       kluang_caf  failed     --      --     --      --                      --     --
+2026-12-25_route_slice (first route)   --       caf_slice   routed     +0.928  0.000  +0.090  none                    15     --
+2026-12-25_route_slice (slice)         895207d  caf_slice   routed     +0.833  0.000  +0.100  1 track, free left      0      484,500
+2026-12-25_result_bands (top)          --       kluang_caf  failed     +0.562  0.000  -0.546  215 to 546% at u_map1   --     --
+2026-12-25_route_top (top)             895207d  kluang_caf  routed     +1.408  0.000  +0.071  482 tracks, free left   0      4,257,344
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========

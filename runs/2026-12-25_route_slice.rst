@@ -1,0 +1,101 @@
+Slice from placement to GDS
+===========================
+
+The slice was taken from the placed database through the clock tree, repair
+at the slow and the fast corner together, global and detailed routing, fill,
+extraction, the merged GDS and the three timing views. The whole flow from
+synthesis to the views runs in under a minute on 8 threads, detailed routing
+in 2 s.
+
+Resets and scan enable
+----------------------
+
+Timing repair had strung the synchronized reset and ``scan_en`` into buffer
+chains of up to 23 and 17 stages, and the tie cells of the registers without
+a reset into chains of up to 21. The placer now leaves these nets alone, each
+tie cell drives one pin, and after global placement both nets are rebuilt as
+trees of at most 8 loads a buffer, cut at the median of the longer side:
+
+======================  ====================  ===========================
+net                     before                after
+======================  ====================  ===========================
+reset (``_14820_``)     up to 23 buffers      3 levels, 99 buffers
+``scan_en``             up to 17 buffers      3 levels, 300 buffers
+tie nets                up to 21 buffers      one tie cell a pin
+recovery slack, slow    +1.859 ns             +5.841 ns (routed)
+======================  ====================  ===========================
+
+The tree nets are kept from repair until routing. Their root nets are not,
+so that repair can size the driver.
+
+Memory clock taps
+-----------------
+
+Each memory clock pin gets a buffer of its own, hung on the tree net whose
+arrival comes nearest 0.9 ns before the registers' mean latency, at the slow
+corner. The port net is not a candidate, because a wire from it slows every
+register (a first attempt tapped the rover memory from ``clk_core`` and moved
+all registers 0.37 ns later). The buffer stands by the driver of the tapped
+net, so that the long wire to the memory hangs on the buffer::
+
+  clock: u_ref_mem\/u_macro/A_CLK tapped from clknet_0_clk_core, 0.392 ns, was 1.360 ns, registers 1.340 ns
+  clock: u_rover_mem\/u_macro/A_CLK tapped from clknet_1_0__f_clk_core, 0.564 ns, was 1.332 ns, registers 1.340 ns
+
+At the fast corner the whole tree is only 0.6 ns deep, so the taps take at
+most about 0.45 ns of the 0.50 ns of hold that the memory inputs ask, and hold
+cells cover the rest:
+
+=========================  ==================  ======================
+figure                     first clock cut     taps, both corners
+=========================  ==================  ======================
+worst hold before repair   -0.634 ns (slow)    -0.303 ns (both)
+total before repair        -52.188 ns          -4.581 ns
+hold cells                 236 (slow only)     135 (124 + 11 at route)
+=========================  ==================  ======================
+
+Routing
+-------
+
+The first detailed route left 15 violations at (849, 907) um, all between
+north pins (``res_q[15]`` to ``res_q[25]``) and the via stacks that join the
+top row's rail to the TopMetal1 strap pair at x = 849.6 um::
+
+  violation type: Short
+        srcs: net:res_q[21] net:VDD
+        bbox = (850.4600, 907.3200) - (850.6600, 907.3450) on Layer Metal2
+
+The pin placer now keeps each strap's width plus 0.5 um on either side clear
+of pins, and the route closes with no violation. The extraction then stopped
+on a net named after the tap buffer (``u_ref_mem\_u_macro_A_CLK_tap``), whose
+backslash broke the SPEF. Tap and tree names are now built without escapes.
+
+Sign-off
+--------
+
+``signoff run signoff/caf_slice.toml --only slack,electrical,clocks`` first
+failed on ``port_buffers`` (118 ports, the registered outputs, met logic with
+no buffer). Every port is now buffered after placement, and ports whose
+buffer repair took out get one back before routing (60 on the slice). The
+layout checks (placement, macros, grid, routing, antenna) pass as well.
+
+==========================  =============  =============
+figure                      slow           fast
+==========================  =============  =============
+setup, flow                 +0.833 ns      +2.484 ns
+hold, flow                  +0.244 ns      +0.100 ns
+setup, sign-off             +0.923 ns
+hold, sign-off              +0.068 ns
+latency, registers          1.275-1.347    0.548-0.587
+skew                        0.073 ns       0.039 ns
+largest clock pin slew      89 ps          40 ps
+==========================  =============  =============
+
+At the typical corner the views' session reads a latency of 0.748 to 0.790 ns,
+42 ps of skew and 59 ps of slew at the slowest register clock pin. The tree
+has 104 trunk nets on the rule of twice the width and spacing. Global routing
+left one edge one track over its adjusted capacity, with free tracks, and
+detailed routing, antennas and the wiring check end with no violation. The
+placed area is 484,500 um2 (59%), with 18,662 cells besides fill.
+
+Not checked: DRC and LVS of the GDS, IR drop and power, and the scan and
+equivalence checks on the routed netlist.
