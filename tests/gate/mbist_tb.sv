@@ -1,0 +1,195 @@
+`timescale 1ns / 1ps
+
+module mbist_tb;
+  localparam int SRAMS = 11;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+  localparam logic [31:0] IDCODE = {4'h1, 16'hCAF5, 11'd0, 1'b1};
+  localparam int RESET_NS = 200;
+  localparam int POLLS = 1000;
+
+  logic clk_core = 0;
+  logic clk_fab = 0;
+  logic clk_adc = 0;
+  logic tck = 0;
+  logic rst_core_n = 0;
+  logic rst_fab_n = 0;
+  logic rst_adc_n = 0;
+  logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic ahb_hreadyout;
+
+  int errors = 0;
+
+  // clocks of the functional mode, unrelated phases
+  initial begin
+    #1.3;
+    forever #4.1665 clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.7;
+    forever #8.333 clk_fab = ~clk_fab;
+  end
+
+  initial begin
+    #7.9;
+    forever #20.345 clk_adc = ~clk_adc;
+  end
+
+  initial begin
+    #11.1;
+    forever #20 tck = ~tck;
+  end
+
+  kluang_caf dut (
+    .clk_adc       (clk_adc),
+    .rst_adc_n     (rst_adc_n),
+    .adc_valid     (1'b0),
+    .adc_i         (12'd0),
+    .adc_q         (12'd0),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .ahb_hsel      (1'b0),
+    .ahb_haddr     (16'd0),
+    .ahb_htrans    (2'd0),
+    .ahb_hwrite    (1'b0),
+    .ahb_hsize     (3'd2),
+    .ahb_hburst    (3'd0),
+    .ahb_hprot     (4'd0),
+    .ahb_hmastlock (1'b0),
+    .ahb_hwdata    (32'd0),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (),
+    .ahb_hrdata    (),
+    .irq           (),
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (23'd0),
+    .scan_out      ()
+  );
+
+  // March C- reads in order: r0, r1, r0, r1, r0 over every word, and a
+  // 64-bit word enters the MISR as its low half and then its high half
+  function automatic logic [31:0] march_signature(int words, int width);
+    logic [31:0] state;
+    logic [31:0] data;
+    state = 32'h0;
+    for (int element = 0; element < 5; element++) begin
+      data = element[0] ? 32'hFFFF_FFFF : 32'h0;
+      for (int n = 0; n < words * (width / 32); n++)
+        state = {state[30:0], 1'b0} ^ (state[31] ? 32'h0040_0007 : 32'h0) ^ data;
+    end
+    return state;
+  endfunction
+
+  function automatic logic [31:0] good_signature(int sram);
+    if (sram == 0) return march_signature(256, 32);
+    if (sram <= 2) return march_signature(512, 32);
+    return march_signature(256, 64);
+  endfunction
+
+  task automatic check(string what, logic [47:0] got, logic [47:0] expected);
+    if (got !== expected) begin
+      errors++;
+      $display("MISMATCH %s: got 0x%0h, expected 0x%0h", what, got, expected);
+    end
+  endtask
+
+  // TAP moves on the rising edge of tck, the bench drives on the falling one
+  task automatic jtag_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // from Run-Test/Idle through one scan back to Run-Test/Idle
+  task automatic jtag_scan(input bit instruction, input int length, input logic [63:0] data_in,
+                           output logic [63:0] data_out);
+    bit out;
+    jtag_step(1, 0, out);
+    if (instruction) jtag_step(1, 0, out);
+    jtag_step(0, 0, out);
+    jtag_step(0, 0, out);
+    data_out = '0;
+    for (int k = 0; k < length; k++) begin
+      jtag_step(k == length - 1, data_in[k], out);
+      data_out[k] = out;
+    end
+    jtag_step(1, 0, out);
+    jtag_step(0, 0, out);
+  endtask
+
+  task automatic mbist_scan(input bit start, input logic [10:0] select, input logic [3:0] sig_sel,
+                            output logic [47:0] captured);
+    logic [63:0] out;
+    jtag_scan(0, 48, {16'd0, 32'd0, sig_sel, select, start}, out);
+    captured = out[47:0];
+  endtask
+
+  initial begin
+    logic [63:0] out;
+    logic [47:0] captured;
+    bit unused;
+    int polls;
+    real started;
+
+    // every reset at its shortest length, then the TAP to Run-Test/Idle
+    #(RESET_NS);
+    rst_core_n = 1;
+    rst_fab_n = 1;
+    rst_adc_n = 1;
+    trst_n = 1;
+    repeat (5) jtag_step(1, 0, unused);
+    jtag_step(0, 0, unused);
+    repeat (20) @(posedge tck);
+
+    // identification, selected by reset and by instruction
+    jtag_scan(0, 32, 64'hFFFF_FFFF, out);
+    check("IDCODE after reset", out[31:0], IDCODE);
+    jtag_scan(1, 4, IR_IDCODE, out);
+    check("IR capture", out[3:0], 4'b0001);
+    jtag_scan(0, 32, 64'h0, out);
+    check("IDCODE", out[31:0], IDCODE);
+    $display("IDCODE 0x%08h", out[31:0]);
+
+    // every SRAM at once, polled with START at 0
+    jtag_scan(1, 4, IR_MBIST, out);
+    mbist_scan(1, 11'h7FF, 4'd0, captured);
+    started = $realtime;
+    polls = 0;
+    do begin
+      mbist_scan(0, 11'h7FF, 4'd0, captured);
+      if (++polls > POLLS) $fatal(1, "MBIST FAIL: DONE not seen in %0d polls", POLLS);
+    end while (captured[0] !== 1'b1);
+    $display("DONE after %0d polls, %0.1f us", polls, ($realtime - started) / 1000.0);
+    check("FAIL bits", captured[11:1], 11'd0);
+
+    // signatures: the second capture shows the SIG_SEL of the first
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      mbist_scan(0, 11'h7FF, sram[3:0], captured);
+      mbist_scan(0, 11'h7FF, sram[3:0], captured);
+      check($sformatf("SIG_SEL of SRAM %0d", sram), captured[15:12], sram[3:0]);
+      check($sformatf("signature of SRAM %0d", sram), captured[47:16], good_signature(sram));
+      check($sformatf("DONE with SRAM %0d", sram), captured[0], 1'b1);
+      $display("SRAM %2d  signature 0x%08h  expected 0x%08h  FAIL %b", sram, captured[47:16],
+               good_signature(sram), captured[sram + 1]);
+    end
+
+    if (errors == 0) $display("MBIST PASS: %0d SRAMs", SRAMS);
+    else $fatal(1, "MBIST FAIL: %0d mismatches", errors);
+    $finish;
+  end
+endmodule
