@@ -272,3 +272,4 @@ ci: function-caf_slice function-kluang_caf ci-flow early-caf_slice early-kluang_
 .PHONY: ci early-caf_slice early-kluang_caf
 
 include mk/sim_checks.mk
+include mk/checks.mk

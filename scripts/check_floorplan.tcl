@@ -54,7 +54,7 @@ set die_height [expr {$die_top - $die_bottom}]
 
 # memories and blocks: orientation and edges
 
-proc check_macro {name orient edges {margin 0.5}} {
+proc check_macro {name orient edges {margin 0.5} {facing ""}} {
   set inst [find_instance $name]
   if {$inst eq "NULL"} {
     return
@@ -63,6 +63,34 @@ proc check_macro {name orient edges {margin 0.5}} {
     fail "$name is [$inst getOrient], not $orient"
   }
   lassign [box_um [$inst getBBox]] left bottom right top
+
+  # the side its signal pins face, from where they lie in the placed macro
+  if {$facing ne ""} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+      lappend xs [expr {($x0 + $x1) / 2}]
+      lappend ys [expr {($y0 + $y1) / 2}]
+    }
+    if {[llength $xs] == 0} {
+      fail "$name has no connected signal pins"
+    } else {
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set distances [dict create north [expr {$top - $y}] south [expr {$y - $bottom}] west [expr {$x - $left}] east [expr {$right - $x}]]
+      set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+      set message [format "%s: %s, %d signal pins facing %s" $name [$inst getOrient] [llength $xs] $side]
+      if {$side ne $facing} {
+        fail "$message, not $facing"
+      } else {
+        puts "PASS $message"
+      }
+    }
+  }
   foreach edge $edges {
     set gap [dict get [dict create \
       north [expr {$::die_top - $top}] south [expr {$bottom - $::die_bottom}] \
@@ -209,7 +237,7 @@ proc chain_nets {net {inverted 0}} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[string match {sg13g2_buf_*} $master]} {
+    if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} {
       set output [[$inst findITerm X] getNet]
     } elseif {[string match {sg13g2_inv_*} $master]} {
       set output [[$inst findITerm Y] getNet]
@@ -325,8 +353,8 @@ proc check_slice {} {
     fail [format "utilization %.2f%% is not 52%% +- 1.5" $utilization]
   }
 
-  check_macro u_ref_mem/u_macro R0 {north west}
-  check_macro u_rover_mem/u_macro MX {south}
+  check_macro u_ref_mem/u_macro R0 {north west} 0.5 south
+  check_macro u_rover_mem/u_macro MX {south} 0.5 north
   check_keepout u_ref_mem/u_macro
   check_keepout u_rover_mem/u_macro
   set ref_mem [find_instance u_ref_mem/u_macro]
@@ -403,15 +431,17 @@ proc check_top {} {
       set channel [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
       if {$channel > 25.0 || $channel < 0} {
         fail [format "channel of %.2f um west of %s" $channel [$inst getName]]
+      } else {
+        puts [format "PASS channel %s to %s: %.2f um" [$previous getName] [$inst getName] $channel]
       }
     }
     set previous $inst
     incr index
   }
 
-  check_macro u_fir_hist/u_macro R0 {north}
-  check_macro u_map0/u_macro R0 {north}
-  check_macro u_map1/u_macro R0 {north}
+  check_macro u_fir_hist/u_macro R0 {north} 0.5 south
+  check_macro u_map0/u_macro R0 {north} 0.5 south
+  check_macro u_map1/u_macro R0 {north} 0.5 south
   foreach name {u_fir_hist/u_macro u_map0/u_macro u_map1/u_macro} {
     check_keepout $name
   }
@@ -461,8 +491,13 @@ proc check_top {} {
         fail "port $name lies over a memory"
       }
     }
-    if {$name eq "clk_core" && abs(($x0 + $x1) / 2 - $::die_width / 2) > 20.0} {
-      fail "clk_core is not at the centre of the north edge"
+    if {$name eq "clk_core"} {
+      set offset [expr {($x0 + $x1) / 2 - $::die_width / 2}]
+      if {abs($offset) > 20.0} {
+        fail [format "clk_core is %.2f um from the centre of the north edge" $offset]
+      } else {
+        puts [format "PASS clk_core %.2f um from the centre of the north edge" $offset]
+      }
     }
   }
 
