@@ -3,9 +3,8 @@ Slice from placement to GDS
 
 The slice was taken from the placed database through the clock tree, repair
 at the slow and the fast corner together, global and detailed routing, fill,
-extraction, the merged GDS and the three timing views. The whole flow from
-synthesis to the views runs in under a minute on 8 threads, detailed routing
-in 2 s.
+extraction, the merged GDS and the three timing views. Detailed routing of
+the slice takes 2 s on 8 threads.
 
 Resets and scan enable
 ----------------------

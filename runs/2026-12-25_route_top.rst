@@ -2,9 +2,10 @@ Top from placement to GDS
 =========================
 
 The top was placed, clocked, repaired at both corners, routed and filled with
-the four slices taken from the routed slice's views. The flow from the top's
-synthesis to its merged GDS takes about 40 s on 8 threads, detailed routing
-of the top 10 s.
+the four slices taken from the routed slice's views. A clean checkout builds
+both levels, from synthesis to both merged GDS files, in 1 min 53 s on 8
+threads, with the same figures as the working build. Detailed routing of the
+top takes 10 s.
 
 Balance against the slices
 --------------------------
@@ -88,7 +89,11 @@ tree was still kept from repair; setup had +1.276 ns. Global routing left
 and detailed routing closed with no violation. The skew of clk_core among
 the top's registers grows from 0.187 ns after the tree to 0.261 ns once
 routed. ``repair_clock_tree`` was tried on the routed tree and undid its own
-round, since it counts the memory taps' 1 ns of intended skew. The placed
+round, since it counts the memory taps' 1 ns of intended skew. A tree
+bound of 0.10 ns in place of 0.15 ns gave 0.095 ns after the taps but still
+0.244 ns once routed, since the branches behind the channelizer's clock
+gates come out about 0.22 ns later on routed wires against 0.13 ns for the
+rest, so the bound was left at 0.15 ns. The placed
 area is 4,257,344 um2, with 33,594 cells besides fill.
 
 Supply taps
