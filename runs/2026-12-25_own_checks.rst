@@ -71,6 +71,15 @@ because its bench did not build without the top's memories, which its
 configuration has since been given. Both EM checks stay open until a slice run
 with power and a top run after it exist.
 
+A whole slice sign-off run on the same slice layout (``final.def`` a962be13)
+wrote its ir folder later. Read by hand while that run went on, the slice's
+worst use is 15.5% of the LEF limit (VSS Metal1 rail at 860.2 888.3), 3.0%
+on Via1 to Via4 and 2.0% on TopVia1, all under 35%. The check itself still
+failed there, since the run had not written its report yet. The slice's
+TopMetal1 straps read almost no current, because the solver feeds the slice
+over the whole length of its TopMetal1 pins, so the slice figure says nothing
+about those straps, which the top's TopVia2 stacks feed at points.
+
 Seen to fail
 ------------
 
