@@ -205,7 +205,7 @@ module march_engine #(
       assign reads_pending = |read_pipe || |spill_valid;
 
       // reads come at most every WORDS cycles, so a spill never meets a new word
-      spill_free: assert property (@(posedge clk) compare_valid |-> !spill_valid[0]);
+      spill_free: assert property (@(posedge clk) disable iff (!rst_n) compare_valid |-> !spill_valid[0]);
     end
   endgenerate
 

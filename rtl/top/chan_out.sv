@@ -127,7 +127,7 @@ module chan_out (
   end
 
   // the four words of an instant leave in channel order
-  channel_order: assert property (@(posedge clk)
+  channel_order: assert property (@(posedge clk) disable iff (!rst_n)
     (take && word_channel != 2'd0) |-> (ch_data[19:18] == word_channel - 2'd1));
 
 endmodule
