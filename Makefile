@@ -250,7 +250,7 @@ clean-top:
 # simulation and sign-off of the RTL, per level
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function-%:
 	@mkdir -p build/signoff
@@ -263,13 +263,20 @@ early-caf_slice: slice-place
 	@tail -1 build/signoff_early_caf_slice.log | grep -q '^SIGNOFF PARTIAL'
 
 early-kluang_caf: top-place
+	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/kluang_caf.toml --early $(TOP)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_kluang_caf | tee build/signoff_early_kluang_caf.log
 	@tail -1 build/signoff_early_kluang_caf.log | grep -q '^SIGNOFF PARTIAL'
 
-# continuous integration, from an empty build folder
-ci: function-caf_slice function-kluang_caf ci-flow early-caf_slice early-kluang_caf
+# continuous integration, from an empty build folder; the two levels' function
+# checks share the machine
+ci:
+	$(MAKE) -j 2 function-caf_slice function-kluang_caf SIGNOFF_JOBS=7
+	$(MAKE) ci-flow
+	$(MAKE) early-caf_slice early-kluang_caf
 	@echo "ci: all steps passed"
 .PHONY: ci early-caf_slice early-kluang_caf
 
+include tb/bench.mk
 include mk/sim_checks.mk
 include mk/checks.mk
+include mk/signoff.mk
