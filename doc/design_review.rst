@@ -33,8 +33,9 @@ it. Bench runs are named by their ``+test=`` plusarg.
      - Captures are armed at the source. The sequencer waits for all four
        slices to be armed, then the channelizer marks the next output instant,
        and each slice starts on its own channel's marked word.
-     - ``capture``: commands at every cycle offset to the instants and the
-       feedthrough delay.
+     - ``align``: capture commands at five offsets across an output
+       interval, each slice's snapshot checked against ``CAPTURE_TIME``. Not
+       every cycle offset is run, to keep the run short.
    * - R3
      - A lane count of 3, 5 or 6 does not divide the 128-cell slice map, so
        passes either leave stale cells or write into the next slice's region.
@@ -47,9 +48,11 @@ it. Bench runs are named by their ``+test=`` plusarg.
      - The north strip's order sent each result east to the power unit and
        back west to the map SRAMs, about 5 mm of wire per result.
      - minor
-     - The map SRAMs sit over slices 1 and 2, with the batch, power, map and
-       peak logic at their pin rows.
-     - Top placement: layout picture and placed timing of the map paths.
+     - The map SRAMs sit over slices 1 and 2. A band holding the batch,
+       power, map and peak logic at their pin rows blocked the strip's only
+       corridor and did not route, so that logic is placed freely.
+     - Top placement and the flat timing of both levels, whose worst setup
+       path keeps 0.92 ns at the slow corner.
    * - R5
      - A saturated peak gives three equal cells and a division of 0 by 0. A
        peak on an edge column has no neighbour.
@@ -115,7 +118,7 @@ it. Bench runs are named by their ``+test=`` plusarg.
      - Capture and run are separate commands. The number of the marked output
        instant is latched in ``CAPTURE_TIME``, so the host fetches the
        matching reference after the capture.
-     - ``workload`` and ``collisions``: the reference is built from the
+     - ``workload`` and ``collide``: the reference is built from the
        interval that ``CAPTURE_TIME`` names.
    * - S2
      - A two-cycle map read that leaves the memory enabled starts a second
@@ -134,7 +137,7 @@ it. Bench runs are named by their ``+test=`` plusarg.
      - An ADC reset seen between the capture command and the end of the
        capture marks it failed (``CAPTURE_ERROR``), RUN is refused until a good
        capture, and the channelizer is flushed.
-     - ``collisions``: an ADC reset in the middle of a capture.
+     - ``collide``: an ADC reset in the middle of a capture.
    * - S4
      - Between two passes the slice is idle, so a reference write retried by
        the host is accepted there and the rest of the batch uses a partly new
@@ -142,5 +145,5 @@ it. Bench runs are named by their ``+test=`` plusarg.
      - serious
      - The top refuses reference writes from the acceptance of RUN until the
        run has ended, including the gaps between passes.
-     - ``collisions``: reference writes retried throughout a run, each
+     - ``collide``: reference writes retried throughout a run, each
        checked to end in ERROR.
