@@ -25,11 +25,8 @@ no band                                     --            411 tracks over the ad
                                                           330 edges, all with free tracks
 ==========================================  ============  ===========================================
 
-::
-
-  [WARNING GRT-1285] 1789 nets must cross the edge of the area from (2080.8, 21.6)
-  to (2750.4, 1108.8) um, but at these settings the router counts 1126 tracks
-  across it, so the route can't finish. Macros there: u_map1\/u_macro, u_slice2.
+The router named ``u_map1`` and ``u_slice2`` as the macros around the
+crowded area, between (2080.8, 21.6) and (2750.4, 1108.8) um.
 
 Cause
 -----

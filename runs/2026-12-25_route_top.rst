@@ -88,7 +88,7 @@ tree was still kept from repair; setup had +1.276 ns. Global routing left
 482 tracks over the adjusted capacity on 420 edges, each with free tracks,
 and detailed routing closed with no violation. The skew of clk_core among
 the top's registers grows from 0.187 ns after the tree to 0.261 ns once
-routed. ``repair_clock_tree`` was tried on the routed tree and undid its own
+routed. Evening out the routed tree was tried, and the tool undid its own
 round, since it counts the memory taps' 1 ns of intended skew. A tree
 bound of 0.10 ns in place of 0.15 ns gave 0.095 ns after the taps but still
 0.244 ns once routed, since the branches behind the channelizer's clock

@@ -30,7 +30,8 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
 
-# five taps a net on the outermost topmetal2 straps, alternating along the north and south edges
+# five taps a net on the outermost topmetal2 straps, alternating along the north and south edges,
+# their ends on a 10 nm grid
 proc edge_strap {net edge} {
   set best ""
   foreach swire [$net getSWires] {
@@ -61,7 +62,7 @@ foreach {edge order} {north {VDD VSS VDD VSS VDD} south {VSS VDD VSS VDD VSS}} {
       $bterm setSigType [$net getSigType]
     }
     set strap [edge_strap $net $edge]
-    set x [expr {$die_width * (2 * $index + 1) / 10}]
+    set x [expr {10 * round($die_width * (2 * $index + 1) / 100.0)}]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin [$strap getTechLayer] [expr {$x - $tap_length / 2}] [$strap yMin] [expr {$x + $tap_length / 2}] [$strap yMax]
     $pin setPlacementStatus FIRM

@@ -83,8 +83,10 @@ report_stage_timing 5_route
 report_clock_trees 5_route $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "route: [check_antennas -report_file [build_path 5_route.antenna.rpt]] antenna violations"
-puts "route: [check_wiring] wiring faults"
 drt::check_drc -output_file [build_path 5_route.drc.rpt]
+set file [open [build_path 5_route.drc.rpt]]
+puts "route: [regexp -all {violation type} [read $file]] design rule violations"
+close $file
 report_design_area
 
 write_spef [build_path final.spef]
