@@ -218,6 +218,6 @@ module march_engine #(
     .signature (signature)
   );
 
-  read_write_apart: assert property (@(posedge clk) rd_men |-> !wr_men);
+  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) rd_men |-> !wr_men);
 
 endmodule

@@ -46,6 +46,6 @@ module ref_port (
   assign mem_din  = {wdata_q, wdata_q};
   assign mem_bm   = {{32{addr_q[0]}}, {32{!addr_q[0]}}};
 
-  write_read_apart: assert property (@(posedge clk) write |-> !read_men);
+  write_read_apart: assert property (@(posedge clk) disable iff (!rst_n) write |-> !read_men);
 
 endmodule

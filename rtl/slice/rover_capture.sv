@@ -95,6 +95,6 @@ module rover_capture (
   assign mem_ren  = read_men;
   assign mem_addr = write_pending ? write_addr : read_addr;
 
-  write_read_apart: assert property (@(posedge clk) write_pending |-> !read_men);
+  write_read_apart: assert property (@(posedge clk) disable iff (!rst_n) write_pending |-> !read_men);
 
 endmodule

@@ -142,6 +142,6 @@ module adc_cdc (
     end
   end
 
-  pop_when_ready: assert property (@(posedge clk_core) pop |-> sample_ready);
+  pop_when_ready: assert property (@(posedge clk_core) disable iff (!rst_core_n) pop |-> sample_ready);
 
 endmodule
