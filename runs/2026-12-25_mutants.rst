@@ -8,7 +8,7 @@ draw. The slice passed with 26 of 30 and 15 of 20. Every survivor was traced
 through the RTL to the ports. One of them, in the reference reads of a pass,
 changes the results and is now caught. The others change nothing that a port
 shows under the specified inputs, so the top stays below its bar for this
-draw.
+draw. The RTL was not changed.
 
 Reference read at the start of a pass
 -------------------------------------
@@ -20,14 +20,14 @@ its first reference sample from the word that the previous pass left in the
 read register. The bench did not see this for two reasons. Every first delay
 of the workload run (1016, 1022 and 4 modulo 1024) either starts on a word
 boundary or lies in the word that the previous pass ended with. The geometry
-run, whose first delays do not, captures at output instant 0, whose sample is
-0 because the FIR has only one tap of history there, so the lost sample
-multiplies a zero rover sample.
+run, whose first delays do not, captures at output instant 0. Only the
+outer FIR tap has history there, so the first rover sample is 0 with this
+stimulus, and the wrong reference sample is multiplied by it.
 
 The workload run now uses a ``DELAY_START`` of 1015. Its passes start at
 1015, 1021 and 3, every one inside a word, and the first pass of each row
-follows a pass that ended in another word. The mutant then fails at the first
-map word:
+follows a pass that ended in another word. The mutant now fails in the peaks
+and the map:
 
 .. code-block:: text
 
@@ -43,81 +43,113 @@ A lost reset shows only where the register's input holds its value during
 the reset and the value is used after the release before it is loaded again.
 Every reset is held for at least 200 ns with its clock running, so a register
 whose input comes from logic in reset is cleared by the first clock edges of
-the reset just as by the reset itself.
+the reset just as by the reset itself. Three of the lost resets are still
+not equivalent in the strict sense: a reset released before the next clock edge
+would show ``valid_square``, ``cfg_we_q`` and ``ch_out_data``, and the
+specification rules such a reset out. The bench applies no such reset.
 
 Top, full draw:
 
-====================================================  ==============================================  ===============================================
-mutant                                                what it changes                                 why no test can show it
-====================================================  ==============================================  ===============================================
-``march_engine.sv:149``, ``expect_pipe`` of the       the expectation pipeline shifts on during the   ``element`` is held at 0 in reset, so zeros are
-reference engine of slice 3, never reset              reset                                           shifted in, and it is read only with a read in
-                                                                                                      the compare stage, which ``read_pipe`` (reset)
-                                                                                                      marks no earlier than 256 cycles into a run
-``caf_slice.sv:89``, ``cfg_we_q`` of slice 0, never   the port register samples ``cfg_we`` during     ``cfg_we`` comes from the batch sequencer, reset
-reset                                                 the reset                                       from the same ``rst_core_n`` through an equal
-                                                                                                      synchronizer, so it is 0 in every cycle of the
-                                                                                                      slice's reset
-``batch_seq.sv:135``, ``run_cols`` never reset        the column count of the last run survives a     read only during a run (row end, lane discard,
-                                                      core reset                                      edge test of the peak), and loaded when every
-                                                                                                      ``CMD.RUN`` is accepted
-``ahb_bridge.sv:68``, ``held_wdata`` never reset      the last write data survives a reset            both halves of the crossing are reset together,
-                                                                                                      and a request opens only with ``xfer_start``,
-                                                                                                      which loads the register on the same edge
-``power_calc.sv:19``, ``valid_square`` never reset    the valid pipeline shifts on during the reset   ``valid_shift`` is held at 0, so the bit is 0
-                                                                                                      from the first clock edge of the reset, and the
-                                                                                                      stages it drives are held in reset until then
-``chan_out.sv:47``, ``mark_done`` inverted            ``CAPTURE_TIME`` is loaded in every cycle but   its source changes only at a mark, so the
-                                                      one and takes a new mark one ``clk_core``       register differs in one core cycle after each
-                                                      cycle earlier                                   mark, and no port shows the cycle of a mark
-                                                                                                      that a host read could be placed against
-``sync_2ff.sv:13``, first stage of the TAP's          the MBIST ``FAIL`` bit of the reference SRAM    the bit is 1 only for a faulty SRAM, which the
-synchronizer of status bit 5, never reset             of slice 0 passes one ``tck`` cycle early       kit's model cannot be, and the stage is also
-                                                      after a reset                                   loaded by the two ``tck`` edges that release
-                                                                                                      the crossing reset
-====================================================  ==============================================  ===============================================
+=========================================  ===============================================  ===============================================
+mutant                                     what it changes                                  why no test can show it
+=========================================  ===============================================  ===============================================
+``expect_pipe``, march_engine.sv:149       reset lost in the reference engine of slice 3,   ``element`` is held at 0 in reset, so zeros are
+                                           so the pipeline shifts on during the reset       shifted in, and it is read only with a read in
+                                                                                            the compare stage, which ``read_pipe`` (reset)
+                                                                                            marks no earlier than 256 cycles into a run
+``cfg_we_q``, caf_slice.sv:89              reset lost in slice 0, so the port register      ``cfg_we`` comes from the batch sequencer, reset
+                                           samples ``cfg_we`` during the reset              from the same ``rst_core_n`` through an equal
+                                                                                            synchronizer, so it is 0 in every cycle of the
+                                                                                            slice's reset
+``run_cols``, batch_seq.sv:135             reset lost, so the column count of the last      read only during a run (row end, lane discard,
+                                           run survives a core reset                        edge test of the peak), and loaded when every
+                                                                                            ``CMD.RUN`` is accepted
+``held_wdata``, ahb_bridge.sv:68           reset lost, so the last write data survives a    both halves of the crossing are reset together,
+                                           reset                                            and a request opens only with ``xfer_start``,
+                                                                                            which loads the register on the same edge
+``valid_square``, power_calc.sv:19         reset lost, so the valid pipeline shifts on      ``valid_shift`` is held at 0, so the bit is 0
+                                           during the reset                                 from the first clock edge of the reset, and the
+                                                                                            stages it drives are held in reset until then
+``mark_done``, chan_out.sv:47              inverted, so ``CAPTURE_TIME`` is loaded in       its source changes only at a mark, so the
+                                           every cycle but one and takes a new mark one     register differs in one core cycle after each
+                                           ``clk_core`` cycle earlier                       mark, and no port shows the cycle of a mark
+                                                                                            that a host read could be placed against
+``stage1``, sync_2ff.sv:13                 reset lost in the TAP's synchronizer of status   the bit is 1 only for a faulty SRAM, which the
+                                           bit 5, the MBIST ``FAIL`` bit of the reference   kit's model cannot be, and the stage is also
+                                           SRAM of slice 0, which then passes one ``tck``   loaded by the two ``tck`` edges that release
+                                           cycle early after a reset                        the crossing reset
+=========================================  ===============================================  ===============================================
 
 Top, control draw:
 
-====================================================  ==============================================  ===============================================
-mutant                                                what it changes                                 why no test can show it
-====================================================  ==============================================  ===============================================
-``pass_ctrl.sv:64``, ``rover_index[4]`` of slice 3    bit 4 of the rover index is cleared in the      the index is held only in the first cycle of a
-stuck at 0 on the hold path                           cycles where the index is held                  pass and after its 1,024th step, where it is 0
-``pass_ctrl.sv:45``, reference window of slice 3      reference reads and delay shifts go on to the   the extra shifts come after the last product,
-stuck at 1                                            end of the pass                                 and the next pass shifts six new samples in
-                                                                                                      before its first product
-====================================================  ==============================================  ===============================================
+=========================================  ===============================================  ===============================================
+mutant                                     what it changes                                  why no test can show it
+=========================================  ===============================================  ===============================================
+``rover_index[4]``, pass_ctrl.sv:64        stuck at 0 on the hold path in slice 3, so the   the index is held only in the first cycle of a
+                                           bit is cleared where the index is held           pass and after its 1,024th step, where it is 0
+``ref_issue``, pass_ctrl.sv:45             window stuck at 1 in slice 3, so reference       the extra shifts come after the last product,
+                                           reads and delay shifts go on to the end of the   and the next pass shifts six new samples in
+                                           pass                                             before its first product
+=========================================  ===============================================  ===============================================
 
 Slice, both draws:
 
-====================================================  ==============================================  ===============================================
-mutant                                                what it changes                                 outcome
-====================================================  ==============================================  ===============================================
-``pass_ctrl.sv:89``, ``cycle == REF_FIRST``           see above                                       caught by the workload run
-inverted in ``ref_men``
-``clock_gate.sv:8``, test pin of a product clock      the gate stays closed with ``test_mode`` high   shows only with ``test_mode`` high, for which
-gate stuck at 0                                                                                       the specification defines no function but
-                                                                                                      scan, and the RTL ties ``scan_out`` low
-``ch_feedthrough.sv:29``, ``ch_out_data`` never       the east register takes the west register       the west register is reset, so the east one is
-reset                                                 during the reset                                0 from the first clock edge of the reset
-``caf_slice.sv:108``, ``cfg_we_q`` stuck at 1 in      ``PASS_DELAY`` is loaded whenever               the top leaves ``cfg_addr`` at 2 only with the
-``write_delay``                                       ``cfg_addr`` holds 2                            delay it has just written to every slice
-``march_engine.sv:62``, ``element == 0`` stuck at 0   up(w0) takes two cycles a word, the run 256     only the run time changes, and the
-in ``last_step``                                      cycles longer                                   specification sets no MBIST duration
-``march_engine.sv:205``, ``|read_pipe`` stuck at 0    the engine leaves its drain state two cycles    the last compare and signature step follow
-in ``reads_pending``                                  sooner                                          regardless of the state, before the slice
-                                                                                                      reports done
-``reset_sync.sv:11``, ``stage1`` stuck at 1           the slice leaves reset one cycle before the     the top and the channel bus are idle then, and
-                                                      top                                             the first transfer reaches the core several
-                                                                                                      cycles after its release
-``caf_slice.sv:300``, ``block`` of the reference      reference writes are taken during a pass or     the register block refuses such writes with
-port stuck at 0                                       BIST                                            ERROR, so no slice receives one
-``caf_slice.sv:195``, ``cmd_pass_q`` stuck at 0 in    ``cmd_bist`` is taken together with             the top never raises both in one cycle, since
-``bist_accept``                                       ``cmd_pass``                                    MBIST halts the batch sequencer first
-====================================================  ==============================================  ===============================================
+=========================================  ===============================================  ===============================================
+mutant                                     what it changes                                  outcome
+=========================================  ===============================================  ===============================================
+``ref_men``, pass_ctrl.sv:89               ``cycle == REF_FIRST`` inverted, see above       caught by the workload run
+``SCE``, clock_gate.sv:8                   test pin of a product clock gate stuck at 0,     shows only with ``test_mode`` high, for which
+                                           so the gate stays closed in test mode            the specification defines no function but
+                                                                                            scan, and the RTL ties ``scan_out`` low
+``ch_out_data``, ch_feedthrough.sv:29      reset lost, so the east register takes the       the west register is reset, so the east one is
+                                           west register during the reset                   0 from the first clock edge of the reset
+``write_delay``, caf_slice.sv:108          ``cfg_we_q`` stuck at 1, so ``PASS_DELAY`` is    the top leaves ``cfg_addr`` at 2 only with the
+                                           loaded whenever ``cfg_addr`` holds 2             delay it has just written to every slice
+``last_step``, march_engine.sv:62          ``element == 0`` stuck at 0, so up(w0) takes     only the run time changes, and the
+                                           two cycles a word and the run 256 cycles         specification sets no MBIST duration
+                                           longer
+``reads_pending``, march_engine.sv:205     ``|read_pipe`` stuck at 0, so the engine         the last compare and signature step follow
+                                           leaves its drain state two cycles sooner         regardless of the state, before the slice
+                                                                                            reports done
+``stage1``, reset_sync.sv:11               stuck at 1, so the slice leaves reset one        the top and the channel bus are idle then, and
+                                           cycle before the top                             the first transfer reaches the core several
+                                                                                            cycles after its release
+``block``, caf_slice.sv:300                stuck at 0, so the reference port takes writes   the register block refuses such writes with
+                                           during a pass or BIST                            ERROR, so no slice receives one
+``bist_accept``, caf_slice.sv:195          ``cmd_pass_q`` stuck at 0, so ``cmd_bist`` is    the top never raises both in one cycle, since
+                                           taken together with ``cmd_pass``                 MBIST halts the batch sequencer first
+=========================================  ===============================================  ===============================================
 
 Results
 -------
 
-TODO
+Each check was run once before the change (bench of commit a529d37) and once
+after it (commit 322b593), each in its own folder under ``build/mutants/``,
+with the same draw.
+
+=====  =======  ==========  ==========  ====  =====================
+level  draw     before      after       bar   folders
+=====  =======  ==========  ==========  ====  =====================
+top    all      23 of 30    23 of 30    26    top_before, top_after
+top    control  18 of 20    18 of 20    14    top_before, top_after
+slice  all      26 of 30    27 of 30    26    slice_before,
+                                              slice_after
+slice  control  15 of 20    15 of 20    14    slice_before,
+                                              slice_after
+=====  =======  ==========  ==========  ====  =====================
+
+The full draw after the change, top first:
+
+.. code-block:: text
+
+   fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+
+The bench keeps its nine runs. ``signoff run ... --only bench`` passed at
+both levels after the change, with ``rtl_simulation_s`` of 27.5 s (top) and
+30.0 s (slice, on a loaded machine), against 29.9 s and 35.2 s in the runs
+before. The workload run still simulates 1,101.3 us.
+
+The top's full draw stays open at 23 of 30. The reasons above come from
+reading the RTL and the port timing, not from a proof, and the check's own
+proof did not settle these mutants within its time.
