@@ -262,7 +262,7 @@ early-caf_slice: slice-place
 	$(SIGNOFF) run signoff/caf_slice.toml --early $(SLICE)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_caf_slice | tee build/signoff_early_caf_slice.log
 	@tail -1 build/signoff_early_caf_slice.log | grep -q '^SIGNOFF PARTIAL'
 
-early-kluang_caf: top-place
+early-kluang_caf: top-place slice-views
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/kluang_caf.toml --early $(TOP)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_kluang_caf | tee build/signoff_early_kluang_caf.log
 	@tail -1 build/signoff_early_kluang_caf.log | grep -q '^SIGNOFF PARTIAL'
