@@ -66,7 +66,25 @@ foreach suffix [concat valid [lmap bit [lsort -integer -decreasing [lmap port [g
 # everything else on the north edge above the column
 set column_left [expr {$sram_width + $halo_x}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$column_left + 2.0}] [expr {$width - 2.0}]] \
-  -pin_names [lmap port [get_ports -filter "name !~ ch_*"] {get_name $port}]
+  -pin_names [lmap port [get_ports -filter "name !~ ch_* && name != clk_core"] {get_name $port}]
+
+# the clock pin stands 1.5 um clear of its neighbours, so that the top's trunk
+# keeps its double spacing up to the pin, and as far from the straps as the column allows
+set straps {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  lappend straps $x [expr {$x + $strap_width + $strap_spacing}]
+}
+set clock_x ""
+set clearance 0.0
+for {set x [expr {ceil(($column_left + 5.0) / $site_width) * $site_width}]} {$x < $width - 5.0} {set x [expr {$x + $site_width}]} {
+  set nearest [tcl::mathfunc::min {*}[lmap left $straps {expr {max($left - $x, $x - $left - $strap_width)}}]]
+  if {$nearest > $clearance} {
+    set clock_x $x
+    set clearance $nearest
+  }
+}
+place_pin -pin_name clk_core -layer Metal4 -location [list $clock_x $height] -force_to_die_boundary
+exclude_io_pin_region -region [format "top:%.2f-%.2f" [expr {$clock_x - 1.5}] [expr {$clock_x + 1.5}]]
 # north pins keep clear of the via stacks between the top row's rails and each strap
 for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
   foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] {

@@ -81,18 +81,32 @@ proc macro_span {inst} {
 lassign [macro_span $map0] map0_left map0_right
 lassign [macro_span $map1] map1_left map1_right
 
-place_pin -pin_name clk_core -layer Metal4 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+# clock ports stand 1.5 um clear of their neighbours, so that their trunks keep
+# the double spacing up to the pin
+set clock_pins [list \
+  clk_core top [expr {$width / 2}] \
+  clk_adc left [expr {round(($strip_bottom + $height) / 2 / 0.42) * 0.42}] \
+  tck top [clear_of_straps [expr {$map0_right + $halo_x + 20.0}] 1.5] \
+  clk_fab top [clear_of_straps [expr {$map1_right + $halo_x + 20.0}] 1.5]]
+foreach {port edge offset} $clock_pins {
+  if {$edge eq "top"} {
+    place_pin -pin_name $port -layer Metal4 -location [list $offset $height] -force_to_die_boundary
+  } else {
+    place_pin -pin_name $port -layer Metal3 -location [list 0 $offset] -force_to_die_boundary
+  }
+  exclude_io_pin_region -region [format "%s:%.2f-%.2f" $edge [expr {$offset - 1.5}] [expr {$offset + 1.5}]]
+}
 place_pin -pin_name rst_core_n -layer Metal4 -location [list [expr {$width / 2 + 4.8}] $height] -force_to_die_boundary
 
 proc port_names {pattern} {
   return [lmap port [get_ports $pattern] {get_name $port}]
 }
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$strip_bottom + 10}] [expr {$height - 10}]] \
-  -pin_names [port_names {clk_adc rst_adc_n adc_*}]
+  -pin_names [port_names {rst_adc_n adc_*}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map0_right + $halo_x}] [expr {$map1_left - $halo_x}]] \
-  -pin_names [port_names {tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}]
+  -pin_names [port_names {trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map1_right + $halo_x}] [expr {$width - 10}]] \
-  -pin_names [port_names {clk_fab rst_fab_n ahb_* irq}]
+  -pin_names [port_names {rst_fab_n ahb_* irq}]
 # north pins keep clear of the via stacks between the top row's rails and each strap
 for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
   foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] {

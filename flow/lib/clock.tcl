@@ -1,4 +1,5 @@
-# clock nets that drive no register or memory pin are trunks, and take the wide rule
+# clock nets that drive no register or memory clock pin are trunks, and take the
+# wide rule; clock gates and the slices' clock pins lead on to further trunks
 proc assign_trunk_rule {rule} {
   set trunks 0
   foreach net [[ord::get_db_block] getNets] {
@@ -11,7 +12,8 @@ proc assign_trunk_rule {rule} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master isSequential]} {
+      set name [$master getName]
+      if {[string match {RM_IHPSG13_*} $name] || (![$master isBlock] && [$master isSequential] && ![string match {sg13g2_*lgcp*} $name])} {
         set leaf 1
         break
       }

@@ -39,5 +39,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != design.cell_index():
         cell.delete()
 
-layout.write(out)
+# no timestamps, so that the same layout gives the same file and sign-off can
+# pair a block's GDS with the run that passed it
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("gds: %s with %d cells" % (out, layout.cells()))
