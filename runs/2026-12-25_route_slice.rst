@@ -35,22 +35,28 @@ arrival comes nearest 0.9 ns before the registers' mean latency, at the slow
 corner. The port net is not a candidate, because a wire from it slows every
 register (a first attempt tapped the rover memory from ``clk_core`` and moved
 all registers 0.37 ns later). The buffer stands by the driver of the tapped
-net, so that the long wire to the memory hangs on the buffer::
+net, so that the long wire to the memory hangs on the buffer. In the final
+layout::
 
-  clock: u_ref_mem\/u_macro/A_CLK tapped from clknet_0_clk_core, 0.392 ns, was 1.360 ns, registers 1.340 ns
-  clock: u_rover_mem\/u_macro/A_CLK tapped from clknet_1_0__f_clk_core, 0.564 ns, was 1.332 ns, registers 1.340 ns
+  clock: u_ref_mem\/u_macro/A_CLK tapped from clknet_0_clk_core, 0.432 ns, was 1.349 ns, registers 1.267 ns
+  clock: u_rover_mem\/u_macro/A_CLK tapped from clknet_0_clk_core, 0.653 ns, was 1.297 ns, registers 1.267 ns
 
 At the fast corner the whole tree is only 0.6 ns deep, so the taps take at
 most about 0.45 ns of the 0.50 ns of hold that the memory inputs ask, and hold
-cells cover the rest:
+cells cover the rest, well inside the 500 planned:
 
-=========================  ==================  ======================
-figure                     first clock cut     taps, both corners
-=========================  ==================  ======================
-worst hold before repair   -0.634 ns (slow)    -0.303 ns (both)
-total before repair        -52.188 ns          -4.581 ns
-hold cells                 236 (slow only)     135 (124 + 11 at route)
-=========================  ==================  ======================
+=========================  ==================  ==================  ==================
+figure                     first clock cut     taps (895207d)      final layout
+=========================  ==================  ==================  ==================
+worst hold before repair   -0.634 ns (slow)    -0.303 ns (both)    -0.412 ns (both)
+total before repair        -52.188 ns          -4.581 ns           -20.226 ns
+hold cells                 236 (slow only)     135                 222
+=========================  ==================  ==================  ==================
+
+The rover memory's pin row is 800 um from the root of the tree, so its tap
+arrives 0.2 ns later than the reference memory's, and the final layout, whose
+clock pin moved (see the record of the clock trunks), needed more hold cells
+at the rover's inputs.
 
 Routing
 -------
@@ -74,27 +80,31 @@ Sign-off
 ``signoff run signoff/caf_slice.toml --only slack,electrical,clocks`` first
 failed on ``port_buffers`` (118 ports, the registered outputs, met logic with
 no buffer). Every port is now buffered after placement, and ports whose
-buffer repair took out get one back before routing (60 on the slice). The
-layout checks (placement, macros, grid, routing, antenna) pass as well.
+buffer repair took out get one back before routing (49 in the final layout).
 
 ==========================  =============  =============
-figure                      slow           fast
+final layout                slow           fast
 ==========================  =============  =============
-setup, flow                 +0.833 ns      +2.484 ns
-hold, flow                  +0.244 ns      +0.100 ns
-setup, sign-off             +0.923 ns
-hold, sign-off              +0.068 ns
-latency, registers          1.275-1.347    0.548-0.587
-skew                        0.073 ns       0.039 ns
-largest clock pin slew      89 ps          40 ps
+setup, flow                 +1.028 ns      +2.447 ns
+hold, flow                  +0.238 ns      +0.098 ns
+setup, sign-off             +1.114 ns
+hold, sign-off              +0.078 ns
+latency, registers          1.244-1.340    0.536-0.574
+skew                        0.096 ns       0.038 ns
+largest clock pin slew      86 ps          38 ps
 ==========================  =============  =============
 
-At the typical corner the views' session reads a latency of 0.748 to 0.790 ns,
-42 ps of skew and 59 ps of slew at the slowest register clock pin. The tree
-has 104 trunk nets on the rule of twice the width and spacing. Global routing
-left one edge one track over its adjusted capacity, with free tracks, and
-detailed routing, antennas and the wiring check end with no violation. The
-placed area is 484,500 um2 (59%), with 18,662 cells besides fill.
+At the typical corner the views' session reads a latency of 0.701 to 0.776 ns,
+76 ps of skew and 56 ps of slew at the slowest register clock pin. The tree
+has 140 trunk nets on the rule of twice the width and spacing. Global routing
+left no edge over its adjusted capacity, and detailed routing and antennas
+end with no violation. The placed area is 484,556 um2 (59%), with 18,639
+cells besides fill.
 
-Not checked: DRC and LVS of the GDS, IR drop and power, and the scan and
-equivalence checks on the routed netlist.
+The final layout passes ``signoff run signoff/caf_slice.toml --only
+slack,electrical,clocks,placement,macros,grid,routing,antenna,drc,lvs``, DRC
+without the density rules in 379 s and LVS in 174 s, the memory as the kit's
+black box.
+
+Not checked: IR drop and power, and the scan and equivalence checks on the
+routed netlist.

@@ -22,4 +22,6 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_route_slice (slice)         895207d  caf_slice   routed     +0.833  0.000  +0.100  1 track, free left      0      484,500
 2026-12-25_result_bands (top)          --       kluang_caf  failed     +0.562  0.000  -0.546  215 to 546% at u_map1   --     --
 2026-12-25_route_top (top)             895207d  kluang_caf  routed     +1.408  0.000  +0.071  482 tracks, free left   0      4,257,344
+2026-12-25_clock_trunks (slice)        9bea66e  caf_slice   routed     +1.028  0.000  +0.098  none                    0      484,556
+2026-12-25_clock_trunks (top)          9bea66e  kluang_caf  routed     +0.930  0.000  +0.097  162 tracks, free left   0      4,248,536
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
