@@ -22,6 +22,11 @@ tap_memory_clocks clk_core 0.9 slow
 assign_trunk_rule clock_trunk
 report_clock_trees 4_clock $corners
 
+# the tree builder moves clock gates towards their registers, which can leave
+# an enable net far longer than at placement
+estimate_parasitics -placement
+repair_design
+
 # hold at both corners, with a margin for extraction at the memory inputs
 set delay_cells [count_cells sg13g2_dlygate*]
 set buffers [count_cells sg13g2_buf_*]
