@@ -10,12 +10,11 @@ module reset_hold #(
 
   localparam realtime SETTLE_NS   = 0.01;
   localparam realtime FINE_NS     = 1.0;
-  localparam realtime FINE_FOR_NS = 1000.0;
+  localparam int      FINE_POLLS  = 1000;
   localparam realtime COARSE_NS   = 100.0;
 
   string   path = $sformatf("%m");
   realtime asserted;
-  realtime released = -1.0;
 
   function automatic string name(int index);
     int    field = 0;
@@ -44,19 +43,22 @@ module reset_hold #(
 
   // A register may take the reset only after a clock edge in the same time
   // step, so the first check waits SETTLE_NS. The registers are then sampled
-  // every FINE_NS, well within a clock period, for the first FINE_FOR_NS of the
-  // reset, and every COARSE_NS after that, because a reset whose clock is
+  // every FINE_NS, well within a clock period, for the first FINE_POLLS
+  // samples, and every COARSE_NS after that, because a reset whose clock is
   // stopped (the TAP's without tck) can last the whole run. Waiting on each
-  // clock edge instead costs every instance a trigger in every time step.
+  // clock edge, a computed delay or a process on the release instead slowed
+  // every run by half or more.
   always @(negedge reset_n) begin
     asserted = $realtime;
     #(SETTLE_NS);
-    while (reset_n === 1'b0 && released < asserted) begin
+    for (int poll = 0; poll < FINE_POLLS && reset_n === 1'b0; poll++) begin
       check();
-      #($realtime - asserted < FINE_FOR_NS ? FINE_NS : COARSE_NS);
+      #(FINE_NS);
+    end
+    while (reset_n === 1'b0) begin
+      check();
+      #(COARSE_NS);
     end
   end
-
-  always @(posedge reset_n) released = $realtime;
 
 endmodule
