@@ -79,7 +79,7 @@ def wire_width(net, layer, start, end):
 
 
 def via_cuts(net, lower, upper, points):
-    """Cuts of the via arrays that hold one end of the connection, else of the nearest within 2 um."""
+    """Cuts of the via arrays that hold one end of the connection, else of the nearest within 2 um, else of the one between its ends."""
     candidates = vias.get((net, lower, upper), [])
     for point in points:
         held = [(cut, cuts) for box, cut, cuts in candidates if inside(point, box)]
@@ -90,6 +90,12 @@ def via_cuts(net, lower, upper, points):
     if near:
         _, cut, cuts = min(near)
         return cut, cuts
+    # the solver may place both nodes off a via under a narrow strap; the via then lies between them
+    span = (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points))
+    between = [(cut, cuts) for box, cut, cuts in candidates
+               if box[0] <= span[2] + 0.005 and span[0] <= box[2] + 0.005 and box[1] <= span[3] + 0.005 and span[1] <= box[3] + 0.005]
+    if len(between) == 1:
+        return between[0]
     return None
 
 
