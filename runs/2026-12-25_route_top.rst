@@ -14,36 +14,34 @@ The first clock cut, with views written before the slice was routed, put the
 top's clk_core registers 1.4 ns before the slices' registers. The tree builder
 reads the slice's clock tree delay from the views (``max_clock_tree_path``)
 and now balances the top's registers against it: the slice clock pins are
-reached at about 0.53 ns and the top's registers at 1.8 to 2.0 ns after the
+reached at about 0.55 ns and the top's registers at 2.0 to 2.1 ns after the
 tree. The top was then timed flat, with the routed netlists of both levels
 and each slice copy's own parasitics (``make flat-timing``). Paths across a
-slice edge keep a wide margin both ways:
+slice edge keep a wide margin both ways. In the layout of 9bea66e:
 
 ======================  =============  =============  =============
 flat, across a slice    slow           typical        fast
 ======================  =============  =============  =============
-setup                   +1.654 ns      +4.074 ns      +5.520 ns
-hold                    +0.602 ns      +0.360 ns      +0.221 ns
-all paths, setup        +0.917 ns      +3.560 ns      +5.091 ns
-all paths, hold         +0.230 ns      +0.154 ns      +0.093 ns
+setup                   +1.651 ns      +4.065 ns      +5.509 ns
+hold                    +0.498 ns      +0.288 ns      +0.169 ns
+all paths, setup        +1.008 ns      +3.635 ns      +5.154 ns
+all paths, hold         +0.221 ns      +0.144 ns      +0.097 ns
 ======================  =============  =============  =============
 
 On the worst path into a slice the top's launching register is clocked at
-2.05 ns and the slice's capturing register at 1.69 ns, and on the tightest
-hold path out of a slice the slice's register at 1.75 ns and the top's at
-2.10 ns, so the top still runs 0.35 ns late against the slices' port
-registers. Over the registers of both
-levels clk_core spreads over 0.380 ns at the slow corner and 0.242 ns at the
-typical one, and no register clock pin sees more than 59 ps of slew at the
-typical corner.
+2.27 ns and the slice's capturing register at 1.90 ns, and on the tightest
+hold path out of a slice the slice's register at 1.83 ns and the top's at
+2.26 ns, so the top still runs about 0.4 ns late against the slices' port
+registers. Over the registers of both levels clk_core spreads over 0.557 ns
+at the slow corner and 0.365 ns at the typical one, and no register clock
+pin sees more than 62 ps of slew at the typical corner.
 
 Memory taps and diodes
 ----------------------
 
-The five memory clock pins are tapped from the tree 0.8 to 0.95 ns before
-the registers (at 0.97 to 1.14 ns against 1.92 ns). Hold then needed 64
-cells after the tree and 47 more after global routing, most of them on
-``scan_en`` paths once its tree was open to repair.
+The five memory clock pins are tapped from the tree 0.7 to 0.9 ns before
+the registers (at 1.23 to 1.39 ns against 2.10 ns). Hold then needed 101
+cells after the tree and 53 more after global routing.
 
 Beside each slice input on the north edge and beside each top gate that a
 slice output drives stands an ``sg13g2_antennanp``, 784 in all. The channel
@@ -68,33 +66,38 @@ failure                                  cause and fix
                                          are buffered again before routing (26)
 =======================================  ===============================================
 
-The layout checks (placement, macros, grid, routing, antenna) pass.
+The final layout (commit 962b800, after the supply grid and clock gate
+repairs of the IR and sign-off records) reads, in the flow, in the sign-off
+run build/signoff/kluang_caf and in ``make own-flat``:
 
 ==========================  =============  =============
-figure                      slow           fast
+final layout                slow           fast
 ==========================  =============  =============
-setup, flow                 +1.408 ns      +5.257 ns
-hold, flow                  +0.222 ns      +0.071 ns
-setup, sign-off             +1.052 ns
-hold, sign-off              +0.087 ns
-clk_core latency, top       2.113-2.374    0.927-1.071
-clk_core skew, top          0.261 ns       0.144 ns
-clk_fab, clk_adc, tck skew  84, 35, 18 ps  50, 14, 8 ps
+setup, flow                 +0.969 ns      +5.095 ns
+hold, flow                  +0.294 ns      +0.075 ns
+setup, sign-off             +0.809 ns      +5.174 ns
+hold, sign-off              +0.264 ns      +0.049 ns
+setup, flat                 +1.052 ns      +5.157 ns
+hold, flat                  +0.235 ns      +0.093 ns
+clk_core latency, top       2.265-2.617    1.010-1.169
+clk_core skew, top          0.352 ns       0.158 ns
+clk_fab, clk_adc, tck skew  5, 54, 14 ps   10, 24, 6 ps
 ==========================  =============  =============
 
-At global routing the top read -0.035 ns of hold at the slow corner and
--0.108 ns (total -53.8 ns) at the fast one, on the ``scan_en`` paths whose
-tree was still kept from repair; setup had +1.276 ns. Global routing left
-482 tracks over the adjusted capacity on 420 edges, each with free tracks,
-and detailed routing closed with no violation. The skew of clk_core among
-the top's registers grows from 0.187 ns after the tree to 0.261 ns once
-routed. Evening out the routed tree was tried, and the tool undid its own
-round, since it counts the memory taps' 1 ns of intended skew. A tree
-bound of 0.10 ns in place of 0.15 ns gave 0.095 ns after the taps but still
-0.244 ns once routed, since the branches behind the channelizer's clock
-gates come out about 0.22 ns later on routed wires against 0.13 ns for the
-rest, so the bound was left at 0.15 ns. The placed
-area is 4,257,344 um2, with 33,594 cells besides fill.
+At global routing the top read +0.045 ns of hold at the slow corner and
+-0.028 ns at the fast one, setup +0.810 ns, and 162 tracks over the adjusted
+capacity on 156 edges, each with free tracks. Detailed routing closed with no
+violation. The skew of clk_core among the top's registers is 0.109 ns as
+built, 0.291 ns once the trunks take their rule and 0.365 ns routed. The
+tree is balanced on default-width wires and the rule is given afterwards, so
+the wider trunks shift the branches unevenly; a tree built with the rule from
+the start is untried. Evening out the routed tree was
+tried, and the tool undid its own round, since it counts the memory taps'
+1 ns of intended skew. A tree bound of 0.10 ns in place of 0.15 ns gave
+0.244 ns once routed in place of 0.261 ns, before the trunks behind the clock
+gates took their rule, so the bound was left at 0.15 ns. Every register stays
+within 0.19 ns of the clock's mean arrival. The placed area is 4,248,536 um2,
+with 33,295 cells besides fill.
 
 Supply taps
 -----------
@@ -105,5 +108,16 @@ seven tenths and nine tenths of the die width. The power grid stage writes
 their centres to ``build/kluang_caf/supply_taps.toml`` in the form that the
 sign-off configuration takes as ``[power]`` sources.
 
-Not checked: DRC, LVS, IR drop and power of the top, and the slice GDS inside
-the top's GDS beyond cell names and sizes.
+GDS
+---
+
+The merged GDS passed LVS (349 s, the slice as a black box that passed its
+own run). DRC failed one rule, 32 markers of ``topmetal2_pin_Offgrid`` at the
+ends of the supply taps (366.03, 8.78 um and on), because the taps stood at
+exact tenths of the die width (376.032 um). Their ends are now on a 10 nm
+grid. The kit's antenna deck, made stricter so that only a diode on the net
+itself counts, found no marker on the top's GDS.
+
+IR drop and power of the top are in the IR record and the sign-off record.
+Not checked: the slice's layout inside the top's GDS beyond cell names and
+sizes.
