@@ -154,80 +154,28 @@ The top's full draw stays open at 23 of 30. The reasons above come from
 reading the RTL and the port timing, not from a proof, and the check's own
 proof did not settle these mutants within its time.
 
-Reset hold check
-----------------
+Reset hold check, withdrawn
+---------------------------
 
-Every bench run now checks that each register with an asynchronous reset
-holds its reset value while the reset is asserted: 10 ps after each
-assertion, then every nanosecond for 1 us and every 100 ns until the
-release. ``scripts/gen_reset_checks.py`` reads the RTL files of the design
-description and writes ``tb/kluang_caf_resets.svh``, which binds the checker
-of ``tb/reset_hold.svh`` into every module, once per reset net, with one bit
-per register. It covers 276 registers. Those of ``caf_slice`` itself are
-reached upward from ``ch_feedthrough``, which only the slice's RTL
-instantiates, with one register a bind, because the four-state simulator
-resolves no upward name inside a concatenation. No bind has a target where
-a level is a netlist: the top's gate-level runs check the slices' RTL, and
-the slice's check the top's RTL.
+A checker was tried that holds every asynchronously reset register to its
+reset value while its reset is asserted: a file generated from the RTL bound
+one instance into each module and reset net, 276 registers in 31 modules,
+sampled 10 ps after each assertion and then every nanosecond for the first
+microsecond and every 100 ns until the release. With the reset of
+``run_cols`` removed in a scratch copy, the resets run failed at the core
+reset in mid-run::
 
-One register is left out. ``spill_valid`` of ``march_engine`` lies in the
-generate block ``g_multi_word``, which only the engines of 64-bit SRAMs
-have, and a bind into the module would name it in every engine. The
-generator found no register that is reset in part, has a reset value that is
-not a constant, or is assigned without a reset in a block that has one.
+  RESET kluang_caf_tb.dut.u_batch_seq.u_reset_hold_rst_n: run_cols not at the reset value at 846164.096 ns,
+    0.010 ns after the reset (rtl/top/batch_seq.sv:76,135,331)
 
-With the reset of ``run_cols`` removed by hand in a scratch copy of
-``batch_seq.sv``, the resets run fails at the core reset in mid-run:
+It changed no mutant count (top 23 of 30 and 18 of 20, slice 27 of 30 and
+15 of 20, in build/tb_reset/mut and mut_slice), because the mutant check
+simulates each level as one flattened netlist, in which no bound module
+exists. The whole sign-off of the top at commit 962b800 then failed its
+``design`` check::
 
-.. code-block:: text
+  fail bench/inside: 45 places where the bench reaches inside the design: tb/kluang_caf_resets.svh:4 bind adc_cdc, ...
 
-   [846164000] %Error: reset_hold.svh:39: Assertion failed in kluang_caf_tb.dut.u_batch_seq.u_reset_hold_rst_n.check:
-     RESET kluang_caf_tb.dut.u_batch_seq.u_reset_hold_rst_n: run_cols not at the reset value at 846164.096 ns,
-     0.010 ns after the reset (rtl/top/batch_seq.sv:76,135,331)
-
-The four-state runs of the simulator fail at power-on already, 10 ps after
-the first reset, where the register is still unknown.
-
-The mutant check cannot see the new check. It simulates each level as one
-flattened netlist of the mutated RTL, with the internal nets renamed, so no
-module that a bind targets is instantiated, and the mutant bench of the top
-was built without any instance of the checker. The counts stay as they were:
-
-=====  =======  ==========  ==========  ====  ==========================
-level  draw     before      after       bar   folder
-=====  =======  ==========  ==========  ====  ==========================
-top    all      23 of 30    23 of 30    26    ``build/tb_reset/mut``
-top    control  18 of 20    18 of 20    14    ``build/tb_reset/mut``
-slice  all      27 of 30    27 of 30    26    ``build/tb_reset/mut_slice``
-slice  control  15 of 20    15 of 20    14    ``build/tb_reset/mut_slice``
-=====  =======  ==========  ==========  ====  ==========================
-
-Every survivor of the tables above remains, for the reason given there. In
-RTL simulation a lost reset now fails the bench wherever the register holds
-another value when its reset is asserted, as ``run_cols`` does in the resets
-run. This was tried for ``run_cols`` alone. The bar of the top's full draw can
-only be met through the ports, and none of the survivors shows there under
-resets of the specified length. ``ch_out_data`` drives a
-port of the slice, which the netlists keep, so a check of the slice's
-registered outputs at its ports would also reach the slice's mutant runs. It
-was not added, since it would run on the netlists in gate simulation.
-
-Waiting on every clock edge in reset made every run about twice as long,
-since each of the checker's instances then adds a trigger to every time step.
-A 1 ns sample throughout the reset instead stalled the runs from random
-starts: the TAP's reset lasts the whole of a run without ``tck``, and the
-slice's mutant runs then timed out and counted five survivors as caught. The
-present sampling costs 6% to 12%:
-
-=====  ======================  ======================
-level  ``rtl_simulation_s``    without the check
-=====  ======================  ======================
-top    26.2 s                  24.8 s
-slice  25.6 s                  22.9 s
-=====  ======================  ======================
-
-Each pair was run one after the other on the same load, and every bench run
-passed. The gate-level runs of both levels passed on both netlists from all
-four starts (``build/tb_reset/gatesim`` and ``gatesim_slice``), the slice's
-with the checkers of the top's RTL built in and the top's with those of the
-slices.
+The testbench must stay at the design's ports, so the checker, its generator
+and the include were removed again. The bench is as it was at commit
+1b50e74. The survivors stay open for the reasons in the tables above.

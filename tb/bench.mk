@@ -18,13 +18,13 @@ BENCH_EXE := $(BENCH_DIR)/verilator/Vkluang_caf_tb
 
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@.new
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 bench-build: $(BENCH_EXE)
 
-$(BENCH_EXE): $(BENCH_DIR)/files.f $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
-	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Itb \
+$(BENCH_EXE): $(BENCH_DIR)/files.f $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module kluang_caf_tb -Mdir $(BENCH_DIR)/verilator \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || (grep -m 20 %Error $(BENCH_DIR)/verilator.log; exit 1)
