@@ -1,3 +1,8 @@
+# install locations of the kit and the flow's platform files, where the environment names none
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 include tools/tools.mk
 
 THREADS ?= 8
