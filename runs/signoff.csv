@@ -13,3 +13,18 @@ caf_slice,setup_slack_ns,1.11426
 caf_slice,synth_cells,16346
 caf_slice,timed_endpoints,16213
 caf_slice,wire_length_um,942071
+kluang_caf,bench_pass_cycles,1036
+kluang_caf,cell_area_um2,613207
+kluang_caf,core_area_um2,4.97109e+06
+kluang_caf,die_area_um2,4.99228e+06
+kluang_caf,excepted_endpoints,11280
+kluang_caf,exceptions,42
+kluang_caf,hold_slack_ns,0.048536
+kluang_caf,max_delays_ns,111.689
+kluang_caf,multicycles,3
+kluang_caf,period_ns,8.333
+kluang_caf,power_mw,60.1212
+kluang_caf,setup_slack_ns,0.808816
+kluang_caf,synth_cells,26039
+kluang_caf,timed_endpoints,41958
+kluang_caf,wire_length_um,2.88029e+06
