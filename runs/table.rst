@@ -6,7 +6,8 @@ clock tree. Hold before the tree is read at the memory inputs, which wait for
 the early clock taps and hold cells. Routed rows give setup at the slow corner
 and hold at the worse of the slow and fast corners, on extracted wires, or on
 global routes where the route did not finish. Overflow is of global routing,
-and area is the placed cell area with the memories.
+and area is the placed cell area with the memories. Sign-off rows give the
+sign-off command's slack on the routed layout of the commit named.
 
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
 run                                    commit   level       stage      WNS     TNS    hold    overflow                DRC    area (um2)
@@ -24,4 +25,7 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_route_top (top)             895207d  kluang_caf  routed     +1.408  0.000  +0.071  482 tracks, free left   0      4,257,344
 2026-12-25_clock_trunks (slice)        9bea66e  caf_slice   routed     +1.028  0.000  +0.098  none                    0      484,556
 2026-12-25_clock_trunks (top)          9bea66e  kluang_caf  routed     +0.930  0.000  +0.097  162 tracks, free left   0      4,248,536
+2026-12-25_top_ir (top)                4b2d6c6  kluang_caf  routed     +0.932  0.000  +0.054  not read                0      --
+2026-12-25_signoff (slice)             9bea66e  caf_slice   sign-off   +1.114  0.000  +0.078  none                    0      484,556
+2026-12-25_signoff (top)               962b800  kluang_caf  sign-off   +0.809  0.000  +0.049  122 tracks, free left   0      4,250,374
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
