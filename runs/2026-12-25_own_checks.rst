@@ -120,3 +120,40 @@ modes use. The trunk spacing check measures wire to wire on one layer and
 leaves out via pads and cell pins. The EM check holds a branch from a rail
 into a cell pin to the rail's width and leaves out the solver's segments
 inside cells' own supply pins.
+
+Final layouts
+-------------
+
+``make own-checks own-sim-checks`` was run again on the layouts of the whole
+sign-off runs (slice as built at 9bea66e, top at 962b800), the EM checks on
+the ir folders of those runs, in which each slice counts with its own
+7.89 mW. 14 of the 16 layout checks pass, and the three simulation checks
+pass.
+
+==  ==========================  ========================================================================  ======
+#   check                       figure                                                                    result
+==  ==========================  ========================================================================  ======
+1   EM, slice                   worst 10.6% of the LEF limit (VSS Metal1 rail), vias 2.1% at most         PASS
+1   EM, top                     worst 18.9% (VSS Metal1 rail), TopVia2 11.7% at a south VDD tap          PASS
+2   clock trunks, slice         138 nets on the rule, one taper of 4.45 um at a leaf buffer input         FAIL
+2   clock trunks, top           572 nets on the rule, one taper of 4.45 um at a leaf buffer input         FAIL
+3   TopMetal2                   top: nearest parallel lines 5.00 um apart beside wide lines; slice: none  PASS
+4   supply taps                 5 VDD and 5 VSS, alternating on both edges, widest gap 752.1 um           PASS
+5   slice utilization           52.38% at the freeze, 59.47% in the final layout                          PASS
+6   skew, slice clk_core        0.122 ns slow, 0.045 ns fast                                              PASS
+6   skew, top clk_core          0.338 ns slow, 0.126 ns fast, every register within 0.182 ns of the mean   PASS
+7   pin sides, memories         both levels clean                                                         PASS
+9   channels                    20.16 um between each pair of slices                                      PASS
+10  feedthrough                 2 registers on every path, 63 channel nets with no top cell               PASS
+11  clock-path slew             no constraint file limits it                                              PASS
+12  flat timing                 setup +1.052 ns slow, hold +0.093 ns fast, every mode                     PASS
+==  ==========================  ========================================================================  ======
+
+The 5.00 um TopMetal2 spacing is that of the two narrow straps that the grid
+generator adds in the margin below the slices, which the rule allows. The EM
+script first read 28 VSS via segments under those straps as matching no
+layout shape, because the solver had placed both of their nodes off the via.
+Such a segment is now held to the one via array that lies between its nodes
+(cef4eaa), and a run on currents scaled by three still failed Metal1 at
+56.8%. The long tapers are the router's own: it narrows a rule net near a
+pin, and neither tool offers a setting for the length.
