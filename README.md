@@ -16,13 +16,61 @@ the runs that decided something in `runs/`.
 
 ## Status
 
-The design is **not signed off**. RTL is frozen (see the specification, RTL
-status). Both levels are routed to GDS. Open items are listed in
+The design is **not signed off**. The slice passes the sign-off command
+(SIGNOFF PASS). The top ends in SIGNOFF OPEN: every check passes but the
+mutant check, at 23 of 30 mutants caught against a bar of 26. RTL is frozen
+(see the specification, RTL status). Open items are listed in
 `signoff/pending` and below.
+
+Slice figures come from `signoff run signoff/caf_slice.toml --record`
+(build/signoff/caf_slice, layout of commit 9bea66e, recorded at 6c86b1f),
+top figures from `signoff run signoff/kluang_caf.toml --record`
+(build/signoff/kluang_caf, commit dfb59e6, layout of 962b800), and the own
+checks from `make own-checks own-sim-checks` on the same layouts
+(`runs/2026-12-25_signoff.rst`, `runs/2026-12-25_own_checks.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-STATUS_TABLE
+| clk_core setup, slow corner, every mode | 120 MHz, slack >= 0 | slice +1.114 ns, top +0.809 ns, flat +1.052 ns | sign-off; own-flat |
+| hold, fast corner | slack >= 0 after 50 ps | slice +0.078 ns, top +0.049 ns, flat +0.093 ns | sign-off; own-flat |
+| scan shift, 25 MHz | slack >= 0 | slice +14.248 ns setup; all modes pass at the top | sign-off |
+| placed timing, slow corner, before the tree | WNS no worse than -0.42 ns | slice +0.942 ns, top +1.117 ns | flow, 3_place |
+| workload pass | at most 1,040 cycles | 1,036 cycles | sign-off, bench |
+| cells after synthesis | slice 17,000, top 15,000 | slice 16,346 (LANES = 6), top 26,039, all levels 87,109 logic cells | sign-off, size; runs/2026-12-25_lanes.rst |
+| placed cells | about 83,000 | 107,842 (top 33,286, slices 4 x 18,639) | sign-off, placement |
+| slice utilization at freeze | 52% | 52.38%; 59.5% with the tree and repairs | own-utilization |
+| slice outline | from 52% | die 904.80 x 908.04 um (821,595 um2), core 901.92 x 903.42 um | sign-off, placement |
+| static IR at the workload | slice 0.6%, top 1.0% | slice 0.067%, top 0.346% (VSS) | sign-off, ir; runs/2026-12-25_top_ir.rst |
+| static IR at 1.25 x peak | 2% per rail | (0.346% + 0.067%) x 1.25 = 0.52%; the slice's drop is read from its pins, so it adds to the top's | from the two runs above |
+| EM at 1.25 x workload current | 35% of the LEF DC limit | slice 10.6%, top 18.9% (Metal1 rails) | own-em |
+| power, workload | none | slice 7.89 mW, top 60.1 mW with the four slices | sign-off, power |
+| clock trunks | 2 x width and spacing | 1 taper of 4.45 um per level over 2 um allowed (open) | own-trunks |
+| TopMetal2 | top only, power only, TM2.bR | slice none; top 5 um beside wide lines | own-topmetal2 |
+| supply taps | 5 VDD and 5 VSS, north and south | 5 + 5, alternating, even pitch | own-taps |
+| slice channels | at most 25 um | 20.16 um | own-floorplan |
+| feedthrough latency | at most 3 cycles, equal in all slices | 2 cycles; channel nets have no top cell | own-feedthrough |
+| scan, final netlists | every chain shifts | 4 slice chains, 23 top chains | own-sim-checks |
+| MBIST, final netlists | every SRAM passes through the TAP | 11 SRAMs | own-sim-checks |
+| reset, four-state | no control output unknown | 870 samples, RTL and top netlist | own-sim-checks |
+| coverage | 90% lines and branches | top 99.0% / 98.2%, slice 99.4% / 99.3% | sign-off, coverage |
+| mutants | sign-off bar | slice 90% (pass); top 76.7% of the full draw, bar 85% (open) | sign-off, mutants |
+| DRC, LVS, antenna, router | clean | clean at both levels | sign-off |
+
+Open:
+
+- The top's mutant draw: seven survivors, which the mutants record traces
+  through the RTL; none changes a port under the specified resets. A checker
+  bound inside the design caught the lost resets in RTL simulation, but the
+  testbench must stay at the ports, and it was withdrawn.
+- One clock trunk taper per level is 4.45 um long, where the own check
+  allows 2 um.
+- The top has 26,039 cells against the plan's 15,000, most of them in the
+  channelizer (about 15,600).
+- The result-path logic is placed freely rather than in a band under the map
+  SRAMs, which kept the strip's only east-west routing corridor open.
+- A capture cannot be aborted, and the align run covers five sample offsets,
+  not every cycle of a transfer between clocks. A reset from a random start
+  state is checked only by the four-state reset simulation.
 
 ## Building
 
@@ -34,7 +82,8 @@ STATUS_TABLE
 | `make signoff` | both levels from the sources to GDS, the sign-off command at each level, then the project's own checks |
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
 
-`.ci/run` calls `make ci`. `build/` may be a link to a cache folder; every
+`.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
+11 min 26 s at commit dfb59e6. `build/` may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
 
 ## Tools
