@@ -77,3 +77,19 @@ mutants                      76.7% of the full draw (open), 90% control
 Both figure sets went into runs/signoff.csv. The top's fast-corner hold of
 +0.049 ns is read against the slices' timing views, and flat timing over
 both levels reads +0.093 ns (``make own-flat``).
+
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` in a fresh clone of commit 84bc136, with an empty build
+folder, took 39 min 47 s on this machine. It rebuilt both levels, then ran
+the sign-off command at each level and the own checks. The slice ended in
+SIGNOFF PASS and the top in SIGNOFF OPEN on its mutant draw alone, with
+``record`` passing at both levels, so every recorded figure came back within
+its tolerance. The own checks failed only the two clock trunk tapers, and the
+simulation checks passed. The target exits non-zero, as it must while the top
+is not signed off::
+
+  signoff: failed steps:
+  kluang_caf
+  own-checks
