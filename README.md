@@ -69,8 +69,10 @@ Open:
 - The result-path logic is placed freely rather than in a band under the map
   SRAMs, which kept the strip's only east-west routing corridor open.
 - A capture cannot be aborted, and the align run covers five sample offsets,
-  not every cycle of a transfer between clocks. A reset from a random start
-  state is checked only by the four-state reset simulation.
+  not every cycle of a transfer between clocks. The RTL runs start from
+  zero, so resets from a random start state are run only on the netlists:
+  in the sign-off gate-level runs, from three random starts and all ones,
+  and in the own four-state reset simulation.
 
 ## Building
 
