@@ -85,7 +85,7 @@ Open:
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-11 min 26 s at commit dfb59e6. `make signoff` from a clean clone of 84bc136
+8 min 20 s at commit 81fc212. `make signoff` from a clean clone of 84bc136
 took 39 min 47 s and reproduced every recorded figure. `build/` may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
 
