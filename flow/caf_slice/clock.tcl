@@ -8,9 +8,11 @@ kit_dont_use
 kit_wire_rc
 set_routing_layers -signal Metal2-TopMetal1
 
-# the kit's fanout limit of 8 binds the leaves too
+# the kit's fanout limit of 8 binds the leaves too; the leaves keep the
+# libraries' own pace of about 85 ps, because aiming at the slew limit of the
+# constraints lets them slow to 167 ps and adds 0.35 ns of insertion delay
 create_ndr -name clock_trunk -width *2 -spacing *2
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.085 -apply_ndr none
 buffer_clock_ports 8
 estimate_parasitics -placement
 report_clock_trees 4_tree $corners

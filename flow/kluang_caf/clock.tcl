@@ -8,12 +8,18 @@ kit_dont_use
 kit_wire_rc
 set_routing_layers -signal Metal2-TopMetal1
 
-# the kit's fanout limit of 8 binds the leaves too
+# the kit's fanout limit of 8 binds the leaves too; the leaves keep the
+# libraries' own pace of about 85 ps, because aiming at the slew limit of the
+# constraints lets them slow to 167 ps and adds 0.35 ns of insertion delay
 create_ndr -name clock_trunk -width *2 -spacing *2
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.085 -apply_ndr none
 buffer_clock_ports 8
 estimate_parasitics -placement
 report_clock_trees 4_tree $corners
+
+# the slices' registers, behind the trees that their views state, are brought
+# to the mean latency of the top's registers at the slow corner
+delay_block_clocks clk_core caf_slice clk_core $slice_views/caf_slice_slow.lib slow
 
 # memory inputs ask up to 1.12 ns of hold at the slow corner and 0.50 ns at the
 # fast one; with the uncertainty and derates, less the launching register's own

@@ -196,3 +196,67 @@ proc buffer_clock_ports {limit} {
     puts "clock: [llength $gates] pins on [$bterm getName] moved behind a buffer"
   }
 }
+
+# latency of a block's registers behind its clock pin, as its view states it:
+# the rising max_clock_tree_path at the pin's slew
+proc block_tree_latency {lib_file pin slew} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set at [string first "timing_type : max_clock_tree_path" $text $start]
+  if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+    error "clock: no max_clock_tree_path on $pin in $lib_file"
+  }
+  if {![regexp "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> slews]} {
+    error "clock: no template $template in $lib_file"
+  }
+  set slews [split $slews ,]
+  set values [split $values ,]
+  set last [expr {[llength $slews] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $slews $i [expr {$i + 1}]] low high
+  lassign [lrange $values $i [expr {$i + 1}]] at_low at_high
+  return [expr {$at_low + ($at_high - $at_low) * ($slew - $low) / ($high - $low)}]
+}
+
+# the tree builder reaches the blocks' clock pins early, so their registers run
+# ahead of the top's: buffers in front of each block's pin bring its registers,
+# by the latency of its view, to the mean latency of the top's registers
+proc delay_block_clocks {clock master pin lib_file corner} {
+  set block [ord::get_db_block]
+  set target [register_latency $clock $corner]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set pin_x [[$iterm getBBox] xMin]
+    set pin_y [[$iterm getBBox] yMax]
+    set buffers 0
+    set step 0.0
+    while {1} {
+      estimate_parasitics -placement
+      set arrival [clock_arrival $iterm $corner]
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      set registers [expr {$arrival + [block_tree_latency $lib_file $pin $slew]}]
+      if {$buffers == 0} {
+        set before $registers
+      } else {
+        set step [expr {$registers - $last}]
+      }
+      set last $registers
+      if {$target - $registers < max(0.05, $step / 2) || $buffers >= 8} {
+        break
+      }
+      set name [string map {\\ {} / _} [$inst getName]]_${pin}_delay_$buffers
+      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $iterm] \
+        -buffer_name $name -net_name $name]]]
+      $buffer setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu [expr {3.78 * (2 + $buffers)}]]}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    puts [format "clock: %s/%s behind %d buffers, its registers at %.3f ns, were %.3f ns, top registers %.3f ns" \
+      [$inst getName] $pin $buffers $registers $before $target]
+  }
+}
