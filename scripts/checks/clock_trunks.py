@@ -183,13 +183,15 @@ for name, clock in sorted(trunks.items()):
 if unruled:
     fail(f"{len(unruled)} of {len(trunks)} trunk nets have no double-width rule, such as {', '.join(sorted(unruled)[:4])}")
 
-narrow, tapers, longest_taper = [], 0, (0.0, None)
+narrow, tapers, longest_taper, over = [], 0, (0.0, None), []
 for name in trunks:
     for wire in nets[name]["wires"]:
         layer, x0, y0, x1, y1, taper, width = wire
         length = max(x1 - x0, y1 - y0)
         if taper:
             tapers += 1
+            if length > TAPER_UM:
+                over.append(name)
             if length > longest_taper[0]:
                 longest_taper = (length, name, wire)
         elif width < 2 * minimum[layer]["width"] - 1e-6:
@@ -199,7 +201,7 @@ if narrow:
     fail(f"{len(narrow)} trunk segments under twice the minimum width, first {name} {wire[0]} {wire[6]:g} um at {wire[1]:.2f} {wire[2]:.2f}")
 if longest_taper[0] > TAPER_UM:
     name, wire = longest_taper[1], longest_taper[2]
-    fail(f"trunk {name} tapers to the default width over {longest_taper[0]:.2f} um on {wire[0]} at {wire[1]:.2f} {wire[2]:.2f}, more than {TAPER_UM:g}")
+    fail(f"{len(over)} tapers on {len(set(over))} trunk nets are longer than {TAPER_UM:g} um, the longest {name} over {longest_taper[0]:.2f} um on {wire[0]} at {wire[1]:.2f} {wire[2]:.2f}")
 
 # spacing: from each full-width trunk segment to every other net's wire on its layer
 mine = [(name, wire) for name in trunks for wire in nets[name]["wires"] if not wire[5]]
