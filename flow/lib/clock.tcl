@@ -260,3 +260,258 @@ proc delay_block_clocks {clock master pin lib_file corner} {
       [$inst getName] $pin $buffers $registers $before $target]
   }
 }
+
+# the paths of a wire as {layer type rule items}, each item a point {x y}, a
+# via name or a patch {dx1 dy1 dx2 dy2}; a wire with junctions or terms is refused
+proc wire_paths {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH {
+        if {[llength $path]} {
+          lappend paths $path
+        }
+        set path [list [$decoder getLayer] [$decoder getWireType] NULL {}]
+      } \
+      $odb::dbWireDecoder_RULE {
+        lset path 2 [$decoder getRule]
+      } \
+      $odb::dbWireDecoder_POINT {
+        lset path 3 [concat [lindex $path 3] [list [list point {*}[$decoder getPoint]]]]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        lset path 3 [concat [lindex $path 3] [list [list via [$decoder getTechVia]]]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        lset path 3 [concat [lindex $path 3] [list [list rect {*}[$decoder getRect]]]]
+      } \
+      default {
+        return {}
+      }
+  }
+  if {[llength $path]} {
+    lappend paths $path
+  }
+  return $paths
+}
+
+proc write_wire_paths {wire paths} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $paths {
+    lassign $path layer type rule items
+    if {$rule eq "NULL"} {
+      $encoder newPath $layer $type
+    } else {
+      $encoder newPath $layer $type $rule
+    }
+    foreach item $items {
+      switch -- [lindex $item 0] {
+        point {$encoder addPoint {*}[lrange $item 1 2]}
+        via {$encoder addTechVia [lindex $item 1]}
+        rect {$encoder addRect {*}[lrange $item 1 4]}
+      }
+    }
+  }
+  $encoder end
+}
+
+# other nets' wires and vias on a layer, and supply shapes, that come closer
+# than spacing to a box; returns the nearest such net, or nothing
+proc nearest_neighbour {net layer box spacing} {
+  lassign $box x0 y0 x1 y1
+  set name [$net getName]
+  set shape [odb::dbShape]
+  set shapes {}
+  foreach other [[ord::get_db_block] getNets] {
+    if {[$other getName] eq $name} {
+      continue
+    }
+    if {[$other isSpecial]} {
+      foreach swire [$other getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] && [$sbox getTechLayer] eq $layer} {
+            lappend shapes [list [$other getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+        }
+      }
+      continue
+    }
+    set wire [$other getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set bounds [$wire getBBox]
+    if {[$bounds xMax] < $x0 - $spacing || [$bounds xMin] > $x1 + $spacing || [$bounds yMax] < $y0 - $spacing || [$bounds yMin] > $y1 + $spacing} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || ([$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer)} {
+          continue
+        }
+      } elseif {[$shape getTechLayer] ne $layer} {
+        continue
+      }
+      set bounds [$shape getBox]
+      lappend shapes [list [$other getName] [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+    }
+  }
+  set nearest ""
+  foreach item $shapes {
+    lassign $item other left bottom right top
+    set dx [expr {max(0, max($left - $x1, $x0 - $right))}]
+    set dy [expr {max(0, max($bottom - $y1, $y0 - $top))}]
+    set gap [expr {$dx > 0 && $dy > 0 ? hypot($dx, $dy) : max($dx, $dy)}]
+    if {$gap < $spacing && ($nearest eq "" || $gap < [lindex $nearest 1])} {
+      set nearest [list $other $gap]
+    }
+  }
+  return $nearest
+}
+
+# distance from a point to the nearest of some pin boxes
+proc pin_distance {boxes x y} {
+  set nearest inf
+  foreach box $boxes {
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    set nearest [expr {min($nearest, hypot($dx, $dy))}]
+  }
+  return $nearest
+}
+
+# the router keeps a trunk at the default width for up to 4.2 um where it runs
+# into a load pin along a layer, even with room beside it; such a run longer
+# than longest um is rebuilt at the rule's width where no other wire or via comes
+# within the rule's spacing, but for keep um at an end that lies within 1.5 um
+# of a load pin or meets a short narrow wire; returns the new paths, or nothing
+proc widened_paths {net layers longest keep} {
+  set ndr [$net getNonDefaultRule]
+  set paths [wire_paths [$net getWire]]
+  set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getBBox] : [continue]}}]
+  set longest [ord::microns_to_dbu $longest]
+  set keep [ord::microns_to_dbu $keep]
+  set near [ord::microns_to_dbu 1.5]
+
+  # ends of narrow wires, which a wide run must not meet head on
+  set narrow_ends {}
+  foreach path $paths {
+    lassign $path layer type rule items
+    if {$rule eq "NULL" && [llength $items] == 2 && [lsearch -exact -index 0 -not $items point] < 0} {
+      lassign [lindex $items 0] - x0 y0
+      lassign [lindex $items 1] - x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) <= $longest} {
+        lappend narrow_ends [list [$layer getName] $x0 $y0] [list [$layer getName] $x1 $y1]
+      }
+    }
+  }
+  set changed 0
+  set rebuilt {}
+  foreach path $paths {
+    lassign $path layer type rule items
+    set layer_rule [expr {$rule eq "NULL" ? [$ndr getLayerRule $layer] : "NULL"}]
+    if {$layer_rule eq "NULL" || [$layer getName] ni $layers || [llength $items] != 2 || [lsearch -exact -index 0 -not $items point] >= 0} {
+      lappend rebuilt $path
+      continue
+    }
+    lassign [lindex $items 0] - x0 y0
+    lassign [lindex $items 1] - x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= $longest} {
+      lappend rebuilt $path
+      continue
+    }
+    set step_x [expr {$x1 > $x0 ? 1 : ($x1 < $x0 ? -1 : 0)}]
+    set step_y [expr {$y1 > $y0 ? 1 : ($y1 < $y0 ? -1 : 0)}]
+    set start_keep [expr {[pin_distance $pins $x0 $y0] <= $near || [list [$layer getName] $x0 $y0] in $narrow_ends ? $keep : 0}]
+    set end_keep [expr {[pin_distance $pins $x1 $y1] <= $near || [list [$layer getName] $x1 $y1] in $narrow_ends ? $keep : 0}]
+    if {$start_keep + $end_keep >= $length} {
+      lappend rebuilt $path
+      continue
+    }
+    set xa [expr {$x0 + $step_x * $start_keep}]
+    set ya [expr {$y0 + $step_y * $start_keep}]
+    set xb [expr {$x1 - $step_x * $end_keep}]
+    set yb [expr {$y1 - $step_y * $end_keep}]
+    set half [expr {[$layer_rule getWidth] / 2}]
+    set box [list [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]
+    set nearest [nearest_neighbour $net $layer $box [$layer_rule getSpacing]]
+    if {$nearest ne ""} {
+      puts [format "clock: %s on %s left narrow over %.2f um at %.2f %.2f, %s is %.3f um away" [$net getName] [$layer getName] \
+        [ord::dbu_to_microns $length] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+        [lindex $nearest 0] [expr {[lindex $nearest 1] / double([ord::microns_to_dbu 1.0])}]]
+      lappend rebuilt $path
+      continue
+    }
+    if {$start_keep} {
+      lappend rebuilt [list $layer $type NULL [list [list point $x0 $y0] [list point $xa $ya]]]
+    }
+    lappend rebuilt [list $layer $type $layer_rule [list [list point $xa $ya] [list point $xb $yb]]]
+    if {$end_keep} {
+      lappend rebuilt [list $layer $type NULL [list [list point $xb $yb] [list point $x1 $y1]]]
+    }
+    set changed 1
+  }
+  return [expr {$changed ? $rebuilt : {}}]
+}
+
+# every trunk on the rule gets its runs widened; the router's checker then judges
+# the result, and a net that it objects to is tried again with more of its runs
+# left narrow at the pins, and at last gets its old wire back; report gets the
+# checker's last findings
+proc widen_trunk_tapers {rule_name layers longest keeps report} {
+  set block [ord::get_db_block]
+  set originals [dict create]
+  set nets {}
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {$ndr ne "NULL" && [$ndr getName] eq $rule_name && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  foreach keep $keeps {
+    foreach net $nets {
+      set paths [wire_paths [$net getWire]]
+      set rebuilt [widened_paths $net $layers $longest $keep]
+      if {[llength $rebuilt]} {
+        if {![dict exists $originals [$net getName]]} {
+          dict set originals [$net getName] $paths
+        }
+        write_wire_paths [$net getWire] $rebuilt
+      }
+    }
+
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set objected [lsort -unique [regexp -all -inline {net:[^\s,]+} [read $file]]]
+    close $file
+    set nets {}
+    foreach item $objected {
+      set name [string range $item 4 end]
+      if {[dict exists $originals $name]} {
+        set net [$block findNet $name]
+        write_wire_paths [$net getWire] [dict get $originals $name]
+        lappend nets $net
+        puts "clock: $name taken back with [ord::dbu_to_microns [ord::microns_to_dbu $keep]] um left narrow at its pins, the router's checker objects to it"
+      }
+    }
+    if {[llength $nets] == 0} {
+      break
+    }
+  }
+  foreach net $nets {
+    dict unset originals [$net getName]
+  }
+  if {[llength $nets]} {
+    detailed_route -check_only -output_drc $report
+  }
+  puts "clock: [dict size $originals] trunk nets widened towards their pins, [llength $nets] left as routed"
+  return [dict size $originals]
+}
