@@ -284,4 +284,5 @@ ci:
 include tb/bench.mk
 include mk/sim_checks.mk
 include mk/checks.mk
+include mk/supply.mk
 include mk/signoff.mk

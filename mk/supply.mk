@@ -1,0 +1,18 @@
+# the slice's feed points at the top's TopVia2 crossings, generated from the top's grid
+SLICE_SOURCES := signoff/caf_slice.sources.toml
+SLICE_FEEDS := build/supply/caf_slice.feeds.tsv
+GEN_SOURCES = python3 scripts/gen_slice_sources.py --def $(TOP)/2_floorplan.def --lef $(SLICE)/views/caf_slice.lef --cell caf_slice
+
+slice-sources:
+	@mkdir -p build/supply
+	$(GEN_SOURCES) --toml $(SLICE_SOURCES) --vias $(SLICE_FEEDS)
+
+# a fresh copy must equal the committed file
+check-slice-sources:
+	@mkdir -p build/supply
+	@$(GEN_SOURCES) --toml build/supply/caf_slice.sources.toml --vias $(SLICE_FEEDS)
+	@if diff -u $(SLICE_SOURCES) build/supply/caf_slice.sources.toml > build/supply/caf_slice.sources.diff; then \
+	  echo "PASS $(SLICE_SOURCES) equals a fresh copy"; \
+	else head -20 build/supply/caf_slice.sources.diff; echo "FAIL $(SLICE_SOURCES) differs from a fresh copy, run make slice-sources"; exit 1; fi
+
+.PHONY: slice-sources check-slice-sources
