@@ -1,4 +1,4 @@
-include = "signoff/caf_slice.limits.toml"
+include = ["signoff/caf_slice.limits.toml", "signoff/caf_slice.sources.toml"]
 design = "designs/caf_slice.json"
 
 [files]
