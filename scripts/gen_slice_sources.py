@@ -106,6 +106,14 @@ if not slices:
     fail(f"{args.top_def} places no {args.cell}")
 
 
+def um(value):
+    return f"{value / dbu:.3f}".rstrip("0").rstrip(".")
+
+
+def centre(box):
+    return (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+
+
 def to_slice(point, place):
     """A point of the top in the slice's own coordinates."""
     x, y = point[0] - place[0], point[1] - place[1]
@@ -152,7 +160,7 @@ for record in records(text, "SPECIALNETS"):
             for name, place in slices.items():
                 outline = footprint(place)
                 if overlap(box, outline) and not within(box, outline):
-                    fail(f"{args.top_def}: a {cut} array of {net} at {box[0] / dbu:g} {box[1] / dbu:g} stands over the edge of {name}")
+                    fail(f"{args.top_def}: a {cut} array of {net} at {um(centre(box)[0])} {um(centre(box)[1])} stands over the edge of {name}")
                 if within(box, outline):
                     corners = [to_slice(box[:2], place), to_slice(box[2:], place)]
                     local = (min(p[0] for p in corners), min(p[1] for p in corners), max(p[0] for p in corners), max(p[1] for p in corners))
@@ -166,7 +174,7 @@ for name, nets in crossings.items():
         shapes = [tuple(round(value * dbu) for value in rect) for layer, rect in pins.get(net, [])]
         for box, cut, cuts in sorted(found):
             if not any(within(box, shape) for shape in shapes):
-                fail(f"{name}: a {cut} array of {net} at {box[0] / dbu:g} {box[1] / dbu:g} in the slice lies on no {pin_layer} pin of {net}")
+                fail(f"{name}: a {cut} array of {net} at {um(centre(box)[0])} {um(centre(box)[1])} in the slice lies on no {pin_layer} pin of {net}")
 
 # the same crossings on every instance
 names = sorted(slices)
@@ -175,20 +183,12 @@ for name in names[1:]:
     for net in sorted(set(first) | set(crossings[name])):
         missing, extra = first[net] - crossings[name][net], crossings[name][net] - first[net]
         if missing or extra:
-            sample = sorted(missing or extra)[0][0]
-            fail(f"{name} differs from {names[0]} on {net}: {len(missing)} crossings missing, {len(extra)} added, "
-                 f"first at {sample[0] / dbu:g} {sample[1] / dbu:g} in the slice")
+            sample = centre(sorted(missing or extra)[0][0])
+            fail(f"{name} differs from {names[0]} on {net}: of {len(first[net])} crossings {len(missing)} missing and {len(extra)} added, "
+                 f"the first at {um(sample[0])} {um(sample[1])} in the slice")
 for net in sorted(pins):
     if net not in first:
         fail(f"{names[0]}: the top's grid makes no via onto the {net} pins")
-
-
-def um(value):
-    return f"{value / dbu:.3f}".rstrip("0").rstrip(".")
-
-
-def centre(box):
-    return (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
 
 
 def pitches(values):
