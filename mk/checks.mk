@@ -35,7 +35,7 @@ own-em-%: FORCE
 	@mkdir -p $(CHECKS)/$*
 	$(call run_check,test -d $(EM_RUN_$*)/ir || { echo "FAIL no ir folder in $(EM_RUN_$*)"; exit 1; }; \
 	  $(call LEVEL_ENV,$*) DEF=$(EM_RUN_$*)/layout/final.def OUT=$(CHECKS)/$*/supply_shapes.tsv $(OPENROAD) scripts/checks/supply_shapes.tcl > $(CHECKS)/$*/supply_shapes.log 2>&1 && \
-	  python3 scripts/checks/em.py --level $* --shapes $(CHECKS)/$*/supply_shapes.tsv --ir $(EM_RUN_$*)/ir --lef $(TECH_LEF) --report $(CHECKS)/$*/em_over.tsv)
+	  python3 scripts/checks/em.py --level $* --shapes $(CHECKS)/$*/supply_shapes.tsv --ir $(EM_RUN_$*)/ir --lef $(TECH_LEF) --report $(CHECKS)/$*/em_over.tsv $(if $(FEEDS_$*),--feeds $(FEEDS_$*)))
 
 # 2. clock trunk width and spacing
 own-trunks-%: FORCE

@@ -7,10 +7,16 @@ slice-sources:
 	@mkdir -p build/supply
 	$(GEN_SOURCES) --toml $(SLICE_SOURCES) --vias $(SLICE_FEEDS)
 
-# a fresh copy must equal the committed file
-check-slice-sources:
+$(SLICE_FEEDS): FORCE
 	@mkdir -p build/supply
 	@$(GEN_SOURCES) --toml build/supply/caf_slice.sources.toml --vias $(SLICE_FEEDS)
+
+# the slice's current density check judges the TopVia2 arrays at the feed points
+FEEDS_caf_slice := $(SLICE_FEEDS)
+own-em-caf_slice: $(SLICE_FEEDS)
+
+# a fresh copy must equal the committed file
+check-slice-sources: $(SLICE_FEEDS)
 	@if diff -u $(SLICE_SOURCES) build/supply/caf_slice.sources.toml > build/supply/caf_slice.sources.diff; then \
 	  echo "PASS $(SLICE_SOURCES) equals a fresh copy"; \
 	else head -20 build/supply/caf_slice.sources.diff; echo "FAIL $(SLICE_SOURCES) differs from a fresh copy, run make slice-sources"; exit 1; fi

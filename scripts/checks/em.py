@@ -2,6 +2,7 @@
 import argparse
 import collections
 import csv
+import json
 import math
 import pathlib
 import re
@@ -18,6 +19,7 @@ parser.add_argument("--shapes", required=True)
 parser.add_argument("--ir", required=True)
 parser.add_argument("--lef", required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--feeds", help="the via arrays of the level above at the run's power.sources")
 args = parser.parse_args()
 failures = 0
 
@@ -45,8 +47,11 @@ for line in pathlib.Path(args.lef).read_text().splitlines():
 # wires and pins by net and layer in buckets, vias by net and layer pair
 wires = collections.defaultdict(list)
 vias = collections.defaultdict(list)
+units = None
 for row in csv.reader(open(args.shapes), delimiter="\t"):
-    if row[0] in ("wire", "pin", "cell"):
+    if row[0] == "units":
+        units = int(row[1])
+    elif row[0] in ("wire", "pin", "cell"):
         kind, net, layer, *box = row
         box = tuple(map(float, box))
         for ix in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
@@ -105,6 +110,38 @@ if not run_report.exists():
     fail(f"no report.json beside {args.ir}")
 elif match := re.search(r"the power of ([^\"]*?) is only what Liberty", run_report.read_text()):
     fail(f"the run in {run_report.parent} has no power of its own for {match[1]}, so its currents leave that out")
+
+# a net fed at power.sources takes its current through the via arrays above them, one per source
+feeds = collections.defaultdict(list)
+if args.feeds:
+    for row in csv.reader(open(args.feeds), delimiter="\t"):
+        try:
+            feeds[row[1]].append((row[2], int(row[3]), tuple(map(float, row[4:8]))))
+        except (ValueError, IndexError):
+            fail(f"unread line in {args.feeds}: {row}")
+fed = {}
+if run_report.exists():
+    notes = json.loads(run_report.read_text())["checks"].get("ir", {}).get("notes", [])
+    supplies = next((note.split(": ", 1)[1] for note in notes if note.startswith("static, with ideal supplies: ")), "")
+    for part in supplies.split("; ") if supplies else []:
+        if match := re.fullmatch(r"(\S+) at the (\d+) points of power.sources", part):
+            fed[match[1]] = int(match[2])
+        elif match := re.fullmatch(r"(\S+) over its \d+ pin shapes on \S+.*", part):
+            fed[match[1]] = 0
+        else:
+            fail(f"unread note on the feed of the ir run in {run_report}: {part}")
+
+
+def sources_of(net):
+    """The boxes in um at which the run held the net at its supply, from the run's own script."""
+    script = pathlib.Path(args.ir) / f"{net}.tcl"
+    line = next((line for line in script.read_text().splitlines() if line.startswith("set ::so::sources ")), None) if script.exists() else None
+    if line is None or units is None:
+        fail(f"{net}: no sources in {script}, or no units in {args.shapes}")
+        return []
+    return [(layer, tuple(int(value) / units for value in box))
+            for layer, *box in re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line)]
+
 
 order = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 files = sorted(pathlib.Path(args.ir).glob("*.current.csv"))
@@ -175,6 +212,58 @@ for path in files:
                 worst[layer] = (share, current, limit, kind, x0, y0, x1, y1)
     if unmatched:
         fail(f"{net}: {len(unmatched)} of {segments} segments match no supply wire or via of the layout, first {unmatched[0]}")
+
+    # the current through each source leaves over the segments with one end on it
+    if net not in fed:
+        fail(f"{net}: the ir run in {run_report.parent} does not say how it fed the net")
+    elif fed[net] and not feeds[net]:
+        fail(f"{net}: fed at {fed[net]} points of power.sources, and no via arrays were given for them, so their current is not judged")
+    elif feeds[net] and not fed[net]:
+        fail(f"{net}: the run fed the net over its pins, not at the {len(feeds[net])} via arrays of {args.feeds}")
+    elif fed[net]:
+        sources = sources_of(net)
+        if len(sources) != fed[net]:
+            fail(f"{net}: the run's script holds {len(sources)} sources, its report {fed[net]}")
+        leaving = [0.0] * len(sources)
+        near = collections.defaultdict(list)
+        for index, (layer, box) in enumerate(sources):
+            for ix in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+                for iy in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+                    near[layer, ix, iy].append(index)
+        with open(path) as stream:
+            rows = csv.reader(stream)
+            next(rows)
+            for row in rows:
+                ends = ((row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5])))
+                held = [{index for index in near.get((layer, int(x // BUCKET), int(y // BUCKET)), []) if inside((x, y), sources[index][1])}
+                        for layer, x, y in ends]
+                for index in held[0] ^ held[1]:
+                    leaving[index] += abs(float(row[6])) * 1e3
+        total = 0.0
+        for (layer, box), current in zip(sources, leaving):
+            middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            held = [(cut, cuts, array) for cut, cuts, array in feeds[net] if inside(((array[0] + array[2]) / 2, (array[1] + array[3]) / 2), box, 0.5)]
+            if len(held) != 1:
+                fail(f"{net}: the source at {middle[0]:g} {middle[1]:g} holds {len(held)} via arrays of {args.feeds}, not one")
+                continue
+            if current <= 0:
+                fail(f"{net}: no current leaves the source at {middle[0]:g} {middle[1]:g}")
+                continue
+            total += current
+            cut, cuts, array = held[0]
+            current *= MARGIN
+            limit = density.get(cut, 0.0) * cuts * SHARE
+            if limit <= 0:
+                fail(f"{net}: no DC current density for {cut} in {args.lef}")
+                continue
+            share = 100.0 * SHARE * current / limit
+            if current > limit:
+                report.write(f"{net}\t{cut}\tfeed\t{array[0]:g}\t{array[1]:g}\t{array[2]:g}\t{array[3]:g}\t{current:.4g}\t{limit:.4g}\t{share:.2f}\n")
+            if cut not in worst or share > worst[cut][0]:
+                worst[cut] = (share, current, limit, f"feed via {cuts} cuts", *array)
+        if len(feeds[net]) != len(sources):
+            fail(f"{net}: {len(feeds[net])} via arrays in {args.feeds}, {len(sources)} sources in the run")
+        print(f"{args.level} {net}: {len(sources)} sources carry {total:.3g} mA at the workload's power")
     print(f"{args.level} {net}: {segments} segments, {inside_cells} inside cells' own pins left out")
     for layer in sorted(worst, key=order.index):
         share, current, limit, kind, x0, y0, x1, y1 = worst[layer]

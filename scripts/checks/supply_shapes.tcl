@@ -3,6 +3,7 @@ read_layout
 
 # every supply wire and via of the level, in um, for the current density check
 set out [open $::env(OUT) w]
+puts $out [join [list units [$block getDbUnitsPerMicron]] \t]
 set cuts [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
