@@ -83,6 +83,7 @@ Open:
 | `make slice`, `make top` | each level from RTL to GDS and its views, under `build/` |
 | `make signoff` | both levels from the sources to GDS, the sign-off command at each level, then the project's own checks |
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
+| `make slice-sources`, `make check-slice-sources` | the slice's supply feed points at the top's TopVia2 crossings, written to `signoff/caf_slice.sources.toml` or compared with it |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
 8 min 20 s at commit 81fc212. `make signoff` from a clean clone of 84bc136
