@@ -28,4 +28,5 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_top_ir (top)                4b2d6c6  kluang_caf  routed     +0.932  0.000  +0.054  not read                0      --
 2026-12-25_signoff (slice)             9bea66e  caf_slice   sign-off   +1.114  0.000  +0.078  none                    0      484,556
 2026-12-25_signoff (top)               962b800  kluang_caf  sign-off   +0.809  0.000  +0.049  122 tracks, free left   0      4,250,374
+2026-12-25_slice_feed (slice)          962b800  caf_slice   ir only    --      --     --      --                      --     --
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
