@@ -17,8 +17,9 @@ own-em-caf_slice: $(SLICE_FEEDS)
 
 # a fresh copy must equal the committed file
 check-slice-sources: $(SLICE_FEEDS)
-	@if diff -u $(SLICE_SOURCES) build/supply/caf_slice.sources.toml > build/supply/caf_slice.sources.diff; then \
-	  echo "PASS $(SLICE_SOURCES) equals a fresh copy"; \
-	else head -20 build/supply/caf_slice.sources.diff; echo "FAIL $(SLICE_SOURCES) differs from a fresh copy, run make slice-sources"; exit 1; fi
+	$(call run_check,if diff -u $(SLICE_SOURCES) build/supply/caf_slice.sources.toml; then \
+	  echo "PASS $(SLICE_SOURCES) equals a fresh copy"; else echo "FAIL $(SLICE_SOURCES) differs from a fresh copy (make slice-sources)"; exit 1; fi)
+
+OWN_CHECKS += check-slice-sources
 
 .PHONY: slice-sources check-slice-sources
