@@ -17,9 +17,9 @@ takes every via array from TopMetal1 up that lies over a slice into the
 slice's coordinates, with the instance's orientation undone, checks that each
 lies on a TopMetal1 pin of its own net and that all four slices see the same
 crossings, and writes ``signoff/caf_slice.sources.toml``. The slice's
-configuration includes that file. ``make check-slice-sources`` fails when the
-committed file differs from a fresh one. The top's final DEF gives the same
-points.
+configuration includes that file. ``make check-slice-sources``, which ``make
+own-checks`` runs too, fails when the committed file differs from a fresh one.
+The top's final DEF gives the same points.
 
 ===========  ==========================  ==========================
 item         VDD                         VSS
@@ -115,8 +115,8 @@ top DEF with one TopVia2 array of u_slice2   FAIL u_slice2 differs from u_slice0
 removed                                      and 0 added, the first at 95.04 806.24 in the slice
 top DEF with u_slice1 mirrored (FN)          FAIL u_slice1: a TopVia2 array of VDD at 53.76 20 in the slice lies on
                                              no TopMetal1 pin of VDD
-committed file with one point moved 20 nm    FAIL build/checks/bad/sources/stale.toml differs from a fresh copy, run
-                                             make slice-sources
+committed file with one point moved 20 nm    FAIL build/checks/bad/sources/stale.toml differs from a fresh copy (make
+                                             slice-sources)
 EM, run currents times 40                    FAIL caf_slice VSS TopVia2: worst 44.8% of the LEF limit ... (13.4 mA on
                                              feed via 3 cuts, ...), bound 35%
 EM, one via array left out of the table      FAIL VDD: the source at 19.44 261.92 holds 0 via arrays of ..., not one
