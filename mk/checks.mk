@@ -52,9 +52,10 @@ own-topmetal2-caf_slice: FORCE
 own-taps: FORCE
 	$(call run_check,$(call LEVEL_ENV,kluang_caf) DEF=$(TOP)/final.def $(OPENROAD) scripts/checks/supply_taps.tcl)
 
-# 5. slice utilization
+# 5. slice utilization of the synthesized netlist in the fixed outline
+SYNTH_NETLIST ?= $(SLICE)/1_synth.v
 own-utilization: FORCE
-	$(call run_check,$(call LEVEL_ENV,caf_slice) DEF=$(SLICE)/final.def SYNTH_NETLIST=$(SLICE)/1_synth.v $(OPENROAD) scripts/checks/utilization.tcl)
+	$(call run_check,$(call LEVEL_ENV,caf_slice) DEF=$(SLICE)/final.def SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/checks/utilization.tcl)
 
 # 6. skew and insertion delay of each clock
 own-skew-%: own-parasitics

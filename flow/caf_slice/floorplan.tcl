@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 read_verilog [build_path 1_synth.v]
 link_design $design
 
-# outline from the netlist area
+# netlist area, reported against the fixed outline
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -27,22 +27,20 @@ set rover_mem [$block findInst u_rover_mem/u_macro]
 lassign [master_size $ref_mem] sram_width sram_height
 
 set site_width 0.48
-set row_height 3.78
-set utilization 0.52
 set halo_x 10.0
 set halo_y 5.04
-set column_width 110.0
+set utilization 0.52
 
-set width [expr {ceil(($sram_width + $halo_x + $column_width) / $site_width) * $site_width}]
-# rails stop short of the die edges, where they would become supply pins or stick out
-set rail_inset_x 1.44
-set rail_inset_y 0.42
-set height [expr {ceil(($cell_area + $macro_area) / $utilization / $width / $row_height) * $row_height + 2 * $rail_inset_y}]
-initialize_floorplan -die_area [list 0 0 $width $height] \
-  -core_area [list $rail_inset_x $rail_inset_y [expr {$width - $rail_inset_x}] [expr {$height - $rail_inset_y}]] -site CoreSite
+# outline fixed at the RTL freeze, so that a netlist change cannot move the top's floorplan.
+# The rails stop short of the die edges, where they would become supply pins or stick out.
+set width 904.80
+set height 908.04
+set core [list 1.44 3.78 903.36 907.20]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site CoreSite
 kit_tracks
-puts [format "outline: cells %.0f um2, macros %.0f um2, target %.1f%%, die %.2f x %.2f um, utilization %.2f%%" \
-  $cell_area $macro_area [expr {$utilization * 100}] $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%% of the die, target %.0f%%" \
+  $width $height [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($width * $height)}] [expr {$utilization * 100}]]
 
 # memories
 fix_macro $ref_mem 0 [expr {$height - $sram_height}] R0

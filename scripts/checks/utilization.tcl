@@ -18,13 +18,13 @@ if {[regexp -all {\(} $points] != 2} {
 lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
-# area at the freeze: the synthesized netlist, cells and memories
+# area of the current synthesized netlist, cells and memories, in the fixed outline
 set netlist $::env(SYNTH_NETLIST)
 if {![file exists $netlist]} {
   fail "no synthesized netlist $netlist"
   finish utilization
 }
-set frozen 0.0
+set synthesized 0.0
 set unknown {}
 set file [open $netlist]
 while {[gets $file line] >= 0} {
@@ -34,14 +34,14 @@ while {[gets $file line] >= 0} {
       lappend unknown $cell
       continue
     }
-    set frozen [expr {$frozen + [master_area $master]}]
+    set synthesized [expr {$synthesized + [master_area $master]}]
   }
 }
 close $file
 if {[llength $unknown]} {
   fail "cells without a LEF in $netlist: [lsort -unique $unknown]"
 }
-if {$frozen == 0.0} {
+if {$synthesized == 0.0} {
   fail "no cells read from $netlist"
   finish utilization
 }
@@ -58,11 +58,11 @@ foreach inst [$block getInsts] {
   incr cells
 }
 
-set at_freeze [expr {100.0 * $frozen / $core_area}]
+set netlist_utilization [expr {100.0 * $synthesized / $core_area}]
 set final [expr {100.0 * $placed / $core_area}]
-set message [format "utilization %.2f%% at the freeze (%.0f um2 of a %.2f x %.2f um core), target %.0f%% +- %.0f point; final layout %.2f%% (%d cells and memories, %.0f um2)" \
-  $at_freeze $frozen [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $target $tolerance $final $cells $placed]
-if {abs($at_freeze - $target) <= $tolerance} {
+set message [format "utilization %.2f%% of the synthesized netlist (%.0f um2 in the %.2f x %.2f um core), target %.0f%% +- %.0f point; final layout %.2f%% (%d cells and memories, %.0f um2)" \
+  $netlist_utilization $synthesized [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $target $tolerance $final $cells $placed]
+if {abs($netlist_utilization - $target) <= $tolerance} {
   pass $message
 } else {
   fail $message
