@@ -38,8 +38,8 @@ checks from `make own-checks own-sim-checks` on the same layouts
 | workload pass | at most 1,040 cycles | 1,036 cycles | sign-off, bench |
 | cells after synthesis | slice 17,000, top 15,000 | slice 16,346 (LANES = 6), top 26,039, all levels 87,109 logic cells | sign-off, size; runs/2026-12-25_lanes.rst |
 | placed cells | about 83,000 | 107,842 (top 33,286, slices 4 x 18,639) | sign-off, placement |
-| slice utilization at freeze | 52% | 52.38%; 59.5% with the tree and repairs | own-utilization |
-| slice outline | from 52% | die 904.80 x 908.04 um (821,595 um2), core 901.92 x 903.42 um | sign-off, placement |
+| slice utilization of the synthesized netlist | 52% +- 1 point | 52.38% of the core; 59.5% with the tree and repairs | own-utilization |
+| slice outline | fixed at the RTL freeze | die 904.80 x 908.04 um (821,595 um2), core 901.92 x 903.42 um | sign-off, placement; runs/2026-12-25_fixed_outline.rst |
 | static IR at the workload | slice 0.6%, top 1.0% | slice 0.067%, top 0.346% (VSS) | sign-off, ir; runs/2026-12-25_top_ir.rst |
 | static IR at 1.25 x peak | 2% per rail | (0.346% + 0.067%) x 1.25 = 0.52%; the slice's drop is read from its pins, so it adds to the top's | from the two runs above |
 | EM at 1.25 x workload current | 35% of the LEF DC limit | slice 10.6%, top 18.9% (Metal1 rails) | own-em |
