@@ -53,7 +53,7 @@ $(SLICE)/1_synth.v: $(SLICE)/1_synth.sum
 
 # slice floorplan, scan flops and grid
 $(SLICE)/2_1_floorplan.sum: FORCE $(SLICE)/1_synth.v
-	$(call content_sum,$(SLICE)/1_synth.v $(FLOW_LIB) flow/caf_slice/setup.tcl flow/caf_slice/floorplan.tcl $(wildcard constraints/caf_slice/*.sdc) tools/tools.mk)
+	$(call content_sum,$(SLICE)/1_synth.v $(FLOW_LIB) flow/caf_slice/setup.tcl flow/caf_slice/floorplan.tcl flow/caf_slice/pin_order.txt $(wildcard constraints/caf_slice/*.sdc) tools/tools.mk)
 
 $(SLICE)/2_1_floorplan.odb: $(SLICE)/2_1_floorplan.sum
 	$(PNR_ENV) SDC=$(SLICE_SDC) $(PNR) flow/caf_slice/floorplan.tcl > $(@D)/2_1_floorplan.log 2>&1 || (tail -20 $(@D)/2_1_floorplan.log; exit 1)
@@ -140,7 +140,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 
 # top floorplan, scan flops and grid
 $(TOP)/2_1_floorplan.sum: FORCE $(TOP)/1_synth.v $(SLICE)/views/caf_slice.lef
-	$(call content_sum,$(TOP)/1_synth.v $(SLICE)/views/caf_slice.lef $(FLOW_LIB) flow/kluang_caf/setup.tcl flow/kluang_caf/floorplan.tcl $(wildcard constraints/kluang_caf/*.sdc) tools/tools.mk)
+	$(call content_sum,$(TOP)/1_synth.v $(SLICE)/views/caf_slice.lef $(FLOW_LIB) flow/kluang_caf/setup.tcl flow/kluang_caf/floorplan.tcl flow/kluang_caf/pin_order.txt $(wildcard constraints/kluang_caf/*.sdc) tools/tools.mk)
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.sum
 	$(PNR_ENV) $(TOP_ENV) SDC=$(TOP_SDC) $(PNR) flow/kluang_caf/floorplan.tcl > $(@D)/2_1_floorplan.log 2>&1 || (tail -20 $(@D)/2_1_floorplan.log; exit 1)

@@ -26,7 +26,6 @@ set ref_mem [$block findInst u_ref_mem/u_macro]
 set rover_mem [$block findInst u_rover_mem/u_macro]
 lassign [master_size $ref_mem] sram_width sram_height
 
-set site_width 0.48
 set halo_x 10.0
 set halo_y 5.04
 set utilization 0.52
@@ -49,46 +48,15 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 set_routing_layers -signal Metal2-TopMetal1
 
-# channel bus on the west and east edges at equal heights
-set ref_bottom [expr {$height - $sram_height}]
-set pin_pitch 2.52
-set pin_top [expr {floor(($ref_bottom - $halo_y - 5.0) / 0.42) * 0.42}]
-set index 0
-foreach suffix [concat valid [lmap bit [lsort -integer -decreasing [lmap port [get_ports ch_in_data*] {regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {format "data\[%d\]" $bit}]] {
-  set y [expr {$pin_top - $index * $pin_pitch}]
-  place_pin -pin_name ch_in_$suffix -layer Metal3 -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name ch_out_$suffix -layer Metal3 -location [list $width $y] -force_to_die_boundary
-  incr index
-}
-
-# everything else on the north edge above the column
+# pins from the order file: the north pins stay in the column east of the
+# reference memory and clear of the via stacks between the top row's rails and each strap
 set column_left [expr {$sram_width + $halo_x}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$column_left + 2.0}] [expr {$width - 2.0}]] \
-  -pin_names [lmap port [get_ports -filter "name !~ ch_* && name != clk_core"] {get_name $port}]
-
-# the clock pin stands 1.5 um clear of its neighbours, so that the top's trunk
-# keeps its double spacing up to the pin, and as far from the straps as the column allows
-set straps {}
-for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
-  lappend straps $x [expr {$x + $strap_width + $strap_spacing}]
-}
-set clock_x ""
-set clearance 0.0
-for {set x [expr {ceil(($column_left + 5.0) / $site_width) * $site_width}]} {$x < $width - 5.0} {set x [expr {$x + $site_width}]} {
-  set nearest [tcl::mathfunc::min {*}[lmap left $straps {expr {max($left - $x, $x - $left - $strap_width)}}]]
-  if {$nearest > $clearance} {
-    set clock_x $x
-    set clearance $nearest
-  }
-}
-place_pin -pin_name clk_core -layer Metal4 -location [list $clock_x $height] -force_to_die_boundary
-exclude_io_pin_region -region [format "top:%.2f-%.2f" [expr {$clock_x - 1.5}] [expr {$clock_x + 1.5}]]
-# north pins keep clear of the via stacks between the top row's rails and each strap
+set keepouts [list north 0 [expr {$column_left + 1.99}] north [expr {$width - 1.99}] $width]
 for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
   foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] {
-    exclude_io_pin_region -region [format "top:%.2f-%.2f" [expr {$left - 0.5}] [expr {$left + $strap_width + 0.5}]]
+    lappend keepouts north [expr {$left - 0.5}] [expr {$left + $strap_width + 0.5}]
   }
 }
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+place_pin_order [file dirname [info script]]/pin_order.txt $keepouts $width $height
 
 save_stage 2_1_floorplan

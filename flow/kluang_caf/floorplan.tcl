@@ -73,46 +73,18 @@ odb::dbBlockage_create $block 0 0 [ord::microns_to_dbu $width] [ord::microns_to_
 
 set_routing_layers -signal Metal2-TopMetal1
 
-# pins: adc on the west edge over slice 0, the rest on the north edge outside the memories
-proc macro_span {inst} {
+# pins from the order file, none over a memory or its halo, the adc pins beside
+# the strip and the north pins clear of the via stacks between the top row's rails and each strap
+set keepouts [list west 0 [expr {$strip_bottom + 10.0}] west [expr {$height - 10.0}] $height]
+foreach inst [list $fir_hist $map0 $map1] {
   set box [$inst getBBox]
-  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  lappend keepouts north [expr {[ord::dbu_to_microns [$box xMin]] - $halo_x}] [expr {[ord::dbu_to_microns [$box xMax]] + $halo_x}]
 }
-lassign [macro_span $map0] map0_left map0_right
-lassign [macro_span $map1] map1_left map1_right
-
-# clock ports stand 1.5 um clear of their neighbours, so that their trunks keep
-# the double spacing up to the pin
-set clock_pins [list \
-  clk_core top [expr {$width / 2}] \
-  clk_adc left [expr {round(($strip_bottom + $height) / 2 / 0.42) * 0.42}] \
-  tck top [clear_of_straps [expr {$map0_right + $halo_x + 20.0}] 1.5] \
-  clk_fab top [clear_of_straps [expr {$map1_right + $halo_x + 20.0}] 1.5]]
-foreach {port edge offset} $clock_pins {
-  if {$edge eq "top"} {
-    place_pin -pin_name $port -layer Metal4 -location [list $offset $height] -force_to_die_boundary
-  } else {
-    place_pin -pin_name $port -layer Metal3 -location [list 0 $offset] -force_to_die_boundary
-  }
-  exclude_io_pin_region -region [format "%s:%.2f-%.2f" $edge [expr {$offset - 1.5}] [expr {$offset + 1.5}]]
-}
-place_pin -pin_name rst_core_n -layer Metal4 -location [list [expr {$width / 2 + 4.8}] $height] -force_to_die_boundary
-
-proc port_names {pattern} {
-  return [lmap port [get_ports $pattern] {get_name $port}]
-}
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$strip_bottom + 10}] [expr {$height - 10}]] \
-  -pin_names [port_names {rst_adc_n adc_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map0_right + $halo_x}] [expr {$map1_left - $halo_x}]] \
-  -pin_names [port_names {trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$map1_right + $halo_x}] [expr {$width - 10}]] \
-  -pin_names [port_names {rst_fab_n ahb_* irq}]
-# north pins keep clear of the via stacks between the top row's rails and each strap
 for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
   foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] {
-    exclude_io_pin_region -region [format "top:%.2f-%.2f" [expr {$left - 0.5}] [expr {$left + $strap_width + 0.5}]]
+    lappend keepouts north [expr {$left - 0.5}] [expr {$left + $strap_width + 0.5}]
   }
 }
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+place_pin_order [file dirname [info script]]/pin_order.txt $keepouts $width $height
 
 save_stage 2_1_floorplan

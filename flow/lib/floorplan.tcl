@@ -9,17 +9,141 @@ proc master_size {inst} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# the first place on the site grid at or after x whose pin keeps margin from
-# every topmetal1 strap and its via stack
-proc clear_of_straps {x margin} {
-  set x [expr {ceil($x / 0.48) * 0.48}]
-  while {1} {
-    set phase [expr {fmod($x - $::strap_offset + $::strap_pitch, $::strap_pitch)}]
-    set second [expr {$::strap_width + $::strap_spacing}]
-    if {($phase < -$margin || $phase > $::strap_width + $margin) && ($phase < $second - $margin || $phase > $second + $::strap_width + $margin)
-        && $phase < $::strap_pitch - $margin} {
-      return $x
+# pin order file: a header line, then one interface a row with its pins in the order of
+# rising coordinate along the edge; a bus name[a:b] runs from bit a to bit b
+set pin_order_header {side layer start pitch clearance interface pins}
+
+proc read_pin_order {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set rows {}
+  set header_seen 0
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+      continue
     }
-    set x [expr {$x + 0.48}]
+    if {!$header_seen} {
+      if {[lrange $line 0 end] ne $::pin_order_header} {
+        error "$path: the header is not \"$::pin_order_header\""
+      }
+      set header_seen 1
+      continue
+    }
+    if {[llength $line] < 7} {
+      error "$path: short row \"$line\""
+    }
+    lassign $line side layer start pitch clearance interface
+    if {$side ni {north south west east}} {
+      error "$path: $interface has no edge \"$side\""
+    }
+    if {!(($start eq "+" || [string is double -strict $start]) && ($pitch eq "-" || [string is double -strict $pitch])
+          && [string is double -strict $clearance])} {
+      error "$path: $interface has a start, pitch or clearance that is not a number"
+    }
+    set pins {}
+    foreach item [lrange $line 6 end] {
+      if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> base from to]} {
+        set step [expr {$to >= $from ? 1 : -1}]
+        for {set bit $from} {$bit != $to + $step} {incr bit $step} {
+          lappend pins "$base\[$bit\]"
+        }
+      } else {
+        lappend pins $item
+      }
+    }
+    lappend rows [dict create side $side layers [split $layer +] start $start pitch $pitch \
+      clearance $clearance interface $interface pins $pins]
+  }
+  if {!$header_seen} {
+    error "$path: no header"
+  }
+  return $rows
+}
+
+# a slot is taken inside a keep-out, within 0.96 um of a pin on its layer, or within
+# the clearance of either pin
+proc pin_slot_free {placed keepouts side layer position clearance} {
+  foreach {edge low high} $keepouts {
+    if {$edge eq $side && $position >= $low - 0.001 && $position <= $high + 0.001} {
+      return 0
+    }
+  }
+  foreach pin $placed {
+    lassign $pin edge other coordinate other_clearance
+    if {$edge ne $side} {
+      continue
+    }
+    set distance [expr {abs($coordinate - $position)}]
+    if {($other eq $layer && $distance < 0.959) || $distance < max($clearance, $other_clearance) - 0.001} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# every port from the order file, rows in file order: a row with a number starts exactly
+# there, a row with + goes on after the row before it on the same edge; a row of two
+# layers puts a pin of each at every position
+proc place_pin_order {path keepouts width height} {
+  set rows [read_pin_order $path]
+  set ports [lsort [lmap port [get_ports *] {get_name $port}]]
+  set listed [concat {*}[lmap row $rows {dict get $row pins}]]
+  foreach pin $listed {
+    if {$pin ni $ports} {
+      error "$path: $pin is no port"
+    }
+  }
+  if {[llength [lsort -unique $listed]] != [llength $listed]} {
+    error "$path: a port is listed twice"
+  }
+  foreach port $ports {
+    if {$port ni $listed} {
+      error "$path: port $port has no place"
+    }
+  }
+
+  set placed {}
+  set cursor [dict create]
+  foreach row $rows {
+    dict with row {}
+    if {$start eq "+"} {
+      if {![dict exists $cursor $side]} {
+        error "$path: $interface goes on after no row on the $side edge"
+      }
+      set position [dict get $cursor $side]
+      set exact 0
+    } else {
+      set position $start
+      set exact 1
+    }
+    set index 0
+    set first ""
+    foreach pin $pins {
+      while {![pin_slot_free $placed $keepouts $side [lindex $layers $index] $position $clearance]} {
+        if {$exact || $pitch eq "-"} {
+          error [format "%s: %s cannot take %.2f um on the %s edge" $path $pin $position $side]
+        }
+        if {[incr index] == [llength $layers]} {
+          set index 0
+          set position [expr {round(($position + $pitch) * 1000) / 1000.0}]
+        }
+      }
+      set length [expr {$side in {north south} ? $width : $height}]
+      if {$position < 0 || $position > $length} {
+        error [format "%s: %s falls off the %s edge at %.2f um" $path $pin $side $position]
+      }
+      set layer [lindex $layers $index]
+      set location [dict get [dict create north [list $position $height] south [list $position 0] \
+        west [list 0 $position] east [list $width $position]] $side]
+      place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+      lappend placed [list $side $layer $position $clearance]
+      if {$first eq ""} {
+        set first $position
+      }
+      set exact 0
+    }
+    dict set cursor $side $position
+    puts [format "pins %s %s: %d on %s from %.2f to %.2f um" $side $interface [llength $pins] [join $layers +] $first $position]
   }
 }
