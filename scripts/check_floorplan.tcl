@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../flow/lib/kit.tcl
 source [file dirname [info script]]/../flow/lib/scan.tcl
+source [file dirname [info script]]/../flow/lib/floorplan.tcl
 
 set level $::env(LEVEL)
 set def $::env(DEF)
@@ -227,6 +228,83 @@ proc check_routing_layers {} {
   }
 }
 
+# every signal port on the edge and layer of its row in the order file, a row with a
+# number at its start, and each pin after the one before it on the edge
+
+proc check_pin_order {} {
+  set path [file dirname [info script]]/../flow/$::level/pin_order.txt
+  if {[catch {read_pin_order $path} rows]} {
+    fail "pin order: $rows"
+    return
+  }
+  set failures $::failures
+  set listed {}
+  set last [dict create]
+  foreach row $rows {
+    dict with row {}
+    set previous ""
+    if {$start eq "+" && [dict exists $last $side]} {
+      set previous [dict get $last $side]
+    }
+    foreach pin $pins {
+      lappend listed $pin
+      set bterm [$::block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        fail "pin order: $pin is no port"
+        continue
+      }
+      lassign [pin_box $bterm] x0 y0 x1 y1
+      if {$x0 eq ""} {
+        continue
+      }
+      if {$y1 >= $::die_top - $::tolerance} {
+        set edge north
+      } elseif {$y0 <= $::die_bottom + $::tolerance} {
+        set edge south
+      } elseif {$x0 <= $::die_left + $::tolerance} {
+        set edge west
+      } elseif {$x1 >= $::die_right - $::tolerance} {
+        set edge east
+      } else {
+        set edge none
+      }
+      set coordinate [expr {$edge in {north south} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+      set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+      if {$edge ne $side} {
+        fail "pin order: $pin is on the $edge edge, not $side"
+      }
+      if {$layer ni $layers} {
+        fail "pin order: $pin is on $layer, not [join $layers +]"
+      }
+      if {$previous eq ""} {
+        if {$start ne "+" && abs($coordinate - $start) > 0.005} {
+          fail [format "pin order: %s is at %.2f um, not at its start %.2f" $pin $coordinate $start]
+        }
+      } else {
+        lassign $previous other other_coordinate other_layer
+        if {$coordinate < $other_coordinate - 0.005 || ($coordinate < $other_coordinate + 0.005 && $layer eq $other_layer)} {
+          fail [format "pin order: %s at %.2f um does not follow %s at %.2f um" $pin $coordinate $other $other_coordinate]
+        }
+      }
+      set previous [list $pin $coordinate $layer]
+    }
+    dict set last $side $previous
+  }
+  set signals 0
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signals
+    if {[$bterm getName] ni $listed} {
+      fail "pin order: port [$bterm getName] is not in $path"
+    }
+  }
+  if {$::failures == $failures} {
+    puts "PASS pin order: $signals ports in [llength $rows] rows of [file tail [file dirname $path]]/[file tail $path]"
+  }
+}
+
 # scan chains, followed through the buffers and inverter pairs that repair put in
 
 proc chain_nets {net {inverted 0}} {
@@ -402,6 +480,7 @@ proc check_slice {} {
     }
   }
 
+  check_pin_order
   check_supply_layers {Metal1 Metal5 TopMetal1} TopMetal1
   check_routing_layers
   check_chains {{0 clk_core} {1 clk_core} {2 clk_core} {3 clk_core}}
@@ -531,6 +610,7 @@ proc check_top {} {
     }
   }
 
+  check_pin_order
   check_supply_layers {Metal1 Metal5 TopMetal1 TopMetal2} TopMetal2
   check_routing_layers
   check_chains {{16 clk_core} {17 clk_core} {18 clk_core} {19 clk_core} {20 clk_fab} {21 clk_adc} {22 tck}}
