@@ -28,4 +28,6 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_top_ir (top)                4b2d6c6  kluang_caf  routed     +0.932  0.000  +0.054  not read                0      --
 2026-12-25_signoff (slice)             9bea66e  caf_slice   sign-off   +1.114  0.000  +0.078  none                    0      484,556
 2026-12-25_signoff (top)               962b800  kluang_caf  sign-off   +0.809  0.000  +0.049  122 tracks, free left   0      4,250,374
+2026-12-25_pin_order (slice)           bf94af1  caf_slice   placement  +0.858  0.000  -0.702  not measured            --     471,398
+2026-12-25_pin_order (top)             bf94af1  kluang_caf  placement  +1.131  0.000  -0.544  198 tracks, free left   --     4,232,278
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
