@@ -10,7 +10,7 @@ proc master_size {inst} {
 }
 
 # pin order file: a header line, then one interface a row with its pins in the order of
-# rising coordinate along the edge; a bus name[a:b] runs from bit a to bit b
+# rising coordinate along the edge. A bus name[a:b] runs from bit a to bit b.
 set pin_order_header {side layer start pitch clearance interface pins}
 
 proc read_pin_order {path} {
@@ -83,7 +83,7 @@ proc pin_slot_free {placed keepouts side layer position clearance} {
 }
 
 # every port from the order file, rows in file order: a row with a number starts exactly
-# there, a row with + goes on after the row before it on the same edge; a row of two
+# there, a row with + goes on after the row before it on the same edge, and a row of two
 # layers puts a pin of each at every position
 proc place_pin_order {path keepouts width height} {
   set rows [read_pin_order $path]
