@@ -1,0 +1,64 @@
+# views of both levels for chip integration, written afresh from the final
+# databases each time and not through the flow's targets, which would rebuild
+# the layout
+HANDOFF := build/handoff
+HANDOFF_LEVELS := caf_slice kluang_caf
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift bist
+HANDOFF_JOBS ?= 4
+HANDOFF_INPUTS := final.odb final.def final.spef final.gds
+STA := sta -no_init -exit
+
+MACROS_HANDOFF_caf_slice := $(SLICE_MACROS)
+MACROS_HANDOFF_kluang_caf := $(TOP_MACROS)
+SUPPLY_LAYER_caf_slice := TopMetal1
+SUPPLY_LAYER_kluang_caf := TopMetal2
+HANDOFF_SCRIPTS = flow/handoff/$(1).tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/$(2)/setup.tcl
+
+# the sessions of one level; the top reads the slice views that it was closed to
+define handoff_level
+$(HANDOFF)/$(1)/$(1)_%.lib: $(call HANDOFF_SCRIPTS,views,$(1)) $(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) CORNER=$$* SDC=constraints/$(1)/func.sdc SDC_VIEWS=1 SLICE_VIEWS=$(SLICE)/views OUT=$$(@D) \
+	$(PNR) flow/handoff/views.tcl > $$(@D)/views_$$*.log 2>&1 || (tail -20 $$(@D)/views_$$*.log; exit 1)
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) &: $(call HANDOFF_SCRIPTS,layout,$(1))
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) CORNER=slow SLICE_VIEWS=$(SLICE)/views OUT=$$(@D) \
+	$(PNR) flow/handoff/layout.tcl > $$(@D)/layout.log 2>&1 || (tail -20 $$(@D)/layout.log; exit 1)
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_slow.spef flow/handoff/modes.tcl flow/lib/kit.tcl $(wildcard constraints/$(1)/*.sdc)
+	SIGNOFF_MODE=$$* LEVEL=$(1) MACROS="$(MACROS_HANDOFF_$(1))" NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef \
+	SDC=constraints/$(1)/$$*.sdc SLICE_VIEWS=$(SLICE)/views OUT=$$(@D) $(STA) flow/handoff/modes.tcl > $$(@D)/sdc_$$*.log 2>&1 || (tail -20 $$(@D)/sdc_$$*.log; exit 1)
+	@if grep -q 'Warning\|Error' $$(@D)/sdc_$$*.log; then grep 'Warning\|Error' $$(@D)/sdc_$$*.log | head; echo "$$@: the constraints do not read cleanly"; exit 1; fi
+
+$(HANDOFF)/$(1)/$(1).gds:
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.gds $$@
+
+HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v \
+  $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/$(1)_%.sdc)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# the views of each level must agree with each other and with the final DEF
+handoff-check: FORCE
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+	  supply=$(SUPPLY_LAYER_caf_slice); [ $$level = kluang_caf ] && supply=$(SUPPLY_LAYER_kluang_caf); \
+	  python3 scripts/handoff/agree.py --level $$level --dir $(HANDOFF)/$$level --def build/$$level/final.def \
+	    --map $(PLATFORM)/sg13g2.map --supply-layer $$supply || status=1; \
+	done > $(HANDOFF)/agree.log 2>&1; cat $(HANDOFF)/agree.log; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(HANDOFF)/agree.log || ! grep -q '^PASS' $(HANDOFF)/agree.log; then echo "handoff-check: failed, see $(HANDOFF)/agree.log"; exit 1; fi
+
+handoff: FORCE
+	@for level in $(HANDOFF_LEVELS); do for file in $(HANDOFF_INPUTS); do test -f build/$$level/$$file || \
+	  { echo "handoff: no build/$$level/$$file, so the layouts must be built first (make top)"; exit 1; }; done; done
+	@test -f $(SLICE)/views/caf_slice_slow.lib || { echo "handoff: no slice views in $(SLICE)/views (make slice-views)"; exit 1; }
+	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	$(MAKE) --no-print-directory handoff-check
+	@du -sh $(HANDOFF_LEVELS:%=$(HANDOFF)/%)
+
+.PHONY: handoff handoff-views handoff-check
