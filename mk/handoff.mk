@@ -45,7 +45,7 @@ handoff-views: $(HANDOFF_VIEWS)
 
 # the views of each level must agree with each other and with the final DEF
 handoff-check: FORCE
-	@status=0; for level in $(HANDOFF_LEVELS); do \
+	@mkdir -p $(HANDOFF); status=0; for level in $(HANDOFF_LEVELS); do \
 	  supply=$(SUPPLY_LAYER_caf_slice); [ $$level = kluang_caf ] && supply=$(SUPPLY_LAYER_kluang_caf); \
 	  python3 scripts/handoff/agree.py --level $$level --dir $(HANDOFF)/$$level --def build/$$level/final.def \
 	    --map $(PLATFORM)/sg13g2.map --supply-layer $$supply || status=1; \

@@ -260,7 +260,7 @@ def compare(what, reference, other, label):
     missing = sorted(set(reference) - set(other))
     extra = sorted(set(other) - set(reference))
     if missing or extra:
-        failed("%s: %s lacks %s; has extra %s" % (what, label, " ".join(missing[:8]) or "none", " ".join(extra[:8]) or "none"))
+        failed("%s: not in the %s %s, only in the %s %s" % (what, label, " ".join(missing[:8]) or "none", label, " ".join(extra[:8]) or "none"))
         return False
     return True
 
@@ -355,6 +355,7 @@ def check(args):
         path = os.path.join(folder, "%s_%s.sdc" % (level, mode))
         unknown = []
         counts = {}
+        clocks = set(re.findall(r"create_clock\s+-name\s+(\S+)", read_text(path)))
         for kind, name in sdc_objects(path):
             counts[kind] = counts.get(kind, 0) + 1
             plain = unescape(name)
@@ -368,10 +369,12 @@ def check(args):
                 unknown.append("cell " + name)
             elif kind == "nets":
                 unknown.append("net " + name)
+            elif kind == "clocks" and plain not in clocks:
+                unknown.append("clock " + name)
         if unknown:
-            failed("%s %s SDC: %d names that are no port or leaf pin of the netlist: %s" % (level, mode, len(unknown), " ".join(unknown[:6])))
+            failed("%s %s SDC: %d names that are no port or leaf pin of the netlist, nor one of its clocks: %s" % (level, mode, len(unknown), " ".join(unknown[:6])))
         else:
-            passed("%s %s SDC: %s, all ports or leaf pins of the netlist" % (level, mode, ", ".join("%d %s" % (count, kind) for kind, count in sorted(counts.items()))))
+            passed("%s %s SDC: %s, only ports and leaf pins of the netlist and its own clocks" % (level, mode, ", ".join("%d %s" % (count, kind) for kind, count in sorted(counts.items()))))
 
 
 def main():
