@@ -62,3 +62,21 @@ handoff: FORCE
 	@du -sh $(HANDOFF_LEVELS:%=$(HANDOFF)/%)
 
 .PHONY: handoff handoff-views handoff-check
+
+# the top's timing model in a wrapper with the specification's port budgets,
+# against the port slacks of the top's last whole sign-off run
+SIGNOFF_RUN_kluang_caf ?= build/signoff/kluang_caf
+WRAPPER := $(HANDOFF)/wrapper
+
+handoff-wrapper: $(HANDOFF_CORNERS:%=$(HANDOFF)/kluang_caf/kluang_caf_%.lib)
+	@mkdir -p $(WRAPPER)
+	@for corner in slow fast; do for clocks in ideal propagated; do \
+	  CORNER=$$corner CLOCKS=$$clocks VIEWS=$(HANDOFF)/kluang_caf $(STA) scripts/handoff/wrapper.tcl > $(WRAPPER)/$${corner}_$$clocks.log 2>&1 || \
+	    { tail -20 $(WRAPPER)/$${corner}_$$clocks.log; exit 1; }; \
+	  if grep -q 'Warning\|Error' $(WRAPPER)/$${corner}_$$clocks.log; then grep 'Warning\|Error' $(WRAPPER)/$${corner}_$$clocks.log | head; exit 1; fi; \
+	  grep '^port' $(WRAPPER)/$${corner}_$$clocks.log > $(WRAPPER)/$${corner}_$$clocks.tsv; \
+	done; done
+	python3 scripts/handoff/port_slacks.py --wrapper $(WRAPPER) --signoff $(SIGNOFF_RUN_kluang_caf)/timing/func > $(WRAPPER)/port_slacks.tsv
+	@column -t -s '	' $(WRAPPER)/port_slacks.tsv
+
+.PHONY: handoff-wrapper
