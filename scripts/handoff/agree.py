@@ -99,6 +99,9 @@ def read_lef(path, macro):
             if layer is None or len(words) < 5:
                 raise Unreadable("%s:%d: RECT not read" % (path, number))
             pin["rects"].append((layer, tuple(float(value) for value in words[1:5])))
+        elif pin is not None and depth and depth[-1][0] == "PORT" and key != "CLASS":
+            # a pin shape that is no rectangle would go unchecked
+            raise Unreadable("%s:%d: %s in a pin port not read" % (path, number, key))
     if size is None:
         raise Unreadable("%s: no SIZE for macro %s" % (path, macro))
     if not pins:
