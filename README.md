@@ -12,7 +12,8 @@ channel over AHB-Lite. The top level is `kluang_caf`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
-the runs that decided something in `runs/`.
+the views handed to chip integration in `doc/handoff.rst`, and the runs that
+decided something in `runs/`.
 
 ## Status
 
@@ -83,6 +84,8 @@ Open:
 | `make slice`, `make top` | each level from RTL to GDS and its views, under `build/` |
 | `make signoff` | both levels from the sources to GDS, the sign-off command at each level, then the project's own checks |
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
+| `make handoff` | the views of both levels for chip integration, under `build/handoff/`, and the check that they agree (`doc/handoff.rst`) |
+| `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
 8 min 20 s at commit 81fc212. `make signoff` from a clean clone of 84bc136
