@@ -342,7 +342,7 @@ def check(args):
             and all(abs(value[0]) < 1e-3 and abs(value[1]) < 1e-3 for value in origins.values()):
         passed("%s die: %s" % (level, text))
     else:
-        failed("%s die: %s, origins %s" % (level, text, origins))
+        failed("%s die: %s, origin DEF %.3f %.3f, GDS %.3f %.3f" % (level, text, *origins["DEF"], *origins["GDS"]))
 
     # supply pins on the top layer
     for name, pin in sorted(supplies.items()):
