@@ -27,10 +27,14 @@ $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v $(HAND
 	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) CORNER=slow SLICE_VIEWS=$(SLICE)/views OUT=$$(@D) \
 	$(PNR) flow/handoff/layout.tcl > $$(@D)/layout.log 2>&1 || (tail -20 $$(@D)/layout.log; exit 1)
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_slow.spef flow/handoff/modes.tcl flow/lib/kit.tcl $(wildcard constraints/$(1)/*.sdc)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_slow.spef flow/handoff/modes.tcl flow/handoff/read_back.tcl flow/lib/kit.tcl $(wildcard constraints/$(1)/*.sdc)
 	SIGNOFF_MODE=$$* LEVEL=$(1) MACROS="$(MACROS_HANDOFF_$(1))" NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef \
 	SDC=constraints/$(1)/$$*.sdc SLICE_VIEWS=$(SLICE)/views OUT=$$(@D) $(STA) flow/handoff/modes.tcl > $$(@D)/sdc_$$*.log 2>&1 || (tail -20 $$(@D)/sdc_$$*.log; exit 1)
-	@if grep -q 'Warning\|Error' $$(@D)/sdc_$$*.log; then grep 'Warning\|Error' $$(@D)/sdc_$$*.log | head; echo "$$@: the constraints do not read cleanly"; exit 1; fi
+	LEVEL=$(1) MACROS="$(MACROS_HANDOFF_$(1))" NETLIST=$(HANDOFF)/$(1)/$(1).v WRITTEN=$$@ SLICE_VIEWS=$(SLICE)/views \
+	$(STA) flow/handoff/read_back.tcl > $$(@D)/sdc_$$*_read_back.log 2>&1 || (tail -20 $$(@D)/sdc_$$*_read_back.log; exit 1)
+	@if grep -q 'Warning\|Error' $$(@D)/sdc_$$*.log $$(@D)/sdc_$$*_read_back.log; then grep 'Warning\|Error' $$(@D)/sdc_$$*.log $$(@D)/sdc_$$*_read_back.log | head; \
+	  echo "$$@: the constraints do not read cleanly"; rm -f $$@; exit 1; fi
+	@grep '^read back' $$(@D)/sdc_$$*_read_back.log
 
 $(HANDOFF)/$(1)/$(1).gds:
 	@mkdir -p $$(@D)
