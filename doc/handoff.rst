@@ -52,8 +52,10 @@ A mode's file is read with ``SIGNOFF_MODE`` set to the mode, as in sign-off,
 so it holds the mode's case analysis on ``test_mode`` and ``scan_en``. It is
 read against the hand-off netlist with the slow and the fast corner loaded,
 and written again with every object resolved. The flat netlist has no module
-pins, so the written file names ports, leaf pins and leaf cells only. A
-warning while the mode's file is read fails the step.
+pins, so the written file names ports, leaf pins and leaf cells only. The
+written file is then read back in a session of its own with the hand-off
+netlist and the slow libraries alone, as chip integration reads it. A warning
+in either session fails the step.
 
 Port budgets count from the register nearest the mean clock arrival of the
 level, which the written file names as a ``-reference_pin``. The timing model
@@ -62,7 +64,10 @@ a port budget from the block's registers, as the constraints do. With
 propagated clocks it counts from the block's clock pin, and the input hold
 slack drops by about the clock latency. The top's clock tree delays in the
 slow model are 0.95 to 2.24 ns for ``clk_core``, 0.43 to 0.45 ns for
-``clk_fab``, 0.81 to 0.83 ns for ``clk_adc`` and 0.55 to 0.57 ns for ``tck``.
+``clk_fab``, 0.81 to 0.83 ns for ``clk_adc`` and 0.55 to 0.57 ns for ``tck``
+(``make handoff`` at commit 2118d09 on the layouts of commit 962b800). The
+port slacks of both clock settings against sign-off are in the run record
+Hand-off views of both levels.
 
 Agreement check
 ---------------
