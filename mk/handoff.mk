@@ -13,7 +13,7 @@ MACROS_HANDOFF_caf_slice := $(SLICE_MACROS)
 MACROS_HANDOFF_kluang_caf := $(TOP_MACROS)
 SUPPLY_LAYER_caf_slice := TopMetal1
 SUPPLY_LAYER_kluang_caf := TopMetal2
-HANDOFF_SCRIPTS = flow/handoff/$(1).tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/$(2)/setup.tcl
+HANDOFF_SCRIPTS = flow/handoff/$(1).tcl $(FLOW_LIB) flow/$(2)/setup.tcl
 
 # the sessions of one level; the top reads the slice views that it was closed to
 define handoff_level

@@ -55,7 +55,10 @@ top folder without ``kluang_caf_typ.lib``  ``FAIL kluang_caf: no file .../kluang
 
 The read-back session on the same bad ``shift`` file printed
 ``Warning 363: kluang_caf_shift.sdc line 805, pin
-'u_channelizer/u_adc_cdc/rst_n' not found.``, on which the make step fails.
+'u_channelizer/u_adc_cdc/rst_n' not found.``. With a false path to that pin
+added for one run to the top's ``shift.sdc`` and then removed,
+``make build/handoff/kluang_caf/kluang_caf_shift.sdc`` stopped with
+``the constraints do not read cleanly`` and left no file.
 
 The renamed pin was made with
 ``sed 's/PIN ahb_hsel$/PIN ahb_hsel_n/; s/END ahb_hsel$/END ahb_hsel_n/'`` on
