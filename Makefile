@@ -286,3 +286,4 @@ include mk/sim_checks.mk
 include mk/checks.mk
 include mk/supply.mk
 include mk/signoff.mk
+include mk/handoff.mk
