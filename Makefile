@@ -285,3 +285,4 @@ include tb/bench.mk
 include mk/sim_checks.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/reports.mk
