@@ -287,3 +287,4 @@ include mk/checks.mk
 include mk/supply.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/reports.mk
