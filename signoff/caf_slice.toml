@@ -6,6 +6,11 @@ synth = "build/caf_slice/1_synth.v"
 def = "build/caf_slice/final.def"
 gds = "build/caf_slice/final.gds"
 
+# the peak workload: the batch on all four slices, with the channelizer running
+[power]
+from_ns = "batch_start_ns"
+to_ns = "batch_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/caf_slice/func.sdc"]

@@ -6,6 +6,11 @@ synth = "build/kluang_caf/1_synth.v"
 def = "build/kluang_caf/final.def"
 gds = "build/kluang_caf/final.gds"
 
+# the peak workload: the batch on all four slices, with the channelizer running
+[power]
+from_ns = "batch_start_ns"
+to_ns = "batch_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kluang_caf/func.sdc"]

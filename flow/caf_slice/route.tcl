@@ -32,7 +32,7 @@ check_placement -verbose
 detailed_route -output_drc [build_path 5_2_detailed_route.drc.rpt] -verbose 1
 
 # trunk runs that the router left narrow into the leaf drivers' pins
-widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
+widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
 
 # plain fill cells only, since decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
