@@ -1,18 +1,20 @@
 name,figure,value
+caf_slice,bench_batch_end_ns,1.02063e+06
+caf_slice,bench_batch_start_ns,810840
 caf_slice,bench_pass_cycles,1036
-caf_slice,cell_area_um2,298195
+caf_slice,cell_area_um2,297146
 caf_slice,core_area_um2,814813
 caf_slice,die_area_um2,821595
 caf_slice,excepted_endpoints,1396
 caf_slice,exceptions,8
-caf_slice,hold_slack_ns,0.078049
+caf_slice,hold_slack_ns,0.056276
 caf_slice,max_delays_ns,48.333
 caf_slice,period_ns,8.333
-caf_slice,power_mw,7.89048
-caf_slice,setup_slack_ns,1.11426
+caf_slice,power_mw,22.8634
+caf_slice,setup_slack_ns,0.835962
 caf_slice,synth_cells,16346
 caf_slice,timed_endpoints,16213
-caf_slice,wire_length_um,942071
+caf_slice,wire_length_um,934427
 kluang_caf,bench_pass_cycles,1036
 kluang_caf,cell_area_um2,613207
 kluang_caf,core_area_um2,4.97109e+06

@@ -24,7 +24,9 @@ delay_block_clocks clk_core caf_slice clk_core $slice_views/caf_slice_slow.lib s
 # memory inputs ask up to 1.12 ns of hold at the slow corner and 0.50 ns at the
 # fast one; with the uncertainty and derates, less the launching register's own
 # delay, the taps take about 0.9 ns of it at the slow corner
-tap_memory_clocks clk_core 0.9 slow
+# the top's taps drive wires of up to 1.9 mm to the SRAMs, which left the
+# channelizer SRAM's clock with 0.34 ns of slew from an sg13g2_buf_8
+tap_memory_clocks clk_core 0.9 slow sg13g2_buf_16
 assign_trunk_rule clock_trunk
 report_clock_trees 4_clock $corners
 

@@ -93,7 +93,7 @@ proc clock_ancestors {iterm} {
 # memory clock pins are fed from a buffer of their own, hung on the tree
 # where its arrival is nearest early ns before the registers of the clock,
 # so that memory inputs need less hold and read data has more time
-proc tap_memory_clocks {clock early corner} {
+proc tap_memory_clocks {clock early corner {cell sg13g2_buf_8}} {
   set block [ord::get_db_block]
   set target [expr {[register_latency $clock $corner] - $early}]
   foreach inst [$block getInsts] {
@@ -110,7 +110,7 @@ proc tap_memory_clocks {clock early corner} {
         continue
       }
       set tap_name [string map {\\ {} / _} [$inst getName]]_[[$iterm getMTerm] getName]_tap
-      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $iterm] \
+      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list $iterm] \
         -buffer_name $tap_name -net_name $tap_name]]]
       set input [$buffer findITerm A]
       set before [clock_arrival $iterm $corner]
