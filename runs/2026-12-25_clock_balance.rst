@@ -1,5 +1,5 @@
 Clock-path slew limit and the top's tree against the slices
-==========================================================
+==============================================================
 
 Slew limit
 ----------
@@ -59,17 +59,17 @@ The first pair of columns is the old floorplan (layouts of 962b800 and
 59560bb), the second pair the final one with the pin order files (a9b4c03),
 built once with the slice buffers and once without:
 
-======================================  ========  ========  ==============  ==============
-figure                                  962b800   59560bb   a9b4c03 without a9b4c03 with
-======================================  ========  ========  ==============  ==============
-clk_core spread, slow                   0.557     0.184     0.424           0.264
-clk_core spread, typical                0.365     0.128     0.274           0.173
-clk_core spread, fast                   --        0.096     0.186           0.097
-setup across slice edges, slow          +1.651    +1.939    +2.035          +2.048
-hold across slice edges, fast           +0.169    +0.206    +0.229          +0.252
-hold, all paths, fast                   +0.097    +0.082    +0.070          +0.072
-hold cells at the top (tree + route)    155       93        407             339
-======================================  ========  ========  ==============  ==============
+====================================  ========  =======  ================  =============
+figure                                962b800   59560bb  a9b4c03, without  a9b4c03, with
+====================================  ========  =======  ================  =============
+clk_core spread, slow                 0.557     0.184    0.424             0.264
+clk_core spread, typical              0.365     0.128    0.274             0.173
+clk_core spread, fast                 not read  0.096    0.186             0.097
+setup across slice edges, slow        +1.651    +1.939   +2.035            +2.048
+hold across slice edges, fast         +0.169    +0.206   +0.229            +0.252
+hold, all paths, fast                 +0.097    +0.082   +0.070            +0.072
+hold cells at the top (tree + route)  155       93       407               339
+====================================  ========  =======  ================  =============
 
 All figures are in ns except the cell counts; the spread is the latest less
 the earliest register. The balanced tree is kept: on both floorplans it

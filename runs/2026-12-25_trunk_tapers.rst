@@ -47,31 +47,31 @@ Attempts
 Results
 -------
 
-=============================  =====================  =====================
-tapers over 2 um               slice                  top
-=============================  =====================  =====================
-962b800, as routed             43 on 39 nets, 4.45    59 on 58 nets, 4.45
-attempt 1                      same                   not run
-attempt 2, old pins (68f2977)  3 nets, 2.60           4 nets, 3.48
-attempt 3, old pins            2 nets, 2.72           10 nets, 74.96
-attempt 2, final              1 net, 2.51            7 nets, 3.26
-=============================  =====================  =====================
+=============================  ===================  ===================
+tapers over 2 um               slice                top
+=============================  ===================  ===================
+962b800, as routed             43 on 39 nets, 4.45  59 on 58 nets, 4.45
+attempt 1                      same                 not run
+attempt 2, old pins (68f2977)  3 nets, 2.60         4 nets, 3.48
+attempt 3, old pins            2 nets, 2.72         10 nets, 74.96
+attempt 2, final layouts       1 net, 2.51          7 nets, 3.26
+=============================  ===================  ===================
 
 Lengths in um, as the check measures them (the run and its end extensions).
 Every run left but one is next to another net's wire within the rule's spacing:
 
-==========  ============================  =======  =====  ===========================================
-level       net                           layer    um     neighbour and its distance
-==========  ============================  =======  =====  ===========================================
-slice       ``clknet_4_12__f_clk_core``   Metal4   2.51   ``net3862``, 0.180 um
-top         ``_00716_``                   Metal2   3.26   ``_14452_``, 0.135 um
-top         ``clknet_leaf_26_clk_core``   Metal4   2.51   ``_03599_``, 0.070 um
-top         ``clknet_9_3__f_clk_core``    Metal4   2.51   ``net3455``, 0.115 um
-top         ``clknet_2_0_0__00723_``      Metal4   2.51   ``_03113_``, 0.115 um
-top         ``clknet_2_0__f__00741_``     Metal4   2.51   ``_00585_``, 0.070 um
-top         ``clknet_1_2__f_clk_adc``     Metal2   2.42   a synchronizer's first stage, 0.135 um
-top         ``clknet_1_0_0_clk_fab``      Metal3   2.48   the router's checker objected at every try
-==========  ============================  =======  =====  ===========================================
+=====  ===========================  ======  ====  ===========================================
+level  net                          layer   um    neighbour and its distance
+=====  ===========================  ======  ====  ===========================================
+slice  ``clknet_4_12__f_clk_core``  Metal4  2.51  ``net3862``, 0.180 um
+top    ``_00716_``                  Metal2  3.26  ``_14452_``, 0.135 um
+top    ``clknet_leaf_26_clk_core``  Metal4  2.51  ``_03599_``, 0.070 um
+top    ``clknet_9_3__f_clk_core``   Metal4  2.51  ``net3455``, 0.115 um
+top    ``clknet_2_0_0__00723_``     Metal4  2.51  ``_03113_``, 0.115 um
+top    ``clknet_2_0__f__00741_``    Metal4  2.51  ``_00585_``, 0.070 um
+top    ``clknet_1_2__f_clk_adc``    Metal2  2.42  a synchronizer's first stage, 0.135 um
+top    ``clknet_1_0_0_clk_fab``     Metal3  2.48  none; the router's checker refused each try
+=====  ===========================  ======  ====  ===========================================
 
 The final layouts are those of the commit that adds this table. The count at
 the top moves between 3 and 7 from one build to the next with the placement

@@ -15,18 +15,20 @@ caf_slice,setup_slack_ns,0.835962
 caf_slice,synth_cells,16346
 caf_slice,timed_endpoints,16213
 caf_slice,wire_length_um,934427
+kluang_caf,bench_batch_end_ns,1.02063e+06
+kluang_caf,bench_batch_start_ns,810840
 kluang_caf,bench_pass_cycles,1036
-kluang_caf,cell_area_um2,613207
+kluang_caf,cell_area_um2,617867
 kluang_caf,core_area_um2,4.97109e+06
 kluang_caf,die_area_um2,4.99228e+06
-kluang_caf,excepted_endpoints,11280
+kluang_caf,excepted_endpoints,11284
 kluang_caf,exceptions,42
-kluang_caf,hold_slack_ns,0.048536
+kluang_caf,hold_slack_ns,0.059049
 kluang_caf,max_delays_ns,111.689
 kluang_caf,multicycles,3
 kluang_caf,period_ns,8.333
-kluang_caf,power_mw,60.1212
-kluang_caf,setup_slack_ns,0.808816
-kluang_caf,synth_cells,26039
+kluang_caf,power_mw,120.687
+kluang_caf,setup_slack_ns,0.655779
+kluang_caf,synth_cells,25893
 kluang_caf,timed_endpoints,41958
-kluang_caf,wire_length_um,2.88029e+06
+kluang_caf,wire_length_um,2.8832e+06

@@ -31,4 +31,8 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_slice_feed (slice)          962b800  caf_slice   ir only    --      --     --      --                      --     --
 2026-12-25_pin_order (slice)           bf94af1  caf_slice   placement  +0.858  0.000  -0.702  not measured            --     471,398
 2026-12-25_pin_order (top)             bf94af1  kluang_caf  placement  +1.131  0.000  -0.544  198 tracks, free left   --     4,232,278
+2026-12-25_clock_balance (top)         59560bb  kluang_caf  routed     +1.228  0.000  +0.050  not read                0      --
+2026-12-25_trunk_tapers (slice)        68f2977  caf_slice   routed     +1.015  0.000  +0.076  not read                0      --
+2026-12-25_peak_power (slice)          0409676  caf_slice   sign-off   +0.836  0.000  +0.056  not read                0      483,507
+2026-12-25_peak_power (top)            0409676  kluang_caf  sign-off   +0.656  0.000  +0.059  not read                0      4,255,034
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
