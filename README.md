@@ -17,56 +17,67 @@ decided something in `runs/`.
 
 ## Status
 
+RELEASE_PARAGRAPH
+
 The design is **not signed off**. The slice passes the sign-off command
 (SIGNOFF PASS). The top ends in SIGNOFF OPEN: every check passes but the
 mutant check, at 23 of 30 mutants caught against a bar of 26. RTL is frozen
 (see the specification, RTL status). Open items are listed in
 `signoff/pending` and below.
 
-Slice figures come from `signoff run signoff/caf_slice.toml --record`
-(build/signoff/caf_slice, layout of commit 9bea66e, recorded at 6c86b1f),
-top figures from `signoff run signoff/kluang_caf.toml --record`
-(build/signoff/kluang_caf, commit dfb59e6, layout of 962b800), and the own
-checks from `make own-checks own-sim-checks` on the same layouts
-(`runs/2026-12-25_signoff.rst`, `runs/2026-12-25_own_checks.rst`).
+Figures come from the whole sign-off runs of both levels on the layouts of
+commit 0409676 (`signoff run signoff/NAME.toml --record`, build/signoff/NAME,
+recorded in `runs/signoff.csv` at 0409676 for the slice and 1e73f22 for the
+top), from `make own-checks own-sim-checks` on the same layouts, and from the
+flow's logs. Power, drop and current density are read in the batch window of
+the workload run, the specification's peak workload
+(`runs/2026-12-25_peak_power.rst`). The delivered report excerpts are in
+`runs/reports/`, and the integration notes in `doc/integration.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner, every mode | 120 MHz, slack >= 0 | slice +1.114 ns, top +0.809 ns, flat +1.052 ns | sign-off; own-flat |
-| hold, fast corner | slack >= 0 after 50 ps | slice +0.078 ns, top +0.049 ns, flat +0.093 ns | sign-off; own-flat |
-| scan shift, 25 MHz | slack >= 0 | slice +14.248 ns setup; all modes pass at the top | sign-off |
-| placed timing, slow corner, before the tree | WNS no worse than -0.42 ns | slice +0.942 ns, top +1.117 ns | flow, 3_place |
+| clk_core setup, slow corner, every mode | 120 MHz, slack >= 0 | slice +0.836 ns, top +0.656 ns, flat +0.833 ns | sign-off; own-flat |
+| hold, fast corner | slack >= 0 after 50 ps | slice +0.056 ns, top +0.059 ns, flat +0.072 ns | sign-off; own-flat |
+| scan shift, 25 MHz | slack >= 0 | slice +13.984 ns, top +5.161 ns setup; hold as above | sign-off |
+| placed timing, slow corner, before the tree | slack >= 0 with scan and 5% OCV | slice +0.727 ns, top +0.691 ns | flow, 3_place |
 | workload pass | at most 1,040 cycles | 1,036 cycles | sign-off, bench |
-| cells after synthesis | slice 17,000, top 15,000 | slice 16,346 (LANES = 6), top 26,039, all levels 87,109 logic cells | sign-off, size; runs/2026-12-25_lanes.rst |
-| placed cells | about 83,000 | 107,842 (top 33,286, slices 4 x 18,639) | sign-off, placement |
-| slice utilization of the synthesized netlist | 52% +- 1 point | 52.38% of the core; 59.5% with the tree and repairs | own-utilization |
-| slice outline | fixed at the RTL freeze | die 904.80 x 908.04 um (821,595 um2), core 901.92 x 903.42 um | sign-off, placement; runs/2026-12-25_fixed_outline.rst |
-| static IR at the workload | slice 0.6%, top 1.0% | slice 0.067%, top 0.346% (VSS) | sign-off, ir; runs/2026-12-25_top_ir.rst |
-| static IR at 1.25 x peak | 2% per rail | (0.346% + 0.067%) x 1.25 = 0.52%; the slice's drop is read from its pins, so it adds to the top's | from the two runs above |
-| EM at 1.25 x workload current | 35% of the LEF DC limit | slice 10.6%, top 18.9% (Metal1 rails) | own-em |
-| power, workload | none | slice 7.89 mW, top 60.1 mW with the four slices | sign-off, power |
-| clock trunks | 2 x width and spacing | 1 taper of 4.45 um per level over 2 um allowed (open) | own-trunks |
+| cells after synthesis | slice 17,000, top 15,000 | slice 16,346 (LANES = 6), top 25,893, all levels 86,873 logic cells | sign-off, size; runs/2026-12-25_lanes.rst |
+| placed cells | about 83,000 | 108,657 (top 33,505, slices 4 x 18,788) | sign-off, placement |
+| slice utilization of the synthesized netlist | 52% +- 1 point | 52.38% of the core; 59.3% with the tree and repairs | own-utilization |
+| slice outline | fixed at the RTL freeze | die 904.80 x 908.04 um (821,595 um2), core 901.92 x 903.42 um, taken as fixed figures | sign-off, goals; runs/2026-12-25_fixed_outline.rst |
+| power, batch window | none | slice 22.86 mW (7.86 mW over the whole run), top 120.69 mW with the four slices (60.32 mW) | sign-off, power |
+| static IR at peak, per level | slice 0.6%, top 1.0% | slice 0.103% VDD, 0.107% VSS; top 0.627% VDD, 0.418% VSS | sign-off, ir |
+| static IR at 1.25 x peak, both levels | 2% per rail | 0.91% VDD, 0.66% VSS (the slice's drop from its TopVia2 crossings adds to the top's) | runs/2026-12-25_peak_power.rst |
+| EM at 1.25 x peak current | 35% of the LEF DC limit | slice 18.3% (Metal1 rails); top 32.3% (a TopVia2 array beside a south tap), 22.4% (Metal1) | own-em; runs/reports/em.rst |
+| clock-path slew | 0.35 ns at every tree pin, every mode and corner | worst 0.171 ns slice, 0.259 ns top (slow corner) | own-clock-slew |
+| clk_core across both levels | slice registers at the top's latency | spread over every register of both levels 0.278 ns slow, 0.120 ns fast | flat timing; runs/2026-12-25_clock_balance.rst |
+| clock trunks | 2 x width and spacing, 2 um taper at a pin | slice 1 taper of 2.51 um; top 7, longest 3.26 um (open) | own-trunks; runs/2026-12-25_trunk_tapers.rst |
 | TopMetal2 | top only, power only, TM2.bR | slice none; top 5 um beside wide lines | own-topmetal2 |
 | supply taps | 5 VDD and 5 VSS, north and south | 5 + 5, alternating, even pitch | own-taps |
 | slice channels | at most 25 um | 20.16 um | own-floorplan |
+| pin order | written, by interface | both levels from `flow/LEVEL/pin_order.txt`, checked on the final layouts | own-floorplan; runs/2026-12-25_pin_order.rst |
 | feedthrough latency | at most 3 cycles, equal in all slices | 2 cycles; channel nets have no top cell | own-feedthrough |
 | scan, final netlists | every chain shifts | 4 slice chains, 23 top chains | own-sim-checks |
 | MBIST, final netlists | every SRAM passes through the TAP | 11 SRAMs | own-sim-checks |
 | reset, four-state | no control output unknown | 870 samples, RTL and top netlist | own-sim-checks |
 | coverage | 90% lines and branches | top 99.0% / 98.2%, slice 99.4% / 99.3% | sign-off, coverage |
-| mutants | sign-off bar | slice 90% (pass); top 76.7% of the full draw, bar 85% (open) | sign-off, mutants |
+| mutants | sign-off bar | slice 90% and 75% (pass); top 76.7% of the full draw, bar 85% (open) | sign-off, mutants |
 | DRC, LVS, antenna, router | clean | clean at both levels | sign-off |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | both levels, views agree | make handoff; runs/2026-12-25_handoff_views.rst |
 
 Open:
 
 - The top's mutant draw: seven survivors, which the mutants record traces
   through the RTL; none changes a port under the specified resets. A checker
   bound inside the design caught the lost resets in RTL simulation, but the
-  testbench must stay at the ports, and it was withdrawn.
-- One clock trunk taper per level is 4.45 um long, where the own check
-  allows 2 um.
-- The top has 26,039 cells against the plan's 15,000, most of them in the
-  channelizer (about 15,600).
+  testbench must stay at the ports, and it was withdrawn. The batch-window
+  check added to the workload run catches none of them.
+- Clock trunk tapers over the 2 um that the specification allows at a load
+  pin: one in the slice (2.51 um) and seven at the top (up to 3.26 um), each
+  beside another net's wire within the trunk rule's spacing, after three
+  attempts (`runs/2026-12-25_trunk_tapers.rst`).
+- The top has 25,893 cells against the plan's 15,000, most of them in the
+  channelizer.
 - The result-path logic is placed freely rather than in a band under the map
   SRAMs, which kept the strip's only east-west routing corridor open.
 - A capture cannot be aborted, and the align run covers five sample offsets,
@@ -74,6 +85,8 @@ Open:
   zero, so resets from a random start state are run only on the netlists:
   in the sign-off gate-level runs, from three random starts and all ones,
   and in the own four-state reset simulation.
+- The worst TopVia2 array at the top carries 32.3% of its limit at 1.25 times
+  peak against 35%, which leaves the least EM margin of the grid.
 
 ## Building
 
