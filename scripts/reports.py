@@ -329,23 +329,33 @@ def power_report(runs, commit):
         rows.append([run["level"], f"{total:.3f}"] + [f"{value:.3f}" for value in values])
         start, end = activity_window(run)
         workload = figure(run, "workload_ns")
-        window = (f"{start or 0} ns to {end or f'{workload:.2f}'} ns" if start or end
-                  else f"the whole run, 0 to {workload:.2f} ns")
-        windows.append([run["level"], match[2], match[3], match[4], window,
-                        f"{workload:.2f}", f"{figure(run, 'workload_energy_nj'):.1f}"])
+        if start or end:
+            need(start and end, f"{run['folder']}: activity window with one end only")
+            start, end = number(start, f"{run['folder']}/activity"), number(end, f"{run['folder']}/activity")
+            need(abs(end - start - workload) < 1.0,
+                 f"{run['folder']}: window {start:.0f} to {end:.0f} ns against {workload:.0f} ns of workload")
+            window = f"{start:,.0f} to {end:,.0f}"
+        else:
+            window = f"0 to {workload:,.0f} (whole run)"
+        batch = [run["report"].get("figures", {}).get(f"bench_batch_{edge}_ns") for edge in ("start", "end")]
+        batch = f"{batch[0]:,.0f} to {batch[1]:,.0f}" if None not in batch else "none"
+        windows.append([run["level"], match[2], match[3], match[4], window, batch,
+                        f"{workload:,.0f}", f"{figure(run, 'workload_energy_nj'):.1f}"])
         notes += [f"{run['level']}: {note}" for note in check.get("notes", [])]
     lines += ["Power in mW, as the sign-off run computed it with the activity of its workload run and the "
               "routed parasitics. Internal, switching and leakage add up to the total, and so do clock, "
               "sequential, combinational and macro. At the top, macro holds the SRAMs and the four slices.", ""]
     lines += table(["level", "total"] + list(POWER_GROUPS), rows)
-    lines += ["The activity window and workload that each run used:", ""]
-    lines += table(["level", "workload", "mode", "corner", "window", "workload ns", "energy nJ"], windows)
+    lines += ["The activity window of each run, against the batch of its workload run, in ns:", ""]
+    lines += table(["level", "workload", "mode", "corner", "window", "batch", "window length", "energy nJ"],
+                   windows)
     lines += ["Notes of the runs:", ""] + [f"* {note}" for note in notes] + [""]
     return lines
 
 
 # EM from the own check's log, worst per layer and cut layer
 
+EM_SOURCES = re.compile(r"(\S+) (VDD|VSS): (\d+) sources carry (\S+) mA at the workload's power$")
 EM_SEGMENTS = re.compile(r"(\S+) (VDD|VSS): (\d+) segments, (\d+) inside cells' own pins left out$")
 EM_LAYER = re.compile(r"(PASS|FAIL) (\S+) (VDD|VSS) (\S+): worst ([0-9.]+)% of the LEF limit at 1\.25 times the "
                       r"workload \((\S+) mA on (.+?), at (.+)\), bound (\d+)%$")
@@ -359,11 +369,15 @@ def read_em_log(level, path, run):
          f"{path} is older than the currents of {run['folder']}/ir, so it read another run")
     layers = {}
     segments = {}
+    sources = {}
     failures = []
     verdict = None
     for number_, line in enumerate(path.read_text().splitlines(), 1):
         where = f"{path}:{number_}"
-        if match := EM_SEGMENTS.match(line):
+        if match := EM_SOURCES.match(line):
+            need(match[1] == level, f"{where}: figures of {match[1]}")
+            sources[match[2]] = (int(match[3]), match[4])
+        elif match := EM_SEGMENTS.match(line):
             need(match[1] == level, f"{where}: figures of {match[1]}")
             segments[match[2]] = (int(match[3]), int(match[4]))
         elif match := EM_LAYER.match(line):
@@ -379,7 +393,8 @@ def read_em_log(level, path, run):
     need(verdict, f"{path}: no closing em line, so the check did not finish")
     need(set(segments) == set(RAILS), f"{path}: segment counts of {sorted(segments)} only")
     need(all(rail in {key[0] for key in layers} for rail in RAILS), f"{path}: no layer figures for both rails")
-    return layers, segments, failures, verdict
+    need(not sources or set(sources) == set(RAILS), f"{path}: feed points of {sorted(sources)} only")
+    return layers, segments, sources, failures, verdict
 
 
 def em_report(runs, commit, checks):
@@ -391,7 +406,7 @@ def em_report(runs, commit, checks):
               "per layer and cut layer.", ""]
     for run in runs:
         level = run["level"]
-        layers, segments, failures, verdict = read_em_log(level, checks / f"own-em-{level}.log", run)
+        layers, segments, sources, failures, verdict = read_em_log(level, checks / f"own-em-{level}.log", run)
         over = checks / level / "em_over.tsv"
         need(over.is_file(), f"no {over}")
         with open(over) as stream:
@@ -406,13 +421,17 @@ def em_report(runs, commit, checks):
             worst_rail = max((rail for rail in RAILS if layers.get((rail, layer))),
                              key=lambda rail: layers[rail, layer]["share"])
             worst = layers[worst_rail, layer]
-            kind = "via" if worst["on"].startswith("via") else "wire"
+            kind = "via" if re.match(r"(feed )?via ", worst["on"]) else "wire"
             rows_out.append([layer, kind] + [f"{item['share']:.1f}" if item else "none" for item in present] +
                             [f"{worst['bound']}", f"{worst_rail}, {worst['ma']} mA on {worst['on']}",
                              "pass" if all(item is None or item["result"] == "PASS" for item in present) else "FAIL"])
         lines += table(["layer", "class", "VDD % of limit", "VSS % of limit", "bound %", "worst", "result"], rows_out)
         counts = ", ".join(f"{rail} {segments[rail][0]} segments ({segments[rail][1]} inside cells' own pins "
                            "left out)" for rail in RAILS)
+        if sources:
+            fed = ", ".join(f"{rail} {sources[rail][0]} carrying {sources[rail][1]} mA" for rail in RAILS)
+            lines += [f"Supply enters at the via arrays of the run's feed points: {fed} at the workload. "
+                      "Each array is held as a via of its cut layer.", ""]
         lines += [f"Segments read: {counts}. Segments over the bound in ``em_over.tsv``: {len(rows) - 1}. "
                   f"The check ended with ``{verdict}``.", ""]
         if failures:
