@@ -324,7 +324,10 @@ def power_report(runs, commit):
         match = POWER_TOTAL.match(totals[0]["text"])
         need(match, f"{run['folder']}/report.json: unread power item {totals[0]['text']!r}")
         total = figure(run, "power_mw")
-        need(abs(total - float(match[1])) < 0.01, f"{run['folder']}: power item {match[1]} mW against {total:.3f} mW")
+        # the item is printed to four figures, so it is held to half a unit of its last digit
+        decimals = len(match[1].partition(".")[2])
+        need(abs(total - float(match[1])) <= 0.5 * 10 ** -decimals + 1e-9,
+             f"{run['folder']}: power item {match[1]} mW against {total:.3f} mW")
         values = [figure(run, f"{group}_power_mw") for group in POWER_GROUPS]
         rows.append([run["level"], f"{total:.3f}"] + [f"{value:.3f}" for value in values])
         start, end = activity_window(run)
