@@ -261,8 +261,8 @@ def ir_figures(run):
 def ir_report(runs, commit):
     lines = heading("Static IR drop") + source_line(runs, commit)
     lines += [f"Static drop scales with the current, so the figures at {PEAK_SCALE} times the run's power are "
-              f"the run's drop times {PEAK_SCALE}. The slice's drop is taken from its own pins, so a cell in a "
-              "slice sees the top's drop and the slice's own added together.", ""]
+              f"the run's drop times {PEAK_SCALE}. The slice's drop is taken from the points where the top feeds it, "
+              "so a cell in a slice sees the top's drop and the slice's own added together.", ""]
     rows = []
     drops = {}
     notes = []
