@@ -8,17 +8,17 @@ figures add to the top's, as for supply drop and clock insertion. Ports and
 registers are in the interface document (Kluang-CAF interface), and the
 function is in the specification (Kluang-CAF specification).
 
-Each figure names its run in the run column of its table or in parentheses,
-and the runs are listed under Sources. The figures will be refreshed from
-the release runs.
+Every figure is taken from the layouts and sources of commit 0409676. Each
+figure names its run in the run column of its table or in parentheses, and the
+runs are listed under Sources.
 
 Outline
 -------
 
 The slices stand in a row along the south edge of the top, all R0, at
 x = 40.32, 965.28, 1,890.24 and 2,815.20 um and y = 20.16 um (run T), with
-channels of 20.16 um between them (run C). A strip along the north edge holds the
-rest of the top.
+channels of 20.16 um between them (run C). A strip along the north edge holds
+the rest of the top.
 
 ==========  ==========================  ==========================  ===========  ===
 level       die, width x height (um)    core, width x height (um)   die (um2)    run
@@ -30,9 +30,73 @@ kluang_caf  3,760.32 x 1,327.62         3,757.44 x 1,323.00         4,992,276   
 Pin order
 ---------
 
-The pin order of each level is tabled here from the pin order files beside
-its floorplan script (``flow/LEVEL/floorplan.tcl``), and the table is added
-with those files.
+The pins of each level are placed from the pin order file beside its
+floorplan script (``flow/LEVEL/pin_order.txt``), grouped by interface and in
+bit order. The tables give them as placed in the final layouts (runs S and T),
+with the position of the first and the last pin centre of each group. North
+pins run west to east, and west and east pins run south to north.
+
+In the slice, a north row on Metal2 and Metal4 places two pins at every
+position, the first on Metal2 and the next on Metal4, and a group goes on at
+the position after the previous one. North pins of the slice lie on its top
+edge (y = 908.04 um), and they skip the via stacks of the supply straps at
+849.1 to 853.1 um and 858.1 to 862.1 um and the clearance of the clock from
+898.02 to 901.02 um.
+
+=====  ================  ==================  ======  ===========  ============================================
+edge   layer             position (um)       pitch   interface    pins, in order
+=====  ================  ==================  ======  ===========  ============================================
+west   Metal3            y 728.70 to 779.10  2.52    channel      ``ch_in_data[0:19]``, ``ch_in_valid``
+east   Metal3            y 728.70 to 779.10  2.52    channel      ``ch_out_data[0:19]``, ``ch_out_valid``
+north  Metal4            x 899.52            none    clock        ``clk_core``, 1.5 um clear on each side
+north  Metal2, Metal4    x 796.80 to 816.00  0.96    reference    ``ref_we``, ``ref_addr[0:8]``,
+                                                                  ``ref_wdata[0:31]``
+north  Metal2, Metal4    x 816.96 to 834.24  0.96    bist         ``bist_sel[0:1]``, ``bist_sig_sel``,
+                                                                  ``bist_done``, ``bist_fail[0:1]``,
+                                                                  ``bist_sig[0:31]``
+north  Metal2, Metal4    x 835.20 to 838.08  0.96    scan         ``scan_in[0:3]``, ``scan_out[0:3]``
+north  Metal2, Metal4    x 839.04 to 840.00  0.96    command      ``cmd_capture``, ``cmd_pass``, ``cmd_bist``
+north  Metal2, Metal4    x 840.00 to 840.96  0.96    test         ``test_mode``, ``scan_en``
+north  Metal2, Metal4    x 840.96 to 878.40  0.96    result       ``res_valid``, ``res_pop``, ``res_lane[0:2]``,
+                                                                  ``res_i[0:27]``, ``res_q[0:27]``
+north  Metal2, Metal4    x 879.36 to 896.64  0.96    config       ``cfg_we``, ``cfg_addr[0:3]``,
+                                                                  ``cfg_wdata[0:31]``
+north  Metal4            x 896.64            none    reset        ``rst_core_n``
+north  Metal2, Metal4    x 897.60 to 901.44  0.96    status       ``sts_ready``, ``sts_armed``, ``sts_busy``,
+                                                                  ``sts_error``
+=====  ================  ==================  ======  ===========  ============================================
+
+At the top every north pin is on Metal4 at the top edge (y = 1,327.62 um) and
+every west pin on Metal3. Groups skip the via stacks of the supply straps, so
+a group can span more than its pin count times the pitch.
+
+=====  ======  ====================  ======  ============  ============================================
+edge   layer   position (um)         pitch   interface     pins, in order
+=====  ======  ====================  ======  ============  ============================================
+west   Metal3  y 1,058.40 to         2.52    adc           ``adc_i[0:11]``, ``adc_q[0:11]``,
+               1,118.88                                    ``adc_valid``
+west   Metal3  y 1,127.70            none    clock         ``clk_adc``, 1.5 um clear on each side
+west   Metal3  y 1,131.90            none    reset         ``rst_adc_n``
+north  Metal4  x 1,715.52            none    clock         ``tck``, 1.5 um clear on each side
+north  Metal4  x 1,718.40 to         1.92    jtag          ``trst_n``, ``tms``, ``tdi``, ``tdo``
+               1,724.16
+north  Metal4  x 1,726.08 to         1.92    test          ``test_mode``, ``scan_en``
+               1,728.00
+north  Metal4  x 1,729.92 to         1.92    scan          ``scan_in[0:22]``, ``scan_out[0:22]``
+               1,824.00
+north  Metal4  x 1,880.16            none    clock         ``clk_core``, 1.5 um clear on each side
+north  Metal4  x 1,884.96            none    reset         ``rst_core_n``
+north  Metal4  x 2,790.72            none    clock         ``clk_fab``, 1.5 um clear on each side
+north  Metal4  x 2,795.52            none    reset         ``rst_fab_n``
+north  Metal4  x 2,798.40 to         1.92    ahb_request   ``ahb_hsel``, ``ahb_htrans[0:1]``,
+               2,934.72                                    ``ahb_hwrite``, ``ahb_hsize[0:2]``,
+                                                           ``ahb_hburst[0:2]``, ``ahb_hprot[0:3]``,
+                                                           ``ahb_hmastlock``, ``ahb_hready``,
+                                                           ``ahb_haddr[0:15]``, ``ahb_hwdata[0:31]``
+north  Metal4  x 2,936.64 to         1.92    ahb_response  ``ahb_hreadyout``, ``ahb_hresp``,
+               3,009.60                                    ``ahb_hrdata[0:31]``
+north  Metal4  x 3,011.52            none    interrupt     ``irq``
+=====  ======  ====================  ======  ============  ============================================
 
 Clocks
 ------
@@ -50,37 +114,41 @@ clk_adc   west edge   y = 1,127.70     40.69      40        1.2 / 0.05
 tck       north edge  x = 1,715.52     40         40        0.5 / 0.05
 ========  ==========  ===============  =========  ========  ==================
 
-The pin positions are those of the layout of run T. The clock pins are on
-Metal4 on the north edge and on Metal3 on the west edge, and ``clk_core``
-lies at the centre of the north edge.
+``clk_core`` lies at the centre of the north edge. Every clock path of both
+levels is limited to 0.35 ns of slew in every mode. The worst as built is
+0.259 ns at the top, at the channelizer SRAM's clock pin, and 0.171 ns in the
+slice, both at the slow corner (run C).
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
 At the top it is measured over the top's own registers, and in the slice
-from its ``clk_core`` pin to its registers.
+from its ``clk_core`` pin to its registers. One ``sg13g2_buf_4`` in front of
+each slice's ``clk_core`` pin brings the slice's registers to the mean latency
+of the top's registers.
 
 ==================  ======  ==================  =========  ===
 clock               corner  insertion (ns)      skew (ns)  run
 ==================  ======  ==================  =========  ===
-clk_core, top       slow    2.118 to 2.456      0.338      C
-clk_core, top       fast    0.906 to 1.032      0.126      C
-clk_fab             slow    0.576 to 0.602      0.027      C
-clk_fab             fast    0.245 to 0.249      0.004      C
-clk_adc             slow    0.915 to 0.936      0.021      C
-clk_adc             fast    0.402 to 0.412      0.010      C
-tck                 slow    0.639 to 0.653      0.014      C
-tck                 fast    0.289 to 0.295      0.006      C
-clk_core, slice     slow    1.101 to 1.224      0.122      V
-clk_core, slice     typ     0.701 to 0.776      0.076      V
-clk_core, slice     fast    0.473 to 0.518      0.045      V
+clk_core, top       slow    2.116 to 2.312      0.196      C
+clk_core, top       fast    0.915 to 0.992      0.077      C
+clk_fab             slow    0.615 to 0.645      0.029      C
+clk_fab             fast    0.261 to 0.274      0.013      C
+clk_adc             slow    0.508 to 0.671      0.163      C
+clk_adc             fast    0.214 to 0.287      0.073      C
+tck                 slow    0.919 to 0.937      0.018      C
+tck                 fast    0.389 to 0.399      0.009      C
+clk_core, slice     slow    1.064 to 1.210      0.147      V
+clk_core, slice     typ     0.679 to 0.772      0.093      V
+clk_core, slice     fast    0.461 to 0.523      0.061      V
 ==================  ======  ==================  =========  ===
 
-At the typical corner the mean arrival at the top's registers is 1.477 ns
-for ``clk_core``, 0.352 ns for ``clk_fab``, 0.629 ns for ``clk_adc`` and
-0.469 ns for ``tck`` (run T). The SRAM clock pins at the top are tapped
-early on purpose, at 0.841 to 1.433 ns at the slow corner (run C). The top's
-``clk_core`` tree is balanced against the slices' own tree, and timing of
-both levels flattened keeps +1.052 ns of setup at the slow corner and
-+0.093 ns of hold at the fast one (run C).
+The slice's figures are those of its timing views. The own skew check, on
+its own extraction, reads 1.123 to 1.270 ns at the slow corner and 0.484 to
+0.545 ns at the fast one (run C). At the typical corner the mean arrival at
+the top's registers is 1.460 ns for ``clk_core``, 0.376 ns for ``clk_fab``,
+0.396 ns for ``clk_adc`` and 0.592 ns for ``tck`` (run T). The SRAM clock
+pins at the top are tapped early on purpose, at 0.631 to 1.184 ns at the slow
+corner (run C). Timing of both levels flattened keeps +0.833 ns of setup at
+the slow corner and +0.072 ns of hold at the fast one (run C).
 
 Resets
 ------
@@ -268,52 +336,60 @@ VSS   1,128.10, 2,632.22               1,294.24   376.03, 1,880.16, 3,384.29    
 
 TopMetal2 straps 6 um wide run in VDD and VSS pairs at a pitch of 60.48 um
 across the whole die. Each slice takes its supply on its TopMetal1 straps,
-which the top's TopMetal2 pairs feed through TopVia2.
+which the top's TopMetal2 pairs feed through TopVia2. The slice's sign-off
+run feeds it at those crossings, 180 per rail.
 
 Power
 ~~~~~
 
-The power is the sign-off run's, on the workload test at the typical corner
-(1.20 V, 25 C) in ``func``, averaged over the whole 1,101.3 us run. The
-top's figure counts each slice at the slice's own 7.89 mW.
+Power, drop and current are judged at the peak workload of the specification
+(Peak workload). Each sign-off run averages the power of the workload test
+over the batch of 8 rows by 16 columns, from 810,840 ns to 1,020,631 ns of
+the run (209.8 us), with all four slices correlating and the channelizer
+running. The corner is typical (1.20 V, 25 C) in ``func``. The top's figure
+counts each slice at the slice's own 22.86 mW.
 
 ==========  ==========  ===================================  ===
 level       power (mW)  of which                             run
 ==========  ==========  ===================================  ===
-caf_slice   7.89        clock network 2.13                   S
-kluang_caf  60.12       macros 34.45, the slices included    T
+caf_slice   22.86       clock network 4.33                   S
+kluang_caf  120.69      macros 94.41, the slices included    T
 ==========  ==========  ===================================  ===
 
 IR drop
 ~~~~~~~
 
 Static drop scales with the current, so at 1.25 times the power both drops
-grow by a quarter. A slice's drop is read from its own pins and the top's up
-to the slices' pins, so a cell in a slice sees the sum of both. The
+grow by a quarter. A slice's drop is read from its own feed points and the
+top's up to the slices' pins, so a cell in a slice sees the sum of both. The
 specification gives each level a share of the 2% limit at 1.25 times peak.
 
-==========  =============  ===========  =============  ==============  ====
-level       drop at 1x     share at 1x  drop at 1.25x  share at 1.25x  run
-==========  =============  ===========  =============  ==============  ====
-caf_slice   0.067% (VDD)   0.6%         0.083%         0.75%           S
-kluang_caf  0.346% (VSS)   1.0%         0.432%         1.25%           T
-both        0.410% (VSS)   none         0.513%         2%              S, T
-==========  =============  ===========  =============  ==============  ====
+==========  ====  ==========  ===========  =============  ==============  ====
+level       rail  drop at 1x  share at 1x  drop at 1.25x  share at 1.25x  run
+==========  ====  ==========  ===========  =============  ==============  ====
+caf_slice   VDD   0.103%      0.6%         0.128%         0.75%           S
+caf_slice   VSS   0.107%      0.6%         0.134%         0.75%           S
+kluang_caf  VDD   0.627%      1.0%         0.784%         1.25%           T
+kluang_caf  VSS   0.418%      1.0%         0.523%         1.25%           T
+both        VDD   0.730%      none         0.912%         2%              S, T
+both        VSS   0.525%      none         0.656%         2%              S, T
+==========  ====  ==========  ===========  =============  ==============  ====
 
-The top's VDD drop is 0.282% and the slice's VSS drop 0.065%, so VSS is the
-worse rail of both levels together.
+VDD is the worse rail of both levels together. The top's worst VDD drop
+lies at the supply pins of ``u_slice0``.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
 
-Every supply wire and via of each level is held, at 1.25 times the
+Every supply wire and via of each level is held, at 1.25 times the peak
 workload's current, to 35% of the average DC current density of the
 technology LEF (per um of width for a wire, per cut for a via, for example
-1 mA/um on Metal1). The worst use of the limit is 18.9% at the top (a VSS
-Metal1 rail) and 10.6% in the slice (a VSS Metal1 rail), against the
-specification's bound of 35% (runs E and C). The worst via at the top is a
-TopVia2 stack at a south VDD tap at 11.7%. The LEF names no temperature for
-its limits, so the margin at 125 C is not checked beyond that bound.
+1 mA/um on Metal1). The worst use of the limit is 32.3% at the top, on a
+TopVia2 stack at the south VDD tap at x = 1,128.10 um, and 18.3% in the slice,
+on a VDD Metal1 rail, against the specification's bound of 35% (run E). The
+worst wire at the top is a VDD TopMetal2 strap beside a south tap, at 24.3%.
+The LEF names no temperature for its limits, so the margin at 125 C is not
+checked beyond that bound.
 
 Layers
 ------
@@ -334,8 +410,8 @@ beside wide lines, so the TM2.bR spacing rule holds.
 Limitations and open items
 --------------------------
 
-The top ends its sign-off in SIGNOFF OPEN and is therefore not signed off.
-The slice passes (SIGNOFF PASS).
+The top ends its sign-off in SIGNOFF OPEN, on its mutant draw alone, and is
+therefore not signed off. The slice passes (SIGNOFF PASS).
 
 ==========================  ===============================================  =====
 item                        figure                                           run
@@ -343,10 +419,11 @@ item                        figure                                           run
 mutant draw of the top      23 of 30 caught (76.7%) against a bar of 26      T
                             (85%), and no survivor changes a port under
                             resets of the specified length
-clock trunk taper           one net of each level tapers to the default      C
-                            width over 4.45 um at a leaf buffer input,
-                            against 2 um
-top cell count              26,039 cells after synthesis against the         T
+clock trunk tapers          1 trunk net of the slice tapers to the default   C
+                            width over 2.51 um at a leaf driver's input,
+                            and 7 of the top, the longest over 3.26 um,
+                            against the specification's 2 um
+top cell count              25,893 cells after synthesis against the         T
                             plan's 15,000, most of them in the channelizer
 result-path logic           placed freely, not in a band under the map       T
                             SRAMs, and timed as it falls
@@ -358,10 +435,11 @@ crossing alignment          the align run covers five sample offsets of a    ben
 resets from a random start  run on the netlists only, from three random      T, M
                             starts and all ones in the sign-off gate runs
                             and from all-X in the reset check
-power window                the whole workload run, not a peak window        T
 EM at temperature           the LEF's limits name no temperature             E
 ==========================  ===============================================  =====
 
+The tapers left narrow stand within the trunk rule's spacing of another net's
+wire, except one at the top, which the router's checker refused widened.
 The netlist simulations carry no delays and cover no scan capture cycle, no
 single MBIST engine started alone and no reset applied alone on the netlist.
 The testbench runs each reset alone and the MBIST selections on the RTL.
@@ -369,19 +447,19 @@ The testbench runs each reset alone and the MBIST selections on the RTL.
 Sources
 -------
 
-Every run below is of the layouts built at commit 962b800.
+Every run below is of the layouts and sources of commit 0409676.
 
 =====  ==========================================================================
 run    source
 =====  ==========================================================================
 S      the slice's whole sign-off run (``signoff run signoff/caf_slice.toml
-       --record``, build/signoff/caf_slice), recorded at 6c86b1f
+       --record``, build/signoff/caf_slice), SIGNOFF PASS
 T      the top's whole sign-off run (``signoff run signoff/kluang_caf.toml
-       --record``, build/signoff/kluang_caf), at dfb59e6
+       --record``, build/signoff/kluang_caf), SIGNOFF OPEN on the mutant draw
 V      the ``clock views`` lines of the slice's timing views, written from the
        final slice
-C      ``make own-checks`` on the same layouts (build/checks)
-E      the top's own EM check, rerun at 3f45aa2 on the ir folder of run T
+C      ``make own-checks`` on the same layouts (build/checks), but for EM
+E      the own EM check of each level on the ir folder of run S or T
 M      ``make own-sim-checks`` on the final netlists of both levels
        (build/simchecks)
 RTL    the frozen RTL, as the specification describes it
@@ -390,4 +468,4 @@ bench  the testbench's align run
 
 The report excerpts (Timing of both levels, Static IR drop, Supply current
 density, Power by group, and Scan, MBIST and reset simulations) are
-generated from runs S, T, C, E and M by ``make reports``.
+generated from runs S, T, E and M by ``make reports``.
