@@ -375,8 +375,9 @@ both        VDD   0.730%      none         0.912%         2%              S, T
 both        VSS   0.525%      none         0.656%         2%              S, T
 ==========  ====  ==========  ===========  =============  ==============  ====
 
-VDD is the worse rail of both levels together. The top's worst VDD drop
-lies at the supply pins of ``u_slice0``.
+VDD is the worse rail of both levels together. The top's worst VDD drop is
+reported at ``u_slice0``. The sum takes the worst points of both levels as
+one, so it overstates the drop at any single cell.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
