@@ -377,7 +377,7 @@ both        VSS   0.525%      none         0.656%         2%              S, T
 
 VDD is the worse rail of both levels together. The top's worst VDD drop is
 reported at ``u_slice0``. The sum takes the worst points of both levels as
-one, so it overstates the drop at any single cell.
+one, so it bounds the drop at any single cell.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
