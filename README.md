@@ -17,8 +17,6 @@ decided something in `runs/`.
 
 ## Status
 
-RELEASE_PARAGRAPH
-
 The design is **not signed off**. The slice passes the sign-off command
 (SIGNOFF PASS). The top ends in SIGNOFF OPEN: every check passes but the
 mutant check, at 23 of 30 mutants caught against a bar of 26. RTL is frozen
@@ -99,10 +97,11 @@ Open:
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
 | `make slice-sources`, `make check-slice-sources` | the slice's supply feed points at the top's TopVia2 crossings, written to `signoff/caf_slice.sources.toml` or compared with it |
 | `make handoff` | the views of both levels for chip integration, under `build/handoff/`, and the check that they agree (`doc/handoff.rst`) |
+| `make reports` | the delivered report excerpts under `runs/reports/`, from the whole sign-off run of each level |
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-8 min 20 s at commit 81fc212. `make signoff` from a clean clone of 84bc136
+8 min 15 s at commit 0409676. `make signoff` from a clean clone of 84bc136
 took 39 min 47 s and reproduced every recorded figure. `build/` may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
 
