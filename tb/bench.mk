@@ -14,7 +14,7 @@ BENCH_FILES := tb/caf_model_pkg.sv tb/kluang_caf_bus.sv tb/caf_bench_pkg.sv tb/k
 BENCH_RUNS := workload align geometry peaks resets reset_sweep mbist fifo_full collide
 BENCH_EXE := $(BENCH_DIR)/verilator/Vkluang_caf_tb
 
-.PHONY: bench bench-build bench-poppy $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-four-state $(addprefix bench-,$(BENCH_RUNS))
 
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -46,12 +46,12 @@ bench: $(BENCH_EXE)
 	@mkdir -p $(BENCH_DIR)/logs
 	@status=0; for run in $(BENCH_RUNS); do { $(call bench_run,$$run); } || status=1; done; exit $$status
 
-bench-poppy: $(BENCH_DIR)/files.f
+bench-four-state: $(BENCH_DIR)/files.f
 	@mkdir -p $(BENCH_DIR)/logs
 	@status=0; for run in $(BENCH_RUNS); do \
-	  $(call BENCH_SIM,$(BENCH_DIR)/files.f,+test=$$run) > $(BENCH_DIR)/logs/$$run.poppy.log 2>&1 || status=1; \
-	  printf '%-12s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$run.poppy.log | tail -1)"; \
-	  grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$$run.poppy.log || status=1; \
+	  $(call BENCH_SIM,$(BENCH_DIR)/files.f,+test=$$run) > $(BENCH_DIR)/logs/$$run.four_state.log 2>&1 || status=1; \
+	  printf '%-12s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$run.four_state.log | tail -1)"; \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$$run.four_state.log || status=1; \
 	done; exit $$status
 
 FORCE:
