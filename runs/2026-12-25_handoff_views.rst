@@ -128,6 +128,49 @@ functional ports and 0.32 ns better at the scan inputs (``scan_in[17]``, a
 scan inputs keep their hold checks in every mode, so the chip's margin there
 should be taken from sign-off, not from the model.
 
+Final layouts
+-------------
+
+On the final layouts of 0409676, ``make handoff`` passed every item of the
+agreement check (47 s with ``THREADS=4``), and ``make handoff-wrapper``
+against the top's final whole sign-off run gave:
+
+======  ================  =====  =======  ==========  ========  ===============  =========
+corner  interface         check  wrapper  wrapper,    sign-off  wrapper less     reference
+                                          propagated            sign-off         latency
+======  ================  =====  =======  ==========  ========  ===============  =========
+slow    ADC inputs        setup  +19.498  +20.022     +19.323   +0.174           0.623
+slow    ADC inputs        hold   +0.418   -0.270      +0.319    +0.099           0.623
+slow    AHB-Lite inputs   setup  +5.266   +5.898      +5.260    +0.005           0.599
+slow    AHB-Lite inputs   hold   +0.403   -0.251      +0.318    +0.085           0.599
+slow    AHB-Lite outputs  setup  +8.013   +7.350      +7.904    +0.109           0.599
+slow    AHB-Lite outputs  hold   +0.413   +1.049      +0.428    -0.015           0.599
+slow    JTAG inputs       setup  +28.508  +29.425     +28.314   +0.195           0.942
+slow    JTAG inputs       hold   +1.369   +0.431      --        --               0.942
+slow    JTAG output       setup  +10.357  +9.423      +10.137   +0.220           0.942
+slow    JTAG output       hold   +21.457  +22.375     +21.480   -0.023           0.942
+slow    scan inputs       hold   +0.722   -1.515      +0.478    +0.244           --
+slow    scan outputs      hold   +1.958   +2.877      +1.444    +0.513           --
+fast    ADC inputs        setup  +20.664  +20.879     +20.622   +0.041           0.267
+fast    ADC inputs        hold   +0.133   -0.155      +0.088    +0.045           0.267
+fast    AHB-Lite inputs   setup  +6.801   +7.064      +6.825    -0.024           0.250
+fast    AHB-Lite inputs   hold   +0.130   -0.143      +0.097    +0.032           0.250
+fast    AHB-Lite outputs  setup  +8.394   +8.119      +8.373    +0.021           0.250
+fast    AHB-Lite outputs  hold   +0.147   +0.411      +0.149    -0.001           0.250
+fast    JTAG inputs       setup  +30.119  +30.503     +30.161   -0.041           0.405
+fast    JTAG inputs       hold   +0.520   +0.126      --        --               0.405
+fast    JTAG output       setup  +11.336  +10.942     +11.348   -0.012           0.405
+fast    JTAG output       hold   +20.558  +20.943     +20.487   +0.071           0.405
+fast    scan inputs       hold   +0.256   -0.702      +0.127    +0.129           --
+fast    scan outputs      hold   +0.755   +1.133      +0.526    +0.229           --
+======  ================  =====  =======  ==========  ========  ===============  =========
+
+The functional ports agree with sign-off within 0.22 ns, the model again
+reading a little better. The JTAG inputs have no hold figure in the sign-off
+facts, because no endpoint's worst hold path starts at them. The scan outputs
+read 0.51 ns better in the model at the slow corner; like the scan inputs,
+their margin should be taken from sign-off.
+
 Not checked
 -----------
 
