@@ -17,6 +17,18 @@ decided something in `runs/`.
 
 ## Status
 
+**Release 1.0** is commit 2941a4b, which gave every figure below. From a
+clean clone of it with an empty build folder, `make signoff` rebuilt both
+levels to GDS byte for byte as recorded, and the release runs ended:
+caf_slice **SIGNOFF PASS** (30 checks); kluang_caf **SIGNOFF FAIL** on one
+item, the mutant draw (23 of 30 caught against a bar of 26), with the other
+30 checks passing. `make handoff` built and checked the views of both levels.
+The record, with commands, times, verdicts and the views' sizes and
+checksums, is `runs/2026-12-25_release.rst`. Closed: timing in every mode
+and corner, power, IR and EM at the peak workload, DRC, LVS, antennas,
+routing, equivalence, crossings, coverage, and the own checks but two. Open:
+the top's mutant draw and the clock trunk tapers listed below.
+
 The design is **not signed off**. The slice passes the sign-off command
 (SIGNOFF PASS). The top ends in SIGNOFF OPEN: every check passes but the
 mutant check, at 23 of 30 mutants caught against a bar of 26. RTL is frozen
@@ -24,8 +36,8 @@ mutant check, at 23 of 30 mutants caught against a bar of 26. RTL is frozen
 `signoff/pending` and below.
 
 Figures come from the whole sign-off runs of both levels on the layouts of
-commit 0409676 (`signoff run signoff/NAME.toml --record`, build/signoff/NAME,
-recorded in `runs/signoff.csv` at 0409676 for the slice and 1e73f22 for the
+commit 0409676, which 2941a4b builds unchanged (`signoff run
+signoff/NAME.toml --record`, build/signoff/NAME, recorded in `runs/signoff.csv` at 0409676 for the slice and 1e73f22 for the
 top), from `make own-checks own-sim-checks` on the same layouts, and from the
 flow's logs. Power, drop and current density are read in the batch window of
 the workload run, the specification's peak workload
@@ -101,8 +113,8 @@ Open:
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-8 min 15 s at commit 0409676. `make signoff` from a clean clone of 84bc136
-took 39 min 47 s and reproduced every recorded figure. `build/` may be a link to a cache folder; every
+8 min 15 s at commit 0409676. `make signoff` from a clean clone of 2941a4b
+took 38 min 57 s and reproduced every recorded figure. `build/` may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
 
 ## Tools
