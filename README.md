@@ -46,8 +46,8 @@ the workload run, the specification's peak workload
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner, every mode | 120 MHz, slack >= 0 | slice +0.836 ns, top +0.656 ns, flat +0.833 ns | sign-off; own-flat |
-| hold, fast corner | slack >= 0 after 50 ps | slice +0.056 ns, top +0.059 ns, flat +0.072 ns | sign-off; own-flat |
+| clk_core setup, slow corner, every mode | 120 MHz, slack >= 0 | slice +0.836 ns, top +0.656 ns, flat +0.833 ns | sign-off; own-flat; runs/reports/timing.rst |
+| hold, fast corner | slack >= 0 after 50 ps | slice +0.056 ns, top +0.059 ns, flat +0.072 ns | sign-off; own-flat; runs/reports/timing.rst |
 | scan shift, 25 MHz | slack >= 0 | slice +13.984 ns, top +5.161 ns setup; hold as above | sign-off |
 | placed timing, slow corner, before the tree | slack >= 0 with scan and 5% OCV | slice +0.727 ns, top +0.691 ns | flow, 3_place |
 | workload pass | at most 1,040 cycles | 1,036 cycles | sign-off, bench |
@@ -55,8 +55,8 @@ the workload run, the specification's peak workload
 | placed cells | about 83,000 | 108,657 (top 33,505, slices 4 x 18,788) | sign-off, placement |
 | slice utilization of the synthesized netlist | 52% +- 1 point | 52.38% of the core; 59.3% with the tree and repairs | own-utilization |
 | slice outline | fixed at the RTL freeze | die 904.80 x 908.04 um (821,595 um2), core 901.92 x 903.42 um, taken as fixed figures | sign-off, goals; runs/2026-12-25_fixed_outline.rst |
-| power, batch window | none | slice 22.86 mW (7.86 mW over the whole run), top 120.69 mW with the four slices (60.32 mW) | sign-off, power |
-| static IR at peak, per level | slice 0.6%, top 1.0% | slice 0.103% VDD, 0.107% VSS; top 0.627% VDD, 0.418% VSS | sign-off, ir |
+| power, batch window | none | slice 22.86 mW (7.86 mW over the whole run), top 120.69 mW with the four slices (60.32 mW) | sign-off, power; runs/reports/power.rst |
+| static IR at peak, per level | slice 0.6%, top 1.0% | slice 0.103% VDD, 0.107% VSS; top 0.627% VDD, 0.418% VSS | sign-off, ir; runs/reports/ir.rst |
 | static IR at 1.25 x peak, both levels | 2% per rail | 0.91% VDD, 0.66% VSS (the slice's drop from its TopVia2 crossings adds to the top's) | runs/2026-12-25_peak_power.rst |
 | EM at 1.25 x peak current | 35% of the LEF DC limit | slice 18.3% (Metal1 rails); top 32.3% (a TopVia2 array beside a south tap), 22.4% (Metal1) | own-em; runs/reports/em.rst |
 | clock-path slew | 0.35 ns at every tree pin, every mode and corner | worst 0.171 ns slice, 0.259 ns top (slow corner) | own-clock-slew |
@@ -67,9 +67,9 @@ the workload run, the specification's peak workload
 | slice channels | at most 25 um | 20.16 um | own-floorplan |
 | pin order | written, by interface | both levels from `flow/LEVEL/pin_order.txt`, checked on the final layouts | own-floorplan; runs/2026-12-25_pin_order.rst |
 | feedthrough latency | at most 3 cycles, equal in all slices | 2 cycles; channel nets have no top cell | own-feedthrough |
-| scan, final netlists | every chain shifts | 4 slice chains, 23 top chains | own-sim-checks |
-| MBIST, final netlists | every SRAM passes through the TAP | 11 SRAMs | own-sim-checks |
-| reset, four-state | no control output unknown | 870 samples, RTL and top netlist | own-sim-checks |
+| scan, final netlists | every chain shifts | 4 slice chains, 23 top chains | own-sim-checks; runs/reports/simulations.rst |
+| MBIST, final netlists | every SRAM passes through the TAP | 11 SRAMs | own-sim-checks; runs/reports/simulations.rst |
+| reset, four-state | no control output unknown | 870 samples, RTL and top netlist | own-sim-checks; runs/reports/simulations.rst |
 | coverage | 90% lines and branches | top 99.0% / 98.2%, slice 99.4% / 99.3% | sign-off, coverage |
 | mutants | sign-off bar | slice 90% and 75% (pass); top 76.7% of the full draw, bar 85% (open) | sign-off, mutants |
 | DRC, LVS, antenna, router | clean | clean at both levels | sign-off |
