@@ -8,7 +8,8 @@ figures add to the top's, as for supply drop and clock insertion. Ports and
 registers are in the interface document (Kluang-CAF interface), and the
 function is in the specification (Kluang-CAF specification).
 
-Every figure is taken from the layouts and sources of commit 0409676. Each
+Every figure is taken from the layouts and sources of commit 0409676, which
+Release 1.0 (commit 2941a4b) builds byte for byte from a clean clone. Each
 figure names its run in the run column of its table or in parentheses, and the
 runs are listed under Sources.
 
