@@ -113,7 +113,7 @@ Open:
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-8 min 15 s at commit 0409676. `make signoff` from a clean clone of 2941a4b
+7 min 39 s at commit 8351eaf. `make signoff` from a clean clone of 2941a4b
 took 38 min 57 s and reproduced every recorded figure. `build/` may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
 
