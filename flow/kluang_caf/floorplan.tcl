@@ -19,8 +19,7 @@ set width 3760.32
 set channel 20.16
 set south_margin 20.16
 
-# the strip holds the top's cells at 55% density after some 15% of repair buffers,
-# and no less than 350 um
+# netlist area, reported against the fixed outline
 set cell_area 0.0
 set memory_area 0.0
 foreach inst [$block getInsts] {
@@ -33,17 +32,19 @@ foreach inst [$block getInsts] {
     set memory_area [expr {$memory_area + ($master_width + 20.0) * ($master_height + 5.04)}]
   }
 }
-set strip_height [expr {max(350.0, ($cell_area * 1.15 / 0.55 + $memory_area) / $width)}]
+
+# outline fixed at the first release, so that a netlist change moves neither
+# the die, the taps nor the pins of the hand-off abstract. The rails stop short
+# of the die edges, where they would become supply pins or stick out.
+set height 1327.62
+set core [list 1.44 0.42 3758.88 1327.20]
+set strip_bottom [expr {$south_margin + $slice_height}]
+set strip_height [expr {[lindex $core 3] - $strip_bottom}]
 set west_margin [expr {($width - [llength $slices] * $slice_width - ([llength $slices] - 1) * $channel) / 2}]
-# rails stop short of the die edges, where they would become supply pins or stick out
-set rail_inset_x 1.44
-set rail_inset_y 0.42
-set height [expr {ceil(($south_margin + $slice_height + $strip_height) / $row_height) * $row_height + 2 * $rail_inset_y}]
-initialize_floorplan -die_area [list 0 0 $width $height] \
-  -core_area [list $rail_inset_x $rail_inset_y [expr {$width - $rail_inset_x}] [expr {$height - $rail_inset_y}]] -site CoreSite
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site CoreSite
 kit_tracks
-puts [format "outline: cells %.0f um2, memories with halos %.0f um2, strip %.2f um, die %.2f x %.2f um, slices %.2f x %.2f um, channels %.2f um, west margin %.2f um" \
-  $cell_area $memory_area $strip_height $width $height $slice_width $slice_height $channel $west_margin]
+puts [format "outline: cells %.0f um2, memories with halos %.0f um2, strip %.2f um at %.2f%% of cells and memories, die %.2f x %.2f um, slices %.2f x %.2f um, channels %.2f um, west margin %.2f um" \
+  $cell_area $memory_area $strip_height [expr {100 * ($cell_area + $memory_area) / ($strip_height * $width)}] $width $height $slice_width $slice_height $channel $west_margin]
 
 set index 0
 foreach name $slices {
@@ -68,7 +69,6 @@ set halo_y 5.04
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # no logic below the strip, where its wires could only run through the margins
-set strip_bottom [expr {$south_margin + $slice_height}]
 odb::dbBlockage_create $block 0 0 [ord::microns_to_dbu $width] [ord::microns_to_dbu $strip_bottom]
 
 set_routing_layers -signal Metal2-TopMetal1
