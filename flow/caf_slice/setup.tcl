@@ -4,6 +4,7 @@ source [file dirname [info script]]/../lib/scan.tcl
 source [file dirname [info script]]/../lib/checks.tcl
 source [file dirname [info script]]/../lib/floorplan.tcl
 source [file dirname [info script]]/../lib/fanout.tcl
+source [file dirname [info script]]/../lib/spares.tcl
 
 set design caf_slice
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist}

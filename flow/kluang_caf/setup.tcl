@@ -4,6 +4,7 @@ source [file dirname [info script]]/../lib/scan.tcl
 source [file dirname [info script]]/../lib/checks.tcl
 source [file dirname [info script]]/../lib/floorplan.tcl
 source [file dirname [info script]]/../lib/fanout.tcl
+source [file dirname [info script]]/../lib/spares.tcl
 
 set design kluang_caf
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}

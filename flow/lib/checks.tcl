@@ -8,7 +8,8 @@ proc read_constraints {sdc} {
 }
 
 # an endpoint whose hold check is cut on purpose still counts as constrained
-# when a setup or delay bound reaches it
+# when a setup or delay bound reaches it; spare flops have their clock pins tied
+# low and are left unclocked on purpose
 proc check_constraints {} {
   with_output_to_variable messages { check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks }
   puts -nonewline $messages
@@ -17,6 +18,12 @@ proc check_constraints {} {
   foreach line [split $messages "\n"] {
     if {[regexp {^Warning: .*unconstrained endpoint} $line]} {
       set section endpoints
+    } elseif {[regexp {^Warning: .*unclocked register} $line]} {
+      set section unclocked
+    } elseif {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {![string match {spare_*} $pin]} {
+        incr gaps
+      }
     } elseif {[regexp {^Warning:} $line]} {
       set section other
       incr gaps

@@ -116,10 +116,11 @@ proc reset_drivers {} {
   return $drivers
 }
 
+# the spares' tie nets stay held
 proc release_fanout_trees {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
+    if {[$net isDoNotTouch] && ![string match {spare_tie_*} [$net getName]]} {
       $net setDoNotTouch 0
       incr count
     }

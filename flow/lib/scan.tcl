@@ -13,6 +13,10 @@ proc scan_enable_net {} {
   return [[$block findBTerm scan_en] getNet]
 }
 
+proc is_spare {inst} {
+  return [string match {spare_*} [$inst getName]]
+}
+
 # swapMaster refuses masters with more pins, so each flop is rebuilt
 proc swap_scan_flops {} {
   set db [ord::get_db]
@@ -21,7 +25,7 @@ proc swap_scan_flops {} {
   set count 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![info exists ::scan_twin($master_name)]} {
+    if {![info exists ::scan_twin($master_name)] || [is_spare $inst]} {
       continue
     }
     set name [$inst getName]
@@ -81,10 +85,11 @@ proc clock_root {iterm} {
   return {}
 }
 
+# spare flops stay off the chains
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![is_spare $inst]} {
       lappend flops $inst
     }
   }
