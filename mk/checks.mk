@@ -52,10 +52,14 @@ own-topmetal2-caf_slice: FORCE
 own-taps: FORCE
 	$(call run_check,$(call LEVEL_ENV,kluang_caf) DEF=$(TOP)/final.def $(OPENROAD) scripts/checks/supply_taps.tcl)
 
-# 5. slice utilization of the synthesized netlist in the fixed outline
+# 5. utilization of the synthesized netlists in the fixed outlines, with and without spares,
+# and the top's released die
 SYNTH_NETLIST ?= $(SLICE)/1_synth.v
+TOP_SYNTH_NETLIST ?= $(TOP)/1_synth.v
+TOP_UTILIZATION_DEF ?= $(TOP)/final.def
 own-utilization: FORCE
-	$(call run_check,$(call LEVEL_ENV,caf_slice) DEF=$(SLICE)/final.def SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/checks/utilization.tcl)
+	$(call run_check,$(call LEVEL_ENV,caf_slice) DEF=$(SLICE)/final.def SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/checks/utilization.tcl; status=$$?; \
+	  $(call LEVEL_ENV,kluang_caf) DEF=$(TOP_UTILIZATION_DEF) SYNTH_NETLIST=$(TOP_SYNTH_NETLIST) $(OPENROAD) scripts/checks/utilization.tcl && exit $$status)
 
 # 6. skew and insertion delay of each clock
 own-skew-%: own-parasitics

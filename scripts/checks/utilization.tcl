@@ -1,11 +1,76 @@
 source [file dirname [info script]]/layout.tcl
+source [file dirname [info script]]/../../flow/lib/scan.tcl
 read_layout
 
-set target 52.0
-set tolerance 1.0
+set halo_x 10.0
+set halo_y 5.04
 
 proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# cell and memory area of a synthesized netlist; with scan, each flop counts at
+# the area of the scan twin that replaces it after the floorplan
+proc netlist_area {netlist scan} {
+  if {![file exists $netlist]} {
+    fail "no synthesized netlist $netlist"
+    finish utilization
+  }
+  set cells 0.0
+  set memories 0.0
+  set unknown {}
+  set file [open $netlist]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S} $line -> cell]} {
+      continue
+    }
+    if {$scan && [info exists ::scan_twin($cell)]} {
+      set cell $::scan_twin($cell)
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      lappend unknown $cell
+    } elseif {[$master isBlock]} {
+      set memories [expr {$memories + [master_area $master]}]
+    } else {
+      set cells [expr {$cells + [master_area $master]}]
+    }
+  }
+  close $file
+  if {[llength $unknown]} {
+    fail "cells without a LEF in $netlist: [lsort -unique $unknown]"
+  }
+  if {$cells == 0.0} {
+    fail "no cells read from $netlist"
+    finish utilization
+  }
+  return [list $cells $memories]
+}
+
+# standard cells of the final layout whose centre lies in a box, fill left out,
+# as {all spares count_of_spares}
+proc placed_area {x0 y0 x1 y1} {
+  set all 0.0
+  set spares 0.0
+  set count 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
+    lassign [box_um [$inst getBBox]] left bottom right top
+    set x [expr {($left + $right) / 2}]
+    set y [expr {($bottom + $top) / 2}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      continue
+    }
+    set all [expr {$all + [master_area $master]}]
+    if {[string match spare_* [$inst getName]]} {
+      set spares [expr {$spares + [master_area $master]}]
+      incr count
+    }
+  }
+  return [list $all $spares $count]
 }
 
 # the outline is one rectangle
@@ -16,56 +81,93 @@ if {[regexp -all {\(} $points] != 2} {
   fail "the die is not a rectangle: $points"
 }
 lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
-set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-
-# area of the current synthesized netlist, cells and memories, in the fixed outline
-set netlist $::env(SYNTH_NETLIST)
-if {![file exists $netlist]} {
-  fail "no synthesized netlist $netlist"
-  finish utilization
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
+  }
 }
-set synthesized 0.0
-set unknown {}
-set file [open $netlist]
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S} $line -> cell]} {
-    set master [[ord::get_db] findMaster $cell]
-    if {$master eq "NULL"} {
-      lappend unknown $cell
+lassign [placed_area $core_left $core_bottom $core_right $core_top] placed spare_area spares
+
+# slice: the synthesized netlist at 52% +- 1 point of the fixed core
+proc check_slice {} {
+  set target 52.0
+  set tolerance 1.0
+  set core_area [expr {($::core_right - $::core_left) * ($::core_top - $::core_bottom)}]
+  lassign [netlist_area $::env(SYNTH_NETLIST) 0] cells memories
+  set synthesized [expr {$cells + $memories}]
+  set netlist [expr {100.0 * $synthesized / $core_area}]
+  set final [expr {100.0 * ($::placed + $::macro_area) / $core_area}]
+  set message [format "utilization %.2f%% of the synthesized netlist (%.0f um2 in the %.2f x %.2f um core), %.2f%% with %d spares (%.0f um2), target %.0f%% +- %.0f point; final layout %.2f%%, %.2f%% without spares" \
+    $netlist $synthesized [expr {$::core_right - $::core_left}] [expr {$::core_top - $::core_bottom}] \
+    [expr {100.0 * ($synthesized + $::spare_area) / $core_area}] $::spares $::spare_area $target $tolerance \
+    $final [expr {100.0 * ($::placed - $::spare_area + $::macro_area) / $core_area}]]
+  if {abs($netlist - $target) <= $tolerance} {
+    pass $message
+  } else {
+    fail $message
+  }
+}
+
+# top: the released die, and the strip over the slices, which was sized so that
+# the netlist's cells, with scan and 15% for repair buffers, fill 55% of it
+# outside the memories and their halos
+proc check_top {} {
+  set width [expr {$::die_right - $::die_left}]
+  set height [expr {$::die_top - $::die_bottom}]
+  set message [format "die %.2f x %.2f um, released 3760.32 x 1327.62 um" $width $height]
+  if {abs($width - 3760.32) > 0.005 || abs($height - 1327.62) > 0.005} {
+    fail $message
+  } else {
+    pass $message
+  }
+
+  set strip_bottom 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "caf_slice"} {
+      set strip_bottom [expr {max($strip_bottom, [um [[$inst getBBox] yMax]])}]
+    }
+  }
+  if {$strip_bottom == 0.0} {
+    fail "no caf_slice in the layout"
+    return
+  }
+  set strip [expr {($::core_right - $::core_left) * ($::core_top - $strip_bottom)}]
+  set kept 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "caf_slice"} {
       continue
     }
-    set synthesized [expr {$synthesized + [master_area $master]}]
+    lassign [box_um [$inst getBBox]] left bottom right top
+    set left [expr {max($left - $::halo_x, $::core_left)}]
+    set right [expr {min($right + $::halo_x, $::core_right)}]
+    set bottom [expr {max($bottom - $::halo_y, $strip_bottom)}]
+    set top [expr {min($top + $::halo_y, $::core_top)}]
+    set kept [expr {$kept + max(0.0, $right - $left) * max(0.0, $top - $bottom)}]
+  }
+  set logic [expr {$strip - $kept}]
+
+  set limit 55.0
+  set repair 1.15
+  lassign [netlist_area $::env(SYNTH_NETLIST) 1] cells memories
+  lassign [placed_area $::core_left $strip_bottom $::core_right $::core_top] placed spare_area spares
+  set netlist [expr {100.0 * $cells / $logic}]
+  set sized [expr {$netlist * $repair}]
+  set message [format "strip utilization %.2f%% of the current netlist with scan (%.0f um2 of cells in %.0f um2 outside the memories and halos), %.2f%% with %.0f%% for repair against the %.0f%% that sized the strip; %d spares (%.0f um2) add %.2f points; final layout %.2f%%, %.2f%% without spares" \
+    $netlist $cells $logic $sized [expr {100 * ($repair - 1)}] $limit $spares $spare_area [expr {100.0 * $spare_area / $logic}] \
+    [expr {100.0 * $placed / $logic}] [expr {100.0 * ($placed - $spare_area) / $logic}]]
+  if {$sized <= $limit} {
+    pass $message
+  } else {
+    fail $message
   }
 }
-close $file
-if {[llength $unknown]} {
-  fail "cells without a LEF in $netlist: [lsort -unique $unknown]"
-}
-if {$synthesized == 0.0} {
-  fail "no cells read from $netlist"
-  finish utilization
-}
 
-# area in the final layout, fill left out
-set placed 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match sg13g2_fill_* [$master getName]]} {
-    continue
-  }
-  set placed [expr {$placed + [master_area $master]}]
-  incr cells
-}
-
-set netlist_utilization [expr {100.0 * $synthesized / $core_area}]
-set final [expr {100.0 * $placed / $core_area}]
-set message [format "utilization %.2f%% of the synthesized netlist (%.0f um2 in the %.2f x %.2f um core), target %.0f%% +- %.0f point; final layout %.2f%% (%d cells and memories, %.0f um2)" \
-  $netlist_utilization $synthesized [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $target $tolerance $final $cells $placed]
-if {abs($netlist_utilization - $target) <= $tolerance} {
-  pass $message
+if {$level eq "kluang_caf"} {
+  check_top
 } else {
-  fail $message
+  check_slice
 }
 
 finish utilization
