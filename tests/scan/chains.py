@@ -279,11 +279,19 @@ def main():
         label = f"u_slice{expected[0]} chain {expected[1]}" if isinstance(expected, tuple) else expected
         print(f"{index:>5}  {flops:>5}  {cycles:>6}  {edges.count(0):>7}  {inverted:>8}  {label}")
 
+    # spare flops stay off the chains, with their clock tied off
     flops_total = sum(1 for cell, _ in netlist.cells.values() if FLOP_CELLS.match(cell))
-    plain = sum(1 for cell, _ in netlist.cells.values() if re.match(r"sg13g2_(dfrbp|dlh|dll|sdfbb)", cell))
-    print(f"{level}: {on_chains} of {flops_total} own scan flops on chains, {plain} other flops and latches")
+    plain = [inst for inst, (cell, _) in netlist.cells.items() if re.match(r"sg13g2_(dfrbp|dlh|dll|sdfbb)", cell)]
+    spares = [inst for inst in plain if inst.startswith("spare_")]
+    plain = [inst for inst in plain if inst not in spares]
+    clocked = [inst for inst in spares if not netlist.cells[inst][1].get("CLK", "").startswith("spare_tie_")]
+    print(f"{level}: {on_chains} of {flops_total} own scan flops on chains, {len(plain)} other flops and latches, "
+          f"{len(spares)} spare flops")
     if on_chains != flops_total or plain:
-        print(f"FAIL {level}: {flops_total - on_chains} scan flops off the chains, {plain} other flops and latches")
+        print(f"FAIL {level}: {flops_total - on_chains} scan flops off the chains, {len(plain)} other flops and latches")
+        errors += 1
+    if clocked:
+        print(f"FAIL {level}: spare flops with a clock: {' '.join(clocked[:5])}")
         errors += 1
 
     if plusargs:
