@@ -409,6 +409,67 @@ No signal uses TopMetal2, and the slice has no TopMetal2 at all (run C).
 TopMetal2 at the top carries power only, with lines at least 5 um apart
 beside wide lines, so the TM2.bR spacing rule holds.
 
+Spare cells
+-----------
+
+Each level carries spare cells for functional changes in metal alone. They
+stand in clusters on a square grid over the level's logic area, which is the
+core less the SRAMs, the slices and their halos, so the top's clusters lie in
+the north strip and none over a slice. A grid point inside an SRAM or its
+halo gets no cluster. The clusters are placed and fixed before global
+placement, and the placer works around them. The flip-flops' ``D`` and
+``CLK`` are tied low and their ``RESET_B`` high, so that they hold 0, and
+every gate input is tied low. Outputs are open. A tie cell drives at most
+eight pins, the kit's fanout limit, so each cluster has three
+``sg13g2_tielo`` and one ``sg13g2_tiehi``. Spares are kept from repair and
+buffering, and they are on no scan chain.
+
+==========  ===============================================  ========  =====  =====  =========  =====  =====  ===
+level       cells of one cluster                             clusters  cells  share  area       pitch  reach  run
+                                                                                     (um2)      (um)   (um)
+==========  ===============================================  ========  =====  =====  =========  =====  =====  ===
+caf_slice   2 ``inv_2``, ``buf_2``, 2 ``nand2_1``,           25        325    1.99%  3,856      185    182    P
+            ``nor2_1``, ``a21oi_1``, ``mux2_1``,
+            ``dfrbp_1``, 3 ``tielo``, ``tiehi``
+kluang_caf  2 ``inv_2``, 2 ``buf_2``, 2 ``nand2_1``,         32        512    1.98%  7,141      200    204    P
+            2 ``nor2_1``, ``a21oi_1``, ``mux2_1``,
+            2 ``dfrbp_1``, 3 ``tielo``, ``tiehi``
+==========  ===============================================  ========  =====  =====  =========  =====  =====  ===
+
+The share is of the level's synthesized cells (16,346 and 25,860). The reach
+is the longest Manhattan distance from a row of the logic area to the
+centre of the nearest cluster, sampled every 10 um along every fourth row. It
+lies near the SRAMs' halos, where the grid leaves points out. A slice change
+is a change of all four copies, since they share one layout.
+
+A spare cell is named ``spare_C_N``, cluster ``C`` and cell ``N`` in the
+order of the table, ties last, and its tie nets ``spare_tie_C_N``. The lists
+``doc/spares/caf_slice.csv`` and ``doc/spares/kluang_caf.csv`` give every
+spare cell with its cell, the lower left corner of its place in um and its
+orientation. ``make spare-lists`` writes them from the final DEFs.
+
+A metal-only change uses the spares as follows:
+
+#. Pick the cluster nearest the logic to change from the level's list.
+#. Disconnect the inputs to be used from their tie net, and connect them and
+   the spare's output to the design's nets. A spare flip-flop takes its
+   ``CLK`` from the nearest leaf net of its clock tree (``clknet_leaf_*``) and
+   its ``RESET_B`` from its domain's reset tree. The tie cells stay and hold
+   the inputs left unused.
+#. Reroute only the changed nets on the final database: incremental global
+   routing, the old wires of each changed net removed, then detailed routing.
+   No cell is added, moved or resized, so the base layers stay as they are.
+#. Sign the level off again with ``[frozen]`` keeping ``base_layers`` against
+   the previous final layout.
+
+The spares' pins are on Metal1, so a change touches Metal1 and Via1 at least.
+Signal routing of both levels uses Metal2 to TopMetal1. Metal1 carries no
+signal wire, only pins and rails, and TopMetal1 little: 5.6 mm in the slice
+and 22.8 mm at the top, against 174 to 1,063 mm on each of Metal2 to Metal5
+(run P), so a long connection goes on TopMetal1 between its supply straps.
+TopMetal2 belongs to the top's supply and takes no signal. A spare flip-flop
+wired in by a change is on no scan chain.
+
 Limitations and open items
 --------------------------
 
@@ -449,7 +510,7 @@ The testbench runs each reset alone and the MBIST selections on the RTL.
 Sources
 -------
 
-Every run below is of the layouts and sources of commit 0409676.
+Every run below but P is of the layouts and sources of commit 0409676.
 
 =====  ==========================================================================
 run    source
@@ -464,6 +525,8 @@ C      ``make own-checks`` on the same layouts (build/checks), but for EM
 E      the own EM check of each level on the ir folder of run S or T
 M      ``make own-sim-checks`` on the final netlists of both levels
        (build/simchecks)
+P      the placement and routing logs of the layouts with spare cells and the
+       spare lists written from them, as the run record Spare cells gives
 RTL    the frozen RTL, as the specification describes it
 bench  the testbench's align run
 =====  ==========================================================================
