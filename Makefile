@@ -30,7 +30,7 @@ FLOW_LIB := $(filter-out flow/lib/flat_timing.tcl flow/lib/picture.tcl,$(wildcar
 
 .DELETE_ON_ERROR:
 .PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-views slice-eqcheck \
-        top-synth top-floorplan top-place top-clock top-route top-eco top-eqcheck flat-timing ci-flow check-floorplan check-floorplan-top pictures spare-lists clean-slice clean-top FORCE
+        top-synth top-floorplan top-place top-clock top-route top-eco top-eqcheck flat-timing ci-flow check-floorplan check-floorplan-top pictures spare-lists spare-trial clean-slice clean-top FORCE
 
 all: slice top
 
@@ -230,6 +230,17 @@ spare-lists: FORCE
 	@mkdir -p doc/spares
 	python3 scripts/spare_list.py --def $(SLICE)/final.def --out doc/spares/caf_slice.csv
 	python3 scripts/spare_list.py --def $(TOP)/final.def --out doc/spares/kluang_caf.csv
+
+# a trial change in metal alone on a copy of the final slice, judged by the sign-off
+# command's routing, antenna and frozen checks against the final slice
+SPARE_TRIAL := build/spare_trial
+spare-trial: FORCE
+	@mkdir -p $(SPARE_TRIAL)
+	BUILD_DIR=$(SLICE) THREADS=$(THREADS) CORNER=slow SDC=$(SLICE_SDC) SPARE=spare_12_0 OUT=$(SPARE_TRIAL)/caf_slice.def \
+	$(PNR) scripts/spare_trial.tcl > $(SPARE_TRIAL)/trial.log 2>&1 || (tail -20 $(SPARE_TRIAL)/trial.log; exit 1)
+	@grep '^trial' $(SPARE_TRIAL)/trial.log
+	$(SIGNOFF) run signoff/caf_slice_spare_trial.toml --only routing,antenna,frozen -j $(SIGNOFF_JOBS) --out $(SPARE_TRIAL)/signoff | tee $(SPARE_TRIAL)/signoff.log
+	@tail -1 $(SPARE_TRIAL)/signoff.log | grep -q '^SIGNOFF PARTIAL'
 
 # the check must also be seen to fail, on the placed layout with the reference memory flipped
 CHECK_SLICE = LEVEL=caf_slice BUILD_DIR=$(SLICE) MACROS="$(SLICE_MACROS)" $(OPENROAD) scripts/check_floorplan.tcl
