@@ -462,6 +462,11 @@ A metal-only change uses the spares as follows:
 #. Sign the level off again with ``[frozen]`` keeping ``base_layers`` against
    the previous final layout.
 
+``make spare-trial`` makes such a change on a copy of the final slice, with an
+inverter's input moved from its tie to a design net, and judges it by the
+sign-off command's ``frozen``, routing and antenna checks. It rerouted two
+nets and changed no cell (run P).
+
 The spares' pins are on Metal1, so a change touches Metal1 and Via1 at least.
 Signal routing of both levels uses Metal2 to TopMetal1. Metal1 carries no
 signal wire, only pins and rails, and TopMetal1 little: 5.6 mm in the slice

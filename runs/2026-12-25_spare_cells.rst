@@ -35,7 +35,9 @@ All on the layouts of 78ce30a, built with ``make THREADS=4 slice`` and
 * ``make own-checks``: 17 run, the trunk tapers of both levels fail as
   listed, all others pass;
 * ``make own-sim-checks``: every check passes;
-* ``make slice-eqcheck``, ``make early-caf_slice early-kluang_caf``: pass.
+* ``make slice-eqcheck``, ``make early-caf_slice early-kluang_caf``: pass;
+* ``make spare-trial``: a change in metal alone on a spare of the slice,
+  below.
 
 The record check of both runs passed, within 2% of ``runs/signoff.csv``, so
 the file was not renewed.
@@ -166,10 +168,35 @@ tie net; a copy of the slice's netlist with ``spare_0_8`` clocked by
 
   FAIL caf_slice: spare flops with a clock: spare_0_8
 
+Trial change
+------------
+
+``make spare-trial`` makes a change in metal alone on a copy of the final
+slice, as the integration notes describe it: the input of ``spare_12_0``, an
+``inv_2``, leaves its tie net and joins the net of the nearest cell input
+(``_12979_``, 4.26 um away), the two nets lose their wires, and incremental
+global routing and detailed routing route them again. The router took 2 s
+and left no violation. The sign-off command's ``frozen`` check, keeping
+``base_layers`` against the final slice, and its routing and antenna checks
+pass:
+
+::
+
+  trial: spare_12_0/A from spare_tie_12_0 to _12979_, 4.26 um away, rerouted
+  PASS  antenna      1 of 1 items passed, 13 s
+  PASS  frozen       1 of 1 items passed, 24 s
+  PASS  routing      6 of 6 items passed, 50 s
+
+The run's report gives ``base_layers: 0 changes`` with no cell added,
+removed, resized or moved and 2 nets rerouted.
+
+The trial changes no function, since the inverter's output stays open, and it
+was timed by nothing. It was made on the slice alone.
+
 Not checked
 -----------
 
-No change in metal alone has been made with the spares, so the procedure in
-the integration notes is untried on this layout. A spare flip-flop wired in
-by such a change would be on no scan chain. The figures of the integration
-notes other than those of the spare cells are still those of 0409676.
+No functional change has been made with the spares, and none at the top. A
+spare flip-flop wired in by such a change would be on no scan chain. The
+figures of the integration notes other than those of the spare cells are
+still those of 0409676.

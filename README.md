@@ -108,6 +108,7 @@ Open:
 | `make signoff` | both levels from the sources to GDS, the sign-off command at each level, then the project's own checks |
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
 | `make spare-lists` | the spare cells of both levels, from the final DEFs, written to `doc/spares/LEVEL.csv` |
+| `make spare-trial` | a change in metal alone on a spare cell of a copy of the final slice, judged by the sign-off command's frozen, routing and antenna checks |
 | `make slice-sources`, `make check-slice-sources` | the slice's supply feed points at the top's TopVia2 crossings, written to `signoff/caf_slice.sources.toml` or compared with it |
 | `make handoff` | the views of both levels for chip integration, under `build/handoff/`, and the check that they agree (`doc/handoff.rst`) |
 | `make reports` | the delivered report excerpts under `runs/reports/`, from the whole sign-off run of each level |
