@@ -439,8 +439,7 @@ kluang_caf  2 ``inv_2``, 2 ``buf_2``, 2 ``nand2_1``,         32        512    1.
 The share is of the level's synthesized cells (16,346 and 25,860). The reach
 is the longest Manhattan distance from a row of the logic area to the
 centre of the nearest cluster, sampled every 10 um along every fourth row. It
-lies near the SRAMs' halos, where the grid leaves points out. A slice change
-is a change of all four copies, since they share one layout.
+lies near the SRAMs' halos, where the grid leaves points out.
 
 A spare cell is named ``spare_C_N``, cluster ``C`` and cell ``N`` in the
 order of the table, ties last, and its tie nets ``spare_tie_C_N``. The lists
@@ -461,6 +460,9 @@ A metal-only change uses the spares as follows:
    No cell is added, moved or resized, so the base layers stay as they are.
 #. Sign the level off again with ``[frozen]`` keeping ``base_layers`` against
    the previous final layout.
+
+A change in the slice is a change of all four copies, since they share one
+layout.
 
 ``make spare-trial`` makes such a change on a copy of the final slice, with an
 inverter's input moved from its tie to a design net, and judges it by the
