@@ -7,6 +7,9 @@ module mbist_tb;
   localparam logic [31:0] IDCODE = {4'h1, 16'hCAF5, 11'd0, 1'b1};
   localparam int RESET_NS = 200;
   localparam int POLLS = 1000;
+  // a slice's signature reaches the status up to 8 clk_core cycles after the update that
+  // sets SIG_SEL, 4 cycles behind SIG_SEL itself, so the capture waits in Run-Test/Idle
+  localparam int SIG_SEL_IDLE = 2;
 
   logic clk_core = 0;
   logic clk_fab = 0;
@@ -175,11 +178,13 @@ module mbist_tb;
       if (++polls > POLLS) $fatal(1, "MBIST FAIL: DONE not seen in %0d polls", POLLS);
     end while (captured[0] !== 1'b1);
     $display("DONE after %0d polls, %0.1f us", polls, ($realtime - started) / 1000.0);
+    $display("FAIL bits 10:0 %b", captured[11:1]);
     check("FAIL bits", captured[11:1], 11'd0);
 
-    // signatures: the second capture shows the SIG_SEL of the first
+    // signatures: SIG_SEL set, a wait in Run-Test/Idle, then the capture
     for (int sram = 0; sram < SRAMS; sram++) begin
       mbist_scan(0, 11'h7FF, sram[3:0], captured);
+      repeat (SIG_SEL_IDLE) jtag_step(0, 0, unused);
       mbist_scan(0, 11'h7FF, sram[3:0], captured);
       check($sformatf("SIG_SEL of SRAM %0d", sram), captured[15:12], sram[3:0]);
       check($sformatf("signature of SRAM %0d", sram), captured[47:16], good_signature(sram));
