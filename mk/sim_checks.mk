@@ -15,7 +15,7 @@ SIM_CHECK_MODELS := $(SIM_CELL_MODELS)/sg13g2_udp.v $(SIM_CELL_MODELS)/sg13g2_st
   $(SIM_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_TOP_RTL := $(call design_files,kluang_caf,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/slice/*.sv))
 
-OWN_SIM_CHECKS := scan-check-slice scan-check-top mbist-check reset-check-rtl reset-check-top
+OWN_SIM_CHECKS := scan-check-slice scan-check-top mbist-check mbist-faults reset-check-rtl reset-check-top
 
 .PHONY: own-sim-checks $(OWN_SIM_CHECKS)
 
@@ -58,6 +58,48 @@ scan-check-top:
 mbist-check:
 	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST))
 	$(call sim_check_run,$@,mbist_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/gate/mbist_tb.sv,,MBIST PASS)
+
+# MBIST through the TAP with one stuck macro pin per run: SRAM, pin, bit, stuck value
+MBIST_FAULTS := 0-A_DOUT-5-0 0-A_DOUT-30-1 0-A_BIST_ADDR-3-1 \
+  1-B_DOUT-0-1 2-B_DOUT-17-0 1-B_BIST_ADDR-8-0 2-B_BIST_ADDR-2-1 \
+  4-A_DOUT-40-1 5-A_DOUT-63-1 7-A_DOUT-12-0 10-A_BIST_ADDR-0-0
+MBIST_FAULT_DIR := $(SIM_CHECKS)/mbist-faults
+
+# one fault run: folder, fault and options of the reference script
+define mbist_fault_run
+	mkdir -p $(MBIST_FAULT_DIR)/$(1); \
+	python3 tests/gate/march_faults.py $(2) --top-netlist $(SIM_TOP_NETLIST) --slice-netlist $(SIM_SLICE_NETLIST) \
+	  --args $(MBIST_FAULT_DIR)/$(1)/fault.args > $(MBIST_FAULT_DIR)/$(1)/reference.log || exit 1; \
+	cat $(MBIST_FAULT_DIR)/$(1)/reference.log; \
+	printf '%s\n' +define+FUNCTIONAL $(SIM_CHECK_MODELS) $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) \
+	  tests/gate/mbist_tb.sv > $(MBIST_FAULT_DIR)/$(1)/files.f; \
+	start=$$(date +%s.%N); \
+	$(call CHECK_SIM,$(MBIST_FAULT_DIR)/$(1)/files.f,mbist_tb,$$(cat $(MBIST_FAULT_DIR)/$(1)/fault.args)) \
+	  > $(MBIST_FAULT_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+	end=$$(date +%s.%N); \
+	sram=$$(sed -n 's/^+fault_sram=//p' $(MBIST_FAULT_DIR)/$(1)/fault.args); \
+	grep -e '^FAULT ' -e '^FAIL bits' -e "^SRAM *$$sram " -e '^MISMATCH' -e 'MBIST .*\(PASS\|FAIL\)' \
+	  $(MBIST_FAULT_DIR)/$(1)/sim.log; \
+	printf '%s: %.1f s\n' $(1) $$(echo "$$end - $$start" | bc)
+endef
+
+# every fault must fail its own SRAM alone with the reference signature, and the run must
+# also be seen to fail with the fault at the other map SRAM and with a wrong FAIL bit expected
+mbist-faults:
+	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST))
+	@rm -rf $(MBIST_FAULT_DIR)
+	@failed=0; for fault in $(MBIST_FAULTS); do \
+	  $(call mbist_fault_run,$$fault,$$fault); \
+	  test $$status -eq 0 && grep -q '^MBIST FAULT PASS' $(MBIST_FAULT_DIR)/$$fault/sim.log || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "$@: $$failed of $(words $(MBIST_FAULTS)) fault runs failed"; exit 1; }
+	@$(call mbist_fault_run,wrong-instance,1-B_DOUT-0-1 --inject-into 2); \
+	  if test $$status -eq 0 || ! grep -q '^MISMATCH FAIL bits' $(MBIST_FAULT_DIR)/wrong-instance/sim.log; then \
+	    echo "$@: the fault run passed with the fault at the other map SRAM"; exit 1; fi
+	@$(call mbist_fault_run,wrong-fail-bit,7-A_DOUT-12-0 --expect-sram 8); \
+	  if test $$status -eq 0 || ! grep -q '^MISMATCH FAIL bits' $(MBIST_FAULT_DIR)/wrong-fail-bit/sim.log; then \
+	    echo "$@: the fault run passed with a wrong FAIL bit expected"; exit 1; fi
+	@echo "MBIST FAULTS PASS: $(words $(MBIST_FAULTS)) faults, each failing its own SRAM alone, and 2 wrong runs failing"
 
 # no unknown control output after the shortest resets, from an unknown start
 reset-check-rtl:

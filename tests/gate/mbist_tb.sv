@@ -102,6 +102,16 @@ module mbist_tb;
     return march_signature(256, 64);
   endfunction
 
+  // one stuck pin of one SRAM macro
+`ifdef FAULT_MACRO
+  localparam bit FAULT_FORCED = 1;
+  localparam bit FAULT_VALUE = `FAULT_VALUE;
+  initial force `FAULT_MACRO .`FAULT_PIN = FAULT_VALUE;
+`else
+  localparam bit FAULT_FORCED = 0;
+  localparam bit FAULT_VALUE = 0;
+`endif
+
   task automatic check(string what, logic [47:0] got, logic [47:0] expected);
     if (got !== expected) begin
       errors++;
@@ -148,6 +158,26 @@ module mbist_tb;
     bit unused;
     int polls;
     real started;
+    int fault_sram;
+    logic [31:0] fault_signature;
+    string fault_site;
+    logic [10:0] expected_fail;
+    logic [31:0] expected_signature;
+
+    // the SRAM that must fail and its signature, from the reference march
+    fault_sram = -1;
+    expected_fail = 11'd0;
+    if ($value$plusargs("fault_sram=%d", fault_sram) != FAULT_FORCED
+        || $value$plusargs("fault_signature=%h", fault_signature) != FAULT_FORCED
+        || $value$plusargs("fault_site=%s", fault_site) != FAULT_FORCED)
+      $fatal(1, "MBIST FAIL: a fault needs its pin, its SRAM and its signature together");
+    if (FAULT_FORCED) begin
+      if (fault_sram < 0 || fault_sram >= SRAMS) $fatal(1, "MBIST FAIL: no SRAM %0d", fault_sram);
+      if (fault_signature === good_signature(fault_sram))
+        $fatal(1, "MBIST FAIL: the expected signature of the fault is the good one");
+      expected_fail[fault_sram] = 1'b1;
+      $display("FAULT %s stuck at %0d, SRAM %0d expected to fail", fault_site, FAULT_VALUE, fault_sram);
+    end
 
     // every reset at its shortest length, then the TAP to Run-Test/Idle
     #(RESET_NS);
@@ -179,7 +209,7 @@ module mbist_tb;
     end while (captured[0] !== 1'b1);
     $display("DONE after %0d polls, %0.1f us", polls, ($realtime - started) / 1000.0);
     $display("FAIL bits 10:0 %b", captured[11:1]);
-    check("FAIL bits", captured[11:1], 11'd0);
+    check("FAIL bits", captured[11:1], expected_fail);
 
     // signatures: SIG_SEL set, a wait in Run-Test/Idle, then the capture
     for (int sram = 0; sram < SRAMS; sram++) begin
@@ -187,14 +217,16 @@ module mbist_tb;
       repeat (SIG_SEL_IDLE) jtag_step(0, 0, unused);
       mbist_scan(0, 11'h7FF, sram[3:0], captured);
       check($sformatf("SIG_SEL of SRAM %0d", sram), captured[15:12], sram[3:0]);
-      check($sformatf("signature of SRAM %0d", sram), captured[47:16], good_signature(sram));
+      expected_signature = sram == fault_sram ? fault_signature : good_signature(sram);
+      check($sformatf("signature of SRAM %0d", sram), captured[47:16], expected_signature);
       check($sformatf("DONE with SRAM %0d", sram), captured[0], 1'b1);
       $display("SRAM %2d  signature 0x%08h  expected 0x%08h  FAIL %b", sram, captured[47:16],
-               good_signature(sram), captured[sram + 1]);
+               expected_signature, captured[sram + 1]);
     end
 
-    if (errors == 0) $display("MBIST PASS: %0d SRAMs", SRAMS);
-    else $fatal(1, "MBIST FAIL: %0d mismatches", errors);
+    if (errors != 0) $fatal(1, "MBIST FAIL: %0d mismatches", errors);
+    if (FAULT_FORCED) $display("MBIST FAULT PASS: SRAM %0d alone failed, with the signature of the fault", fault_sram);
+    else $display("MBIST PASS: %0d SRAMs", SRAMS);
     $finish;
   end
 endmodule
