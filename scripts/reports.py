@@ -457,10 +457,10 @@ SIM_CHECKS = {
         "Capture cycles and shift timing."),
     "mbist-check": (
         "IDCODE after reset and after the instruction, then MBIST of all 11 SRAMs at once through the TAP, "
-        "polled with START at 0, with the FAIL bits and each SRAM's signature against the MISR of the "
-        "March C- reads.",
-        "A single engine started alone, SRAM timing, and faults in the SRAMs themselves (the models are "
-        "fault free)."),
+        "polled with START at 0, with the FAIL bits and each SRAM's signature, captured two tck cycles "
+        "after its SIG_SEL is set, against the MISR of the March C- reads.",
+        "A single engine started alone and SRAM timing. The SRAM models are fault free, and faults are "
+        "run in mbist-faults."),
     "reset-check-rtl": (
         "The RTL from all-X: all four resets held together for 200 ns, then the control outputs "
         "(ahb_hreadyout, ahb_hresp, irq, tdo) sampled for unknowns, and one ID register read.",
@@ -473,15 +473,19 @@ SIM_LINES = {
     "scan": [r"shifting (\d+) cycles of (\d+) ns through (\d+) chains, longest (\d+)",
              r"chain +(\d+) +length +(\d+) +checked +(\d+) +errors +(\d+)",
              r"MISMATCH chain .*", r"SCAN (PASS|FAIL): .*"],
-    "mbist": [r"IDCODE (0x[0-9a-f]{8})", r"DONE after (\d+) polls, ([0-9.]+) us",
+    "mbist": [r"IDCODE (0x[0-9a-f]{8})", r"DONE after (\d+) polls, ([0-9.]+) us", r"FAIL bits 10:0 ([01]{11})",
               r"SRAM +(\d+) +signature (0x[0-9a-f]{8}) +expected (0x[0-9a-f]{8}) +FAIL (\d)",
               r"MISMATCH .*", r"MBIST (PASS|FAIL): .*"],
+    "fault": [r"FAULT (\S+) stuck at ([01]), SRAM (\d+) expected to fail", r"IDCODE (0x[0-9a-f]{8})",
+              r"DONE after (\d+) polls, ([0-9.]+) us", r"FAIL bits 10:0 ([01]{11})",
+              r"SRAM +(\d+) +signature (0x[0-9a-f]{8}) +expected (0x[0-9a-f]{8}) +FAIL (\d)",
+              r"MISMATCH .*", r"MBIST FAULT PASS: .*", r"FATAL: \S+: MBIST FAIL: .*"],
     "reset": [r"before reset: .*", r"ID read: (0x[0-9a-f]{8}), resp (\d), (\d+) wait states, .*",
               r"UNKNOWN .*", r"MISMATCH .*", r"RESET X (PASS|FAIL): .*"],
 }
 
 
-def read_sim(folder, name):
+def read_sim(folder, name, kind=None, verdict_pattern=r"(SCAN|MBIST|RESET X) (PASS|FAIL)"):
     log = folder / name / "sim.log"
     files = folder / name / "files.f"
     need(log.is_file() and files.is_file(), f"{folder / name}: no sim.log or files.f")
@@ -494,7 +498,7 @@ def read_sim(folder, name):
         # sources under git carry the checkout's time, so only the built netlists are compared
         if source.endswith("final.v"):
             need(path.stat().st_mtime <= log.stat().st_mtime, f"{log} is older than {source}, which was written again")
-    patterns = SIM_LINES[name.split("-")[0]]
+    patterns = SIM_LINES[kind or name.split("-")[0]]
     lines = []
     verdict = None
     for number_, line in enumerate(log.read_text().splitlines(), 1):
@@ -502,10 +506,64 @@ def read_sim(folder, name):
             continue
         need(any(re.fullmatch(pattern, line) for pattern in patterns), f"{log}:{number_}: unread line {line!r}")
         lines.append(line)
-        if re.match(r"(SCAN|MBIST|RESET X) (PASS|FAIL)", line):
+        if re.match(verdict_pattern, line):
             verdict = line
     need(verdict, f"{log}: no PASS or FAIL line, so the run did not finish")
     return lines, verdict, [source for source in netlists if source.endswith("final.v")] or ["RTL"]
+
+
+# one MBIST run per stuck SRAM pin, and the runs that must fail
+FAULTS_COVER = (
+    "MBIST of all 11 SRAMs through the TAP as in mbist-check, once per fault, with one pin of one SRAM "
+    "macro forced in the netlist: a read data bit stuck at 0 or 1, or a BIST address bit stuck. Each run "
+    "must set exactly the FAIL bit of that SRAM and read the signature that tests/gate/march_faults.py "
+    "computes by walking March C- over the SRAM's words with the fault, while every other SRAM reads its "
+    "good signature. Two runs must fail: the fault forced at the other map SRAM, and a wrong FAIL bit "
+    "expected.")
+FAULTS_LEAVE = ("Faults inside the cell array (coupling, retention, transition), faults on the mission ports, "
+                "and more than one fault at a time.")
+FAULT_VERDICT = r"MBIST FAULT PASS|FATAL: \S+: MBIST FAIL"
+
+
+def fault_runs(folder):
+    base = folder / "mbist-faults"
+    need(base.is_dir(), f"{base}: no fault runs")
+    names = sorted((path.name for path in base.iterdir() if path.is_dir()),
+                   key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+    wrong = [name for name in names if name.startswith("wrong-")]
+    faults = [name for name in names if name not in wrong]
+    need(faults, f"{base}: no fault runs")
+    need(wrong, f"{base}: no run that must fail, so the check was not seen to fail")
+    rows = []
+    wrong_lines = []
+    netlists = None
+    for name in faults + wrong:
+        reference = base / name / "reference.log"
+        need(reference.is_file(), f"{base / name}: no reference.log")
+        expected = re.search(r"signature (0x[0-9a-f]{8}) \(good (0x[0-9a-f]{8})\)", reference.read_text())
+        need(expected, f"{reference}: no reference signature")
+        lines, verdict, netlists = read_sim(base, name, "fault", FAULT_VERDICT)
+        site = next((re.fullmatch(SIM_LINES["fault"][0], line) for line in lines if line.startswith("FAULT ")), None)
+        need(site, f"{base / name}/sim.log: no FAULT line")
+        fail_bits = next((line.split()[-1] for line in lines if line.startswith("FAIL bits")), None)
+        need(fail_bits, f"{base / name}/sim.log: no FAIL bits line")
+        if name in wrong:
+            need(verdict.startswith("FATAL"), f"{base / name}/sim.log: a run that must fail passed")
+            wrong_lines += [f"``{name}``::", ""]
+            wrong_lines += [f"  {line}" for line in lines if not re.match(r"SRAM |IDCODE|DONE", line)] + [""]
+            continue
+        signatures = {int(found.group(1)): found.group(2) for found in
+                      (re.fullmatch(SIM_LINES["fault"][4], line) for line in lines) if found}
+        need(int(site.group(3)) in signatures, f"{base / name}/sim.log: no signature of SRAM {site.group(3)}")
+        rows.append([f"``{name}``", f"``{site.group(1)}``", site.group(2), site.group(3), fail_bits,
+                     expected.group(1), signatures[int(site.group(3))],
+                     "PASS" if verdict.startswith("MBIST FAULT PASS") else "FAIL"])
+    passed = sum(row[-1] == "PASS" for row in rows)
+    summary = f"MBIST FAULTS: {passed} of {len(rows)} faults caught as expected, {len(wrong)} wrong runs failed"
+    lines = ["mbist-faults", "-" * len("mbist-faults"), "", FAULTS_COVER, "", f"Not covered: {FAULTS_LEAVE}", ""]
+    lines += table(["fault", "pin", "stuck", "SRAM", "FAIL bits 10:0", "reference", "measured", "result"], rows)
+    lines += ["The runs that must fail:", ""] + wrong_lines
+    return lines, summary, netlists
 
 
 def simulation_report(runs, commit, folder):
@@ -520,7 +578,9 @@ def simulation_report(runs, commit, folder):
         rows.append([name, ", ".join(f"``{netlist}``" for netlist in netlists), verdict])
         details += [name, "-" * len(name), "", covers, "", f"Not covered: {leaves}", "", "::", ""]
         details += [f"  {line}" for line in log_lines] + [""]
-    lines += table(["check", "netlists", "result"], rows) + details
+    fault_lines, fault_verdict, fault_netlists = fault_runs(folder)
+    rows.append(["mbist-faults", ", ".join(f"``{netlist}``" for netlist in fault_netlists), fault_verdict])
+    lines += table(["check", "netlists", "result"], rows) + details + fault_lines
     return lines
 
 
