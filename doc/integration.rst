@@ -273,22 +273,36 @@ Memory BIST
 Each of the 11 SRAMs has its own March C- engine on ``clk_core``, started
 through the TAP. A run waits for a batch to end and holds the channelizer and
 the batch sequencer while it runs. Afterwards no capture is held and the SRAM
-contents are undefined. A tester reads the result as follows:
+contents are undefined. Every scan below starts and ends in Run-Test/Idle,
+and registers shift least significant bit first. A tester runs MBIST as
+follows:
 
-#. Load MBIST (``1000``) into the instruction register.
-#. Scan the MBIST register with START (bit 0) at 1 and SELECT (bits 11:1)
-   naming the SRAMs to test, ``0x7FF`` for all of them.
-#. Scan it again with START at 0 until DONE (bit 0 on capture) reads 1. The
-   FAIL bits 11:1 then name each SRAM that failed.
-#. For each SRAM, scan twice with its number in SIG_SEL (bits 15:12). The
-   second capture returns SIG_SEL in bits 15:12 and the signature of that
-   SRAM in bits 47:16. The first capture can still show the previous
-   signature, because the status crosses to ``tck`` through synchronizers.
+#. Reset the TAP, with ``trst_n`` low or five ``tck`` cycles with ``tms``
+   at 1, and go to Run-Test/Idle.
+#. Shift ``1000`` (MBIST) into the instruction register and pass Update-IR.
+#. Scan the 48-bit MBIST register with START (bit 0) at 1, SELECT (bits
+   11:1) naming the SRAMs to test and SIG_SEL (bits 15:12) at 0. SELECT is
+   ``0x7FF`` for all of them. The run starts at Update-DR.
+#. Scan it again with START at 0 and the same SELECT until a capture shows
+   DONE (bit 0) at 1. Bit ``n + 1`` of that capture is the FAIL bit of SRAM
+   ``n``.
+#. For each SRAM ``n``, scan with ``n`` in SIG_SEL and START at 0, stay in
+   Run-Test/Idle for at least 8 ``clk_core`` periods (2 ``tck`` cycles with
+   ``clk_core`` at 120 MHz and ``tck`` at 25 MHz), and scan once more. This
+   capture holds ``n`` in bits 15:12 and the signature of SRAM ``n`` in bits
+   47:16.
+
+The wait in the last step is needed because the signature of a slice SRAM
+reaches the status register up to 8 ``clk_core`` cycles after the Update-DR
+that sets SIG_SEL, 4 cycles after SIG_SEL itself. Two scans back to back
+capture 3 ``tck`` cycles after the update, and with a fault in SRAM 7 they
+read SRAM 6's signature in the place of SRAM 7's and SRAM 7's in the place of
+SRAM 8's, each beside the new SIG_SEL (run F).
 
 The FAIL bits decide pass or fail. The signature is a 32-bit MISR
 (``x^32 + x^22 + x^2 + x + 1``, from 0 at each run) over the read data in
-March order. Every word read in March C- is all zeros or all ones, so a good
-SRAM of each size has one signature:
+March order, the low half of a 64-bit word first. Every word read in March C-
+is all zeros or all ones, so a good SRAM of each size has one signature:
 
 ========  ==========  ==============  ===
 SRAM      size        signature       run
@@ -300,6 +314,31 @@ SRAM      size        signature       run
 
 A run of all 11 SRAMs took 67.8 us with ``clk_core`` at 120 MHz and ``tck``
 at 25 MHz, and DONE read 1 on the 32nd poll (run M).
+
+The signature of a failing SRAM depends on its fault. The fault runs forced
+one pin of one SRAM macro in the final netlists. Each run set the FAIL bit of
+that SRAM alone, and read the signature that a March C- walk over the SRAM's
+words with the fault gives, while every other SRAM read its good signature.
+A stuck address bit makes two words share one. On the single-port macros the
+BIST address serves reads and writes alike. The map SRAMs are written on port
+A and read on port B, and their read address ``B_BIST_ADDR`` was forced, so
+only the reads of those SRAMs alias.
+
+====  ================================  ==================  ========  ==============  ===
+SRAM  instance                          pin                 stuck at  signature       run
+====  ================================  ==================  ========  ==============  ===
+0     ``u_fir_hist/u_macro``            ``A_DOUT[5]``       0         ``0xAF645E16``  F
+0     ``u_fir_hist/u_macro``            ``A_DOUT[30]``      1         ``0x29A06EE9``  F
+0     ``u_fir_hist/u_macro``            ``A_BIST_ADDR[3]``  1         ``0xCB3C8A79``  F
+1     ``u_map0/u_macro``                ``B_DOUT[0]``       1         ``0xB481E129``  F
+1     ``u_map0/u_macro``                ``B_BIST_ADDR[8]``  0         ``0xE12C8B9B``  F
+2     ``u_map1/u_macro``                ``B_DOUT[17]``      0         ``0xD0DBE5C7``  F
+2     ``u_map1/u_macro``                ``B_BIST_ADDR[2]``  1         ``0x41A27CA9``  F
+4     ``u_slice0/u_ref_mem/u_macro``    ``A_DOUT[40]``      1         ``0x231EE372``  F
+5     ``u_slice1/u_rover_mem/u_macro``  ``A_DOUT[63]``      1         ``0x1B0D4784``  F
+7     ``u_slice2/u_rover_mem/u_macro``  ``A_DOUT[12]``      0         ``0x28F9F782``  F
+10    ``u_slice3/u_ref_mem/u_macro``    ``A_BIST_ADDR[0]``  0         ``0xECB4D41F``  F
+====  ================================  ==================  ========  ==============  ===
 
 SRAMs
 -----
@@ -444,6 +483,7 @@ The tapers left narrow stand within the trunk rule's spacing of another net's
 wire, except one at the top, which the router's checker refused widened.
 The netlist simulations carry no delays and cover no scan capture cycle, no
 single MBIST engine started alone and no reset applied alone on the netlist.
+SRAM faults are run one at a time, as stuck pins of the macros.
 The testbench runs each reset alone and the MBIST selections on the RTL.
 
 Sources
@@ -464,6 +504,9 @@ C      ``make own-checks`` on the same layouts (build/checks), but for EM
 E      the own EM check of each level on the ir folder of run S or T
 M      ``make own-sim-checks`` on the final netlists of both levels
        (build/simchecks)
+F      ``make mbist-faults``, part of ``make own-sim-checks``, on the same
+       netlists (build/simchecks/mbist-faults), recorded in the run record
+       MBIST fault runs on the final netlists
 RTL    the frozen RTL, as the specification describes it
 bench  the testbench's align run
 =====  ==========================================================================

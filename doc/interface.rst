@@ -288,9 +288,12 @@ An Update-DR with ``START`` at 1 while a run is pending or running is
 ignored. A ``SIG_SEL`` of 11 to 15 reads a signature of 0. Every MBIST run
 clears ``STATUS.CAPTURE_VALID``.
 
-The status bits cross to ``tck`` through a synchronizer each, so a
-Capture-DR right after an Update-DR may still show the previous signature.
-The ``SIG_SEL`` field that is captured with it tells which one it is. In
+The status bits cross to ``tck`` through a synchronizer each. ``SIG_SEL``
+reaches them up to 3 ``clk_core`` cycles after the Update-DR that sets it, the
+signature of a top SRAM a cycle later and that of a slice SRAM 4 cycles
+later. A capture can therefore show the new ``SIG_SEL`` beside the previous
+signature. A signature is read by a Capture-DR that follows the Update-DR
+selecting it by at least 8 ``clk_core`` periods in Run-Test/Idle. In
 March C- every word read is all zeros or all ones, so the good signature is
 the same for every SRAM of one size. A signature tells a failing SRAM from a
 good one. The ``FAIL`` bits name the SRAM.

@@ -69,6 +69,7 @@ the workload run, the specification's peak workload
 | feedthrough latency | at most 3 cycles, equal in all slices | 2 cycles; channel nets have no top cell | own-feedthrough |
 | scan, final netlists | every chain shifts | 4 slice chains, 23 top chains | own-sim-checks; runs/reports/simulations.rst |
 | MBIST, final netlists | every SRAM passes through the TAP | 11 SRAMs | own-sim-checks; runs/reports/simulations.rst |
+| MBIST faults, final netlists | a stuck SRAM pin sets that SRAM's FAIL bit alone | 11 faults in all three SRAM types and all four slices, each with its reference signature; 2 runs with a wrong expectation fail | own-sim-checks, mbist-faults |
 | reset, four-state | no control output unknown | 870 samples, RTL and top netlist | own-sim-checks; runs/reports/simulations.rst |
 | coverage | 90% lines and branches | top 99.0% / 98.2%, slice 99.4% / 99.3% | sign-off, coverage |
 | mutants | sign-off bar | slice 90% and 75% (pass); top 76.7% of the full draw, bar 85% (open) | sign-off, mutants |
