@@ -15,7 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the offset counts to the strap's centre line
 set block [ord::get_db_block]
 set slice_bottom [tcl::mathfunc::min {*}[lmap inst [get_cells -filter "ref_name == caf_slice"] {[[$block findInst [get_full_name $inst]] getBBox] yMin}]]
-set topmetal2_width 6.0
+# 12 um straps take six TopVia2 cuts on each 3 um TopMetal1 strap they cross, where 6 um took three;
+# the crossing beside a south tap carried a fifth of the tap's current
+set topmetal2_width 12.0
 set topmetal2_offset [expr {[ord::dbu_to_microns [expr {$slice_bottom - [[$block getCoreArea] yMin]}]] + 1.0 + $topmetal2_width / 2}]
 
 # rails and topmetal1 straps in the strip, margins and channels; topmetal2 across the die
