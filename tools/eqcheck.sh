@@ -1,13 +1,14 @@
 #!/bin/sh
 # usage: eqcheck.sh LEVEL_DIR TOP NETLIST STAGES "CLOCKS" -- RTL FILES
+# EQ_WORK names the working folder in LEVEL_DIR (eqcheck by default)
 
 # the checker refuses linked paths and inputs in its own folder, so it runs
-# in the real build folder with its inputs one folder below
-set -e
-level_dir=$(realpath "$1")
+# in the real build folder with its inputs one folder below; a step that fails
+# before the checker ends exits 2, which no caller takes for a found difference
+level_dir=$(realpath "$1") || exit 2
 top=$2
-netlist=$(realpath "$3")
-stages=$(realpath "$4")
+netlist=$(realpath "$3") || exit 2
+stages=$(realpath "$4") || exit 2
 clocks=$5
 shift 6
 
@@ -15,9 +16,9 @@ platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
 
-work=$level_dir/eqcheck
+work=$level_dir/${EQ_WORK:-eqcheck}
 rm -rf "$work"
-mkdir -p "$work/in"
+mkdir -p "$work/in" || exit 2
 
 lib_args=""
 lib_list=""
@@ -32,9 +33,9 @@ for box in $EQ_BLACKBOXES; do
 done
 
 gatesyn ref --top "$top" $lib_args $box_args --remove-port scan_out -o "$work/in/ref.v" \
-  --findings "$work/in/ref.findings" "$@"
-cp "$netlist" "$work/in/net.v"
-cp -r "$stages" "$work/in/stages"
+  --findings "$work/in/ref.findings" "$@" || exit 2
+cp "$netlist" "$work/in/net.v" || exit 2
+cp -r "$stages" "$work/in/stages" || exit 2
 
 clock_list=""
 for clock in $clocks; do
@@ -73,6 +74,23 @@ if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
   echo "control_rule: off" >> "$work/functional.yaml"
 fi
 
-cd "$work"
-eqcheck --config functional.yaml
-eqcheck --config test_mode.yaml
+# both jobs run; exit 0 when both are proved, 1 when a job found a difference
+# and neither went unanswered, and 2 for no answer, a refusal or a crash
+cd "$work" || exit 2
+status=0
+for job in functional test_mode; do
+  eqcheck --config $job.yaml > $job.out 2>&1
+  code=$?
+  verdict=$(grep -h 'Verdict:' $job.log 2>/dev/null | sed 's/.*Verdict: //')
+  echo "$job: ${verdict:-no verdict, see $work/$job.out}"
+  if [ $code -eq 0 ] && grep -q '"verdict": *"EQUIVALENT"' $job.json 2>/dev/null; then
+    continue
+  elif [ $code -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $job.json 2>/dev/null; then
+    grep -h 'Found difference\|diagnosis:' $job.log | sed "s/^\[[^]]*\] \[[^]]*\] \[[^]]*\] /$job: /"
+    [ $status -eq 2 ] || status=1
+  else
+    tail -5 $job.out
+    status=2
+  fi
+done
+exit $status
