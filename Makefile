@@ -30,7 +30,7 @@ FLOW_LIB := $(filter-out flow/lib/flat_timing.tcl flow/lib/picture.tcl,$(wildcar
 
 .DELETE_ON_ERROR:
 .PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-views slice-eqcheck \
-        top-synth top-floorplan top-place top-clock top-route top-eco top-eqcheck flat-timing ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
+        slice-eqcheck-final check-eqcheck-final top-synth top-floorplan top-place top-clock top-route top-eco top-eqcheck top-eqcheck-final flat-timing ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
 
 all: slice top
 
@@ -109,6 +109,24 @@ $(SLICE)/3_1_global.equivalence.v: $(SLICE)/3_place.odb flow/lib/equivalence_net
 slice-eqcheck: $(SLICE)/3_1_global.equivalence.v
 	$(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
 
+# slice equivalence of the final netlist, read from final.v so that a changed
+# copy of it takes the same path; the script stays out of flow/lib, where any
+# change reruns every layout stage
+$(SLICE)/final.equivalence.v: $(SLICE)/final.v scripts/equivalence_final.tcl
+	NETLIST=$< NETLIST_TOP=caf_slice MACROS="$(SLICE_MACROS)" $(PNR) scripts/equivalence_final.tcl > $(SLICE)/equivalence_final.log 2>&1 || (tail -20 $(SLICE)/equivalence_final.log; exit 1)
+
+slice-eqcheck-final: $(SLICE)/final.equivalence.v
+	EQ_WORK=eqcheck_final $(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
+
+# the final check must also be seen to fail, on a copy of the slice's final
+# netlist with one NAND gate made an AND; only a found difference passes
+check-eqcheck-final: $(SLICE)/final.v scripts/swap_gate.py scripts/equivalence_final.tcl
+	python3 scripts/swap_gate.py $< $(SLICE)/final_mutant.v
+	NETLIST=$(SLICE)/final_mutant.v NETLIST_TOP=caf_slice MACROS="$(SLICE_MACROS)" $(PNR) scripts/equivalence_final.tcl > $(SLICE)/equivalence_mutant.log 2>&1 || (tail -20 $(SLICE)/equivalence_mutant.log; exit 1)
+	@EQ_WORK=eqcheck_mutant $(EQCHECK_RUN) $(SLICE) caf_slice $(SLICE)/final_mutant.equivalence.v $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL) > $(SLICE)/eqcheck_mutant.log 2>&1; \
+	  status=$$?; cat $(SLICE)/eqcheck_mutant.log; \
+	  if [ $$status -ne 1 ]; then echo "equivalence check: exit $$status on the changed netlist, where only a found difference passes"; exit 1; fi
+
 # the abstract is written in the slow corner's session
 $(SLICE)/views/caf_slice.lef: $(SLICE)/views/caf_slice_slow.lib
 	@test -f $@
@@ -165,6 +183,13 @@ $(TOP)/3_1_global.equivalence.v: $(TOP)/3_place.odb flow/lib/equivalence_netlist
 
 top-eqcheck: $(TOP)/3_1_global.equivalence.v
 	EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
+
+# top equivalence of the final netlist
+$(TOP)/final.equivalence.v: $(TOP)/final.v scripts/equivalence_final.tcl
+	NETLIST=$< NETLIST_TOP=kluang_caf MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef $(PNR) scripts/equivalence_final.tcl > $(TOP)/equivalence_final.log 2>&1 || (tail -20 $(TOP)/equivalence_final.log; exit 1)
+
+top-eqcheck-final: $(TOP)/final.equivalence.v
+	EQ_WORK=eqcheck_final EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
 
 # top clock trees and hold repair
 $(TOP)/4_clock.sum: FORCE $(TOP)/3_place.odb
