@@ -73,6 +73,7 @@ the workload run, the specification's peak workload
 | coverage | 90% lines and branches | top 99.0% / 98.2%, slice 99.4% / 99.3% | sign-off, coverage |
 | mutants | sign-off bar | slice 90% and 75% (pass); top 76.7% of the full draw, bar 85% (open) | sign-off, mutants |
 | DRC, LVS, antenna, router | clean | clean at both levels | sign-off |
+| equivalence of the final netlists | none | both levels proved equal to the RTL with test_mode at 0 and free, no point open (the sign-off's rtl check leaves 392 and 145 points to random runs) | make signoff; runs/2026-12-25_final_equivalence.rst |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | both levels, views agree | make handoff; runs/2026-12-25_handoff_views.rst |
 
 Open:
@@ -105,7 +106,7 @@ Open:
 | `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the slice flow through placement with equivalence and the floorplan check, early sign-off of both levels |
 | `make bench` | the nine testbench runs |
 | `make slice`, `make top` | each level from RTL to GDS and its views, under `build/` |
-| `make signoff` | both levels from the sources to GDS, the sign-off command at each level, then the project's own checks |
+| `make signoff` | both levels from the sources to GDS, the equivalence of each level's final netlist with the RTL, the sign-off command at each level, then the project's own checks |
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
 | `make slice-sources`, `make check-slice-sources` | the slice's supply feed points at the top's TopVia2 crossings, written to `signoff/caf_slice.sources.toml` or compared with it |
 | `make handoff` | the views of both levels for chip integration, under `build/handoff/`, and the check that they agree (`doc/handoff.rst`) |
