@@ -14,3 +14,9 @@ SIM := poppy
 
 # pictures and anything that needs OpenROAD itself
 OPENROAD := openroad -no_init -exit
+
+# the flow's own tools, checked before a CI run starts
+FLOW_TOOLS := gatesyn laypnr eqcheck
+tools-present:
+	@for tool in $(FLOW_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+.PHONY: tools-present
