@@ -29,8 +29,8 @@ TOP_SDC := constraints/kluang_caf/func.sdc
 FLOW_LIB := $(filter-out flow/lib/flat_timing.tcl flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-views slice-eqcheck \
-        slice-eqcheck-final check-eqcheck-final top-synth top-floorplan top-place top-clock top-route top-eco top-eqcheck top-eqcheck-final flat-timing ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
+.PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-views slice-equivalence \
+        slice-equivalence-final check-equivalence-final top-synth top-floorplan top-place top-clock top-route top-eco top-equivalence top-equivalence-final flat-timing ci-flow check-floorplan check-floorplan-top pictures clean-slice clean-top FORCE
 
 all: slice top
 
@@ -106,7 +106,7 @@ $(SLICE)/views/caf_slice_%.lib: $(SLICE)/final.odb flow/caf_slice/views.tcl $(FL
 $(SLICE)/3_1_global.equivalence.v: $(SLICE)/3_place.odb flow/lib/equivalence_netlist.tcl
 	BUILD_DIR=$(SLICE) STAGE=3_1_global MACROS="$(SLICE_MACROS)" $(PNR) flow/lib/equivalence_netlist.tcl > $(SLICE)/equivalence_netlist.log 2>&1
 
-slice-eqcheck: $(SLICE)/3_1_global.equivalence.v
+slice-equivalence: $(SLICE)/3_1_global.equivalence.v
 	$(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
 
 # slice equivalence of the final netlist, read from final.v so that a changed
@@ -115,16 +115,16 @@ slice-eqcheck: $(SLICE)/3_1_global.equivalence.v
 $(SLICE)/final.equivalence.v: $(SLICE)/final.v scripts/equivalence_final.tcl
 	NETLIST=$< NETLIST_TOP=caf_slice MACROS="$(SLICE_MACROS)" $(PNR) scripts/equivalence_final.tcl > $(SLICE)/equivalence_final.log 2>&1 || (tail -20 $(SLICE)/equivalence_final.log; exit 1)
 
-slice-eqcheck-final: $(SLICE)/final.equivalence.v
-	EQ_WORK=eqcheck_final $(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
+slice-equivalence-final: $(SLICE)/final.equivalence.v
+	EQ_WORK=equivalence_final $(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
 
 # the final check must also be seen to fail, on a copy of the slice's final
 # netlist with one NAND gate made an AND; only a found difference passes
-check-eqcheck-final: $(SLICE)/final.v scripts/swap_gate.py scripts/equivalence_final.tcl
+check-equivalence-final: $(SLICE)/final.v scripts/swap_gate.py scripts/equivalence_final.tcl
 	python3 scripts/swap_gate.py $< $(SLICE)/final_mutant.v
 	NETLIST=$(SLICE)/final_mutant.v NETLIST_TOP=caf_slice MACROS="$(SLICE_MACROS)" $(PNR) scripts/equivalence_final.tcl > $(SLICE)/equivalence_mutant.log 2>&1 || (tail -20 $(SLICE)/equivalence_mutant.log; exit 1)
-	@EQ_WORK=eqcheck_mutant $(EQCHECK_RUN) $(SLICE) caf_slice $(SLICE)/final_mutant.equivalence.v $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL) > $(SLICE)/eqcheck_mutant.log 2>&1; \
-	  status=$$?; cat $(SLICE)/eqcheck_mutant.log; \
+	@EQ_WORK=equivalence_mutant $(EQCHECK_RUN) $(SLICE) caf_slice $(SLICE)/final_mutant.equivalence.v $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL) > $(SLICE)/equivalence_mutant.log 2>&1; \
+	  status=$$?; cat $(SLICE)/equivalence_mutant.log; \
 	  if [ $$status -ne 1 ]; then echo "equivalence check: exit $$status on the changed netlist, where only a found difference passes"; exit 1; fi
 
 # the abstract is written in the slow corner's session
@@ -181,15 +181,15 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sum
 $(TOP)/3_1_global.equivalence.v: $(TOP)/3_place.odb flow/lib/equivalence_netlist.tcl
 	BUILD_DIR=$(TOP) STAGE=3_1_global MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef $(PNR) flow/lib/equivalence_netlist.tcl > $(TOP)/equivalence_netlist.log 2>&1
 
-top-eqcheck: $(TOP)/3_1_global.equivalence.v
+top-equivalence: $(TOP)/3_1_global.equivalence.v
 	EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
 
 # top equivalence of the final netlist
 $(TOP)/final.equivalence.v: $(TOP)/final.v scripts/equivalence_final.tcl
 	NETLIST=$< NETLIST_TOP=kluang_caf MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef $(PNR) scripts/equivalence_final.tcl > $(TOP)/equivalence_final.log 2>&1 || (tail -20 $(TOP)/equivalence_final.log; exit 1)
 
-top-eqcheck-final: $(TOP)/final.equivalence.v
-	EQ_WORK=eqcheck_final EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
+top-equivalence-final: $(TOP)/final.equivalence.v
+	EQ_WORK=equivalence_final EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
 
 # top clock trees and hold repair
 $(TOP)/4_clock.sum: FORCE $(TOP)/3_place.odb
@@ -266,7 +266,7 @@ check-floorplan-top: $(TOP)/3_place.odb
 
 # continuous integration: slice flow through placement, equivalence, floorplan targets
 ci-flow: slice-place
-	$(MAKE) slice-eqcheck
+	$(MAKE) slice-equivalence
 	$(MAKE) check-floorplan
 
 clean-slice:

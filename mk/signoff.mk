@@ -12,10 +12,10 @@ signoff-%:
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/failed
 	$(MAKE) slice || echo slice-layout >> build/signoff/failed
-	$(MAKE) slice-eqcheck-final || echo slice-equivalence >> build/signoff/failed
+	$(MAKE) slice-equivalence-final || echo slice-equivalence >> build/signoff/failed
 	$(MAKE) signoff-caf_slice || echo caf_slice >> build/signoff/failed
 	$(MAKE) top || echo top-layout >> build/signoff/failed
-	$(MAKE) top-eqcheck-final || echo top-equivalence >> build/signoff/failed
+	$(MAKE) top-equivalence-final || echo top-equivalence >> build/signoff/failed
 	$(MAKE) signoff-kluang_caf || echo kluang_caf >> build/signoff/failed
 	$(MAKE) own-checks || echo own-checks >> build/signoff/failed
 	$(MAKE) own-sim-checks || echo own-sim-checks >> build/signoff/failed

@@ -67,7 +67,7 @@ incomplete. At 4 it would close 80 more points for about 40 s a run.
 Final netlists
 --------------
 
-``make slice-eqcheck-final`` and ``make top-eqcheck-final`` compare each
+``make slice-equivalence-final`` and ``make top-equivalence-final`` compare each
 level's ``final.v`` with the RTL, the same way as the check of the placed
 netlist: two jobs on 8 threads, with the scan outputs taken off both sides
 and ``scan_en`` held at 0, the first with ``test_mode`` at 0 and the second
@@ -116,7 +116,7 @@ define the slices, and proved both jobs without.
 Changed netlist
 ---------------
 
-``make check-eqcheck-final`` copies the slice's ``final.v``, makes its first
+``make check-equivalence-final`` copies the slice's ``final.v``, makes its first
 ``sg13g2_nand2_1`` an ``sg13g2_and2_1`` and runs the same check on the copy.
 It passes only when the check ends with a difference found (exit 1). A proof,
 no answer or a crash fails it. The run took 51 s and passed. The project's
