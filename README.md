@@ -69,10 +69,12 @@ the workload run, the specification's peak workload
 | feedthrough latency | at most 3 cycles, equal in all slices | 2 cycles; channel nets have no top cell | own-feedthrough |
 | scan, final netlists | every chain shifts | 4 slice chains, 23 top chains | own-sim-checks; runs/reports/simulations.rst |
 | MBIST, final netlists | every SRAM passes through the TAP | 11 SRAMs | own-sim-checks; runs/reports/simulations.rst |
+| MBIST faults, final netlists | a stuck SRAM pin sets that SRAM's FAIL bit alone | 11 faults in all three SRAM types and all four slices, each with its reference signature; 2 runs with a wrong expectation fail | own-sim-checks, mbist-faults |
 | reset, four-state | no control output unknown | 870 samples, RTL and top netlist | own-sim-checks; runs/reports/simulations.rst |
 | coverage | 90% lines and branches | top 99.0% / 98.2%, slice 99.4% / 99.3% | sign-off, coverage |
 | mutants | sign-off bar | slice 90% and 75% (pass); top 76.7% of the full draw, bar 85% (open) | sign-off, mutants |
 | DRC, LVS, antenna, router | clean | clean at both levels | sign-off |
+| equivalence of the final netlists | none | both levels proved equal to the RTL with test_mode at 0 and free, no point open (the sign-off's rtl check leaves 392 and 145 points to random runs) | make signoff; runs/2026-12-25_final_equivalence.rst |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | both levels, views agree | make handoff; runs/2026-12-25_handoff_views.rst |
 
 Open:
@@ -105,7 +107,7 @@ Open:
 | `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the slice flow through placement with equivalence and the floorplan check, early sign-off of both levels |
 | `make bench` | the nine testbench runs |
 | `make slice`, `make top` | each level from RTL to GDS and its views, under `build/` |
-| `make signoff` | both levels from the sources to GDS, the sign-off command at each level, then the project's own checks |
+| `make signoff` | both levels from the sources to GDS, the equivalence of each level's final netlist with the RTL, the sign-off command at each level, then the project's own checks |
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
 | `make spare-lists` | the spare cells of both levels, from the final DEFs, written to `doc/spares/LEVEL.csv` |
 | `make spare-trial` | a change in metal alone on a spare cell of a copy of the final slice, judged by the sign-off command's frozen, routing and antenna checks |
