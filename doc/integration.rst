@@ -511,7 +511,7 @@ nets and changed no cell (run P).
 The spares' pins are on Metal1, so a change touches Metal1 and Via1 at least.
 Signal routing of both levels uses Metal2 to TopMetal1. Metal1 carries no
 signal wire, only pins and rails, and TopMetal1 little: 5.6 mm in the slice
-and 22.8 mm at the top, against 174 to 1,063 mm on each of Metal2 to Metal5
+and 20.9 mm at the top, against 174 to 1,068 mm on each of Metal2 to Metal5
 (run P), so a long connection goes on TopMetal1 between its supply straps.
 TopMetal2 belongs to the top's supply and takes no signal. A spare flip-flop
 wired in by a change is on no scan chain.

@@ -24,14 +24,19 @@ since their clock pins are on tie nets.
 Runs
 ----
 
-All on the layouts of 78ce30a, built with ``make THREADS=4 slice`` and
-``make THREADS=4 top`` after the merge of the top's fixed outline (693c341):
+The layouts were built twice with ``make THREADS=4 slice`` and ``make
+THREADS=4 top``: on 78ce30a, after the merge of the top's fixed outline
+(693c341), and on 935791f, after the merge of main with the top's TopMetal2
+straps widened to 12 um. The slice is byte for byte the same in both, and the
+spare cells stand in the same places at both levels. On 78ce30a:
 
 * slice, ``signoff run signoff/caf_slice.toml -j 4 --out
-  build/signoff/caf_slice``: SIGNOFF PASS, 30 checks;
+  build/signoff/caf_slice``, kept as ``build/signoff/caf_slice_78ce30a``:
+  SIGNOFF PASS, 30 checks;
 * top, ``signoff run signoff/kluang_caf.toml -j 4 --out
-  build/signoff/kluang_caf``: SIGNOFF OPEN on the mutant draw alone (23 of
-  30 caught, bar 26), the listed item, with the other 30 checks passing;
+  build/signoff/kluang_caf``, kept as ``build/signoff/kluang_caf_78ce30a``:
+  SIGNOFF OPEN on the mutant draw alone (23 of 30 caught, bar 26), the listed
+  item, with the other 30 checks passing;
 * ``make own-checks``: 17 run, the trunk tapers of both levels fail as
   listed, all others pass;
 * ``make own-sim-checks``: every check passes;
@@ -39,7 +44,19 @@ All on the layouts of 78ce30a, built with ``make THREADS=4 slice`` and
 * ``make spare-trial``: a change in metal alone on a spare of the slice,
   below.
 
-The record check of both runs passed, within 2% of ``runs/signoff.csv``, so
+On 935791f:
+
+* slice, the same command into ``build/signoff/caf_slice``: SIGNOFF PASS, 30
+  checks, with the figures of 78ce30a;
+* top, the same command into ``build/signoff/kluang_caf``: SIGNOFF OPEN on
+  the mutant draw alone, with the other 30 checks passing;
+* ``make own-checks``: 17 run, the trunk tapers of both levels fail as
+  listed, all others pass;
+* ``make own-sim-checks``, with the MBIST fault runs: every check passes;
+* ``make slice-equivalence-final top-equivalence-final``: both netlists
+  equivalent in both jobs, the spare flip-flops with them.
+
+The record check of every run passed, within 2% of ``runs/signoff.csv``, so
 the file was not renewed.
 
 Spares
@@ -117,7 +134,7 @@ Before and after
 ----------------
 
 Before is the sign-off of 0409676 (the peak power record), after the runs
-above. Slack is the sign-off's worst over modes, setup at the slow corner and
+of 78ce30a, which differ from it by the spares alone. Slack is the sign-off's worst over modes, setup at the slow corner and
 hold at the fast one.
 
 ==========================  ======================  ======================
@@ -135,14 +152,20 @@ Both levels flattened (``own-flat``) keep +0.913 ns of setup at the slow
 corner and +0.091 ns of hold at the fast one, against +0.833 and +0.072 ns
 before.
 
-The top's worst hold is now a scan shift path, from ``u_mbist_ctrl`` to the
+On 935791f, with the 12 um TopMetal2 straps, the top keeps +0.661 ns of
+setup and +0.029 ns of hold, with 34,671 placed cells, 630,061 um2 of cells
+and 121.53 mW, and its drop is 0.358%. Both levels flattened keep +0.916 ns
+and +0.091 ns there.
+
+The top's worst hold on 78ce30a is a scan shift path, from ``u_mbist_ctrl`` to the
 scan input of ``u_batch_seq/slice_ready[1]``, at the fast corner. Its clock
 skew changed with the placement around the clusters, and it keeps 22 ps over
 the 50 ps of hold uncertainty. The top's longest clock trunk taper grew from
-3.26 to 4.48 um (7 tapers on 6 nets, on Metal3, beside another net's wire),
-and the slice's single one is now 2.42 um on Metal2, against 2.51 um on
-Metal4 before. Both stay the listed misses, whose rows now carry these
-figures.
+3.26 to 4.48 um on 78ce30a (7 tapers on 6 nets, on Metal3, beside another
+net's wire) and is 2.51 um on 935791f (3 tapers on 3 nets, on Metal4). The
+slice's single one is now 2.42 um on Metal2, against 2.51 um on Metal4
+before. Both stay the listed misses, whose rows now carry the figures of
+935791f.
 
 What failed on the way
 ----------------------

@@ -37,4 +37,5 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_peak_power (top)            0409676  kluang_caf  sign-off   +0.656  0.000  +0.059  not read                0      4,255,034
 2026-12-25_spare_cells (slice)         78ce30a  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
 2026-12-25_spare_cells (top)           78ce30a  kluang_caf  sign-off   +0.557  0.000  +0.022  not read                0      4,267,114
+2026-12-25_spare_cells (top, merged)   935791f  kluang_caf  sign-off   +0.661  0.000  +0.029  not read                0      4,267,228
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
