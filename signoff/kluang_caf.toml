@@ -1,5 +1,8 @@
 include = "signoff/kluang_caf.limits.toml"
 design = "design.json"
+# 5 covers the 85 s that the slowest mutant proof to end (mark_done) takes by hand, and the others stay undecided at 300 s to 900 s
+# the sign-off command keeps its mutant proofs at 20 s whatever the value, so this adds no run time there and only lengthens other tools' time-outs
+patience = 5
 
 [files]
 synth = "build/kluang_caf/1_synth.v"
