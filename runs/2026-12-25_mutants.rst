@@ -179,3 +179,88 @@ exists. The whole sign-off of the top at commit 962b800 then failed its
 The testbench must stay at the design's ports, so the checker, its generator
 and the include were removed again. The bench is as it was at commit
 1b50e74. The survivors stay open for the reasons in the tables above.
+
+Proofs with patience
+--------------------
+
+For every survivor the mutant check runs two analyses on a model of the whole
+level that starts from zeros with every input free, the macros cut out and
+their pins taken as outputs. The first asks whether the change reaches more
+than an SRAM's pins (``spread``, property directed reachability, 21 s of CPU),
+the second whether it changes any output (``proof``, sequential equivalence of
+the level against its mutant, 20 s of CPU). In the release build every one of
+the top's nine survivors (full draw 4, 8, 9, 17, 19, 23 and 29, control draw
+96 and 100) left an empty proof log at that limit. The slice's model is small
+enough that the same kinds of proof end in under a second. The top's miter
+keeps 24,858 flip-flops and 505,003 AND nodes after reduction, and the
+register correspondence that comes before the proof takes 48 s by itself.
+
+``patience = 3`` was tried first (folder ``top_p3``). The proofs' command lines
+in ``mutants/proofs/`` were unchanged, ``prlimit --cpu=20`` for the proof and
+``--cpu=21`` for the spread, and every verdict was that of the run without
+patience. The sign-off command (1.6d) does not scale these two limits with
+patience. Each command line was then run by hand from its ``.log.cmd`` with
+the CPU limit raised to between 300 and 1,800 s, on the models that the runs
+wrote. For an undecided analysis the table gives the limit that it ran into.
+
+======  =========================================  =======================  =======  ===================================  ========
+number  mutant                                     proof                    CPU      spread                               outcome
+======  =========================================  =======================  =======  ===================================  ========
+4       ``expect_pipe`` lost reset, slice 3        undecided                600 s    undecided at 600 s                   survivor
+8       ``cfg_we_q`` lost reset, slice 0           undecided                600 s    undecided at 300 s                   survivor
+9       ``run_cols`` lost reset                    undecided                600 s    undecided at 300 s                   survivor
+17      ``held_wdata`` lost reset                  not equivalent, frame 3  58 s     beyond the SRAMs, frame 9 (top_p1)   survivor
+19      ``valid_square`` lost reset                undecided                900 s    undecided at 600 s                   survivor
+23      ``mark_done`` inverted                     not equivalent, frame 1  85 s     beyond the SRAMs, frame 10 (top_p1)  survivor
+29      TAP ``stage1`` of status bit 5 lost reset  undecided                600 s    undecided at 300 s                   survivor
+96      ``rover_index[4]`` held at 0, slice 3      undecided                1,800 s  undecided at 1,800 s                 survivor
+100     ``ref_issue`` stuck at 1, slice 3          undecided                300 s    undecided at 1,800 s                 survivor
+======  =========================================  =======================  =======  ===================================  ========
+
+An undecided proof ran into its limit after the bounded check of its first
+eight frames::
+
+  No output failed in 7 frames.  Time =     0.04 sec
+  Reached limit on the number of timeframes (8).
+
+The two that ended found a difference::
+
+  Output 0 of miter "proof_proof_miter" was asserted in frame 3. Time =     0.03 sec
+  Networks are not equivalent.
+
+No survivor was proved equivalent or set aside, so no mutant was replaced by a
+new draw and the bench needed no new test. The two proofs that ended do not
+contradict the traces above. The model has 1,122 inputs, the SRAM outputs
+among them, and 927 outputs, of which 59 bits are ports and the rest pins of
+the cut-out macros. Its resets and ``test_mode`` are as free as every other input, so a
+difference in the model need not reach a port under the specified inputs,
+and the traces give why the bench cannot show either mutant at a port. The
+bench was not changed, so the slice's check was not repeated.
+
+``patience = 5`` is kept in the top's configuration. It covers the 85 s of the
+slowest proof that ends, and no further proof or spread ends up to the limits
+in the table. As the command stands it does not lengthen the mutant proofs,
+so it adds no run time to the mutant check. It multiplies the time-outs of
+the other tools of a whole run, such as the RTL equivalence check, which
+costs time only when a tool runs into its time-out.
+
+=====  =======  =======  ========  ========  ========  ====
+level  draw     release  top_p1    top_p3    top_p5    bar
+=====  =======  =======  ========  ========  ========  ====
+top    all      23 / 30  23 / 30   23 / 30   23 / 30   26
+top    control  18 / 20  18 / 20   18 / 20   18 / 20   14
+=====  =======  =======  ========  ========  ========  ====
+
+The runs are ``signoff run signoff/kluang_caf.toml --only mutants -j 4`` in
+``build/mutants/top_p1`` (no patience, 524 s), ``top_p3`` (726 s, with the
+proofs by hand beside it) and ``top_p5`` (the configuration of commit d9ebc97,
+644 s), and the proofs by hand in ``build/hand``. The release column is the
+release run of commit 2941a4b. In ``top_p5`` the proofs again ran at 20 s and
+the spreads at 21 s, and it ended as the others::
+
+  OPEN  mutants      1 of 2 items passed, 644 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+The spread of 17 ended within its limit in ``top_p1`` and not in the two later
+runs. The top stays at 23 of 30 against the bar of 26, and the item stays
+open.
