@@ -2,33 +2,33 @@ name,figure,value
 caf_slice,bench_batch_end_ns,1.02063e+06
 caf_slice,bench_batch_start_ns,810840
 caf_slice,bench_pass_cycles,1036
-caf_slice,cell_area_um2,297146
+caf_slice,cell_area_um2,302052
 caf_slice,core_area_um2,814813
 caf_slice,die_area_um2,821595
 caf_slice,excepted_endpoints,1396
 caf_slice,exceptions,8
-caf_slice,hold_slack_ns,0.056276
+caf_slice,hold_slack_ns,0.077766
 caf_slice,max_delays_ns,48.333
 caf_slice,period_ns,8.333
-caf_slice,power_mw,22.8634
-caf_slice,setup_slack_ns,0.835962
+caf_slice,power_mw,23.1527
+caf_slice,setup_slack_ns,0.900478
 caf_slice,synth_cells,16346
 caf_slice,timed_endpoints,16213
-caf_slice,wire_length_um,934427
+caf_slice,wire_length_um,937454
 kluang_caf,bench_batch_end_ns,1.02063e+06
 kluang_caf,bench_batch_start_ns,810840
 kluang_caf,bench_pass_cycles,1036
-kluang_caf,cell_area_um2,617867
+kluang_caf,cell_area_um2,630061
 kluang_caf,core_area_um2,4.97109e+06
 kluang_caf,die_area_um2,4.99228e+06
 kluang_caf,excepted_endpoints,11284
 kluang_caf,exceptions,42
-kluang_caf,hold_slack_ns,0.059049
+kluang_caf,hold_slack_ns,0.029125
 kluang_caf,max_delays_ns,111.689
 kluang_caf,multicycles,3
 kluang_caf,period_ns,8.333
-kluang_caf,power_mw,120.687
-kluang_caf,setup_slack_ns,0.655779
-kluang_caf,synth_cells,25893
+kluang_caf,power_mw,121.53
+kluang_caf,setup_slack_ns,0.660816
+kluang_caf,synth_cells,25860
 kluang_caf,timed_endpoints,41958
-kluang_caf,wire_length_um,2.8832e+06
+kluang_caf,wire_length_um,2.84669e+06
