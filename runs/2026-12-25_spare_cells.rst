@@ -57,7 +57,7 @@ On 935791f:
   equivalent in both jobs, the spare flip-flops with them.
 
 The record check of every run passed, within 2% of ``runs/signoff.csv``, so
-the file was not renewed.
+these runs did not renew it.
 
 Spares
 ------
