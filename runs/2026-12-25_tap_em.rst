@@ -79,3 +79,9 @@ is unchanged (120.72 mW). The placement of the top moved with the grid
 (the placer reads the supply shapes), and the flow's routed setup slack of
 ``clk_core`` went from +0.930 to +0.798 ns; the sign-off figures follow from
 the integrated build.
+
+The layouts of commit a720d99, which add the spare cells, give the same
+picture in their whole sign-off runs and own EM check: top TopVia2 7.8% VDD
+(4.70 mA on six cuts at x = 1,135.92 um) and 6.2% VSS, TopMetal2 12.5%,
+TopMetal1 16.8%, the top's worst class Metal1 at 17.2%, and a drop of 0.358%
+VDD and 0.255% VSS at 1x (``runs/reports/em.rst``, ``runs/reports/ir.rst``).
