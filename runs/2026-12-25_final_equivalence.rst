@@ -130,11 +130,22 @@ at ``bist_sig[11]``, with 32 differing points, and both named ``_14383_`` as
 the one cell whose change mends all of them. The gate lies in the slice's
 BIST logic, whose signature reaches ``bist_sig``.
 
+Layouts of Release 1.1
+----------------------
+
+On the layouts of commit a720d99, with spare cells in both levels, both
+final netlists were proved again (``make slice-equivalence-final
+top-equivalence-final``, both jobs of each level EQUIVALENT, exit 0), and
+the top's sign-off rtl check, now at ``patience = 5``, left 147 of 17,183
+points to random runs. The spare cells drive nothing, so they add no compare
+point. The release build of a720d99 runs these steps in ``make signoff``
+(``runs/2026-12-25_release_1_1.rst``).
+
 Not run
 -------
 
-- ``make signoff`` as a whole, which would rebuild and sign off both layouts.
-  The new steps ran alone on the layouts of the release.
+- ``make signoff`` as a whole on the layouts of Release 1.0. The new steps
+  ran alone on them, and in the whole ``make signoff`` of Release 1.1.
 - The changed netlist at the top. The negative run is made on the slice,
   whose check takes the same path.
 - Glitches on clocks and resets at the top, where the checker runs without
