@@ -8,10 +8,9 @@ figures add to the top's, as for supply drop and clock insertion. Ports and
 registers are in the interface document (Kluang-CAF interface), and the
 function is in the specification (Kluang-CAF specification).
 
-Every figure is taken from the layouts and sources of commit 0409676, which
-Release 1.0 (commit 2941a4b) builds byte for byte from a clean clone. Each
-figure names its run in the run column of its table or in parentheses, and the
-runs are listed under Sources.
+Every figure is taken from the layouts and sources of commit a720d99, the
+candidate for Release 1.1. Each figure names its run in the run column of its
+table or in parentheses, and the runs are listed under Sources.
 
 Outline
 -------
@@ -117,39 +116,42 @@ tck       north edge  x = 1,715.52     40         40        0.5 / 0.05
 
 ``clk_core`` lies at the centre of the north edge. Every clock path of both
 levels is limited to 0.35 ns of slew in every mode. The worst as built is
-0.259 ns at the top, at the channelizer SRAM's clock pin, and 0.171 ns in the
-slice, both at the slow corner (run C).
+0.203 ns at the top, at the input of a leaf buffer of ``clk_core``, and
+0.191 ns in the slice, at the rover SRAM's clock pin, both at the slow corner
+(run C).
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
 At the top it is measured over the top's own registers, and in the slice
-from its ``clk_core`` pin to its registers. One ``sg13g2_buf_4`` in front of
-each slice's ``clk_core`` pin brings the slice's registers to the mean latency
-of the top's registers.
+from its ``clk_core`` pin to its registers. The flow puts ``sg13g2_buf_4``
+cells in front of a slice's ``clk_core`` pin until the slice's registers come
+within 0.05 ns of the mean latency of the top's registers. None was needed,
+as the slices' registers reach 1.918 to 1.944 ns against the top's 1.966 ns at
+the slow corner after clock tree synthesis (run P).
 
 ==================  ======  ==================  =========  ===
 clock               corner  insertion (ns)      skew (ns)  run
 ==================  ======  ==================  =========  ===
-clk_core, top       slow    2.116 to 2.312      0.196      C
-clk_core, top       fast    0.915 to 0.992      0.077      C
-clk_fab             slow    0.615 to 0.645      0.029      C
-clk_fab             fast    0.261 to 0.274      0.013      C
-clk_adc             slow    0.508 to 0.671      0.163      C
-clk_adc             fast    0.214 to 0.287      0.073      C
-tck                 slow    0.919 to 0.937      0.018      C
-tck                 fast    0.389 to 0.399      0.009      C
-clk_core, slice     slow    1.064 to 1.210      0.147      V
-clk_core, slice     typ     0.679 to 0.772      0.093      V
-clk_core, slice     fast    0.461 to 0.523      0.061      V
+clk_core, top       slow    1.991 to 2.221      0.230      C
+clk_core, top       fast    0.854 to 0.975      0.121      C
+clk_fab             slow    0.522 to 0.534      0.013      C
+clk_fab             fast    0.219 to 0.229      0.011      C
+clk_adc             slow    0.907 to 0.935      0.027      C
+clk_adc             fast    0.398 to 0.411      0.013      C
+tck                 slow    0.846 to 0.858      0.011      C
+tck                 fast    0.355 to 0.360      0.005      C
+clk_core, slice     slow    1.175 to 1.290      0.115      V
+clk_core, slice     typ     0.753 to 0.828      0.075      V
+clk_core, slice     fast    0.508 to 0.556      0.048      V
 ==================  ======  ==================  =========  ===
 
 The slice's figures are those of its timing views. The own skew check, on
-its own extraction, reads 1.123 to 1.270 ns at the slow corner and 0.484 to
-0.545 ns at the fast one (run C). At the typical corner the mean arrival at
-the top's registers is 1.460 ns for ``clk_core``, 0.376 ns for ``clk_fab``,
-0.396 ns for ``clk_adc`` and 0.592 ns for ``tck`` (run T). The SRAM clock
-pins at the top are tapped early on purpose, at 0.631 to 1.184 ns at the slow
-corner (run C). Timing of both levels flattened keeps +0.833 ns of setup at
-the slow corner and +0.072 ns of hold at the fast one (run C).
+its own extraction, reads 1.225 to 1.340 ns at the slow corner and 0.526 to
+0.574 ns at the fast one (run C). At the typical corner the mean arrival at
+the top's registers is 1.407 ns for ``clk_core``, 0.320 ns for ``clk_fab``,
+0.633 ns for ``clk_adc`` and 0.518 ns for ``tck`` (run T). The SRAM clock
+pins at the top are tapped early on purpose, at 0.624 to 1.193 ns at the slow
+corner (run C). Timing of both levels flattened keeps +0.916 ns of setup at
+the slow corner and +0.091 ns of hold at the fast one (run C).
 
 Resets
 ------
@@ -370,11 +372,11 @@ layout of run T:
 ====  ===============================  =========  ===============================  =========
 rail  north edge, x (um)               y (um)     south edge, x (um)               y (um)
 ====  ===============================  =========  ===============================  =========
-VDD   376.03, 1,880.16, 3,384.29       1,310.24   1,128.10, 2,632.22               40.16
-VSS   1,128.10, 2,632.22               1,294.24   376.03, 1,880.16, 3,384.29       24.16
+VDD   376.03, 1,880.16, 3,384.29       1,319.24   1,128.10, 2,632.22               49.16
+VSS   1,128.10, 2,632.22               1,297.24   376.03, 1,880.16, 3,384.29       27.16
 ====  ===============================  =========  ===============================  =========
 
-TopMetal2 straps 6 um wide run in VDD and VSS pairs at a pitch of 60.48 um
+TopMetal2 straps 12 um wide run in VDD and VSS pairs at a pitch of 60.48 um
 across the whole die. Each slice takes its supply on its TopMetal1 straps,
 which the top's TopMetal2 pairs feed through TopVia2. The slice's sign-off
 run feeds it at those crossings, 180 per rail.
@@ -387,13 +389,13 @@ Power, drop and current are judged at the peak workload of the specification
 over the batch of 8 rows by 16 columns, from 810,840 ns to 1,020,631 ns of
 the run (209.8 us), with all four slices correlating and the channelizer
 running. The corner is typical (1.20 V, 25 C) in ``func``. The top's figure
-counts each slice at the slice's own 22.86 mW.
+counts each slice at the slice's own 23.15 mW.
 
 ==========  ==========  ===================================  ===
 level       power (mW)  of which                             run
 ==========  ==========  ===================================  ===
-caf_slice   22.86       clock network 4.33                   S
-kluang_caf  120.69      macros 94.41, the slices included    T
+caf_slice   23.15       clock network 4.61                   S
+kluang_caf  121.53      macros 95.56, the slices included    T
 ==========  ==========  ===================================  ===
 
 IR drop
@@ -407,12 +409,12 @@ specification gives each level a share of the 2% limit at 1.25 times peak.
 ==========  ====  ==========  ===========  =============  ==============  ====
 level       rail  drop at 1x  share at 1x  drop at 1.25x  share at 1.25x  run
 ==========  ====  ==========  ===========  =============  ==============  ====
-caf_slice   VDD   0.103%      0.6%         0.128%         0.75%           S
-caf_slice   VSS   0.107%      0.6%         0.134%         0.75%           S
-kluang_caf  VDD   0.627%      1.0%         0.784%         1.25%           T
-kluang_caf  VSS   0.418%      1.0%         0.523%         1.25%           T
-both        VDD   0.730%      none         0.912%         2%              S, T
-both        VSS   0.525%      none         0.656%         2%              S, T
+caf_slice   VDD   0.079%      0.6%         0.099%         0.75%           S
+caf_slice   VSS   0.081%      0.6%         0.101%         0.75%           S
+kluang_caf  VDD   0.358%      1.0%         0.448%         1.25%           T
+kluang_caf  VSS   0.255%      1.0%         0.318%         1.25%           T
+both        VDD   0.438%      none         0.547%         2%              S, T
+both        VSS   0.335%      none         0.419%         2%              S, T
 ==========  ====  ==========  ===========  =============  ==============  ====
 
 VDD is the worse rail of both levels together. The top's worst VDD drop is
@@ -425,10 +427,12 @@ Electromigration
 Every supply wire and via of each level is held, at 1.25 times the peak
 workload's current, to 35% of the average DC current density of the
 technology LEF (per um of width for a wire, per cut for a via, for example
-1 mA/um on Metal1). The worst use of the limit is 32.3% at the top, on a
-TopVia2 stack at the south VDD tap at x = 1,128.10 um, and 18.3% in the slice,
-on a VDD Metal1 rail, against the specification's bound of 35% (run E). The
-worst wire at the top is a VDD TopMetal2 strap beside a south tap, at 24.3%.
+1 mA/um on Metal1). The worst use of the limit is 17.2% at the top, on a
+VDD Metal1 rail in the north strip, and 16.8% in the slice, on a VSS Metal1
+rail, against the specification's bound of 35% (run E). The worst TopVia2
+array at the top has six cuts at the south VDD tap at x = 1,128.10 um and uses
+7.8%. The worst TopMetal2 wire is a VDD strap beside the south tap at
+x = 2,632.22 um, at 12.5%.
 The LEF names no temperature for its limits, so the margin at 125 C is not
 checked beyond that bound.
 
@@ -529,10 +533,10 @@ mutant draw of the top      23 of 30 caught (76.7%) against a bar of 26      T
                             (85%), and no survivor changes a port under
                             resets of the specified length
 clock trunk tapers          1 trunk net of the slice tapers to the default   C
-                            width over 2.51 um at a leaf driver's input,
-                            and 7 of the top, the longest over 3.26 um,
+                            width over 2.42 um at a clock gate's input,
+                            and 3 of the top, the longest over 2.51 um,
                             against the specification's 2 um
-top cell count              25,893 cells after synthesis against the         T
+top cell count              25,860 cells after synthesis against the         T
                             plan's 15,000, most of them in the channelizer
 result-path logic           placed freely, not in a band under the map       T
                             SRAMs, and timed as it falls
@@ -557,7 +561,9 @@ The testbench runs each reset alone and the MBIST selections on the RTL.
 Sources
 -------
 
-Every run below but P is of the layouts and sources of commit 0409676.
+Every run below is of the layouts and sources of commit a720d99, except the
+trial change of run P, which was made on the same slice layout at commit
+78ce30a.
 
 =====  ==========================================================================
 run    source
