@@ -63,11 +63,12 @@ carries the tree delay of each clock pin. With ideal clocks the timer counts
 a port budget from the block's registers, as the constraints do. With
 propagated clocks it counts from the block's clock pin, and the input hold
 slack drops by about the clock latency. The top's clock tree delays in the
-slow model are 0.95 to 2.24 ns for ``clk_core``, 0.43 to 0.45 ns for
-``clk_fab``, 0.81 to 0.83 ns for ``clk_adc`` and 0.55 to 0.57 ns for ``tck``
-(``make handoff`` at commit 2118d09 on the layouts of commit 962b800). The
-port slacks of both clock settings against sign-off are in the run record
-Hand-off views of both levels.
+slow model are 0.90 to 2.06 ns for ``clk_core``, 0.39 to 0.41 ns for
+``clk_fab``, 0.80 to 0.83 ns for ``clk_adc`` and 0.59 to 0.65 ns for ``tck``
+at an ideal input slew (``make handoff`` in the release build of Release 1.1,
+commit a720d99). The port slacks of both clock settings against sign-off are
+in the run record Hand-off views of both levels, for the layouts of Release
+1.0.
 
 Agreement check
 ---------------
