@@ -8,8 +8,9 @@ figures add to the top's, as for supply drop and clock insertion. Ports and
 registers are in the interface document (Kluang-CAF interface), and the
 function is in the specification (Kluang-CAF specification).
 
-Every figure is taken from the layouts and sources of commit a720d99, the
-candidate for Release 1.1. Each figure names its run in the run column of its
+Every figure is taken from the layouts and sources of commit a720d99, which
+is Release 1.1 and which its release build rebuilt byte for byte from a clean
+clone. Each figure names its run in the run column of its
 table or in parentheses, and the runs are listed under Sources.
 
 Outline
