@@ -121,4 +121,5 @@ kluang_caf  kluang_caf_bist.sdc     145,337     fc45c30afc7e2091
 Not run here: the kit's extra DRC rules, which the sign-off command leaves out
 of a release over 10,000 cells, and DRC density; LVS of the supply netlist
 against the GDS; the stricter antenna deck; a CI run on the release commit
-itself (CI ran on the landing commit, which changes documents only).
+itself. ``.ci/run`` passed from a clean clone with an empty HOME in 7 min 44 s
+at commit 96243dc, which differs from a720d99 in documents only.

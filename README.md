@@ -156,9 +156,10 @@ Open:
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-@CI@. `make signoff` from a clean clone of a720d99 took 40 min 59 s and
-reproduced every recorded figure. `build/` may be a link to a cache folder; every
-stage reruns when the content of its inputs changes.
+7 min 44 s at commit 96243dc. `make signoff` from a clean clone of a720d99
+took 40 min 59 s and reproduced every recorded figure. `build/` may be a
+link to a cache folder; every stage reruns when the content of its inputs
+changes.
 
 ## Tools
 
