@@ -122,4 +122,5 @@ Not run here: the kit's extra DRC rules, which the sign-off command leaves out
 of a release over 10,000 cells, and DRC density; LVS of the supply netlist
 against the GDS; the stricter antenna deck; a CI run on the release commit
 itself. ``.ci/run`` passed from a clean clone with an empty HOME in 7 min 44 s
-at commit 96243dc, which differs from a720d99 in documents only.
+at commit 96243dc, which differs from a720d99 in documents, run records and
+the text of one pending row.
