@@ -40,7 +40,7 @@ spare cells stand in the same places at both levels. On 78ce30a:
 * ``make own-checks``: 17 run, the trunk tapers of both levels fail as
   listed, all others pass;
 * ``make own-sim-checks``: every check passes;
-* ``make slice-eqcheck``, ``make early-caf_slice early-kluang_caf``: pass;
+* ``make slice-equivalence``, ``make early-caf_slice early-kluang_caf``: pass;
 * ``make spare-trial``: a change in metal alone on a spare of the slice,
   below.
 
