@@ -7,6 +7,7 @@ SYNTH_REF := gatesyn ref
 PNR := laypnr -exit
 
 # equivalence
+EQUIVALENCE_RUN := sh tools/eqcheck.sh
 EQCHECK_RUN := sh tools/eqcheck.sh
 
 # simulation
