@@ -107,7 +107,7 @@ $(SLICE)/3_1_global.equivalence.v: $(SLICE)/3_place.odb flow/lib/equivalence_net
 	BUILD_DIR=$(SLICE) STAGE=3_1_global MACROS="$(SLICE_MACROS)" $(PNR) flow/lib/equivalence_netlist.tcl > $(SLICE)/equivalence_netlist.log 2>&1
 
 slice-equivalence: $(SLICE)/3_1_global.equivalence.v
-	$(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
+	$(EQUIVALENCE_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
 
 # slice equivalence of the final netlist, read from final.v so that a changed
 # copy of it takes the same path; the script stays out of flow/lib, where any
@@ -116,14 +116,14 @@ $(SLICE)/final.equivalence.v: $(SLICE)/final.v scripts/equivalence_final.tcl
 	NETLIST=$< NETLIST_TOP=caf_slice MACROS="$(SLICE_MACROS)" $(PNR) scripts/equivalence_final.tcl > $(SLICE)/equivalence_final.log 2>&1 || (tail -20 $(SLICE)/equivalence_final.log; exit 1)
 
 slice-equivalence-final: $(SLICE)/final.equivalence.v
-	EQ_WORK=equivalence_final $(EQCHECK_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
+	EQ_WORK=equivalence_final $(EQUIVALENCE_RUN) $(SLICE) caf_slice $< $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL)
 
 # the final check must also be seen to fail, on a copy of the slice's final
 # netlist with one NAND gate made an AND; only a found difference passes
 check-equivalence-final: $(SLICE)/final.v scripts/swap_gate.py scripts/equivalence_final.tcl
 	python3 scripts/swap_gate.py $< $(SLICE)/final_mutant.v
 	NETLIST=$(SLICE)/final_mutant.v NETLIST_TOP=caf_slice MACROS="$(SLICE_MACROS)" $(PNR) scripts/equivalence_final.tcl > $(SLICE)/equivalence_mutant.log 2>&1 || (tail -20 $(SLICE)/equivalence_mutant.log; exit 1)
-	@EQ_WORK=equivalence_mutant $(EQCHECK_RUN) $(SLICE) caf_slice $(SLICE)/final_mutant.equivalence.v $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL) > $(SLICE)/equivalence_mutant.log 2>&1; \
+	@EQ_WORK=equivalence_mutant $(EQUIVALENCE_RUN) $(SLICE) caf_slice $(SLICE)/final_mutant.equivalence.v $(SLICE)/1_synth_stages clk_core -- $(SLICE_RTL) > $(SLICE)/equivalence_mutant.log 2>&1; \
 	  status=$$?; cat $(SLICE)/equivalence_mutant.log; \
 	  if [ $$status -ne 1 ]; then echo "equivalence check: exit $$status on the changed netlist, where only a found difference passes"; exit 1; fi
 
@@ -182,14 +182,14 @@ $(TOP)/3_1_global.equivalence.v: $(TOP)/3_place.odb flow/lib/equivalence_netlist
 	BUILD_DIR=$(TOP) STAGE=3_1_global MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef $(PNR) flow/lib/equivalence_netlist.tcl > $(TOP)/equivalence_netlist.log 2>&1
 
 top-equivalence: $(TOP)/3_1_global.equivalence.v
-	EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
+	EQ_BLACKBOXES=caf_slice $(EQUIVALENCE_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
 
 # top equivalence of the final netlist
 $(TOP)/final.equivalence.v: $(TOP)/final.v scripts/equivalence_final.tcl
 	NETLIST=$< NETLIST_TOP=kluang_caf MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef $(PNR) scripts/equivalence_final.tcl > $(TOP)/equivalence_final.log 2>&1 || (tail -20 $(TOP)/equivalence_final.log; exit 1)
 
 top-equivalence-final: $(TOP)/final.equivalence.v
-	EQ_WORK=equivalence_final EQ_BLACKBOXES=caf_slice $(EQCHECK_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
+	EQ_WORK=equivalence_final EQ_BLACKBOXES=caf_slice $(EQUIVALENCE_RUN) $(TOP) kluang_caf $< $(TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(TOP_RTL)
 
 # top clock trees and hold repair
 $(TOP)/4_clock.sum: FORCE $(TOP)/3_place.odb
