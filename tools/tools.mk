@@ -8,7 +8,6 @@ PNR := laypnr -exit
 
 # equivalence
 EQUIVALENCE_RUN := sh tools/eqcheck.sh
-EQCHECK_RUN := sh tools/eqcheck.sh
 
 # simulation
 SIM := poppy
