@@ -331,3 +331,4 @@ include mk/supply.mk
 include mk/signoff.mk
 include mk/handoff.mk
 include mk/reports.mk
+include mk/eco.mk

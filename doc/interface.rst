@@ -96,7 +96,7 @@ offset  name             access  reset        fields
 ======  ===============  ======  ===========  ==============================
 0x00    ID               R       0x4B434146   constant
 0x04    CTRL             RW      0            [0] CHAN_EN, [1] IRQ_EN
-0x08    CMD              W       0            [0] CAPTURE, [1] RUN
+0x08    CMD              W       0            [0] CAPTURE, [1] RUN, [2] ABORT
 0x0C    STATUS           R/W1C   see below    see below
 0x10    CAPTURE_TIME     R       0            marked output instant
 0x14    MAP_GEOMETRY     RW      0x0810       [7:0] COLS, [15:8] ROWS
@@ -171,6 +171,33 @@ while MBIST is active, when ``CAPTURE_VALID`` is 0, or when ``ROWS`` or
 ``COLS`` is 0 or ``ROWS * COLS`` exceeds 128. A write with both bits set is
 refused. A write of 0 does nothing.
 
+``CMD.ABORT`` ends a capture in progress, that is while ``CAPTURE_BUSY`` is 1,
+whether the slices are being configured, armed or recording. It is never
+refused and acts in the ``clk_core`` cycle in which the core decodes the
+write, the cycle in which a ``CMD.CAPTURE`` would be accepted. From the next
+cycle ``CAPTURE_BUSY`` and ``CAPTURE_VALID`` read 0, before the write's
+response reaches the bus. The capture sets neither ``CAPTURE_DONE`` nor
+``CAPTURE_ERROR``, also when the abort is decoded in the cycle in which the
+top sees the last slice finish, so an abort raises no ``irq``. Flags that
+were set before stay set until the host clears them. The host therefore
+tells an abort, which sets no flag, from an ADC reset, which sets
+``CAPTURE_ERROR``. The pending mark of the channel output and the marks not
+yet given to channels 1 to 3 are cleared, and no mark is requested in the
+abort cycle, so no marked word of the aborted capture reaches a later one.
+The top writes address 3 (ABORT) to every slice in the next cycle, and every
+slice is idle, ``sts_armed`` and ``sts_busy`` low, 3 cycles after the decode
+cycle. The rover SRAMs keep what was written.
+
+``CMD.ABORT`` while no capture is in progress does nothing and gets OKAY, so
+it leaves a run and a running MBIST alone. With ``CAPTURE`` or ``RUN`` in the
+same write, the abort acts as above, and the other bit is then handled as in
+a write of its own in the same cycle: during a capture it is refused with
+ERROR, since a capture is still busy in that cycle, and otherwise it is
+accepted or refused as usual. A write of ``CAPTURE``, ``RUN`` and ``ABORT``
+gets ERROR and aborts a capture in progress. After an abort the next
+``CMD.CAPTURE`` is accepted at once. It writes the slice channels, and it
+arms the slices only once they are idle.
+
 Slice ports
 -----------
 
@@ -189,7 +216,8 @@ ch_in_data        in   20     west   {channel, marker, saturated, I, Q}
 ch_out_valid      out  1      east   channel bus out, two cycles later
 ch_out_data       out  20     east   same heights as the west pins
 cfg_we            in   1      north  configuration write
-cfg_addr          in   4      north  0 CHANNEL, 1 PASS_FREQ, 2 PASS_DELAY
+cfg_addr          in   4      north  0 CHANNEL, 1 PASS_FREQ, 2 PASS_DELAY,
+                                     3 ABORT
 cfg_wdata         in   32     north  [1:0], [15:0] or [9:0]
 cmd_capture       in   1      north  arm a capture, one-cycle pulse
 cmd_pass          in   1      north  start a pass, one-cycle pulse
@@ -239,6 +267,13 @@ Slice behaviour
   top pulses ``res_pop`` once per result and waits for ``res_lane`` or
   ``res_valid`` to change before the next pulse. A pass that ends while
   results are still presented overwrites them and pulses ``sts_error``.
+* A configuration write to address 3 (ABORT) while the slice is armed or
+  capturing ends that: ``sts_armed`` and ``sts_busy`` are low in the cycle
+  after the write is sampled, as a written register would change, and no
+  sample is written to the rover SRAM after that cycle. At any other time it
+  does nothing, so a pass or BIST goes on. An abort and ``cmd_capture``
+  sampled in the same cycle leave the slice idle. The data of the write is
+  ignored.
 * ``sts_ready`` is low while the slice's synchronized reset is asserted.
   Until it rises the slice ignores every command without an error pulse.
 * Commands that arrive in the same cycle are taken in the order capture,
@@ -313,6 +348,17 @@ acceptance of ``CMD.RUN`` to its end)      would refuse one during a pass too.
 reference write during a capture           written
 reference write and MBIST                  ERROR while MBIST is active
 capture command during a run or capture    ERROR
+abort during a capture                     capture ended, no flag set
+abort with nothing to abort, during a run  nothing, OKAY
+or during MBIST
+abort and capture or run in one write      abort, then the other command as
+                                           if alone (ERROR during a capture)
+abort while MBIST is pending behind a      capture ended, the MBIST starts
+capture
+abort in the cycle the capture ends        capture ended, no flag set, no
+                                           ``CAPTURE_VALID``
+abort during a core reset                  ERROR, as every transfer
+abort during a fabric reset                not accepted
 run command without a good capture         ERROR
 host map read and ``map_writer``           none: the writer fills the other
                                            buffer
@@ -332,5 +378,10 @@ host map read during MBIST                 ERROR
 
 A capture needs the channelizer to run until its last sample. If
 ``CHAN_EN`` is cleared or the ADC domain is held in reset after
-``CMD.CAPTURE``, the capture stays busy until the channelizer runs again,
-and a pending MBIST waits with it. Only ``rst_core_n`` ends it sooner.
+``CMD.CAPTURE``, the capture stays busy until the channelizer runs again or
+the host writes ``CMD.ABORT``, and a pending MBIST waits with it. An abort
+there lets the pending MBIST start, with ``BIST_ACTIVE`` staying 1.
+
+``CMD.ABORT`` was added in Release 1.2 as a change in metal alone. Release
+1.1 and earlier ignore bit 2 of ``CMD`` and address 3 of the slice
+configuration port.
