@@ -95,15 +95,6 @@ diff -ruN a/rtl/slice/rover_capture.sv b/rtl/slice/rover_capture.sv
          capturing <= 1'b1;
        end else if (capture_finish) begin
          capturing <= 1'b0;
-@@ -60,7 +65,7 @@
-         count <= count + 11'd1;
-       end
- 
--      write_pending <= take && count[1:0] == 2'd3;
-+      write_pending <= take && count[1:0] == 2'd3 && !abort;
-     end
-   end
- 
 diff -ruN a/rtl/top/batch_seq.sv b/rtl/top/batch_seq.sv
 --- a/rtl/top/batch_seq.sv
 +++ b/rtl/top/batch_seq.sv

@@ -1,0 +1,235 @@
+# a change in metal alone on a level's released database: spare cells are
+# wired in by the level's edit list, the changed nets are routed again, and
+# every other net keeps its wires
+source $::env(FLOW_DIR)/setup.tcl
+
+set eco_dir $::env(ECO_OUT)
+load_stage final
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+kit_wire_rc
+set block [ord::get_db_block]
+
+# used spares and the nets whose pins change
+set eco_used {}
+set eco_rewired {}
+set eco_changed {}
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc eco_touch {net} {
+  if {[lsearch -exact $::eco_changed $net] < 0} {
+    lappend ::eco_changed $net
+  }
+}
+
+# a spare, taken once; its tie connections are dropped pin by pin as the
+# pins are wired
+proc eco_spare {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![string match spare_* $name]} {
+    error "eco: no spare $name"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    error "eco: $name is a [[$inst getMaster] getName], not a $master"
+  }
+  if {$name in $::eco_used} {
+    error "eco: $name is used twice"
+  }
+  lappend ::eco_used $name
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+# pin of an instance onto a net, which is made when it does not exist
+proc eco_connect {inst pin net_name} {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    $iterm disconnect
+    eco_touch $old
+  }
+  set name [$inst getName]
+  if {![string match spare_* $name] && [lsearch -exact $::eco_rewired $name] < 0} {
+    lappend ::eco_rewired $name
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+  }
+  $net setDoNotTouch 0
+  $iterm connect $net
+  eco_touch $net
+}
+
+# the net on an input pin, which an override term takes over; the pin is D
+# of a register, or the input of the first cell behind a register's D net
+# where that net is long and held on upper layers
+proc eco_pin_net {target} {
+  lassign [concat $target D] name pin
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "eco: no pin $pin on $name"
+  }
+  return [list $inst [[[$inst findITerm $pin] getNet] getName] $pin]
+}
+
+# the net on a register's Q pin
+proc eco_q_net {flop} {
+  set inst [[ord::get_db_block] findInst $flop]
+  if {$inst eq "NULL"} {
+    error "eco: no register $flop"
+  }
+  return [[[$inst findITerm Q] getNet] getName]
+}
+
+proc eco_master {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no spare $name"
+  }
+  return [[$inst getMaster] getName]
+}
+
+# an inverter, or a NAND gate with both inputs joined
+proc eco_invert {name in out} {
+  set cell [eco_spare $name [eco_master $name]]
+  switch [[$cell getMaster] getName] {
+    sg13g2_inv_2 {
+      eco_connect $cell A $in
+    }
+    sg13g2_nand2_1 {
+      eco_connect $cell A $in
+      eco_connect $cell B $in
+    }
+    default {
+      error "eco: $name cannot invert"
+    }
+  }
+  eco_connect $cell Y $out
+}
+
+# a NOR gate, or an AND-OR-invert gate with A1 and A2 joined
+proc eco_nor {name a b out} {
+  set gate [eco_spare $name [eco_master $name]]
+  switch [[$gate getMaster] getName] {
+    sg13g2_nor2_1 {
+      eco_connect $gate A $a
+      eco_connect $gate B $b
+    }
+    sg13g2_a21oi_1 {
+      eco_connect $gate A1 $a
+      eco_connect $gate A2 $a
+      eco_connect $gate B1 $b
+    }
+    default {
+      error "eco: $name is no NOR gate"
+    }
+  }
+  eco_connect $gate Y $out
+}
+
+# D' = select ? 0 : D, in one multiplexer whose A1 stays on its tie
+proc eco_clear_mux {target mux select} {
+  lassign [eco_pin_net $target] inst d pin
+  set cell [eco_spare $mux sg13g2_mux2_1]
+  eco_connect $cell A0 $d
+  eco_connect $cell S $select
+  eco_connect $cell X eco_${mux}
+  eco_connect $inst $pin eco_${mux}
+}
+
+# D' = select ? 1 : D, with the select on A1 too
+proc eco_set_mux {target mux select} {
+  lassign [eco_pin_net $target] inst d pin
+  set cell [eco_spare $mux sg13g2_mux2_1]
+  eco_connect $cell A0 $d
+  eco_connect $cell S $select
+  eco_connect $cell A1 $select
+  eco_connect $cell X eco_${mux}
+  eco_connect $inst $pin eco_${mux}
+}
+
+# D' = not (not D or select)
+proc eco_clear_gates {target invert nor select} {
+  lassign [eco_pin_net $target] inst d pin
+  eco_invert $invert $d eco_${invert}
+  eco_nor $nor eco_${invert} $select eco_${nor}
+  eco_connect $inst $pin eco_${nor}
+}
+
+# D' = not (not (D or select))
+proc eco_set_gates {target nor invert select} {
+  lassign [eco_pin_net $target] inst d pin
+  eco_nor $nor $d $select eco_${nor}
+  eco_invert $invert eco_${nor} eco_${invert}
+  eco_connect $inst $pin eco_${invert}
+}
+
+# the level's edits, then routing of the changed nets alone
+global_route -start_incremental
+source $::env(ECO_EDITS)
+
+# a tie net left with no load goes, with its tie cell kept as a spare
+foreach net $eco_changed {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[string match spare_tie_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach name $eco_used {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# the changed nets keep below the grid's Metal5 and the wires of every other
+# net are held where they are
+set_net_routing -layers $::env(ECO_LAYERS) [lmap net $eco_changed {$net getName}]
+set held 0
+foreach net [$block getNets] {
+  if {[lsearch -exact $eco_changed $net] < 0 && ![$net isSpecial] && [$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "eco: $held nets held"
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/eco_route.drc.rpt -verbose 1
+
+puts "eco: [llength $eco_used] spares used, [llength $eco_changed] nets changed"
+puts "eco: spares [lsort $eco_used]"
+puts "eco: rewired [lsort $eco_rewired]"
+puts "eco: nets [lsort [lmap net $eco_changed {$net getName}]]"
+
+# the final database of the change
+set ::env(BUILD_DIR) $eco_dir
+save_stage final
+set rules $::platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+report_stage_timing eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "eco: [check_antennas -report_file $eco_dir/eco.antenna.rpt] antenna violations"
+drt::check_drc -output_file $eco_dir/eco.drc.rpt
+set file [open $eco_dir/eco.drc.rpt]
+puts "eco: [regexp -all {violation type} [read $file]] design rule violations"
+close $file
+write_spef $eco_dir/final.spef
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $eco_dir/final.v
