@@ -269,8 +269,9 @@ Slice behaviour
   results are still presented overwrites them and pulses ``sts_error``.
 * A configuration write to address 3 (ABORT) while the slice is armed or
   capturing ends that: ``sts_armed`` and ``sts_busy`` are low in the cycle
-  after the write is sampled, as a written register would change, and no
-  sample is written to the rover SRAM after that cycle. At any other time it
+  after the write is sampled, as a written register would change. The rover
+  SRAM keeps what was written, and a word whose fourth sample was taken before
+  that cycle is still written in it. At any other time it
   does nothing, so a pass or BIST goes on. An abort and ``cmd_capture``
   sampled in the same cycle leave the slice idle. The data of the write is
   ignored.

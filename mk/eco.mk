@@ -1,6 +1,7 @@
 # Release 1.2: the capture abort as a change in metal alone on the Release 1.1
 # databases. The frozen sources stay as they are; the patches under eco/ are
 # applied to a copy of them in $(ECO_SRC).
+PYTHON_EXE ?= python3
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/abort_rtl.patch $(wildcard eco/abort_model.patch) $(wildcard eco/abort_tb.patch)
@@ -128,3 +129,47 @@ eco-top-equivalence: $(ECO_TOP)/final.equivalence.v $(ECO_TOP)/1_synth.v
 	EQ_WORK=equivalence_final EQ_BLACKBOXES=caf_slice $(EQUIVALENCE_RUN) $(ECO_TOP) kluang_caf $< $(ECO_TOP)/1_synth_stages "clk_core clk_fab clk_adc tck" -- $(ECO_TOP_RTL)
 
 .PHONY: eco-slice-equivalence eco-top-equivalence
+
+# the proof must also be seen to fail: the slice's change with one connection
+# wrong (the address decode takes cfg_addr_q[2] for cfg_addr_q[0]), routed and
+# proved as the real one; only a found difference passes
+ECO_WRONG := $(ECO_DIR)/wrong_connection
+eco-check-equivalence: $(ECO_DIR)/base_slice.ok $(ECO_SLICE)/1_synth.v
+	@mkdir -p $(ECO_WRONG)
+	sed -e 's/^eco_connect $$low_ones B {cfg_addr_q\[0\]}$$/eco_connect $$low_ones B {cfg_addr_q[2]}/' flow/eco/caf_slice.tcl > $(ECO_WRONG)/caf_slice.tcl
+	@! cmp -s flow/eco/caf_slice.tcl $(ECO_WRONG)/caf_slice.tcl || { echo "eco-check-equivalence: the edit list was not changed"; exit 1; }
+	$(ECO_ENV) BUILD_DIR=$(SLICE) FLOW_DIR=flow/caf_slice ECO_OUT=$(ECO_WRONG) ECO_EDITS=$(ECO_WRONG)/caf_slice.tcl SDC=$(SLICE_SDC) \
+	$(PNR) flow/eco/eco.tcl > $(ECO_WRONG)/eco.log 2>&1 || (tail -20 $(ECO_WRONG)/eco.log; exit 1)
+	NETLIST=$(ECO_WRONG)/final.v NETLIST_TOP=caf_slice MACROS="$(SLICE_MACROS)" $(PNR) scripts/equivalence_final.tcl > $(ECO_WRONG)/equivalence_netlist.log 2>&1 || (tail -20 $(ECO_WRONG)/equivalence_netlist.log; exit 1)
+	@EQ_WORK=equivalence $(EQUIVALENCE_RUN) $(ECO_WRONG) caf_slice $(ECO_WRONG)/final.equivalence.v $(ECO_SLICE)/1_synth_stages clk_core -- $(ECO_SLICE_RTL) > $(ECO_WRONG)/equivalence.log 2>&1; \
+	  status=$$?; cat $(ECO_WRONG)/equivalence.log; \
+	  if [ $$status -ne 1 ]; then echo "eco-check-equivalence: exit $$status on the wrong connection, where only a found difference passes"; exit 1; fi
+
+.PHONY: eco-check-equivalence
+
+# the masks that the change makes anew: a per-layer XOR of the merged top,
+# slices inside, against Release 1.1
+$(ECO_DIR)/masks.csv: $(ECO_TOP)/final.gds $(TOP)/final.gds scripts/mask_xor.py
+	$(PYTHON_EXE) scripts/mask_xor.py --before $(TOP)/final.gds --after $(ECO_TOP)/final.gds --top kluang_caf \
+	  --lyp $(PLATFORM)/sg13g2.lyp --out $@.new > $(ECO_DIR)/masks.log 2>&1 || (tail -20 $(ECO_DIR)/masks.log; exit 1)
+	@mv $@.new $@
+	@tail -1 $(ECO_DIR)/masks.log
+
+eco-masks: $(ECO_DIR)/masks.csv
+
+# every step of the change: layouts, proofs, sign-off of each level, own checks
+eco-signoff:
+	@mkdir -p build/signoff; rm -f build/signoff/eco_failed
+	$(MAKE) eco-top || echo eco-layout >> build/signoff/eco_failed
+	$(MAKE) eco-slice-equivalence || echo eco-slice-equivalence >> build/signoff/eco_failed
+	$(MAKE) eco-top-equivalence || echo eco-top-equivalence >> build/signoff/eco_failed
+	$(MAKE) eco-check-equivalence || echo eco-check-equivalence >> build/signoff/eco_failed
+	$(MAKE) signoff-caf_slice_eco || echo caf_slice_eco >> build/signoff/eco_failed
+	$(MAKE) signoff-kluang_caf_eco || echo kluang_caf_eco >> build/signoff/eco_failed
+	$(MAKE) eco-own-checks || echo eco-own-checks >> build/signoff/eco_failed
+	$(MAKE) eco-own-sim-checks || echo eco-own-sim-checks >> build/signoff/eco_failed
+	$(MAKE) eco-masks || echo eco-masks >> build/signoff/eco_failed
+	@if [ -s build/signoff/eco_failed ]; then echo "eco-signoff: failed steps:"; cat build/signoff/eco_failed; exit 1; fi
+	@echo "eco-signoff: every level and check passed"
+
+.PHONY: eco-masks eco-signoff

@@ -71,22 +71,22 @@ reason = "the slice configuration registers are at most 16 bits wide, and the po
 start = "build/caf_slice/final.def"
 keep = ["base_layers", "pins", "outline", "netlist"]
 layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the abort is wired from the spare cells in metal alone, on Metal1 to Metal4 and their vias, with the Release 1.1 cells, pins and outline unchanged"
+reason = "the abort is wired from the spare cells in metal alone, on Metal1 to Metal4 and Via1 to Via3 (Metal1 only as the pads of new Via1 cuts inside cell pins), with the Release 1.1 cells, pins and outline unchanged"
 # the used spares, each by the net that it now drives, and the cells whose input
 # an override term now drives; the ECO record gives their function
 except = [
   "spare_12_2",  # drives eco_write_abort_rover
   "spare_19_5",  # drives eco_capture_idle
   "spare_19_6",  # drives eco_busy_abort
-  "spare_19_7",  # drives eco_spare_19_7
+  "spare_19_7",  # drives eco_sts_busy_d
   "spare_24_0",  # drives eco_write_abort_n
   "spare_24_2",  # drives eco_write_abort_south
   "spare_24_3",  # drives eco_address_low_ones_n
   "spare_24_4",  # drives eco_write_high_zero_n
   "spare_24_5",  # drives eco_address_high_zero
   "spare_24_6",  # drives eco_write_abort
-  "spare_24_7",  # drives eco_spare_24_7
-  "spare_7_7",  # drives eco_spare_7_7
+  "spare_24_7",  # drives eco_u_capture_armed_d
+  "spare_7_7",  # drives eco_u_capture_capturing_d
   "sts_busy$_DFFE_PP0P_",  # input from an override term
   "u_capture.armed$_DFFE_PP0P_",  # input from an override term
   "u_capture.capturing$_DFFE_PP0P_",  # input from an override term

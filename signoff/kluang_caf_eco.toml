@@ -124,51 +124,51 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 start = "build/kluang_caf/final.def"
 keep = ["base_layers", "pins", "outline", "netlist"]
 layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the abort is wired from the spare cells in metal alone, on Metal1 to Metal4 and their vias, with the Release 1.1 cells, pins and outline unchanged"
+reason = "the abort is wired from the spare cells in metal alone, on Metal1 to Metal4 and Via1 to Via3 (Metal1 only as the pads of new Via1 cuts inside cell pins), with the Release 1.1 cells, pins and outline unchanged"
 # the used spares, each by the net that it now drives, and the cells whose input
 # an override term now drives; the ECO record gives their function
 except = [
   "spare_11_2",  # drives eco_abort_marks
   "spare_15_0",  # drives eco_capture_idle
-  "spare_15_1",  # drives eco_spare_15_1
+  "spare_15_1",  # drives eco_u_batch_seq_capture_busy_d_n
   "spare_15_2",  # drives eco_abort_capture
   "spare_15_3",  # drives eco_abort_west
-  "spare_15_4",  # drives eco_spare_15_4
+  "spare_15_4",  # drives eco_u_batch_seq_capture_error_d_n
   "spare_15_6",  # drives eco_abort
-  "spare_15_7",  # drives eco_spare_15_7
-  "spare_15_8",  # drives eco_spare_15_8
-  "spare_15_9",  # drives eco_spare_15_9
-  "spare_16_0",  # drives eco_spare_16_0
-  "spare_16_1",  # drives eco_spare_16_1
+  "spare_15_7",  # drives eco_u_batch_seq_capture_busy_d
+  "spare_15_8",  # drives eco_u_batch_seq_capture_error_d
+  "spare_15_9",  # drives eco_u_batch_seq_capture_valid_d
+  "spare_16_0",  # drives eco_u_batch_seq_state_0_d_n
+  "spare_16_1",  # drives eco_u_batch_seq_state_1_d_n
   "spare_16_2",  # drives eco_abort_state
   "spare_16_3",  # drives eco_abort_slices
-  "spare_16_4",  # drives eco_spare_16_4
-  "spare_16_6",  # drives eco_spare_16_6
-  "spare_16_7",  # drives eco_spare_16_7
-  "spare_16_8",  # drives eco_spare_16_8
-  "spare_16_9",  # drives eco_spare_16_9
-  "spare_17_0",  # drives eco_spare_17_0
-  "spare_17_1",  # drives eco_spare_17_1
-  "spare_17_4",  # drives eco_spare_17_4
-  "spare_17_6",  # drives eco_spare_17_6
-  "spare_17_7",  # drives eco_spare_17_7
-  "spare_17_8",  # drives eco_spare_17_8
-  "spare_17_9",  # drives eco_spare_17_9
-  "spare_18_9",  # drives eco_spare_18_9
+  "spare_16_4",  # drives eco_u_batch_seq_state_2_d_n
+  "spare_16_6",  # drives eco_u_batch_seq_state_0_d
+  "spare_16_7",  # drives eco_u_batch_seq_state_1_d
+  "spare_16_8",  # drives eco_u_batch_seq_state_2_d
+  "spare_16_9",  # drives eco_u_batch_seq_cfg_we_2_d
+  "spare_17_0",  # drives eco_u_batch_seq_cfg_we_1_d
+  "spare_17_1",  # drives eco_u_batch_seq_cfg_we_3_d
+  "spare_17_4",  # drives eco_u_batch_seq_cfg_addr_1_d
+  "spare_17_6",  # drives eco_u_batch_seq_cfg_we_1_d_n
+  "spare_17_7",  # drives eco_u_batch_seq_cfg_we_3_d_n
+  "spare_17_8",  # drives eco_u_batch_seq_cfg_addr_1_d_n
+  "spare_17_9",  # drives eco_u_batch_seq_cfg_we_0_d
+  "spare_18_9",  # drives eco_u_batch_seq_cfg_addr_0_d
   "spare_27_4",  # drives eco_command_abort_n
-  "spare_28_0",  # drives eco_spare_28_0
-  "spare_28_1",  # drives eco_spare_28_1
-  "spare_28_6",  # drives eco_spare_28_6
-  "spare_28_7",  # drives eco_spare_28_7
-  "spare_28_9",  # drives eco_spare_28_9
-  "spare_29_9",  # drives eco_spare_29_9
-  "spare_8_0",  # drives eco_spare_8_0
-  "spare_8_1",  # drives eco_spare_8_1
-  "spare_8_4",  # drives eco_spare_8_4
-  "spare_8_6",  # drives eco_spare_8_6
-  "spare_8_7",  # drives eco_spare_8_7
-  "spare_8_8",  # drives eco_spare_8_8
-  "spare_8_9",  # drives eco_spare_8_9
+  "spare_28_0",  # drives eco_u_batch_seq_state_3_d_n
+  "spare_28_1",  # drives eco_u_batch_seq_cmd_capture_d_n
+  "spare_28_6",  # drives eco_u_batch_seq_state_3_d
+  "spare_28_7",  # drives eco_u_batch_seq_cmd_capture_d
+  "spare_28_9",  # drives eco_u_batch_seq_capture_done_d
+  "spare_29_9",  # drives eco_rebuffer5761_d
+  "spare_8_0",  # drives eco_u_channelizer_u_out_mark_left_1_d_n
+  "spare_8_1",  # drives eco_u_channelizer_u_out_mark_left_2_d_n
+  "spare_8_4",  # drives eco_u_channelizer_u_out_mark_left_3_d_n
+  "spare_8_6",  # drives eco_u_channelizer_u_out_mark_left_1_d
+  "spare_8_7",  # drives eco_u_channelizer_u_out_mark_left_2_d
+  "spare_8_8",  # drives eco_u_channelizer_u_out_mark_left_3_d
+  "spare_8_9",  # drives eco_u_channelizer_u_out_pending_d
   "rebuffer5761",  # input from an override term
   "u_batch_seq.capture_busy$_DFFE_PP0P_",  # input from an override term
   "u_batch_seq.capture_done$_DFF_PP0_",  # input from an override term

@@ -140,41 +140,53 @@ proc eco_nor {name a b out} {
   eco_connect $gate Y $out
 }
 
+# the name of an override's nets, from its register or cell
+proc eco_term_name {target} {
+  set name [lindex $target 0]
+  regsub {\$.*$} $name {} name
+  regsub -all {[^A-Za-z0-9]+} $name _ name
+  return eco_[string trim $name _]
+}
+
 # D' = select ? 0 : D, in one multiplexer whose A1 stays on its tie
 proc eco_clear_mux {target mux select} {
   lassign [eco_pin_net $target] inst d pin
+  set term [eco_term_name $target]
   set cell [eco_spare $mux sg13g2_mux2_1]
   eco_connect $cell A0 $d
   eco_connect $cell S $select
-  eco_connect $cell X eco_${mux}
-  eco_connect $inst $pin eco_${mux}
+  eco_connect $cell X ${term}_d
+  eco_connect $inst $pin ${term}_d
 }
 
 # D' = select ? 1 : D, with the select on A1 too
 proc eco_set_mux {target mux select} {
   lassign [eco_pin_net $target] inst d pin
+  set term [eco_term_name $target]
   set cell [eco_spare $mux sg13g2_mux2_1]
   eco_connect $cell A0 $d
   eco_connect $cell S $select
   eco_connect $cell A1 $select
-  eco_connect $cell X eco_${mux}
-  eco_connect $inst $pin eco_${mux}
+  eco_connect $cell X ${term}_d
+  eco_connect $inst $pin ${term}_d
 }
 
 # D' = not (not D or select)
 proc eco_clear_gates {target invert nor select} {
   lassign [eco_pin_net $target] inst d pin
-  eco_invert $invert $d eco_${invert}
-  eco_nor $nor eco_${invert} $select eco_${nor}
-  eco_connect $inst $pin eco_${nor}
+  set term [eco_term_name $target]
+  eco_invert $invert $d ${term}_d_n
+  eco_nor $nor ${term}_d_n $select ${term}_d
+  eco_connect $inst $pin ${term}_d
 }
 
 # D' = not (not (D or select))
 proc eco_set_gates {target nor invert select} {
   lassign [eco_pin_net $target] inst d pin
-  eco_nor $nor $d $select eco_${nor}
-  eco_invert $invert eco_${nor} eco_${invert}
-  eco_connect $inst $pin eco_${invert}
+  set term [eco_term_name $target]
+  eco_nor $nor $d $select ${term}_d_n
+  eco_invert $invert ${term}_d_n ${term}_d
+  eco_connect $inst $pin ${term}_d
 }
 
 # the level's edits, then routing of the changed nets alone
