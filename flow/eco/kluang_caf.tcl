@@ -1,32 +1,33 @@
-# the top's abort: CMD.ABORT during a capture, decoded beside the register
-# file (cluster 27) and the capture state (15), ends the capture in the batch
-# sequencer (15, 16 and 28), writes address 3 to the slices (16, 17 and 18)
-# and clears the mark request (29) and the channel output's marks (8)
+# the top's abort: CMD.ABORT during a capture, decoded beside the command
+# decode (cluster 29), ends the capture in the batch sequencer (15, 16, 28),
+# writes address 3 to the slices (16, 17, 18) and clears the mark request
+# (29) and the channel output's marks (8)
 
-# abort = command_write and req_wdata[2] and capture_busy; _03846_ is the
-# netlist's command_write (a register write to index 2)
-set command_abort [eco_spare spare_27_4 sg13g2_nand2_1]
-eco_connect $command_abort A _03846_
+# abort = command_write and req_wdata[2] and capture_busy, decoded in
+# cluster 29 beside the buffer of command_write (net6369, a register write
+# to index 2), so that no spare drives a long wire before the fan-out
+set command_abort [eco_spare spare_29_4 sg13g2_nand2_1]
+eco_connect $command_abort A net6369
 eco_connect $command_abort B [eco_q_net {u_ahb_bridge/held_wdata[2]$_DFF_PP0_}]
 eco_connect $command_abort Y eco_command_abort_n
 
-set capture_idle [eco_spare spare_15_0 sg13g2_inv_2]
+set capture_idle [eco_spare spare_29_0 sg13g2_inv_2]
 eco_connect $capture_idle A [eco_q_net {u_batch_seq/capture_busy$_DFFE_PP0P_}]
 eco_connect $capture_idle Y eco_capture_idle
 
-set abort [eco_spare spare_15_6 sg13g2_nor2_1]
+set abort [eco_spare spare_29_6 sg13g2_nor2_1]
 eco_connect $abort A eco_command_abort_n
 eco_connect $abort B eco_capture_idle
 eco_connect $abort Y eco_abort
 
-# one buffer for each group of overrides, eight loads at most
-foreach {spare net} {spare_15_2 eco_abort_capture spare_16_2 eco_abort_state spare_16_3 eco_abort_slices spare_15_3 eco_abort_west} {
+# one buffer for each group of terms, eight loads at most
+foreach {spare net} {spare_29_2 eco_abort_capture spare_16_2 eco_abort_state spare_16_3 eco_abort_slices spare_29_3 eco_abort_west} {
   set buffer [eco_spare $spare sg13g2_buf_2]
   eco_connect $buffer A eco_abort
   eco_connect $buffer X $net
 }
 
-# 1,400 um west to the channel output, through a buffer half way
+# 1,600 um west to the channel output, through a buffer half way
 set marks [eco_spare spare_11_2 sg13g2_buf_2]
 eco_connect $marks A eco_abort_west
 eco_connect $marks X eco_abort_marks
