@@ -1,5 +1,8 @@
 # own layout and timing checks on the final layouts, beside the sign-off command
-CHECKS := build/checks
+# the layouts under test and the output folder, Release 1.1 unless given
+CHECKS ?= build/checks
+LAYOUT_caf_slice ?= $(SLICE)
+LAYOUT_kluang_caf ?= $(TOP)
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CHECK_THREADS ?= 4
 CHECK_CORNERS := slow fast
@@ -11,7 +14,7 @@ EM_RUN_kluang_caf ?= build/signoff/kluang_caf
 
 MACROS_caf_slice := $(SLICE_MACROS)
 MACROS_kluang_caf := $(TOP_MACROS)
-LEVEL_ENV = LEVEL=$(1) MACROS="$(MACROS_$(1))" SLICE_LEF=$(SLICE)/views/caf_slice.lef SLICE_VIEWS=$(SLICE)/views
+LEVEL_ENV = LEVEL=$(1) MACROS="$(MACROS_$(1))" SLICE_LEF=$(LAYOUT_caf_slice)/views/caf_slice.lef SLICE_VIEWS=$(LAYOUT_caf_slice)/views
 CLOCKS_caf_slice := clk_core
 CLOCKS_kluang_caf := clk_core clk_fab clk_adc tck
 
@@ -26,9 +29,9 @@ endef
 # parasitics of the final databases, one extraction for all corners; taken
 # afresh each time and not through the flow's targets, which would rebuild the layout
 own-parasitics: FORCE
-	@for level in caf_slice kluang_caf; do mkdir -p $(CHECKS)/$$level; \
-	  ODB=build/$$level/final.odb OUT=$(CHECKS)/$$level/parasitics $(PNR) scripts/checks/extract.tcl > $(CHECKS)/$$level/extract.log 2>&1 \
-	  || { tail -20 $(CHECKS)/$$level/extract.log; exit 1; }; done
+	@$(foreach level,caf_slice kluang_caf,mkdir -p $(CHECKS)/$(level); \
+	  ODB=$(LAYOUT_$(level))/final.odb OUT=$(CHECKS)/$(level)/parasitics $(PNR) scripts/checks/extract.tcl > $(CHECKS)/$(level)/extract.log 2>&1 \
+	  || { tail -20 $(CHECKS)/$(level)/extract.log; exit 1; };)
 
 # 1. current density of every supply wire and via
 own-em-%: FORCE
@@ -39,47 +42,47 @@ own-em-%: FORCE
 
 # 2. clock trunk width and spacing
 own-trunks-%: FORCE
-	$(call run_check,python3 scripts/checks/clock_trunks.py --level $* --def build/$*/final.def --lef $(TECH_LEF) --clocks $(CLOCKS_$*))
+	$(call run_check,python3 scripts/checks/clock_trunks.py --level $* --def $(LAYOUT_$*)/final.def --lef $(TECH_LEF) --clocks $(CLOCKS_$*))
 
 # 3. topmetal2 spacing at the top, and none in the slice
 own-topmetal2-kluang_caf: FORCE
-	$(call run_check,python3 scripts/checks/topmetal2.py --gds $(TOP)/final.gds --top kluang_caf)
+	$(call run_check,python3 scripts/checks/topmetal2.py --gds $(LAYOUT_kluang_caf)/final.gds --top kluang_caf)
 
 own-topmetal2-caf_slice: FORCE
-	$(call run_check,python3 scripts/checks/topmetal2.py --gds $(SLICE)/final.gds --top caf_slice --none)
+	$(call run_check,python3 scripts/checks/topmetal2.py --gds $(LAYOUT_caf_slice)/final.gds --top caf_slice --none)
 
 # 4. supply taps of the top
 own-taps: FORCE
-	$(call run_check,$(call LEVEL_ENV,kluang_caf) DEF=$(TOP)/final.def $(OPENROAD) scripts/checks/supply_taps.tcl)
+	$(call run_check,$(call LEVEL_ENV,kluang_caf) DEF=$(LAYOUT_kluang_caf)/final.def $(OPENROAD) scripts/checks/supply_taps.tcl)
 
 # 5. utilization of the synthesized netlists in the fixed outlines, with and without spares,
 # and the top's released die
-SYNTH_NETLIST ?= $(SLICE)/1_synth.v
-TOP_SYNTH_NETLIST ?= $(TOP)/1_synth.v
-TOP_UTILIZATION_DEF ?= $(TOP)/final.def
+SYNTH_NETLIST ?= $(LAYOUT_caf_slice)/1_synth.v
+TOP_SYNTH_NETLIST ?= $(LAYOUT_kluang_caf)/1_synth.v
+TOP_UTILIZATION_DEF ?= $(LAYOUT_kluang_caf)/final.def
 own-utilization: FORCE
-	$(call run_check,$(call LEVEL_ENV,caf_slice) DEF=$(SLICE)/final.def SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/checks/utilization.tcl; status=$$?; \
+	$(call run_check,$(call LEVEL_ENV,caf_slice) DEF=$(LAYOUT_caf_slice)/final.def SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/checks/utilization.tcl; status=$$?; \
 	  $(call LEVEL_ENV,kluang_caf) DEF=$(TOP_UTILIZATION_DEF) SYNTH_NETLIST=$(TOP_SYNTH_NETLIST) $(OPENROAD) scripts/checks/utilization.tcl && exit $$status)
 
 # 6. skew and insertion delay of each clock
 own-skew-%: own-parasitics
 	$(call run_check,for corner in $(CHECK_CORNERS); do \
-	  $(call LEVEL_ENV,$*) CORNER=$$corner ODB=build/$*/final.odb PARASITICS=$(CHECKS)/$*/parasitics $(PNR) scripts/checks/clock_skew.tcl || status=1; \
+	  $(call LEVEL_ENV,$*) CORNER=$$corner ODB=$(LAYOUT_$*)/final.odb PARASITICS=$(CHECKS)/$*/parasitics $(PNR) scripts/checks/clock_skew.tcl || status=1; \
 	  done; exit $${status:-0})
 
 # 7, 8 and 9. pin sides and order, memory orientation and pin rows, channels, on the final layouts
 own-floorplan-%: FORCE
-	$(call run_check,$(call LEVEL_ENV,$*) BUILD_DIR=build/$* DEF=build/$*/final.def $(OPENROAD) scripts/check_floorplan.tcl && echo "PASS $* floorplan check on the final layout")
+	$(call run_check,$(call LEVEL_ENV,$*) BUILD_DIR=$(LAYOUT_$*) DEF=$(LAYOUT_$*)/final.def $(OPENROAD) scripts/check_floorplan.tcl && echo "PASS $* floorplan check on the final layout")
 
 # 10. feedthrough registers in the slice, straight channel nets at the top
 own-feedthrough-%: FORCE
-	$(call run_check,$(call LEVEL_ENV,$*) DEF=build/$*/final.def $(OPENROAD) scripts/checks/feedthrough.tcl)
+	$(call run_check,$(call LEVEL_ENV,$*) DEF=$(LAYOUT_$*)/final.def $(OPENROAD) scripts/checks/feedthrough.tcl)
 
 # 11. clock-path slew, where the constraints limit it
 SLEW_SESSIONS := $(foreach level,caf_slice kluang_caf,$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),{$(level) $(corner) $(mode)})))
 own-clock-slew: own-parasitics
-	$(call run_check,PNR="$(PNR)" SESSIONS="$(SLEW_SESSIONS)" SLICE_VIEWS=$(SLICE)/views \
-	  ODB_caf_slice=$(SLICE)/final.odb ODB_kluang_caf=$(TOP)/final.odb \
+	$(call run_check,PNR="$(PNR)" SESSIONS="$(SLEW_SESSIONS)" SLICE_VIEWS=$(LAYOUT_caf_slice)/views \
+	  ODB_caf_slice=$(LAYOUT_caf_slice)/final.odb ODB_kluang_caf=$(LAYOUT_kluang_caf)/final.odb \
 	  MACROS_caf_slice="$(SLICE_MACROS)" MACROS_kluang_caf="$(TOP_MACROS)" \
 	  PARASITICS_caf_slice=$(CHECKS)/caf_slice/parasitics PARASITICS_kluang_caf=$(CHECKS)/kluang_caf/parasitics \
 	  $(PNR) scripts/checks/clock_slew.tcl)
@@ -87,7 +90,7 @@ own-clock-slew: own-parasitics
 # 12. flat timing over both levels, every mode and corner
 own-flat: own-parasitics
 	$(call run_check,for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  LEVEL=kluang_caf MACROS="$(TOP_MACROS)" CORNER=$$corner MODE=$$mode THREADS=$(CHECK_THREADS) SLICE_DIR=$(SLICE) TOP_DIR=$(TOP) \
+	  LEVEL=kluang_caf MACROS="$(TOP_MACROS)" CORNER=$$corner MODE=$$mode THREADS=$(CHECK_THREADS) SLICE_DIR=$(LAYOUT_caf_slice) TOP_DIR=$(LAYOUT_kluang_caf) \
 	  TOP_PARASITICS=$(CHECKS)/kluang_caf/parasitics SLICE_PARASITICS=$(CHECKS)/caf_slice/parasitics OUT=$(CHECKS) \
 	  $(PNR) scripts/checks/flat_timing.tcl || status=1; done; done; exit $${status:-0})
 

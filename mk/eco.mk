@@ -173,3 +173,5 @@ eco-signoff:
 	@echo "eco-signoff: every level and check passed"
 
 .PHONY: eco-masks eco-signoff
+
+include mk/eco_checks.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# usage: chains.py LEVEL NETLIST [BLOCK_NETLIST] [--plusargs FILE]
+# usage: chains.py LEVEL NETLIST [BLOCK_NETLIST] [--plusargs FILE] [--wired FILE]
 
+import os
 import re
 import sys
 
@@ -18,6 +19,8 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$")
 FLOP_CELLS = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 GATE_CELLS = re.compile(r"sg13g2_slgcp_\d+$")
+
+WIRED_FLOPS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "doc", "spares", "wired_flops.txt")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[^\s\w]")
 
@@ -222,13 +225,34 @@ def block_clock(netlist, inst):
     return source[1], 1 - inverted
 
 
+# spare flops of one level that a change in metal alone has wired in: level, instance, then any note
+def read_wired(path, level):
+    wired = []
+    with open(path) as lines:
+        for line in lines:
+            fields = line.split("#")[0].split()
+            if len(fields) < 2:
+                if fields:
+                    raise SystemExit(f"chains: {path}: no instance in '{line.strip()}'")
+                continue
+            if fields[0] == level:
+                wired.append(fields[1])
+    return wired
+
+
+def option(args, name, default=None):
+    if name not in args:
+        return default
+    position = args.index(name)
+    value = args[position + 1]
+    del args[position:position + 2]
+    return value
+
+
 def main():
     args = sys.argv[1:]
-    plusargs = None
-    if "--plusargs" in args:
-        position = args.index("--plusargs")
-        plusargs = args[position + 1]
-        del args[position:position + 2]
+    plusargs = option(args, "--plusargs")
+    wired_path = option(args, "--wired", WIRED_FLOPS)
     level, path = args[0], args[1]
     block_path = args[2] if len(args) > 2 else None
     plan = PLAN[level]
@@ -279,19 +303,42 @@ def main():
         label = f"u_slice{expected[0]} chain {expected[1]}" if isinstance(expected, tuple) else expected
         print(f"{index:>5}  {flops:>5}  {cycles:>6}  {edges.count(0):>7}  {inverted:>8}  {label}")
 
-    # spare flops stay off the chains, with their clock tied off
+    # spare flops stay off the chains, with their clock tied off unless listed as wired in
     flops_total = sum(1 for cell, _ in netlist.cells.values() if FLOP_CELLS.match(cell))
     plain = [inst for inst, (cell, _) in netlist.cells.items() if re.match(r"sg13g2_(dfrbp|dlh|dll|sdfbb)", cell)]
     spares = [inst for inst in plain if inst.startswith("spare_")]
     plain = [inst for inst in plain if inst not in spares]
     clocked = [inst for inst in spares if not netlist.cells[inst][1].get("CLK", "").startswith("spare_tie_")]
+    wired = read_wired(wired_path, level)
     print(f"{level}: {on_chains} of {flops_total} own scan flops on chains, {len(plain)} other flops and latches, "
-          f"{len(spares)} spare flops")
+          f"{len(spares)} spare flops, {len(wired)} listed as wired in")
     if on_chains != flops_total or plain:
         print(f"FAIL {level}: {flops_total - on_chains} scan flops off the chains, {len(plain)} other flops and latches")
         errors += 1
-    if clocked:
-        print(f"FAIL {level}: spare flops with a clock: {' '.join(clocked[:5])}")
+
+    functional = []
+    for inst in wired:
+        if inst not in spares:
+            print(f"FAIL {level}: {inst} is listed as a wired spare flop but is no spare flop of {path}")
+            errors += 1
+        elif inst not in clocked:
+            print(f"{level}: {inst} is listed as wired in, but its clock is still tied off")
+        else:
+            try:
+                clock, rising = netlist.clock_of(inst)
+            except SystemExit as fault:
+                print(f"FAIL {level}: wired spare flop {inst}: {fault}")
+                errors += 1
+                continue
+            functional.append(inst)
+            print(f"{level}: {inst} wired in on the {'rising' if rising else 'falling'} edge of {clock}, off the chains")
+    flops_all = flops_total + len(functional)
+    print(f"{level}: {len(functional)} of {flops_all} flops unscanned by wired spares, "
+          f"scan coverage down by {100.0 * len(functional) / max(flops_all, 1):.3f}%")
+
+    unlisted = [inst for inst in clocked if inst not in wired]
+    if unlisted:
+        print(f"FAIL {level}: spare flops with a clock and not listed as wired in: {' '.join(unlisted[:5])}")
         errors += 1
 
     if plusargs:
