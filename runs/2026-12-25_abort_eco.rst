@@ -77,44 +77,45 @@ Spares used
 
 Slice, 12 of 325 spares, in clusters 24, 19, 12 and 7:
 
-============  ==========  ================  =================================
-cluster       cells       place (um)        function
-============  ==========  ================  =================================
-24            ``nor2``,   801.60 to 816.00, address 3 decode
-              2 ``nand2``, 824.04           (``eco_write_abort``), its
-              ``a21oi``,                    complement, the buffer south and
-              ``inv``,                      the ``armed`` term
-              ``buf``,
-              ``mux2``
-19            ``nor2``,   811.68 to 816.00, ``armed or capturing``, the busy
-              ``a21oi``,  638.82            abort and the ``sts_busy`` term
-              ``mux2``
-12            ``buf``     435.84, 453.60    repeater to the rover capture
-7             ``mux2``    446.40, 268.38    the ``capturing`` term
-============  ==========  ================  =================================
+=======  =============  ===================  ==================================
+cluster  cells          place (um)           function
+=======  =============  ===================  ==================================
+24       ``nor2``,      801.60 to 816.00,    address 3 decode
+         2 ``nand2``,   824.04               (``eco_write_abort``), its
+         ``a21oi``,                          complement, the buffer south and
+         ``inv``,                            the ``armed`` term
+         ``buf``,
+         ``mux2``
+19       ``nor2``,      811.68 to 816.00,    ``armed or capturing``, the busy
+         ``a21oi``,     638.82               abort and the ``sts_busy`` term
+         ``mux2``
+12       ``buf``        435.84, 453.60       repeater to the rover capture
+7        ``mux2``       446.40, 268.38       the ``capturing`` term
+=======  =============  ===================  ==================================
 
-Top, 41 of 512 spares, in clusters 27, 15, 16, 17, 18, 28, 29, 11 and 8:
+Top, 41 of 512 spares, in clusters 29, 15, 16, 17, 18, 28, 11 and 8:
 
 ============  ===========================  =================================
 cluster       cells                        function
 ============  ===========================  =================================
-27            ``nand2``                    ``command_write and wdata[2]``
-15            2 ``inv``, 2 ``buf``,        ``abort``, its buffers, and the
-              ``nand2``, 2 ``nor2``,       terms of ``capture_busy``,
-              ``a21oi``, ``mux2``          ``capture_error``,
-                                           ``capture_valid``
-16            2 ``inv``, 2 ``buf``,        buffers, the terms of
+29            ``nand2``, ``inv``,          ``abort`` from ``command_write``
+              ``nor2``, 2 ``buf``,         (net6369), ``req_wdata[2]`` and
+              ``mux2``                     ``capture_busy``, two of its
+                                           buffers, and the term of
+                                           ``mark_req`` (at ``rebuffer5761``)
+15            ``inv``, ``nand2``,          terms of ``capture_busy``,
+              ``nor2``, ``a21oi``,         ``capture_error``,
+              ``mux2``                     ``capture_valid``
+16            2 ``inv``, 2 ``buf``,        two buffers, the terms of
               ``nand2``, 2 ``nor2``,       ``state[2:0]`` and ``cfg_we[2]``
               ``a21oi``, ``mux2``
 28            2 ``inv``, 2 ``nor2``,       terms of ``state[3]``,
               ``mux2``                     ``cmd_capture``, ``capture_done``
-29            ``mux2``                     term of ``mark_req`` (at
-                                           ``rebuffer5761``)
 17            2 ``inv``, ``nand2``,        terms of ``cfg_we[0,1,3]``,
               2 ``nor2``, ``a21oi``,       ``cfg_addr[1]``
               ``mux2``
 18            ``mux2``                     term of ``cfg_addr[0]``
-11            ``buf``                      repeater west, 800 um
+11            ``buf``                      repeater west, 1,000 um on
 8             2 ``inv``, ``nand2``,        terms of ``pending`` and
               2 ``nor2``, ``a21oi``,       ``mark_left[3:1]``
               ``mux2``

@@ -75,6 +75,7 @@ reason = "the abort is wired from the spare cells in metal alone, on Metal1 to M
 # the used spares, each by the net that it now drives, and the cells whose input
 # an override term now drives; the ECO record gives their function
 except = [
+  "spare_7_7",  # drives eco_u_capture_capturing_d
   "spare_12_2",  # drives eco_write_abort_rover
   "spare_19_5",  # drives eco_capture_idle
   "spare_19_6",  # drives eco_busy_abort
@@ -86,7 +87,6 @@ except = [
   "spare_24_5",  # drives eco_address_high_zero
   "spare_24_6",  # drives eco_write_abort
   "spare_24_7",  # drives eco_u_capture_armed_d
-  "spare_7_7",  # drives eco_u_capture_capturing_d
   "sts_busy$_DFFE_PP0P_",  # input from an override term
   "u_capture.armed$_DFFE_PP0P_",  # input from an override term
   "u_capture.capturing$_DFFE_PP0P_",  # input from an override term

@@ -128,13 +128,16 @@ reason = "the abort is wired from the spare cells in metal alone, on Metal1 to M
 # the used spares, each by the net that it now drives, and the cells whose input
 # an override term now drives; the ECO record gives their function
 except = [
+  "spare_8_0",  # drives eco_u_channelizer_u_out_mark_left_1_d_n
+  "spare_8_1",  # drives eco_u_channelizer_u_out_mark_left_2_d_n
+  "spare_8_4",  # drives eco_u_channelizer_u_out_mark_left_3_d_n
+  "spare_8_6",  # drives eco_u_channelizer_u_out_mark_left_1_d
+  "spare_8_7",  # drives eco_u_channelizer_u_out_mark_left_2_d
+  "spare_8_8",  # drives eco_u_channelizer_u_out_mark_left_3_d
+  "spare_8_9",  # drives eco_u_channelizer_u_out_pending_d
   "spare_11_2",  # drives eco_abort_marks
-  "spare_15_0",  # drives eco_capture_idle
   "spare_15_1",  # drives eco_u_batch_seq_capture_busy_d_n
-  "spare_15_2",  # drives eco_abort_capture
-  "spare_15_3",  # drives eco_abort_west
   "spare_15_4",  # drives eco_u_batch_seq_capture_error_d_n
-  "spare_15_6",  # drives eco_abort
   "spare_15_7",  # drives eco_u_batch_seq_capture_busy_d
   "spare_15_8",  # drives eco_u_batch_seq_capture_error_d
   "spare_15_9",  # drives eco_u_batch_seq_capture_valid_d
@@ -155,20 +158,17 @@ except = [
   "spare_17_8",  # drives eco_u_batch_seq_cfg_addr_1_d_n
   "spare_17_9",  # drives eco_u_batch_seq_cfg_we_0_d
   "spare_18_9",  # drives eco_u_batch_seq_cfg_addr_0_d
-  "spare_27_4",  # drives eco_command_abort_n
   "spare_28_0",  # drives eco_u_batch_seq_state_3_d_n
   "spare_28_1",  # drives eco_u_batch_seq_cmd_capture_d_n
   "spare_28_6",  # drives eco_u_batch_seq_state_3_d
   "spare_28_7",  # drives eco_u_batch_seq_cmd_capture_d
   "spare_28_9",  # drives eco_u_batch_seq_capture_done_d
+  "spare_29_0",  # drives eco_capture_idle
+  "spare_29_2",  # drives eco_abort_capture
+  "spare_29_3",  # drives eco_abort_west
+  "spare_29_4",  # drives eco_command_abort_n
+  "spare_29_6",  # drives eco_abort
   "spare_29_9",  # drives eco_rebuffer5761_d
-  "spare_8_0",  # drives eco_u_channelizer_u_out_mark_left_1_d_n
-  "spare_8_1",  # drives eco_u_channelizer_u_out_mark_left_2_d_n
-  "spare_8_4",  # drives eco_u_channelizer_u_out_mark_left_3_d_n
-  "spare_8_6",  # drives eco_u_channelizer_u_out_mark_left_1_d
-  "spare_8_7",  # drives eco_u_channelizer_u_out_mark_left_2_d
-  "spare_8_8",  # drives eco_u_channelizer_u_out_mark_left_3_d
-  "spare_8_9",  # drives eco_u_channelizer_u_out_pending_d
   "rebuffer5761",  # input from an override term
   "u_batch_seq.capture_busy$_DFFE_PP0P_",  # input from an override term
   "u_batch_seq.capture_done$_DFF_PP0_",  # input from an override term
