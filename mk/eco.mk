@@ -109,8 +109,19 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds flow/lib/gds.p
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_MACROS:%=$(SRAM_KIT)/lef/%.lef) $(ECO_SLICE)/views/caf_slice.lef" \
 	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_MACROS:%=$(SRAM_KIT)/gds/%.gds) $(ECO_SLICE)/final.gds" > $(@D)/final_gds.log 2>&1 || (tail -20 $(@D)/final_gds.log; exit 1)
 
+# the top's reference for the sign-off's netlist comparison: its Release 1.1
+# synthesized netlist with the same edits, new cells standing for the spares.
+# The patched RTL's own synthesis maps the mixer's multipliers anew, and the
+# comparison leaves 19 of their product registers undecided against it.
+$(ECO_TOP)/1_synth_patched.v: $(TOP)/1_synth.v $(ECO_SLICE)/views/caf_slice.lef flow/eco/eco.tcl flow/eco/kluang_caf.tcl doc/spares/kluang_caf.csv
+	@mkdir -p $(@D)
+	ECO_REFERENCE=1 ECO_SPARES=doc/spares/kluang_caf.csv THREADS=$(THREADS) CORNER=slow BUILD_DIR=$(TOP) SLICE_VIEWS=$(ECO_SLICE)/views \
+	FLOW_DIR=flow/kluang_caf ECO_OUT=$(@D) ECO_EDITS=flow/eco/kluang_caf.tcl SDC=$(TOP_SDC) \
+	$(PNR) flow/eco/eco.tcl > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
+	@grep '^eco: [0-9]' $(@D)/reference.log
+
 eco-top-route: $(ECO_TOP)/final.odb
-eco-top: eco-slice $(ECO_TOP)/final.gds $(ECO_TOP)/final.v
+eco-top: eco-slice $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/1_synth_patched.v
 
 .PHONY: eco-top eco-top-route
 

@@ -5,7 +5,9 @@ design = "designs/kluang_caf_eco.json"
 patience = 5
 
 [files]
-synth = "build/eco/kluang_caf/1_synth.v"
+# the 1.1 synthesized netlist with the change's edits, since the patched RTL's own
+# synthesis maps the multipliers anew and leaves their product registers undecided
+synth = "build/eco/kluang_caf/1_synth_patched.v"
 def = "build/eco/kluang_caf/final.def"
 gds = "build/eco/kluang_caf/final.gds"
 

@@ -1,13 +1,21 @@
 # a change in metal alone on a level's released database: spare cells are
 # wired in by the level's edit list, the changed nets are routed again, and
-# every other net keeps its wires
+# every other net keeps its wires. With ECO_REFERENCE the same edits go into
+# the level's synthesized netlist instead, with new cells for the spares, as
+# the reference of the sign-off's netlist comparison.
 source $::env(FLOW_DIR)/setup.tcl
 
 set eco_dir $::env(ECO_OUT)
-load_stage final
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-kit_wire_rc
+set eco_reference [info exists ::env(ECO_REFERENCE)]
+if {$eco_reference} {
+  read_verilog [build_path 1_synth.v]
+  link_design $design
+} else {
+  load_stage final
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  kit_wire_rc
+}
 set block [ord::get_db_block]
 
 # used spares and the nets whose pins change
@@ -33,6 +41,9 @@ proc eco_touch {net} {
 # pins are wired
 proc eco_spare {name master} {
   set inst [[ord::get_db_block] findInst $name]
+  if {$::eco_reference && $inst eq "NULL"} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  }
   if {$inst eq "NULL" || ![string match spare_* $name]} {
     error "eco: no spare $name"
   }
@@ -96,10 +107,30 @@ proc eco_q_net {flop} {
 
 proc eco_master {name} {
   set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no spare $name"
+  if {$inst ne "NULL"} {
+    return [[$inst getMaster] getName]
   }
-  return [[$inst getMaster] getName]
+  if {$::eco_reference && [dict exists $::eco_spare_masters $name]} {
+    return [dict get $::eco_spare_masters $name]
+  }
+  error "eco: no spare $name"
+}
+
+# the first of several nets or pins that the design has: the layout's name,
+# then the synthesized netlist's, where repair has put a buffer between them
+proc eco_first {args} {
+  set block [ord::get_db_block]
+  foreach item $args {
+    lassign $item name pin
+    if {$pin eq ""} {
+      if {[$block findNet $name] ne "NULL"} {
+        return $name
+      }
+    } elseif {[$block findInst $name] ne "NULL"} {
+      return $item
+    }
+  }
+  error "eco: none of $args"
 }
 
 # an inverter, or a NAND gate with both inputs joined
@@ -189,9 +220,44 @@ proc eco_set_gates {target nor invert select} {
   eco_connect $inst $pin ${term}_d
 }
 
-# the level's edits, then routing of the changed nets alone
-global_route -start_incremental
+# the spares' cells, for a netlist that has none
+set eco_spare_masters [dict create]
+if {$eco_reference} {
+  set file [open $::env(ECO_SPARES)]
+  foreach line [split [read $file] \n] {
+    set fields [split $line ,]
+    if {[string match spare_* [lindex $fields 0]]} {
+      dict set eco_spare_masters [lindex $fields 0] [lindex $fields 1]
+    }
+  }
+  close $file
+}
+
+# the level's edits
+if {!$eco_reference} {
+  global_route -start_incremental
+}
 source $::env(ECO_EDITS)
+
+# the reference netlist: the new cells' unused inputs tied low, as the
+# spares' are
+if {$eco_reference} {
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] eco_reference_tie]
+  set low [odb::dbNet_create $block eco_reference_low]
+  [$tie findITerm L_LO] connect $low
+  foreach name $eco_used {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        $iterm connect $low
+      }
+    }
+  }
+  puts "eco: [llength $eco_used] cells added to the synthesized netlist, [llength $eco_rewired] cells rewired"
+  write_verilog $eco_dir/1_synth_patched.v
+  exit
+}
+
+# routing of the changed nets alone
 
 # a tie net left with no load goes, with its tie cell kept as a spare
 foreach net $eco_changed {

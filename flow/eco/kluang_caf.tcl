@@ -5,9 +5,10 @@
 
 # abort = command_write and req_wdata[2] and capture_busy, decoded in
 # cluster 29 beside the buffer of command_write (net6369, a register write
-# to index 2), so that no spare drives a long wire before the fan-out
+# to index 2, which is _03846_ before repair), so that no spare drives a long
+# wire before the fan-out
 set command_abort [eco_spare spare_29_4 sg13g2_nand2_1]
-eco_connect $command_abort A net6369
+eco_connect $command_abort A [eco_first net6369 _03846_]
 eco_connect $command_abort B [eco_q_net {u_ahb_bridge/held_wdata[2]$_DFF_PP0_}]
 eco_connect $command_abort Y eco_command_abort_n
 
@@ -47,8 +48,9 @@ eco_clear_gates {u_batch_seq/state[3]$_DFFE_PP0P_} spare_28_0 spare_28_6 eco_abo
 
 # mark_req's D net runs 1,600 um on Metal5 from the sequencer to the
 # register beside the channel output, so the term goes ahead of the two
-# buffers that drive it, where the net is short and below Metal5
-eco_clear_mux {rebuffer5761 A} spare_29_9 eco_abort_capture
+# buffers that drive it, where the net is short and below Metal5 (the
+# synthesized netlist has no such buffers)
+eco_clear_mux [eco_first {rebuffer5761 A} {u_batch_seq/mark_req$_DFF_PP0_ D}] spare_29_9 eco_abort_capture
 
 # every slice gets a write to address 3
 eco_set_mux {u_batch_seq/cfg_we[2]$_DFF_PP0_} spare_16_9 eco_abort_state
