@@ -186,3 +186,4 @@ eco-signoff:
 .PHONY: eco-masks eco-signoff
 
 include mk/eco_checks.mk
+include mk/eco_bench.mk
