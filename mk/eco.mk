@@ -56,7 +56,7 @@ eco-synth: $(ECO_SLICE)/1_synth.v $(ECO_TOP)/1_synth.v
 .PHONY: eco-sources eco-base eco-synth
 
 # the change in metal alone on each level's released database
-ECO_ENV = THREADS=$(THREADS) CORNER="$(FLOW_CORNERS)" ECO_LAYERS=Metal2-Metal4
+ECO_ENV = THREADS=$(THREADS) CORNER="$(FLOW_CORNERS)" ECO_LAYERS=Metal2-Metal3
 
 $(ECO_SLICE)/eco.sum: FORCE $(ECO_DIR)/base_slice.ok
 	$(call content_sum,$(SLICE)/final.def flow/eco/eco.tcl flow/eco/caf_slice.tcl tools/tools.mk)

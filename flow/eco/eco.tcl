@@ -278,7 +278,7 @@ foreach name $eco_used {
   [$block findInst $name] setDoNotTouch 1
 }
 
-# the changed nets keep below the grid's Metal5 and the wires of every other
+# the changed nets keep to the layers given and the wires of every other
 # net are held where they are
 set_net_routing -layers $::env(ECO_LAYERS) [lmap net $eco_changed {$net getName}]
 set held 0
