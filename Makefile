@@ -318,10 +318,12 @@ early-kluang_caf: top-place slice-views
 	$(SIGNOFF) run signoff/kluang_caf.toml --early $(TOP)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_kluang_caf | tee build/signoff_early_kluang_caf.log
 	@tail -1 build/signoff_early_kluang_caf.log | grep -q '^SIGNOFF PARTIAL'
 
-# continuous integration, from an empty build folder; the two levels' function
-# checks share the machine
+# continuous integration, from an empty build folder; the function checks of
+# both levels, of Release 1.1 and of the patched copy of the change, share the
+# machine
 ci:
-	$(MAKE) -j 2 function-caf_slice function-kluang_caf SIGNOFF_JOBS=7
+	$(MAKE) eco-sources
+	$(MAKE) -j 4 function-caf_slice function-kluang_caf function-caf_slice_eco function-kluang_caf_eco SIGNOFF_JOBS=4
 	$(MAKE) ci-flow
 	$(MAKE) early-caf_slice early-kluang_caf
 	@echo "ci: all steps passed"
