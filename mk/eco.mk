@@ -56,10 +56,10 @@ eco-synth: $(ECO_SLICE)/1_synth.v $(ECO_TOP)/1_synth.v
 .PHONY: eco-sources eco-base eco-synth
 
 # the change in metal alone on each level's released database
-ECO_ENV = THREADS=$(THREADS) CORNER="$(FLOW_CORNERS)" ECO_LAYERS=Metal2-Metal3
+ECO_ENV = THREADS=$(THREADS) CORNER="$(FLOW_CORNERS)" ECO_LAYERS=Metal2-Metal3 NET_LAYERS_HOOK=tools/net_layers.tcl
 
 $(ECO_SLICE)/eco.sum: FORCE $(ECO_DIR)/base_slice.ok
-	$(call content_sum,$(SLICE)/final.def flow/eco/eco.tcl flow/eco/caf_slice.tcl tools/tools.mk)
+	$(call content_sum,$(SLICE)/final.def flow/eco/eco.tcl flow/eco/caf_slice.tcl tools/tools.mk tools/net_layers.tcl)
 
 $(ECO_SLICE)/final.odb: $(ECO_SLICE)/eco.sum
 	$(ECO_ENV) BUILD_DIR=$(SLICE) FLOW_DIR=flow/caf_slice ECO_OUT=$(@D) ECO_EDITS=flow/eco/caf_slice.tcl SDC=$(SLICE_SDC) \
@@ -94,7 +94,7 @@ eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.v eco-slice-views
 
 # the top, with the changed slice's views
 $(ECO_TOP)/eco.sum: FORCE $(ECO_DIR)/base_top.ok $(ECO_SLICE)/views/caf_slice.lef
-	$(call content_sum,$(TOP)/final.def $(ECO_SLICE)/views/caf_slice.lef $(ECO_SLICE)/views/caf_slice_slow.lib flow/eco/eco.tcl flow/eco/kluang_caf.tcl tools/tools.mk)
+	$(call content_sum,$(TOP)/final.def $(ECO_SLICE)/views/caf_slice.lef $(ECO_SLICE)/views/caf_slice_slow.lib flow/eco/eco.tcl flow/eco/kluang_caf.tcl tools/tools.mk tools/net_layers.tcl)
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/eco.sum
 	$(ECO_ENV) BUILD_DIR=$(TOP) SLICE_VIEWS=$(ECO_SLICE)/views FLOW_DIR=flow/kluang_caf ECO_OUT=$(@D) ECO_EDITS=flow/eco/kluang_caf.tcl SDC=$(TOP_SDC) \

@@ -280,7 +280,8 @@ foreach name $eco_used {
 
 # the changed nets keep to the layers given and the wires of every other
 # net are held where they are
-set_net_routing -layers $::env(ECO_LAYERS) [lmap net $eco_changed {$net getName}]
+source $::env(NET_LAYERS_HOOK)
+route_nets_on_layers $::env(ECO_LAYERS) [lmap net $eco_changed {$net getName}]
 set held 0
 foreach net [$block getNets] {
   if {[lsearch -exact $eco_changed $net] < 0 && ![$net isSpecial] && [$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
