@@ -147,3 +147,81 @@ it. Bench runs are named by their ``+test=`` plusarg.
        run has ended, including the gaps between passes.
      - ``collide``: reference writes retried throughout a run, each
        checked to end in ERROR.
+
+The capture abort of Release 1.2 changed the architecture, so its plan was
+reviewed the same way before the change was made. Rows E1 to E7 are that
+review. The abort runs are in the patched copy's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An abort that clears the sequencer but not the channel output leaves
+       its pending mark or the marks not yet given to channels 1 to 3. The
+       next capture then starts some slices one instant early while
+       ``CAPTURE_TIME`` names the later instant.
+     - serious
+     - The abort clears ``pending`` and ``mark_left`` and the mark request of
+       the abort cycle.
+     - ``abort_capture``: abort with marks pending for channels 1 to 3, then
+       CAPTURE swept across the next instant, each slice's first sample
+       checked against ``CAPTURE_TIME``. The clear of the mark request in the
+       abort cycle is not reachable from the bus (listed in the change's run
+       record).
+   * - E2
+     - An abort refused while MBIST is pending leaves the stalled capture
+       and the MBIST waiting for each other, which is the case that the
+       command exists for.
+     - serious
+     - ABORT is never refused. Once the capture ends, the pending MBIST
+       starts, with ``BIST_ACTIVE`` held.
+     - ``abort_batch``: CHAN_EN cleared during a capture, MBIST pending, then
+       abort; the MBIST starts and passes. The gate-level ``abort-check``
+       stalls, aborts and captures on the final netlists.
+   * - E3
+     - An abort decoded in the cycle in which the top sees the last slice
+       finish sets ``CAPTURE_DONE`` and ``CAPTURE_VALID`` with the
+       capture's own next state, so the host reads a good capture after an
+       abort.
+     - serious
+     - The abort's terms win over the capture's next state on every
+       register that it changes, the completion flags included.
+     - ``abort_end``: the write swept cycle by cycle across the end; before
+       the boundary no flag and ``CAPTURE_VALID`` 0, after it a normal end.
+   * - E4
+     - A frozen keep list of base layers alone passes a change that moves a
+       pin, the outline or a connection outside the spares.
+     - serious
+     - The ECO configurations keep ``base_layers``, ``pins``, ``outline`` and
+       ``netlist`` against the 1.1 final DEF, with the used spares and the
+       rewired cells listed one by one, and hold Metal5 and above.
+     - Sign-off ``frozen`` of both ECO configurations.
+   * - E5
+     - A spare flip-flop wired in by a change is on no scan chain and may be
+       on a clock leaf at its fanout limit or on the wrong reset.
+     - moderate
+     - The abort needs no flip-flop. The netlist scan check fails any clocked
+       spare flip-flop that ``doc/spares/wired_flops.txt`` does not list and
+       reports a listed one's cost in scan coverage.
+     - ``scan-check-slice`` and ``scan-check-top`` on the changed netlists
+       (no wired flip-flop, coverage as in 1.1).
+   * - E6
+     - Antenna repair on the changed nets inserts diodes, which are cells
+       and change the base layers.
+     - serious
+     - The changed nets are routed with metal jumpers only; no cell is added.
+     - Sign-off ``antenna`` and ``frozen`` (base layers, 0 changes) of both
+       ECO configurations.
+   * - E7
+     - A change made on a database rebuilt from sources that have moved on
+       is not a change of the released layout.
+     - serious
+     - ``make eco-base`` holds each rebuilt 1.1 ``final.def`` to its released
+       SHA-256 before the change is made.
+     - ``make signoff`` from a clean clone (the Release 1.2 record).

@@ -8,10 +8,38 @@ figures add to the top's, as for supply drop and clock insertion. Ports and
 registers are in the interface document (Kluang-CAF interface), and the
 function is in the specification (Kluang-CAF specification).
 
-Every figure is taken from the layouts and sources of commit a720d99, which
-is Release 1.1 and which its release build rebuilt byte for byte from a clean
-clone. Each figure names its run in the run column of its
-table or in parentheses, and the runs are listed under Sources.
+The deliverable is Release 1.2, which adds a capture abort to Release 1.1
+by a change in metal alone. What it changes for a chip team is under Release
+1.2 below. The other figures are taken from the layouts and sources of
+commit a720d99, which is Release 1.1 and which its release build rebuilt byte
+for byte from a clean clone. The change leaves them as they were, as the
+Release 1.2 section and its record show. Each figure names its run in the
+run column of its table or in parentheses, and the runs are listed under
+Sources.
+
+Release 1.2
+-----------
+
+``CMD`` gains bit 2, ABORT, which ends a capture in progress, for instance one
+whose channelizer stopped after ``CTRL.CHAN_EN`` was cleared or the ADC clock
+was lost. Before it, such a capture stayed busy until the channelizer ran
+again, and only ``rst_core_n`` ended it. The interface document (Commands,
+Slice behaviour, Colliding requests) gives the function and every collision.
+Software that never writes bit 2 sees no change.
+
+No port, pin, outline, supply tap or abstract changes at either level. The
+slice learns of an abort through a configuration write to its address 3,
+which was unused, so the slice's ports and both LEF views are those of
+Release 1.1. The change uses 12 of the slice's 325 spare cells and 41 of the
+top's 512, listed in ``doc/spares/`` with the net that each drives, and no
+spare flip-flop, so the scan chains and their coverage are unchanged.
+
+The masks to make anew are Metal2, Metal3, Metal4, Via1, Via2 and Via3.
+Every base layer, Metal1, Metal5, TopMetal1, TopMetal2 and their vias are
+unchanged, by a per-layer XOR of the merged top, slices inside, against
+Release 1.1 (``make eco-masks``). The release record of 1.2 gives the
+timing, power, drop and current figures of the changed layouts beside those
+of 1.1.
 
 Outline
 -------

@@ -60,9 +60,13 @@ chains and their coverage are as in 1.1.
 
 ``flow/eco/eco.tcl`` reads each level's ``final.odb``, applies the level's
 edit list (``flow/eco/caf_slice.tcl``, ``flow/eco/kluang_caf.tcl``), destroys
-the wires of the changed nets, holds every other net as dont_touch, keeps the
-changed nets on Metal2 to Metal4 (``set_net_routing``) and routes them
-incrementally. The top reads the changed slice's views.
+the wires of the changed nets, holds every other net as dont_touch, bounds
+the changed nets to Metal2 and Metal3 (the router's own command, kept in
+``tools/net_layers.tcl``) and routes them incrementally. The top reads the
+changed slice's views. The same script with ``ECO_REFERENCE`` applies the
+top's edits to its Release 1.1 synthesized netlist, with new cells standing
+for the spares, which is the reference of the sign-off's netlist comparison
+(below).
 
 ``mark_req``'s D net runs 1,600 um on Metal5 from the sequencer to the
 register beside the channel output. Routed again, it lost those Metal5
@@ -128,3 +132,68 @@ lost pins), top 85 (48 new, 20 D nets and ``_19960_``, ``_03846_``,
 neighbour in the slice (``net4001``, a jog on Metal2 beside cluster 24) and
 three at the top (``_01126_``, ``net2544``, ``net5437``, on Metal2 and
 Metal3). No clock net, trunk or special net changed.
+
+Runs and fixes
+--------------
+
+Three runs failed on the way, each on a cause that the next run removed.
+
+#. The first top change tapped ``command_write`` (``_03846_``) 400 um from
+   its NOR3 driver and decoded the abort in clusters 27 and 15, each spare
+   driving some 200 um of wire. The sign-off's slack check failed on the
+   crossing from the AHB request registers, whose bound is 8.333 ns:
+
+   ::
+
+     fail setup/func/slow_1p08V_125C: -1.6091 ns (at least 0),
+       u_ahb_bridge/held_addr[7]$_DFF_PP0_/Q to u_batch_seq/mark_req$_DFF_PP0_/D
+     _24303_/Y (sg13g2_nor3_1)    1.4825  3.9470   slew 1.8255
+     spare_27_4/Y (sg13g2_nand2_1) 1.2138  5.1608
+     spare_15_6/Y (sg13g2_nor2_1)  0.8591  6.0199
+
+   The decode moved to cluster 29, beside the buffered ``command_write``
+   (``net6369``), with two of the four fan-out buffers. The same path then
+   had +0.804 ns, and the top's worst setup slack is that of 1.1.
+#. With the changed nets on Metal2 to Metal4, the router pushed a held
+   neighbour onto Metal5 at the top: ``fail layer/Metal5: 1 changes: net4761
+   (Via4_YX new at 2072.57 1035.72)``, beside the route of the west abort
+   buffer. Bounded to Metal2 and Metal3, the changed nets leave every held
+   net below Metal4 as it was. Metal4 and Via3 still change where a rerouted
+   net of the change lost its old via (``_19957_``, ``_19960_``, ``net6369``
+   and ``held_wdata[2]`` at the top, ``cfg_we_q`` in the slice).
+#. The top's ``equiv`` check against the patched RTL's own synthesis left
+   19 of 5,303 registers undecided after 1,498 s
+   (``u_channelizer.u_mixer.product_qc[10]`` and on): that synthesis maps the
+   multipliers anew. Against the 1.1 synthesized netlist with the same edits
+   (``build/eco/kluang_caf/1_synth_patched.v``) it passes in 17 s. The slice
+   compares with the patched RTL's own synthesis and passes.
+
+Proof
+-----
+
+Both final netlists are proved equal to the patched RTL by the flow's
+equivalence on the final netlists (``make eco-slice-equivalence
+eco-top-equivalence``), both jobs EQUIVALENT at both levels, and by the
+sign-off's ``rtl`` check. ``make eco-check-equivalence`` routes the slice's
+change with the address decode taking ``cfg_addr_q[2]`` for
+``cfg_addr_q[0]`` and must see the proof fail; it does, in both jobs:
+
+::
+
+  functional: NOT-EQUIVALENT (exit 1)
+  test_mode: NOT-EQUIVALENT (exit 1)
+  test_mode: diagnosis: suspect: spare_24_3 (sg13g2_nand2_1) net
+    eco_address_low_ones_n, may have to be fed by cfg_addr_q[0] in place of
+    cfg_addr_q[2]; a change here can mend all
+
+Masks
+-----
+
+``make eco-masks`` compares the merged top GDS of the change, slices inside,
+with that of Release 1.1 layer by layer (``scripts/mask_xor.py``, a
+hierarchical XOR in KLayout). Six of 38 layers differ: Metal2, Via1, Via2,
+Metal3, Via3 and Metal4. Every base layer (Activ, GatPoly, Cont, the
+implants and NWell), Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 are unchanged. The sign-off's ``frozen`` check counts Metal1 as
+changed, since it compares the pads of new Via1 cuts, which lie inside cell
+pins and leave the Metal1 mask as it was.
