@@ -239,13 +239,17 @@ top: slice $(TOP)/final.gds $(TOP)/final.v
 # layout pictures of the final levels, committed under doc/images
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
 
-doc/images/caf_slice.png: $(SLICE)/final.def flow/lib/picture.tcl
-	@mkdir -p $(@D)
-	WIDTH=400 MACROS="$(SLICE_MACROS)" SLICE_LEF=none DEF=$< IMAGE=$@ $(PICTURE) > $(SLICE)/picture.log 2>&1 || (tail -5 $(SLICE)/picture.log; exit 1)
+# of the latest release, the Release 1.2 change, unless the layout folders are given
+PICTURE_SLICE ?= build/eco/caf_slice
+PICTURE_TOP ?= build/eco/kluang_caf
 
-doc/images/kluang_caf.png: $(TOP)/final.def flow/lib/picture.tcl
+doc/images/caf_slice.png: $(PICTURE_SLICE)/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
-	WIDTH=1000 MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef DEF=$< IMAGE=$@ $(PICTURE) > $(TOP)/picture.log 2>&1 || (tail -5 $(TOP)/picture.log; exit 1)
+	WIDTH=400 MACROS="$(SLICE_MACROS)" SLICE_LEF=none DEF=$< IMAGE=$@ $(PICTURE) > $(PICTURE_SLICE)/picture.log 2>&1 || (tail -5 $(PICTURE_SLICE)/picture.log; exit 1)
+
+doc/images/kluang_caf.png: $(PICTURE_TOP)/final.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	WIDTH=1000 MACROS="$(TOP_MACROS)" SLICE_LEF=$(PICTURE_SLICE)/views/caf_slice.lef DEF=$< IMAGE=$@ $(PICTURE) > $(PICTURE_TOP)/picture.log 2>&1 || (tail -5 $(PICTURE_TOP)/picture.log; exit 1)
 
 pictures: doc/images/caf_slice.png doc/images/kluang_caf.png
 
