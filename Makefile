@@ -307,6 +307,11 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
+# the change's mutant draws run in its whole sign-off runs (make signoff), so
+# that continuous integration stays inside its time
+ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage
+function-%_eco: FUNCTION_CHECKS = $(ECO_FUNCTION_CHECKS)
+
 function-%:
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function_$* | tee build/signoff_function_$*.log
