@@ -38,7 +38,11 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_spare_cells (slice)         78ce30a  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
 2026-12-25_spare_cells (top)           78ce30a  kluang_caf  sign-off   +0.557  0.000  +0.022  not read                0      4,267,114
 2026-12-25_spare_cells (top, merged)   935791f  kluang_caf  sign-off   +0.661  0.000  +0.029  not read                0      4,267,228
-2026-12-25_tap_em (top)               e823958  kluang_caf  routed     +0.798  0.000  +0.039  not read                0      --
-2026-12-25_release_1_1 (slice)        a720d99  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
-2026-12-25_release_1_1 (top)          a720d99  kluang_caf  sign-off   +0.661  0.000  +0.029  not read                0      4,267,228
+2026-12-25_tap_em (top)                e823958  kluang_caf  routed     +0.798  0.000  +0.039  not read                0      --
+2026-12-25_release_1_1 (slice)         a720d99  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
+2026-12-25_release_1_1 (top)           a720d99  kluang_caf  sign-off   +0.661  0.000  +0.029  not read                0      4,267,228
+2026-12-25_abort_eco (slice)           96394c4  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
+2026-12-25_abort_eco (top, first)      96394c4  kluang_caf  sign-off   -1.609  -1.61  --      not read                --     4,267,228
+2026-12-25_abort_eco (top)             928ee3e  kluang_caf  sign-off   +0.654  0.000  +0.029  not read                --     4,267,228
+2026-12-25_abort_eco (top, M2-M3)      fc25971  kluang_caf  sign-off   +0.660  0.000  +0.029  not read                --     4,267,228
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
