@@ -29,6 +29,7 @@ caf_slice_eco,period_ns,8.333
 caf_slice_eco,power_mw,23.1545
 caf_slice_eco,setup_slack_ns,0.90046
 caf_slice_eco,synth_cells,16362
+caf_slice_eco,timed_endpoints,16213
 caf_slice_eco,wire_length_um,940592
 kluang_caf,bench_batch_end_ns,1.02063e+06
 kluang_caf,bench_batch_start_ns,810840
@@ -59,7 +60,8 @@ kluang_caf_eco,hold_slack_ns,0.029172
 kluang_caf_eco,max_delays_ns,111.689
 kluang_caf_eco,multicycles,3
 kluang_caf_eco,period_ns,8.333
-kluang_caf_eco,power_mw,28.9236
+kluang_caf_eco,power_mw,121.545
 kluang_caf_eco,setup_slack_ns,0.660486
 kluang_caf_eco,synth_cells,25902
+kluang_caf_eco,timed_endpoints,41958
 kluang_caf_eco,wire_length_um,2.85702e+06
