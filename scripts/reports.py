@@ -2,11 +2,15 @@
 import argparse
 import csv
 import hashlib
+import io
 import json
 import pathlib
 import re
 import subprocess
 import sys
+import tarfile
+import tempfile
+import tomllib
 
 LEVELS = ("caf_slice", "kluang_caf")
 MODES = ("func", "shift", "bist")
@@ -67,7 +71,10 @@ def git_has(commit, path):
 
 def repository_state(out, layouts):
     head = git("rev-parse", "HEAD").strip()
-    status = git("status", "--porcelain", "--", ".", f":(exclude){out}")
+    # git refuses an exclusion outside the repository, and such a folder cannot show in the status anyway
+    top = pathlib.Path(git("rev-parse", "--show-toplevel").strip()).resolve()
+    excluded = [f":(exclude){out}"] if out.resolve().is_relative_to(top) else []
+    status = git("status", "--porcelain", "--", ".", *excluded)
     state = head + (" (working tree with uncommitted changes)" if status.strip() else "")
     commit = git("rev-parse", "--verify", f"{layouts}^{{commit}}").strip()
     return state, commit
@@ -87,38 +94,94 @@ def check_sources(run, commit):
     need(tracked, f"{run['folder']}/report.json: no source inputs to compare with commit {commit[:7]}")
 
 
-def load_run(level, folder):
+def patch_sources(commit, patches, scratch):
+    # the copy is made again from the commit, so that no file of the build folder is trusted
+    archive = git("archive", "--format=tar", commit, binary=True)
+    with tarfile.open(fileobj=io.BytesIO(archive)) as stream:
+        stream.extractall(scratch, filter="data")
+    for patch in patches:
+        need(git_has(commit, patch), f"commit {commit[:7]} has no {patch}")
+        try:
+            result = subprocess.run(["patch", "-p1", "-s", "-d", str(scratch)], capture_output=True,
+                                    input=git("show", f"{commit}:{patch}", binary=True))
+        except FileNotFoundError:
+            raise ReportError("no patch program, so the patched sources cannot be compared")
+        need(result.returncode == 0, f"{patch} does not apply to commit {commit[:7]}: "
+             f"{(result.stdout + result.stderr).decode().strip()}")
+
+
+def patched_digest(path, origin):
+    relative = pathlib.PurePosixPath(path).relative_to(origin["patched"])
+    expected = origin["copy"] / relative
+    if not expected.is_file():
+        return None
+    return hashlib.sha256(expected.read_bytes()).hexdigest()
+
+
+def check_patched(run, origin):
+    for path, digest in run["report"].get("inputs", {}).items():
+        if not path.startswith(f"{origin['patched']}/"):
+            continue
+        expected = patched_digest(path, origin)
+        need(expected, f"{run['folder']}/report.json: the run read {path}, which the patched sources lack")
+        need(expected == digest, f"{run['folder']}/report.json: the run read {path} other than the commit's "
+             "sources with the patches")
+
+
+def load_run(level, folder, name, layouts, commit):
     path = folder / "report.json"
     need(path.is_file(), f"{folder}: no report.json")
     try:
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise ReportError(f"{path}: {error}")
-    need(report.get("name") == level, f"{path}: run of {report.get('name')!r}, not {level}")
+    need(report.get("name") == name, f"{path}: run of {report.get('name')!r}, not {name}")
+    need(report.get("top") == level, f"{path}: run of the top {report.get('top')!r}, not {level}")
+    configuration = f"signoff/{name}.toml"
+    need(git_has(commit, configuration), f"{path}: commit {commit[:7]} has no configuration {configuration}")
     need(not report.get("not_run"), f"{path}: checks not run: {report.get('not_run')}")
     for check in ("slack", "power", "ir"):
         need(check in report.get("checks", {}), f"{path}: no {check} check, so the run is not a whole one")
-    layout = report.get("inputs", {}).get(f"build/{level}/final.def")
-    need(layout, f"{path}: no build/{level}/final.def among the inputs")
-    built = pathlib.Path(f"build/{level}/final.def")
+    # a changed level's run also reads the layout that it started from, so the layout must be the one it signs off
+    built = layouts / "final.def"
+    try:
+        signed = tomllib.loads(git("show", f"{commit}:{configuration}")).get("files", {}).get("def")
+    except tomllib.TOMLDecodeError as error:
+        raise ReportError(f"{configuration} at commit {commit[:7]}: {error}")
+    need(signed == str(built), f"{configuration} signs off {signed}, not {built}")
+    layout = report.get("inputs", {}).get(str(built))
+    need(layout, f"{path}: no {built} among the inputs")
     need(built.is_file(), f"no {built}")
     with open(built, "rb") as stream:
         need(hashlib.file_digest(stream, "sha256").hexdigest() == layout,
              f"{built} is not the layout that {folder} signed off, so the checks beside it read another")
-    return {"level": level, "folder": folder, "report": report, "layout": layout[:8]}
+    return {"level": level, "folder": folder, "name": name, "configuration": configuration,
+            "built": built, "report": report, "layout": layout[:8]}
 
 
-def source_line(runs, commit, extra=()):
-    state, layouts = commit
-    parts = [f"``{run['folder']}`` ({run['level']}, verdict {run['report']['verdict']}, "
-             f"final.def {run['layout']})" for run in runs]
+def source_line(runs, origin, extra=()):
+    parts = []
+    for run in runs:
+        verdict = run["report"]["verdict"]
+        if origin["release"]:
+            parts.append(f"``{run['folder']}`` ({run['level']}, the Release {origin['release']} configuration "
+                         f"``{run['configuration']}``, verdict {verdict}, ``{run['built']}`` {run['layout']})")
+        else:
+            parts.append(f"``{run['folder']}`` ({run['level']}, verdict {verdict}, final.def {run['layout']})")
+    if origin["patched"]:
+        patches = [f"``{patch}``" for patch in origin["patches"]]
+        patches = ", ".join(patches[:-1]) + " and " + patches[-1] if len(patches) > 1 else patches[0]
+        parts.append(f"``{origin['patched']}`` (the commit's sources with {patches} applied)")
     parts += list(extra)
-    return [f"Generated by ``scripts/reports.py`` at commit {state} from the runs of the layouts of commit "
-            f"{layouts}: " + ", ".join(parts) + ".", ""]
+    return [f"Generated by ``scripts/reports.py`` at commit {origin['state']} from the runs of the layouts of "
+            f"commit {origin['commit']}: " + ", ".join(parts) + ".", ""]
 
 
-def heading(title):
-    return [".. generated by scripts/reports.py (make reports), do not edit", "", title, "=" * len(title), ""]
+def heading(title, origin):
+    if origin["release"]:
+        title = f"{title}, Release {origin['release']}"
+    return [f".. generated by scripts/reports.py (make {origin['target']}), do not edit", "",
+            title, "=" * len(title), ""]
 
 
 def figure(run, name):
@@ -168,8 +231,8 @@ def read_sta(path):
     return groups
 
 
-def timing_report(runs, commit):
-    lines = heading("Timing of both levels") + source_line(runs, commit)
+def timing_report(runs, origin):
+    lines = heading("Timing of both levels", origin) + source_line(runs, origin)
     lines += ["Slack is the worst over the endpoints of each check, and TNS sums the negative endpoint "
               "slacks. Setup and hold include the output ports, which are timed against their budgets.", ""]
     for run in runs:
@@ -258,8 +321,8 @@ def ir_figures(run):
     return rails, check.get("notes", [])
 
 
-def ir_report(runs, commit):
-    lines = heading("Static IR drop") + source_line(runs, commit)
+def ir_report(runs, origin):
+    lines = heading("Static IR drop", origin) + source_line(runs, origin)
     lines += [f"Static drop scales with the current, so the figures at {PEAK_SCALE} times the run's power are "
               f"the run's drop times {PEAK_SCALE}. The slice's drop is taken from the points where the top feeds it, "
               "so a cell in a slice sees the top's drop and the slice's own added together.", ""]
@@ -311,8 +374,8 @@ def activity_window(run):
     return (start[1] if start else None), (end[1] if end else None)
 
 
-def power_report(runs, commit):
-    lines = heading("Power by group") + source_line(runs, commit)
+def power_report(runs, origin):
+    lines = heading("Power by group", origin) + source_line(runs, origin)
     rows = []
     windows = []
     notes = []
@@ -400,9 +463,9 @@ def read_em_log(level, path, run):
     return layers, segments, sources, failures, verdict
 
 
-def em_report(runs, commit, checks):
+def em_report(runs, origin, checks):
     extra = [f"``{checks}/own-em-LEVEL.log``"]
-    lines = heading("Supply current density") + source_line(runs, commit, extra)
+    lines = heading("Supply current density", origin) + source_line(runs, origin, extra)
     lines += ["The own EM check holds the current of every supply segment and via of the run's IR solution, "
               "at 1.25 times the workload's, against the technology LEF's DC limit of its layer, "
               "for a wire per um of width and for a via per cut. The table gives the worst use of the limit "
@@ -468,7 +531,16 @@ SIM_CHECKS = {
     "reset-check-top": (
         "The same reset sequence on the top netlist with the slice netlists, from all-X.",
         "Each reset alone, and reset timing (recovery and removal are left to the sign-off timing)."),
+    # Release 1.2 only
+    "abort-check": (
+        "On the top netlist with the slice netlists, a capture is stalled by clearing CHAN_EN after the command "
+        "and held for 600 us, with every slice armed or busy and no channel word reaching slice 0. CMD.ABORT "
+        "must then clear BUSY, DONE, ERROR and VALID and leave every slice idle and irq low, and a capture with "
+        "CHAN_EN set again must end with DONE, VALID and irq.",
+        "An abort of a capture whose channelizer runs, an abort outside a capture or beside an MBIST request, "
+        "and timing."),
 }
+DEFAULT_SIM_CHECKS = [name for name in SIM_CHECKS if name != "abort-check"] + ["mbist-faults"]
 SIM_LINES = {
     "scan": [r"shifting (\d+) cycles of (\d+) ns through (\d+) chains, longest (\d+)",
              r"chain +(\d+) +length +(\d+) +checked +(\d+) +errors +(\d+)",
@@ -482,22 +554,28 @@ SIM_LINES = {
               r"MISMATCH .*", r"MBIST FAULT PASS: .*", r"FATAL: \S+: MBIST FAIL: .*"],
     "reset": [r"before reset: .*", r"ID read: (0x[0-9a-f]{8}), resp (\d), (\d+) wait states, .*",
               r"UNKNOWN .*", r"MISMATCH .*", r"RESET X (PASS|FAIL): .*"],
+    "abort": [r"STATUS after the (capture command|abort): (0x[0-9a-f]{8})", r"stalled: .*", r"aborted: .*",
+              r"captured: .*", r"MISMATCH .*", r"ABORT (PASS|FAIL): .*"],
 }
 
 
-def read_sim(folder, name, kind=None, verdict_pattern=r"(SCAN|MBIST|RESET X) (PASS|FAIL)"):
+def read_sim(folder, name, origin, kind=None, verdict_pattern=r"(SCAN|MBIST|RESET X|ABORT) (PASS|FAIL)"):
     log = folder / name / "sim.log"
     files = folder / name / "files.f"
     need(log.is_file() and files.is_file(), f"{folder / name}: no sim.log or files.f")
     sources = [line.strip() for line in files.read_text().splitlines() if line.strip() and not line.startswith("+")]
-    netlists = [source for source in sources if source.endswith("final.v") or source.startswith("rtl/")]
+    patched = [source for source in sources if origin["patched"] and source.startswith(f"{origin['patched']}/rtl/")]
+    netlists = [source for source in sources if source.endswith("final.v") or source.startswith("rtl/")] + patched
     need(netlists, f"{files}: names no netlist or RTL")
     for source in netlists:
         path = pathlib.Path(source)
         need(path.is_file(), f"{files}: {source} is missing")
-        # sources under git carry the checkout's time, so only the built netlists are compared
-        if source.endswith("final.v"):
+        # sources under git carry the checkout's time, so only the built netlists and the patched copy are compared
+        if source.endswith("final.v") or source in patched:
             need(path.stat().st_mtime <= log.stat().st_mtime, f"{log} is older than {source}, which was written again")
+        if source in patched:
+            need(hashlib.sha256(path.read_bytes()).hexdigest() == patched_digest(source, origin),
+                 f"{files}: {source} is not the commit's source with the patches")
     patterns = SIM_LINES[kind or name.split("-")[0]]
     lines = []
     verdict = None
@@ -509,7 +587,8 @@ def read_sim(folder, name, kind=None, verdict_pattern=r"(SCAN|MBIST|RESET X) (PA
         if re.match(verdict_pattern, line):
             verdict = line
     need(verdict, f"{log}: no PASS or FAIL line, so the run did not finish")
-    return lines, verdict, [source for source in netlists if source.endswith("final.v")] or ["RTL"]
+    built = [source for source in netlists if source.endswith("final.v")]
+    return lines, verdict, built or ([f"{origin['patched']}/rtl"] if patched else ["RTL"])
 
 
 # one MBIST run per stuck SRAM pin, and the runs that must fail
@@ -525,7 +604,7 @@ FAULTS_LEAVE = ("Faults inside the cell array (coupling, retention, transition),
 FAULT_VERDICT = r"MBIST FAULT PASS|FATAL: \S+: MBIST FAIL"
 
 
-def fault_runs(folder):
+def fault_runs(folder, origin):
     base = folder / "mbist-faults"
     need(base.is_dir(), f"{base}: no fault runs")
     names = sorted((path.name for path in base.iterdir() if path.is_dir()),
@@ -542,7 +621,7 @@ def fault_runs(folder):
         need(reference.is_file(), f"{base / name}: no reference.log")
         expected = re.search(r"signature (0x[0-9a-f]{8}) \(good (0x[0-9a-f]{8})\)", reference.read_text())
         need(expected, f"{reference}: no reference signature")
-        lines, verdict, netlists = read_sim(base, name, "fault", FAULT_VERDICT)
+        lines, verdict, netlists = read_sim(base, name, origin, "fault", FAULT_VERDICT)
         site = next((re.fullmatch(SIM_LINES["fault"][0], line) for line in lines if line.startswith("FAULT ")), None)
         need(site, f"{base / name}/sim.log: no FAULT line")
         fail_bits = next((line.split()[-1] for line in lines if line.startswith("FAIL bits")), None)
@@ -566,20 +645,28 @@ def fault_runs(folder):
     return lines, summary, netlists
 
 
-def simulation_report(runs, commit, folder):
+def simulation_report(runs, origin, folder, checks):
     extra = [f"``{folder}/CHECK/sim.log``"]
-    lines = heading("Scan, MBIST and reset simulations") + source_line(runs, commit, extra)
-    lines += ["Four-state runs of ``make own-sim-checks`` with the kit's cell and SRAM models and no timing, "
-              "from an all-X start.", ""]
+    title = "Scan, MBIST and reset simulations"
+    if "abort-check" in checks:
+        title = "Scan, MBIST, reset and abort simulations"
+    lines = heading(title, origin) + source_line(runs, origin, extra)
+    lines += [f"Four-state runs of ``make {origin['sim_target']}`` with the kit's cell and SRAM models and no "
+              "timing, from an all-X start.", ""]
     rows = []
     details = []
-    for name, (covers, leaves) in SIM_CHECKS.items():
-        log_lines, verdict, netlists = read_sim(folder, name)
+    for name in checks:
+        if name == "mbist-faults":
+            continue
+        covers, leaves = SIM_CHECKS[name]
+        log_lines, verdict, netlists = read_sim(folder, name, origin)
         rows.append([name, ", ".join(f"``{netlist}``" for netlist in netlists), verdict])
         details += [name, "-" * len(name), "", covers, "", f"Not covered: {leaves}", "", "::", ""]
         details += [f"  {line}" for line in log_lines] + [""]
-    fault_lines, fault_verdict, fault_netlists = fault_runs(folder)
-    rows.append(["mbist-faults", ", ".join(f"``{netlist}``" for netlist in fault_netlists), fault_verdict])
+    fault_lines = []
+    if "mbist-faults" in checks:
+        fault_lines, fault_verdict, fault_netlists = fault_runs(folder, origin)
+        rows.append(["mbist-faults", ", ".join(f"``{netlist}``" for netlist in fault_netlists), fault_verdict])
     lines += table(["check", "netlists", "result"], rows) + details + fault_lines
     return lines
 
@@ -587,34 +674,58 @@ def simulation_report(runs, commit, folder):
 def main():
     parser = argparse.ArgumentParser()
     for level in LEVELS:
-        parser.add_argument(f"--{level.replace('_', '-')}", required=True, type=pathlib.Path,
+        option = level.replace("_", "-")
+        parser.add_argument(f"--{option}", required=True, type=pathlib.Path,
                             help=f"finished whole sign-off run folder of {level}")
+        parser.add_argument(f"--{option}-name", default=level, help=f"the sign-off's run name of {level}")
+        parser.add_argument(f"--{option}-layout", default=pathlib.Path("build") / level, type=pathlib.Path,
+                            help=f"layout folder whose final.def the run of {level} signed off")
     parser.add_argument("--checks", required=True, type=pathlib.Path)
     parser.add_argument("--simchecks", required=True, type=pathlib.Path)
+    parser.add_argument("--sim-checks", nargs="+", default=DEFAULT_SIM_CHECKS,
+                        choices=list(SIM_CHECKS) + ["mbist-faults"], help="simulation checks in the excerpt")
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--suffix", default="", help="added to the name of every excerpt")
     parser.add_argument("--commit", default="HEAD", help="commit of the layouts that the runs signed off")
+    parser.add_argument("--release", help="release whose configurations the runs are, named in the excerpts")
+    parser.add_argument("--patched", help="copy of the sources with the patches, which the runs read")
+    parser.add_argument("--patches", nargs="+", default=[], help="patches of the copy, in the order applied")
+    parser.add_argument("--target", default="reports", help="make target named in the excerpts")
+    parser.add_argument("--sim-target", default="own-sim-checks", help="make target of the simulation checks")
     args = parser.parse_args()
+    if bool(args.patched) != bool(args.patches):
+        parser.error("--patched and --patches go together")
 
     # every report is built before any is written, so a failure leaves the old set
     try:
-        commit = repository_state(args.out, args.commit)
-        runs = [load_run(level, getattr(args, level)) for level in LEVELS]
-        for run in runs:
-            check_sources(run, commit[1])
-        reports = {
-            "timing.rst": timing_report(runs, commit),
-            "ir.rst": ir_report(runs, commit),
-            "em.rst": em_report(runs, commit, args.checks),
-            "power.rst": power_report(runs, commit),
-            "simulations.rst": simulation_report(runs, commit, args.simchecks),
-        }
+        with tempfile.TemporaryDirectory() as scratch:
+            state, commit = repository_state(args.out, args.commit)
+            origin = {"state": state, "commit": commit, "release": args.release, "target": args.target,
+                      "sim_target": args.sim_target, "patched": args.patched and args.patched.rstrip("/"),
+                      "patches": args.patches, "copy": pathlib.Path(scratch)}
+            if origin["patched"]:
+                patch_sources(commit, args.patches, origin["copy"])
+            runs = [load_run(level, getattr(args, level), getattr(args, f"{level}_name"),
+                             getattr(args, f"{level}_layout"), commit) for level in LEVELS]
+            for run in runs:
+                check_sources(run, commit)
+                if origin["patched"]:
+                    check_patched(run, origin)
+            reports = {
+                "timing": timing_report(runs, origin),
+                "ir": ir_report(runs, origin),
+                "em": em_report(runs, origin, args.checks),
+                "power": power_report(runs, origin),
+                "simulations": simulation_report(runs, origin, args.simchecks, args.sim_checks),
+            }
     except ReportError as error:
         print(f"reports: {error}; nothing written", file=sys.stderr)
         return 1
     args.out.mkdir(parents=True, exist_ok=True)
     for name, lines in reports.items():
-        (args.out / name).write_text("\n".join(lines).rstrip() + "\n")
-        print(f"wrote {args.out / name}")
+        path = args.out / f"{name}{args.suffix}.rst"
+        path.write_text("\n".join(lines).rstrip() + "\n")
+        print(f"wrote {path}")
     return 0
 
 
