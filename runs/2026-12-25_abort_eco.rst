@@ -197,3 +197,54 @@ implants and NWell), Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
 TopMetal2 are unchanged. The sign-off's ``frozen`` check counts Metal1 as
 changed, since it compares the pads of new Via1 cuts, which lie inside cell
 pins and leave the Metal1 mask as it was.
+
+Tests
+-----
+
+The abort runs of the patched testbench (``eco/abort_tb.patch``) were
+written from the interface document: ``abort_capture``, ``abort_end`` and
+``abort_batch`` pass on the patched RTL, in Verilator and four-state, and in
+the sign-off's gate-level runs of both ECO configurations. A write reaches
+the core in a chosen cycle by stretching one ``clk_fab`` low phase by a core
+period. Coverage with them: top 99.05% lines, 98.34% branches; slice
+99.37% and 99.28%. The slice's mutant draws catch 27 of 30 and 15 of 20, with
+the survivors of 1.1 and no new one; the top's catches 23 of 30, as in 1.1.
+Scratch mutants outside the project confirmed that the runs bite: without
+the clear of the channel 1 to 3 marks ``abort_capture`` fails (slice 2
+starts on a stale mark), and without the clear of ``CAPTURE_DONE``
+``abort_end`` fails (``STATUS 0x0001f002`` at cycle 83).
+
+The gate-level ``abort-check`` (``tests/gate/abort_tb.sv``) stalls a capture
+with ``CHAN_EN`` cleared for 600 us on the changed top netlist with the four
+changed slice netlists, aborts it and takes a good capture. On the 1.1
+netlists it fails:
+
+::
+
+  MISMATCH 608.454 us: after the abort: STATUS 0x0000f001, expected BUSY 0 DONE 0 ERROR 0 VALID 0
+  MISMATCH 608.454 us: after the abort: slices armed 1110, busy 0001
+  FATAL: tests/gate/abort_tb.sv:257: ABORT FAIL: 3 mismatches
+
+Not reached or not checked
+--------------------------
+
+* A write reaches the core at least 18 core cycles after ``CMD.CAPTURE``,
+  and the mark is requested 9 cycles after it, so an abort while the slices
+  are being configured or armed before the mark, the clear of the mark
+  request in the abort cycle and the arming that waits for idle slices after
+  an abort are not exercised at the ports. A scratch mutant that drops the
+  mark request's clear survives the testbench; the flow's proof and the
+  sign-off's rtl check cover that term.
+* No port shows the core cycle that decodes a write, so ``abort_end`` checks
+  that the outcome is clean on both sides of the boundary (cycles 82 and 83
+  abort cleanly, 84 and 85 end normally), not which cycle it is.
+* The rover SRAM's contents after an abort cannot be read at the ports.
+* The slice's own case of an abort and ``cmd_capture`` in one cycle cannot
+  arise from the top and is not run.
+* An abort during a fabric reset may or may not be taken; the testbench
+  accepts either a capture going on or a clean abort (10 of 14 sweep steps
+  were taken).
+* The abort runs bring the bench's total to 35 s at the top and 38.8 s at
+  the slice, near the 40 s that the sign-off command asks a bench to keep
+  under.
+* The stricter antenna deck was not run on the changed GDS.

@@ -45,4 +45,6 @@ run                                    commit   level       stage      WNS     T
 2026-12-25_abort_eco (top, first)      96394c4  kluang_caf  sign-off   -1.609  -1.61  --      not read                --     4,267,228
 2026-12-25_abort_eco (top)             928ee3e  kluang_caf  sign-off   +0.654  0.000  +0.029  not read                --     4,267,228
 2026-12-25_abort_eco (top, M2-M3)      fc25971  kluang_caf  sign-off   +0.660  0.000  +0.029  not read                --     4,267,228
+2026-12-25_release_1_2 (slice)         6b5fc8a  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
+2026-12-25_release_1_2 (top)           6b5fc8a  kluang_caf  sign-off   +0.660  0.000  +0.029  not read                0      4,267,228
 =====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
