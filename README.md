@@ -148,10 +148,10 @@ Open:
 - The result-path logic is placed freely rather than in a band under the map
   SRAMs, which kept the strip's only east-west routing corridor open.
 - The align run covers five sample offsets, not every cycle of a transfer
-  between clocks. The RTL runs start from
-  zero, so resets from a random start state are run only on the netlists:
-  in the sign-off gate-level runs, from three random starts and all ones,
-  and in the own four-state reset simulation.
+  between clocks. The RTL runs start from zero, so resets from a random
+  start state are run only on the netlists: in the sign-off gate-level runs,
+  from three random starts and all ones, and in the own four-state reset
+  simulation.
 - The SIG_SEL walk of the MBIST run fails with no wait in Run-Test/Idle, but
   still passes with the one tck period that the old read left (4.8 core
   periods), since a slice signature trails its SIG_SEL by 4 core cycles and
