@@ -167,4 +167,5 @@ of a release over 10,000 cells, and DRC density; LVS of the supply netlist
 against the GDS; the stricter antenna deck; the top's release runs of
 Release 1.1 (its release record gives them). ``.ci/run`` passed from a clean
 clone with an empty HOME in 12 min 57 s at commit c1b9fb9, which differs from
-6b5fc8a in the record rows of the change alone.
+6b5fc8a in the record rows of the change alone, and in 10 min 50 s at
+119752b, which adds documents and the report generator.

@@ -198,8 +198,7 @@ Open:
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-12 min 57 s at commit c1b9fb9, on a machine that ran the release build beside
-it. `make signoff` from a clean clone ran as the Release 1.2 record gives,
+10 min 50 s at commit 119752b. `make signoff` from a clean clone ran as the Release 1.2 record gives,
 and rebuilt every layout byte for byte. `build/` may be a
 link to a cache folder; every stage reruns when the content of its inputs
 changes.
