@@ -28,7 +28,8 @@ foreach module $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $module
 }
 read_rtl -top $::env(SYNTH_TOP) {*}$blackboxes {*}$::env(SYNTH_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# the level's constraints read the speed grade one folder up
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname $::env(SYNTH_SDC)]] $::env(SYNTH_SDC)
 
 synthesize -stages $out_dir/1_synth_stages
 report_results
