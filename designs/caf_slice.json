@@ -75,7 +75,10 @@
       "+test=reset_sweep",
       "+test=mbist",
       "+test=fifo_full",
-      "+test=collide"
+      "+test=collide",
+      "+test=abort_capture",
+      "+test=abort_end",
+      "+test=abort_batch"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1,11 +1,9 @@
 # views of both levels for chip integration, written afresh from the final
 # databases each time and not through the flow's targets, which would rebuild
-# the layout; the layouts are those of the latest release, the Release 1.2
-# change, unless the layout folders are given (build/caf_slice and
-# build/kluang_caf for Release 1.1)
+# the layout; the layouts are the final ones unless their folders are given
 HANDOFF ?= build/handoff
-HANDOFF_LAYOUT_caf_slice ?= build/eco/caf_slice
-HANDOFF_LAYOUT_kluang_caf ?= build/eco/kluang_caf
+HANDOFF_LAYOUT_caf_slice ?= $(SLICE)
+HANDOFF_LAYOUT_kluang_caf ?= $(TOP)
 HANDOFF_SLICE_VIEWS = $(HANDOFF_LAYOUT_caf_slice)/views
 HANDOFF_LEVELS := caf_slice kluang_caf
 HANDOFF_CORNERS := slow typ fast
@@ -64,7 +62,7 @@ handoff-check: FORCE
 
 handoff: FORCE
 	@for layout in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LAYOUT_$(level))); do for file in $(HANDOFF_INPUTS); do test -f $$layout/$$file || \
-	  { echo "handoff: no $$layout/$$file, so the layouts must be built first (make eco-top, or make top for Release 1.1)"; exit 1; }; done; done
+	  { echo "handoff: no $$layout/$$file, so the layouts must be built first (make top)"; exit 1; }; done; done
 	@test -f $(HANDOFF_SLICE_VIEWS)/caf_slice_slow.lib || { echo "handoff: no slice views in $(HANDOFF_SLICE_VIEWS)"; exit 1; }
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
@@ -75,7 +73,7 @@ handoff: FORCE
 
 # the top's timing model in a wrapper with the specification's port budgets,
 # against the port slacks of the top's last whole sign-off run
-SIGNOFF_RUN_kluang_caf ?= build/signoff/kluang_caf_eco
+SIGNOFF_RUN_kluang_caf ?= build/signoff/kluang_caf
 WRAPPER := $(HANDOFF)/wrapper
 
 handoff-wrapper: $(HANDOFF_CORNERS:%=$(HANDOFF)/kluang_caf/kluang_caf_%.lib)

@@ -25,20 +25,4 @@ endef
 reports:
 	$(report_excerpts)
 
-# Release 1.2 excerpts, named apart from those of Release 1.1. The runs read the patched copy
-# of the sources, which the generator makes again from the commit to compare.
-eco-reports: REPORT_RUN_caf_slice = build/signoff/caf_slice_eco
-eco-reports: REPORT_RUN_kluang_caf = build/signoff/kluang_caf_eco
-eco-reports: REPORT_NAME_caf_slice = caf_slice_eco
-eco-reports: REPORT_NAME_kluang_caf = kluang_caf_eco
-eco-reports: REPORT_LAYOUT_caf_slice = $(ECO_SLICE)
-eco-reports: REPORT_LAYOUT_kluang_caf = $(ECO_TOP)
-eco-reports: REPORT_CHECKS = $(ECO_DIR)/checks
-eco-reports: REPORT_SIM_CHECKS = $(ECO_DIR)/simchecks
-eco-reports: REPORT_SIM_NAMES = $(OWN_SIM_CHECKS) abort-check
-eco-reports: REPORT_OPTIONS = --release 1.2 --suffix _eco --target eco-reports --sim-target eco-own-sim-checks \
-  --patched $(ECO_SRC) --patches $(ECO_PATCHES)
-eco-reports:
-	$(report_excerpts)
-
-.PHONY: reports eco-reports
+.PHONY: reports

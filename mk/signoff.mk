@@ -1,8 +1,7 @@
 # full sign-off: both levels from the sources to GDS, the equivalence of each
 # level's final netlist and the sign-off command at each level, then the
-# project's own checks, and the same for the Release 1.2 change on the rebuilt
-# databases; every step runs, and the target fails at the end if any of them
-# failed
+# project's own checks; every step runs, and the target fails at the end if
+# any of them failed
 SIGNOFF_FULL_JOBS ?= 8
 
 signoff-%:
@@ -20,7 +19,6 @@ signoff:
 	$(MAKE) signoff-kluang_caf || echo kluang_caf >> build/signoff/failed
 	$(MAKE) own-checks || echo own-checks >> build/signoff/failed
 	$(MAKE) own-sim-checks || echo own-sim-checks >> build/signoff/failed
-	$(MAKE) eco-signoff || echo eco >> build/signoff/failed
 	@if [ -s build/signoff/failed ]; then echo "signoff: failed steps:"; cat build/signoff/failed; exit 1; fi
 	@echo "signoff: every level and check passed"
 

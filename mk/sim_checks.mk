@@ -1,7 +1,7 @@
 # scan shift, MBIST and reset checks on the final netlists, outside the sign-off command
 include tools/sim.mk
 
-# the layouts and sources under test, Release 1.1 unless given
+# the layouts and sources under test, the final ones unless given
 SIM_CHECKS ?= build/simchecks
 LAYOUT_caf_slice ?= $(SLICE)
 LAYOUT_kluang_caf ?= $(TOP)
@@ -19,9 +19,9 @@ SIM_CHECK_MODELS := $(SIM_CELL_MODELS)/sg13g2_udp.v $(SIM_CELL_MODELS)/sg13g2_st
   $(SIM_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_TOP_RTL := $(addprefix $(SIM_SOURCE_DIR:%=%/),$(call design_files,kluang_caf,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/slice/*.sv)))
 
-OWN_SIM_CHECKS := scan-check-slice scan-check-top mbist-check mbist-faults reset-check-rtl reset-check-top
+OWN_SIM_CHECKS := scan-check-slice scan-check-top mbist-check mbist-faults reset-check-rtl reset-check-top abort-check
 
-.PHONY: own-sim-checks $(OWN_SIM_CHECKS) abort-check
+.PHONY: own-sim-checks $(OWN_SIM_CHECKS)
 
 own-sim-checks:
 	@status=0; for check in $(OWN_SIM_CHECKS); do \
@@ -114,8 +114,7 @@ reset-check-top:
 	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST))
 	$(call sim_check_run,$@,reset_x_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/gate/reset_x_tb.sv,,RESET X PASS)
 
-# a capture stalled with CHAN_EN at 0, ended by CMD.ABORT, then a good capture;
-# Release 1.2 only, since Release 1.1 ignores bit 2 of CMD
+# a capture stalled with CHAN_EN at 0, ended by CMD.ABORT, then a good capture
 abort-check:
 	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST))
 	$(call sim_check_run,$@,abort_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/gate/abort_tb.sv,,ABORT PASS)

@@ -531,7 +531,6 @@ SIM_CHECKS = {
     "reset-check-top": (
         "The same reset sequence on the top netlist with the slice netlists, from all-X.",
         "Each reset alone, and reset timing (recovery and removal are left to the sign-off timing)."),
-    # Release 1.2 only
     "abort-check": (
         "On the top netlist with the slice netlists, a capture is stalled by clearing CHAN_EN after the command "
         "and held for 600 us, with every slice armed or busy and no channel word reaching slice 0. CMD.ABORT "
@@ -540,7 +539,7 @@ SIM_CHECKS = {
         "An abort of a capture whose channelizer runs, an abort outside a capture or beside an MBIST request, "
         "and timing."),
 }
-DEFAULT_SIM_CHECKS = [name for name in SIM_CHECKS if name != "abort-check"] + ["mbist-faults"]
+DEFAULT_SIM_CHECKS = list(SIM_CHECKS) + ["mbist-faults"]
 SIM_LINES = {
     "scan": [r"shifting (\d+) cycles of (\d+) ns through (\d+) chains, longest (\d+)",
              r"chain +(\d+) +length +(\d+) +checked +(\d+) +errors +(\d+)",

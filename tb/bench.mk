@@ -11,7 +11,7 @@ BENCH_MODELS := tb/models/sg13g2_slgcp_1.v \
   $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 BENCH_FILES := tb/caf_model_pkg.sv tb/kluang_caf_bus.sv tb/caf_bench_pkg.sv tb/kluang_caf_tb.sv
-BENCH_RUNS := workload align geometry peaks resets reset_sweep mbist fifo_full collide
+BENCH_RUNS := workload align geometry peaks resets reset_sweep mbist fifo_full collide abort_capture abort_end abort_batch
 BENCH_EXE := $(BENCH_DIR)/verilator/Vkluang_caf_tb
 
 .PHONY: bench bench-build bench-four-state $(addprefix bench-,$(BENCH_RUNS))

@@ -102,10 +102,12 @@ module caf_slice #(
   logic write_channel;
   logic write_freq;
   logic write_delay;
+  logic write_abort;
 
   assign write_channel = cfg_we_q && cfg_addr_q == 4'd0;
   assign write_freq    = cfg_we_q && cfg_addr_q == 4'd1;
   assign write_delay   = cfg_we_q && cfg_addr_q == 4'd2;
+  assign write_abort   = cfg_we_q && cfg_addr_q == 4'd3;
 
   logic       channel_clk;
   logic       freq_clk;
@@ -201,6 +203,7 @@ module caf_slice #(
   // status
   logic capture_begin;
   logic capture_finish;
+  logic capturing;
   logic pass_running;
   logic pass_finish;
   logic bist_running;
@@ -213,7 +216,10 @@ module caf_slice #(
       sts_busy  <= 1'b0;
       sts_error <= 1'b0;
     end else begin
-      if (capture_begin || pass_accept || bist_accept) begin
+      // an abort ends arming or a capture, never a pass or bist
+      if (write_abort && (sts_armed || capturing)) begin
+        sts_busy <= 1'b0;
+      end else if (capture_begin || pass_accept || bist_accept) begin
         sts_busy <= 1'b1;
       end else if (capture_finish || pass_finish || bist_finish) begin
         sts_busy <= 1'b0;
@@ -237,12 +243,14 @@ module caf_slice #(
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .arm            (capture_accept),
+    .abort          (write_abort),
     .channel        (channel),
     .word_valid     (tap_valid),
     .word_channel   (tap_channel),
     .word_marker    (tap_marker),
     .word_sample    (tap_sample),
     .armed          (sts_armed),
+    .capturing      (capturing),
     .capture_begin  (capture_begin),
     .capture_finish (capture_finish),
     .read_men       (rover_read_men),

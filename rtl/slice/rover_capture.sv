@@ -3,12 +3,14 @@ module rover_capture (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        arm,
+  input  logic        abort,
   input  logic [1:0]  channel,
   input  logic        word_valid,
   input  logic [1:0]  word_channel,
   input  logic        word_marker,
   input  logic [15:0] word_sample,
   output logic        armed,
+  output logic        capturing,
   output logic        capture_begin,
   output logic        capture_finish,
   input  logic        read_men,
@@ -20,7 +22,6 @@ module rover_capture (
   output logic [63:0] mem_din
 );
 
-  logic        capturing;
   logic [10:0] count;
   logic        write_pending;
   logic        word_match;
@@ -35,6 +36,8 @@ module rover_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
+    end else if (abort) begin
+      armed <= 1'b0;
     end else if (capture_begin) begin
       armed <= 1'b0;
     end else if (arm) begin
@@ -48,7 +51,9 @@ module rover_capture (
       count         <= 11'd0;
       write_pending <= 1'b0;
     end else begin
-      if (capture_begin) begin
+      if (abort) begin
+        capturing <= 1'b0;
+      end else if (capture_begin) begin
         capturing <= 1'b1;
       end else if (capture_finish) begin
         capturing <= 1'b0;

@@ -8,6 +8,7 @@ module batch_seq #(
   // commands and settings
   input  logic             start_capture,
   input  logic             start_run,
+  input  logic             abort,
   input  logic             halt,
   input  logic [7:0]       slice_channel,
   input  logic [7:0]       map_rows,
@@ -296,6 +297,20 @@ module batch_seq #(
           state <= IDLE;
         end
       endcase
+
+      // an abort wins over the capture's own next state, also in the
+      // cycle that would end it, and tells every slice at address 3
+      if (abort) begin
+        state         <= IDLE;
+        capture_busy  <= 1'b0;
+        capture_valid <= 1'b0;
+        capture_done  <= 1'b0;
+        capture_error <= 1'b0;
+        mark_req      <= 1'b0;
+        cmd_capture   <= 1'b0;
+        cfg_we        <= 4'hF;
+        cfg_addr[1:0] <= 2'd3;
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module chan_out (
   input  logic [7:0]  word_q,
   input  logic        word_saturated,
   input  logic        mark_req,
+  input  logic        abort,
   output logic        mark_done,
   output logic [31:0] capture_time,
   output logic        ch_valid,
@@ -60,6 +61,12 @@ module chan_out (
             mark_left[index] <= 1'b0;
           end
         end
+      end
+
+      // an aborted capture leaves no mark for the next one
+      if (abort) begin
+        pending   <= 1'b0;
+        mark_left <= 3'd0;
       end
     end
   end

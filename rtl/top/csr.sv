@@ -51,6 +51,7 @@ module csr (
   output logic [7:0]       slice_channel,
   output logic             start_capture,
   output logic             start_run,
+  output logic             abort_capture,
 
   // status
   input  logic             capture_busy,
@@ -297,6 +298,9 @@ module csr (
 
   assign start_capture = command_write && req_wdata[1:0] == 2'b01 && !capture_refused;
   assign start_run     = command_write && req_wdata[1:0] == 2'b10 && !run_refused;
+
+  // an abort is never refused and acts only on a capture in progress
+  assign abort_capture = command_write && req_wdata[2] && capture_busy;
 
   // sticky status, a new event wins over a clear in the same cycle
   logic status_write;

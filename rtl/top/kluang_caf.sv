@@ -192,6 +192,7 @@ module kluang_caf #(
   logic [3:0]       power_shift;
   logic [7:0]       slice_channel;
   logic             start_capture;
+  logic             abort_capture;
   logic             start_run;
   logic             capture_busy;
   logic             capture_valid;
@@ -287,6 +288,7 @@ module kluang_caf #(
     .slice_channel (slice_channel),
     .start_capture (start_capture),
     .start_run     (start_run),
+    .abort_capture (abort_capture),
     .capture_busy  (capture_busy),
     .capture_valid (capture_valid),
     .capture_done  (capture_done),
@@ -344,6 +346,7 @@ module kluang_caf #(
     .fir_coef5     (fir_coef5),
     .fir_coef6     (fir_coef6),
     .mark_req      (mark_req),
+    .abort         (abort_capture),
     .mark_done     (mark_done),
     .capture_time  (capture_time),
     .adc_flush     (adc_flush),
@@ -398,6 +401,7 @@ module kluang_caf #(
     .test_mode     (test_mode),
     .start_capture (start_capture),
     .start_run     (start_run),
+    .abort         (abort_capture),
     .halt          (halt),
     .slice_channel (slice_channel),
     .map_rows      (map_rows),
