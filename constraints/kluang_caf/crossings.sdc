@@ -2,8 +2,6 @@ proc synchronizer_inputs {pattern} {
     get_pins -of_objects [get_cells -hierarchical $pattern] -filter "name == D"
 }
 
-set gray_bound 6.0
-
 # adc fifo pointers
 
 # the write pointer is Gray coded and must settle within one clk_core period,

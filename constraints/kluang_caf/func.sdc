@@ -1,5 +1,6 @@
 set constraints [file dirname [info script]]
-set core_period 8.333
+source [file join $constraints .. grade.sdc]
+set core_period $func_core_period
 set fabric_period 16.666
 set adc_period 40.69
 set test_period 40.0

@@ -1,4 +1,5 @@
 set constraints [file dirname [info script]]
+source [file join $constraints .. grade.sdc]
 set core_period 40.0
 set fabric_period 40.0
 set adc_period 40.0

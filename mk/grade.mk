@@ -1,0 +1,27 @@
+# worst paths by class of both levels, at placement and after the clock trees,
+# setup at the slow corner and hold at the fast one; BUILD names the layouts
+# and CORE_PERIOD the grade, as for grade-trial
+PATHS_DIR = $(BUILD)/paths
+path-classes:
+	@mkdir -p $(PATHS_DIR)
+	@for stage in 3_place 4_clock; do for corner in slow fast; do \
+	  LEVEL=caf_slice BUILD_DIR=$(SLICE) STAGE=$$stage CORNER=$$corner SDC=$(SLICE_SDC) THREADS=$(THREADS) \
+	  REPORT=$(PATHS_DIR)/caf_slice_$${stage}_$$corner.rpt $(PNR) scripts/path_classes.tcl > $(PATHS_DIR)/caf_slice_$${stage}_$$corner.log 2>&1 \
+	    || { tail -5 $(PATHS_DIR)/caf_slice_$${stage}_$$corner.log; exit 1; }; \
+	  grep '^class' $(PATHS_DIR)/caf_slice_$${stage}_$$corner.log; \
+	  LEVEL=kluang_caf BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/views STAGE=$$stage CORNER=$$corner SDC=$(TOP_SDC) THREADS=$(THREADS) \
+	  REPORT=$(PATHS_DIR)/kluang_caf_$${stage}_$$corner.rpt $(PNR) scripts/path_classes.tcl > $(PATHS_DIR)/kluang_caf_$${stage}_$$corner.log 2>&1 \
+	    || { tail -5 $(PATHS_DIR)/kluang_caf_$${stage}_$$corner.log; exit 1; }; \
+	  grep '^class' $(PATHS_DIR)/kluang_caf_$${stage}_$$corner.log; \
+	done; done
+.PHONY: path-classes
+
+# pictures of a trial's slice, routed, and top after its clock trees, for its run record
+GRADE_IMAGES ?= runs/images
+grade-pictures:
+	@mkdir -p $(GRADE_IMAGES)
+	WIDTH=400 MACROS="$(SLICE_MACROS)" SLICE_LEF=none DEF=$(SLICE)/final.def IMAGE=$(GRADE_IMAGES)/grade_$(CORE_PERIOD)_caf_slice.png \
+	  $(PICTURE) > $(SLICE)/picture.log 2>&1 || (tail -5 $(SLICE)/picture.log; exit 1)
+	WIDTH=1000 MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef DEF=$(TOP)/4_clock.def IMAGE=$(GRADE_IMAGES)/grade_$(CORE_PERIOD)_kluang_caf.png \
+	  $(PICTURE) > $(TOP)/picture.log 2>&1 || (tail -5 $(TOP)/picture.log; exit 1)
+.PHONY: grade-pictures
