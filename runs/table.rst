@@ -9,42 +9,48 @@ global routes where the route did not finish. Overflow is of global routing,
 and area is the placed cell area with the memories. Sign-off rows give the
 sign-off command's slack on the routed layout of the commit named.
 
-=====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
-run                                    commit   level       stage      WNS     TNS    hold    overflow                DRC    area (um2)
-=====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
-2026-12-25_first_placement (slice)     85a6b41  caf_slice   placement  +1.054  0.000  -0.716  not measured            --     468,843
-2026-12-25_first_placement (top)       85a6b41  kluang_caf  placement  +1.002  0.000  -0.542  12,920 tracks           --     4,227,031
-2026-12-25_top_strip (slice)           7c6a90a  caf_slice   placement  +1.082  0.000  -0.716  1 track, free left      --     469,756
-2026-12-25_top_strip (top)             7c6a90a  kluang_caf  placement  +0.969  0.000  -0.484  70 tracks, free left    --     4,220,050
-2026-12-25_clock_first_cut (slice)     6365cb2  caf_slice   clock      +0.989  0.000  +0.100  --                      --     480,706
-2026-12-25_clock_first_cut (top)       6365cb2  kluang_caf  clock      +0.879  0.000  +0.106  --                      --     4,240,508
-2026-12-25_top_regions (top)           --       kluang_caf  failed     --      --     --      --                      --     --
-2026-12-25_route_slice (first route)   --       caf_slice   routed     +0.928  0.000  +0.090  none                    15     --
-2026-12-25_route_slice (slice)         895207d  caf_slice   routed     +0.833  0.000  +0.100  1 track, free left      0      484,500
-2026-12-25_result_bands (top)          --       kluang_caf  failed     +0.562  0.000  -0.546  215 to 546% at u_map1   --     --
-2026-12-25_route_top (top)             895207d  kluang_caf  routed     +1.408  0.000  +0.071  482 tracks, free left   0      4,257,344
-2026-12-25_clock_trunks (slice)        9bea66e  caf_slice   routed     +1.028  0.000  +0.098  none                    0      484,556
-2026-12-25_clock_trunks (top)          9bea66e  kluang_caf  routed     +0.930  0.000  +0.097  162 tracks, free left   0      4,248,536
-2026-12-25_top_ir (top)                4b2d6c6  kluang_caf  routed     +0.932  0.000  +0.054  not read                0      --
-2026-12-25_signoff (slice)             9bea66e  caf_slice   sign-off   +1.114  0.000  +0.078  none                    0      484,556
-2026-12-25_signoff (top)               962b800  kluang_caf  sign-off   +0.809  0.000  +0.049  122 tracks, free left   0      4,250,374
-2026-12-25_slice_feed (slice)          962b800  caf_slice   ir only    --      --     --      --                      --     --
-2026-12-25_pin_order (slice)           bf94af1  caf_slice   placement  +0.858  0.000  -0.702  not measured            --     471,398
-2026-12-25_pin_order (top)             bf94af1  kluang_caf  placement  +1.131  0.000  -0.544  198 tracks, free left   --     4,232,278
-2026-12-25_clock_balance (top)         59560bb  kluang_caf  routed     +1.228  0.000  +0.050  not read                0      --
-2026-12-25_trunk_tapers (slice)        68f2977  caf_slice   routed     +1.015  0.000  +0.076  not read                0      --
-2026-12-25_peak_power (slice)          0409676  caf_slice   sign-off   +0.836  0.000  +0.056  not read                0      483,507
-2026-12-25_peak_power (top)            0409676  kluang_caf  sign-off   +0.656  0.000  +0.059  not read                0      4,255,034
-2026-12-25_spare_cells (slice)         78ce30a  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
-2026-12-25_spare_cells (top)           78ce30a  kluang_caf  sign-off   +0.557  0.000  +0.022  not read                0      4,267,114
-2026-12-25_spare_cells (top, merged)   935791f  kluang_caf  sign-off   +0.661  0.000  +0.029  not read                0      4,267,228
-2026-12-25_tap_em (top)                e823958  kluang_caf  routed     +0.798  0.000  +0.039  not read                0      --
-2026-12-25_release_1_1 (slice)         a720d99  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
-2026-12-25_release_1_1 (top)           a720d99  kluang_caf  sign-off   +0.661  0.000  +0.029  not read                0      4,267,228
-2026-12-25_abort_eco (slice)           96394c4  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
-2026-12-25_abort_eco (top, first)      96394c4  kluang_caf  sign-off   -1.609  -1.61  --      not read                --     4,267,228
-2026-12-25_abort_eco (top)             928ee3e  kluang_caf  sign-off   +0.654  0.000  +0.029  not read                --     4,267,228
-2026-12-25_abort_eco (top, M2-M3)      fc25971  kluang_caf  sign-off   +0.660  0.000  +0.029  not read                --     4,267,228
-2026-12-25_release_1_2 (slice)         6b5fc8a  caf_slice   sign-off   +0.900  0.000  +0.078  not read                0      488,413
-2026-12-25_release_1_2 (top)           6b5fc8a  kluang_caf  sign-off   +0.660  0.000  +0.029  not read                0      4,267,228
-=====================================  =======  ==========  =========  ======  =====  ======  ======================  =====  ===========
+=====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========
+run                                    commit   level       stage      WNS     TNS      hold    overflow                DRC    area (um2)
+=====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========
+2026-12-25_first_placement (slice)     85a6b41  caf_slice   placement  +1.054  0.000    -0.716  not measured            --     468,843
+2026-12-25_first_placement (top)       85a6b41  kluang_caf  placement  +1.002  0.000    -0.542  12,920 tracks           --     4,227,031
+2026-12-25_top_strip (slice)           7c6a90a  caf_slice   placement  +1.082  0.000    -0.716  1 track, free left      --     469,756
+2026-12-25_top_strip (top)             7c6a90a  kluang_caf  placement  +0.969  0.000    -0.484  70 tracks, free left    --     4,220,050
+2026-12-25_clock_first_cut (slice)     6365cb2  caf_slice   clock      +0.989  0.000    +0.100  --                      --     480,706
+2026-12-25_clock_first_cut (top)       6365cb2  kluang_caf  clock      +0.879  0.000    +0.106  --                      --     4,240,508
+2026-12-25_top_regions (top)           --       kluang_caf  failed     --      --       --      --                      --     --
+2026-12-25_route_slice (first route)   --       caf_slice   routed     +0.928  0.000    +0.090  none                    15     --
+2026-12-25_route_slice (slice)         895207d  caf_slice   routed     +0.833  0.000    +0.100  1 track, free left      0      484,500
+2026-12-25_result_bands (top)          --       kluang_caf  failed     +0.562  0.000    -0.546  215 to 546% at u_map1   --     --
+2026-12-25_route_top (top)             895207d  kluang_caf  routed     +1.408  0.000    +0.071  482 tracks, free left   0      4,257,344
+2026-12-25_clock_trunks (slice)        9bea66e  caf_slice   routed     +1.028  0.000    +0.098  none                    0      484,556
+2026-12-25_clock_trunks (top)          9bea66e  kluang_caf  routed     +0.930  0.000    +0.097  162 tracks, free left   0      4,248,536
+2026-12-25_top_ir (top)                4b2d6c6  kluang_caf  routed     +0.932  0.000    +0.054  not read                0      --
+2026-12-25_signoff (slice)             9bea66e  caf_slice   sign-off   +1.114  0.000    +0.078  none                    0      484,556
+2026-12-25_signoff (top)               962b800  kluang_caf  sign-off   +0.809  0.000    +0.049  122 tracks, free left   0      4,250,374
+2026-12-25_slice_feed (slice)          962b800  caf_slice   ir only    --      --       --      --                      --     --
+2026-12-25_pin_order (slice)           bf94af1  caf_slice   placement  +0.858  0.000    -0.702  not measured            --     471,398
+2026-12-25_pin_order (top)             bf94af1  kluang_caf  placement  +1.131  0.000    -0.544  198 tracks, free left   --     4,232,278
+2026-12-25_clock_balance (top)         59560bb  kluang_caf  routed     +1.228  0.000    +0.050  not read                0      --
+2026-12-25_trunk_tapers (slice)        68f2977  caf_slice   routed     +1.015  0.000    +0.076  not read                0      --
+2026-12-25_peak_power (slice)          0409676  caf_slice   sign-off   +0.836  0.000    +0.056  not read                0      483,507
+2026-12-25_peak_power (top)            0409676  kluang_caf  sign-off   +0.656  0.000    +0.059  not read                0      4,255,034
+2026-12-25_spare_cells (slice)         78ce30a  caf_slice   sign-off   +0.900  0.000    +0.078  not read                0      488,413
+2026-12-25_spare_cells (top)           78ce30a  kluang_caf  sign-off   +0.557  0.000    +0.022  not read                0      4,267,114
+2026-12-25_spare_cells (top, merged)   935791f  kluang_caf  sign-off   +0.661  0.000    +0.029  not read                0      4,267,228
+2026-12-25_tap_em (top)                e823958  kluang_caf  routed     +0.798  0.000    +0.039  not read                0      --
+2026-12-25_release_1_1 (slice)         a720d99  caf_slice   sign-off   +0.900  0.000    +0.078  not read                0      488,413
+2026-12-25_release_1_1 (top)           a720d99  kluang_caf  sign-off   +0.661  0.000    +0.029  not read                0      4,267,228
+2026-12-25_abort_eco (slice)           96394c4  caf_slice   sign-off   +0.900  0.000    +0.078  not read                0      488,413
+2026-12-25_abort_eco (top, first)      96394c4  kluang_caf  sign-off   -1.609  -1.61    --      not read                --     4,267,228
+2026-12-25_abort_eco (top)             928ee3e  kluang_caf  sign-off   +0.654  0.000    +0.029  not read                --     4,267,228
+2026-12-25_abort_eco (top, M2-M3)      fc25971  kluang_caf  sign-off   +0.660  0.000    +0.029  not read                --     4,267,228
+2026-12-25_release_1_2 (slice)         6b5fc8a  caf_slice   sign-off   +0.900  0.000    +0.078  not read                0      488,413
+2026-12-25_release_1_2 (top)           6b5fc8a  kluang_caf  sign-off   +0.660  0.000    +0.029  not read                0      4,267,228
+2026-12-26_grade_150_trial (slice)     4da19a3  caf_slice   placement  +0.499  0.000    -0.705  not measured            --     478,897
+2026-12-26_grade_150_trial (top)       4da19a3  kluang_caf  placement  -0.332  -13.490  -0.504  263 congested edges     --     4,249,299
+2026-12-26_grade_150_trial (slice)     4da19a3  caf_slice   clock      +0.580  0.000    +0.100  --                      --     489,428
+2026-12-26_grade_150_trial (top)       4da19a3  kluang_caf  clock      +0.031  0.000    +0.070  --                      --     4,269,261
+2026-12-26_grade_150_trial (slice)     4da19a3  caf_slice   routed     +0.623  0.000    +0.102  not read                0      490,295
+2026-12-26_grade_150_trial (top)       4da19a3  kluang_caf  routed     +0.169  0.000    +0.098  not read                0      4,272,082
+=====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========

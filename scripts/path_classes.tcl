@@ -35,7 +35,7 @@ if {[info exists ::env(CORE_PERIOD)]} {
 }
 kit_wire_rc
 set_routing_layers -signal Metal2-TopMetal1
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
@@ -100,6 +100,8 @@ if {$level eq "caf_slice"} {
   lappend classes [list "bist reads" max {} [cells *u_bist?u_*_engine?rdata_q*]]
   lappend classes [list "lane accumulate" max {} [cells *g_lane*u_mac_lane?accumulator*]]
   lappend classes [list "into result_hold" max {} [cells *u_result_hold?hold_q*]]
+  lappend classes [list "doppler rotator" max {} [cells *u_doppler_rot?*]]
+  lappend classes [list "pass control" max {} [cells *u_pass_ctrl?*]]
   lappend classes [list "channel feedthrough" max {} [get_ports ch_out_*]]
   lappend classes [list "slice inputs" max [all_inputs] {}]
   lappend classes [list "slice outputs" max {} [all_outputs]]
@@ -110,6 +112,11 @@ if {$level eq "caf_slice"} {
   lappend classes [list "top to slice cfg_wdata" max {} [pins u_slice* "name =~ cfg_wdata*"]]
   lappend classes [list "top to other slice inputs" max {} [pins u_slice* "direction == input && name !~ *_wdata* && name != clk_core"]]
   lappend classes [list "slice outputs into the top" max [pins u_slice* "direction == output"] {}]
+  lappend classes [list "power_calc" max {} [cells *u_power_calc?*]]
+  lappend classes [list "peak_refine" max {} [cells *u_peak_refine?*]]
+  lappend classes [list "channelizer mixer" max {} [cells *u_channelizer?u_mixer?*]]
+  lappend classes [list "channelizer CIC" max {} [cells *u_channelizer?u_cic?*]]
+  lappend classes [list "channelizer FIR" max {} [cells *u_channelizer?u_fir?*]]
   lappend classes [list "AHB request fields" max [cells *u_ahb_bridge?held_*] {}]
   lappend classes [list "AHB request toggle" max {} [pins *u_ahb_bridge?u_request_sync?stage1* "name == D"]]
   foreach memory {u_fir_hist u_map0 u_map1} {
@@ -158,11 +165,23 @@ foreach class $classes {
     [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] $start $end]
   puts $file "class {$name}"
   with_output_to_variable text {
-    report_checks {*}$scope -path_delay $delay -group_path_count 1 -fields {slew cap fanout} -digits 3
+    report_checks -through [get_property $path startpoint] -to [get_property $path endpoint] -path_delay $delay \
+      -fields {slew cap fanout} -digits 3
   }
   puts $file $text
 }
 close $file
+
+# the worst endpoints of the session's check, whatever their class
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set worst {}
+foreach path [find_timing_paths -path_delay $delay -group_path_count 12 -endpoint_path_count 1 -sort_by_slack] {
+  lappend worst [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+foreach entry [lrange [lsort -real -index 0 $worst] 0 11] {
+  lassign $entry slack start end
+  puts [format "worst %s %s %s: %.3f ns from %s to %s" $level $stage $corner $slack $start $end]
+}
 if {$failed} {
   error "path classes: a class found no path"
 }
