@@ -14,7 +14,14 @@ BENCH_FILES := tb/caf_model_pkg.sv tb/kluang_caf_bus.sv tb/caf_bench_pkg.sv tb/k
 BENCH_RUNS := workload align geometry peaks resets reset_sweep mbist fifo_full collide abort_capture abort_end abort_batch
 BENCH_EXE := $(BENCH_DIR)/verilator/Vkluang_caf_tb
 
-.PHONY: bench bench-build bench-four-state $(addprefix bench-,$(BENCH_RUNS))
+# clk_core period of every run in ns (make bench BENCH_PERIOD=8.333); left empty,
+# the bench takes its own, 6.666 ns. Each grade keeps its logs apart.
+BENCH_PERIOD :=
+BENCH_GRADES := 6.666 8.333
+BENCH_ARGS := $(if $(BENCH_PERIOD),+period_ns=$(BENCH_PERIOD))
+BENCH_LOGS := $(BENCH_DIR)/logs/$(or $(BENCH_PERIOD),default)
+
+.PHONY: bench bench-build bench-four-state bench-wrong-design bench-edge-check $(addprefix bench-,$(BENCH_RUNS))
 
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -23,35 +30,77 @@ $(BENCH_DIR)/files.f: FORCE
 
 bench-build: $(BENCH_EXE)
 
+# $(1) folder, $(2) RTL files
+define bench_verilate
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module kluang_caf_tb -Mdir $(1)/verilator \
+  $(BENCH_MODELS) $(2) $(BENCH_FILES) > $(1)/verilator.log 2>&1 \
+  || (grep -m 20 %Error $(1)/verilator.log; exit 1)
+endef
+
 $(BENCH_EXE): $(BENCH_DIR)/files.f $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
-	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module kluang_caf_tb -Mdir $(BENCH_DIR)/verilator \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
-	  || (grep -m 20 %Error $(BENCH_DIR)/verilator.log; exit 1)
+	$(call bench_verilate,$(BENCH_DIR),$(BENCH_RTL))
 
 # one run: its log must end in BENCH PASS
 define bench_run
-start=$$(date +%s.%N); $(BENCH_EXE) +test=$(1) > $(BENCH_DIR)/logs/$(1).log 2>&1; \
+start=$$(date +%s.%N); $(BENCH_EXE) +test=$(1) $(BENCH_ARGS) > $(BENCH_LOGS)/$(1).log 2>&1; \
   end=$$(date +%s.%N); \
-  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$(1).log | tail -1); \
-  printf '%-12s %6.1f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$${result:-no verdict}"; \
-  grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$(1).log && ! grep -q -E '^BENCH FAIL|%Error|Assertion failed' $(BENCH_DIR)/logs/$(1).log
+  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$(1).log | tail -1); \
+  printf '%-14s %6.1f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$${result:-no verdict}"; \
+  grep -q '^BENCH PASS' $(BENCH_LOGS)/$(1).log && ! grep -q -E '^BENCH FAIL|%Error|Assertion failed' $(BENCH_LOGS)/$(1).log
 endef
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_EXE)
-	@mkdir -p $(BENCH_DIR)/logs
+	@mkdir -p $(BENCH_LOGS)
 	@$(call bench_run,$*)
 
 bench: $(BENCH_EXE)
-	@mkdir -p $(BENCH_DIR)/logs
+	@mkdir -p $(BENCH_LOGS)
 	@status=0; for run in $(BENCH_RUNS); do { $(call bench_run,$$run); } || status=1; done; exit $$status
 
 bench-four-state: $(BENCH_DIR)/files.f
-	@mkdir -p $(BENCH_DIR)/logs
+	@mkdir -p $(BENCH_LOGS)
 	@status=0; for run in $(BENCH_RUNS); do \
-	  $(call BENCH_SIM,$(BENCH_DIR)/files.f,+test=$$run) > $(BENCH_DIR)/logs/$$run.four_state.log 2>&1 || status=1; \
-	  printf '%-12s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$run.four_state.log | tail -1)"; \
-	  grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$$run.four_state.log || status=1; \
+	  $(call BENCH_SIM,$(BENCH_DIR)/files.f,+test=$$run $(BENCH_ARGS)) > $(BENCH_LOGS)/$$run.four_state.log 2>&1 || status=1; \
+	  printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$$run.four_state.log | tail -1)"; \
+	  grep -q '^BENCH PASS' $(BENCH_LOGS)/$$run.four_state.log || status=1; \
 	done; exit $$status
+
+# One run that must fail, at every grade: $(1) executable, $(2) log folder, $(3) run
+# and plusargs, $(4) the pattern of the lines that show the failure. It fails
+# unless each log ends in BENCH FAIL with such a line, and prints the first three.
+define bench_miss
+mkdir -p $(2); status=0; for period in $(BENCH_GRADES); do \
+  log=$(2)/$$(echo "$(3)" | tr -c 'a-z0-9_\n' '_').$$period.log; \
+  $(1) +test=$(3) +period_ns=$$period > $$log 2>&1; \
+  result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+  printf '%s at %s ns: %s\n' "$(3)" $$period "$${result:-no verdict}"; \
+  grep -m 3 -E '$(4)' $$log; \
+  { grep -q '^BENCH FAIL' $$log && grep -q -E '$(4)' $$log; } || status=1; \
+done; exit $$status
+endef
+
+# The slice's result word one cycle behind its valid, as an output register added
+# for timing without its valid would leave it. Every run listed must fail.
+WRONG_PATCH := tests/cases/result_data_late.patch
+WRONG_DIR := $(BENCH_DIR)/wrong_design
+WRONG_RUNS := workload peaks
+WRONG_EXE := $(WRONG_DIR)/verilator/Vkluang_caf_tb
+
+$(WRONG_EXE): $(WRONG_PATCH) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
+	rm -rf $(WRONG_DIR)
+	mkdir -p $(WRONG_DIR)
+	cp -r rtl $(WRONG_DIR)/
+	patch -p1 -s -d $(WRONG_DIR) < $(WRONG_PATCH)
+	$(call bench_verilate,$(WRONG_DIR),$(addprefix $(WRONG_DIR)/,$(BENCH_RTL)))
+
+bench-wrong-design: $(WRONG_EXE)
+	@status=0; for run in $(WRONG_RUNS); do \
+	  ( $(call bench_miss,$(WRONG_EXE),$(WRONG_DIR)/logs,$$run,^MISMATCH) ) || status=1; \
+	done; exit $$status
+
+# the abort sweeps with clk_fab left as it runs: the edge check must fail
+bench-edge-check: $(BENCH_EXE)
+	@$(call bench_miss,$(BENCH_EXE),$(BENCH_DIR)/logs/edge_check,abort_capture +sweep_unaligned,lands on core cycle)
 
 FORCE:
