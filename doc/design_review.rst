@@ -3,7 +3,7 @@ Kluang-CAF design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode
-changes, and the budgets. A second reading added S1 to S4. Each row gives the
+changes, and the budgets. A second reading added R11 to R14. Each row gives the
 failing case, its severity, the change made, and the test or run that covers
 it. Bench runs are named by their ``+test=`` plusarg.
 
@@ -109,7 +109,7 @@ it. Bench runs are named by their ``+test=`` plusarg.
        destination period.
      - The constraints as read by the sign-off timing checks in every mode,
        and ``fifo``: a run that keeps the ADC FIFO full.
-   * - S1
+   * - R11
      - The plan downloaded the reference before the capture it must match.
        Broadcast content does not repeat, so the reference covered another
        interval, the map held only noise, and nothing recorded which interval
@@ -120,7 +120,7 @@ it. Bench runs are named by their ``+test=`` plusarg.
        matching reference after the capture.
      - ``workload`` and ``collide``: the reference is built from the
        interval that ``CAPTURE_TIME`` names.
-   * - S2
+   * - R12
      - A two-cycle map read that leaves the memory enabled starts a second
        read at the middle edge, whose data is valid only after the capture
        edge. Timing and RTL simulation both pass it.
@@ -129,7 +129,7 @@ it. Bench runs are named by their ``+test=`` plusarg.
        memory enable low and the address held in the second cycle.
      - Assertion ``b_read_two_cycle`` in ``sram_dp_512x32``, active in every
        run, which is also the proof of the multicycle path.
-   * - S3
+   * - R13
      - An ADC reset during a capture drops samples, and the slice joins the
        pieces before and after without an error, so the peak moves and the
        batch still reports a delay.
@@ -138,7 +138,7 @@ it. Bench runs are named by their ``+test=`` plusarg.
        capture marks it failed (``CAPTURE_ERROR``), RUN is refused until a good
        capture, and the channelizer is flushed.
      - ``collide``: an ADC reset in the middle of a capture.
-   * - S4
+   * - R14
      - Between two passes the slice is idle, so a reference write retried by
        the host is accepted there and the rest of the batch uses a partly new
        reference.
@@ -150,7 +150,8 @@ it. Bench runs are named by their ``+test=`` plusarg.
 
 The capture abort of Release 1.2 changed the architecture, so its plan was
 reviewed the same way before the change was made. Rows E1 to E7 are that
-review. The abort runs are in the patched copy's testbench.
+review. The abort runs were in the patched copy's testbench and are now in
+the testbench itself.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,88 @@ review. The abort runs are in the patched copy's testbench.
      - ``make eco-base`` holds each rebuilt 1.1 ``final.def`` to its released
        SHA-256 before the change is made.
      - ``make signoff`` from a clean clone (the Release 1.2 record).
+
+Release 2.0 hardens the same function at 150 MHz. Its plan was reviewed the
+same way against the Release 1.2 RTL, constraints, testbench and reports,
+hunting what breaks when the core period falls from 8.333 ns to 6.666 ns.
+Rows S1 to S5 are that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - BIST reads are timed from the early tap of ``A_CLK`` and ``B_CLK``,
+       but with ``A_BIST_EN`` high the macro runs its BIST port on
+       ``A_BIST_CLK``, which stays on time, and the kit's Liberty has its read
+       arc from ``A_CLK`` only. Sign-off credits the BIST read with about
+       0.9 ns that it does not have, and at 6.666 ns the history SRAM's engine,
+       about 2 mm away, misses.
+     - serious
+     - Tap ``A_BIST_CLK`` and ``B_BIST_CLK`` from the same buffer as the
+       function clock pin, and place each engine's read register at its SRAM's
+       pin row (part 2).
+     - ``make bist-read-timing``: every BIST read timed from the BIST clock
+       pin's arrival. Release 1.2 keeps +0.486 ns at worst (history SRAM);
+       the 150 MHz trial misses by 0.17 ns (the grade trial record). MBIST at
+       150 MHz in the own simulation checks is part 2's.
+   * - S2
+     - A further early clock on the SRAMs would stack on the 0.9 ns taps,
+       while ``A_MEN`` and ``A_WEN`` need +0.32 to +0.97 ns of setup at the
+       slow corner and the macro input holds are 0.28 to 0.64 ns at the fast
+       corner, where the taps are about half their slow offset.
+     - serious
+     - The 0.9 ns taps and the two-cycle map reads stay as they are, with no
+       further tap.
+     - ``make path-classes`` on the trial: every SRAM's reads and inputs at
+       the slow corner and input holds at the fast corner (at least +1.3 ns of
+       setup and +0.079 ns of hold after repair).
+   * - S3
+     - A plain pipeline stage in the top's result collection
+       (``collect_slice`` to ``u_result_data``) corrupts the maps, because
+       ``result_valid`` is aligned to the one data register and ``fresh``
+       masks exactly one cycle after a slice change, so the previous slice's
+       last lane is written into the new slice's cell.
+     - serious
+     - Any stage there is a registered one-hot select near each slice's
+       result pins, with ``result_valid``, word, row, column and ``fresh``
+       delayed alike. The trial leaves +1.32 ns routed on this path, so part 2
+       adds none.
+     - ``workload``, ``geometry`` and ``peaks``: every map cell of all four
+       slices compared with the model in one run.
+   * - S4
+     - Splitting the lane's three-operand add and registering its final sum
+       adds one or two cycles to a pass, which takes 1,036 at the bench against
+       the specification's 1,034-cycle slice bound and the 1,040 that
+       ``PASS_CYCLES`` allows.
+     - serious
+     - Every added stage is counted, with the pass controller's constants
+       that follow the pipeline depth, and the slice bound is restated. The
+       trial leaves +0.71 ns routed on the lane, so part 2 plans no stage
+       there.
+     - ``workload``: ``FIGURE pass_cycles`` (``bench_pass_cycles`` in the
+       sign-off, at most 1,040), and the 1,025 to 1,040 window checked on
+       ``PASS_CYCLES`` in every run.
+   * - S5
+     - The abort sweeps assumed that ``clk_fab`` is exactly half
+       ``clk_core`` and stretched a fabric low phase by one 8.333 ns period.
+       At 150 and 60 MHz the fabric edges fall at two phases of the core
+       clock, so the sweep repeats some core cycles and skips others, the
+       mark's cycle among them, and the offsets of the ``align`` run stepped
+       over the 120 MHz output interval of 59 cycles.
+     - serious
+     - The core period is one bench parameter (``+period_ns``). A sweep
+       stretches the fabric clock until its edge lies within one core period
+       of the target and checks that the request reaches the core on the
+       target edge. The output interval is derived from the ADC period, the
+       decimation and the core period.
+     - ``abort_capture``, ``abort_end``, ``abort_batch`` and ``align`` at
+       6.666 ns and at 8.333 ns (``make bench BENCH_PERIOD=...``), each sweep
+       printing the core cycles that it reached and failing on one it missed;
+       ``make bench-edge-check`` shows the edge check failing at both grades
+       with the stretch taken out (``+sweep_unaligned``).

@@ -3,12 +3,12 @@ Hand-off views
 
 Both levels go to chip integration as ``kluang_caf`` with ``caf_slice``
 inside it. ``make handoff`` writes the views of each level into
-``build/handoff/LEVEL/`` from the final databases of the latest release, the
-Release 1.2 change in ``build/eco/LEVEL``, then checks that they agree. It
-needs the changed layouts of both levels and the changed slice's own views,
-so ``make eco-top`` must have run. With ``HANDOFF_LAYOUT_caf_slice=build/caf_slice
-HANDOFF_LAYOUT_kluang_caf=build/kluang_caf`` it writes those of Release 1.1
-instead. Every view is written afresh on each call, and none is committed.
+``build/handoff/LEVEL/`` from the final databases in ``build/LEVEL``, then
+checks that they agree. ``HANDOFF_LAYOUT_caf_slice`` and
+``HANDOFF_LAYOUT_kluang_caf`` name other layout folders. The views of
+Release 1.2 are written at its commit, 6b5fc8a, where they come from the
+change's layouts in ``build/eco/LEVEL`` after ``make eco-top``. Every view is
+written afresh on each call, and none is committed.
 
 Views
 -----
@@ -32,7 +32,8 @@ file                      content                                               
 
 The supply pins lie on TopMetal1 in the slice and on TopMetal2 at the top.
 The top's abstract and timing model read the slice views that the top was
-closed to (``build/eco/caf_slice/views`` for Release 1.2), and the slice's
+closed to (``build/caf_slice/views``, and ``build/eco/caf_slice/views`` for
+Release 1.2), and the slice's
 hand-off LEF and Liberty are the same files as those views.
 
 Each timing model is written in a session of its own corner, because with

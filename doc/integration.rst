@@ -37,7 +37,7 @@ spare flip-flop, so the scan chains and their coverage are unchanged.
 The masks to make anew are Metal2, Metal3, Metal4, Via1, Via2 and Via3.
 Every base layer, Metal1, Metal5, TopMetal1, TopMetal2 and their vias are
 unchanged, by a per-layer XOR of the merged top, slices inside, against
-Release 1.1 (``make eco-masks``). The release record of 1.2 gives the
+Release 1.1 (``make eco-masks`` at 6b5fc8a). The release record of 1.2 gives the
 timing, power, drop and current figures of the changed layouts beside those
 of 1.1.
 

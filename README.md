@@ -1,91 +1,116 @@
 # Kluang-CAF
 
 Kluang-CAF is the broadcast-signal TDOA correlator of an opportunistic
-positioning receiver, implemented in IHP SG13G2 at 120 MHz. It channelizes a
+positioning receiver, implemented in IHP SG13G2. It channelizes a
 24.576 MS/s complex ADC stream into four channels, records a 1,024-sample
 snapshot of each, correlates it against a downloaded reference capture over a
 grid of Doppler and delay bins in four hardened correlator slices
 (`caf_slice`), and reports the power map and an interpolated delay peak per
-channel over AHB-Lite. The top level is `kluang_caf`.
+channel over AHB-Lite. The top level is `kluang_caf`. The released grade runs
+the core clock at 120 MHz; Release 2.0, in progress on `main`, runs it at
+150 MHz.
 
-![kluang_caf layout](doc/images/kluang_caf.png)
+![kluang_caf layout, Release 1.2](doc/images/kluang_caf.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 the views handed to chip integration in `doc/handoff.rst`, and the runs that
 decided something in `runs/`.
 
+## Releases
+
+| release | commit | grade | sign-off verdicts (`signoff run --release`) | rebuilt by |
+|---|---|---|---|---|
+| 1.0 | 2941a4b | 120 MHz | caf_slice PASS; kluang_caf FAIL on the mutant draw alone | `git checkout 2941a4b && make signoff` |
+| 1.1 | a720d99 | 120 MHz | caf_slice PASS; kluang_caf FAIL on the mutant draw alone | `git checkout a720d99 && make signoff` |
+| 1.2 | 6b5fc8a | 120 MHz | caf_slice_eco PASS; kluang_caf_eco FAIL on the mutant draw alone | `git checkout 6b5fc8a && make signoff` (rebuilds 1.1, then the change) |
+| 2.0 | `main`, in progress | 150 MHz | not signed off | |
+
+Each release builds from its own commit with an empty build folder, and its
+record in `runs/` gives the commands, times, verdicts and the views' sizes and
+checksums (`2026-12-25_release.rst`, `2026-12-25_release_1_1.rst`,
+`2026-12-25_release_1_2.rst`).
+
 ## Status
 
-**Release 1.2** is commit 6b5fc8a. It adds a capture abort, `CMD.ABORT`
-(bit 2), which ends a capture in progress in the core cycle that decodes
-the write, clears the channel output's marks, tells every slice through its
-configuration address 3, which was unused, and lets a pending MBIST start
-(interface document, Commands, Slice behaviour and Colliding requests). It is
-a change in metal alone on the Release 1.1 databases: `make signoff`
-rebuilds them from the unchanged sources, holds each to its released
-checksum, and wires 12 of the slice's 325 spare cells and 41 of the top's 512
-into them. No cell, pin, port, outline or abstract changes, and no spare
-flip-flop is used. The masks to make anew are **Metal2, Metal3, Metal4, Via1,
-Via2 and Via3**. Every base layer, Metal1, Via4 and everything above are
-unchanged, by a per-layer XOR of the merged top, slices inside.
+**Release 1.2 is the current release.** It adds the capture abort,
+`CMD.ABORT` (bit 2), which ends a capture in progress in the core cycle that
+decodes the write, clears the channel output's marks, tells every slice
+through its configuration address 3 and lets a pending MBIST start
+(interface document, Commands, Slice behaviour and Colliding requests). It was
+made in metal alone on the Release 1.1 databases, with 12 of the slice's 325
+spare cells and 41 of the top's 512, and the masks to make anew are Metal2,
+Metal3, Metal4, Via1, Via2 and Via3 (`runs/2026-12-25_abort_eco.rst`). Its
+slice passes the sign-off command; its top fails on one item, the mutant draw
+(23 of 30 caught against a bar of 26, the draw and survivors of 1.1), with the
+other 31 checks passing. The 1.2 figures and open items are below.
 
-From a clean clone with an empty build folder, `make signoff` rebuilt both
-1.1 layouts and the change byte for byte as recorded. Its first run, at
-dcf8258, found two record rows of the change missing; 6b5fc8a added them and
-the change's part ran again (the release record gives both). The release
-runs of the change's sign-off configurations ended: caf_slice_eco **SIGNOFF
-PASS** (31 checks, frozen among them); kluang_caf_eco **SIGNOFF FAIL** on
-one item, the mutant draw (23 of 30 caught against a bar of 26, the draw and
-survivors of 1.1), with the other 31 checks passing. `make handoff` built
-and checked the views of the changed layouts; both LEF files are those of
-1.1. The release record, with commands, times, verdicts and the views' sizes
-and checksums, is `runs/2026-12-25_release_1_2.rst`, and the change's own
-record is `runs/2026-12-25_abort_eco.rst`. Release 1.1 stays at commit
-a720d99 (`runs/2026-12-25_release_1_1.rst`) and 1.0 at 2941a4b; both
-rebuild from their commits, and 1.1's databases are rebuilt byte for byte
-inside every `make signoff`.
+**Release 2.0 is in progress on `main`**: the same function hardened with
+`clk_core` at 150 MHz (6.666 ns), every other requirement as it stands. Done
+so far:
 
-Changes from 1.1:
+- The abort is in the sources: `rtl/` and `tb/` hold the 1.2 function, the
+  abort runs are among the testbench's twelve, and the 1.2 change's patches,
+  edit lists and configurations have left `main`. The spare-cell change
+  stage stays (`make eco-change`, `flow/eco/eco.tcl`).
+- The testbench runs at either grade: the core period is one bench
+  parameter, `+period_ns` (6.666 ns unless given; the sign-off command
+  appends design.json's 8.333 ns), read by the clock generator and by every
+  check that turns time into cycles. The abort sweeps stretch the fabric
+  clock until the write reaches the core on the target edge, check that it
+  did, and print the core cycles reached. All twelve runs pass at 6.666 and
+  8.333 ns in Verilator and in the four-state simulator (27.4 s and 24.9 s in
+  all); the sign-off function runs at 8.333 ns give coverage of 99.37% and
+  99.28% (slice lines and branches) and 99.05% and 98.34% (top), slice
+  mutants 27 of 30 and 15 of 20, top 23 of 30 as before, and 1,036 pass
+  cycles (function runs on the sources of 2ab5050, build/signoff/tbgrade_*).
+  `make bench-wrong-design` fails two runs at both grades on a copy with the
+  slice's result word one cycle late, and `make bench-edge-check` fails the
+  sweep's edge check with the stretch taken out.
+- The constraints take the core period from one place,
+  `constraints/grade.sdc`, which still holds the locked limits' 8.333 ns;
+  `CORE_PERIOD` builds another grade, and `make grade-trial` builds it on the
+  1.2 floorplans in `build/grade_PERIOD`.
+- The 150 MHz trial (`runs/2026-12-26_grade_150_trial.rst`, at 4da19a3 and
+  ea2bd36): 16,453 slice and 27,474 top cells at the first synthesis
+  (16,348 and 25,867 in 1.2). With the flow's timing the slice closes
+  (+0.499 ns placed, +0.623 ns routed) and the top is -0.332 ns placed,
+  +0.031 ns after its trees and +0.169 ns routed. The lane and the result
+  collection, which the plan expected to fail, keep +0.71 and +1.32 ns
+  routed. What binds is the strip's write buses into the slices (about
+  -0.05 ns estimated at sign-off), the BIST read of the history SRAM
+  (-0.17 ns from its BIST clock pin), `power_calc` (+0.155 ns), `peak_refine`
+  (+0.267 ns) and the channelizer's arithmetic (+0.32 ns). Part 2's fixes add
+  no cycle to a pass, which stays at 1,036 of 1,040 cycles.
+- Memory BIST reads are timed from the BIST clock pin's own arrival
+  (`make bist-read-timing`). Release 1.2 has no negative margin there: its
+  worst, the history SRAM, keeps +0.486 ns against the +1.503 ns that
+  sign-off reports from `A_CLK`.
 
-- `CMD.ABORT`, as above, written as a patch of the frozen RTL
-  (`eco/abort_rtl.patch`) that `make eco-sources` applies to a copy; the
-  change itself is `flow/eco/eco.tcl` with an edit list per level, and has
-  its own sign-off configurations (`signoff/caf_slice_eco.toml`,
-  `signoff/kluang_caf_eco.toml`) with a `[frozen]` table that keeps base
-  layers, pins, outline and netlist, with the used spares and rewired cells
-  listed, and holds Metal5 and above.
-- Both changed final netlists are proved equal to the patched RTL (the
-  flow's equivalence, both jobs, and the sign-off's rtl check), and the
-  proof fails on the change with one connection wrong
-  (`make eco-check-equivalence`).
-- The testbench gains the abort runs as a patch (`eco/abort_tb.patch`:
-  `abort_capture`, `abort_end`, `abort_batch`), and a gate-level abort run
-  stalls, aborts and captures on the changed final netlists
-  (`tests/gate/abort_tb.sv`).
-- The testbench now reads each MBIST signature after the interface
-  document's wait, and walks SIG_SEL across the SRAM sizes; with the wait
-  taken out the walk fails.
-- Timing, power, drop and current density of the changed layouts equal
-  those of 1.1 within 1 ps of slack and 0.01 mW; the abort's slowest path, from the AHB
-  request to `mark_req`, has +0.804 ns.
+Weaknesses of the bench found so far: the edge check follows the bench's own
+model of the AHB crossing, so a design with one more synchronizer stage would
+only shift every reached cycle; the sweep of aborts after CAPTURE starts at
+the earliest cycle that a write can reach (7 to 14 at 8.333 ns, 9 to 16 at
+6.666 ns); at 6.666 ns the fabric and core edges drift by 1 ps per fabric
+cycle and a reset release can fall on a core edge; the sign-off command's
+bench time at 6.666 ns was not measured (31.7 s and 34.8 s at 8.333 ns, against
+the 40 s guidance).
 
-The design is **not signed off**. The slice passes the sign-off command
-(SIGNOFF PASS), at 1.1 and with the change. The top ends in SIGNOFF OPEN on
-the mutant draw alone, at 23 of 30 mutants caught against a bar of 26, with
-the change as before it. Closed: timing in every mode and corner, power, IR
-and EM at the peak workload, DRC, LVS, antennas, routing, equivalence,
-crossings, coverage, the frozen checks of the change, and the own checks but
-two. Open: the top's mutant draw and the clock trunk tapers, listed in
-`signoff/pending` and below. RTL is frozen (see the specification, RTL
-status); the abort is a patch on a copy.
+Open for 2.0: the RTL and layout changes for timing (part 2), the slice
+outline from 52% at 2.0's RTL freeze, sign-off at 150 MHz once the lock holds
+the 2.0 limits, power, IR and EM at the 150 MHz workload, and MBIST at
+150 MHz in the own simulation checks. The review of the 2.0 plan is rows S1
+to S5 of `doc/design_review.rst`.
+
+### Release 1.2 figures
 
 Figures come from the whole sign-off runs of the change's configurations in
 the release build of 6b5fc8a (`signoff run signoff/NAME_eco.toml`,
-build/signoff/NAME_eco, recorded in `runs/signoff.csv`), from `make
-eco-own-checks eco-own-sim-checks` and the final-netlist equivalence on the
+build/signoff/NAME_eco, recorded in `runs/signoff.csv`), from that commit's
+`make eco-own-checks eco-own-sim-checks` and final-netlist equivalence on the
 same layouts, and from the flow's logs; where the change leaves a figure as
-it was, the table says so. Power, drop and current density are read in the
+it was, the table says so. The make targets named in this part are those of
+6b5fc8a. Power, drop and current density are read in the
 batch window of the workload run, the specification's peak workload
 (`runs/2026-12-25_peak_power.rst`). The delivered report excerpts are in
 `runs/reports/`, and the integration notes in `doc/integration.rst`.
@@ -181,25 +206,27 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, RTL, testbench and coverage of the change's patched copy, the slice flow through placement with equivalence and the floorplan check, early sign-off of both levels |
-| `make bench` | the nine testbench runs of the frozen design |
-| `make slice`, `make top` | each level from RTL to GDS and its views, under `build/` |
-| `make signoff` | both levels from the sources to GDS, the equivalence of each level's final netlist with the RTL, the sign-off command at each level, the project's own checks, then the same for the Release 1.2 change (`make eco-signoff`) |
-| `make eco-sources` | the frozen sources with the change's patches applied, under `build/eco/src` |
-| `make eco-top` | the change on the rebuilt 1.1 databases of both levels, under `build/eco/`, with its views and GDS |
-| `make eco-signoff` | the change's proofs, its negative proof, the sign-off command on its configurations, its own checks and the mask comparison (`make eco-masks`) |
-| `make eco-bench` | the twelve testbench runs of the patched copy |
+| `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the slice flow through placement with equivalence and the floorplan check, early sign-off of both levels |
+| `make bench`, `make bench BENCH_PERIOD=8.333` | the twelve testbench runs at 6.666 ns or at the period given, in Verilator; `make bench-four-state` in the four-state simulator |
+| `make bench-wrong-design`, `make bench-edge-check` | the testbench seen to fail at both grades on a wrong design and with the sweeps' stretch taken out |
+| `make slice`, `make top` | each level from RTL to GDS and its views, under `build/`, at the period of `constraints/grade.sdc` |
+| `make signoff` | both levels from the sources to GDS, the equivalence of each level's final netlist with the RTL, the sign-off command at each level and the project's own checks |
+| `make grade-trial` | both levels at another core period (`GRADE_PERIOD`, 6.666 ns) on the same floorplans, the slice to its views and the top through its trees, under `build/grade_PERIOD` |
+| `make path-classes`, `make bist-read-timing` | the worst path of each class of both levels, and every memory BIST read timed from its BIST clock pin (`BUILD`, `CORE_PERIOD`, `PATH_STAGES`, `BIST_STAGE` choose the layouts) |
+| `make eco-change` | a change in metal alone on a level's final database, from an edit list of spare cells (`LEVEL`, `ECO_EDITS`) |
 | `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
 | `make spare-lists` | the spare cells of both levels, from the final DEFs, written to `doc/spares/LEVEL.csv` |
 | `make spare-trial` | a change in metal alone on a spare cell of a copy of the final slice, judged by the sign-off command's frozen, routing and antenna checks |
 | `make slice-sources`, `make check-slice-sources` | the slice's supply feed points at the top's TopVia2 crossings, written to `signoff/caf_slice.sources.toml` or compared with it |
-| `make handoff` | the views of both levels of the latest release (the change's layouts) for chip integration, under `build/handoff/`, and the check that they agree (`doc/handoff.rst`) |
+| `make handoff` | the views of both levels for chip integration, under `build/handoff/`, and the check that they agree (`doc/handoff.rst`) |
 | `make reports` | the delivered report excerpts under `runs/reports/`, from the whole sign-off run of each level |
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-10 min 50 s at commit 119752b. `make signoff` from a clean clone ran as the Release 1.2 record gives,
-and rebuilt every layout byte for byte. `build/` may be a
+10 min 50 s at commit 119752b (Release 1.2's sources). `make signoff` of
+Release 1.2 from a clean clone ran as its release record gives, and rebuilt
+every layout byte for byte; on `main` it builds the 2.0 sources at the locked
+8.333 ns and has not been run there yet. `build/` may be a
 link to a cache folder; every stage reruns when the content of its inputs
 changes.
 
