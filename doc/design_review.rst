@@ -265,8 +265,9 @@ Rows S1 to S5 are that review.
      - The 0.9 ns taps and the two-cycle map reads stay as they are, with no
        further tap.
      - ``make path-classes`` on the trial: every SRAM's reads and inputs at
-       the slow corner and input holds at the fast corner (at least +1.3 ns of
-       setup and +0.079 ns of hold after repair).
+       the slow corner and input holds at the fast corner (functional inputs
+       at least +1.3 ns of setup, the history SRAM's BIST inputs +0.67 ns,
+       every input hold +0.079 ns or more after repair).
    * - S3
      - A plain pipeline stage in the top's result collection
        (``collect_slice`` to ``u_result_data``) corrupts the maps, because

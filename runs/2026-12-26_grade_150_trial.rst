@@ -141,8 +141,10 @@ BIST input hold, worst of five     -0.166   +0.101   +0.091   -0.156   +0.100   
 
 The SRAM input holds do not move with the period, and the 0.9 ns taps with the
 reserved hold cells cover them at 6.666 ns as at 8.333 ns, so the taps stay as
-they are and no further early clock is taken (review S2). Every SRAM input has
-at least +1.3 ns of setup, which leaves room for the hold cells.
+they are and no further early clock is taken (review S2). Every functional SRAM
+input has at least +1.3 ns of setup, which leaves room for the hold cells. The
+history SRAM's BIST inputs have +0.67 ns, driven from its engine about 2 mm
+away, which part 2's placement of the engine at the pin row also serves.
 
 Causes and the fixes of part 2
 ------------------------------

@@ -53,4 +53,6 @@ run                                    commit   level       stage      WNS     T
 2026-12-26_grade_150_trial (top)       4da19a3  kluang_caf  clock      +0.031  0.000    +0.070  --                      --     4,269,261
 2026-12-26_grade_150_trial (slice)     4da19a3  caf_slice   routed     +0.623  0.000    +0.102  not read                0      490,295
 2026-12-26_grade_150_trial (top)       4da19a3  kluang_caf  routed     +0.169  0.000    +0.098  not read                0      4,272,082
+2026-12-26_signoff_2_0 (slice)         93cbcef  caf_slice   sign-off   +1.112  0.000    +0.080  not read                0      --
+2026-12-26_signoff_2_0 (top)           93cbcef  kluang_caf  sign-off   +0.621  0.000    +0.051  not read                0      --
 =====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========

@@ -82,6 +82,16 @@ so far:
   (-0.17 ns from its BIST clock pin), `power_calc` (+0.155 ns), `peak_refine`
   (+0.267 ns) and the channelizer's arithmetic (+0.32 ns). Part 2's fixes add
   no cycle to a pass, which stays at 1,036 of 1,040 cycles.
+- The 2.0 sources at the locked 8.333 ns, built from RTL and judged with the
+  steps of `make signoff` at 93cbcef (`runs/2026-12-26_signoff_2_0.rst`):
+  caf_slice **SIGNOFF PASS** (setup +1.112 ns, hold +0.080 ns), kluang_caf
+  **SIGNOFF OPEN** on the mutant draw alone (23 of 30; setup +0.621 ns, hold
+  +0.051 ns, 123.25 mW), both final netlists equivalent to the RTL, flat
+  timing +1.041 ns and +0.087 ns, own simulation checks passing with the
+  abort run, own checks 15 of 17 with the clock trunk tapers open (3 in the
+  slice up to 3.00 um, 7 at the top up to 20.53 um on a `tck` trunk, not yet
+  traced). `runs/signoff.csv` and `runs/reports/` now hold these runs'
+  figures; those of 1.2 stand at its commit.
 - Memory BIST reads are timed from the BIST clock pin's own arrival
   (`make bist-read-timing`). Release 1.2 has no negative margin there: its
   worst, the history SRAM, keeps +0.486 ns against the +1.503 ns that
@@ -106,7 +116,7 @@ to S5 of `doc/design_review.rst`.
 
 Figures come from the whole sign-off runs of the change's configurations in
 the release build of 6b5fc8a (`signoff run signoff/NAME_eco.toml`,
-build/signoff/NAME_eco, recorded in `runs/signoff.csv`), from that commit's
+build/signoff/NAME_eco, recorded in that commit's `runs/signoff.csv`), from its
 `make eco-own-checks eco-own-sim-checks` and final-netlist equivalence on the
 same layouts, and from the flow's logs; where the change leaves a figure as
 it was, the table says so. The make targets named in this part are those of
@@ -223,10 +233,10 @@ Open:
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-10 min 50 s at commit 119752b (Release 1.2's sources). `make signoff` of
+9 min 2 s at commit 93cbcef (2.0 sources, bench at either grade). `make signoff` of
 Release 1.2 from a clean clone ran as its release record gives, and rebuilt
 every layout byte for byte; on `main` it builds the 2.0 sources at the locked
-8.333 ns and has not been run there yet. `build/` may be a
+8.333 ns, as the 2.0 record of that run gives. `build/` may be a
 link to a cache folder; every stage reruns when the content of its inputs
 changes.
 
