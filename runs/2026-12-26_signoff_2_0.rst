@@ -41,5 +41,7 @@ antennas, routing, IR, EM, coverage and the slice's mutant draw pass as in
 
 The clock trunk check found more tapers than in 1.2: 3 in the slice (longest
 3.00 um) and 7 at the top, the longest 20.53 um of ``clknet_1_0_0_tck`` on
-Metal5, which has not been traced yet. The pending list carries both figures.
+Metal5. That one is not at a pin: the router drew a stretch in the middle of
+the trunk, from x 2,636 to 2,656 um at y 1,101.24 um along the south edge of
+``u_map1``, at default width. It is not mended yet. The pending list carries both figures.
 These layouts are not a release, and part 2 builds the layouts of 2.0 anew.

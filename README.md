@@ -89,8 +89,8 @@ so far:
   +0.051 ns, 123.25 mW), both final netlists equivalent to the RTL, flat
   timing +1.041 ns and +0.087 ns, own simulation checks passing with the
   abort run, own checks 15 of 17 with the clock trunk tapers open (3 in the
-  slice up to 3.00 um, 7 at the top up to 20.53 um on a `tck` trunk, not yet
-  traced). `runs/signoff.csv` and `runs/reports/` now hold these runs'
+  slice up to 3.00 um, 7 at the top up to 20.53 um, a stretch of a `tck`
+  trunk drawn at default width on Metal5 along the south edge of `u_map1`). `runs/signoff.csv` and `runs/reports/` now hold these runs'
   figures; those of 1.2 stand at its commit.
 - Memory BIST reads are timed from the BIST clock pin's own arrival
   (`make bist-read-timing`). Release 1.2 has no negative margin there: its
