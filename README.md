@@ -233,7 +233,8 @@ Open:
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-9 min 2 s at commit 93cbcef (2.0 sources, bench at either grade). `make signoff` of
+9 min 47 s at commit 0c1a86b (2.0 sources, bench at either grade; 9 min 2 s
+at 93cbcef). `make signoff` of
 Release 1.2 from a clean clone ran as its release record gives, and rebuilt
 every layout byte for byte; on `main` it builds the 2.0 sources at the locked
 8.333 ns, as the 2.0 record of that run gives. `build/` may be a
