@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 6.666,
+      "target_ns": 6.666
     }
   ],
   "reset": {

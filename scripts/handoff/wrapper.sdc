@@ -1,4 +1,4 @@
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_core -period 6.666 [get_ports clk_core]
 create_clock -name clk_fab -period 16.666 [get_ports clk_fab]
 create_clock -name clk_adc -period 40.69 [get_ports clk_adc]
 create_clock -name tck -period 40.0 [get_ports tck]

@@ -30,6 +30,11 @@ Each release builds from its own commit with an empty build folder, and its
 record in `runs/` gives the commands, times, verdicts and the views' sizes and
 checksums (`2026-12-25_release.rst`, `2026-12-25_release_1_1.rst`,
 `2026-12-25_release_1_2.rst`).
+The sign-off command's `lock` item compares a checkout with the limits that
+are locked today, which are 2.0's (`clk_core` at 6.666 ns in func and bist,
+and no die-area goal for the slice until 2.0's RTL freeze): a rebuilt 1.0,
+1.1 or 1.2 therefore fails `lock` against them, and its other checks judge
+it by its own committed limits.
 
 ## Status
 
@@ -67,8 +72,10 @@ so far:
   `make bench-wrong-design` fails two runs at both grades on a copy with the
   slice's result word one cycle late, and `make bench-edge-check` fails the
   sweep's edge check with the stretch taken out.
-- The constraints take the core period from one place,
-  `constraints/grade.sdc`, which still holds the locked limits' 8.333 ns;
+- The limits now hold 2.0's grade: `clk_core` at 6.666 ns in func and bist at
+  both levels, the testbench locked as it stood at the trial, and the design
+  descriptions and `constraints/grade.sdc` at 6.666 ns (`signoff lock`
+  passes). The constraints take the core period from that one place;
   `CORE_PERIOD` builds another grade, and `make grade-trial` builds it on the
   1.2 floorplans in `build/grade_PERIOD`.
 - The 150 MHz trial (`runs/2026-12-26_grade_150_trial.rst`, at 4da19a3 and
