@@ -37,7 +37,8 @@
     "rtl/top/map_writer.sv",
     "rtl/top/mbist_ctrl.sv",
     "rtl/top/peak_refine.sv",
-    "rtl/top/power_calc.sv"
+    "rtl/top/power_calc.sv",
+    "rtl/top/slice_write_stage.sv"
   ],
   "inc": [],
   "clocks": [

@@ -56,6 +56,7 @@
       "rtl/top/mbist_ctrl.sv",
       "rtl/top/peak_refine.sv",
       "rtl/top/power_calc.sv",
+      "rtl/top/slice_write_stage.sv",
       "tb/caf_model_pkg.sv",
       "tb/kluang_caf_bus.sv",
       "tb/caf_bench_pkg.sv",

@@ -184,9 +184,9 @@ tells an abort, which sets no flag, from an ADC reset, which sets
 ``CAPTURE_ERROR``. The pending mark of the channel output and the marks not
 yet given to channels 1 to 3 are cleared, and no mark is requested in the
 abort cycle, so no marked word of the aborted capture reaches a later one.
-The top writes address 3 (ABORT) to every slice in the next cycle, and every
-slice is idle, ``sts_armed`` and ``sts_busy`` low, 3 cycles after the decode
-cycle. The rover SRAMs keep what was written.
+The top writes address 3 (ABORT) to every slice 2 cycles after the decode
+cycle, since the write passes the top's write stage, and every slice is idle,
+``sts_armed`` and ``sts_busy`` low, 4 cycles after the decode cycle. The rover SRAMs keep what was written.
 
 ``CMD.ABORT`` while no capture is in progress does nothing and gets OKAY, so
 it leaves a run and a running MBIST alone. With ``CAPTURE`` or ``RUN`` in the

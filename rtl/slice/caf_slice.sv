@@ -481,4 +481,13 @@ module caf_slice #(
     .ref_rdata       (ref_dout)
   );
 
+  // the pass takes its first delay through the bypass above, so the delay
+  // write must never arrive after the pass command
+  delay_with_pass: assert property (@(posedge clk_core) disable iff (!rst_n)
+    write_delay |-> !$past(cmd_pass_q));
+
+  // the capture arms a cycle ahead of its channel write, never later
+  channel_before_capture: assert property (@(posedge clk_core) disable iff (!rst_n)
+    write_channel |-> !capturing);
+
 endmodule

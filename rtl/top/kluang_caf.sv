@@ -234,6 +234,12 @@ module kluang_caf #(
   logic [3:0]       ref_we;
   logic [8:0]       ref_addr;
   logic [31:0]      ref_wdata;
+  logic [3:0]       slice_cfg_we;
+  logic [1:0][3:0]  slice_cfg_addr;
+  logic [1:0][15:0] slice_cfg_wdata;
+  logic [3:0]       slice_ref_we;
+  logic [1:0][8:0]  slice_ref_addr;
+  logic [1:0][31:0] slice_ref_wdata;
   logic [3:0]       res_valid;
   logic [3:0]       res_pop;
   logic [3:0][2:0]  res_lane;
@@ -660,6 +666,42 @@ module kluang_caf #(
     .bist_b_addr (map1_bist_b_addr)
   );
 
+  // write stage over each pair of slices, one cycle on every configuration
+  // and reference write
+  slice_write_stage u_write_stage_west (
+    .clk         (clk_core),
+    .rst_n       (rst_core_sync_n),
+    .cfg_we      (cfg_we[1:0]),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata[15:0]),
+    .ref_we      (ref_we[1:0]),
+    .ref_addr    (ref_addr),
+    .ref_wdata   (ref_wdata),
+    .cfg_we_q    (slice_cfg_we[1:0]),
+    .cfg_addr_q  (slice_cfg_addr[0]),
+    .cfg_wdata_q (slice_cfg_wdata[0]),
+    .ref_we_q    (slice_ref_we[1:0]),
+    .ref_addr_q  (slice_ref_addr[0]),
+    .ref_wdata_q (slice_ref_wdata[0])
+  );
+
+  slice_write_stage u_write_stage_east (
+    .clk         (clk_core),
+    .rst_n       (rst_core_sync_n),
+    .cfg_we      (cfg_we[3:2]),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata[15:0]),
+    .ref_we      (ref_we[3:2]),
+    .ref_addr    (ref_addr),
+    .ref_wdata   (ref_wdata),
+    .cfg_we_q    (slice_cfg_we[3:2]),
+    .cfg_addr_q  (slice_cfg_addr[1]),
+    .cfg_wdata_q (slice_cfg_wdata[1]),
+    .ref_we_q    (slice_ref_we[3:2]),
+    .ref_addr_q  (slice_ref_addr[1]),
+    .ref_wdata_q (slice_ref_wdata[1])
+  );
+
   // correlator slices, the channel bus runs west to east through them
   logic [3:1]       chain_valid;
   logic [3:1][19:0] chain_data;
@@ -671,9 +713,9 @@ module kluang_caf #(
     .ch_in_data   (ch_data),
     .ch_out_valid (chain_valid[1]),
     .ch_out_data  (chain_data[1]),
-    .cfg_we       (cfg_we[0]),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_we       (slice_cfg_we[0]),
+    .cfg_addr     (slice_cfg_addr[0]),
+    .cfg_wdata    ({16'd0, slice_cfg_wdata[0]}),
     .cmd_capture  (cmd_capture),
     .cmd_pass     (cmd_pass),
     .cmd_bist     (cmd_bist[0]),
@@ -681,9 +723,9 @@ module kluang_caf #(
     .sts_armed    (sts_armed[0]),
     .sts_busy     (sts_busy[0]),
     .sts_error    (sts_error[0]),
-    .ref_we       (ref_we[0]),
-    .ref_addr     (ref_addr),
-    .ref_wdata    (ref_wdata),
+    .ref_we       (slice_ref_we[0]),
+    .ref_addr     (slice_ref_addr[0]),
+    .ref_wdata    (slice_ref_wdata[0]),
     .res_valid    (res_valid[0]),
     .res_pop      (res_pop[0]),
     .res_lane     (res_lane[0]),
@@ -707,9 +749,9 @@ module kluang_caf #(
     .ch_in_data   (chain_data[1]),
     .ch_out_valid (chain_valid[2]),
     .ch_out_data  (chain_data[2]),
-    .cfg_we       (cfg_we[1]),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_we       (slice_cfg_we[1]),
+    .cfg_addr     (slice_cfg_addr[0]),
+    .cfg_wdata    ({16'd0, slice_cfg_wdata[0]}),
     .cmd_capture  (cmd_capture),
     .cmd_pass     (cmd_pass),
     .cmd_bist     (cmd_bist[1]),
@@ -717,9 +759,9 @@ module kluang_caf #(
     .sts_armed    (sts_armed[1]),
     .sts_busy     (sts_busy[1]),
     .sts_error    (sts_error[1]),
-    .ref_we       (ref_we[1]),
-    .ref_addr     (ref_addr),
-    .ref_wdata    (ref_wdata),
+    .ref_we       (slice_ref_we[1]),
+    .ref_addr     (slice_ref_addr[0]),
+    .ref_wdata    (slice_ref_wdata[0]),
     .res_valid    (res_valid[1]),
     .res_pop      (res_pop[1]),
     .res_lane     (res_lane[1]),
@@ -743,9 +785,9 @@ module kluang_caf #(
     .ch_in_data   (chain_data[2]),
     .ch_out_valid (chain_valid[3]),
     .ch_out_data  (chain_data[3]),
-    .cfg_we       (cfg_we[2]),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_we       (slice_cfg_we[2]),
+    .cfg_addr     (slice_cfg_addr[1]),
+    .cfg_wdata    ({16'd0, slice_cfg_wdata[1]}),
     .cmd_capture  (cmd_capture),
     .cmd_pass     (cmd_pass),
     .cmd_bist     (cmd_bist[2]),
@@ -753,9 +795,9 @@ module kluang_caf #(
     .sts_armed    (sts_armed[2]),
     .sts_busy     (sts_busy[2]),
     .sts_error    (sts_error[2]),
-    .ref_we       (ref_we[2]),
-    .ref_addr     (ref_addr),
-    .ref_wdata    (ref_wdata),
+    .ref_we       (slice_ref_we[2]),
+    .ref_addr     (slice_ref_addr[1]),
+    .ref_wdata    (slice_ref_wdata[1]),
     .res_valid    (res_valid[2]),
     .res_pop      (res_pop[2]),
     .res_lane     (res_lane[2]),
@@ -779,9 +821,9 @@ module kluang_caf #(
     .ch_in_data   (chain_data[3]),
     .ch_out_valid (),
     .ch_out_data  (),
-    .cfg_we       (cfg_we[3]),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_we       (slice_cfg_we[3]),
+    .cfg_addr     (slice_cfg_addr[1]),
+    .cfg_wdata    ({16'd0, slice_cfg_wdata[1]}),
     .cmd_capture  (cmd_capture),
     .cmd_pass     (cmd_pass),
     .cmd_bist     (cmd_bist[3]),
@@ -789,9 +831,9 @@ module kluang_caf #(
     .sts_armed    (sts_armed[3]),
     .sts_busy     (sts_busy[3]),
     .sts_error    (sts_error[3]),
-    .ref_we       (ref_we[3]),
-    .ref_addr     (ref_addr),
-    .ref_wdata    (ref_wdata),
+    .ref_we       (slice_ref_we[3]),
+    .ref_addr     (slice_ref_addr[1]),
+    .ref_wdata    (slice_ref_wdata[1]),
     .res_valid    (res_valid[3]),
     .res_pop      (res_pop[3]),
     .res_lane     (res_lane[3]),

@@ -141,6 +141,8 @@ module peak_refine (
   logic [3:0]  step;
   logic [32:0] reduced;
   logic        quotient_bit;
+  logic [32:0] minus_less_plus;
+  logic [31:0] plus_less_minus;
 
   assign power_centre = peak_power[slice];
   assign word         = peak_word[slice];
@@ -148,6 +150,10 @@ module peak_refine (
   assign peak_data    = read_done && owner_peak;
   assign peak_request = state == READ_MINUS || state == READ_PLUS;
   assign peak_addr    = {slice, state == READ_MINUS ? word - 7'd1 : word + 7'd1};
+
+  // both differences at once, the borrow picks the magnitude
+  assign minus_less_plus = {1'b0, power_minus} - {1'b0, read_data};
+  assign plus_less_minus = read_data - power_minus;
 
   // restoring division of |N| 2^14 by |D|, one quotient bit a cycle
   assign quotient_bit = remainder >= divisor;
@@ -207,8 +213,8 @@ module peak_refine (
         // N = Pm - Pp as sign and magnitude, and -D = 2 P0 - Pm - Pp
         WAIT_PLUS: begin
           if (peak_data) begin
-            numerator_negative <= power_minus < read_data;
-            numerator          <= power_minus < read_data ? read_data - power_minus : power_minus - read_data;
+            numerator_negative <= minus_less_plus[32];
+            numerator          <= minus_less_plus[32] ? plus_less_minus : minus_less_plus[31:0];
             divisor            <= {1'b0, power_centre, 1'b0} - {2'b00, power_minus} - {2'b00, read_data};
             saturated_flag     <= saturated_flag || power_minus == SATURATED || read_data == SATURATED;
             state              <= CHECK;

@@ -14,21 +14,24 @@ module power_calc (
 );
 
   logic valid_shift;
+  logic valid_partial;
   logic valid_square;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_shift  <= 1'b0;
-      valid_square <= 1'b0;
-      out_valid    <= 1'b0;
+      valid_shift   <= 1'b0;
+      valid_partial <= 1'b0;
+      valid_square  <= 1'b0;
+      out_valid     <= 1'b0;
     end else begin
-      valid_shift  <= in_valid;
-      valid_square <= valid_shift;
-      out_valid    <= valid_square;
+      valid_shift   <= in_valid;
+      valid_partial <= valid_shift;
+      valid_square  <= valid_partial;
+      out_valid     <= valid_square;
     end
   end
 
-  assign busy = valid_shift || valid_square || out_valid;
+  assign busy = valid_shift || valid_partial || valid_square || out_valid;
 
   // shift and magnitude, where one of 2^16 or more only marks the square as saturated
   logic signed [27:0] shifted_i;
@@ -54,6 +57,38 @@ module power_calc (
     .q         ({small_i, small_q, oversized, tag_shift})
   );
 
+  // partial products of each square, on the bytes of the magnitude
+  logic [15:0] high_i;
+  logic [15:0] cross_i;
+  logic [15:0] low_i;
+  logic [15:0] high_q;
+  logic [15:0] cross_q;
+  logic [15:0] low_q;
+  logic        oversized_partial;
+  logic [22:0] tag_partial;
+  logic [15:0] next_high_i;
+  logic [15:0] next_cross_i;
+  logic [15:0] next_low_i;
+  logic [15:0] next_high_q;
+  logic [15:0] next_cross_q;
+  logic [15:0] next_low_q;
+
+  assign next_high_i  = small_i[15:8] * small_i[15:8];
+  assign next_cross_i = small_i[15:8] * small_i[7:0];
+  assign next_low_i   = small_i[7:0] * small_i[7:0];
+  assign next_high_q  = small_q[15:8] * small_q[15:8];
+  assign next_cross_q = small_q[15:8] * small_q[7:0];
+  assign next_low_q   = small_q[7:0] * small_q[7:0];
+
+  gated_register #(.WIDTH(120)) u_partial_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (valid_shift),
+    .d         ({next_high_i, next_cross_i, next_low_i, next_high_q, next_cross_q, next_low_q, oversized, tag_shift}),
+    .q         ({high_i, cross_i, low_i, high_q, cross_q, low_q, oversized_partial, tag_partial})
+  );
+
   // squares
   logic [31:0] product_i;
   logic [31:0] product_q;
@@ -62,15 +97,15 @@ module power_calc (
   logic        oversized_square;
   logic [22:0] tag_square;
 
-  assign product_i = small_i * small_i;
-  assign product_q = small_q * small_q;
+  assign product_i = {high_i, 16'd0} + {7'd0, cross_i, 9'd0} + {16'd0, low_i};
+  assign product_q = {high_q, 16'd0} + {7'd0, cross_q, 9'd0} + {16'd0, low_q};
 
   gated_register #(.WIDTH(88)) u_square_stage (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .load      (valid_shift),
-    .d         ({product_i, product_q, oversized, tag_shift}),
+    .load      (valid_partial),
+    .d         ({product_i, product_q, oversized_partial, tag_partial}),
     .q         ({square_i, square_q, oversized_square, tag_square})
   );
 
