@@ -9,6 +9,13 @@ SIM_SLICE_NETLIST ?= $(LAYOUT_caf_slice)/final.v
 SIM_TOP_NETLIST ?= $(LAYOUT_kluang_caf)/final.v
 SIM_SOURCE_DIR ?=
 
+# clk_core period of the MBIST and abort runs in ns; left empty, each bench takes 6.666 ns
+SIM_PERIOD :=
+SIM_PERIOD_ARG := $(if $(SIM_PERIOD),+period_ns=$(SIM_PERIOD))
+
+# the write order at the pins of every slice instance
+SIM_WRITE_ORDER := tests/gate/slice_write_order.sv
+
 SIM_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_CHECK_MODELS := $(SIM_CELL_MODELS)/sg13g2_udp.v $(SIM_CELL_MODELS)/sg13g2_stdcell.v \
@@ -21,7 +28,7 @@ SIM_TOP_RTL := $(addprefix $(SIM_SOURCE_DIR:%=%/),$(call design_files,kluang_caf
 
 OWN_SIM_CHECKS := scan-check-slice scan-check-top mbist-check mbist-faults reset-check-rtl reset-check-top abort-check
 
-.PHONY: own-sim-checks $(OWN_SIM_CHECKS)
+.PHONY: own-sim-checks $(OWN_SIM_CHECKS) abort-check-wrong-design wrong-design-checks
 
 own-sim-checks:
 	@status=0; for check in $(OWN_SIM_CHECKS); do \
@@ -50,18 +57,18 @@ scan-check-slice:
 	$(call sim_need_files,$(SIM_SLICE_NETLIST))
 	@mkdir -p $(SIM_CHECKS)/$@
 	@python3 tests/scan/chains.py caf_slice $(SIM_SLICE_NETLIST) --plusargs $(SIM_CHECKS)/$@/chains.args
-	$(call sim_check_run,$@,scan_shift_tb,$(SIM_SLICE_NETLIST) tests/scan/scan_shift_tb.sv,$$(cat $(SIM_CHECKS)/$@/chains.args),SCAN PASS)
+	$(call sim_check_run,$@,scan_shift_tb,$(SIM_SLICE_NETLIST) $(SIM_WRITE_ORDER) tests/scan/scan_shift_tb.sv,$$(cat $(SIM_CHECKS)/$@/chains.args),SCAN PASS)
 
 scan-check-top:
 	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST))
 	@mkdir -p $(SIM_CHECKS)/$@
 	@python3 tests/scan/chains.py kluang_caf $(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST) --plusargs $(SIM_CHECKS)/$@/chains.args
-	$(call sim_check_run,$@,scan_shift_tb,+define+TOP_LEVEL $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/scan/scan_shift_tb.sv,$$(cat $(SIM_CHECKS)/$@/chains.args),SCAN PASS)
+	$(call sim_check_run,$@,scan_shift_tb,+define+TOP_LEVEL $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_WRITE_ORDER) tests/scan/scan_shift_tb.sv,$$(cat $(SIM_CHECKS)/$@/chains.args),SCAN PASS)
 
 # MBIST of all SRAMs through the TAP, the top with the slices' netlists
 mbist-check:
 	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST))
-	$(call sim_check_run,$@,mbist_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/gate/mbist_tb.sv,,MBIST PASS)
+	$(call sim_check_run,$@,mbist_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_WRITE_ORDER) tests/gate/mbist_tb.sv,$(SIM_PERIOD_ARG),MBIST PASS)
 
 # MBIST through the TAP with one stuck macro pin per run: SRAM, pin, bit, stuck value
 MBIST_FAULTS := 0-A_DOUT-5-0 0-A_DOUT-30-1 0-A_BIST_ADDR-3-1 \
@@ -76,9 +83,9 @@ define mbist_fault_run
 	  --args $(MBIST_FAULT_DIR)/$(1)/fault.args > $(MBIST_FAULT_DIR)/$(1)/reference.log || exit 1; \
 	cat $(MBIST_FAULT_DIR)/$(1)/reference.log; \
 	printf '%s\n' +define+FUNCTIONAL $(SIM_CHECK_MODELS) $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) \
-	  tests/gate/mbist_tb.sv > $(MBIST_FAULT_DIR)/$(1)/files.f; \
+	  $(SIM_WRITE_ORDER) tests/gate/mbist_tb.sv > $(MBIST_FAULT_DIR)/$(1)/files.f; \
 	start=$$(date +%s.%N); \
-	$(call CHECK_SIM,$(MBIST_FAULT_DIR)/$(1)/files.f,mbist_tb,$$(cat $(MBIST_FAULT_DIR)/$(1)/fault.args)) \
+	$(call CHECK_SIM,$(MBIST_FAULT_DIR)/$(1)/files.f,mbist_tb,$$(cat $(MBIST_FAULT_DIR)/$(1)/fault.args) $(SIM_PERIOD_ARG)) \
 	  > $(MBIST_FAULT_DIR)/$(1)/sim.log 2>&1; status=$$?; \
 	end=$$(date +%s.%N); \
 	sram=$$(sed -n 's/^+fault_sram=//p' $(MBIST_FAULT_DIR)/$(1)/fault.args); \
@@ -112,9 +119,52 @@ reset-check-rtl:
 
 reset-check-top:
 	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST))
-	$(call sim_check_run,$@,reset_x_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/gate/reset_x_tb.sv,,RESET X PASS)
+	$(call sim_check_run,$@,reset_x_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_WRITE_ORDER) tests/gate/reset_x_tb.sv,,RESET X PASS)
 
-# a capture stalled with CHAN_EN at 0, ended by CMD.ABORT, then a good capture
+# a capture stalled with CHAN_EN at 0, ended by CMD.ABORT and timed at the slice pins
+# from the decode cycle, then a good capture and a short run
 abort-check:
 	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST))
-	$(call sim_check_run,$@,abort_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/gate/abort_tb.sv,,ABORT PASS)
+	@mkdir -p $(SIM_CHECKS)/$@
+	@python3 tests/gate/decode_flops.py $(SIM_TOP_NETLIST) $(SIM_CHECKS)/$@/decode_flops.sv
+	$(call sim_check_run,$@,abort_tb,$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_WRITE_ORDER) $(SIM_CHECKS)/$@/decode_flops.sv tests/gate/abort_tb.sv,$(SIM_PERIOD_ARG),ABORT PASS)
+
+# The abort run on a top synthesized from a copy of the sources with a second register on
+# the configuration writes, next to the final slice netlist. It must fail on the abort's
+# timing at the slice pins and on the write order, each with its own message.
+SIM_WRONG_PATCH := tests/cases/config_stage_twice.patch
+SIM_WRONG_DIR := $(SIM_CHECKS)/abort-check-wrong-design
+SIM_WRONG_SLICE_LIB := $(LAYOUT_caf_slice)/views/caf_slice_slow.lib
+SIM_WRONG_TOP := $(SIM_WRONG_DIR)/synth/1_synth.v
+SIM_WRONG_MESSAGES := 'MISMATCH .*abort: slice [0-3] got address 3 at +3 cycles' \
+  'MISMATCH .*abort: slice [0-3] idle 5 cycles after the decode' \
+  'WRITE ORDER FAIL .*delay write in the cycle after cmd_pass'
+
+abort-check-wrong-design:
+	$(call sim_need_files,$(SIM_SLICE_NETLIST) $(SIM_WRONG_SLICE_LIB) $(SIM_WRONG_PATCH))
+	@rm -rf $(SIM_WRONG_DIR)
+	@mkdir -p $(SIM_WRONG_DIR)/synth
+	@cp -r rtl $(SIM_WRONG_DIR)/
+	@patch -p1 -s -d $(SIM_WRONG_DIR) < $(SIM_WRONG_PATCH)
+	@start=$$(date +%s.%N); \
+	  SYNTH_OUT=$(SIM_WRONG_DIR)/synth SYNTH_TOP=kluang_caf SYNTH_FILES="$(addprefix $(SIM_WRONG_DIR)/,$(TOP_RTL))" \
+	  SYNTH_SDC=$(TOP_SDC) SYNTH_BLOCK_LIBS=$(SIM_WRONG_SLICE_LIB) SYNTH_BLACKBOXES=caf_slice \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(SIM_WRONG_DIR)/synth/1_synth.log 2>&1 || { tail -20 $(SIM_WRONG_DIR)/synth/1_synth.log; exit 1; }; \
+	  end=$$(date +%s.%N); printf '$@: top synthesized in %.1f s\n' $$(echo "$$end - $$start" | bc)
+	@python3 tests/gate/decode_flops.py $(SIM_WRONG_TOP) $(SIM_WRONG_DIR)/decode_flops.sv
+	@printf '%s\n' +define+FUNCTIONAL $(SIM_CHECK_MODELS) $(SIM_SLICE_NETLIST) $(SIM_WRONG_TOP) $(SIM_WRITE_ORDER) \
+	  $(SIM_WRONG_DIR)/decode_flops.sv tests/gate/abort_tb.sv > $(SIM_WRONG_DIR)/files.f
+	@start=$$(date +%s.%N); \
+	  $(call CHECK_SIM,$(SIM_WRONG_DIR)/files.f,abort_tb,$(SIM_PERIOD_ARG)) > $(SIM_WRONG_DIR)/sim.log 2>&1; status=$$?; \
+	  end=$$(date +%s.%N); \
+	  grep -e '^abort' -e '^run:' -e '^write order' -e '^MISMATCH' -e 'WRITE ORDER FAIL' -e 'ABORT \(PASS\|FAIL\)' $(SIM_WRONG_DIR)/sim.log | head -30; \
+	  printf '$@: %.1f s\n' $$(echo "$$end - $$start" | bc); \
+	  missing=0; for message in $(SIM_WRONG_MESSAGES); do \
+	    grep -q -e "$$message" $(SIM_WRONG_DIR)/sim.log || { echo "$@: no line matches '$$message'"; missing=1; }; \
+	  done; \
+	  if test $$status -eq 0 || grep -q '^ABORT PASS' $(SIM_WRONG_DIR)/sim.log || test $$missing -ne 0; then \
+	    echo "$@: the abort run did not fail as expected on the wrong design"; exit 1; fi
+	@echo "ABORT WRONG DESIGN PASS: the abort run failed on the abort timing and the write order"
+
+# the testbench's assertions and the abort run, each seen to fail on its wrong design
+wrong-design-checks: bench-assertion-check abort-check-wrong-design

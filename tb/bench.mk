@@ -21,7 +21,7 @@ BENCH_GRADES := 6.666 8.333
 BENCH_ARGS := $(if $(BENCH_PERIOD),+period_ns=$(BENCH_PERIOD))
 BENCH_LOGS := $(BENCH_DIR)/logs/$(or $(BENCH_PERIOD),default)
 
-.PHONY: bench bench-build bench-four-state bench-wrong-design bench-edge-check $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-four-state bench-wrong-design bench-edge-check bench-assertion-check $(addprefix bench-,$(BENCH_RUNS))
 
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -97,6 +97,35 @@ $(WRONG_EXE): $(WRONG_PATCH) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
 bench-wrong-design: $(WRONG_EXE)
 	@status=0; for run in $(WRONG_RUNS); do \
 	  ( $(call bench_miss,$(WRONG_EXE),$(WRONG_DIR)/logs,$$run,^MISMATCH) ) || status=1; \
+	done; exit $$status
+
+# Copies of the sources with a deliberate bug, each caught by an assertion of the design in
+# every batch run at both grades: a second register on the configuration writes
+# (delay_with_pass) and a drain that swaps the map buffers before the collection ends
+# (no_write_after_swap). Each case is PATCH:ASSERTION.
+ASSERTION_CASES := config_stage_twice:delay_with_pass drain_before_collection:no_write_after_swap
+ASSERTION_RUNS := workload geometry peaks collide abort_batch
+ASSERTION_DIR := $(BENCH_DIR)/assertion_check
+ASSERTION_EXES := $(foreach case,$(ASSERTION_CASES),$(ASSERTION_DIR)/$(word 1,$(subst :, ,$(case)))/verilator/Vkluang_caf_tb)
+
+$(ASSERTION_DIR)/%/verilator/Vkluang_caf_tb: tests/cases/%.patch $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
+	rm -rf $(ASSERTION_DIR)/$*
+	mkdir -p $(ASSERTION_DIR)/$*
+	cp -r rtl $(ASSERTION_DIR)/$*/
+	patch -p1 -s -d $(ASSERTION_DIR)/$* < $<
+	$(call bench_verilate,$(ASSERTION_DIR)/$*,$(addprefix $(ASSERTION_DIR)/$*/,$(BENCH_RTL)))
+
+# A run stopped by the assertion ends with no verdict, so it must not pass and must name it.
+bench-assertion-check: $(ASSERTION_EXES)
+	@status=0; for case in $(ASSERTION_CASES); do \
+	  patch=$${case%%:*}; assertion=$${case#*:}; mkdir -p $(ASSERTION_DIR)/$$patch/logs; \
+	  for run in $(ASSERTION_RUNS); do for period in $(BENCH_GRADES); do \
+	    log=$(ASSERTION_DIR)/$$patch/logs/$$run.$$period.log; \
+	    $(ASSERTION_DIR)/$$patch/verilator/Vkluang_caf_tb +test=$$run +period_ns=$$period > $$log 2>&1; \
+	    caught=$$(grep -m 1 "Assertion failed in .*\.$$assertion" $$log); \
+	    printf '%s, %s at %s ns: %s\n' $$patch $$run $$period "$${caught:-not caught}"; \
+	    if test -z "$$caught" || grep -q '^BENCH PASS' $$log; then status=1; fi; \
+	  done; done; \
 	done; exit $$status
 
 # the abort sweeps with clk_fab left as it runs: the edge check must fail

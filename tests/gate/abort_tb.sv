@@ -8,21 +8,44 @@ module abort_tb;
   localparam logic [15:0] R_CMD = 16'h0008;
   localparam logic [15:0] R_STATUS = 16'h000C;
   localparam logic [15:0] R_CAPTURE_TIME = 16'h0010;
+  localparam logic [15:0] R_GEOMETRY = 16'h0014;
+  localparam logic [15:0] R_DOPPLER_STEP = 16'h001C;
+  localparam logic [15:0] R_DELAY_START = 16'h0020;
+  localparam logic [15:0] R_PASS_CYCLES = 16'h00C0;
+  localparam logic [15:0] REFERENCE = 16'h2000;
+  localparam int REFERENCE_WORDS = 512;
   localparam logic [31:0] ID_VALUE = 32'h4B43_4146;
   localparam logic [31:0] CHAN_EN = 32'h1;
   localparam logic [31:0] IRQ_EN = 32'h2;
   localparam logic [31:0] CAPTURE = 32'h1;
+  localparam logic [31:0] RUN = 32'h2;
   localparam logic [31:0] ABORT = 32'h4;
   localparam int CAPTURE_BUSY = 0;
   localparam int CAPTURE_DONE = 1;
   localparam int CAPTURE_ERROR = 2;
   localparam int CAPTURE_VALID = 3;
+  localparam int RUN_BUSY = 4;
+  localparam int RUN_DONE = 5;
+  localparam int SLICE_ERROR = 7;
 
   // a capture at DECIM 12 takes 1024 x 12 ADC samples (500 us), so the stalled
   // capture is held for longer than a whole one before it is aborted
   localparam int STALL_US = 600;
   localparam int POLL_US = 50;
   localparam int CAPTURE_LIMIT_US = 1500;
+
+  // interface document: address 3 reaches every slice 2 cycles after the decode
+  // cycle, and every slice is idle 4 cycles after it
+  localparam int ABORT_WRITE_CYCLES = 2;
+  localparam int ABORT_IDLE_CYCLES = 4;
+  localparam int ABORT_WATCH_CYCLES = 40;
+
+  // a run of two rows of one pass each
+  localparam logic [7:0] RUN_ROWS = 8'd2;
+  localparam logic [7:0] RUN_COLS = 8'd6;
+  localparam int RUN_PASSES = 2;
+  localparam int PASS_LIMIT = 1040;
+  localparam int RUN_LIMIT_US = 200;
 
   logic        clk_core = 0;
   logic        clk_fab = 0;
@@ -50,10 +73,13 @@ module abort_tb;
   int stalled_words = 0;
   int unsigned noise = 32'h1234_5678;
 
-  // clocks of the functional mode, unrelated phases
+  real core_period_ns = 6.666;
+
+  // clocks of the functional mode, unrelated phases, clk_core at +period_ns
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
     #1.3;
-    forever #4.1665 clk_core = ~clk_core;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
@@ -124,6 +150,41 @@ module abort_tb;
   always @(posedge clk_core)
     if (count_words && dut.u_slice0.ch_in_valid !== 1'b0) stalled_words++;
 
+  // configuration writes at the slice pins
+  wire [3:0] cfg_we = {dut.u_slice3.cfg_we, dut.u_slice2.cfg_we, dut.u_slice1.cfg_we, dut.u_slice0.cfg_we};
+  wire [3:0][3:0] cfg_addr = {dut.u_slice3.cfg_addr, dut.u_slice2.cfg_addr, dut.u_slice1.cfg_addr,
+                              dut.u_slice0.cfg_addr};
+
+  // the top's registers that mark the decode cycle, found by name in the netlist
+  wire capture_busy_flop = `CAPTURE_BUSY_FLOP;
+  wire acknowledge_flop = `ACKNOWLEDGE_FLOP;
+
+  // abort timing, core cycles sampled mid-cycle
+  longint core_cycle = 0;
+  bit watch_abort = 0;
+  longint decode_cycle = -1;
+  longint acknowledge_cycle = -1;
+  longint abort_writes[4][$];
+  longint idle_from[4] = '{-1, -1, -1, -1};
+  logic busy_before;
+  logic acknowledge_before;
+
+  always @(posedge clk_core) core_cycle++;
+
+  always @(negedge clk_core) begin
+    if (watch_abort) begin
+      if (busy_before === 1'b1 && capture_busy_flop === 1'b0 && decode_cycle < 0) decode_cycle = core_cycle - 1;
+      if (acknowledge_before !== acknowledge_flop && acknowledge_cycle < 0) acknowledge_cycle = core_cycle - 1;
+      for (int s = 0; s < 4; s++) begin
+        if (cfg_we[s] === 1'b1 && cfg_addr[s] === 4'd3) abort_writes[s].push_back(core_cycle);
+        if (armed[s] !== 1'b0 || busy[s] !== 1'b0) idle_from[s] = -1;
+        else if (idle_from[s] < 0) idle_from[s] = core_cycle;
+      end
+    end
+    busy_before = capture_busy_flop;
+    acknowledge_before = acknowledge_flop;
+  end
+
   task automatic mismatch(string text);
     errors++;
     $display("MISMATCH %0.3f us: %s", $realtime / 1000.0, text);
@@ -185,12 +246,49 @@ module abort_tb;
                          when, status, busy_bit, done_bit, error_bit, valid_bit));
   endtask
 
+  task automatic check_abort_timing();
+    string offsets[4];
+    string writes;
+    string idle;
+    if (decode_cycle < 0) begin
+      mismatch("the capture busy flop did not fall after the abort");
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < abort_writes[s].size(); k++)
+        offsets[s] = {offsets[s], $sformatf(" +%0d", abort_writes[s][k] - decode_cycle)};
+      writes = {writes, $sformatf(" slice %0d%s", s, offsets[s] == "" ? " none" : offsets[s])};
+      idle = {idle, idle_from[s] < 0 ? $sformatf(" slice %0d never", s)
+                                     : $sformatf(" slice %0d +%0d", s, idle_from[s] - decode_cycle)};
+    end
+    $display("abort decoded in core cycle %0d by the capture busy flop, %0d by the bridge acknowledge",
+             decode_cycle, acknowledge_cycle);
+    $display("abort, cycles after the decode: address 3 at%s; sts_armed and sts_busy low from%s", writes, idle);
+
+    if (acknowledge_cycle != decode_cycle)
+      mismatch($sformatf("the bridge acknowledged the abort in core cycle %0d, the capture busy flop fell after %0d",
+                         acknowledge_cycle, decode_cycle));
+    for (int s = 0; s < 4; s++) begin
+      if (abort_writes[s].size() != 1 || abort_writes[s][0] != decode_cycle + ABORT_WRITE_CYCLES)
+        mismatch($sformatf("abort: slice %0d got address 3 at%s cycles after the decode, expected +%0d once",
+                           s, offsets[s] == "" ? " no cycle" : offsets[s], ABORT_WRITE_CYCLES));
+      if (idle_from[s] < 0)
+        mismatch($sformatf("abort: slice %0d still armed or busy at the end of the watch", s));
+      else if (idle_from[s] > decode_cycle + ABORT_IDLE_CYCLES)
+        mismatch($sformatf("abort: slice %0d idle %0d cycles after the decode, expected %0d at most",
+                           s, idle_from[s] - decode_cycle, ABORT_IDLE_CYCLES));
+    end
+  endtask
+
   initial begin
     logic [31:0] data;
     logic [31:0] status;
     realtime started;
     realtime stall_started;
     int polls;
+    int passes[4];
+    int with_pass[4];
+    int late[4];
 
     // every reset at its shortest length
     #(RESET_NS);
@@ -226,8 +324,13 @@ module abort_tb;
              ($realtime - stall_started) / 1000.0, armed, busy, stalled_words, status);
 
     // the abort ends it with no flag, every slice idle and no interrupt
+    if (capture_busy_flop !== 1'b1) mismatch($sformatf("capture busy flop %b before the abort", capture_busy_flop));
+    watch_abort = 1;
     write_register(R_CMD, ABORT);
     read_status_after("abort", status);
+    repeat (ABORT_WATCH_CYCLES) @(posedge clk_core);
+    watch_abort = 0;
+    check_abort_timing();
     expect_capture_flags("after the abort", status, 0, 0, 0, 0);
     if (armed !== 4'h0 || busy !== 4'h0) mismatch($sformatf("after the abort: slices armed %b, busy %b", armed, busy));
     #1000;
@@ -254,9 +357,49 @@ module abort_tb;
     $display("captured: STATUS 0x%08h after %0.1f us, CAPTURE_TIME %0d, irq %b", status,
              ($realtime - started) / 1000.0, data, irq);
 
+    // a short run, so that the slices see pass commands; the reference SRAMs are
+    // written first, because unknown reference data would reach the peak search
+    for (int s = 0; s < 4; s++)
+      for (int a = 0; a < REFERENCE_WORDS; a++) begin
+        noise = noise * 32'd1103515245 + 32'd12345;
+        write_register(REFERENCE + 16'(s * 'h800 + 4 * a), {4'd0, noise[27:16], 4'd0, noise[19:8]});
+      end
+    write_register(R_GEOMETRY, {16'd0, RUN_ROWS, RUN_COLS});
+    write_register(R_DOPPLER_STEP, 32'd300);
+    write_register(R_DELAY_START, 32'd37);
+    write_register(R_CMD, RUN);
+    started = $realtime;
+    polls = 0;
+    do begin
+      #2000;
+      read_register(R_STATUS, status);
+      polls++;
+      if (polls * 2 > RUN_LIMIT_US) $fatal(1, "ABORT FAIL: the run did not end in %0d us", RUN_LIMIT_US);
+    end while (status[RUN_BUSY] === 1'b1);
+    if (status[RUN_DONE] !== 1'b1 || status[SLICE_ERROR] !== 1'b0)
+      mismatch($sformatf("after the run: STATUS 0x%08h, expected RUN_DONE 1 SLICE_ERROR 0", status));
+    read_register(R_PASS_CYCLES, data);
+    if (data > PASS_LIMIT) mismatch($sformatf("PASS_CYCLES %0d over %0d", data, PASS_LIMIT));
+    passes = '{dut.u_slice0.u_write_order.passes, dut.u_slice1.u_write_order.passes,
+               dut.u_slice2.u_write_order.passes, dut.u_slice3.u_write_order.passes};
+    with_pass = '{dut.u_slice0.u_write_order.delays_with_pass, dut.u_slice1.u_write_order.delays_with_pass,
+                  dut.u_slice2.u_write_order.delays_with_pass, dut.u_slice3.u_write_order.delays_with_pass};
+    late = '{dut.u_slice0.u_write_order.late_delays + dut.u_slice0.u_write_order.late_channels,
+             dut.u_slice1.u_write_order.late_delays + dut.u_slice1.u_write_order.late_channels,
+             dut.u_slice2.u_write_order.late_delays + dut.u_slice2.u_write_order.late_channels,
+             dut.u_slice3.u_write_order.late_delays + dut.u_slice3.u_write_order.late_channels};
+    $display("run: STATUS 0x%08h after %0.1f us, PASS_CYCLES %0d", status, ($realtime - started) / 1000.0, data);
+    $display("write order, slices 0 to 3: cmd_pass %0d %0d %0d %0d, delay writes with it %0d %0d %0d %0d, writes out of order %0d %0d %0d %0d",
+             passes[0], passes[1], passes[2], passes[3], with_pass[0], with_pass[1], with_pass[2], with_pass[3],
+             late[0], late[1], late[2], late[3]);
+    foreach (passes[s]) begin
+      if (passes[s] != RUN_PASSES) mismatch($sformatf("slice %0d saw cmd_pass %0d times, expected %0d", s, passes[s], RUN_PASSES));
+      if (late[s] != 0) mismatch($sformatf("slice %0d got %0d writes out of order", s, late[s]));
+    end
+
     if (errors != 0) $fatal(1, "ABORT FAIL: %0d mismatches", errors);
-    $display("ABORT PASS: capture stalled for %0d us and aborted with no flag, slices idle, then a good capture",
-             STALL_US);
+    $display("ABORT PASS: capture stalled for %0d us and aborted with no flag, slices written %0d and idle %0d cycles after the decode, then a good capture and a run of %0d passes",
+             STALL_US, ABORT_WRITE_CYCLES, ABORT_IDLE_CYCLES, RUN_PASSES);
     $finish;
   end
 endmodule

@@ -7,9 +7,12 @@ module mbist_tb;
   localparam logic [31:0] IDCODE = {4'h1, 16'hCAF5, 11'd0, 1'b1};
   localparam int RESET_NS = 200;
   localparam int POLLS = 1000;
-  // a slice's signature reaches the status up to 8 clk_core cycles after the update that
-  // sets SIG_SEL, 4 cycles behind SIG_SEL itself, so the capture waits in Run-Test/Idle
-  localparam int SIG_SEL_IDLE = 2;
+  localparam real TCK_NS = 40.0;
+
+  // A slice's signature reaches the status up to 8 clk_core cycles after the update that
+  // sets SIG_SEL, 4 cycles behind SIG_SEL itself, and the update crosses in up to one more,
+  // so the capture waits in Run-Test/Idle for as many tck periods as that takes at the grade.
+  localparam int SIG_SEL_CORE_CYCLES = 9;
 
   logic clk_core = 0;
   logic clk_fab = 0;
@@ -25,11 +28,16 @@ module mbist_tb;
   logic ahb_hreadyout;
 
   int errors = 0;
+  real core_period_ns = 6.666;
+  int sig_sel_idle;
 
-  // clocks of the functional mode, unrelated phases
+  // clocks of the functional mode, unrelated phases, clk_core at +period_ns
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    sig_sel_idle = $ceil(SIG_SEL_CORE_CYCLES * core_period_ns / TCK_NS);
+    void'($value$plusargs("sig_sel_idle=%d", sig_sel_idle));
     #1.3;
-    forever #4.1665 clk_core = ~clk_core;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
@@ -44,7 +52,7 @@ module mbist_tb;
 
   initial begin
     #11.1;
-    forever #20 tck = ~tck;
+    forever #(TCK_NS / 2.0) tck = ~tck;
   end
 
   kluang_caf dut (
@@ -207,6 +215,7 @@ module mbist_tb;
       mbist_scan(0, 11'h7FF, 4'd0, captured);
       if (++polls > POLLS) $fatal(1, "MBIST FAIL: DONE not seen in %0d polls", POLLS);
     end while (captured[0] !== 1'b1);
+    $display("clk_core %0.3f ns, SIG_SEL wait %0d tck periods", core_period_ns, sig_sel_idle);
     $display("DONE after %0d polls, %0.1f us", polls, ($realtime - started) / 1000.0);
     $display("FAIL bits 10:0 %b", captured[11:1]);
     check("FAIL bits", captured[11:1], expected_fail);
@@ -214,7 +223,7 @@ module mbist_tb;
     // signatures: SIG_SEL set, a wait in Run-Test/Idle, then the capture
     for (int sram = 0; sram < SRAMS; sram++) begin
       mbist_scan(0, 11'h7FF, sram[3:0], captured);
-      repeat (SIG_SEL_IDLE) jtag_step(0, 0, unused);
+      repeat (sig_sel_idle) jtag_step(0, 0, unused);
       mbist_scan(0, 11'h7FF, sram[3:0], captured);
       check($sformatf("SIG_SEL of SRAM %0d", sram), captured[15:12], sram[3:0]);
       expected_signature = sram == fault_sram ? fault_signature : good_signature(sram);
