@@ -20,6 +20,14 @@ set spare_cells {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 1 
 set spare_pitch 185.0
 place_spare_clusters $spare_cells $spare_pitch 10.0 5.04
 
+# each march engine along its memory's pin row, because its BIST clock is the
+# memory's early tap
+set block [ord::get_db_block]
+foreach {engine memory} {u_rover_engine u_rover_mem u_ref_engine u_ref_mem} {
+  set macro [$block findInst $memory/u_macro]
+  place_at_pin_row $engine $macro [memory_logic [list u_bist/$engine/*] $macro] 0.4 5.04
+}
+
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # scan chains by location, then place again around the new wires

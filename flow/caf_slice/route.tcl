@@ -34,6 +34,13 @@ detailed_route -output_drc [build_path 5_2_detailed_route.drc.rpt] -verbose 1
 # trunk runs that the router left narrow into the leaf drivers' pins
 widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
 
+# a run left narrow because another net's wire stands within the rule's
+# spacing gets that net routed again around it; beside a supply strap or a
+# port's wire the trunk itself is routed again. Either reroute can move other
+# trunks, so the widening runs once more
+reroute_trunk_neighbours clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 0.5 3
+widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
+
 # plain fill cells only, since decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect

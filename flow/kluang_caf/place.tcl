@@ -20,6 +20,14 @@ set spare_cells {sg13g2_inv_2 2 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 
 set spare_pitch 200.0
 place_spare_clusters $spare_cells $spare_pitch 10.0 5.04
 
+# the history memory's march engine along its pin row, because its BIST clock
+# is the memory's early tap, with the channelizer's read register and its clock
+# gate. The map engines read in two cycles and place freely: bands at the map
+# pin rows crowded the strip's corridor under the map memories
+set block [ord::get_db_block]
+set history_macro [$block findInst u_fir_hist/u_macro]
+place_at_pin_row history $history_macro [memory_logic {u_mbist_ctrl/u_hist_engine/* u_channelizer/u_fir/read_data* u_channelizer/u_fir/u_data_gate/*} $history_macro] 0.4 5.04
+
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # scan chains by location, one clock a chain, then place again around the new wires

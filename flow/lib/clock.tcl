@@ -113,6 +113,14 @@ proc tap_memory_clocks {clock early corner {cell sg13g2_buf_8}} {
       set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list $iterm] \
         -buffer_name $tap_name -net_name $tap_name]]]
       set input [$buffer findITerm A]
+
+      # the BIST clock pin of the port joins the tap, because the kit times the
+      # BIST read only from the function clock pin
+      set bist_iterm [$inst findITerm [string map {_CLK _BIST_CLK} [[$iterm getMTerm] getName]]]
+      if {$bist_iterm ne "NULL" && [$bist_iterm getNet] ne "NULL"} {
+        $bist_iterm disconnect
+        $bist_iterm connect [$iterm getNet]
+      }
       set before [clock_arrival $iterm $corner]
       set best ""
       # the buffer stands by the driver of the net it taps, so that the long wire
@@ -444,6 +452,7 @@ proc widened_paths {net layers longest keep} {
     set box [list [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]
     set nearest [nearest_neighbour $net $layer $box [$layer_rule getSpacing]]
     if {$nearest ne ""} {
+      lappend ::narrow_neighbours [lindex $nearest 0]
       puts [format "clock: %s on %s left narrow over %.2f um at %.2f %.2f, %s is %.3f um away" [$net getName] [$layer getName] \
         [ord::dbu_to_microns $length] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
         [lindex $nearest 0] [expr {[lindex $nearest 1] / double([ord::microns_to_dbu 1.0])}]]
@@ -514,4 +523,59 @@ proc widen_trunk_tapers {rule_name layers longest keeps report} {
   }
   puts "clock: [dict size $originals] trunk nets widened towards their pins, [llength $nets] left as routed"
   return [dict size $originals]
+}
+
+# nets whose wires keep a trunk's runs narrow, by trunk; a supply shape or a
+# port net names the trunk itself, which is then routed again, because their
+# shapes and pins cannot move
+proc narrow_run_neighbours {rule_name layers longest keep} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {$ndr eq "NULL" || [$ndr getName] ne $rule_name || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set ::narrow_neighbours {}
+    widened_paths $net $layers $longest $keep
+    foreach name $::narrow_neighbours {
+      set other [$block findNet $name]
+      if {$other eq "NULL" || [$other isSpecial] || [llength [$other getBTerms]]} {
+        dict lappend found [$net getName] [$net getName]
+      } elseif {[$other getSigType] in {SIGNAL CLOCK} && [$other getNonDefaultRule] eq "NULL"} {
+        dict lappend found [$net getName] $name
+      }
+    }
+  }
+  return $found
+}
+
+# the wires that keep trunk runs narrow are taken up, the runs widened, and
+# those nets routed again around them, for up to rounds rounds
+proc reroute_trunk_neighbours {rule_name layers longest keep rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set found [narrow_run_neighbours $rule_name $layers $longest $keep]
+    if {[dict size $found] == 0} {
+      break
+    }
+    set nets [lsort -unique [concat {*}[dict values $found]]]
+    global_route -start_incremental
+    foreach name $nets {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    foreach name [dict keys $found] {
+      set net [$block findNet $name]
+      if {[$net getWire] eq "NULL"} {
+        continue
+      }
+      set rebuilt [widened_paths $net $layers $longest $keep]
+      if {[llength $rebuilt]} {
+        write_wire_paths [$net getWire] $rebuilt
+      }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    puts "clock: round $round, [llength $nets] nets routed again around [dict size $found] trunk nets: [join $nets {, }]"
+  }
 }

@@ -147,3 +147,110 @@ proc place_pin_order {path keepouts width height} {
     puts [format "pins %s %s: %d on %s from %.2f to %.2f um" $side $interface [llength $pins] [join $layers +] $first $position]
   }
 }
+
+# cells whose names match a pattern, with the logic that drives nothing but them
+# and the BIST pins of their memory
+proc memory_logic {patterns memory} {
+  set members [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict set members [$inst getName] $inst
+        break
+      }
+    }
+  }
+  if {[dict size $members] == 0} {
+    error "placement: no cell named $patterns"
+  }
+  set queue [dict values $members]
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [dict exists $members [$driver getName]] || [$driver isFixed]} {
+        continue
+      }
+      set master [$driver getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match {sg13g2_*lgcp*} [$master getName]]} {
+        continue
+      }
+      set own 1
+      foreach output [$driver getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]
+              && !([$load getInst] eq $memory && [string match *BIST* [[$load getMTerm] getName]])} {
+            set own 0
+          }
+        }
+        if {[llength [[$output getNet] getBTerms]]} {
+          set own 0
+        }
+      }
+      if {$own} {
+        dict set members [$driver getName] $driver
+        lappend queue $driver
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+# a region along the pin edge of a memory that holds the cells given, as deep
+# as they need at the density given, starting at the memory's halo
+proc place_at_pin_row {name memory cells density halo} {
+  set block [ord::get_db_block]
+  set box [$memory getBBox]
+  set pins_low 0
+  set pins_high 0
+  foreach iterm [$memory getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMax] - [$box yMin] < [$box yMax] - [$pin yMin]} {
+      incr pins_low
+    } else {
+      incr pins_high
+    }
+  }
+
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set row_height 3.78
+  set width [ord::dbu_to_microns [$box dx]]
+  set depth [expr {$row_height * ceil($area / ($width * $density * $row_height))}]
+  if {$pins_low > $pins_high} {
+    set top [expr {[ord::dbu_to_microns [$box yMin]] - $halo}]
+    set bottom [expr {$top - $depth}]
+  } else {
+    set bottom [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]
+    set top [expr {$bottom + $depth}]
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$box xMin] [ord::microns_to_dbu $bottom] [$box xMax] [ord::microns_to_dbu $top]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "placement: %s, %d cells of %.0f um2 between y %.2f and %.2f um along %s" \
+    $name [llength $cells] $area $bottom $top [$memory getName]]
+}
