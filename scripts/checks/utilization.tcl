@@ -107,16 +107,31 @@ proc check_slice {} {
   } else {
     fail $message
   }
+
+  # the outline set at the RTL freeze: the die's width, and whole rows at 52%
+  # of the synthesized netlist with the rails' inset at both edges
+  set row_height 3.78
+  set rail_inset 0.42
+  set width [expr {$::die_right - $::die_left}]
+  set height [expr {$::die_top - $::die_bottom}]
+  set frozen [expr {ceil($synthesized / ($target / 100.0) / $width / $row_height) * $row_height + 2 * $rail_inset}]
+  set message [format "outline %.2f x %.2f um (%.0f um2), at 52%% of the synthesized netlist %.2f x %.2f um (%.0f um2)" \
+    $width $height [expr {$width * $height}] $width $frozen [expr {$width * $frozen}]]
+  if {abs($height - $frozen) <= 0.005} {
+    pass $message
+  } else {
+    fail $message
+  }
 }
 
-# top: the released die, and the strip over the slices, which was sized so that
+# top: the die of 2.0's freeze, and the strip over the slices, which was sized so that
 # the netlist's cells, with scan and 15% for repair buffers, fill 55% of it
 # outside the memories and their halos
 proc check_top {} {
   set width [expr {$::die_right - $::die_left}]
   set height [expr {$::die_top - $::die_bottom}]
-  set message [format "die %.2f x %.2f um, released 3760.32 x 1327.62 um" $width $height]
-  if {abs($width - 3760.32) > 0.005 || abs($height - 1327.62) > 0.005} {
+  set message [format "die %.2f x %.2f um, frozen 3760.32 x 1346.52 um" $width $height]
+  if {abs($width - 3760.32) > 0.005 || abs($height - 1346.52) > 0.005} {
     fail $message
   } else {
     pass $message
