@@ -312,3 +312,57 @@ Rows S1 to S5 are that review.
        printing the core cycles that it reached and failing on one it missed;
        ``make bench-edge-check`` shows the edge check failing at both grades
        with the stretch taken out (``+sweep_unaligned``).
+
+The part 2 changes (the write stage into the slices, the BIST clock pins on
+the function clock's tap, the ``power_calc`` stage, the ``peak_refine``
+select and the read registers at the pin rows) were read against the RTL,
+the interface document and the locked testbench, hunting what they break at
+the interfaces, at mode changes and against the pass budget. Rows S6 to S8
+are the cases that have no cycle to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S6
+     - With the write stage, the sequencer's delay write reaches the slice in
+       the same cycle as ``cmd_pass``, and the pass takes its first delay only
+       through the slice's same-cycle use of a configuration write. A second
+       cycle anywhere on the configuration path would start every pass on
+       the previous delay, which only the map checks would show, late.
+     - moderate
+     - The specification states the order (Pass). Each slice asserts
+       ``delay_with_pass``: no delay write in the cycle after ``cmd_pass``.
+     - The assertion in every bench run. At gate level, a checker bound to
+       every slice instance in the own simulation checks, with two passes in
+       the abort run. ``make wrong-design-checks`` sees both fail on a copy
+       with a second register on the configuration writes.
+   * - S7
+     - The interface document gave the abort's slice timing as a write of
+       address 3 in the next cycle and every slice idle 3 cycles after the
+       decode. With the write stage these become 2 and 4 cycles, and no
+       check read them.
+     - moderate
+     - The interface document gives 2 and 4 cycles (Commands).
+     - ``make abort-check`` on the final netlists: the decode cycle from two
+       registers found by name, address 3 at +2 and every slice idle from +4
+       (measured at 6.666 and 8.333 ns); it fails with +3 and +5 on a top
+       with a second configuration register. It does not fail on a slice
+       that goes idle early, and it covers an abort of armed slices only.
+   * - S8
+     - ``power_calc``'s ``busy`` did not cover the new partial-product
+       stage. The drain after the last lane is safe only because the stages
+       around it happen to cover it.
+     - moderate
+     - ``busy`` covers every power stage. The map writer asserts
+       ``no_write_after_swap``: no write in or out in the 5 cycles after a
+       swap.
+     - The bench's batch and collide runs with the assertion. It fails on a
+       drain that does not wait for the collection. A drain that skips its
+       ``map_busy`` wait is not caught, because the last map write lands one
+       cycle before the swap in every run, so the wait never holds.
