@@ -551,13 +551,23 @@ proc narrow_run_neighbours {rule_name layers longest keep} {
 }
 
 # the wires that keep trunk runs narrow are taken up, the runs widened, and
-# those nets routed again around them, for up to rounds rounds
+# those nets routed again around them, for up to rounds rounds. A neighbour
+# that comes back beside the same trunk goes where its pins lead, so the trunk
+# is routed again in its place
 proc reroute_trunk_neighbours {rule_name layers longest keep rounds} {
   set block [ord::get_db_block]
+  set moved [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set found [narrow_run_neighbours $rule_name $layers $longest $keep]
     if {[dict size $found] == 0} {
       break
+    }
+    dict for {trunk neighbours} $found {
+      set again [lmap name $neighbours {expr {[dict exists $moved $trunk] && $name in [dict get $moved $trunk] ? $name : [continue]}}]
+      if {[llength $again]} {
+        dict set found $trunk [list $trunk]
+      }
+      dict lappend moved $trunk {*}$neighbours
     }
     set nets [lsort -unique [concat {*}[dict values $found]]]
     global_route -start_incremental
