@@ -49,6 +49,24 @@ proc kit_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# sign-off times setup on its extraction's capacitance times 1.12 and hold on
+# times 0.88, so the estimates of each corner carry the same factor; without
+# it long nets on weak buffers passed here and missed sign-off by 0.3 ns
+array set ::corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
+
 proc kit_wire_rc {} {
   source $::platform_dir/setRC.tcl
+  set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {}}]
+  set file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set factor $::corner_capacitance($corner)
+    foreach line $lines {
+      if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -(?:signal|clock)) -resistance (\S+) -capacitance (\S+)} $line -> command resistance capacitance]} {
+        {*}$command {*}$scope -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      }
+    }
+  }
 }
