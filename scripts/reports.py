@@ -519,9 +519,10 @@ SIM_CHECKS = {
         "its traced length.",
         "Capture cycles and shift timing."),
     "mbist-check": (
-        "IDCODE after reset and after the instruction, then MBIST of all 11 SRAMs at once through the TAP, "
-        "polled with START at 0, with the FAIL bits and each SRAM's signature, captured two tck cycles "
-        "after its SIG_SEL is set, against the MISR of the March C- reads.",
+        "IDCODE after reset and after the instruction, then MBIST of all 11 SRAMs at once through the TAP "
+        "with clk_core at the run's period, polled with START at 0, with the FAIL bits and each SRAM's "
+        "signature, captured after the SIG_SEL wait derived from that period, against the MISR of the "
+        "March C- reads.",
         "A single engine started alone and SRAM timing. The SRAM models are fault free, and faults are "
         "run in mbist-faults."),
     "reset-check-rtl": (
@@ -534,10 +535,13 @@ SIM_CHECKS = {
     "abort-check": (
         "On the top netlist with the slice netlists, a capture is stalled by clearing CHAN_EN after the command "
         "and held for 600 us, with every slice armed or busy and no channel word reaching slice 0. CMD.ABORT "
-        "must then clear BUSY, DONE, ERROR and VALID and leave every slice idle and irq low, and a capture with "
-        "CHAN_EN set again must end with DONE, VALID and irq.",
-        "An abort of a capture whose channelizer runs, an abort outside a capture or beside an MBIST request, "
-        "and timing."),
+        "must then clear BUSY, DONE, ERROR and VALID and leave every slice idle and irq low. The decode cycle "
+        "is found from two registers of the netlist, and every slice must get address 3 two cycles after it "
+        "and be idle four cycles after it. A capture with CHAN_EN set again must end with DONE, VALID and "
+        "irq, and a run of two passes follows, with a checker at every slice's pins that fails on a delay "
+        "write in the cycle after cmd_pass.",
+        "An abort of a capture whose channelizer runs or whose slices are being configured or record, an "
+        "abort outside a capture or beside an MBIST request, a slice that goes idle early, and timing."),
 }
 DEFAULT_SIM_CHECKS = list(SIM_CHECKS) + ["mbist-faults"]
 SIM_LINES = {
@@ -546,15 +550,18 @@ SIM_LINES = {
              r"MISMATCH chain .*", r"SCAN (PASS|FAIL): .*"],
     "mbist": [r"IDCODE (0x[0-9a-f]{8})", r"DONE after (\d+) polls, ([0-9.]+) us", r"FAIL bits 10:0 ([01]{11})",
               r"SRAM +(\d+) +signature (0x[0-9a-f]{8}) +expected (0x[0-9a-f]{8}) +FAIL (\d)",
-              r"MISMATCH .*", r"MBIST (PASS|FAIL): .*"],
+              r"MISMATCH .*", r"MBIST (PASS|FAIL): .*", r"clk_core ([0-9.]+) ns, SIG_SEL wait (\d+) tck periods"],
     "fault": [r"FAULT (\S+) stuck at ([01]), SRAM (\d+) expected to fail", r"IDCODE (0x[0-9a-f]{8})",
               r"DONE after (\d+) polls, ([0-9.]+) us", r"FAIL bits 10:0 ([01]{11})",
               r"SRAM +(\d+) +signature (0x[0-9a-f]{8}) +expected (0x[0-9a-f]{8}) +FAIL (\d)",
-              r"MISMATCH .*", r"MBIST FAULT PASS: .*", r"FATAL: \S+: MBIST FAIL: .*"],
+              r"MISMATCH .*", r"MBIST FAULT PASS: .*", r"FATAL: \S+: MBIST FAIL: .*",
+              r"clk_core ([0-9.]+) ns, SIG_SEL wait (\d+) tck periods"],
     "reset": [r"before reset: .*", r"ID read: (0x[0-9a-f]{8}), resp (\d), (\d+) wait states, .*",
               r"UNKNOWN .*", r"MISMATCH .*", r"RESET X (PASS|FAIL): .*"],
     "abort": [r"STATUS after the (capture command|abort): (0x[0-9a-f]{8})", r"stalled: .*", r"aborted: .*",
-              r"captured: .*", r"MISMATCH .*", r"ABORT (PASS|FAIL): .*"],
+              r"abort decoded in core cycle \d+ by .*", r"abort, cycles after the decode: .*",
+              r"captured: .*", r"run: .*", r"write order, slices 0 to 3: .*", r"WRITE ORDER FAIL .*",
+              r"MISMATCH .*", r"ABORT (PASS|FAIL): .*"],
 }
 
 
