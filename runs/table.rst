@@ -55,4 +55,16 @@ run                                    commit   level       stage      WNS     T
 2026-12-26_grade_150_trial (top)       4da19a3  kluang_caf  routed     +0.169  0.000    +0.098  not read                0      4,272,082
 2026-12-26_signoff_2_0 (slice)         93cbcef  caf_slice   sign-off   +1.112  0.000    +0.080  not read                0      --
 2026-12-26_signoff_2_0 (top)           93cbcef  kluang_caf  sign-off   +0.621  0.000    +0.051  not read                0      --
+2026-12-26_full_pass_150 (slice)       cad13b8  caf_slice   placement  +0.443  0.000    --      not read                --     --
+2026-12-26_full_pass_150 (top)         cad13b8  kluang_caf  placement  +0.484  0.000    --      57 edges, free tracks   --     --
+2026-12-26_full_pass_150 (slice)       cad13b8  caf_slice   routed     +0.517  0.000    +0.103  not read                0      --
+2026-12-26_full_pass_150 (top)         cad13b8  kluang_caf  routed     +0.428  0.000    +0.079  not read                0      --
+2026-12-26_full_pass_150 (slice)       cad13b8  caf_slice   sign-off   +0.466  0.000    +0.075  not read                0      --
+2026-12-26_full_pass_150 (top)         cad13b8  kluang_caf  sign-off   -0.314  -3.347   +0.050  not read                0      4,302,261
+2026-12-26_closure_150 (slice)         e032218  caf_slice   placement  +0.432  0.000    --      not read                --     --
+2026-12-26_closure_150 (top)           e032218  kluang_caf  placement  +0.090  0.000    --      127 edges, free tracks  --     --
+2026-12-26_closure_150 (slice)         e032218  caf_slice   routed     +0.277  0.000    +0.092  not read                0      --
+2026-12-26_closure_150 (top)           e032218  kluang_caf  routed     +0.353  0.000    +0.107  not read                0      --
+2026-12-26_closure_150 (slice)         e032218  caf_slice   sign-off   +0.829  0.000    +0.071  not read                0      495,515
+2026-12-26_closure_150 (top)           e032218  kluang_caf  sign-off   +0.526  0.000    +0.046  not read                0      4,319,897
 =====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========

@@ -24,7 +24,7 @@ decided something in `runs/`.
 | 1.0 | 2941a4b | 120 MHz | caf_slice PASS; kluang_caf FAIL on the mutant draw alone | `git checkout 2941a4b && make signoff` |
 | 1.1 | a720d99 | 120 MHz | caf_slice PASS; kluang_caf FAIL on the mutant draw alone | `git checkout a720d99 && make signoff` |
 | 1.2 | 6b5fc8a | 120 MHz | caf_slice_eco PASS; kluang_caf_eco FAIL on the mutant draw alone | `git checkout 6b5fc8a && make signoff` (rebuilds 1.1, then the change) |
-| 2.0 | `main`, in progress | 150 MHz | not signed off | |
+| 2.0 | `main`, in progress (RTL frozen at 8a7675d) | 150 MHz | not released; `signoff run` at e032218: caf_slice PASS, kluang_caf OPEN on the mutant draw alone | `make signoff` on `main` |
 
 Each release builds from its own commit with an empty build folder, and its
 record in `runs/` gives the commands, times, verdicts and the views' sizes and
@@ -51,73 +51,106 @@ slice passes the sign-off command; its top fails on one item, the mutant draw
 other 31 checks passing. The 1.2 figures and open items are below.
 
 **Release 2.0 is in progress on `main`**: the same function hardened with
-`clk_core` at 150 MHz (6.666 ns), every other requirement as it stands. Done
-so far:
+`clk_core` at 150 MHz (6.666 ns), every other requirement as it stands. The
+locked limits and testbench are 2.0's, and `signoff lock` passes. Its RTL is
+frozen at 8a7675d, and its layouts of e032218 are signed off at 6.666 ns in
+every mode: **caf_slice SIGNOFF PASS**, **kluang_caf SIGNOFF OPEN** on the
+mutant draw alone (`runs/2026-12-26_closure_150.rst`). It is not yet
+released: no `--release` run, hand-off views or release build were made, and
+the integration notes (`doc/integration.rst`) still describe Release 1.2.
 
-- The abort is in the sources: `rtl/` and `tb/` hold the 1.2 function, the
-  abort runs are among the testbench's twelve, and the 1.2 change's patches,
-  edit lists and configurations have left `main`. The spare-cell change
-  stage stays (`make eco-change`, `flow/eco/eco.tcl`).
-- The testbench runs at either grade: the core period is one bench
-  parameter, `+period_ns` (6.666 ns unless given; the sign-off command
-  appends design.json's 8.333 ns), read by the clock generator and by every
-  check that turns time into cycles. The abort sweeps stretch the fabric
-  clock until the write reaches the core on the target edge, check that it
-  did, and print the core cycles reached. All twelve runs pass at 6.666 and
-  8.333 ns in Verilator and in the four-state simulator (27.4 s and 24.9 s in
-  all); the sign-off function runs at 8.333 ns give coverage of 99.37% and
-  99.28% (slice lines and branches) and 99.05% and 98.34% (top), slice
-  mutants 27 of 30 and 15 of 20, top 23 of 30 as before, and 1,036 pass
-  cycles (function runs on the sources of 2ab5050, build/signoff/tbgrade_*).
-  `make bench-wrong-design` fails two runs at both grades on a copy with the
-  slice's result word one cycle late, and `make bench-edge-check` fails the
-  sweep's edge check with the stretch taken out.
-- The limits now hold 2.0's grade: `clk_core` at 6.666 ns in func and bist at
-  both levels, the testbench locked as it stood at the trial, and the design
-  descriptions and `constraints/grade.sdc` at 6.666 ns (`signoff lock`
-  passes). The constraints take the core period from that one place;
-  `CORE_PERIOD` builds another grade, and `make grade-trial` builds it on the
-  1.2 floorplans in `build/grade_PERIOD`.
-- The 150 MHz trial (`runs/2026-12-26_grade_150_trial.rst`, at 4da19a3 and
-  ea2bd36): 16,453 slice and 27,474 top cells at the first synthesis
-  (16,348 and 25,867 in 1.2). With the flow's timing the slice closes
-  (+0.499 ns placed, +0.623 ns routed) and the top is -0.332 ns placed,
-  +0.031 ns after its trees and +0.169 ns routed. The lane and the result
-  collection, which the plan expected to fail, keep +0.71 and +1.32 ns
-  routed. What binds is the strip's write buses into the slices (about
-  -0.05 ns estimated at sign-off), the BIST read of the history SRAM
-  (-0.17 ns from its BIST clock pin), `power_calc` (+0.155 ns), `peak_refine`
-  (+0.267 ns) and the channelizer's arithmetic (+0.32 ns). Part 2's fixes add
-  no cycle to a pass, which stays at 1,036 of 1,040 cycles.
-- The 2.0 sources at the locked 8.333 ns, built from RTL and judged with the
-  steps of `make signoff` at 93cbcef (`runs/2026-12-26_signoff_2_0.rst`):
-  caf_slice **SIGNOFF PASS** (setup +1.112 ns, hold +0.080 ns), kluang_caf
-  **SIGNOFF OPEN** on the mutant draw alone (23 of 30; setup +0.621 ns, hold
-  +0.051 ns, 123.25 mW), both final netlists equivalent to the RTL, flat
-  timing +1.041 ns and +0.087 ns, own simulation checks passing with the
-  abort run, own checks 15 of 17 with the clock trunk tapers open (3 in the
-  slice up to 3.00 um, 7 at the top up to 20.53 um, a stretch of a `tck`
-  trunk drawn at default width on Metal5 along the south edge of `u_map1`). `runs/signoff.csv` and `runs/reports/` now hold these runs'
-  figures; those of 1.2 stand at its commit.
-- Memory BIST reads are timed from the BIST clock pin's own arrival
-  (`make bist-read-timing`). Release 1.2 has no negative margin there: its
-  worst, the history SRAM, keeps +0.486 ns against the +1.503 ns that
-  sign-off reports from `A_CLK`.
+![kluang_caf layout, Release 2.0 closure](runs/images/closure_6.666_kluang_caf.png)
+
+What 2.0 changed, each from a report of the 150 MHz trial
+(`runs/2026-12-26_grade_150_trial.rst`) or of the full pass
+(`runs/2026-12-26_full_pass_150.rst`):
+
+- RTL (8a7675d): configuration and reference writes reach the slices through
+  a register stage on the free-running core clock, one copy for each pair of
+  slices, one cycle later than before (the abort reaches the slices 2 cycles
+  after its decode and they are idle after 4); `power_calc` registers the
+  partial products of both squares (one more cycle of power latency, none on
+  the pass); `peak_refine` selects the difference by the borrow. The pass
+  stays at 1,034 cycles in the slice and measures 1,036 at the bench against
+  1,040. The slice asserts the delay write's order against `cmd_pass` (review
+  S6), and the map writer that no write follows the buffer swap (S8).
+- Layout (250d1fa, 161d782, cffcd1e): the SRAMs' BIST clock pins hang on the
+  function pins' early tap, and the single-port SRAMs' march engines and the
+  history read register stand in bands at their pin rows; trunk runs left
+  narrow beside another wire are routed again; each corner's wire estimates
+  carry sign-off's capacitance factor (1.12 slow, 0.88 fast), which closed the
+  top's -0.314 ns of the full pass. The map SRAMs' engines read in two cycles
+  and are placed freely: bands at their pin rows raised the top's placement
+  congestion from 148 to 719 gcell edges and took 0.5 ns from the result
+  collection.
+- Outlines at the freeze (cad13b8): the slice at 52% of its synthesized
+  netlist, 904.80 x 911.82 um (825,015 um2), one row taller than 1.x; the
+  top's strip sized as at 1.0 (55% after 15% for repair), 3,760.32 x
+  1,346.52 um.
+- Checks: the gate-level abort run times the slices from the decode cycle and
+  runs two passes with a write-order checker at every slice's pins; MBIST and
+  its fault runs run at 150 MHz; `make wrong-design-checks` sees the new
+  assertions and the abort run fail on wrong designs. The review of the 2.0
+  plan and its changes is rows S1 to S8 of `doc/design_review.rst`.
+
+### Release 2.0 figures
+
+From the whole sign-off runs of the layouts of e032218 (`signoff run
+signoff/NAME.toml --record`, figures in `runs/signoff.csv`), `make own-checks`
+and `make own-sim-checks` on the same layouts, and the flow's logs
+(`runs/2026-12-26_closure_150.rst`, excerpts in `runs/reports/`). Power, drop
+and current density are read in the batch window of the workload run at
+150 MHz.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_core setup, slow corner, func and bist | 150 MHz, slack >= 0 | slice +0.829 ns, top +0.526 ns, flat +0.862 ns | sign-off; own-flat |
+| hold, fast corner | slack >= 0 after 50 ps | slice +0.071 ns, top +0.046 ns, flat +0.105 ns | sign-off; own-flat |
+| scan shift, 25 MHz | slack >= 0 | slice +13.609 ns, top +3.995 ns setup; hold as above | sign-off |
+| placed timing, slow corner | within 5% of the period with scan and OCV | slice +0.432 ns, top +0.090 ns | flow, 3_place |
+| workload pass | at most 1,040 cycles | 1,036 cycles | sign-off, bench |
+| cells after synthesis | slice 17,000, top 15,000 | slice 16,451, top 27,696; placed 116,210 over all levels | sign-off, size and placement |
+| slice utilization of the synthesized netlist | 52% at the RTL freeze | 52.27% of the core; outline 904.80 x 911.82 um (825,015 um2) from whole rows at 52% | own-utilization |
+| top outline | follows the slices | 3,760.32 x 1,346.52 um; strip 54.19% with 15% for repair against 55% | own-utilization |
+| power, batch window | none | slice 29.95 mW, top 152.11 mW with the four slices | sign-off, power; runs/reports/power.rst |
+| static IR at peak, per level | slice 0.6%, top 1.0% | slice 0.093% VDD, 0.098% VSS; top 0.464% VDD, 0.347% VSS | sign-off, ir; runs/reports/ir.rst |
+| static IR at 1.25 x peak, both levels | 2% per rail | 0.70% VDD, 0.56% VSS | runs/reports/ir.rst |
+| EM at 1.25 x peak | 35% of the LEF DC limit | slice 20.6% (Metal1), top 21.7% (TopMetal1 beside a south tap) | own-em; runs/reports/em.rst |
+| clock trunks | 2 x width and spacing, 2 um taper at a pin | no taper over 2 um at either level | own-trunks |
+| clock-path slew | 0.35 ns | within the limit at every tree pin, every mode and corner | own-clock-slew |
+| memory BIST reads from the BIST clock pin | slack >= 0 | worst +1.058 ns (slice rover SRAM), history SRAM +1.272 ns | make bist-read-timing |
+| slice channels, feedthrough | at most 25 um; 2 cycles | 20.16 um; 2 cycles | own-floorplan, own-feedthrough |
+| scan, MBIST, reset, abort on the final netlists | every chain shifts; every SRAM passes at 150 MHz | 4 + 23 chains; 11 SRAMs and 11 faults; 870 reset samples; abort +2/+4 cycles | own-sim-checks; runs/reports/simulations.rst |
+| coverage | 90% lines and branches | slice 99.37% / 99.28%, top 99.06% / 98.23% | sign-off, coverage |
+| mutants | sign-off bar | slice 90% and 75% (pass); top 24 of 30 against 26 (open) | sign-off, mutants |
+| DRC, LVS, antenna, router | clean | clean at both levels | sign-off |
+| spare cells | about 2% of each level's cells | slice 325 (1.98%), top 480 (1.73%) | own-utilization |
+
+Open for 2.0:
+
+- The top's mutant draw: 24 of 30 caught against 26. The survivors are
+  `mark_done` inverted, as in 1.x, and five registers with their reset
+  removed, which the bench's runs from an all-zero start cannot tell apart;
+  the testbench is locked, so no test can be added there
+  (`signoff/pending`).
+- The release itself: the `--release` run, the hand-off views and their
+  checks, the release build from a clean clone and the integration notes.
+- The write stage's two copies are placed by the register file and the
+  sequencer, not over their pairs of slices, since the timing-driven placer
+  put them there with +1.07 ns or more on the buses into the slices; the
+  map engines are not placed at their pin rows (above).
+- The sign-off command's bench takes 41 to 42 s at 6.666 ns against its 40 s
+  guidance, which slows the gate-level and mutant runs; the bench is locked.
 
 Weaknesses of the bench found so far: the edge check follows the bench's own
 model of the AHB crossing, so a design with one more synchronizer stage would
 only shift every reached cycle; the sweep of aborts after CAPTURE starts at
 the earliest cycle that a write can reach (7 to 14 at 8.333 ns, 9 to 16 at
 6.666 ns); at 6.666 ns the fabric and core edges drift by 1 ps per fabric
-cycle and a reset release can fall on a core edge; the sign-off command's
-bench time at 6.666 ns was not measured (31.7 s and 34.8 s at 8.333 ns, against
-the 40 s guidance).
-
-Open for 2.0: the RTL and layout changes for timing (part 2), the slice
-outline from 52% at 2.0's RTL freeze, sign-off at 150 MHz once the lock holds
-the 2.0 limits, power, IR and EM at the 150 MHz workload, and MBIST at
-150 MHz in the own simulation checks. The review of the 2.0 plan is rows S1
-to S5 of `doc/design_review.rst`.
+cycle and a reset release can fall on a core edge. A drain that skips its
+wait for `map_busy` survives every run, because the last map write lands one
+cycle before the swap. The gate-level abort run covers an abort of armed
+slices only, and it passes a slice that goes idle early.
 
 ### Release 1.2 figures
 
