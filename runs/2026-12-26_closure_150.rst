@@ -115,32 +115,32 @@ free tracks, and both levels routed with no DRC or antenna violation.
 Worst paths by class
 --------------------
 
-Setup slack in ns at the slow corner, routed on the flow's SPEF, for the
-trial, the full pass and the closure, and the closure at placement and
-after the trees:
+Setup slack in ns at the slow corner, routed on the flow's SPEF, for Release
+1.2 (at 8.333 ns, from the trial record), the trial, the full pass and the
+closure, and the closure at placement and after the trees:
 
-=================================  =======  =======  =======  =======  =======
-class                              trial    full     closure  closure  closure
-                                   routed   routed   placed   trees    routed
-=================================  =======  =======  =======  =======  =======
-slice lane accumulate              +0.713   +0.636   +0.474   +0.350   +0.880
-slice into ``result_hold``         +0.833   +0.770   +0.614   +0.480   +1.048
-slice Doppler rotator              +0.877   +0.654   +0.515   +0.402   +1.005
-slice BIST reads (from A_CLK)      --       +1.106   +0.460   +0.933   +1.058
-``collect_slice`` to               +1.321   +1.076   +1.168   +1.145   +1.188
+=================================  =======  =======  =======  =======  =======  =======
+class                              1.2      trial    full     closure  closure  closure
+                                   routed   routed   routed   placed   trees    routed
+=================================  =======  =======  =======  =======  =======  =======
+slice lane accumulate              +0.981   +0.713   +0.636   +0.474   +0.350   +0.880
+slice into ``result_hold``         +1.093   +0.833   +0.770   +0.614   +0.480   +1.048
+slice Doppler rotator              +1.242   +0.877   +0.654   +0.515   +0.402   +1.005
+slice BIST reads (from A_CLK)      --       --       +1.106   +0.460   +0.933   +1.058
+``collect_slice`` to               +1.292   +1.321   +1.076   +1.168   +1.145   +1.188
 ``u_result_data``
-top to slice ``ref_wdata``         +0.551   +1.358   +4.051   +2.234   +1.829
-top to slice ``cfg_wdata``         +0.646   +1.548   +3.503   +1.319   +1.066
-slice outputs into the top         +1.491   +1.400   +2.686   +1.229   +0.954
-``power_calc``                     +0.155   +0.451   +0.302   +0.503   +1.080
-``peak_refine``                    +0.267   +0.387   +0.163   +0.469   +0.883
-channelizer mixer                  +0.319   +0.154   +0.119   +0.427   +0.965
-channelizer CIC                    +0.316   +0.504   +0.149   +0.348   +0.862
-channelizer FIR                    --       +0.556   +0.090   +0.276   +0.923
-AHB request fields                 +0.920   +1.418   +0.771   +0.842   +1.308
-``u_fir_hist`` read                +0.578   +1.611   +0.291   +0.908   +1.319
-top BIST reads (from A_CLK)        --       +1.599   +0.306   +0.942   +1.272
-=================================  =======  =======  =======  =======  =======
+top to slice ``ref_wdata``         +1.258   +0.551   +1.358   +4.051   +2.234   +1.829
+top to slice ``cfg_wdata``         +1.347   +0.646   +1.548   +3.503   +1.319   +1.066
+slice outputs into the top         +2.415   +1.491   +1.400   +2.686   +1.229   +0.954
+``power_calc``                     +1.105   +0.155   +0.451   +0.302   +0.503   +1.080
+``peak_refine``                    +1.172   +0.267   +0.387   +0.163   +0.469   +0.883
+channelizer mixer                  +1.260   +0.319   +0.154   +0.119   +0.427   +0.965
+channelizer CIC                    +1.096   +0.316   +0.504   +0.149   +0.348   +0.862
+channelizer FIR                    --       --       +0.556   +0.090   +0.276   +0.923
+AHB request fields                 +1.235   +0.920   +1.418   +0.771   +0.842   +1.308
+``u_fir_hist`` read                +1.512   +0.578   +1.611   +0.291   +0.908   +1.319
+top BIST reads (from A_CLK)        --       --       +1.599   +0.306   +0.942   +1.272
+=================================  =======  =======  =======  =======  =======  =======
 
 Hold after repair is +0.081 ns or better in the slice and +0.105 ns at the
 top, with every SRAM input hold at +0.160 ns or more. Memory BIST reads
