@@ -259,6 +259,7 @@ Open:
 | `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the slice flow through placement with equivalence and the floorplan check, early sign-off of both levels |
 | `make bench`, `make bench BENCH_PERIOD=8.333` | the twelve testbench runs at 6.666 ns or at the period given, in Verilator; `make bench-four-state` in the four-state simulator |
 | `make bench-wrong-design`, `make bench-edge-check` | the testbench seen to fail at both grades on a wrong design and with the sweeps' stretch taken out |
+| `make wrong-design-checks` | the design's assertions (`delay_with_pass`, `no_write_after_swap`) seen to fail in the batch runs at both grades on wrong copies of the sources, and the gate-level abort run on a top with a second configuration register |
 | `make slice`, `make top` | each level from RTL to GDS and its views, under `build/`, at the period of `constraints/grade.sdc` |
 | `make signoff` | both levels from the sources to GDS, the equivalence of each level's final netlist with the RTL, the sign-off command at each level and the project's own checks |
 | `make grade-trial` | both levels at another core period (`GRADE_PERIOD`, 6.666 ns) on the same floorplans, the slice to its views and the top through its trees, under `build/grade_PERIOD` |
@@ -273,11 +274,11 @@ Open:
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-9 min 47 s at commit 0c1a86b (2.0 sources, bench at either grade; 9 min 2 s
-at 93cbcef). `make signoff` of
-Release 1.2 from a clean clone ran as its release record gives, and rebuilt
-every layout byte for byte; on `main` it builds the 2.0 sources at the locked
-8.333 ns, as the 2.0 record of that run gives. `build/` may be a
+11 min 10 s at commit 8a4a560 (2.0 frozen RTL, limits at 6.666 ns; later
+commits change documents only). `make signoff` of Release 1.2 from a clean
+clone ran as its release record gives, and rebuilt every layout byte for
+byte; on `main` it builds the 2.0 sources at the locked 6.666 ns, whose steps
+the closure record gives (there with `--record`). `build/` may be a
 link to a cache folder; every stage reruns when the content of its inputs
 changes.
 
