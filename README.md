@@ -65,6 +65,11 @@ What 2.0 changed, each from a report of the 150 MHz trial
 (`runs/2026-12-26_grade_150_trial.rst`) or of the full pass
 (`runs/2026-12-26_full_pass_150.rst`):
 
+- Sources (05f8200, 2ab5050): the capture abort of 1.2 is written into `rtl/`
+  and `tb/`, and the testbench takes the core period as one parameter,
+  `+period_ns` (6.666 ns unless given), so all twelve runs pass at 6.666 and
+  8.333 ns in Verilator and in the four-state simulator. The 1.2 change's
+  patches left `main`; the spare-cell change stage stays (`make eco-change`).
 - RTL (8a7675d): configuration and reference writes reach the slices through
   a register stage on the free-running core clock, one copy for each pair of
   slices, one cycle later than before (the abort reaches the slices 2 cycles
