@@ -251,11 +251,15 @@ Rows S1 to S5 are that review.
      - serious
      - Tap ``A_BIST_CLK`` and ``B_BIST_CLK`` from the same buffer as the
        function clock pin, and place each engine's read register at its SRAM's
-       pin row (part 2).
+       pin row. Done in 2.0 for every SRAM's clock pins, with the single-port
+       SRAMs' whole engines in bands at their pin rows; the map engines read
+       in two cycles and are placed freely.
      - ``make bist-read-timing``: every BIST read timed from the BIST clock
        pin's arrival. Release 1.2 keeps +0.486 ns at worst (history SRAM);
-       the 150 MHz trial misses by 0.17 ns (the grade trial record). MBIST at
-       150 MHz in the own simulation checks is part 2's.
+       the 150 MHz trial misses by 0.17 ns (the grade trial record); the 2.0
+       closure keeps +1.058 ns at worst (slice rover SRAM) and +1.272 ns at
+       the history SRAM. MBIST runs at 150 MHz in the own simulation
+       checks.
    * - S2
      - A further early clock on the SRAMs would stack on the 0.9 ns taps,
        while ``A_MEN`` and ``A_WEN`` need +0.32 to +0.97 ns of setup at the
