@@ -147,6 +147,36 @@ top, with every SRAM input hold at +0.160 ns or more. Memory BIST reads
 from each BIST clock pin's own arrival: reference SRAM +1.269 ns, rover
 SRAM +1.058 ns, history SRAM +1.272 ns, map B ports +5.809 and +6.156 ns.
 
+Map engines at their pin rows
+-----------------------------
+
+The plan put every march engine at its SRAM's pin row, to give back the
+input setup that the early BIST clock takes. The map SRAMs' engines read in
+two cycles and are placed freely. To judge that, the closure's sources were
+built once more with both map engines in bands along the map pin rows (the
+same placement regions as the other engines), and the sign-off command's
+slack group was run on the result (``--only slack``):
+
+=======================================  ===============  ===============
+figure                                   map engines      map engines
+                                         free (closure)   in bands
+=======================================  ===============  ===============
+gcell edges over the adjusted capacity,  127              232
+placement
+same, global route after repair          351              739
+``u_map0`` / ``u_map1`` BIST inputs,     +2.834 / +2.579  +2.675 / +2.422
+routed
+result collection, routed                +1.188           +0.848
+sign-off setup / hold                    +0.526 / +0.046  +0.414 / +0.076
+=======================================  ===============  ===============
+
+The bands do not give the map SRAMs' BIST inputs any setup back, because
+those inputs have 2.4 ns or more in either case. They double the crowding
+under the map SRAMs, where the strip has its only east-west corridor, and
+they take 0.34 ns from the result collection. The map engines therefore
+stay free. The hold gain of the banded build (0.030 ns) comes from a
+different repair, not from the bands.
+
 Own checks
 ----------
 
