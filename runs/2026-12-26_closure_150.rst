@@ -174,8 +174,8 @@ The bands do not give the map SRAMs' BIST inputs any setup back, because
 those inputs have 2.4 ns or more in either case. They double the crowding
 under the map SRAMs, where the strip has its only east-west corridor, and
 they take 0.34 ns from the result collection. The map engines therefore
-stay free. The hold gain of the banded build (0.030 ns) comes from a
-different repair, not from the bands.
+stay free. The banded build's hold is 0.030 ns better, which was not traced
+to its paths.
 
 Own checks
 ----------
