@@ -88,3 +88,15 @@ handoff-wrapper: $(HANDOFF_CORNERS:%=$(HANDOFF)/kluang_caf/kluang_caf_%.lib)
 	@column -t -s '	' $(WRAPPER)/port_slacks.tsv
 
 .PHONY: handoff-wrapper
+
+# checksums of every view, committed as the record of a release's views
+HANDOFF_SUMS ?= doc/handoff.sha256
+HANDOFF_FILES = $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS))
+
+handoff-sums: FORCE
+	@for file in $(HANDOFF_FILES); do test -f $(HANDOFF)/$$file || { echo "handoff-sums: no $(HANDOFF)/$$file (make handoff)"; exit 1; }; done
+	(cd $(HANDOFF) && sha256sum $(HANDOFF_FILES)) > $(HANDOFF_SUMS)
+	@cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
+	  printf '%-12s %-24s %12s  %s\n' $${file%%/*} $${file#*/} $$(stat -c %s $$file | sed ':a;s/\B[0-9]\{3\}\>/,&/;ta') $$(sha256sum $$file | cut -c1-16); done
+
+.PHONY: handoff-sums
