@@ -6,9 +6,12 @@ inside it. ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/`` from the final databases in ``build/LEVEL``, then
 checks that they agree. ``HANDOFF_LAYOUT_caf_slice`` and
 ``HANDOFF_LAYOUT_kluang_caf`` name other layout folders. The views of
-Release 1.2 are written at its commit, 6b5fc8a, where they come from the
+Release 2.0 are written in its release build at 3ea584b from
+``build/LEVEL``. Those of Release 1.2 are written at 6b5fc8a from the
 change's layouts in ``build/eco/LEVEL`` after ``make eco-top``. Every view is
-written afresh on each call, and none is committed.
+written afresh on each call, and none is committed. ``make handoff-sums``
+writes the SHA-256 of every view to ``doc/handoff.sha256``, which is
+committed for each release.
 
 Views
 -----
@@ -65,13 +68,12 @@ level, which the written file names as a ``-reference_pin``. The timing model
 carries the tree delay of each clock pin. With ideal clocks the timer counts
 a port budget from the block's registers, as the constraints do. With
 propagated clocks it counts from the block's clock pin, and the input hold
-slack drops by about the clock latency. The top's clock tree delays in the
-slow model are 0.90 to 2.06 ns for ``clk_core``, 0.39 to 0.41 ns for
-``clk_fab``, 0.80 to 0.83 ns for ``clk_adc`` and 0.59 to 0.65 ns for ``tck``
-at an ideal input slew (``make handoff`` in the release build of Release 1.1,
-commit a720d99). The port slacks of both clock settings against sign-off are
-in the run record Hand-off views of both levels, for the layouts of Release
-1.0.
+slack drops by about the clock latency. In the slow model of Release 2.0 the top's
+registers are reached 1.812 to 2.030 ns after ``clk_core``, 0.468 to
+0.478 ns after ``clk_fab``, 1.024 to 1.066 ns after ``clk_adc`` and 0.551 to
+0.557 ns after ``tck``, at an ideal input slew (``make handoff`` in the
+release build of 3ea584b). The port slacks of both clock settings against
+sign-off are in the run record Release 2.0.
 
 Agreement check
 ---------------
@@ -109,3 +111,46 @@ slack of each interface beside the same figures of the top's last sign-off
 run (``SIGNOFF_RUN_kluang_caf``). Scan ports are timed on the clock of their
 chain, and in func only for hold. Resets, ``test_mode`` and ``scan_en`` carry
 no budget in the wrapper.
+
+Release 2.0 views
+-----------------
+
+Sizes in bytes and the first 16 hex digits of each file's SHA-256, from
+``build/handoff`` of the release build of 3ea584b (``make handoff``, then
+``make handoff-sums``, which wrote ``doc/handoff.sha256`` with the full
+checksums). The three SPEF files of a level are one extraction, because the
+kit's extraction rules hold one process corner. The timer writes the date
+into the third line of each SDC file, so those six checksums change on every
+call. Every other view equals the one written from the closure's layouts of
+e032218.
+
+==========  ======================  ==========  ================
+level       view                    bytes       SHA-256
+==========  ======================  ==========  ================
+caf_slice   caf_slice.gds           23,741,288  844958e6124f6bfa
+caf_slice   caf_slice.lef           105,842     cdac7ca649b0ea28
+caf_slice   caf_slice.v             2,369,049   9ac4cdc65cd29dad
+caf_slice   caf_slice_pg.v          2,961,199   a4bd62214caf3c5b
+caf_slice   caf_slice_slow.lib      702,550     a814a32a2a3baff1
+caf_slice   caf_slice_typ.lib       705,917     c305fa83e9946823
+caf_slice   caf_slice_fast.lib      711,966     aa1daeaf5c63931b
+caf_slice   caf_slice_slow.spef     25,055,238  1f3c59f96a883baa
+caf_slice   caf_slice_typ.spef      25,055,238  1f3c59f96a883baa
+caf_slice   caf_slice_fast.spef     25,055,238  1f3c59f96a883baa
+caf_slice   caf_slice_func.sdc      101,156     a351cb2a8c7128d5
+caf_slice   caf_slice_shift.sdc     101,041     48d30420cb269f2e
+caf_slice   caf_slice_bist.sdc      101,156     6e919425e21a0cce
+kluang_caf  kluang_caf.gds          72,946,096  cb03e94418c029d3
+kluang_caf  kluang_caf.lef          81,835      8667bc3f38876200
+kluang_caf  kluang_caf.v            5,136,146   5549716e0bb94c5e
+kluang_caf  kluang_caf_pg.v         6,254,825   16547ec4370f9ac6
+kluang_caf  kluang_caf_slow.lib     572,949     60eddc2070a26cc2
+kluang_caf  kluang_caf_typ.lib      576,846     3e76ba8e368050c9
+kluang_caf  kluang_caf_fast.lib     575,930     d764180927861a7d
+kluang_caf  kluang_caf_slow.spef    61,001,181  d66310fb22cf44ff
+kluang_caf  kluang_caf_typ.spef     61,001,181  d66310fb22cf44ff
+kluang_caf  kluang_caf_fast.spef    61,001,181  d66310fb22cf44ff
+kluang_caf  kluang_caf_func.sdc     147,757     a087612ed636472a
+kluang_caf  kluang_caf_shift.sdc    145,833     5ec8b80945d4ac2e
+kluang_caf  kluang_caf_bist.sdc     147,757     daf2371d2be762d5
+==========  ======================  ==========  ================
