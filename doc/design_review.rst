@@ -234,13 +234,14 @@ Rows S1 to S5 are that review.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 28 20
+   :widths: 4 34 8 24 18 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - S1
      - BIST reads are timed from the early tap of ``A_CLK`` and ``B_CLK``,
        but with ``A_BIST_EN`` high the macro runs its BIST port on
@@ -260,6 +261,10 @@ Rows S1 to S5 are that review.
        closure keeps +1.058 ns at worst (slice rover SRAM) and +1.272 ns at
        the history SRAM. MBIST runs at 150 MHz in the own simulation
        checks.
+     - Open in part: closed for the rover, reference and history SRAMs;
+       the map SRAMs' engines stay free, as their bands gave the BIST
+       inputs no setup back (closure record, Map engines at their pin
+       rows).
    * - S2
      - A further early clock on the SRAMs would stack on the 0.9 ns taps,
        while ``A_MEN`` and ``A_WEN`` need +0.32 to +0.97 ns of setup at the
@@ -272,6 +277,7 @@ Rows S1 to S5 are that review.
        the slow corner and input holds at the fast corner (functional inputs
        at least +1.3 ns of setup, the history SRAM's BIST inputs +0.67 ns,
        every input hold +0.079 ns or more after repair).
+     - Closed.
    * - S3
      - A plain pipeline stage in the top's result collection
        (``collect_slice`` to ``u_result_data``) corrupts the maps, because
@@ -285,6 +291,8 @@ Rows S1 to S5 are that review.
        adds none.
      - ``workload``, ``geometry`` and ``peaks``: every map cell of all four
        slices compared with the model in one run.
+     - Closed: no stage added; the result collection keeps +1.188 ns
+       routed (closure record).
    * - S4
      - Splitting the lane's three-operand add and registering its final sum
        adds one or two cycles to a pass, which takes 1,036 at the bench against
@@ -298,6 +306,7 @@ Rows S1 to S5 are that review.
      - ``workload``: ``FIGURE pass_cycles`` (``bench_pass_cycles`` in the
        sign-off, at most 1,040), and the 1,025 to 1,040 window checked on
        ``PASS_CYCLES`` in every run.
+     - Closed: 1,036 cycles at the bench in the Release 2.0 runs.
    * - S5
      - The abort sweeps assumed that ``clk_fab`` is exactly half
        ``clk_core`` and stretched a fabric low phase by one 8.333 ns period.
@@ -316,6 +325,8 @@ Rows S1 to S5 are that review.
        printing the core cycles that it reached and failing on one it missed;
        ``make bench-edge-check`` shows the edge check failing at both grades
        with the stretch taken out (``+sweep_unaligned``).
+     - Closed. The edge check follows the bench's own crossing model
+       (listed in the README).
 
 The part 2 changes (the write stage into the slices, the BIST clock pins on
 the function clock's tap, the ``power_calc`` stage, the ``peak_refine``
@@ -326,13 +337,14 @@ are the cases that have no cycle to spare.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 28 20
+   :widths: 4 34 8 24 18 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - S6
      - With the write stage, the sequencer's delay write reaches the slice in
        the same cycle as ``cmd_pass``, and the pass takes its first delay only
@@ -346,6 +358,7 @@ are the cases that have no cycle to spare.
        every slice instance in the own simulation checks, with two passes in
        the abort run. ``make wrong-design-checks`` sees both fail on a copy
        with a second register on the configuration writes.
+     - Closed.
    * - S7
      - The interface document gave the abort's slice timing as a write of
        address 3 in the next cycle and every slice idle 3 cycles after the
@@ -358,6 +371,8 @@ are the cases that have no cycle to spare.
        (measured at 6.666 and 8.333 ns); it fails with +3 and +5 on a top
        with a second configuration register. It does not fail on a slice
        that goes idle early, and it covers an abort of armed slices only.
+     - Closed, with two listed gaps: only armed slices are aborted at
+       gate level, and an early idle passes.
    * - S8
      - ``power_calc``'s ``busy`` did not cover the new partial-product
        stage. The drain after the last lane is safe only because the stages
@@ -370,3 +385,5 @@ are the cases that have no cycle to spare.
        drain that does not wait for the collection. A drain that skips its
        ``map_busy`` wait is not caught, because the last map write lands one
        cycle before the swap in every run, so the wait never holds.
+     - Open: a drain that skips its map_busy wait survives every run
+       (listed).

@@ -31,7 +31,7 @@ ahb_hreadyout     out  1      north  slave ready
 ahb_hresp         out  1      north  0 OKAY, 1 ERROR
 ahb_hrdata        out  32     north  read data
 irq               out  1      north  interrupt, ``clk_fab`` domain
-clk_core          in   1      north  core clock, 120 MHz
+clk_core          in   1      north  core clock, 150 MHz
 rst_core_n        in   1      north  core domain reset, active low
 tck               in   1      north  test clock
 trst_n            in   1      north  test reset, active low
