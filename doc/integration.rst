@@ -8,52 +8,114 @@ figures add to the top's, as for supply drop and clock insertion. Ports and
 registers are in the interface document (Kluang-CAF interface), and the
 function is in the specification (Kluang-CAF specification).
 
-The deliverable is Release 1.2, which adds a capture abort to Release 1.1
-by a change in metal alone. What it changes for a chip team is under Release
-1.2 below. The other figures are taken from the layouts and sources of
-commit a720d99, which is Release 1.1 and which its release build rebuilt byte
-for byte from a clean clone. The change leaves them as they were, as the
-Release 1.2 section and its record show. Each figure names its run in the
-run column of its table or in parentheses, and the runs are listed under
-Sources.
+The deliverable is Release 2.0, the 150 MHz grade. Its RTL is frozen at
+commit 8a7675d, and its layouts are those of commit e032218, which the
+release build of commit 3ea584b rebuilt from a clean clone byte for byte.
+What it changes for a chip team is under Release 2.0 below. Each figure names
+its run in the run column of its table or in parentheses, and the runs are
+listed under Sources.
 
-Release 1.2
+Release 2.0
 -----------
 
-``CMD`` gains bit 2, ABORT, which ends a capture in progress, for instance one
-whose channelizer stopped after ``CTRL.CHAN_EN`` was cleared or the ADC clock
-was lost. Before it, such a capture stayed busy until the channelizer ran
-again, and only ``rst_core_n`` ended it. The interface document (Commands,
-Slice behaviour, Colliding requests) gives the function and every collision.
-Software that never writes bit 2 sees no change.
+Release 2.0 runs ``clk_core`` at 150 MHz (6.666 ns) in ``func`` and ``bist``,
+where Releases 1.0 to 1.2 ran it at 120 MHz (8.333 ns). Shift stays at
+25 MHz, and ``clk_fab``, ``clk_adc`` and ``tck`` are as they were. The
+function, the ports and the registers are those of Release 1.2. Release 1.2
+made the capture abort (``CMD.ABORT``) in metal alone on the Release 1.1
+layouts, and in 2.0 it is part of the RTL. Both levels were laid out anew, so
+every view handed over for a 1.x release is replaced.
 
-No port, pin, outline, supply tap or abstract changes at either level. The
-slice learns of an abort through a configuration write to its address 3,
-which was unused, so the slice's ports and both LEF views are those of
-Release 1.1. The change uses 12 of the slice's 325 spare cells and 41 of the
-top's 512, listed in ``doc/spares/`` with the net that each drives, and no
-spare flip-flop, so the scan chains and their coverage are unchanged.
+Three changes for timing move latencies inside the block. A reference
+write's bus response is unchanged, and ``PASS_CYCLES`` reads 1,036 in the
+workload run at both grades.
 
-The masks to make anew are Metal2, Metal3, Metal4, Via1, Via2 and Via3.
-Every base layer, Metal1, Metal5, TopMetal1, TopMetal2 and their vias are
-unchanged, by a per-layer XOR of the merged top, slices inside, against
-Release 1.1 (``make eco-masks`` at 6b5fc8a). The release record of 1.2 gives the
-timing, power, drop and current figures of the changed layouts beside those
-of 1.1.
+==================================  ===============================  ===================  ==================================
+event                               Release 2.0                      against 1.2          source
+==================================  ===============================  ===================  ==================================
+configuration or reference write    1 cycle after the sequencer or   one cycle later      Kluang-CAF specification, Pass
+at the slice ports                  the register file sends it
+lane result at the map writer       4 cycles after the collection    one more (3 in 1.2)  Kluang-CAF specification, Power
+                                    takes it
+abort, address 3 at every slice     2 cycles after the decode cycle  one cycle later      Kluang-CAF interface, Commands
+abort, every slice idle             4 cycles after the decode cycle  one cycle later      Kluang-CAF interface, Commands
+pass in the slice                   at most 1,034 cycles after the   unchanged            Kluang-CAF specification, Pass
+                                    slice samples ``cmd_pass``
+pass at the top, workload run       1,036 cycles, budget 1,040       unchanged            Kluang-CAF specification, Pass
+==================================  ===============================  ===================  ==================================
+
+The write stage (``rtl/top/slice_write_stage.sv``) is one register stage on
+a free-running ``clk_core``, with one copy for each pair of slices
+(``u_write_stage_west`` and ``u_write_stage_east``, RTL). ``cmd_capture``,
+``cmd_pass`` and ``cmd_bist`` are not staged. The sequencer sends a pass's
+``PASS_FREQ`` write, its first delay write and ``cmd_pass`` in three cycles
+in a row, so the delay reaches the slice in the cycle of ``cmd_pass``. The
+abort's slice timing follows from it, because the abort is a configuration
+write to slice address 3. ``power_calc`` registers the byte partial products
+of both squares. None of these changes lengthens the pass, which keeps its
+1,034 cycles in the slice and measures 1,036 cycles at the bench (runs S
+and T).
+
+The physical changes are these. The Release 1.2 column is taken from the
+Release 1.2 edition of these notes.
+
+===========================  ================================  ==================================
+item                         Release 1.2                       Release 2.0
+===========================  ================================  ==================================
+slice outline                904.80 x 908.04 um                904.80 x 911.82 um, one row taller
+top outline                  3,760.32 x 1,327.62 um            3,760.32 x 1,346.52 um
+north pins of the slice      y = 908.04 um                     y = 911.82 um, x as in 1.2
+north pins of the top        y = 1,327.62 um                   y = 1,346.52 um, x as in 1.2
+west pins, slice places,     the places given below            unchanged
+supply taps
+slice feed points            180 per rail                      180 for VDD, 192 for VSS
+top ``clk_core`` chains      1,200 and 1,201 flops             1,259 flops each
+spare cells                  slice 325 and top 512, with 12    slice 325 and top 480, none wired
+                             and 41 of them wired by the
+                             abort
+===========================  ================================  ==================================
+
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its own commit in a clean clone with an empty build
+folder, and its run record gives the commands, times, verdicts and the
+views' sizes and checksums.
+
+=======  =======  =======  ======================================================================  ==============================
+release  commit   grade    rebuild                                                                 release verdicts
+=======  =======  =======  ======================================================================  ==============================
+1.0      2941a4b  120 MHz  ``git checkout 2941a4b && make signoff``                                caf_slice PASS, kluang_caf
+                                                                                                   FAIL on the mutant draw alone
+1.1      a720d99  120 MHz  ``git checkout a720d99 && make signoff``                                caf_slice PASS, kluang_caf
+                                                                                                   FAIL on the mutant draw alone
+1.2      6b5fc8a  120 MHz  ``git checkout 6b5fc8a && make signoff``, which rebuilds 1.1 and then   caf_slice_eco PASS,
+                           makes the change in metal                                               kluang_caf_eco FAIL on the
+                                                                                                   mutant draw alone
+2.0      3ea584b  150 MHz  ``git checkout 3ea584b && make signoff SIGNOFF_RUN_FLAGS=--release``    caf_slice PASS, kluang_caf
+                                                                                                   FAIL on the mutant draw alone
+                                                                                                   (runs S and T)
+=======  =======  =======  ======================================================================  ==============================
+
+The sign-off command's ``lock`` item compares a checkout with the limits that
+are locked today. These are 2.0's and hold ``clk_core`` at 6.666 ns in
+``func`` and ``bist``. A rebuilt 1.0, 1.1 or 1.2 therefore fails
+``signoff lock`` against 2.0's lock, while its other checks judge it by the
+limits committed with it, at 8.333 ns.
 
 Outline
 -------
 
 The slices stand in a row along the south edge of the top, all R0, at
 x = 40.32, 965.28, 1,890.24 and 2,815.20 um and y = 20.16 um (run T), with
-channels of 20.16 um between them (run C). A strip along the north edge holds
-the rest of the top.
+channels of 20.16 um between them (run C). A strip along the north edge,
+above y = 931.98 um, holds the rest of the top.
 
 ==========  ==========================  ==========================  ===========  ===
 level       die, width x height (um)    core, width x height (um)   die (um2)    run
 ==========  ==========================  ==========================  ===========  ===
-caf_slice   904.80 x 908.04             901.92 x 903.42             821,595      S
-kluang_caf  3,760.32 x 1,327.62         3,757.44 x 1,323.00         4,992,276    T
+caf_slice   904.80 x 911.82             901.92 x 907.20             825,015      S
+kluang_caf  3,760.32 x 1,346.52         3,757.44 x 1,341.90         5,063,346    T
 ==========  ==========================  ==========================  ===========  ===
 
 Pin order
@@ -68,8 +130,8 @@ pins run west to east, and west and east pins run south to north.
 In the slice, a north row on Metal2 and Metal4 places two pins at every
 position, the first on Metal2 and the next on Metal4, and a group goes on at
 the position after the previous one. North pins of the slice lie on its top
-edge (y = 908.04 um), and they skip the via stacks of the supply straps at
-849.1 to 853.1 um and 858.1 to 862.1 um and the clearance of the clock from
+edge (y = 911.82 um), and they skip the via stacks of the VDD and VSS
+straps at x = 851.04 and 860.04 um and the clearance of the clock from
 898.02 to 901.02 um.
 
 =====  ================  ==================  ======  ===========  ============================================
@@ -95,7 +157,7 @@ north  Metal2, Metal4    x 897.60 to 901.44  0.96    status       ``sts_ready``,
                                                                   ``sts_error``
 =====  ================  ==================  ======  ===========  ============================================
 
-At the top every north pin is on Metal4 at the top edge (y = 1,327.62 um) and
+At the top every north pin is on Metal4 at the top edge (y = 1,346.52 um) and
 every west pin on Metal3. Groups skip the via stacks of the supply straps, so
 a group can span more than its pin count times the pitch.
 
@@ -137,50 +199,63 @@ inside the block, so the chip needs no phase relation between them.
 clock     entry pin   position (um)    func and   shift     uncertainty,
                                        bist (ns)  (ns)      setup / hold (ns)
 ========  ==========  ===============  =========  ========  ==================
-clk_core  north edge  x = 1,880.16     8.333      40        0.25 / 0.05
+clk_core  north edge  x = 1,880.16     6.666      40        0.25 / 0.05
 clk_fab   north edge  x = 2,790.72     16.666     40        0.5 / 0.05
 clk_adc   west edge   y = 1,127.70     40.69      40        1.2 / 0.05
 tck       north edge  x = 1,715.52     40         40        0.5 / 0.05
 ========  ==========  ===============  =========  ========  ==================
 
-``clk_core`` lies at the centre of the north edge. Every clock path of both
-levels is limited to 0.35 ns of slew in every mode. The worst as built is
-0.203 ns at the top, at the input of a leaf buffer of ``clk_core``, and
-0.191 ns in the slice, at the rover SRAM's clock pin, both at the slow corner
-(run C).
+``clk_core`` lies at the centre of the north edge (run C). Every clock path
+of both levels is limited to 0.35 ns of slew in every mode. The worst as
+built is 0.182 ns at the top and 0.142 ns in the slice, each at the input of
+a ``clk_core`` leaf buffer at the slow corner (run C).
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
-At the top it is measured over the top's own registers, and in the slice
-from its ``clk_core`` pin to its registers. The flow puts ``sg13g2_buf_4``
-cells in front of a slice's ``clk_core`` pin until the slice's registers come
-within 0.05 ns of the mean latency of the top's registers. None was needed,
-as the slices' registers reach 1.918 to 1.944 ns against the top's 1.966 ns at
-the slow corner after clock tree synthesis (run P).
+At the top it is taken over the top's own registers, and in the slice from
+its ``clk_core`` pin to its registers. The table gives the figures of the
+sessions that write the hand-off timing models, with an ideal slew at the
+clock pin (run H).
 
 ==================  ======  ==================  =========  ===
 clock               corner  insertion (ns)      skew (ns)  run
 ==================  ======  ==================  =========  ===
-clk_core, top       slow    1.991 to 2.221      0.230      C
-clk_core, top       fast    0.854 to 0.975      0.121      C
-clk_fab             slow    0.522 to 0.534      0.013      C
-clk_fab             fast    0.219 to 0.229      0.011      C
-clk_adc             slow    0.907 to 0.935      0.027      C
-clk_adc             fast    0.398 to 0.411      0.013      C
-tck                 slow    0.846 to 0.858      0.011      C
-tck                 fast    0.355 to 0.360      0.005      C
-clk_core, slice     slow    1.175 to 1.290      0.115      V
-clk_core, slice     typ     0.753 to 0.828      0.075      V
-clk_core, slice     fast    0.508 to 0.556      0.048      V
+clk_core, top       slow    1.812 to 2.030      0.218      H
+clk_core, top       typ     1.165 to 1.314      0.148      H
+clk_core, top       fast    0.796 to 0.887      0.090      H
+clk_fab             slow    0.468 to 0.478      0.010      H
+clk_fab             typ     0.299 to 0.305      0.006      H
+clk_fab             fast    0.200 to 0.206      0.006      H
+clk_adc             slow    1.024 to 1.066      0.042      H
+clk_adc             typ     0.664 to 0.689      0.025      H
+clk_adc             fast    0.460 to 0.476      0.017      H
+tck                 slow    0.551 to 0.557      0.006      H
+tck                 typ     0.359 to 0.364      0.004      H
+tck                 fast    0.252 to 0.255      0.004      H
+clk_core, slice     slow    1.158 to 1.277      0.119      H
+clk_core, slice     typ     0.740 to 0.815      0.075      H
+clk_core, slice     fast    0.504 to 0.548      0.044      H
 ==================  ======  ==================  =========  ===
 
-The slice's figures are those of its timing views. The own skew check, on
-its own extraction, reads 1.225 to 1.340 ns at the slow corner and 0.526 to
-0.574 ns at the fast one (run C). At the typical corner the mean arrival at
-the top's registers is 1.407 ns for ``clk_core``, 0.320 ns for ``clk_fab``,
-0.633 ns for ``clk_adc`` and 0.518 ns for ``tck`` (run T). The SRAM clock
-pins at the top are tapped early on purpose, at 0.624 to 1.193 ns at the slow
-corner (run C). Timing of both levels flattened keeps +0.916 ns of setup at
-the slow corner and +0.091 ns of hold at the fast one (run C).
+The own skew check, on its own extraction and with the port drivers, reads
+1.870 to 2.089 ns for the top's ``clk_core`` at the slow corner and 0.818 to
+0.909 ns at the fast one, and 1.229 to 1.347 ns and 0.531 to 0.575 ns in the
+slice (run C). At the typical corner the mean arrival at the top's registers
+is 1.333 ns for ``clk_core``, 0.328 ns for ``clk_fab``, 0.801 ns for
+``clk_adc`` and 0.427 ns for ``tck`` (run T).
+
+The flow puts ``sg13g2_buf_4`` cells in front of a slice's ``clk_core`` pin
+until the slice's registers come within 0.05 ns of the mean latency of the
+top's registers at the slow corner. Slices 0 to 2 have one buffer each and
+slice 3 none, and after clock tree synthesis the slices' registers reach
+1.913 to 1.987 ns against the top's 1.908 ns (run L). The SRAM clock pins at
+the top are tapped early on purpose, at 0.592 to 1.031 ns at the slow corner,
+and the slice's at 0.350 to 0.536 ns (run C). Each SRAM's BIST clock pins
+hang on the same tap as its function clock pins.
+
+Timing of both levels flattened keeps +0.862 ns of setup at the slow corner
+and +0.105 ns of hold at the fast one in ``func`` and ``bist``, and +4.004 ns
+of setup in ``shift`` (run C). Each level alone keeps +0.829 ns (slice) and
++0.526 ns (top) of setup and +0.071 ns and +0.046 ns of hold (runs S and T).
 
 Resets
 ------
@@ -244,8 +319,40 @@ ports                                clock        input (ns)  output (ns)
 less inside the block than the other outputs. In ``func`` and ``bist`` the
 setup paths of the scan ports are not timed, because the chains shift only
 in ``shift``. Their hold is timed in every mode. Inside the block, every
-registered slice port leaves 60% of the period to the top side (5.0 ns of
-8.333 ns in ``func``).
+registered slice port leaves 60% of the period to the top side (4.0 ns of
+6.666 ns in ``func``).
+
+The top's timing models were timed inside a wrapper with these budgets, once
+with ideal and once with propagated clocks. The table gives the worst slack
+of each interface in ns beside the top's sign-off (run H).
+
+=================  =====  =======  ==========  ========  =======  ==========  ========
+interface          check  slow,    slow,       slow,     fast,    fast,       fast,
+                          ideal    propagated  sign-off  ideal    propagated  sign-off
+=================  =====  =======  ==========  ========  =======  ==========  ========
+ADC inputs         setup  +17.018  +18.089     +16.609   +19.659  +20.132     +19.717
+ADC inputs         hold   +1.449   +0.334      +1.425    +0.548   +0.058      +0.446
+AHB-Lite inputs    setup  +5.096   +5.651      +5.080    +6.735   +6.964      +6.759
+AHB-Lite inputs    hold   +0.404   -0.159      +0.337    +0.131   -0.102      +0.104
+AHB-Lite outputs   setup  +7.931   +7.370      +7.823    +8.363   +8.130      +8.348
+AHB-Lite outputs   hold   +0.416   +0.973      +0.425    +0.148   +0.377      +0.145
+JTAG inputs        setup  +28.911  +29.522     +28.782   +30.278  +30.548     +30.314
+JTAG inputs        hold   +1.050   +0.430      none      +0.402   +0.127      none
+JTAG output        setup  +10.761  +10.152     +10.634   +11.494  +11.223     +11.502
+JTAG output        hold   +21.106  +21.709     +21.099   +20.424  +20.691     +20.373
+scan inputs        hold   +0.480   -1.231      +0.385    +0.150   -0.595      +0.089
+scan outputs       hold   +0.890   +1.613      +0.903    +0.338   +0.657      +0.313
+=================  =====  =======  ==========  ========  =======  ==========  ========
+
+With ideal clocks the models count a budget from the block's registers, as
+the constraints do, and they stay within 0.41 ns of the sign-off. With
+propagated clocks they count from the clock pin, so the input hold slack
+drops by about the clock latency and goes negative for the AHB-Lite and scan
+inputs. A chip that balances its clocks to the block's clock pins rather than
+to the mean register arrival (at the slow corner 0.521 ns for ``clk_fab``,
+1.192 ns for ``clk_adc`` and 0.639 ns for ``tck``, run H) must add that hold
+margin outside. The sign-off's JTAG input hold has no figure, and resets,
+``test_mode`` and ``scan_en`` carry no budget in the wrapper.
 
 Test access
 -----------
@@ -283,15 +390,14 @@ inactive. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 ================  ==============  ======  =============  ===
 chains            origin          flops   shift cycles   run
 ================  ==============  ======  =============  ===
-4 k, 4 k + 1,     chains 0 to 2   526     526            M
+4 k, 4 k + 1,     chains 0 to 2   526     526            C, M
 4 k + 2           of slice k
-4 k + 3           chain 3 of      527     527            M
+4 k + 3           chain 3 of      527     527            C, M
                   slice k
-16, 17, 18        top clk_core    1,200   1,200          M
-19                top clk_core    1,201   1,201          M
-20                top clk_fab     113     113            M
-21                top clk_adc     211     211            M
-22                top tck         178     177            M
+16 to 19          top clk_core    1,259   1,259          C, M
+20                top clk_fab     113     113            C, M
+21                top clk_adc     211     211            C, M
+22                top tck         178     177            C, M
 ================  ==============  ======  =============  ===
 
 Chain 22 starts at the falling-edge ``tdo`` flop, which takes its bit in the
@@ -319,16 +425,14 @@ follows:
    ``n``.
 #. For each SRAM ``n``, scan with ``n`` in SIG_SEL and START at 0, stay in
    Run-Test/Idle for at least 8 ``clk_core`` periods (2 ``tck`` cycles with
-   ``clk_core`` at 120 MHz and ``tck`` at 25 MHz), and scan once more. This
+   ``clk_core`` at 150 MHz and ``tck`` at 25 MHz), and scan once more. This
    capture holds ``n`` in bits 15:12 and the signature of SRAM ``n`` in bits
    47:16.
 
 The wait in the last step is needed because the signature of a slice SRAM
 reaches the status register up to 8 ``clk_core`` cycles after the Update-DR
-that sets SIG_SEL, 4 cycles after SIG_SEL itself. Two scans back to back
-capture 3 ``tck`` cycles after the update, and with a fault in SRAM 7 they
-read SRAM 6's signature in the place of SRAM 7's and SRAM 7's in the place of
-SRAM 8's, each beside the new SIG_SEL (run F).
+that sets SIG_SEL, 4 cycles after SIG_SEL itself. A capture without the wait
+can show the new SIG_SEL beside the previous SRAM's signature.
 
 The FAIL bits decide pass or fail. The signature is a 32-bit MISR
 (``x^32 + x^22 + x^2 + x + 1``, from 0 at each run) over the read data in
@@ -343,8 +447,8 @@ SRAM      size        signature       run
 3 to 10   256 x 64    ``0x4019E836``  M
 ========  ==========  ==============  ===
 
-A run of all 11 SRAMs took 67.8 us with ``clk_core`` at 120 MHz and ``tck``
-at 25 MHz, and DONE read 1 on the 32nd poll (run M).
+A run of all 11 SRAMs took 55.1 us with ``clk_core`` at 150 MHz and ``tck``
+at 25 MHz, and DONE read 1 on the 26th poll (run M).
 
 The signature of a failing SRAM depends on its fault. The fault runs forced
 one pin of one SRAM macro in the final netlists. Each run set the FAIL bit of
@@ -389,14 +493,20 @@ their pins facing south. In each slice the reference SRAM lies along the
 north edge and the rover SRAM along the south edge, with their pins facing
 inwards (run C).
 
+The kit's timing model times a BIST read from the SRAM's function clock pin,
+which shares its tap with the BIST clock pins. Timed from each BIST clock
+pin's own arrival, the reads keep +1.269 ns (reference SRAM), +1.058 ns
+(rover SRAM), +1.272 ns (history SRAM) and +5.809 and +6.156 ns (the map
+SRAMs' B ports, two-cycle reads) of setup at the slow corner (run K).
+
 Supply
 ------
 
 The block is supplied through ten taps on TopMetal2, five for VDD and five
 for VSS, each 20 um of the outermost full TopMetal2 strap. They alternate
 along the north and south edges at a tenth, three tenths, a half, seven
-tenths and nine tenths of the die width. The tap centres are those of the
-layout of run T:
+tenths and nine tenths of the die width (run C). The tap centres are those of
+the layout of run T:
 
 ====  ===============================  =========  ===============================  =========
 rail  north edge, x (um)               y (um)     south edge, x (um)               y (um)
@@ -408,23 +518,24 @@ VSS   1,128.10, 2,632.22               1,297.24   376.03, 1,880.16, 3,384.29    
 TopMetal2 straps 12 um wide run in VDD and VSS pairs at a pitch of 60.48 um
 across the whole die. Each slice takes its supply on its TopMetal1 straps,
 which the top's TopMetal2 pairs feed through TopVia2. The slice's sign-off
-run feeds it at those crossings, 180 per rail.
+run feeds it at those crossings, 180 points for VDD and 192 for VSS (run S).
 
 Power
 ~~~~~
 
 Power, drop and current are judged at the peak workload of the specification
-(Peak workload). Each sign-off run averages the power of the workload test
-over the batch of 8 rows by 16 columns, from 810,840 ns to 1,020,631 ns of
-the run (209.8 us), with all four slices correlating and the channelizer
-running. The corner is typical (1.20 V, 25 C) in ``func``. The top's figure
-counts each slice at the slice's own 23.15 mW.
+(Kluang-CAF specification, Peak workload). Each sign-off run averages the
+power of the workload test over the batch of 8 rows by 16 columns, from
+809,840 ns to 977,649 ns of the run (167.8 us), with all four slices
+correlating and the channelizer running at 150 MHz. The corner is typical
+(1.20 V, 25 C) in ``func``. The top's figure counts each slice at the slice's
+own 29.95 mW.
 
 ==========  ==========  ===================================  ===
 level       power (mW)  of which                             run
 ==========  ==========  ===================================  ===
-caf_slice   23.15       clock network 4.61                   S
-kluang_caf  121.53      macros 95.56, the slices included    T
+caf_slice   29.95       clock network 6.33                   S
+kluang_caf  152.11      macros 122.28, the slices included   T
 ==========  ==========  ===================================  ===
 
 IR drop
@@ -438,12 +549,12 @@ specification gives each level a share of the 2% limit at 1.25 times peak.
 ==========  ====  ==========  ===========  =============  ==============  ====
 level       rail  drop at 1x  share at 1x  drop at 1.25x  share at 1.25x  run
 ==========  ====  ==========  ===========  =============  ==============  ====
-caf_slice   VDD   0.079%      0.6%         0.099%         0.75%           S
-caf_slice   VSS   0.081%      0.6%         0.101%         0.75%           S
-kluang_caf  VDD   0.358%      1.0%         0.448%         1.25%           T
-kluang_caf  VSS   0.255%      1.0%         0.318%         1.25%           T
-both        VDD   0.438%      none         0.547%         2%              S, T
-both        VSS   0.335%      none         0.419%         2%              S, T
+caf_slice   VDD   0.0929%     0.6%         0.1161%        0.75%           S
+caf_slice   VSS   0.0984%     0.6%         0.1230%        0.75%           S
+kluang_caf  VDD   0.4635%     1.0%         0.5794%        1.25%           T
+kluang_caf  VSS   0.3470%     1.0%         0.4337%        1.25%           T
+both        VDD   0.5564%     none         0.6955%        2%              S, T
+both        VSS   0.4454%     none         0.5568%        2%              S, T
 ==========  ====  ==========  ===========  =============  ==============  ====
 
 VDD is the worse rail of both levels together. The top's worst VDD drop is
@@ -456,14 +567,13 @@ Electromigration
 Every supply wire and via of each level is held, at 1.25 times the peak
 workload's current, to 35% of the average DC current density of the
 technology LEF (per um of width for a wire, per cut for a via, for example
-1 mA/um on Metal1). The worst use of the limit is 17.2% at the top, on a
-VDD Metal1 rail in the north strip, and 16.8% in the slice, on a VSS Metal1
-rail, against the specification's bound of 35% (run E). The worst TopVia2
-array at the top has six cuts at the south VDD tap at x = 1,128.10 um and uses
-7.8%. The worst TopMetal2 wire is a VDD strap beside the south tap at
-x = 2,632.22 um, at 12.5%.
-The LEF names no temperature for its limits, so the margin at 125 C is not
-checked beyond that bound.
+1 mA/um on Metal1). The worst use of the limit is 21.7% at the top, on the
+TopMetal1 VDD pin of ``u_slice1`` beside the south tap at x = 1,128.10 um,
+and 20.6% in the slice, on a VSS Metal1 rail, against the specification's
+bound of 35% (run C). The worst TopVia2 array at the top has six cuts beside
+the same tap and uses 10.1%. The worst TopMetal2 wire is a VDD strap beside
+the south tap at x = 2,632.22 um, at 16.2%. The LEF names no temperature for
+its limits, so the margin at 125 C is not checked beyond that bound.
 
 Layers
 ------
@@ -479,7 +589,14 @@ kluang_caf  Metal2 to TopMetal1          Metal1 rails, Metal5 over the       T
 
 No signal uses TopMetal2, and the slice has no TopMetal2 at all (run C).
 TopMetal2 at the top carries power only, with lines at least 5 um apart
-beside wide lines, so the TM2.bR spacing rule holds.
+beside wide lines, so the TM2.bR spacing rule holds (run C).
+
+The trunk of every clock tree, from the port down to the nets that feed the
+leaf drivers, is routed at twice the minimum width and spacing, and it may
+run at the default width for at most 2 um where it enters a load pin
+(Kluang-CAF specification, Clock trees). Every trunk wire of both levels
+holds the rule. The longest taper is 1.67 um over 163 trunk nets in the
+slice and 1.68 um over 538 trunk nets at the top (run C).
 
 Spare cells
 -----------
@@ -500,24 +617,35 @@ buffering, and they are on no scan chain.
 level       cells of one cluster                             clusters  cells  share  area       pitch  reach  run
                                                                                      (um2)      (um)   (um)
 ==========  ===============================================  ========  =====  =====  =========  =====  =====  ===
-caf_slice   2 ``inv_2``, ``buf_2``, 2 ``nand2_1``,           25        325    1.99%  3,856      185    182    P
+caf_slice   2 ``inv_2``, ``buf_2``, 2 ``nand2_1``,           25        325    1.98%  3,856      185    181.7  P
             ``nor2_1``, ``a21oi_1``, ``mux2_1``,
             ``dfrbp_1``, 3 ``tielo``, ``tiehi``
-kluang_caf  2 ``inv_2``, 2 ``buf_2``, 2 ``nand2_1``,         32        512    1.98%  7,141      200    204    P
+kluang_caf  2 ``inv_2``, 2 ``buf_2``, 2 ``nand2_1``,         30        480    1.73%  6,695      208    275.3  P
             2 ``nor2_1``, ``a21oi_1``, ``mux2_1``,
             2 ``dfrbp_1``, 3 ``tielo``, ``tiehi``
 ==========  ===============================================  ========  =====  =====  =========  =====  =====  ===
 
-The share is of the level's synthesized cells (16,346 and 25,860). The reach
-is the longest Manhattan distance from a row of the logic area to the
-centre of the nearest cluster, sampled every 10 um along every fourth row. It
-lies near the SRAMs' halos, where the grid leaves points out.
+The share is of the level's synthesized cells (16,451 and 27,696, runs S and
+T). The pitches are the placement scripts' settings. The top's 208 um keeps
+two lines of clusters in the taller strip, and it gives 1.73% against the
+specification's figure of about 2%. The reach is the longest Manhattan
+distance from a row of the logic area to the centre of the nearest cluster,
+sampled every 10 um along every fourth row. For these notes it was computed
+from the spare lists and the final DEFs by a separate script. The script
+takes the logic rows as the flow does, as the core rows clear of every
+macro with a halo of 10 by 5.04 um and of the hard blockages, and each
+cluster's centre as the middle of its cells in their row. It gives the
+figures that the flow prints in its placement logs (run L). In the slice the
+reach lies beside the SRAM halos. At the top it lies under the north edge at
+(1,695.36, 1,336.23) um, at the west end of the gap between the map SRAMs,
+because the grid's upper line gets no cluster over the map and history SRAMs.
 
 A spare cell is named ``spare_C_N``, cluster ``C`` and cell ``N`` in the
 order of the table, ties last, and its tie nets ``spare_tie_C_N``. The lists
 ``doc/spares/caf_slice.csv`` and ``doc/spares/kluang_caf.csv`` give every
 spare cell with its cell, the lower left corner of its place in um and its
-orientation. ``make spare-lists`` writes them from the final DEFs.
+orientation. ``make spare-lists`` writes them from the final DEFs. In
+Release 2.0 no spare is wired in (run P).
 
 A metal-only change uses the spares as follows:
 
@@ -538,84 +666,126 @@ layout.
 
 ``make spare-trial`` makes such a change on a copy of the final slice, with an
 inverter's input moved from its tie to a design net, and judges it by the
-sign-off command's ``frozen``, routing and antenna checks. It rerouted two
-nets and changed no cell (run P).
+sign-off command's ``frozen``, routing and antenna checks. It moved input A
+of ``spare_12_0`` from its tie net to the net of the nearest cell input,
+3.78 um away, and rerouted those two nets. The base layers kept 0 changes,
+and routing and antenna were clean (run P).
 
 The spares' pins are on Metal1, so a change touches Metal1 and Via1 at least.
 Signal routing of both levels uses Metal2 to TopMetal1. Metal1 carries no
-signal wire, only pins and rails, and TopMetal1 little: 5.6 mm in the slice
-and 20.9 mm at the top, against 174 to 1,068 mm on each of Metal2 to Metal5
-(run P), so a long connection goes on TopMetal1 between its supply straps.
-TopMetal2 belongs to the top's supply and takes no signal. A spare flip-flop
-wired in by a change is on no scan chain.
+signal wire, only pins and rails, and TopMetal1 little: 9.0 mm in the slice
+and 16.2 mm at the top, against 209 to 1,008 mm on each of Metal2 to Metal5
+(runs S and T), so a long connection goes on TopMetal1 between its supply
+straps. TopMetal2 belongs to the top's supply and takes no signal. A spare
+flip-flop wired in by a change is on no scan chain, and the own scan check
+passes one only when ``doc/spares/wired_flops.txt`` lists it.
 
 Limitations and open items
 --------------------------
 
-The top ends its sign-off in SIGNOFF OPEN, on its mutant draw alone, and is
-therefore not signed off. The slice passes (SIGNOFF PASS).
+The top ends its release sign-off in SIGNOFF FAIL, and its non-release runs in
+SIGNOFF OPEN, on its mutant draw alone, and it is therefore not signed off.
+The slice passes (SIGNOFF PASS).
 
-==========================  ===============================================  =====
-item                        figure                                           run
-==========================  ===============================================  =====
-mutant draw of the top      23 of 30 caught (76.7%) against a bar of 26      T
-                            (85%), and no survivor changes a port under
-                            resets of the specified length
-clock trunk tapers          1 trunk net of the slice tapers to the default   C
-                            width over 2.42 um at a clock gate's input,
-                            and 3 of the top, the longest over 2.51 um,
-                            against the specification's 2 um
-top cell count              25,860 cells after synthesis against the         T
-                            plan's 15,000, most of them in the channelizer
-result-path logic           placed freely, not in a band under the map       T
-                            SRAMs, and timed as it falls
-capture abort               a capture cannot be aborted, and only            RTL
-                            ``rst_core_n`` ends one that waits for the
-                            channelizer
-crossing alignment          the align run covers five sample offsets of a    bench
-                            transfer between clocks, not every cycle
-resets from a random start  run on the netlists only, from three random      T, M
-                            starts and all ones in the sign-off gate runs
-                            and from all-X in the reset check
-EM at temperature           the LEF's limits name no temperature             E
-==========================  ===============================================  =====
+============================  ===============================================  =====
+item                          figure                                           run
+============================  ===============================================  =====
+mutant draw of the top        24 of 30 caught (80%) against a bar of 26        T
+                              (85%). One survivor inverts ``mark_done`` in
+                              the channel output, which moves
+                              ``CAPTURE_TIME`` by one cycle that no port
+                              marks. Five remove the reset of a register
+                              (the write stage's ``cfg_wdata_q``, a slice's
+                              ``cfg_we_q``, a reference march engine's
+                              ``expect_pipe``, the bridge's ``held_wdata``
+                              and a TAP status synchronizer stage), and
+                              none of these reaches a port after a reset
+map SRAMs' march engines      placed freely, not in bands at their pin rows.   K
+                              Bands there doubled the placement overflow
+                              (127 to 232 gcell edges) and took 0.34 ns from
+                              the result collection, and the map SRAMs'
+                              BIST inputs keep 2.4 ns or more either way
+write stage placement         both copies are placed by the register file      T
+                              and the sequencer, not over their pairs of
+                              slices. The worst write-stage path into a
+                              slice keeps +0.537 ns at sign-off
+result-path logic             placed freely, not in a band under the map       T
+                              SRAMs, and timed as it falls
+top cell count                27,696 cells after synthesis against the         T
+                              specification's 15,000
+testbench run time            the locked bench runs took 36 s (slice) and      S, T, K
+                              38 s (top) in the release runs and 41 s and
+                              42 s in the closure runs, against the sign-off
+                              command's guidance of 40 s, beyond which the
+                              gate-level and mutant runs slow down
+map drain                     a drain that skips its wait for ``map_busy``     S, T
+                              survives every bench run, because the last map
+                              write lands one cycle before the swap
+abort at gate level           the abort run covers an abort of armed slices    M
+                              only, and it passes a slice that goes idle
+                              early
+abort windows                 the bench's aborts after CAPTURE reach core      S, T, M
+                              cycles 9 to 16 after it, the earliest that a
+                              bus write can reach at 6.666 ns, and no run
+                              aborts slices that are being configured
+crossing alignment            the align run covers five sample offsets of a    S, T
+                              transfer between clocks, not every cycle
+resets from a random start    run on the netlists only, from three random      S, T, M
+                              starts and all ones in the sign-off gate runs
+                              and from all-X in the reset check
+RTL proof                     392 compare points of the slice and 131 of the   S, T
+                              top rest on random runs in the sign-off's rtl
+                              check
+DRC rule set                  the release runs ran 590 rules of the kit's      S, T, K
+                              deck, since the sign-off command leaves the
+                              kit's extra rules out of a release of over
+                              10,000 cells. With them, 862 rules ran clean
+                              in the closure runs
+metal density                 not checked by the sign-off DRC                  S, T
+EM at temperature             the LEF's limits name no temperature             C
+============================  ===============================================  =====
 
-The tapers left narrow stand within the trunk rule's spacing of another net's
-wire, except one at the top, which the router's checker refused widened.
 The netlist simulations carry no delays and cover no scan capture cycle, no
 single MBIST engine started alone and no reset applied alone on the netlist.
-SRAM faults are run one at a time, as stuck pins of the macros.
-The testbench runs each reset alone and the MBIST selections on the RTL.
+SRAM faults are run one at a time, as stuck pins of the macros. The
+testbench runs each reset alone and the MBIST selections on the RTL.
 
 Sources
 -------
 
-Every run below is of the layouts and sources of commit a720d99, except the
-trial change of run P, which was made on the same slice layout at commit
-78ce30a.
+Runs S, T, C, M, F, H, L and P are of the release build of commit 3ea584b,
+made from a clean clone with an empty build folder and recorded in the run
+record "Release 2.0". Its layouts are those of commit e032218 byte for byte.
+Run K is of the same layouts at e032218 and gives only what the release
+build does not make.
 
 =====  ==========================================================================
 run    source
 =====  ==========================================================================
 S      the slice's whole sign-off run (``signoff run signoff/caf_slice.toml
-       --record``, build/signoff/caf_slice), SIGNOFF PASS
+       --release`` inside ``make signoff SIGNOFF_RUN_FLAGS=--release``,
+       build/signoff/caf_slice), SIGNOFF PASS with 30 checks passed
 T      the top's whole sign-off run (``signoff run signoff/kluang_caf.toml
-       --record``, build/signoff/kluang_caf), SIGNOFF OPEN on the mutant draw
-V      the ``clock views`` lines of the slice's timing views, written from the
-       final slice
-C      ``make own-checks`` on the same layouts (build/checks), but for EM
-E      the own EM check of each level on the ir folder of run S or T
-M      ``make own-sim-checks`` on the final netlists of both levels
-       (build/simchecks)
+       --release`` in the same ``make signoff``, build/signoff/kluang_caf),
+       SIGNOFF FAIL on the mutant draw alone, 30 checks passed
+C      ``make own-checks`` in the same ``make signoff`` (build/checks)
+M      ``make own-sim-checks`` in the same ``make signoff`` on the final
+       netlists of both levels (build/simchecks)
 F      ``make mbist-faults``, part of ``make own-sim-checks``, on the same
-       netlists (build/simchecks/mbist-faults), recorded in the run record
-       MBIST fault runs on the final netlists
-P      the placement and routing logs of the layouts with spare cells and the
-       spare lists written from them, as the run record Spare cells gives
-RTL    the frozen RTL, as the specification describes it
-bench  the testbench's align run
+       netlists (build/simchecks/mbist-faults)
+H      ``make handoff`` and ``make handoff-wrapper`` on the same layouts
+       (build/handoff)
+L      the layout flow's stage logs of the same ``make signoff``
+       (build/LEVEL)
+P      ``make spare-lists`` and ``make spare-trial`` on the same layouts
+       (doc/spares, build/spare_trial)
+K      the closure runs of e032218 (run record "150 MHz closure"), only for
+       what the release build does not make (the BIST read timing, the trial
+       of the map engines at their pin rows and the DRC with the kit's extra
+       rules) and for the bench times of those runs
+RTL    the frozen RTL of 8a7675d, as the specification describes it
 =====  ==========================================================================
 
 The report excerpts (Timing of both levels, Static IR drop, Supply current
-density, Power by group, and Scan, MBIST and reset simulations) are
-generated from runs S, T, E and M by ``make reports``.
+density, Power by group, and Scan, MBIST, reset and abort simulations) are
+generated from runs S, T, C and M by ``make reports``.
