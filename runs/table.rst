@@ -67,4 +67,6 @@ run                                    commit   level       stage      WNS     T
 2026-12-26_closure_150 (top)           e032218  kluang_caf  routed     +0.353  0.000    +0.107  not read                0      --
 2026-12-26_closure_150 (slice)         e032218  caf_slice   sign-off   +0.829  0.000    +0.071  not read                0      495,515
 2026-12-26_closure_150 (top)           e032218  kluang_caf  sign-off   +0.526  0.000    +0.046  not read                0      4,319,897
+2026-12-26_release_2_0 (slice)         3ea584b  caf_slice   sign-off   +0.829  0.000    +0.071  not read                0      495,515
+2026-12-26_release_2_0 (top)           3ea584b  kluang_caf  sign-off   +0.526  0.000    +0.046  not read                0      4,319,897
 =====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========
