@@ -195,8 +195,8 @@ release (`git show 78caf39:README.md`).
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-10 min 47 s at commit 7cab7ae (later commits change documents and the text of
-the pending row only). `make signoff SIGNOFF_RUN_FLAGS=--release` of
+10 min 28 s at commit d3555e2 (the README of Release 2.0; the one later
+commit changes a run table only), and in 10 min 47 s at 7cab7ae. `make signoff SIGNOFF_RUN_FLAGS=--release` of
 Release 2.0 from a clean clone ran as its release record gives, and rebuilt
 every layout byte for byte. `build/` may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
