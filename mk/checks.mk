@@ -104,3 +104,20 @@ own-checks:
 	exit $$status
 
 .PHONY: own-checks own-parasitics own-taps own-utilization own-clock-slew own-flat
+
+# minimum and maximum densities of a level's final GDS by the kit's deck; not
+# one of the own checks, since the layouts carry no fill (chip integration
+# fills them), so the minimum densities fail
+DENSITY ?= build/density
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+density-%: FORCE
+	@rm -rf $(DENSITY)/$*; mkdir -p $(DENSITY)/$*
+	-python3 $(DENSITY_DECK) --path=$(abspath $(LAYOUT_$*)/final.gds) --topcell=$* --density_only \
+	  --density_thr=$(CHECK_THREADS) --run_dir=$(abspath $(DENSITY)/$*/run) > $(DENSITY)/$*/deck.log 2>&1
+	@python3 scripts/density_summary.py $(DENSITY)/$*/run/final_$*_density.lyrdb --log $(DENSITY)/$*/deck.log --level $* \
+	  > $(DENSITY)/$*/summary.txt; status=$$?; cat $(DENSITY)/$*/summary.txt; exit $$status
+
+density: density-caf_slice density-kluang_caf
+
+.PHONY: density
