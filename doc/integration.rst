@@ -598,6 +598,15 @@ run at the default width for at most 2 um where it enters a load pin
 holds the rule. The longest taper is 1.67 um over 163 trunk nets in the
 slice and 1.68 um over 538 trunk nets at the top (run C).
 
+Neither level carries metal fill, and chip integration must fill the block
+with the chip. The kit's density rules then fail every minimum density and
+pass every maximum (run D). The slice's Metal2 covers 14.91% and the top's
+14.58% of the die, Metal5 10.13% and 12.23%, and TopMetal1 9.78% and 9.61%,
+against minimums of 35% on Metal1 to Metal5 and 25% on TopMetal1. Activ at
+the top covers 34.09% against 35%. In 800 um windows, Metal2 to Metal5 fall
+to 8.08% (top, Metal5) against 25%. The sign-off timing carries no fill, so
+the fill's coupling on the block's nets is not in the timing figures.
+
 Spare cells
 -----------
 
@@ -741,7 +750,12 @@ DRC rule set                  the release runs ran 590 rules of the kit's      S
                               kit's extra rules out of a release of over
                               10,000 cells. With them, 862 rules ran clean
                               in the closure runs
-metal density                 not checked by the sign-off DRC                  S, T
+metal fill                    none in either layout; every minimum density     D
+                              of the kit's deck fails and every maximum
+                              passes, and the timing has no fill parasitics
+antenna, stricter deck        the sign-off command's stricter antenna deck     A
+                              gave no marker on the top's GDS with the
+                              slices merged, run by hand, not from make
 EM at temperature             the LEF's limits name no temperature             C
 ============================  ===============================================  =====
 
@@ -753,11 +767,12 @@ testbench runs each reset alone and the MBIST selections on the RTL.
 Sources
 -------
 
-Runs S, T, C, M, F, H, L and P are of the release build of commit 3ea584b,
+Runs S, T, C, M, F, H, L, P and A are of the release build of commit 3ea584b,
 made from a clean clone with an empty build folder and recorded in the run
 record "Release 2.0". Its layouts are those of commit e032218 byte for byte.
-Run K is of the same layouts at e032218 and gives only what the release
-build does not make.
+Run D is of the same GDS files at fce93ed, whose checksums equal the
+release build's. Run K is of the same layouts at e032218 and gives only what
+the release build does not make.
 
 =====  ==========================================================================
 run    source
@@ -779,6 +794,9 @@ L      the layout flow's stage logs of the same ``make signoff``
        (build/LEVEL)
 P      ``make spare-lists`` and ``make spare-trial`` on the same layouts
        (doc/spares, build/spare_trial)
+D      ``make density`` at fce93ed on the same final GDS files (build/density)
+A      the stricter antenna deck of the sign-off command's notes, run by hand on
+       the top's final GDS of the release build
 K      the closure runs of e032218 (run record "150 MHz closure"), only for
        what the release build does not make (the BIST read timing, the trial
        of the map engines at their pin rows and the DRC with the kit's extra

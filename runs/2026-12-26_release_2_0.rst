@@ -242,11 +242,43 @@ sign-off command's ``frozen``, ``routing`` and ``antenna`` checks of that copy
 passed against the release slice (SIGNOFF PARTIAL, 3 passed, the other
 checks not run, as the trial asks).
 
+Also run on the release layouts
+-------------------------------
+
+The stricter antenna deck of the sign-off command's notes (closing,
+ihp-sg13g2) ran on the top's final GDS, with the four slices merged in, in
+924 s: no marker in any of its 31 rule categories. It was run by hand from a
+copy of the kit's deck made outside the repository, as the notes give it, so
+no make target repeats it.
+
+``make density`` (fce93ed) ran the kit's density rules on both final GDS
+files, whose checksums equal the release build's. The layouts carry no metal
+fill, so every minimum density fails, while every maximum density passes:
+
+==============================  ==============  ==============  =======
+rule                            caf_slice       kluang_caf      minimum
+==============================  ==============  ==============  =======
+Activ, whole die (AFil.g)       pass            34.09%          35%
+Metal1, whole die (M1.j)        28.76%          28.26%          35%
+Metal2 (M2.j)                   14.91%          14.58%          35%
+Metal3 (M3.j)                   16.75%          18.02%          35%
+Metal4 (M4.j)                   17.55%          16.67%          35%
+Metal5 (M5.j)                   10.13%          12.23%          35%
+TopMetal1 (TM1.c)               9.78%           9.61%           25%
+TopMetal2 (TM2.c)               0.00%, none     pass            25%
+Metal2 to Metal5 in 800 um      3 windows a     26 or 27        25%
+windows (M2Fil.h to M5Fil.h)    layer, worst    windows a
+                                9.53% (Metal5)  layer, worst
+                                                8.08% (Metal5)
+==============================  ==============  ==============  =======
+
+Fill is therefore left to chip integration, which fills the block with the
+rest of the chip. The sign-off timing carries no fill parasitics.
+
 Not run
 -------
 
 The kit's extra DRC rules, which the sign-off command leaves out of a
-release over 10,000 cells, and DRC density; LVS of the supply netlist against
-the GDS; the stricter antenna deck of the sign-off command's notes; ``make
+release over 10,000 cells; LVS of the supply netlist against the GDS; ``make
 bist-read-timing`` and ``make path-classes``, whose figures the closure run
 of the same layouts gives. ``.ci/run`` is recorded in the README.

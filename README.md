@@ -150,10 +150,15 @@ views at both levels, and the slice's sign-off. Open for 2.0, each listed:
 - The bench's wall time follows the machine's load: 35.8 and 38.5 s in the
   release runs, 41.4 and 41.7 s in the closure's, against the sign-off
   command's 40 s guidance; the bench is locked.
-- Not run for the release: the kit's extra DRC rules and DRC density, which
-  the sign-off command leaves out of a release run over 10,000 cells (the
-  closure's runs passed the extra rules); LVS of the supply netlist against
-  the GDS; the stricter antenna deck.
+- Metal fill: the layouts carry none, so every minimum density of the kit's
+  deck fails at both levels (top Metal2 14.58% and Metal5 12.23% against
+  35%, Activ 34.09%), while every maximum passes (`make density`); chip
+  integration fills the block, and the sign-off timing has no fill
+  parasitics. The stricter antenna deck of the sign-off command's notes,
+  run by hand on the top's GDS with the slices merged, gave no marker.
+- Not run for the release: the kit's extra DRC rules, which the sign-off
+  command leaves out of a release run over 10,000 cells (the closure's runs
+  passed them); LVS of the supply netlist against the GDS.
 
 Weaknesses of the bench found so far: the edge check follows the bench's own
 model of the AHB crossing, so a design with one more synchronizer stage would
@@ -190,6 +195,7 @@ release (`git show 78caf39:README.md`).
 | `make spare-trial` | a change in metal alone on a spare cell of a copy of the final slice, judged by the sign-off command's frozen, routing and antenna checks |
 | `make slice-sources`, `make check-slice-sources` | the slice's supply feed points at the top's TopVia2 crossings, written to `signoff/caf_slice.sources.toml` or compared with it |
 | `make handoff` | the views of both levels for chip integration, under `build/handoff/`, and the check that they agree (`doc/handoff.rst`) |
+| `make density` | the kit's density rules on each level's final GDS, one PASS or FAIL line a rule (the layouts carry no fill, so the minimum densities fail) |
 | `make handoff-sums` | the SHA-256 of every hand-off view, written to `doc/handoff.sha256` (`HANDOFF` names another hand-off folder) |
 | `make reports` | the delivered report excerpts under `runs/reports/`, from the whole sign-off run of each level |
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
