@@ -23,6 +23,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# the top keeps its units as modules, optimised across their borders, so that
+# every cell of the flat netlist carries its unit's path
+set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
+if {$keep_hierarchy} {
+  set_keep_hierarchy -all -across
+}
+
 set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $module
@@ -34,4 +41,8 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname $::env(SYN
 synthesize -stages $out_dir/1_synth_stages
 report_results
 report_cell_usage > $out_dir/1_synth.stat
-write_netlist $out_dir/1_synth.v
+if {$keep_hierarchy} {
+  write_netlist -flat -paths $out_dir/1_synth.v
+} else {
+  write_netlist $out_dir/1_synth.v
+}
