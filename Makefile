@@ -162,7 +162,7 @@ $(TOP)/1_synth.sum: FORCE $(SLICE)/views/caf_slice_slow.lib
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	SYNTH_OUT=$(@D) SYNTH_TOP=kluang_caf SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_BLOCK_LIBS=$(SLICE)/views/caf_slice_slow.lib SYNTH_BLACKBOXES=caf_slice $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/1_synth.log 2>&1 || (tail -20 $(@D)/1_synth.log; exit 1)
+	SYNTH_BLOCK_LIBS=$(SLICE)/views/caf_slice_slow.lib SYNTH_BLACKBOXES=caf_slice SYNTH_KEEP_HIERARCHY=1 $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/1_synth.log 2>&1 || (tail -20 $(@D)/1_synth.log; exit 1)
 
 # top floorplan, scan flops and grid
 $(TOP)/2_1_floorplan.sum: FORCE $(TOP)/1_synth.v $(SLICE)/views/caf_slice.lef

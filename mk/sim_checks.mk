@@ -148,7 +148,7 @@ abort-check-wrong-design:
 	@patch -p1 -s -d $(SIM_WRONG_DIR) < $(SIM_WRONG_PATCH)
 	@start=$$(date +%s.%N); \
 	  SYNTH_OUT=$(SIM_WRONG_DIR)/synth SYNTH_TOP=kluang_caf SYNTH_FILES="$(addprefix $(SIM_WRONG_DIR)/,$(TOP_RTL))" \
-	  SYNTH_SDC=$(TOP_SDC) SYNTH_BLOCK_LIBS=$(SIM_WRONG_SLICE_LIB) SYNTH_BLACKBOXES=caf_slice \
+	  SYNTH_SDC=$(TOP_SDC) SYNTH_BLOCK_LIBS=$(SIM_WRONG_SLICE_LIB) SYNTH_BLACKBOXES=caf_slice SYNTH_KEEP_HIERARCHY=1 \
 	  $(SYNTH) $(SYNTH_SCRIPT) > $(SIM_WRONG_DIR)/synth/1_synth.log 2>&1 || { tail -20 $(SIM_WRONG_DIR)/synth/1_synth.log; exit 1; }; \
 	  end=$$(date +%s.%N); printf '$@: top synthesized in %.1f s\n' $$(echo "$$end - $$start" | bc)
 	@python3 tests/gate/decode_flops.py $(SIM_WRONG_TOP) $(SIM_WRONG_DIR)/decode_flops.sv

@@ -1,5 +1,21 @@
+# synthesis keeps the units as modules, so a pattern that spans a unit's
+# border is matched against each leaf cell's full name
+proc cells_by_path {patterns} {
+    set cells {}
+    foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+        set name [get_full_name $cell]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend cells $cell
+                break
+            }
+        }
+    }
+    return $cells
+}
+
 proc synchronizer_inputs {pattern} {
-    get_pins -of_objects [get_cells -hierarchical $pattern] -filter "name == D"
+    get_pins -of_objects [cells_by_path $pattern] -filter "name == D"
 }
 
 # adc fifo pointers
@@ -21,7 +37,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $read_pointer
 
 # fifo entries are written before the write pointer that exposes them, so
 # they are held while the core side reads them
-set fifo_entries [get_cells -hierarchical *u_adc_cdc?g_entry*value*]
+set fifo_entries [cells_by_path *u_adc_cdc?g_entry*value*]
 set_max_delay $core_period -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_core]
 # held fifo entries need no hold check at the core side
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
@@ -42,7 +58,7 @@ set_false_path -hold -from [get_clocks clk_fab] -to $request
 
 # the request fields are loaded before the toggle and held until the
 # acknowledge returns
-set request_fields [get_cells -hierarchical *u_ahb_bridge?held_*]
+set request_fields [cells_by_path *u_ahb_bridge?held_*]
 set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks clk_core]
 # held request fields need no hold check at the core side
 set_false_path -hold -from $request_fields -to [get_clocks clk_core]
@@ -55,7 +71,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $acknowledge
 
 # the response is loaded before the acknowledge toggle and held until the
 # next request
-set response [get_cells -hierarchical *u_ahb_bridge?response_*]
+set response [cells_by_path *u_ahb_bridge?response_*]
 set_max_delay $fabric_period -ignore_clock_latency -from $response -to [get_clocks clk_fab]
 # held response needs no hold check at the fabric side
 set_false_path -hold -from $response -to [get_clocks clk_fab]
@@ -75,7 +91,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to $upd
 set_false_path -hold -from [get_clocks tck] -to $update
 
 # the update fields are loaded with the toggle and held until the next Update-DR
-set update_fields [get_cells -hierarchical {*u_jtag_tap?update_start* *u_jtag_tap?update_select* *u_jtag_tap?update_sig_sel*}]
+set update_fields [cells_by_path {*u_jtag_tap?update_start* *u_jtag_tap?update_select* *u_jtag_tap?update_sig_sel*}]
 set_max_delay $core_period -ignore_clock_latency -from $update_fields -to [get_clocks clk_core]
 # held update fields need no hold check at the core side
 set_false_path -hold -from $update_fields -to [get_clocks clk_core]
