@@ -24,10 +24,13 @@ set_register_policy keep
 set_keep_registers
 
 # the top keeps its units as modules, optimised across their borders, so that
-# every cell of the flat netlist carries its unit's path
+# every cell of the flat netlist carries its unit's path. The register file and
+# the bridge keep hard borders: across them their read and write logic was
+# grouped into the bridge, which hid from the layout where it belongs
 set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
 if {$keep_hierarchy} {
   set_keep_hierarchy -all -across
+  set_keep_hierarchy {csr ahb_bridge}
 }
 
 set blackboxes {}
