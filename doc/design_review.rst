@@ -387,3 +387,60 @@ are the cases that have no cycle to spare.
        cycle before the swap in every run, so the wait never holds.
      - Open: a drain that skips its map_busy wait survives every run
        (listed).
+
+The plan for Release 2.1, which shrinks the top's synthesized cells to 24,000
+or fewer with no more workload power and lays the north strip out by its data
+flow, was read against the requirements, the budgets and the 2.0 layouts.
+Rows T1 to T3 are the faults found in the floorplan and the pass budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 24 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - T1
+     - The channelizer, about 64% of the top's cells, needs about 0.6 mm2 at
+       the strip's density, while the strip west of the first map SRAM in
+       the 2.0 floorplan is about 967 um long, 0.3 to 0.4 mm2 after the
+       history SRAM. Its region would run under ``u_map0`` and over the
+       result path and the corridor, as 2.0's overfilled regions did.
+     - high
+     - The channelizer's region is sized first, from the west edge over
+       slices 0 and 1. The map SRAMs move east over slices 2 and 3, with
+       the result path under their pin rows.
+     - The 2.1 placement: each unit's share of cells in its region (the
+       floorplan check in CI), congestion at global route, and the longest
+       result and write-bus wires against 2.0's.
+     - Open until the 2.1 placement record.
+   * - T2
+     - The strip rule allowed 15% for repair, while 2.0 placed 37,278 cells
+       from 27,696 synthesized (35% more). At 24,000 cells the rule sizes the
+       strip for about 27,600 placed cells, where 2.0's ratio places about
+       32,300, about 64% density against 55%, and the outline would be
+       locked at the freeze before it was ever placed.
+     - medium
+     - The strip's height is set from a 2.1 placement's measured cell area
+       by class at 55% density, and the top's die area is locked only at
+       the freeze after that placement.
+     - The 2.1 placement's area by class and the strip's measured density
+       in the own utilization check.
+     - Open until the 2.1 placement record.
+   * - T3
+     - One 8x8 multiplier in ``power_calc`` takes six products a result,
+       about 144 cycles for a pass's 24 results against 24 in 2.0. If the
+       slower pace stretched the span that ``PASS_CYCLES`` measures, the
+       locked testbench would fail.
+     - medium
+     - What ``PASS_CYCLES`` spans is read first. The results wait in the
+       slices' result registers and are popped at the rate that
+       ``power_calc`` takes them, which must not lengthen that span, and the
+       map swap and ``peak_refine`` start on the last power write rather
+       than a cycle count.
+     - ``bench_pass_cycles`` at most 1,040 and the testbench's map and peak
+       checks at both grades.
+     - Open until the power stage lands.

@@ -2,7 +2,7 @@
 """Cells and area of each unit of the top, from a flat netlist whose cell names
 begin with the path of their unit.
 
-usage: unit_cells.py NETLIST LIBERTY... [--budget FILE]
+usage: unit_cells.py NETLIST LIBERTY...
 """
 
 import re
@@ -66,15 +66,6 @@ def netlist_cells(path, areas):
 
 
 def main(arguments):
-    budget = {}
-    if "--budget" in arguments:
-        position = arguments.index("--budget")
-        with open(arguments[position + 1]) as text:
-            for line in text:
-                if line.strip() and not line.startswith("#"):
-                    unit, cells = line.rsplit(None, 1)
-                    budget[unit.strip()] = int(cells)
-        del arguments[position:position + 2]
     if len(arguments) < 2:
         raise SystemExit(__doc__)
     areas = liberty_areas(arguments[1:])
@@ -97,19 +88,11 @@ def main(arguments):
     total_cells = sum(count[0] for count in counts.values())
     total_area = sum(count[1] for count in counts.values())
     header = ["unit", "cells", "registers", "area (um2)", "share"]
-    if budget:
-        header.append("budget")
     rows = []
     for unit, _ in UNITS:
         count, area, registers = counts[unit]
-        row = [unit, f"{count:,}", f"{registers:,}", f"{area:,.0f}", f"{100 * count / total_cells:.1f}%"]
-        if budget:
-            row.append(f"{budget[unit]:,}" if unit in budget else "")
-        rows.append(row)
-    total = ["total", f"{total_cells:,}", f"{sum(c[2] for c in counts.values()):,}", f"{total_area:,.0f}", "100.0%"]
-    if budget:
-        total.append(f"{sum(budget.values()):,}")
-    rows.append(total)
+        rows.append([unit, f"{count:,}", f"{registers:,}", f"{area:,.0f}", f"{100 * count / total_cells:.1f}%"])
+    rows.append(["total", f"{total_cells:,}", f"{sum(c[2] for c in counts.values()):,}", f"{total_area:,.0f}", "100.0%"])
 
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
