@@ -83,30 +83,18 @@ module peak_refine (
     end
   end
 
-  // read data goes straight into one register per buffer
-  logic [31:0] capture0;
-  logic [31:0] capture1;
+  // read data of the buffer in use, captured on the second edge after the read
   logic [31:0] read_data;
 
-  gated_register #(.WIDTH(32)) u_capture0 (
+  gated_register #(.WIDTH(32)) u_capture (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .load      (phase == 2'd3 && !buffer),
-    .d         (map0_dout),
-    .q         (capture0)
+    .load      (phase == 2'd3),
+    .d         (buffer ? map1_dout : map0_dout),
+    .q         (read_data)
   );
 
-  gated_register #(.WIDTH(32)) u_capture1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .load      (phase == 2'd3 && buffer),
-    .d         (map1_dout),
-    .q         (capture1)
-  );
-
-  assign read_data = buffer ? capture1 : capture0;
   assign host_done = read_done && !owner_peak;
   assign host_data = read_data;
 
@@ -129,51 +117,95 @@ module peak_refine (
   logic [6:0]  word;
   logic [6:0]  column;
   logic        peak_data;
-  logic [31:0] power_minus;
-  logic        numerator_negative;
-  logic [31:0] numerator;
+  logic        at_edge;
+  logic        read_saturated;
   logic        edge_flag;
   logic        saturated_flag;
   logic        flat_flag;
-  logic [33:0] remainder;
+  logic        offset_positive;
+  logic [3:0]  step;
+  logic [34:0] remainder;
   logic [33:0] divisor;
   logic [14:0] quotient;
-  logic [3:0]  step;
-  logic [32:0] reduced;
+
+  assign power_centre   = peak_power[slice];
+  assign word           = peak_word[slice];
+  assign column         = peak_col[slice];
+  assign peak_data      = read_done && owner_peak;
+  assign peak_request   = state == READ_MINUS || state == READ_PLUS;
+  assign peak_addr      = {slice, state == READ_MINUS ? word - 7'd1 : word + 7'd1};
+  assign at_edge        = column == 7'd0 || {1'b0, column} == cols - 8'd1;
+  assign read_saturated = read_data == SATURATED;
+
+  // one adder for N = Pm - Pp and for every division step
+  logic        invert;
+  logic [34:0] addend;
+  logic [34:0] sum;
   logic        quotient_bit;
-  logic [32:0] minus_less_plus;
-  logic [31:0] plus_less_minus;
 
-  assign power_centre = peak_power[slice];
-  assign word         = peak_word[slice];
-  assign column       = peak_col[slice];
-  assign peak_data    = read_done && owner_peak;
-  assign peak_request = state == READ_MINUS || state == READ_PLUS;
-  assign peak_addr    = {slice, state == READ_MINUS ? word - 7'd1 : word + 7'd1};
+  assign invert = state == DIVIDE ? !offset_positive : 1'b1;
+  assign addend = (state == DIVIDE ? {1'b0, divisor} : {3'b000, read_data}) ^ {35{invert}};
+  assign sum    = remainder + addend + 35'(invert);
 
-  // both differences at once, the borrow picks the magnitude
-  assign minus_less_plus = {1'b0, power_minus} - {1'b0, read_data};
-  assign plus_less_minus = read_data - power_minus;
+  // a negative N is divided as it stands: a step takes |D| while the sum stays at or below zero
+  assign quotient_bit = sum[34] == offset_positive || sum == 35'd0;
 
-  // restoring division of |N| 2^14 by |D|, one quotient bit a cycle
-  assign quotient_bit = remainder >= divisor;
-  assign reduced      = remainder[32:0] - divisor[32:0];
+  // -D = 2 P0 - Pm - Pp, built up as the neighbours arrive
+  logic [33:0] divisor_less_read;
+
+  assign divisor_less_read = divisor - {2'b00, read_data};
+
+  gated_register #(.WIDTH(34)) u_divisor (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (state == SETUP || ((state == WAIT_MINUS || state == WAIT_PLUS) && peak_data)),
+    .d         (state == SETUP ? {1'b0, power_centre, 1'b0} : divisor_less_read),
+    .q         (divisor)
+  );
+
+  logic        remainder_load;
+  logic [34:0] remainder_next;
+
+  assign remainder_load = (state == WAIT_MINUS || state == WAIT_PLUS) && peak_data || state == DIVIDE;
+
+  always_comb begin
+    case (state)
+      WAIT_MINUS: remainder_next = {3'b000, read_data};
+      WAIT_PLUS:  remainder_next = sum;
+      default:    remainder_next = {quotient_bit ? sum[33:0] : remainder[33:0], 1'b0};
+    endcase
+  end
+
+  gated_register #(.WIDTH(35)) u_remainder (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (remainder_load),
+    .d         (remainder_next),
+    .q         (remainder)
+  );
+
+  // quotient bits of a negative offset go in inverted, so that the result needs only an increment
+  gated_register #(.WIDTH(15)) u_quotient (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (state == SETUP || state == DIVIDE),
+    .d         (state == SETUP ? 15'd0 : {quotient[13:0], quotient_bit ^ !offset_positive}),
+    .q         (quotient)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state              <= IDLE;
-      slice              <= 2'd0;
-      done               <= 1'b0;
-      power_minus        <= 32'd0;
-      numerator_negative <= 1'b0;
-      numerator          <= 32'd0;
-      edge_flag          <= 1'b0;
-      saturated_flag     <= 1'b0;
-      flat_flag          <= 1'b0;
-      remainder          <= 34'd0;
-      divisor            <= 34'd0;
-      quotient           <= 15'd0;
-      step               <= 4'd0;
+      state           <= IDLE;
+      slice           <= 2'd0;
+      done            <= 1'b0;
+      edge_flag       <= 1'b0;
+      saturated_flag  <= 1'b0;
+      flat_flag       <= 1'b0;
+      offset_positive <= 1'b0;
+      step            <= 4'd0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -184,11 +216,11 @@ module peak_refine (
           end
         end
         SETUP: begin
-          edge_flag      <= column == 7'd0 || {1'b0, column} == cols - 8'd1;
-          saturated_flag <= power_centre == SATURATED;
-          flat_flag      <= 1'b0;
-          quotient       <= 15'd0;
-          if (column == 7'd0 || {1'b0, column} == cols - 8'd1) begin
+          edge_flag       <= at_edge;
+          saturated_flag  <= power_centre == SATURATED;
+          flat_flag       <= 1'b0;
+          offset_positive <= 1'b1;
+          if (at_edge) begin
             state <= RESULT;
           end else begin
             state <= READ_MINUS;
@@ -201,8 +233,8 @@ module peak_refine (
         end
         WAIT_MINUS: begin
           if (peak_data) begin
-            power_minus <= read_data;
-            state       <= READ_PLUS;
+            saturated_flag <= saturated_flag || read_saturated;
+            state          <= READ_PLUS;
           end
         end
         READ_PLUS: begin
@@ -210,30 +242,27 @@ module peak_refine (
             state <= WAIT_PLUS;
           end
         end
-        // N = Pm - Pp as sign and magnitude, and -D = 2 P0 - Pm - Pp
+        // the borrow of Pm - Pp gives the sign of N
         WAIT_PLUS: begin
           if (peak_data) begin
-            numerator_negative <= minus_less_plus[32];
-            numerator          <= minus_less_plus[32] ? plus_less_minus : minus_less_plus[31:0];
-            divisor            <= {1'b0, power_centre, 1'b0} - {2'b00, power_minus} - {2'b00, read_data};
-            saturated_flag     <= saturated_flag || power_minus == SATURATED || read_data == SATURATED;
-            state              <= CHECK;
+            offset_positive <= sum[34];
+            saturated_flag  <= saturated_flag || read_saturated;
+            state           <= CHECK;
           end
         end
+        // a flagged slice keeps a quotient of 0 taken as it stands
         CHECK: begin
           flat_flag <= divisor[33] || divisor == 34'd0;
-          remainder <= {2'b00, numerator};
           step      <= 4'd0;
           if (divisor[33] || divisor == 34'd0 || saturated_flag) begin
-            state <= RESULT;
+            offset_positive <= 1'b1;
+            state           <= RESULT;
           end else begin
             state <= DIVIDE;
           end
         end
         DIVIDE: begin
-          quotient  <= {quotient[13:0], quotient_bit};
-          remainder <= {quotient_bit ? reduced : remainder[32:0], 1'b0};
-          step      <= step + 4'd1;
+          step <= step + 4'd1;
           if (step == 4'd14) begin
             state <= RESULT;
           end
@@ -257,21 +286,24 @@ module peak_refine (
   // offset is -sign(N) |N| 2^14 / |D|, zero whenever a flag is set
   logic [15:0] offset;
 
-  assign offset = numerator_negative ? {1'b0, quotient} : 16'(-{1'b0, quotient});
+  assign offset = {!offset_positive, quotient} + 16'(!offset_positive);
 
   for (genvar s = 0; s < 4; s++) begin : g_result
-    gated_register #(.WIDTH(67)) u_result (
+    gated_register #(.WIDTH(65)) u_result (
       .clk       (clk),
       .rst_n     (rst_n),
       .test_mode (test_mode),
       .load      (state == RESULT && slice == 2'(s)),
-      .d         ({1'b0, peak_row[s], 1'b0, peak_col[s], peak_power[s], flat_flag, saturated_flag, edge_flag, offset}),
-      .q         ({result_pos[s], result_power[s], result_offset[s]})
+      .d         ({peak_row[s], peak_col[s], peak_power[s], flat_flag, saturated_flag, edge_flag, offset}),
+      .q         ({result_pos[s][14:8], result_pos[s][6:0], result_power[s], result_offset[s]})
     );
+
+    assign result_pos[s][15] = 1'b0;
+    assign result_pos[s][7]  = 1'b0;
   end
 
   // |N| never exceeds |D| because the centre is the largest cell of its slice
   quotient_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    state == DIVIDE && step == 4'd0 |-> remainder <= divisor);
+    state == DIVIDE && step == 4'd0 |-> (offset_positive ? -remainder : remainder) <= {1'b0, divisor});
 
 endmodule
