@@ -264,16 +264,37 @@ module csr (
     .q         (fir_coef6)
   );
 
-  // geometry check kept in a register, well ahead of any command that reads it
-  logic [15:0] cell_count;
+  // geometry check kept in a register, well ahead of any command that reads it.
+  // ROWS * COLS <= 128 holds exactly when the smaller of the two is at most 11
+  // and the larger at most 128 over the smaller, so no multiplier is needed
+  function automatic logic [7:0] largest_partner(input logic [3:0] size);
+    case (size)
+      4'd1:    return 8'd128;
+      4'd2:    return 8'd64;
+      4'd3:    return 8'd42;
+      4'd4:    return 8'd32;
+      4'd5:    return 8'd25;
+      4'd6:    return 8'd21;
+      4'd7:    return 8'd18;
+      4'd8:    return 8'd16;
+      4'd9:    return 8'd14;
+      4'd10:   return 8'd12;
+      4'd11:   return 8'd11;
+      default: return 8'd0;
+    endcase
+  endfunction
 
-  assign cell_count = map_rows * map_cols;
+  logic rows_fit;
+  logic cols_fit;
+
+  assign rows_fit = map_rows <= 8'd11 && map_cols <= largest_partner(map_rows[3:0]);
+  assign cols_fit = map_cols <= 8'd11 && map_rows <= largest_partner(map_cols[3:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       geometry_bad <= 1'b0;
     end else begin
-      geometry_bad <= map_rows == 8'd0 || map_cols == 8'd0 || cell_count > 16'd128;
+      geometry_bad <= map_rows == 8'd0 || map_cols == 8'd0 || !(rows_fit || cols_fit);
     end
   end
 
