@@ -94,40 +94,17 @@ module csr (
   assign register_read  = req_valid && register_window && !req_write;
 
   // settings
-  logic       irq_en;
-  logic       geometry_bad;
+  logic irq_en;
+  logic geometry_bad;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chan_en       <= 1'b0;
-      irq_en        <= 1'b0;
-      power_shift   <= 4'd0;
-      slice_channel <= 8'hE4;
-      decim         <= 7'd12;
-      cic_shift     <= 5'd9;
-      fir_shift     <= 5'd22;
-    end else begin
-      if (register_write && index == 6'd1) begin
-        chan_en <= req_wdata[0];
-        irq_en  <= req_wdata[1];
-      end
-      if (register_write && index == 6'd9) begin
-        power_shift <= req_wdata[3:0];
-      end
-      if (register_write && index == 6'd10) begin
-        slice_channel <= req_wdata[7:0];
-      end
-      if (register_write && index == 6'd11) begin
-        decim <= req_wdata[6:0];
-      end
-      if (register_write && index == 6'd12) begin
-        cic_shift <= req_wdata[4:0];
-      end
-      if (register_write && index == 6'd13) begin
-        fir_shift <= req_wdata[4:0];
-      end
-    end
-  end
+  gated_register #(.WIDTH(2)) u_control (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && index == 6'd1),
+    .d         (req_wdata[1:0]),
+    .q         ({irq_en, chan_en})
+  );
 
   gated_register #(.WIDTH(16), .RESET_VALUE(16'h0810)) u_map_geometry (
     .clk       (clk),
@@ -163,6 +140,51 @@ module csr (
     .load      (register_write && index == 6'd8),
     .d         (req_wdata[9:0]),
     .q         (delay_start)
+  );
+
+  gated_register #(.WIDTH(4)) u_power_shift (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && index == 6'd9),
+    .d         (req_wdata[3:0]),
+    .q         (power_shift)
+  );
+
+  gated_register #(.WIDTH(8), .RESET_VALUE(8'hE4)) u_slice_channel (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && index == 6'd10),
+    .d         (req_wdata[7:0]),
+    .q         (slice_channel)
+  );
+
+  gated_register #(.WIDTH(7), .RESET_VALUE(7'd12)) u_decim (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && index == 6'd11),
+    .d         (req_wdata[6:0]),
+    .q         (decim)
+  );
+
+  gated_register #(.WIDTH(5), .RESET_VALUE(5'd9)) u_cic_shift (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && index == 6'd12),
+    .d         (req_wdata[4:0]),
+    .q         (cic_shift)
+  );
+
+  gated_register #(.WIDTH(5), .RESET_VALUE(5'd22)) u_fir_shift (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (register_write && index == 6'd13),
+    .d         (req_wdata[4:0]),
+    .q         (fir_shift)
   );
 
   gated_register #(.WIDTH(32)) u_nco_freq0 (
