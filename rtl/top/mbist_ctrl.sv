@@ -119,8 +119,10 @@ module mbist_ctrl (
   assign engines_busy = hist_busy || map0_busy || map1_busy;
   assign bist_active  = state != IDLE;
 
+  // select holds from the update that starts a run, so the slices take it as it stands
   for (genvar s = 0; s < 4; s++) begin : g_slice_select
-    assign slice_selected[s] = |select[4 + 2 * s -: 2];
+    assign bist_sel[s]       = select[4 + 2 * s -: 2];
+    assign slice_selected[s] = |bist_sel[s];
   end
 
   assign slices_startable = &(~slice_selected | slice_idle);
@@ -137,7 +139,6 @@ module mbist_ctrl (
       fail          <= 11'd0;
       done_seen_low <= 4'd0;
       cmd_bist      <= 4'd0;
-      bist_sel      <= '0;
     end else begin
       cmd_bist      <= 4'd0;
       done_seen_low <= done_seen_low | ~slice_done;
@@ -174,10 +175,7 @@ module mbist_ctrl (
           state         <= RUN;
           count         <= 3'd0;
           done_seen_low <= 4'd0;
-          for (int s = 0; s < 4; s++) begin
-            cmd_bist[s] <= slice_selected[s];
-            bist_sel[s] <= select[4 + 2 * s -: 2];
-          end
+          cmd_bist      <= slice_selected;
         end
         RUN: begin
           if (count == 3'd7 && !engines_busy && slices_finished) begin
