@@ -137,30 +137,33 @@ module peak_refine (
   assign at_edge        = column == 7'd0 || {1'b0, column} == cols - 8'd1;
   assign read_saturated = read_data == SATURATED;
 
-  // one adder for N = Pm - Pp and for every division step
+  // one adder for -D, for N = Pm - Pp and for every division step
+  logic        divisor_step;
   logic        invert;
+  logic [34:0] augend;
   logic [34:0] addend;
   logic [34:0] sum;
+  logic        sum_zero;
   logic        quotient_bit;
 
-  assign invert = state == DIVIDE ? !offset_positive : 1'b1;
-  assign addend = (state == DIVIDE ? {1'b0, divisor} : {3'b000, read_data}) ^ {35{invert}};
-  assign sum    = remainder + addend + 35'(invert);
+  assign divisor_step = state == WAIT_MINUS || state == CHECK;
+  assign invert       = state == DIVIDE ? !offset_positive : 1'b1;
+  assign augend       = divisor_step ? {divisor[33], divisor} : remainder;
+  assign addend       = (state == DIVIDE ? {1'b0, divisor} : {3'b000, read_data}) ^ {35{invert}};
+  assign sum          = augend + addend + 35'(invert);
+  assign sum_zero     = sum == 35'd0;
 
   // a negative N is divided as it stands: a step takes |D| while the sum stays at or below zero
-  assign quotient_bit = sum[34] == offset_positive || sum == 35'd0;
+  assign quotient_bit = sum[34] == offset_positive || sum_zero;
 
-  // -D = 2 P0 - Pm - Pp, built up as the neighbours arrive
-  logic [33:0] divisor_less_read;
-
-  assign divisor_less_read = divisor - {2'b00, read_data};
-
+  // -D = 2 P0 - Pm - Pp, less Pm as it arrives and less Pp in the cycle after, while the
+  // capture register still holds it
   gated_register #(.WIDTH(34)) u_divisor (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .load      (state == SETUP || ((state == WAIT_MINUS || state == WAIT_PLUS) && peak_data)),
-    .d         (state == SETUP ? {1'b0, power_centre, 1'b0} : divisor_less_read),
+    .load      (state == SETUP || state == WAIT_MINUS && peak_data || state == CHECK),
+    .d         (state == SETUP ? {1'b0, power_centre, 1'b0} : sum[33:0]),
     .q         (divisor)
   );
 
@@ -252,9 +255,9 @@ module peak_refine (
         end
         // a flagged slice keeps a quotient of 0 taken as it stands
         CHECK: begin
-          flat_flag <= divisor[33] || divisor == 34'd0;
+          flat_flag <= sum[34] || sum_zero;
           step      <= 4'd0;
-          if (divisor[33] || divisor == 34'd0 || saturated_flag) begin
+          if (sum[34] || sum_zero || saturated_flag) begin
             offset_positive <= 1'b1;
             state           <= RESULT;
           end else begin
