@@ -50,13 +50,11 @@ module peak_refine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
-      host_addr_q  <= 9'd0;
       phase        <= 2'd0;
       owner_peak   <= 1'b0;
       buffer       <= 1'b0;
       map0_men     <= 1'b0;
       map1_men     <= 1'b0;
-      map_addr     <= 9'd0;
       read_done    <= 1'b0;
     end else begin
       map0_men  <= 1'b0;
@@ -64,7 +62,6 @@ module peak_refine (
       read_done <= phase == 2'd3;
       if (host_read) begin
         host_pending <= 1'b1;
-        host_addr_q  <= host_addr;
       end
       if (phase != 2'd0) begin
         phase <= phase + 2'd1;
@@ -75,13 +72,30 @@ module peak_refine (
         buffer     <= display;
         map0_men   <= !display;
         map1_men   <= display;
-        map_addr   <= grant_peak ? peak_addr : host_addr_q;
       end
       if (grant_host) begin
         host_pending <= 1'b0;
       end
     end
   end
+
+  gated_register #(.WIDTH(9)) u_host_addr (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (host_read),
+    .d         (host_addr),
+    .q         (host_addr_q)
+  );
+
+  gated_register #(.WIDTH(9)) u_map_addr (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (grant_peak || grant_host),
+    .d         (grant_peak ? peak_addr : host_addr_q),
+    .q         (map_addr)
+  );
 
   // read data of the buffer in use, captured on the second edge after the read
   logic [31:0] read_data;
