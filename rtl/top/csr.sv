@@ -68,9 +68,8 @@ module csr (
   input  logic [31:0]      capture_time,
   input  logic [15:0]      pass_cycles,
   input  logic [31:0]      batch_count,
-  input  logic [3:0][15:0] peak_pos,
-  input  logic [3:0][31:0] peak_power,
-  input  logic [3:0][18:0] peak_offset,
+  output logic [3:0]       peak_index,
+  input  logic [31:0]      peak_data,
   output logic             irq_core
 );
 
@@ -409,6 +408,8 @@ module csr (
   // register read
   logic [31:0] read_data;
 
+  assign peak_index = index[3:0];
+
   always_comb begin
     read_data = 32'd0;
     case (index)
@@ -436,18 +437,7 @@ module csr (
       6'd24: read_data = {16'd0, fir_coef4};
       6'd25: read_data = {16'd0, fir_coef5};
       6'd26: read_data = {16'd0, fir_coef6};
-      6'd32: read_data = {16'd0, peak_pos[0]};
-      6'd33: read_data = peak_power[0];
-      6'd34: read_data = {13'd0, peak_offset[0]};
-      6'd36: read_data = {16'd0, peak_pos[1]};
-      6'd37: read_data = peak_power[1];
-      6'd38: read_data = {13'd0, peak_offset[1]};
-      6'd40: read_data = {16'd0, peak_pos[2]};
-      6'd41: read_data = peak_power[2];
-      6'd42: read_data = {13'd0, peak_offset[2]};
-      6'd44: read_data = {16'd0, peak_pos[3]};
-      6'd45: read_data = peak_power[3];
-      6'd46: read_data = {13'd0, peak_offset[3]};
+      6'd32, 6'd33, 6'd34, 6'd36, 6'd37, 6'd38, 6'd40, 6'd41, 6'd42, 6'd44, 6'd45, 6'd46: read_data = peak_data;
       6'd48: read_data = {16'd0, pass_cycles};
       6'd49: read_data = batch_count;
       default: read_data = 32'd0;

@@ -210,9 +210,8 @@ module kluang_caf #(
   logic             adc_flush;
   logic [15:0]      pass_cycles;
   logic [31:0]      batch_count;
-  logic [3:0][15:0] peak_pos;
-  logic [3:0][31:0] peak_power;
-  logic [3:0][18:0] peak_offset;
+  logic [3:0]       peak_index;
+  logic [31:0]      peak_data;
   logic             map_read;
   logic [8:0]       map_read_addr;
   logic             map_read_done;
@@ -309,9 +308,8 @@ module kluang_caf #(
     .capture_time  (capture_time),
     .pass_cycles   (pass_cycles),
     .batch_count   (batch_count),
-    .peak_pos      (peak_pos),
-    .peak_power    (peak_power),
-    .peak_offset   (peak_offset),
+    .peak_index    (peak_index),
+    .peak_data     (peak_data),
     .irq_core      (irq_core)
   );
 
@@ -515,9 +513,8 @@ module kluang_caf #(
     .map_addr      (map_b_addr),
     .map0_dout     (map0_dout),
     .map1_dout     (map1_dout),
-    .result_pos    (peak_pos),
-    .result_power  (peak_power),
-    .result_offset (peak_offset)
+    .result_index  (peak_index),
+    .result_data   (peak_data)
   );
 
   // test access and memory bist

@@ -24,10 +24,9 @@ module peak_refine (
   input  logic [31:0]      map0_dout,
   input  logic [31:0]      map1_dout,
 
-  // results
-  output logic [3:0][15:0] result_pos,
-  output logic [3:0][31:0] result_power,
-  output logic [3:0][18:0] result_offset
+  // host reads of the peak registers
+  input  logic [3:0]       result_index,
+  output logic [31:0]      result_data
 );
 
   localparam logic [31:0] SATURATED = 32'hFFFF_FFFF;
@@ -305,6 +304,10 @@ module peak_refine (
 
   assign offset = {!offset_positive, quotient} + 16'(!offset_positive);
 
+  logic [3:0][15:0] result_pos;
+  logic [3:0][31:0] result_power;
+  logic [3:0][18:0] result_offset;
+
   for (genvar s = 0; s < 4; s++) begin : g_result
     gated_register #(.WIDTH(65)) u_result (
       .clk       (clk),
@@ -322,5 +325,16 @@ module peak_refine (
   // |N| never exceeds |D| because the centre is the largest cell of its slice
   quotient_in_range: assert property (@(posedge clk) disable iff (!rst_n)
     state == DIVIDE && step == 4'd0 |-> (offset_positive ? -remainder : remainder) <= {1'b0, divisor});
+
+  // the peak registers of slice s are words 0 to 2 of the group at 4 s, read
+  // here beside the registers so that one word crosses to the register file
+  always_comb begin
+    case (result_index[1:0])
+      2'd0:    result_data = {16'd0, result_pos[result_index[3:2]]};
+      2'd1:    result_data = result_power[result_index[3:2]];
+      2'd2:    result_data = {13'd0, result_offset[result_index[3:2]]};
+      default: result_data = 32'd0;
+    endcase
+  end
 
 endmodule
