@@ -38,7 +38,7 @@ FLOW_LIB := $(filter-out flow/lib/flat_timing.tcl flow/lib/picture.tcl,$(wildcar
 
 .DELETE_ON_ERROR:
 .PHONY: all slice top slice-synth slice-floorplan slice-place slice-clock slice-route slice-eco slice-views slice-equivalence \
-        slice-equivalence-final check-equivalence-final top-synth top-floorplan top-place top-clock top-route top-eco top-equivalence top-equivalence-final flat-timing ci-flow check-floorplan check-floorplan-top pictures unit-cells cell-classes unit-map spare-lists spare-trial clean-slice clean-top FORCE
+        slice-equivalence-final check-equivalence-final top-synth top-floorplan top-place top-clock top-route top-eco top-equivalence top-equivalence-final flat-timing ci-flow check-floorplan check-floorplan-top pictures unit-cells cell-classes unit-map bus-wires spare-lists spare-trial clean-slice clean-top FORCE
 
 all: slice top
 
@@ -277,6 +277,9 @@ unit-cells: $(TOP)/1_synth.v
 	python3 scripts/unit_cells.py $(TOP)/1_synth.v $(SLOW_STDCELL_LIB)
 cell-classes: FORCE
 	python3 scripts/cell_classes.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(CLASS_DEFS)
+bus-wires: FORCE
+	python3 scripts/bus_wires.py $(or $(BUS_DEF),$(TOP)/3_place.def) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(SLICE)/views/caf_slice.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 unit-map: FORCE
 	python3 scripts/unit_map.py $(or $(MAP_DEF),$(TOP)/3_place.def) $(or $(MAP_IMAGE),$(TOP)/units.png)
 
@@ -310,15 +313,24 @@ check-floorplan: $(SLICE)/3_place.odb
 	  echo "floorplan check passed a flipped memory"; exit 1; fi
 	@grep '^FAIL' $(SLICE)/check_flipped.log
 
+# the check must also be seen to fail, with the channelizer's region moved under the maps
+CHECK_TOP = LEVEL=kluang_caf BUILD_DIR=$(TOP) DEF=$(TOP)/3_place.def MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef \
+  $(OPENROAD) scripts/check_floorplan.tcl
 check-floorplan-top: $(TOP)/3_place.odb
-	LEVEL=kluang_caf BUILD_DIR=$(TOP) DEF=$(TOP)/3_place.def MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE)/views/caf_slice.lef \
-	$(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1 || (grep -v '^\[INFO' $(TOP)/check_floorplan.log; exit 1)
+	REGIONS=$(TOP)/3_place.regions $(CHECK_TOP) > $(TOP)/check_floorplan.log 2>&1 || (grep -v '^\[INFO' $(TOP)/check_floorplan.log; exit 1)
 	@grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(TOP)/check_floorplan.log
+	awk '$$1 == "channelizer" { $$0 = "channelizer u_channelizer/* {{3000.0 931.98 3685.49 1087.69}}" } { print }' $(TOP)/3_place.regions > $(TOP)/moved.regions
+	@grep -q '^channelizer u_channelizer/\* {{3000' $(TOP)/moved.regions || { echo "the channelizer's region was not moved"; exit 1; }
+	@if REGIONS=$(TOP)/moved.regions $(CHECK_TOP) > $(TOP)/check_moved.log 2>&1; then \
+	  echo "floorplan check passed a channelizer outside its region"; exit 1; fi
+	@grep '^FAIL' $(TOP)/check_moved.log
 
-# continuous integration: slice flow through placement, equivalence, floorplan targets
+# continuous integration: the slice flow through placement with equivalence, and
+# the top through placement on the slice's views, each held to its floorplan targets
 ci-flow: slice-place
 	$(MAKE) slice-equivalence
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-top
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -14,7 +14,7 @@ EM_RUN_kluang_caf ?= build/signoff/kluang_caf
 
 MACROS_caf_slice := $(SLICE_MACROS)
 MACROS_kluang_caf := $(TOP_MACROS)
-LEVEL_ENV = LEVEL=$(1) MACROS="$(MACROS_$(1))" SLICE_LEF=$(LAYOUT_caf_slice)/views/caf_slice.lef SLICE_VIEWS=$(LAYOUT_caf_slice)/views
+LEVEL_ENV = LEVEL=$(1) MACROS="$(MACROS_$(1))" SLICE_LEF=$(LAYOUT_caf_slice)/views/caf_slice.lef SLICE_VIEWS=$(LAYOUT_caf_slice)/views REGIONS=$(LAYOUT_$(1))/3_place.regions
 CLOCKS_caf_slice := clk_core
 CLOCKS_kluang_caf := clk_core clk_fab clk_adc tck
 

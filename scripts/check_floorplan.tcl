@@ -486,6 +486,73 @@ proc check_slice {} {
   check_chains {{0 clk_core} {1 clk_core} {2 clk_core} {3 clk_core}}
 }
 
+# units inside the regions that guided their placement: of the cells that
+# carry a unit's name, at least this share must have its centre in the region
+set region_share 0.95
+
+proc check_unit_regions {} {
+  set path $::env(REGIONS)
+  if {![file readable $path]} {
+    fail "no region record $path"
+    return
+  }
+  set file [open $path]
+  set records [split [string trim [read $file]] \n]
+  close $file
+  if {[llength $records] == 0} {
+    fail "region record $path is empty"
+  }
+  set insts {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      lappend insts [list [string map {\\ {}} [$inst getName]] $inst]
+    }
+  }
+  foreach record $records {
+    lassign $record name patterns boxes
+    if {[llength $patterns] == 0 || [llength $boxes] == 0} {
+      fail "region $name has no units or no boxes in $path"
+      continue
+    }
+    set total 0
+    set inside 0
+    foreach pair $insts {
+      lassign $pair inst_name inst
+      set member 0
+      foreach pattern $patterns {
+        if {[string match $pattern $inst_name]} {
+          set member 1
+          break
+        }
+      }
+      if {!$member} {
+        continue
+      }
+      incr total
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+          incr inside
+          break
+        }
+      }
+    }
+    if {$total == 0} {
+      fail "region $name: no cell named $patterns"
+      continue
+    }
+    set share [expr {double($inside) / $total}]
+    if {$share < $::region_share} {
+      fail [format "region %s: %.1f%% of %d cells inside, under %.0f%%" $name [expr {100 * $share}] $total [expr {100 * $::region_share}]]
+    } else {
+      puts [format "PASS region %s: %.1f%% of %d cells inside" $name [expr {100 * $share}] $total]
+    }
+  }
+}
+
 # top: slices in a row along the south, memories along the north, pins, taps
 
 proc check_top {} {
@@ -536,9 +603,12 @@ proc check_top {} {
     lassign $spans fir map0 map1
     set gap [expr {[lindex $map1 0] - [lindex $map0 1]}]
     set centre [expr {([lindex $map1 0] + [lindex $map0 1]) / 2}]
-    puts [format "map gap %.2f um, centred at %.2f of %.2f" $gap $centre [expr {$::die_width / 2}]]
-    if {abs($gap - 390.0) > 20.0 || abs($centre - $::die_width / 2) > 10.0} {
-      fail "the map memories do not leave 390 um at the centre"
+    set pair_west [um [[[lindex $slices 2] getBBox] xMin]]
+    set pair_east [um [[[lindex $slices 3] getBBox] xMax]]
+    set pair_centre [expr {($pair_west + $pair_east) / 2}]
+    puts [format "map gap %.2f um, centred at %.2f over slices 2 and 3 at %.2f" $gap $centre $pair_centre]
+    if {abs($gap - 390.0) > 20.0 || abs($centre - $pair_centre) > 10.0} {
+      fail "the map memories do not leave 390 um over the channel of slices 2 and 3"
     }
     if {[lindex $fir 1] > [lindex $map0 0]} {
       fail "u_fir_hist is not west of the maps"
@@ -610,6 +680,7 @@ proc check_top {} {
     }
   }
 
+  check_unit_regions
   check_pin_order
   check_supply_layers {Metal1 Metal5 TopMetal1 TopMetal2} TopMetal2
   check_routing_layers

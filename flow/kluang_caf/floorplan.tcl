@@ -53,16 +53,21 @@ foreach name $slices {
   incr index
 }
 
-# memories on the north edge, pin rows facing south; the map pair leaves the centre free
+# memories on the north edge, pin rows facing south. The channelizer takes the
+# west half over slices 0 and 1, with its history memory at the west end, so
+# the map pair stands over slices 2 and 3 and leaves a gap over their channel
 set map_gap 390.0
 set fir_hist [$block findInst u_fir_hist/u_macro]
 set map0 [$block findInst u_map0/u_macro]
 set map1 [$block findInst u_map1/u_macro]
 lassign [master_size $map0] map_width map_height
 set fir_height [lindex [master_size $fir_hist] 1]
+set slice2_box [[$block findInst [lindex $slices 2]] getBBox]
+set slice3_box [[$block findInst [lindex $slices 3]] getBBox]
+set map_centre [expr {([ord::dbu_to_microns [$slice2_box xMin]] + [ord::dbu_to_microns [$slice3_box xMax]]) / 2}]
 fix_macro $fir_hist $west_margin [expr {$height - $fir_height}] R0
-fix_macro $map0 [expr {round(($width / 2 - $map_gap / 2 - $map_width) / $site_width) * $site_width}] [expr {$height - $map_height}] R0
-fix_macro $map1 [expr {round(($width / 2 + $map_gap / 2) / $site_width) * $site_width}] [expr {$height - $map_height}] R0
+fix_macro $map0 [expr {round(($map_centre - $map_gap / 2 - $map_width) / $site_width) * $site_width}] [expr {$height - $map_height}] R0
+fix_macro $map1 [expr {round(($map_centre + $map_gap / 2) / $site_width) * $site_width}] [expr {$height - $map_height}] R0
 
 set halo_x 10.0
 set halo_y 5.04

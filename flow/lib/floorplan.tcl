@@ -253,4 +253,124 @@ proc place_at_pin_row {name memory cells density halo} {
   }
   puts [format "placement: %s, %d cells of %.0f um2 between y %.2f and %.2f um along %s" \
     $name [llength $cells] $area $bottom $top [$memory getName]]
+  return [list $bottom $top]
+}
+
+# the movable cells whose names match one of the patterns and that no region holds yet
+proc unit_cells {patterns} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    error "placement: no cell named $patterns"
+  }
+  return $cells
+}
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# a rectangle less the rectangles that cut into it, as rectangles in columns
+proc boxes_without {box holes} {
+  lassign $box left bottom right top
+  set xs [list $left $right]
+  foreach hole $holes {
+    foreach x [list [lindex $hole 0] [lindex $hole 2]] {
+      if {$x > $left && $x < $right} {
+        lappend xs $x
+      }
+    }
+  }
+  set xs [lsort -real -unique $xs]
+  set boxes {}
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x0 [lindex $xs $i-1]
+    set x1 [lindex $xs $i]
+    set cuts {}
+    foreach hole $holes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hx0 < $x1 && $hx1 > $x0 && $hy0 < $top && $hy1 > $bottom} {
+        lappend cuts [list [expr {max($hy0, $bottom)}] [expr {min($hy1, $top)}]]
+      }
+    }
+    set y $bottom
+    foreach cut [lsort -real -index 0 $cuts] {
+      lassign $cut y0 y1
+      if {$y0 > $y} {
+        lappend boxes [list $x0 $y $x1 $y0]
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < $top} {
+      lappend boxes [list $x0 $y $x1 $top]
+    }
+  }
+  return $boxes
+}
+
+# a region of one or more boxes in um that holds the cells given, which the
+# patterns of their unit name for the record of the placement
+proc confine_cells {name boxes cells patterns} {
+  dict set ::region_units $name $patterns
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  set room 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  set area [cell_area $cells]
+  puts [format "placement: %s, %d cells of %.0f um2 in %d boxes of %.0f um2 (%.1f%%), %s" \
+    $name [llength $cells] $area [llength $boxes] $room [expr {100.0 * $area / $room}] \
+    [join [lmap box $boxes {format "(%.2f %.2f %.2f %.2f)" {*}$box}] " "]]
+}
+
+# the regions guide global placement alone: the detailed placer keeps every
+# cell outside a group out of its region, which would keep the clock tree's
+# and repair's buffers away from the registers they serve. Each region's
+# boxes and unit patterns are written for the floorplan check, then the
+# regions go
+proc release_regions {path} {
+  set block [ord::get_db_block]
+  set file [open $path w]
+  foreach region [$block getRegions] {
+    set name [$region getName]
+    set boxes [lmap box [$region getBoundaries] {
+      list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
+    }]
+    set patterns [expr {[dict exists $::region_units $name] ? [dict get $::region_units $name] : {}}]
+    puts $file [list $name $patterns $boxes]
+  }
+  close $file
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "placement: regions written to $path and released"
 }
