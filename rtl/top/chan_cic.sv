@@ -46,17 +46,10 @@ module chan_cic (
   logic       stage2_valid;
   logic       stage3_valid;
   logic       stage4_valid;
-  logic       stage5_valid;
-  logic       stage6_valid;
-  logic       stage1_dump;
-  logic       stage2_dump;
-  logic       stage3_dump;
   logic [1:0] stage1_channel;
   logic [1:0] stage2_channel;
   logic [1:0] stage3_channel;
   logic [1:0] stage4_channel;
-  logic [1:0] stage5_channel;
-  logic [1:0] stage6_channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,51 +57,100 @@ module chan_cic (
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
-      stage5_valid <= 1'b0;
-      stage6_valid <= 1'b0;
       cic_valid <= 1'b0;
-      stage1_dump <= 1'b0;
-      stage2_dump <= 1'b0;
-      stage3_dump <= 1'b0;
       stage1_channel <= 2'd0;
       stage2_channel <= 2'd0;
       stage3_channel <= 2'd0;
       stage4_channel <= 2'd0;
-      stage5_channel <= 2'd0;
-      stage6_channel <= 2'd0;
       cic_channel <= 2'd0;
     end else begin
-      stage1_valid <= mix_take;
+      stage1_valid <= mix_take & dump;
       stage2_valid <= stage1_valid & enable;
       stage3_valid <= stage2_valid & enable;
-      stage4_valid <= stage3_valid & stage3_dump & enable;
-      stage5_valid <= stage4_valid & enable;
-      stage6_valid <= stage5_valid & enable;
-      cic_valid <= stage6_valid & enable;
-      stage1_dump <= dump;
-      stage2_dump <= stage1_dump;
-      stage3_dump <= stage2_dump;
+      stage4_valid <= stage3_valid & enable;
+      cic_valid <= stage4_valid & enable;
       stage1_channel <= mix_channel;
       stage2_channel <= stage1_channel;
       stage3_channel <= stage2_channel;
       stage4_channel <= stage3_channel;
-      stage5_channel <= stage4_channel;
-      stage6_channel <= stage5_channel;
-      cic_channel <= stage6_channel;
+      cic_channel <= stage4_channel;
     end
   end
 
-  // per-channel state, {I, Q} in each word
+  // integrators, the three stages of a channel in one cycle
   logic [63:0] integ1 [4];
   logic [63:0] integ2 [4];
   logic [63:0] integ3 [4];
-  logic [63:0] integ3_last [4];
-  logic [63:0] comb1_last [4];
-  logic [63:0] comb2_last [4];
-
+  logic [63:0] integ1_old;
+  logic [63:0] integ2_old;
+  logic [63:0] integ3_old;
   logic [63:0] integ1_next;
   logic [63:0] integ2_next;
   logic [63:0] integ3_next;
+
+  assign integ1_old = integ1[mix_channel];
+  assign integ2_old = integ2[mix_channel];
+  assign integ3_old = integ3[mix_channel];
+
+  assign integ1_next[63:32] = integ1_old[63:32] + 32'(mix_i);
+  assign integ1_next[31:0] = integ1_old[31:0] + 32'(mix_q);
+  assign integ2_next[63:32] = integ2_old[63:32] + integ1_next[63:32];
+  assign integ2_next[31:0] = integ2_old[31:0] + integ1_next[31:0];
+  assign integ3_next[63:32] = integ3_old[63:32] + integ2_next[63:32];
+  assign integ3_next[31:0] = integ3_old[31:0] + integ2_next[31:0];
+
+  // a restart loads zero into every channel at once
+  logic [63:0] integ1_load;
+  logic [63:0] integ2_load;
+  logic [63:0] integ3_load;
+
+  assign integ1_load = restart ? 64'd0 : integ1_next;
+  assign integ2_load = restart ? 64'd0 : integ2_next;
+  assign integ3_load = restart ? 64'd0 : integ3_next;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_integ
+    logic        integ_clk;
+    logic [63:0] integ1_value;
+    logic [63:0] integ2_value;
+    logic [63:0] integ3_value;
+
+    clock_gate u_integ_gate (
+      .clk       (clk),
+      .enable    (restart || (mix_take && mix_channel == 2'(channel))),
+      .test_mode (test_mode),
+      .gated_clk (integ_clk)
+    );
+
+    always_ff @(posedge integ_clk) begin
+      integ1_value <= integ1_load;
+      integ2_value <= integ2_load;
+      integ3_value <= integ3_load;
+    end
+
+    assign integ1[channel] = integ1_value;
+    assign integ2[channel] = integ2_value;
+    assign integ3[channel] = integ3_value;
+  end
+
+  // integrator output at a dump
+  logic [63:0] integ3_sample;
+  logic        sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (mix_take && dump),
+    .test_mode (test_mode),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    integ3_sample <= integ3_next;
+  end
+
+  // comb history per channel
+  logic [63:0] integ3_last [4];
+  logic [63:0] comb1_last [4];
+  logic [63:0] comb2_last [4];
   logic [63:0] comb1_next;
   logic [63:0] comb2_next;
   logic [63:0] comb3_next;
@@ -116,124 +158,49 @@ module chan_cic (
   logic [63:0] comb2;
   logic [63:0] comb3;
 
-  // integrators, each stage a cycle after the one before
-  logic [63:0] integ1_old;
-  logic [63:0] integ2_old;
-  logic [63:0] integ3_old;
-  logic [63:0] integ1_new;
-  logic [63:0] integ2_new;
-  logic [63:0] integ3_new;
+  assign comb1_next[63:32] = integ3_sample[63:32] - integ3_last[stage1_channel][63:32];
+  assign comb1_next[31:0] = integ3_sample[31:0] - integ3_last[stage1_channel][31:0];
+  assign comb2_next[63:32] = comb1[63:32] - comb1_last[stage2_channel][63:32];
+  assign comb2_next[31:0] = comb1[31:0] - comb1_last[stage2_channel][31:0];
+  assign comb3_next[63:32] = comb2[63:32] - comb2_last[stage3_channel][63:32];
+  assign comb3_next[31:0] = comb2[31:0] - comb2_last[stage3_channel][31:0];
 
-  assign integ1_old = integ1[mix_channel];
-  assign integ2_old = integ2[stage1_channel];
-  assign integ3_old = integ3[stage2_channel];
-  assign integ1_new = integ1[stage1_channel];
-  assign integ2_new = integ2[stage2_channel];
-  assign integ3_new = integ3[stage3_channel];
-
-  assign integ1_next[63:32] = integ1_old[63:32] + 32'(mix_i);
-  assign integ1_next[31:0] = integ1_old[31:0] + 32'(mix_q);
-  assign integ2_next[63:32] = integ2_old[63:32] + integ1_new[63:32];
-  assign integ2_next[31:0] = integ2_old[31:0] + integ1_new[31:0];
-  assign integ3_next[63:32] = integ3_old[63:32] + integ2_new[63:32];
-  assign integ3_next[31:0] = integ3_old[31:0] + integ2_new[31:0];
-
-  // combs, one output sample late
-  assign comb1_next[63:32] = integ3_new[63:32] - integ3_last[stage3_channel][63:32];
-  assign comb1_next[31:0] = integ3_new[31:0] - integ3_last[stage3_channel][31:0];
-  assign comb2_next[63:32] = comb1[63:32] - comb1_last[stage4_channel][63:32];
-  assign comb2_next[31:0] = comb1[31:0] - comb1_last[stage4_channel][31:0];
-  assign comb3_next[63:32] = comb2[63:32] - comb2_last[stage5_channel][63:32];
-  assign comb3_next[31:0] = comb2[31:0] - comb2_last[stage5_channel][31:0];
-
-  // a restart loads zero into every channel at once
-  logic [63:0] integ1_load;
-  logic [63:0] integ2_load;
-  logic [63:0] integ3_load;
   logic [63:0] integ3_last_load;
   logic [63:0] comb1_last_load;
   logic [63:0] comb2_last_load;
 
-  assign integ1_load = restart ? 64'd0 : integ1_next;
-  assign integ2_load = restart ? 64'd0 : integ2_next;
-  assign integ3_load = restart ? 64'd0 : integ3_next;
-  assign integ3_last_load = restart ? 64'd0 : integ3_new;
+  assign integ3_last_load = restart ? 64'd0 : integ3_sample;
   assign comb1_last_load = restart ? 64'd0 : comb1;
   assign comb2_last_load = restart ? 64'd0 : comb2;
 
-  for (genvar channel = 0; channel < 4; channel++) begin : g_channel
-    logic integ1_clk;
-    logic integ2_clk;
-    logic integ3_clk;
+  for (genvar channel = 0; channel < 4; channel++) begin : g_comb
     logic integ3_last_clk;
     logic comb1_last_clk;
     logic comb2_last_clk;
-    logic [63:0] integ1_value;
-    logic [63:0] integ2_value;
-    logic [63:0] integ3_value;
     logic [63:0] integ3_last_value;
     logic [63:0] comb1_last_value;
     logic [63:0] comb2_last_value;
 
-    clock_gate u_integ1_gate (
-      .clk       (clk),
-      .enable    (restart || (mix_take && mix_channel == 2'(channel))),
-      .test_mode (test_mode),
-      .gated_clk (integ1_clk)
-    );
-
-    clock_gate u_integ2_gate (
-      .clk       (clk),
-      .enable    (restart || (stage1_valid && stage1_channel == 2'(channel))),
-      .test_mode (test_mode),
-      .gated_clk (integ2_clk)
-    );
-
-    clock_gate u_integ3_gate (
-      .clk       (clk),
-      .enable    (restart || (stage2_valid && stage2_channel == 2'(channel))),
-      .test_mode (test_mode),
-      .gated_clk (integ3_clk)
-    );
-
     clock_gate u_integ3_last_gate (
       .clk       (clk),
-      .enable    (restart || (stage3_valid && stage3_dump && stage3_channel == 2'(channel))),
+      .enable    (restart || (stage1_valid && stage1_channel == 2'(channel))),
       .test_mode (test_mode),
       .gated_clk (integ3_last_clk)
     );
 
     clock_gate u_comb1_last_gate (
       .clk       (clk),
-      .enable    (restart || (stage4_valid && stage4_channel == 2'(channel))),
+      .enable    (restart || (stage2_valid && stage2_channel == 2'(channel))),
       .test_mode (test_mode),
       .gated_clk (comb1_last_clk)
     );
 
     clock_gate u_comb2_last_gate (
       .clk       (clk),
-      .enable    (restart || (stage5_valid && stage5_channel == 2'(channel))),
+      .enable    (restart || (stage3_valid && stage3_channel == 2'(channel))),
       .test_mode (test_mode),
       .gated_clk (comb2_last_clk)
     );
-
-    always_ff @(posedge integ1_clk) begin
-      integ1_value <= integ1_load;
-    end
-
-    assign integ1[channel] = integ1_value;
-
-    always_ff @(posedge integ2_clk) begin
-      integ2_value <= integ2_load;
-    end
-
-    assign integ2[channel] = integ2_value;
-
-    always_ff @(posedge integ3_clk) begin
-      integ3_value <= integ3_load;
-    end
-
-    assign integ3[channel] = integ3_value;
 
     always_ff @(posedge integ3_last_clk) begin
       integ3_last_value <= integ3_last_load;
@@ -261,21 +228,21 @@ module chan_cic (
 
   clock_gate u_comb1_gate (
     .clk       (clk),
-    .enable    (stage3_valid && stage3_dump),
+    .enable    (stage1_valid),
     .test_mode (test_mode),
     .gated_clk (comb1_clk)
   );
 
   clock_gate u_comb2_gate (
     .clk       (clk),
-    .enable    (stage4_valid),
+    .enable    (stage2_valid),
     .test_mode (test_mode),
     .gated_clk (comb2_clk)
   );
 
   clock_gate u_comb3_gate (
     .clk       (clk),
-    .enable    (stage5_valid),
+    .enable    (stage3_valid),
     .test_mode (test_mode),
     .gated_clk (comb3_clk)
   );
@@ -310,7 +277,7 @@ module chan_cic (
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (stage6_valid),
+    .enable    (stage4_valid),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );
