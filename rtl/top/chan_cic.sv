@@ -44,36 +44,24 @@ module chan_cic (
   // stage tags
   logic       stage1_valid;
   logic       stage2_valid;
-  logic       stage3_valid;
-  logic       stage4_valid;
   logic [1:0] stage1_channel;
   logic [1:0] stage2_channel;
-  logic [1:0] stage3_channel;
-  logic [1:0] stage4_channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
       cic_valid <= 1'b0;
       stage1_channel <= 2'd0;
       stage2_channel <= 2'd0;
-      stage3_channel <= 2'd0;
-      stage4_channel <= 2'd0;
       cic_channel <= 2'd0;
     end else begin
       stage1_valid <= mix_take & dump;
       stage2_valid <= stage1_valid & enable;
-      stage3_valid <= stage2_valid & enable;
-      stage4_valid <= stage3_valid & enable;
-      cic_valid <= stage4_valid & enable;
+      cic_valid <= stage2_valid & enable;
       stage1_channel <= mix_channel;
       stage2_channel <= stage1_channel;
-      stage3_channel <= stage2_channel;
-      stage4_channel <= stage3_channel;
-      cic_channel <= stage4_channel;
+      cic_channel <= stage2_channel;
     end
   end
 
@@ -147,113 +135,70 @@ module chan_cic (
     integ3_sample <= integ3_next;
   end
 
-  // comb history per channel
+  // combs, the three stages of a channel in one cycle
   logic [63:0] integ3_last [4];
   logic [63:0] comb1_last [4];
   logic [63:0] comb2_last [4];
+  logic [63:0] integ3_last_old;
+  logic [63:0] comb1_last_old;
+  logic [63:0] comb2_last_old;
   logic [63:0] comb1_next;
   logic [63:0] comb2_next;
   logic [63:0] comb3_next;
-  logic [63:0] comb1;
-  logic [63:0] comb2;
   logic [63:0] comb3;
 
-  assign comb1_next[63:32] = integ3_sample[63:32] - integ3_last[stage1_channel][63:32];
-  assign comb1_next[31:0] = integ3_sample[31:0] - integ3_last[stage1_channel][31:0];
-  assign comb2_next[63:32] = comb1[63:32] - comb1_last[stage2_channel][63:32];
-  assign comb2_next[31:0] = comb1[31:0] - comb1_last[stage2_channel][31:0];
-  assign comb3_next[63:32] = comb2[63:32] - comb2_last[stage3_channel][63:32];
-  assign comb3_next[31:0] = comb2[31:0] - comb2_last[stage3_channel][31:0];
+  assign integ3_last_old = integ3_last[stage1_channel];
+  assign comb1_last_old = comb1_last[stage1_channel];
+  assign comb2_last_old = comb2_last[stage1_channel];
 
+  assign comb1_next[63:32] = integ3_sample[63:32] - integ3_last_old[63:32];
+  assign comb1_next[31:0] = integ3_sample[31:0] - integ3_last_old[31:0];
+  assign comb2_next[63:32] = comb1_next[63:32] - comb1_last_old[63:32];
+  assign comb2_next[31:0] = comb1_next[31:0] - comb1_last_old[31:0];
+  assign comb3_next[63:32] = comb2_next[63:32] - comb2_last_old[63:32];
+  assign comb3_next[31:0] = comb2_next[31:0] - comb2_last_old[31:0];
+
+  // a restart loads zero into every channel at once
   logic [63:0] integ3_last_load;
   logic [63:0] comb1_last_load;
   logic [63:0] comb2_last_load;
 
   assign integ3_last_load = restart ? 64'd0 : integ3_sample;
-  assign comb1_last_load = restart ? 64'd0 : comb1;
-  assign comb2_last_load = restart ? 64'd0 : comb2;
+  assign comb1_last_load = restart ? 64'd0 : comb1_next;
+  assign comb2_last_load = restart ? 64'd0 : comb2_next;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_comb
-    logic integ3_last_clk;
-    logic comb1_last_clk;
-    logic comb2_last_clk;
+    logic        comb_clk;
     logic [63:0] integ3_last_value;
     logic [63:0] comb1_last_value;
     logic [63:0] comb2_last_value;
 
-    clock_gate u_integ3_last_gate (
+    clock_gate u_comb_gate (
       .clk       (clk),
       .enable    (restart || (stage1_valid && stage1_channel == 2'(channel))),
       .test_mode (test_mode),
-      .gated_clk (integ3_last_clk)
+      .gated_clk (comb_clk)
     );
 
-    clock_gate u_comb1_last_gate (
-      .clk       (clk),
-      .enable    (restart || (stage2_valid && stage2_channel == 2'(channel))),
-      .test_mode (test_mode),
-      .gated_clk (comb1_last_clk)
-    );
-
-    clock_gate u_comb2_last_gate (
-      .clk       (clk),
-      .enable    (restart || (stage3_valid && stage3_channel == 2'(channel))),
-      .test_mode (test_mode),
-      .gated_clk (comb2_last_clk)
-    );
-
-    always_ff @(posedge integ3_last_clk) begin
+    always_ff @(posedge comb_clk) begin
       integ3_last_value <= integ3_last_load;
-    end
-
-    assign integ3_last[channel] = integ3_last_value;
-
-    always_ff @(posedge comb1_last_clk) begin
       comb1_last_value <= comb1_last_load;
-    end
-
-    assign comb1_last[channel] = comb1_last_value;
-
-    always_ff @(posedge comb2_last_clk) begin
       comb2_last_value <= comb2_last_load;
     end
 
+    assign integ3_last[channel] = integ3_last_value;
+    assign comb1_last[channel] = comb1_last_value;
     assign comb2_last[channel] = comb2_last_value;
   end
 
-  // comb pipeline
-  logic comb1_clk;
-  logic comb2_clk;
   logic comb3_clk;
-
-  clock_gate u_comb1_gate (
-    .clk       (clk),
-    .enable    (stage1_valid),
-    .test_mode (test_mode),
-    .gated_clk (comb1_clk)
-  );
-
-  clock_gate u_comb2_gate (
-    .clk       (clk),
-    .enable    (stage2_valid),
-    .test_mode (test_mode),
-    .gated_clk (comb2_clk)
-  );
 
   clock_gate u_comb3_gate (
     .clk       (clk),
-    .enable    (stage3_valid),
+    .enable    (stage1_valid),
     .test_mode (test_mode),
     .gated_clk (comb3_clk)
   );
-
-  always_ff @(posedge comb1_clk) begin
-    comb1 <= comb1_next;
-  end
-
-  always_ff @(posedge comb2_clk) begin
-    comb2 <= comb2_next;
-  end
 
   always_ff @(posedge comb3_clk) begin
     comb3 <= comb3_next;
@@ -277,7 +222,7 @@ module chan_cic (
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (stage4_valid),
+    .enable    (stage2_valid),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );
