@@ -65,6 +65,31 @@ module chan_cic (
     end
   end
 
+  // A restart marks the state of every channel as cleared instead of loading
+  // zero into it, and cleared state reads as zero until its channel is written.
+  logic [3:0] integ_live;
+  logic [3:0] integ_written;
+  logic [3:0] comb_live;
+  logic [3:0] comb_written;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_select
+    assign integ_written[channel] = mix_take && mix_channel == 2'(channel);
+    assign comb_written[channel] = stage1_valid && stage1_channel == 2'(channel);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integ_live <= 4'd0;
+      comb_live <= 4'd0;
+    end else if (restart) begin
+      integ_live <= 4'd0;
+      comb_live <= 4'd0;
+    end else begin
+      integ_live <= integ_live | integ_written;
+      comb_live <= comb_live | comb_written;
+    end
+  end
+
   // integrators, the three stages of a channel in one cycle
   logic [63:0] integ1 [4];
   logic [63:0] integ2 [4];
@@ -76,9 +101,9 @@ module chan_cic (
   logic [63:0] integ2_next;
   logic [63:0] integ3_next;
 
-  assign integ1_old = integ1[mix_channel];
-  assign integ2_old = integ2[mix_channel];
-  assign integ3_old = integ3[mix_channel];
+  assign integ1_old = integ_live[mix_channel] ? integ1[mix_channel] : 64'd0;
+  assign integ2_old = integ_live[mix_channel] ? integ2[mix_channel] : 64'd0;
+  assign integ3_old = integ_live[mix_channel] ? integ3[mix_channel] : 64'd0;
 
   assign integ1_next[63:32] = integ1_old[63:32] + 32'(mix_i);
   assign integ1_next[31:0] = integ1_old[31:0] + 32'(mix_q);
@@ -86,15 +111,6 @@ module chan_cic (
   assign integ2_next[31:0] = integ2_old[31:0] + integ1_next[31:0];
   assign integ3_next[63:32] = integ3_old[63:32] + integ2_next[63:32];
   assign integ3_next[31:0] = integ3_old[31:0] + integ2_next[31:0];
-
-  // a restart loads zero into every channel at once
-  logic [63:0] integ1_load;
-  logic [63:0] integ2_load;
-  logic [63:0] integ3_load;
-
-  assign integ1_load = restart ? 64'd0 : integ1_next;
-  assign integ2_load = restart ? 64'd0 : integ2_next;
-  assign integ3_load = restart ? 64'd0 : integ3_next;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_integ
     logic        integ_clk;
@@ -104,15 +120,15 @@ module chan_cic (
 
     clock_gate u_integ_gate (
       .clk       (clk),
-      .enable    (restart || (mix_take && mix_channel == 2'(channel))),
+      .enable    (integ_written[channel]),
       .test_mode (test_mode),
       .gated_clk (integ_clk)
     );
 
     always_ff @(posedge integ_clk) begin
-      integ1_value <= integ1_load;
-      integ2_value <= integ2_load;
-      integ3_value <= integ3_load;
+      integ1_value <= integ1_next;
+      integ2_value <= integ2_next;
+      integ3_value <= integ3_next;
     end
 
     assign integ1[channel] = integ1_value;
@@ -147,9 +163,9 @@ module chan_cic (
   logic [63:0] comb3_next;
   logic [63:0] comb3;
 
-  assign integ3_last_old = integ3_last[stage1_channel];
-  assign comb1_last_old = comb1_last[stage1_channel];
-  assign comb2_last_old = comb2_last[stage1_channel];
+  assign integ3_last_old = comb_live[stage1_channel] ? integ3_last[stage1_channel] : 64'd0;
+  assign comb1_last_old = comb_live[stage1_channel] ? comb1_last[stage1_channel] : 64'd0;
+  assign comb2_last_old = comb_live[stage1_channel] ? comb2_last[stage1_channel] : 64'd0;
 
   assign comb1_next[63:32] = integ3_sample[63:32] - integ3_last_old[63:32];
   assign comb1_next[31:0] = integ3_sample[31:0] - integ3_last_old[31:0];
@@ -157,15 +173,6 @@ module chan_cic (
   assign comb2_next[31:0] = comb1_next[31:0] - comb1_last_old[31:0];
   assign comb3_next[63:32] = comb2_next[63:32] - comb2_last_old[63:32];
   assign comb3_next[31:0] = comb2_next[31:0] - comb2_last_old[31:0];
-
-  // a restart loads zero into every channel at once
-  logic [63:0] integ3_last_load;
-  logic [63:0] comb1_last_load;
-  logic [63:0] comb2_last_load;
-
-  assign integ3_last_load = restart ? 64'd0 : integ3_sample;
-  assign comb1_last_load = restart ? 64'd0 : comb1_next;
-  assign comb2_last_load = restart ? 64'd0 : comb2_next;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_comb
     logic        comb_clk;
@@ -175,15 +182,15 @@ module chan_cic (
 
     clock_gate u_comb_gate (
       .clk       (clk),
-      .enable    (restart || (stage1_valid && stage1_channel == 2'(channel))),
+      .enable    (comb_written[channel]),
       .test_mode (test_mode),
       .gated_clk (comb_clk)
     );
 
     always_ff @(posedge comb_clk) begin
-      integ3_last_value <= integ3_last_load;
-      comb1_last_value <= comb1_last_load;
-      comb2_last_value <= comb2_last_load;
+      integ3_last_value <= integ3_sample;
+      comb1_last_value <= comb1_next;
+      comb2_last_value <= comb2_next;
     end
 
     assign integ3_last[channel] = integ3_last_value;
