@@ -211,18 +211,27 @@ module chan_cic (
     comb3 <= comb3_next;
   end
 
-  // rounding and saturation
-  function automatic logic signed [15:0] round_saturate(input logic signed [31:0] value, input logic [4:0] shift);
-    logic signed [32:0] rounded;
+  // Rounding shifts first and then adds the last bit shifted out, which
+  // equals adding half an LSB before the shift. The value saturates when any
+  // bit from 15 + CIC_SHIFT up differs from its sign.
+  logic [31:0] saturate_mask;
+
+  for (genvar position = 0; position < 32; position++) begin : g_mask
+    assign saturate_mask[position] = 6'(position) >= 6'd15 + 6'(cic_shift);
+  end
+
+  function automatic logic signed [15:0] round_saturate(input logic signed [31:0] value, input logic [4:0] shift,
+                                                        input logic [31:0] mask);
     logic signed [32:0] shifted;
-    rounded = 33'(value) + ((33'd1 << shift) >> 1);
-    shifted = rounded >>> shift;
-    if (shifted > 33'sd32767) begin
+    logic               outside;
+    shifted = $signed({value, 1'b0}) >>> shift;
+    outside = |((value ^ {32{value[31]}}) & mask);
+    if (outside) begin
+      return value[31] ? 16'sh8000 : 16'sh7fff;
+    end else if (shifted[16:1] == 16'h7fff) begin
       return 16'sh7fff;
-    end else if (shifted < -33'sd32768) begin
-      return 16'sh8000;
     end
-    return shifted[15:0];
+    return shifted[16:1] + 16'(shifted[0]);
   endfunction
 
   logic output_clk;
@@ -235,8 +244,8 @@ module chan_cic (
   );
 
   always_ff @(posedge output_clk) begin
-    cic_i <= round_saturate(comb3[63:32], cic_shift);
-    cic_q <= round_saturate(comb3[31:0], cic_shift);
+    cic_i <= round_saturate(comb3[63:32], cic_shift, saturate_mask);
+    cic_q <= round_saturate(comb3[31:0], cic_shift, saturate_mask);
   end
 
 endmodule
