@@ -79,8 +79,10 @@ module chan_mixer (
 
   // quarter-wave lookup
   logic [9:0] index;
-  logic [8:0] table_a;
-  logic [8:0] table_b;
+  logic [6:0] fold;
+  logic       swap;
+  logic [8:0] table_low;
+  logic [8:0] table_high;
   logic [8:0] sine_magnitude;
   logic [8:0] cosine_magnitude;
   logic       sine_negative;
@@ -88,21 +90,26 @@ module chan_mixer (
 
   assign index = phase[slot][31:22];
 
-  sine_quarter u_table_a (
-    .index     (index[7:0]),
-    .magnitude (table_a)
+  // a and 255 - a always fall in opposite halves of the table, so one read
+  // of each 128-entry half gives both magnitudes
+  assign fold = index[6:0] ^ {7{index[7]}};
+  assign swap = index[8] ^ index[7];
+
+  sine_quarter u_table_low (
+    .index     ({1'b0, fold}),
+    .magnitude (table_low)
   );
 
-  sine_quarter u_table_b (
-    .index     (~index[7:0]),
-    .magnitude (table_b)
+  sine_quarter u_table_high (
+    .index     ({1'b1, ~fold}),
+    .magnitude (table_high)
   );
 
   logic signed [9:0] sine_positive;
   logic signed [9:0] cosine_positive;
 
-  assign sine_magnitude = index[8] ? table_b : table_a;
-  assign cosine_magnitude = index[8] ? table_a : table_b;
+  assign sine_magnitude = swap ? table_high : table_low;
+  assign cosine_magnitude = swap ? table_low : table_high;
   assign sine_negative = index[9];
   assign cosine_negative = index[9] ^ index[8];
   assign sine_positive = {1'b0, sine_magnitude};
