@@ -139,14 +139,20 @@ module chan_mixer (
     stage1_q <= sample_q;
   end
 
-  // products
+  // three products, each within 22 bits
   logic               stage2_valid;
   logic [1:0]         stage2_channel;
-  logic signed [21:0] product_ic;
-  logic signed [21:0] product_qs;
-  logic signed [21:0] product_qc;
-  logic signed [21:0] product_is;
+  logic signed [12:0] sample_sum;
+  logic signed [10:0] sine_minus_cosine;
+  logic signed [10:0] sine_plus_cosine;
+  logic signed [21:0] product_common;
+  logic signed [21:0] product_q;
+  logic signed [21:0] product_i;
   logic               stage2_clk;
+
+  assign sample_sum = 13'(stage1_i) + 13'(stage1_q);
+  assign sine_minus_cosine = 11'(sine) - 11'(cosine);
+  assign sine_plus_cosine = 11'(sine) + 11'(cosine);
 
   clock_gate u_stage2_gate (
     .clk       (clk),
@@ -157,10 +163,9 @@ module chan_mixer (
 
   always_ff @(posedge stage2_clk) begin
     stage2_channel <= stage1_channel;
-    product_ic <= stage1_i * cosine;
-    product_qs <= stage1_q * sine;
-    product_qc <= stage1_q * cosine;
-    product_is <= stage1_i * sine;
+    product_common <= sample_sum * cosine;
+    product_q <= stage1_q * sine_minus_cosine;
+    product_i <= stage1_i * sine_plus_cosine;
   end
 
   // rounded sums
@@ -175,8 +180,8 @@ module chan_mixer (
 
   always_ff @(posedge stage3_clk) begin
     mix_channel <= stage2_channel;
-    mix_i <= 14'((23'(product_ic) + 23'(product_qs) + 23'sd128) >>> 8);
-    mix_q <= 14'((23'(product_qc) - 23'(product_is) + 23'sd128) >>> 8);
+    mix_i <= 14'((23'(product_common) + 23'(product_q) + 23'sd128) >>> 8);
+    mix_q <= 14'((23'(product_common) - 23'(product_i) + 23'sd128) >>> 8);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
