@@ -47,7 +47,42 @@ module chan_mixer (
 
   assign slot_valid = busy & live & enable;
 
-  // phase accumulators
+  // slot taken into the pipeline
+  logic       stage1_valid;
+  logic [1:0] stage1_channel;
+  logic       stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (slot_valid),
+    .test_mode (test_mode),
+    .gated_clk (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_channel <= slot;
+  end
+
+  // counted from slot 0, the products of slot s are formed in cycle s + 2 and
+  // the adc side may move to the next sample from cycle 4, so one copy taken
+  // in slot 1 serves all four slots (cycles 2 to 5) before it is reloaded
+  logic signed [11:0] held_i;
+  logic signed [11:0] held_q;
+  logic               sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (slot_valid && slot == 2'd1),
+    .test_mode (test_mode),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    held_i <= sample_i;
+    held_q <= sample_q;
+  end
+
+  // phase accumulators, read and advanced in the cycle after the slot
   logic [31:0] frequency [4];
   logic [31:0] phase [4];
   logic [31:0] phase_next;
@@ -56,14 +91,14 @@ module chan_mixer (
   assign frequency[1] = nco_freq1;
   assign frequency[2] = nco_freq2;
   assign frequency[3] = nco_freq3;
-  assign phase_next = restart ? 32'd0 : phase[slot] + frequency[slot];
+  assign phase_next = restart ? 32'd0 : phase[stage1_channel] + frequency[stage1_channel];
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_phase
     logic phase_clk;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (restart || (slot_valid && slot == 2'(channel))),
+      .enable    (restart || (stage1_valid && stage1_channel == 2'(channel))),
       .test_mode (test_mode),
       .gated_clk (phase_clk)
     );
@@ -88,7 +123,7 @@ module chan_mixer (
   logic       sine_negative;
   logic       cosine_negative;
 
-  assign index = phase[slot][31:22];
+  assign index = phase[stage1_channel][31:22];
 
   // a and 255 - a always fall in opposite halves of the table, so one read
   // of each 128-entry half gives both magnitudes
@@ -115,44 +150,12 @@ module chan_mixer (
   assign sine_positive = {1'b0, sine_magnitude};
   assign cosine_positive = {1'b0, cosine_magnitude};
 
-  // sine, cosine and sample
-  logic               stage1_valid;
-  logic [1:0]         stage1_channel;
-  logic signed [9:0]  sine;
-  logic signed [9:0]  cosine;
-  logic signed [11:0] stage1_i;
-  logic signed [11:0] stage1_q;
-  logic               stage1_clk;
-
-  clock_gate u_stage1_gate (
-    .clk       (clk),
-    .enable    (slot_valid),
-    .test_mode (test_mode),
-    .gated_clk (stage1_clk)
-  );
-
-  always_ff @(posedge stage1_clk) begin
-    stage1_channel <= slot;
-    sine <= sine_negative ? -sine_positive : sine_positive;
-    cosine <= cosine_negative ? -cosine_positive : cosine_positive;
-    stage1_i <= sample_i;
-    stage1_q <= sample_q;
-  end
-
-  // three products, each within 22 bits
-  logic               stage2_valid;
-  logic [1:0]         stage2_channel;
-  logic signed [12:0] sample_sum;
-  logic signed [10:0] sine_minus_cosine;
-  logic signed [10:0] sine_plus_cosine;
-  logic signed [21:0] product_common;
-  logic signed [21:0] product_q;
-  logic signed [21:0] product_i;
-  logic               stage2_clk;
-
-  assign sample_sum = 13'(stage1_i) + 13'(stage1_q);
-  assign sine_minus_cosine = 11'(sine) - 11'(cosine);
-  assign sine_plus_cosine = 11'(sine) + 11'(cosine);
+  // sine and cosine
+  logic              stage2_valid;
+  logic [1:0]        stage2_channel;
+  logic signed [9:0] sine;
+  logic signed [9:0] cosine;
+  logic              stage2_clk;
 
   clock_gate u_stage2_gate (
     .clk       (clk),
@@ -163,13 +166,25 @@ module chan_mixer (
 
   always_ff @(posedge stage2_clk) begin
     stage2_channel <= stage1_channel;
-    product_common <= sample_sum * cosine;
-    product_q <= stage1_q * sine_minus_cosine;
-    product_i <= stage1_i * sine_plus_cosine;
+    sine <= sine_negative ? -sine_positive : sine_positive;
+    cosine <= cosine_negative ? -cosine_positive : cosine_positive;
   end
 
-  // rounded sums
-  logic stage3_clk;
+  // three products, each within 22 bits, and rounded sums
+  logic signed [12:0] sample_sum;
+  logic signed [10:0] sine_minus_cosine;
+  logic signed [10:0] sine_plus_cosine;
+  logic signed [21:0] product_common;
+  logic signed [21:0] product_q;
+  logic signed [21:0] product_i;
+  logic               stage3_clk;
+
+  assign sample_sum = 13'(held_i) + 13'(held_q);
+  assign sine_minus_cosine = 11'(sine) - 11'(cosine);
+  assign sine_plus_cosine = 11'(sine) + 11'(cosine);
+  assign product_common = sample_sum * cosine;
+  assign product_q = held_q * sine_minus_cosine;
+  assign product_i = held_i * sine_plus_cosine;
 
   clock_gate u_stage3_gate (
     .clk       (clk),
