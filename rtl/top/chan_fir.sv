@@ -53,7 +53,9 @@ module chan_fir (
     assign input_word[channel] = value;
   end
 
-  // step 0 writes u(m), steps 1 to 13 read u(m - k) for taps 0 to 12
+  // step 0 writes u(m), step 1 reads the centre tap u(m - 6), and steps 2 to
+  // 13 read the pairs of equal coefficient, u(m - k) then u(m - 12 + k)
+  // for k = 0 to 5
   logic       busy;
   logic [3:0] step;
   logic [1:0] channel;
@@ -107,7 +109,16 @@ module chan_fir (
   logic [3:0] history_index;
   logic [5:0] history_address;
 
-  assign tap = step - 4'd1;
+  always_comb begin
+    if (step == 4'd1) begin
+      tap = 4'd6;
+    end else if (step[0]) begin
+      tap = 4'd12 - ((step - 4'd3) >> 1);
+    end else begin
+      tap = (step >> 1) - 4'd1;
+    end
+  end
+
   assign history_index = step == 4'd0 ? pointer : pointer - tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,90 +157,105 @@ module chan_fir (
 
   // tap tags along the pipeline
   logic       issue_valid;
-  logic       issue_first;
+  logic       issue_centre;
+  logic       issue_second;
   logic       issue_last;
   logic       issue_written;
   logic [2:0] issue_coef;
   logic       access_valid;
-  logic       access_first;
+  logic       access_centre;
+  logic       access_second;
   logic       access_last;
   logic       access_written;
   logic [2:0] access_coef;
   logic [1:0] access_channel;
   logic       data_valid;
-  logic       data_first;
+  logic       data_centre;
+  logic       data_second;
   logic       data_last;
   logic       data_written;
   logic [2:0] data_coef;
   logic [1:0] data_channel;
+  logic       quadrature_next;
+  logic       quadrature_last;
   logic       operand_valid;
   logic       operand_first;
+  logic       operand_last_in_phase;
   logic       operand_last;
-  logic [1:0] operand_channel;
   logic       product_valid;
   logic       product_first;
+  logic       product_last_in_phase;
   logic       product_last;
   logic [1:0] product_channel;
-  logic       sum_valid;
-  logic [1:0] sum_channel;
+  logic       in_phase;
+
+  // the centre tap and the second word of each pair start the in-phase
+  // product, and the quadrature product follows in the next cycle
+  assign in_phase = data_valid & (data_centre | data_second);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      issue_first <= 1'b0;
+      issue_centre <= 1'b0;
+      issue_second <= 1'b0;
       issue_last <= 1'b0;
       issue_written <= 1'b0;
       issue_coef <= 3'd0;
       access_valid <= 1'b0;
-      access_first <= 1'b0;
+      access_centre <= 1'b0;
+      access_second <= 1'b0;
       access_last <= 1'b0;
       access_written <= 1'b0;
       access_coef <= 3'd0;
       access_channel <= 2'd0;
       data_valid <= 1'b0;
-      data_first <= 1'b0;
+      data_centre <= 1'b0;
+      data_second <= 1'b0;
       data_last <= 1'b0;
       data_written <= 1'b0;
       data_coef <= 3'd0;
       data_channel <= 2'd0;
+      quadrature_next <= 1'b0;
+      quadrature_last <= 1'b0;
       operand_valid <= 1'b0;
       operand_first <= 1'b0;
+      operand_last_in_phase <= 1'b0;
       operand_last <= 1'b0;
-      operand_channel <= 2'd0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
+      product_last_in_phase <= 1'b0;
       product_last <= 1'b0;
-      product_channel <= 2'd0;
-      sum_valid <= 1'b0;
-      sum_channel <= 2'd0;
     end else begin
       issue_valid <= busy & step != 4'd0 & enable;
-      issue_first <= step == 4'd1;
+      issue_centre <= step == 4'd1;
+      issue_second <= step[0] & step != 4'd1;
       issue_last <= step == 4'd13;
       issue_written <= tap <= filled;
-      issue_coef <= tap <= 4'd6 ? tap[2:0] : 3'(4'd12 - tap);
+      issue_coef <= step == 4'd1 ? 3'd6 : 3'((step - 4'd3) >> 1);
       access_valid <= issue_valid & enable;
-      access_first <= issue_first;
+      access_centre <= issue_centre;
+      access_second <= issue_second;
       access_last <= issue_last;
       access_written <= issue_written;
       access_coef <= issue_coef;
       access_channel <= history_address[5:4];
       data_valid <= access_valid & enable;
-      data_first <= access_first;
+      data_centre <= access_centre;
+      data_second <= access_second;
       data_last <= access_last;
       data_written <= access_written;
       data_coef <= access_coef;
       data_channel <= access_channel;
-      operand_valid <= data_valid & enable;
-      operand_first <= data_first;
-      operand_last <= data_last;
-      operand_channel <= data_channel;
+      quadrature_next <= in_phase & enable;
+      quadrature_last <= data_last;
+      operand_valid <= (in_phase | quadrature_next) & enable;
+      operand_first <= in_phase & data_centre;
+      operand_last_in_phase <= in_phase & data_last;
+      operand_last <= quadrature_next & quadrature_last;
       product_valid <= operand_valid & enable;
       product_first <= operand_first;
+      product_last_in_phase <= operand_last_in_phase;
       product_last <= operand_last;
-      product_channel <= operand_channel;
-      sum_valid <= product_valid & product_last & enable;
-      sum_channel <= product_channel;
     end
   end
 
@@ -249,11 +275,50 @@ module chan_fir (
   end
 
   // history words not written since the restart count as zero
-  logic signed [15:0] operand_i;
-  logic signed [15:0] operand_q;
+  logic signed [15:0] word_i;
+  logic signed [15:0] word_q;
+  logic signed [15:0] first_i;
+  logic signed [16:0] held_q;
+  logic signed [16:0] pair_i;
+  logic signed [16:0] pair_q;
+  logic               first_clk;
+  logic               pair_clk;
+
+  assign word_i = data_written ? read_data[31:16] : 16'd0;
+  assign word_q = data_written ? read_data[15:0] : 16'd0;
+  assign pair_i = (data_second ? 17'(first_i) : 17'sd0) + 17'(word_i);
+  assign pair_q = (data_second ? held_q : 17'sd0) + 17'(word_q);
+
+  clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (data_valid && !data_second),
+    .test_mode (test_mode),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_i <= word_i;
+  end
+
+  // holds the first quadrature word, then the quadrature sum of the pair
+  clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (data_valid),
+    .test_mode (test_mode),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    held_q <= pair_q;
+  end
+
+  // one multiplier, in-phase sum then quadrature sum
+  logic signed [16:0] operand;
   logic signed [15:0] operand_coef;
   logic [15:0]        coefficient;
+  logic [1:0]         operand_channel;
   logic               operand_clk;
+  logic               coef_clk;
 
   always_comb begin
     case (data_coef)
@@ -269,20 +334,28 @@ module chan_fir (
 
   clock_gate u_operand_gate (
     .clk       (clk),
-    .enable    (data_valid),
+    .enable    (in_phase || quadrature_next),
     .test_mode (test_mode),
     .gated_clk (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    operand_i <= data_written ? read_data[31:16] : 16'd0;
-    operand_q <= data_written ? read_data[15:0] : 16'd0;
-    operand_coef <= coefficient;
+    operand <= quadrature_next ? held_q : pair_i;
   end
 
-  // products
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
+  clock_gate u_coef_gate (
+    .clk       (clk),
+    .enable    (in_phase),
+    .test_mode (test_mode),
+    .gated_clk (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    operand_coef <= coefficient;
+    operand_channel <= data_channel;
+  end
+
+  logic signed [32:0] product;
   logic               product_clk;
 
   clock_gate u_product_gate (
@@ -293,17 +366,20 @@ module chan_fir (
   );
 
   always_ff @(posedge product_clk) begin
-    product_i <= operand_i * operand_coef;
-    product_q <= operand_q * operand_coef;
+    product <= operand * operand_coef;
+    product_channel <= operand_channel;
   end
 
-  // sums start from the rounding offset of the output shift
-  logic signed [35:0] sum_i;
-  logic signed [35:0] sum_q;
+  // the in-phase and quadrature sums trade places after every product, so
+  // one adder serves both; each starts from the rounding offset of the shift
+  logic signed [35:0] sum_latest;
+  logic signed [35:0] sum_other;
   logic signed [35:0] sum_start;
+  logic signed [35:0] sum_next;
   logic               sum_clk;
 
   assign sum_start = 36'((36'd1 << fir_shift) >> 1);
+  assign sum_next = (product_first ? sum_start : sum_other) + 36'(product);
 
   clock_gate u_sum_gate (
     .clk       (clk),
@@ -313,25 +389,38 @@ module chan_fir (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_i <= (product_first ? sum_start : sum_i) + 36'(product_i);
-    sum_q <= (product_first ? sum_start : sum_q) + 36'(product_q);
+    sum_latest <= sum_next;
+    sum_other <= product_first ? sum_start : sum_latest;
   end
 
-  // shift and saturation
-  logic signed [35:0] shifted_i;
-  logic signed [35:0] shifted_q;
-  logic               clamp_i;
-  logic               clamp_q;
+  // shift and saturation of each finished sum, in-phase one cycle ahead
+  logic signed [35:0] shifted;
+  logic               clamp;
+  logic signed [7:0]  limited;
+  logic signed [7:0]  result_i;
+  logic               result_clamp;
+  logic               result_clk;
   logic               output_clk;
 
-  assign shifted_i = sum_i >>> fir_shift;
-  assign shifted_q = sum_q >>> fir_shift;
-  assign clamp_i = shifted_i > 36'sd127 || shifted_i < -36'sd128;
-  assign clamp_q = shifted_q > 36'sd127 || shifted_q < -36'sd128;
+  assign shifted = sum_next >>> fir_shift;
+  assign clamp = shifted > 36'sd127 || shifted < -36'sd128;
+  assign limited = clamp ? (shifted < 0 ? 8'sh80 : 8'sh7f) : shifted[7:0];
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (product_valid && product_last_in_phase),
+    .test_mode (test_mode),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_i <= limited;
+    result_clamp <= clamp;
+  end
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (sum_valid),
+    .enable    (product_valid && product_last),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );
@@ -343,10 +432,10 @@ module chan_fir (
       fir_q <= 8'sd0;
       fir_saturated <= 1'b0;
     end else begin
-      fir_channel <= sum_channel;
-      fir_i <= clamp_i ? (shifted_i < 0 ? 8'sh80 : 8'sh7f) : shifted_i[7:0];
-      fir_q <= clamp_q ? (shifted_q < 0 ? 8'sh80 : 8'sh7f) : shifted_q[7:0];
-      fir_saturated <= clamp_i | clamp_q;
+      fir_channel <= product_channel;
+      fir_i <= result_i;
+      fir_q <= limited;
+      fir_saturated <= result_clamp | clamp;
     end
   end
 
@@ -354,7 +443,7 @@ module chan_fir (
     if (!rst_n) begin
       fir_valid <= 1'b0;
     end else begin
-      fir_valid <= sum_valid & enable;
+      fir_valid <= product_valid & product_last & enable;
     end
   end
 
