@@ -182,6 +182,12 @@ module batch_seq #(
         pass_count <= pass_count + 16'd1;
       end
 
+      // busy falls as the register file takes the done pulse, so that no
+      // status read sees the run neither busy nor done
+      if (run_done) begin
+        run_busy <= 1'b0;
+      end
+
       case (state)
         IDLE: begin
           if (start_capture) begin
@@ -288,7 +294,6 @@ module batch_seq #(
         end
         RUN_PEAK: begin
           if (peak_done) begin
-            run_busy <= 1'b0;
             run_done <= 1'b1;
             state    <= IDLE;
           end
