@@ -61,6 +61,7 @@ module batch_seq #(
   output logic [6:0]       result_col,
   output logic             map_clear,
   output logic [7:0]       run_cols,
+  input  logic             power_valid,
   input  logic             map_busy,
   output logic             peak_start,
   input  logic             peak_done
@@ -333,19 +334,21 @@ module batch_seq #(
   logic [1:0] collect_slice;
   logic       fresh;
   logic       waiting;
+  logic       holding;
   logic [2:0] lane_taken;
   logic [7:0] collect_col_base;
   logic [6:0] collect_row_base;
   logic [6:0] collect_row;
   logic       valid_selected;
   logic [2:0] lane_selected;
-  logic       take;
+  logic       present;
+  logic       kept;
   logic       slice_end;
 
   assign collect_start  = state == RUN_WAIT && results_ready;
   assign valid_selected = valid_q[collect_slice];
   assign lane_selected  = lane_q[collect_slice];
-  assign take           = collecting && !fresh && valid_selected && (!waiting || lane_selected != lane_taken);
+  assign present        = collecting && !fresh && valid_selected && (!waiting || lane_selected != lane_taken);
   assign slice_end      = collecting && !fresh && waiting && !valid_selected;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -354,6 +357,7 @@ module batch_seq #(
       collect_slice    <= 2'd0;
       fresh            <= 1'b0;
       waiting          <= 1'b0;
+      holding          <= 1'b0;
       lane_taken       <= 3'd0;
       collect_col_base <= 8'd0;
       collect_row_base <= 7'd0;
@@ -371,11 +375,23 @@ module batch_seq #(
         collect_row_base <= row_base;
         collect_row      <= row;
       end
-      if (take) begin
-        waiting                <= 1'b1;
-        lane_taken             <= lane_selected;
+      if (present) begin
+        waiting    <= 1'b1;
+        lane_taken <= lane_selected;
+      end
+
+      // a lane past the last column is popped at once, and a kept one once
+      // its power is out, as the power unit reads the data and tag until then
+      if (present && kept) begin
+        holding <= 1'b1;
+      end
+      if (power_valid) begin
+        holding <= 1'b0;
+      end
+      if ((present && !kept) || power_valid) begin
         res_pop[collect_slice] <= 1'b1;
       end
+
       // the data register follows the new slice one cycle later
       if (slice_end) begin
         waiting       <= 1'b0;
@@ -392,18 +408,19 @@ module batch_seq #(
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .load      (collecting),
+    .load      (collecting && !holding),
     .d         ({res_i[collect_slice], res_q[collect_slice]}),
     .q         ({result_i, result_q})
   );
 
-  // map cell of the taken lane, lanes past the last column are dropped
+  // map cell of the presented lane, lanes past the last column are dropped
   logic [7:0] column;
   logic [6:0] word;
 
   assign column       = collect_col_base + {5'd0, lane_selected};
   assign word         = collect_row_base + column[6:0];
-  assign result_valid = take && column < run_cols;
+  assign kept         = column < run_cols;
+  assign result_valid = present && kept;
   assign result_slice = collect_slice;
   assign result_word  = word;
   assign result_row   = collect_row;

@@ -450,6 +450,7 @@ module kluang_caf #(
     .result_col    (result_col),
     .map_clear     (map_clear),
     .run_cols      (run_cols),
+    .power_valid   (power_valid),
     .map_busy      (map_busy),
     .peak_start    (peak_start),
     .peak_done     (peak_done)

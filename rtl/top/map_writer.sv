@@ -66,10 +66,11 @@ module map_writer (
     );
   end
 
-  // the drain waits for every write of a batch, so none lands in the five
+  // the drain waits for every write of a batch, so none lands in the nine
   // cycles after the swap, the depth of the power and write pipeline
   no_write_after_swap: assert property (@(posedge clk) disable iff (!rst_n)
     in_valid || busy |-> display == $past(display, 1) && display == $past(display, 2) && display == $past(display, 3)
-                         && display == $past(display, 4) && display == $past(display, 5));
+                         && display == $past(display, 4) && display == $past(display, 5) && display == $past(display, 6)
+                         && display == $past(display, 7) && display == $past(display, 8) && display == $past(display, 9));
 
 endmodule

@@ -13,114 +13,112 @@ module power_calc (
   output logic        busy
 );
 
-  logic valid_shift;
-  logic valid_partial;
-  logic valid_square;
+  // steps of a result: six byte products, the last addition, the output
+  logic [7:0] step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_shift   <= 1'b0;
-      valid_partial <= 1'b0;
-      valid_square  <= 1'b0;
-      out_valid     <= 1'b0;
+  gated_register #(.WIDTH(8)) u_step (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (in_valid || busy),
+    .d         ({step[6:0], in_valid}),
+    .q         (step)
+  );
+
+  logic load_high_high;
+  logic load_high_low;
+  logic take_q;
+
+  assign load_high_high = !(|step[4:1]);
+  assign load_high_low  = step[1] || step[2];
+  assign take_q         = step[0] || step[2] || step[4];
+  assign out_valid      = step[7];
+  assign busy           = |step;
+
+  // shift and magnitude, i and q in turn, where one of 2^16 or more only
+  // marks the result as saturated
+  logic signed [27:0] operand;
+  logic signed [27:0] shifted;
+  logic [15:0]        magnitude;
+  logic               exceeds;
+
+  assign operand   = take_q ? in_q : in_i;
+  assign shifted   = operand >>> power_shift;
+  assign magnitude = shifted[27] ? 16'(-shifted[15:0]) : shifted[15:0];
+  assign exceeds   = shifted[27] ? !(&shifted[27:16]) || shifted[15:0] == 16'd0 : |shifted[27:16];
+
+  // The bytes of each product are taken from a fresh magnitude and
+  // registered, so that the multiplier starts from registers. The collection
+  // keeps the result and its tag presented until the output.
+  logic [7:0] next_multiplicand;
+  logic [7:0] next_multiplier;
+  logic       next_oversized;
+  logic [7:0] multiplicand;
+  logic [7:0] multiplier;
+  logic       oversized;
+
+  assign next_multiplicand = load_high_high || load_high_low ? magnitude[15:8] : magnitude[7:0];
+  assign next_multiplier   = load_high_high ? magnitude[15:8] : magnitude[7:0];
+  assign next_oversized    = load_high_high ? exceeds || (step[0] && oversized) : oversized;
+
+  gated_register #(.WIDTH(17)) u_operands (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (in_valid || |step[4:0]),
+    .d         ({next_multiplicand, next_multiplier, next_oversized}),
+    .q         ({multiplicand, multiplier, oversized})
+  );
+
+  // byte products in the order high high, high low, low low, each of i then q
+  logic [15:0] product;
+
+  gated_register #(.WIDTH(16)) u_product (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (|step[5:0]),
+    .d         (multiplicand * multiplier),
+    .q         (product)
+  );
+
+  // Sum of both squares by Horner's rule, the sum moving up 7 bits before the
+  // high low products and 9 bits before the low low ones. The last addition
+  // saturates.
+  logic [32:0] sum;
+  logic [32:0] base;
+  logic [32:0] total;
+  logic [32:0] next_sum;
+
+  always_comb begin
+    if (step[1]) begin
+      base = 33'd0;
+    end else if (step[3]) begin
+      base = {sum[25:0], 7'd0};
+    end else if (step[5]) begin
+      base = {sum[23:0], 9'd0};
     end else begin
-      valid_shift   <= in_valid;
-      valid_partial <= valid_shift;
-      valid_square  <= valid_partial;
-      out_valid     <= valid_square;
+      base = sum;
     end
   end
 
-  assign busy = valid_shift || valid_partial || valid_square || out_valid;
+  assign total    = base + {17'd0, product};
+  assign next_sum = step[6] && (oversized || total[32]) ? {33{1'b1}} : total;
 
-  // shift and magnitude, where one of 2^16 or more only marks the square as saturated
-  logic signed [27:0] shifted_i;
-  logic signed [27:0] shifted_q;
-  logic [27:0]        magnitude_i;
-  logic [27:0]        magnitude_q;
-  logic [15:0]        small_i;
-  logic [15:0]        small_q;
-  logic               oversized;
-  logic [22:0]        tag_shift;
-
-  assign shifted_i   = $signed(in_i) >>> power_shift;
-  assign shifted_q   = $signed(in_q) >>> power_shift;
-  assign magnitude_i = shifted_i[27] ? 28'(-shifted_i) : 28'(shifted_i);
-  assign magnitude_q = shifted_q[27] ? 28'(-shifted_q) : 28'(shifted_q);
-
-  gated_register #(.WIDTH(56)) u_shift_stage (
+  gated_register #(.WIDTH(33)) u_sum (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .load      (in_valid),
-    .d         ({magnitude_i[15:0], magnitude_q[15:0], |magnitude_i[27:16] || |magnitude_q[27:16], in_tag}),
-    .q         ({small_i, small_q, oversized, tag_shift})
+    .load      (|step[6:1]),
+    .d         (next_sum),
+    .q         (sum)
   );
 
-  // partial products of each square, on the bytes of the magnitude
-  logic [15:0] high_i;
-  logic [15:0] cross_i;
-  logic [15:0] low_i;
-  logic [15:0] high_q;
-  logic [15:0] cross_q;
-  logic [15:0] low_q;
-  logic        oversized_partial;
-  logic [22:0] tag_partial;
-  logic [15:0] next_high_i;
-  logic [15:0] next_cross_i;
-  logic [15:0] next_low_i;
-  logic [15:0] next_high_q;
-  logic [15:0] next_cross_q;
-  logic [15:0] next_low_q;
+  assign out_power = sum[31:0];
+  assign out_tag   = in_tag;
 
-  assign next_high_i  = small_i[15:8] * small_i[15:8];
-  assign next_cross_i = small_i[15:8] * small_i[7:0];
-  assign next_low_i   = small_i[7:0] * small_i[7:0];
-  assign next_high_q  = small_q[15:8] * small_q[15:8];
-  assign next_cross_q = small_q[15:8] * small_q[7:0];
-  assign next_low_q   = small_q[7:0] * small_q[7:0];
-
-  gated_register #(.WIDTH(120)) u_partial_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .load      (valid_shift),
-    .d         ({next_high_i, next_cross_i, next_low_i, next_high_q, next_cross_q, next_low_q, oversized, tag_shift}),
-    .q         ({high_i, cross_i, low_i, high_q, cross_q, low_q, oversized_partial, tag_partial})
-  );
-
-  // squares
-  logic [31:0] product_i;
-  logic [31:0] product_q;
-  logic [31:0] square_i;
-  logic [31:0] square_q;
-  logic        oversized_square;
-  logic [22:0] tag_square;
-
-  assign product_i = {high_i, 16'd0} + {7'd0, cross_i, 9'd0} + {16'd0, low_i};
-  assign product_q = {high_q, 16'd0} + {7'd0, cross_q, 9'd0} + {16'd0, low_q};
-
-  gated_register #(.WIDTH(88)) u_square_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .load      (valid_partial),
-    .d         ({product_i, product_q, oversized_partial, tag_partial}),
-    .q         ({square_i, square_q, oversized_square, tag_square})
-  );
-
-  // sum and saturation
-  logic [32:0] sum;
-
-  assign sum = {1'b0, square_i} + {1'b0, square_q};
-
-  gated_register #(.WIDTH(55)) u_sum_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .load      (valid_square),
-    .d         ({(oversized_square || sum[32]) ? 32'hFFFF_FFFF : sum[31:0], tag_square}),
-    .q         ({out_power, out_tag})
-  );
+  // one result at a time
+  no_overlap: assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid |-> !busy);
 
 endmodule
