@@ -73,7 +73,6 @@ module batch_seq #(
   logic [3:0]      armed_q;
   logic [3:0]      busy_q;
   logic [3:0]      valid_q;
-  logic [3:0][2:0] lane_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,14 +80,12 @@ module batch_seq #(
       armed_q     <= 4'd0;
       busy_q      <= 4'd0;
       valid_q     <= 4'd0;
-      lane_q      <= '0;
       slice_error <= 1'b0;
     end else begin
       slice_ready <= sts_ready;
       armed_q     <= sts_armed;
       busy_q      <= sts_busy;
       valid_q     <= res_valid;
-      lane_q      <= res_lane;
       slice_error <= |sts_error;
     end
   end
@@ -117,6 +114,7 @@ module batch_seq #(
 
   state_t      state;
   logic [1:0]  config_slice;
+  logic [1:0]  write_channel;
   logic        flush_seen;
   logic [7:0]  rows;
   logic [6:0]  row;
@@ -126,6 +124,7 @@ module batch_seq #(
   logic [9:0]  pass_delay;
   logic [15:0] pass_count;
   logic        collecting;
+  logic        collect_end;
   logic        results_ready;
   logic        row_end;
   logic        last_pass;
@@ -133,6 +132,10 @@ module batch_seq #(
   assign results_ready = &valid_q && !collecting;
   assign row_end       = col_base + LANE_STEP >= run_cols;
   assign last_pass     = row_end && {1'b0, row} == rows - 8'd1;
+
+  // The write data is selected from the registers that hold it, by the
+  // registered address. The data of an abort is ignored by the slices.
+  assign cfg_wdata = cfg_addr[1] ? {22'd0, pass_delay} : cfg_addr[0] ? {16'd0, pass_freq} : {30'd0, write_channel};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,7 +151,7 @@ module batch_seq #(
       mark_req      <= 1'b0;
       cfg_we        <= 4'd0;
       cfg_addr      <= 4'd0;
-      cfg_wdata     <= 32'd0;
+      write_channel <= 2'd0;
       cmd_capture   <= 1'b0;
       cmd_pass      <= 1'b0;
       map_clear     <= 1'b0;
@@ -217,7 +220,7 @@ module batch_seq #(
           if (all_ready) begin
             cfg_we[config_slice] <= 1'b1;
             cfg_addr             <= 4'd0;
-            cfg_wdata            <= {30'd0, slice_channel[2 * config_slice +: 2]};
+            write_channel        <= slice_channel[2 * config_slice +: 2];
             config_slice         <= config_slice + 2'd1;
             if (config_slice == 2'd3) begin
               state <= CAPTURE_ARM;
@@ -249,17 +252,15 @@ module batch_seq #(
         // one pass: doppler, first delay, start
         RUN_FREQ: begin
           if (all_idle) begin
-            cfg_we    <= 4'hF;
-            cfg_addr  <= 4'd1;
-            cfg_wdata <= {16'd0, pass_freq};
-            state     <= RUN_DELAY;
+            cfg_we   <= 4'hF;
+            cfg_addr <= 4'd1;
+            state    <= RUN_DELAY;
           end
         end
         RUN_DELAY: begin
-          cfg_we    <= 4'hF;
-          cfg_addr  <= 4'd2;
-          cfg_wdata <= {22'd0, pass_delay};
-          state     <= RUN_PASS;
+          cfg_we   <= 4'hF;
+          cfg_addr <= 4'd2;
+          state    <= RUN_PASS;
         end
         RUN_PASS: begin
           cmd_pass   <= 1'b1;
@@ -274,13 +275,9 @@ module batch_seq #(
               pass_cycles <= pass_count;
             end
             if (row_end) begin
-              row        <= row + 7'd1;
-              row_base   <= row_base + run_cols[6:0];
-              col_base   <= 8'd0;
               pass_freq  <= pass_freq + doppler_step;
               pass_delay <= delay_start;
             end else begin
-              col_base   <= col_base + LANE_STEP;
               pass_delay <= pass_delay + 10'(LANES);
             end
             state <= last_pass ? RUN_DRAIN : RUN_FREQ;
@@ -303,6 +300,17 @@ module batch_seq #(
           state <= IDLE;
         end
       endcase
+
+      // the map position is that of the pass being collected
+      if (collect_end) begin
+        if (row_end) begin
+          row      <= row + 7'd1;
+          row_base <= row_base + run_cols[6:0];
+          col_base <= 8'd0;
+        end else begin
+          col_base <= col_base + LANE_STEP;
+        end
+      end
 
       // an abort wins over the capture's own next state, also in the
       // cycle that would end it, and tells every slice at address 3
@@ -332,52 +340,45 @@ module batch_seq #(
   // result collection, one lane of one slice at a time
   logic       collect_start;
   logic [1:0] collect_slice;
+  logic [2:0] lane_q;
   logic       fresh;
   logic       waiting;
   logic       holding;
   logic [2:0] lane_taken;
-  logic [7:0] collect_col_base;
-  logic [6:0] collect_row_base;
-  logic [6:0] collect_row;
   logic       valid_selected;
-  logic [2:0] lane_selected;
   logic       present;
   logic       kept;
   logic       slice_end;
 
   assign collect_start  = state == RUN_WAIT && results_ready;
   assign valid_selected = valid_q[collect_slice];
-  assign lane_selected  = lane_q[collect_slice];
-  assign present        = collecting && !fresh && valid_selected && (!waiting || lane_selected != lane_taken);
+  assign present        = collecting && !fresh && valid_selected && (!waiting || lane_q != lane_taken);
   assign slice_end      = collecting && !fresh && waiting && !valid_selected;
+  assign collect_end    = slice_end && collect_slice == 2'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      collecting       <= 1'b0;
-      collect_slice    <= 2'd0;
-      fresh            <= 1'b0;
-      waiting          <= 1'b0;
-      holding          <= 1'b0;
-      lane_taken       <= 3'd0;
-      collect_col_base <= 8'd0;
-      collect_row_base <= 7'd0;
-      collect_row      <= 7'd0;
-      res_pop          <= 4'd0;
+      collecting    <= 1'b0;
+      collect_slice <= 2'd0;
+      lane_q        <= 3'd0;
+      fresh         <= 1'b0;
+      waiting       <= 1'b0;
+      holding       <= 1'b0;
+      lane_taken    <= 3'd0;
+      res_pop       <= 4'd0;
     end else begin
+      lane_q  <= res_lane[collect_slice];
       res_pop <= 4'd0;
       fresh   <= 1'b0;
       if (collect_start) begin
-        collecting       <= 1'b1;
-        collect_slice    <= 2'd0;
-        fresh            <= 1'b1;
-        waiting          <= 1'b0;
-        collect_col_base <= col_base;
-        collect_row_base <= row_base;
-        collect_row      <= row;
+        collecting    <= 1'b1;
+        collect_slice <= 2'd0;
+        fresh         <= 1'b1;
+        waiting       <= 1'b0;
       end
       if (present) begin
         waiting    <= 1'b1;
-        lane_taken <= lane_selected;
+        lane_taken <= lane_q;
       end
 
       // a lane past the last column is popped at once, and a kept one once
@@ -392,7 +393,7 @@ module batch_seq #(
         res_pop[collect_slice] <= 1'b1;
       end
 
-      // the data register follows the new slice one cycle later
+      // the data and lane registers follow the new slice one cycle later
       if (slice_end) begin
         waiting       <= 1'b0;
         fresh         <= 1'b1;
@@ -417,13 +418,13 @@ module batch_seq #(
   logic [7:0] column;
   logic [6:0] word;
 
-  assign column       = collect_col_base + {5'd0, lane_selected};
-  assign word         = collect_row_base + column[6:0];
+  assign column       = col_base + {5'd0, lane_q};
+  assign word         = row_base + column[6:0];
   assign kept         = column < run_cols;
   assign result_valid = present && kept;
   assign result_slice = collect_slice;
   assign result_word  = word;
-  assign result_row   = collect_row;
+  assign result_row   = row;
   assign result_col   = column[6:0];
 
   // one pop per presented result
