@@ -129,6 +129,13 @@ Flush), and the first ADC sample accepted after it is input sample 0.
 slices. The largest count of the last run is kept, in 16 bits saturating, and
 it is cleared when a run is accepted. It must not exceed 1,040.
 
+The results of a pass are collected while the next pass runs. After the last
+pass the map buffers swap once its results are written, at most 298 cycles
+after the sequencer sees them (106 in Release 2.0), and the peaks are then
+refined. ``RUN_DONE`` is set in the cycle in which ``RUN_BUSY`` falls, so no
+read of ``STATUS`` finds a run that is neither busy nor done (in Release 2.0
+``RUN_BUSY`` fell one cycle earlier).
+
 ``ROWS`` and ``COLS`` are taken when ``CMD.RUN`` is accepted.
 ``DOPPLER_START``, ``DOPPLER_STEP`` and ``DELAY_START`` are read at the start
 of each row. ``CAPTURE_TIME`` is loaded one cycle after the marked instant's
