@@ -124,14 +124,14 @@ proc check_slice {} {
   }
 }
 
-# top: the die of 2.0's freeze, and the strip over the slices, which was sized so that
-# the netlist's cells, with scan and 15% for repair buffers, fill 55% of it
-# outside the memories and their halos
+# top: the die set from the 2.1 placement, and the strip over the slices in
+# whole rows, where the final layout's placed cells (every class but fill and
+# decap) fill at most 55% of the rows outside the memories and their halos
 proc check_top {} {
   set width [expr {$::die_right - $::die_left}]
   set height [expr {$::die_top - $::die_bottom}]
-  set message [format "die %.2f x %.2f um, frozen 3760.32 x 1346.52 um" $width $height]
-  if {abs($width - 3760.32) > 0.005 || abs($height - 1346.52) > 0.005} {
+  set message [format "die %.2f x %.2f um, frozen 3760.32 x 1320.06 um" $width $height]
+  if {abs($width - 3760.32) > 0.005 || abs($height - 1320.06) > 0.005} {
     fail $message
   } else {
     pass $message
@@ -147,7 +147,9 @@ proc check_top {} {
     fail "no caf_slice in the layout"
     return
   }
-  set strip [expr {($::core_right - $::core_left) * ($::core_top - $strip_bottom)}]
+  set row_height 3.78
+  set core_width [expr {$::core_right - $::core_left}]
+  set strip [expr {$core_width * ($::core_top - $strip_bottom)}]
   set kept 0.0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
@@ -164,15 +166,23 @@ proc check_top {} {
   set logic [expr {$strip - $kept}]
 
   set limit 55.0
-  set repair 1.15
-  lassign [netlist_area $::env(SYNTH_NETLIST) 1] cells memories
-  lassign [placed_area $::core_left $strip_bottom $::core_right $::core_top] placed spare_area spares
-  set netlist [expr {100.0 * $cells / $logic}]
-  set sized [expr {$netlist * $repair}]
-  set message [format "strip utilization %.2f%% of the current netlist with scan (%.0f um2 of cells in %.0f um2 outside the memories and halos), %.2f%% with %.0f%% for repair against the %.0f%% that sized the strip; %d spares (%.0f um2) add %.2f points; final layout %.2f%%, %.2f%% without spares" \
-    $netlist $cells $logic $sized [expr {100 * ($repair - 1)}] $limit $spares $spare_area [expr {100.0 * $spare_area / $logic}] \
-    [expr {100.0 * $placed / $logic}] [expr {100.0 * ($placed - $spare_area) / $logic}]]
-  if {$sized <= $limit} {
+  set placed 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+      continue
+    }
+    lassign [box_um [$inst getBBox]] left bottom right top
+    if {($bottom + $top) / 2 > $strip_bottom} {
+      set placed [expr {$placed + [master_area $master]}]
+    }
+  }
+  set rows [expr {int(floor(($::core_top - $strip_bottom) / $row_height))}]
+  set needed [expr {int(ceil(($placed / ($limit / 100.0) + $kept) / ($core_width * $row_height)))}]
+  set density [expr {100.0 * $placed / $logic}]
+  set message [format "strip of %d whole rows: the final layout's %.0f um2 of placed cells fill %.2f%% of the %.0f um2 outside the memories and halos, against %.0f%%, which needs %d rows" \
+    $rows $placed $density $logic $limit $needed]
+  if {$density <= $limit} {
     pass $message
   } else {
     fail $message
