@@ -1,8 +1,9 @@
 # synthesis keeps the units as modules, so a pattern that spans a unit's
-# border is matched against each leaf cell's full name
+# border is matched against each cell's full name. No filter on the cells:
+# the sign-off timer does not know is_hierarchical and would return none
 proc cells_by_path {patterns} {
     set cells {}
-    foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+    foreach cell [get_cells -hierarchical *] {
         set name [get_full_name $cell]
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
