@@ -25,8 +25,10 @@ delay_block_clocks clk_core caf_slice clk_core $slice_views/caf_slice_slow.lib s
 # fast one; with the uncertainty and derates, less the launching register's own
 # delay, the taps take about 0.9 ns of it at the slow corner
 # the top's taps drive wires of up to 1.9 mm to the SRAMs, which left the
-# channelizer SRAM's clock with 0.34 ns of slew from an sg13g2_buf_8
-tap_memory_clocks clk_core 0.9 slow sg13g2_buf_16
+# channelizer SRAM's clock with 0.34 ns of slew from an sg13g2_buf_8; a tap
+# near the root left u_map1 with 0.59 ns at the slow corner and over the
+# memory's limits at the others, so the slew at the memory bounds the choice
+tap_memory_clocks clk_core 0.9 slow sg13g2_buf_16 0.2
 assign_trunk_rule clock_trunk
 report_clock_trees 4_clock $corners
 

@@ -93,7 +93,7 @@ proc clock_ancestors {iterm} {
 # memory clock pins are fed from a buffer of their own, hung on the tree
 # where its arrival is nearest early ns before the registers of the clock,
 # so that memory inputs need less hold and read data has more time
-proc tap_memory_clocks {clock early corner {cell sg13g2_buf_8}} {
+proc tap_memory_clocks {clock early corner {cell sg13g2_buf_8} {max_slew {}}} {
   set block [ord::get_db_block]
   set target [expr {[register_latency $clock $corner] - $early}]
   foreach inst [$block getInsts] {
@@ -137,9 +137,16 @@ proc tap_memory_clocks {clock early corner {cell sg13g2_buf_8}} {
         if {[catch {clock_arrival $iterm $corner} arrival]} {
           continue
         }
+        # a tap far up the tree can leave a long wire to the memory
+        if {$max_slew ne "" && [get_property [sta::db_to_sta_pin $iterm] slew_max] > $max_slew} {
+          continue
+        }
         if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
           set best [list $net $arrival]
         }
+      }
+      if {$best eq ""} {
+        error "clock: no tap for [$inst getName]/[[$iterm getMTerm] getName] within a slew of $max_slew ns"
       }
       $input disconnect
       $input connect [lindex $best 0]
