@@ -53,8 +53,11 @@ lassign [macro_box $map0_macro] map0_left - map0_right map_bottom
 lassign [macro_box $map1_macro] map1_left - map1_right
 
 # the write stages over their pair of slices, midway between the two slices'
-# configuration pins
+# configuration pins; their regions are filled to a third only, because at
+# the strip's density legalization after repair pushed a seventh of their
+# registers out of so small a region
 set stage_width 200.0
+set stage_density 0.35
 set stage_boxes {}
 set slice_names [lsort [lmap inst [get_cells -filter "ref_name == caf_slice"] {get_full_name $inst}]]
 foreach {name west east} {u_write_stage_west 0 1 u_write_stage_east 2 3} {
@@ -65,7 +68,7 @@ foreach {name west east} {u_write_stage_west 0 1 u_write_stage_east 2 3} {
     expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}
   }]
   set centre [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}]
-  set depth [expr {$row_height * ceil([cell_area $cells] / ($stage_width * $density * $row_height))}]
+  set depth [expr {$row_height * ceil([cell_area $cells] / ($stage_width * $stage_density * $row_height))}]
   set box [list [expr {$centre - $stage_width / 2}] $strip_bottom [expr {$centre + $stage_width / 2}] [expr {$strip_bottom + $depth}]]
   confine_cells $name [list $box] $cells $patterns
   lappend stage_boxes $box

@@ -130,8 +130,8 @@ proc check_slice {} {
 proc check_top {} {
   set width [expr {$::die_right - $::die_left}]
   set height [expr {$::die_top - $::die_bottom}]
-  set message [format "die %.2f x %.2f um, frozen 3760.32 x 1320.06 um" $width $height]
-  if {abs($width - 3760.32) > 0.005 || abs($height - 1320.06) > 0.005} {
+  set message [format "die %.2f x %.2f um, frozen 3760.32 x 1327.62 um" $width $height]
+  if {abs($width - 3760.32) > 0.005 || abs($height - 1327.62) > 0.005} {
     fail $message
   } else {
     pass $message
