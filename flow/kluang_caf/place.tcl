@@ -144,6 +144,10 @@ check_constraints
 [[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 0
 buffer_ports -inputs -outputs
 
+# the slices' results cross up to 1.7 mm of the strip to the sequencer, and
+# the slice's own output driver took 2.7 ns into such a wire at sign-off
+buffer_block_outputs caf_slice res_* sg13g2_buf_8
+
 # resets and the scan enable as trees of buffers
 foreach driver $reset_roots {
   build_fanout_tree $driver 8 [string map {\\ {} / _ [ _ ] _ . _ $ _} [[$driver getInst] getName]]

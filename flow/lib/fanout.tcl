@@ -187,3 +187,28 @@ proc buffer_bare_ports {} {
   }
   puts "fanout: $count ports buffered again"
 }
+
+# a buffer of its own beside each output pin of a hardened block whose name
+# matches the pattern, so that the long wire from the pin hangs on the buffer
+proc buffer_block_outputs {master_name pattern cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || ![string match $pattern [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set name [string map {\\ {} / _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]_out
+      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name $name -net_name $name]]]
+      set pin [$iterm getBBox]
+      $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [[$inst getBBox] yMax]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "fanout: $count outputs of $master_name behind a buffer at the pin"
+}
