@@ -416,7 +416,10 @@ Rows T1 to T3 are the faults found in the floorplan and the pass budget.
      - The 2.1 placement: each unit's share of cells in its region (the
        floorplan check in CI), congestion at global route, and the longest
        result and write-bus wires against 2.0's.
-     - Open until the 2.1 placement record.
+     - Closed, with the register file, bus slave, bridge and TAP moved from
+       the map gap to the channelizer's east end and the BIST controller
+       placed freely, for the reasons of the run record Strip placement of
+       Release 2.1.
    * - T2
      - The strip rule allowed 15% for repair, while 2.0 placed 37,278 cells
        from 27,696 synthesized (35% more). At 24,000 cells the rule sizes the
@@ -429,7 +432,8 @@ Rows T1 to T3 are the faults found in the floorplan and the pass budget.
        the freeze after that placement.
      - The 2.1 placement's area by class and the strip's measured density
        in the own utilization check.
-     - Open until the 2.1 placement record.
+     - Closed. The strip holds 104 rows, two more than the rule's 102, so
+       that a full TopMetal2 pair stays at the north edge.
    * - T3
      - One 8x8 multiplier in ``power_calc`` takes six products a result,
        about 144 cycles for a pass's 24 results against 24 in 2.0. If the
@@ -443,4 +447,5 @@ Rows T1 to T3 are the faults found in the floorplan and the pass budget.
        than a cycle count.
      - ``bench_pass_cycles`` at most 1,040 and the testbench's map and peak
        checks at both grades.
-     - Open until the power stage lands.
+     - Closed. A pass's 24 results are collected in at most 296 cycles while
+       the next pass runs, and ``PASS_CYCLES`` reads 1,036 at both grades.

@@ -17,7 +17,8 @@ CLASSES = [
     ("clock tree", lambda name, master: name.startswith(("clkbuf_", "clkload", "cts_")) or "_CLK_tap" in name or "_clk_core_delay" in name),
     ("hold buffers", lambda name, master: name.startswith("hold")),
     ("reset and scan-enable trees", lambda name, master: re.search(r"_tree_\d+$", name) or re.match(r"(scan_en|rst_\w+)_port\d+$", name)),
-    ("port buffers", lambda name, master: re.match(r"(input|output)\d+$", name) or re.match(r"scan_out_\d+__buffer$", name)),
+    ("port buffers", lambda name, master: re.match(r"(input|output)\d+$", name) or re.match(r"scan_out_\d+__buffer$", name)
+     or (re.search(r"_out\d*$", name) and master.startswith("sg13g2_buf"))),
     ("repair buffers", lambda name, master: re.match(r"(rebuffer|load_slew|max_length|max_cap|fanout|split|wire)\d+$", name)),
     ("logic restructured by repair", lambda name, master: re.match(r"remap\d+$", name)),
     ("logic from synthesis", lambda name, master: True),
