@@ -103,6 +103,52 @@ are locked today. These are 2.0's and hold ``clk_core`` at 6.666 ns in
 ``signoff lock`` against 2.0's lock, while its other checks judge it by the
 limits committed with it, at 8.333 ns.
 
+Release 2.1, in work
+--------------------
+
+Release 2.1 keeps the function, ports, registers and 150 MHz grade of
+Release 2.0 with a smaller top. It is not yet released, and until it is the
+views of Release 2.0 stand. Its figures here are from the full pass at
+commit c9c904b (run record Full pass of Release 2.1). The slice is Release
+2.0's and rebuilds byte for byte.
+
+Seen at the ports and registers:
+
+* ``RUN_DONE`` is set in the cycle in which ``RUN_BUSY`` falls, one cycle
+  after Release 2.0 lowered ``RUN_BUSY``, so no read finds a run that is
+  neither busy nor done.
+* After the last pass the map buffers swap at most 298 cycles after the
+  sequencer sees its results (106 in Release 2.0), because one multiplier
+  forms the results' power while the next pass runs. ``PASS_CYCLES`` still
+  reads 1,036 in the workload run.
+
+The outline shrinks at the north edge by 18.90 um, and the bus, TAP and
+test pins move west of the die's centre:
+
+=============================  ==================================  ==================================
+item                           Release 2.0                         Release 2.1
+=============================  ==================================  ==================================
+top outline                    3,760.32 x 1,346.52 um              3,760.32 x 1,327.62 um
+core top                       y = 1,346.10 um                     y = 1,327.20 um
+north pins                     y = 1,346.52 um                     y = 1,327.62 um
+``clk_core``, ``rst_core_n``   x 1,880.16 and 1,884.96 um          unchanged
+``test_mode``, ``scan_en``,    x 1,726.08 to 1,824.00 um           x 1,300.80 to 1,408.32 um
+scan pins
+``clk_fab``, ``rst_fab_n``     x 2,790.72 and 2,795.52 um          x 1,420.80 and 1,425.60 um
+AHB request, response, irq     x 2,798.40 to 3,011.52 um           x 1,428.48 to 1,643.52 um
+``tck``, JTAG pins             x 1,715.52 to 1,724.16 um           x 1,660.80 to 1,669.44 um
+ADC pins, ``clk_adc``,         west edge, y 1,058.40 to            unchanged
+``rst_adc_n``                  1,131.90 um
+north VDD taps                 y = 1,319.24 um                     unchanged
+north VSS taps                 y = 1,297.24 um                     unchanged
+south taps                     y = 49.16 and 27.16 um              unchanged
+top spare cells                480, pitch 208 um, reach 275.3 um   464, pitch 224 um, reach 231.4 um
+=============================  ==================================  ==================================
+
+The outline is that of Releases 1.0 to 1.2. Its strip keeps a full
+TopMetal2 pair at the north edge, so every supply tap stands where it stood
+in Release 2.0.
+
 Outline
 -------
 

@@ -17,14 +17,17 @@ the derivation of the main sizes are at the end of this document.
 RTL status
 ----------
 
-The sources are those of Release 2.0, the 150 MHz grade, and its RTL is
-frozen at commit 8a7675d: the RTL of Release 1.1 with the capture abort of
-Release 1.2 written into it, and the changes for timing at 6.666 ns (the
-write stage into the slices, the power stage's partial products and the peak
-select). The full pass at 150 MHz called for no further RTL change. Later RTL
-changes need a reason from a report, a review or a failing test. Release 1.2
-made the abort in metal alone on the Release 1.1 layouts and builds from its
-own commit.
+The sources are those of Release 2.1, and its RTL is frozen at commit
+0e3b799: the RTL of Release 2.0 (frozen at 8a7675d) with the top's area
+recovered unit by unit, the CIC's integrators and combs each in one cycle,
+the mixer's shared table read and three-product multiply, the FIR's shared
+multiplier, the power unit's one multiplier at the pace of the collection,
+the peak unit's shared adder and its own read of the peak registers, and
+smaller register file, BIST and sequencer logic. The slice's RTL is Release
+2.0's. The full passes of 2.1 called for layout and constraint changes only.
+Later RTL changes need a reason from a report, a review or a failing test.
+Release 2.0 builds from its own commit, and Release 1.2 made the abort in
+metal alone on the Release 1.1 layouts and builds from its own commit.
 
 At the freeze the slice synthesized to 16,451 cells (241,350 um2 of standard
 cells) with ``LANES`` of 6, and its outline was set again from 52%

@@ -69,4 +69,10 @@ run                                    commit   level       stage      WNS     T
 2026-12-26_closure_150 (top)           e032218  kluang_caf  sign-off   +0.526  0.000    +0.046  not read                0      4,319,897
 2026-12-26_release_2_0 (slice)         3ea584b  caf_slice   sign-off   +0.829  0.000    +0.071  not read                0      495,515
 2026-12-26_release_2_0 (top)           3ea584b  kluang_caf  sign-off   +0.526  0.000    +0.046  not read                0      4,319,897
+2026-12-26_strip_placement_2_1 (top)   trial    kluang_caf  placement  -2.653  --       --      failed, 1,306 nets/951  --     --
+2026-12-26_full_pass_2_1 (top), 1      bc86695  kluang_caf  sign-off   -4.172  468.9    -0.952  not read                --     4,235,869
+2026-12-26_full_pass_2_1 (top), 3      71562da  kluang_caf  sign-off   -0.185  0.185    +0.021  not read                0      4,233,443
+2026-12-26_full_pass_2_1 (top)         c9c904b  kluang_caf  placement  +0.385  0.000    -0.546  527 edges, free tracks  --     4,205,390
+2026-12-26_full_pass_2_1 (slice)       c9c904b  caf_slice   sign-off   +0.829  0.000    +0.071  not read                0      495,515
+2026-12-26_full_pass_2_1 (top)         c9c904b  kluang_caf  sign-off   +0.191  0.000    +0.068  not read                0      4,228,771
 =====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========

@@ -33,8 +33,10 @@ checksums (`2026-12-25_release.rst`, `2026-12-25_release_1_1.rst`,
 of the 2.0 views are in `doc/handoff.sha256`. The sign-off command's `lock`
 item compares a checkout with the limits that are locked today, which are
 2.0's (`clk_core` at 6.666 ns in func and bist, and the slice's die area of
-824,400 to 825,600 um2): a rebuilt 1.0, 1.1 or 1.2 therefore fails `lock`
-against them, and its other checks judge it by its own committed limits.
+824,400 to 825,600 um2) with the top's 2.1 goals (`synth_cells` at most
+24,000 and `power_mw` at most 150.0): a rebuilt 1.0, 1.1, 1.2 or 2.0
+therefore fails `lock` against them, and its other checks judge it by its
+own committed limits.
 
 ## Status
 
@@ -171,6 +173,97 @@ cycle before the swap (review S8, open). The gate-level abort run covers an
 abort of armed slices only, and it passes a slice that goes idle early
 (review S7).
 
+## Release 2.1, in work
+
+Release 2.1 keeps the function, ports, register map and 150 MHz grade of
+Release 2.0 with a smaller top, laid out by its data flow. Its first part
+ends here, at the RTL freeze and a full pass; closure and the release
+follow. The plan is reviewed in rows T1 to T3 of `doc/design_review.rst`.
+
+**RTL freeze of 2.1: commit 0e3b799.** The sources of the full pass at
+c9c904b are those of 0e3b799, and the reports of the full passes asked for
+layout and constraint changes only. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+- Area by unit (`runs/2026-12-26_area_by_unit_2_0.rst`): synthesis keeps the
+  top's units as modules and names every cell by its unit, and the
+  specification gives each unit a cell budget (23,814 in all).
+- RTL, each unit in commits of its own with its cells before and after and
+  the locked bench passing at 6.666 and 8.333 ns in both simulators: the CIC
+  updates a channel's integrators and combs in one cycle each (8,105 to
+  6,684 cells); the mixer reads each half of the sine table once and forms
+  the complex product from three multipliers (3,532 to 3,106); the FIR
+  pre-adds tap pairs into one multiplier (4,386 to 3,040); the power unit
+  uses one 8x8 multiplier at the pace of the collection, which overlaps the
+  next pass (2,293 to 918); the peak unit shares one adder and returns the
+  peak registers as one word to the register file (2,398 to 1,585). The top
+  synthesizes to 21,931 cells, against the goal of 24,000 and 27,696 at 2.0.
+- Visible changes: `RUN_DONE` is set in the cycle in which `RUN_BUSY` falls;
+  after the last pass the buffers swap at most 298 cycles after the results
+  (106 in 2.0); `PASS_CYCLES` stays at 1,036 (interface document).
+- Layout (`runs/2026-12-26_strip_placement_2_1.rst`): the channelizer from
+  the west edge over slices 0 and 1, the map SRAMs over slices 2 and 3 with
+  the result path under their pin rows and in the gap, the register file,
+  bus and TAP between the channelizer and `u_map0` with their pins, the write
+  stages between their slices' pins. The plan's register file in the map gap
+  failed global routing (1,306 nets across 951 tracks under `u_map0`).
+- Outline: the strip holds 104 rows, from the 2.1 placement's cells by class
+  at 55% (102 rows) and a full TopMetal2 pair at the north edge; the top is
+  3,760.32 by 1,327.62 um, the outline of Releases 1.0 to 1.2.
+
+### Release 2.1 figures
+
+Every figure is from the full pass at c9c904b (`make signoff
+SIGNOFF_RUN_FLAGS=--record` from a clean clone, `runs/2026-12-26_full_pass_2_1.rst`),
+against the release build of 2.0. Report excerpts are in
+`runs/reports/full_pass_2_1/`.
+
+| target | specification | measured at c9c904b | run |
+|---|---|---|---|
+| top cells after synthesis | goal 24,000 (2.1) | 21,924 (2.0: 27,696); placed 31,347 (37,278), 84,769 over all levels | sign-off, goals and size |
+| power, batch window | goal 150.0 mW (2.1) | 147.59 mW with the four slices (2.0: 152.11); the top's own cells 25.83 mW (29.83) | sign-off, goals and power |
+| clk_core setup, slow corner, func and bist | 150 MHz, slack >= 0 | slice +0.829 ns, top +0.191 ns, flat +0.486 ns | sign-off, slack; own-flat |
+| hold, fast corner | slack >= 0 after 50 ps | slice +0.071 ns, top +0.068 ns, flat +0.089 ns | sign-off, slack; own-flat |
+| scan shift, 25 MHz | slack >= 0 | top +3.977 ns setup, flat +3.981 ns | sign-off, slack; own-flat |
+| workload pass | at most 1,040 cycles | 1,036 cycles at both levels | sign-off, goals |
+| top outline | from the 2.1 placement at 55% by class | 3,760.32 x 1,327.62 um, 104 strip rows at 52.2% (the rule needs 102) | own-utilization |
+| units in their regions | 95% of each unit's cells | every region at 95.4% or more | CI floorplan check |
+| static IR at 1.25 x peak, both levels | 2% per rail | 0.69% VDD, 0.50% VSS | runs/reports/full_pass_2_1/ir.rst |
+| EM at 1.25 x peak | 35% of the LEF DC limit | top 21.5% (TopMetal1 beside a south tap), slice 20.6% | own-em |
+| clock trunks, clock-path slew | 2 x width and spacing; 0.35 ns | every trunk wire at twice the rule; worst slew 0.185 ns top, 0.142 ns slice | own-trunks, own-clock-slew |
+| TopMetal2, supply taps | power only; 5 VDD and 5 VSS on the north and south edges | 5.00 um beside wide lines; 5 + 5 taps alternating at 2.0's places | own-topmetal2, own-taps |
+| scan, MBIST, reset, abort on the final netlists | every chain shifts; every SRAM passes at 150 MHz | 4 + 23 chains; 11 SRAMs and their faults; reset and abort runs pass | own-sim-checks |
+| coverage, mutants | 90%; sign-off bar | top 98.98% / 98.37%; top mutants 24 of 30 against 26 (open, listed) | sign-off |
+| DRC, LVS, antenna, router | clean | clean at both levels, the kit's extra DRC rules included | sign-off |
+| spare cells | about 2% | top 464 (2.1%), pitch 224 um, reach 227.6 um; slice as 2.0 | flow spare report |
+| slice | Release 2.0's layout | SIGNOFF PASS, every file byte for byte as 2.0's | sign-off |
+| bench wall time | 40 s guidance | 39.7 s top, 35.6 s slice | sign-off, bench |
+
+Closed in this part: the unit budgets' total, both goals of the lock (cells
+and power), the strip by data flow with its CI check, the outline rule, and
+every timing, power, drop, EM, clock, tap and layout check of both levels. Open, each listed:
+
+- The top is not signed off: its verdict is OPEN on the mutant draw alone,
+  24 of 30 caught against 26, with 2.0's six survivors (`signoff/pending`).
+- The strip is more crowded at global route than 2.0's (527 gcell edges
+  over their adjustment at placement against 127, all with free tracks),
+  mostly at the west end of `u_map0`; it routes without violations.
+- Repair buffers do not fall with the wire length: 4,383 in the final layout
+  against 4,394, since repair after the tree and at global route adds 894.
+- The top's worst setup path is the 1.7 mm result wire from slice 0
+  (+0.191 ns); the flow's extraction reads such wires about 0.3 ns better
+  than sign-off.
+- The equivalence check leaves 62 of 16,199 compare points, the FIR's
+  product bits, to 20,000 random cycles.
+- Weaknesses found in the recovery: the bench's collide run passes with 22
+  to 26 cycles to spare around the end of a run; a `POWER_SHIFT` write during
+  a run can give one result whose I and Q are shifted differently; an
+  `NCO_FREQ` write while the channelizer runs takes effect one cycle later in
+  the slot sequence than in 2.0, which the interface document does not give.
+- Not run for 2.1: the hand-off views, the spare lists and the spare trial,
+  the density deck and the stricter antenna deck, which belong to its
+  release; the open items of 2.0 below stand where 2.1 does not change them.
+
 ### Release 1.2 figures
 
 Release 1.2 (6b5fc8a, 120 MHz) is recorded in `runs/2026-12-25_release_1_2.rst`,
@@ -181,7 +274,7 @@ release (`git show 78caf39:README.md`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the slice flow through placement with equivalence and the floorplan check, early sign-off of both levels |
+| `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the slice flow through placement with equivalence and the floorplan check, the top through placement with its floorplan check (units in their regions, seen to fail with the channelizer's region moved), early sign-off of both levels |
 | `make bench`, `make bench BENCH_PERIOD=8.333` | the twelve testbench runs at 6.666 ns or at the period given, in Verilator; `make bench-four-state` in the four-state simulator |
 | `make bench-wrong-design`, `make bench-edge-check` | the testbench seen to fail at both grades on a wrong design and with the sweeps' stretch taken out |
 | `make wrong-design-checks` | the design's assertions (`delay_with_pass`, `no_write_after_swap`) seen to fail in the batch runs at both grades on wrong copies of the sources, and the gate-level abort run on a top with a second configuration register |
@@ -199,6 +292,7 @@ release (`git show 78caf39:README.md`).
 | `make handoff-sums` | the SHA-256 of every hand-off view, written to `doc/handoff.sha256` (`HANDOFF` names another hand-off folder) |
 | `make reports` | the delivered report excerpts under `runs/reports/`, from the whole sign-off run of each level |
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
+| `make unit-cells`, `make cell-classes`, `make bus-wires`, `make unit-map` | the top's synthesized cells by unit; a DEF's placed cells and area by class (`CLASS_DEFS`); the reach of the slices' result and write buses in the top's placement (`BUS_DEF`); a picture of the top's placement coloured by unit |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
 10 min 28 s at commit d3555e2 (the README of Release 2.0; the one later
