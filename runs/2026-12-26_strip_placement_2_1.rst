@@ -111,7 +111,7 @@ the rest):
 ============================================  ==================  ==================
 figure                                        2.0 (3ea584b)       2.1 (c9c904b)
 ============================================  ==================  ==================
-synthesized cells                             27,696              21,931
+synthesized cells                             27,696              21,924
 placed cells, final layout                    37,278              31,347
 repair buffers, at placement / final          4,310 / 4,394       3,489 / 4,383
 cells restructured by repair, final           2,715               3,495

@@ -40,7 +40,9 @@ own committed limits.
 
 ## Status
 
-**Release 2.0 is the current release.** It hardens the function of Release
+**Release 2.0 is the current release.** Release 2.1, a smaller top with the
+same function, has its RTL frozen at 0e3b799 and a full pass at c9c904b
+(Release 2.1, in work, below). Release 2.0 hardens the function of Release
 1.2 with `clk_core` at 150 MHz (6.666 ns) in func and bist, shift at 25 MHz
 and every other requirement as it stands. Its RTL is frozen at 8a7675d and its
 layouts are those of e032218. The release build of 3ea584b, from a clean
@@ -197,7 +199,7 @@ report, a review or a failing test.
   uses one 8x8 multiplier at the pace of the collection, which overlaps the
   next pass (2,293 to 918); the peak unit shares one adder and returns the
   peak registers as one word to the register file (2,398 to 1,585). The top
-  synthesizes to 21,931 cells, against the goal of 24,000 and 27,696 at 2.0.
+  synthesizes to 21,924 cells, against the goal of 24,000 and 27,696 at 2.0.
 - Visible changes: `RUN_DONE` is set in the cycle in which `RUN_BUSY` falls;
   after the last pass the buffers swap at most 298 cycles after the results
   (106 in 2.0); `PASS_CYCLES` stays at 1,036 (interface document).
@@ -227,7 +229,7 @@ against the release build of 2.0. Report excerpts are in
 | scan shift, 25 MHz | slack >= 0 | top +3.977 ns setup, flat +3.981 ns | sign-off, slack; own-flat |
 | workload pass | at most 1,040 cycles | 1,036 cycles at both levels | sign-off, goals |
 | top outline | from the 2.1 placement at 55% by class | 3,760.32 x 1,327.62 um, 104 strip rows at 52.2% (the rule needs 102) | own-utilization |
-| units in their regions | 95% of each unit's cells | every region at 95.4% or more | CI floorplan check |
+| units in their regions | 95% of each unit's cells | every region at 98.9% or more in the final layout, 99.0% at placement | own-floorplan; CI floorplan check |
 | static IR at 1.25 x peak, both levels | 2% per rail | 0.69% VDD, 0.50% VSS | runs/reports/full_pass_2_1/ir.rst |
 | EM at 1.25 x peak | 35% of the LEF DC limit | top 21.5% (TopMetal1 beside a south tap), slice 20.6% | own-em |
 | clock trunks, clock-path slew | 2 x width and spacing; 0.35 ns | every trunk wire at twice the rule; worst slew 0.185 ns top, 0.142 ns slice | own-trunks, own-clock-slew |
@@ -241,7 +243,8 @@ against the release build of 2.0. Report excerpts are in
 
 Closed in this part: the unit budgets' total, both goals of the lock (cells
 and power), the strip by data flow with its CI check, the outline rule, and
-every timing, power, drop, EM, clock, tap and layout check of both levels. Open, each listed:
+every timing, power, drop, EM, clock, tap and layout check of both
+levels. Open, each listed:
 
 - The top is not signed off: its verdict is OPEN on the mutant draw alone,
   24 of 30 caught against 26, with 2.0's six survivors (`signoff/pending`).
