@@ -248,6 +248,12 @@ levels. Open, each listed:
 
 - The top is not signed off: its verdict is OPEN on the mutant draw alone,
   24 of 30 caught against 26, with 2.0's six survivors (`signoff/pending`).
+- Five units stand over their budgets of the specification while the top is
+  1,890 cells under the budgets' total: the top-level glue at 589 against
+  290 (the wiring of the paced collection), `mbist_ctrl` at 1,501 against
+  1,450 (its three march engines are shared with the slice and unchanged),
+  `power_calc` at 918 against 900, `chan_mixer` at 3,106 against 3,100 and
+  `adc_cdc` at 503 against 500 (`make unit-cells` at 0e3b799).
 - The strip is more crowded at global route than 2.0's (527 gcell edges
   over their adjustment at placement against 127, all with free tracks),
   mostly at the west end of `u_map0`; it routes without violations.
