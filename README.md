@@ -304,8 +304,9 @@ release (`git show 78caf39:README.md`).
 | `make unit-cells`, `make cell-classes`, `make bus-wires`, `make unit-map` | the top's synthesized cells by unit; a DEF's placed cells and area by class (`CLASS_DEFS`); the reach of the slices' result and write buses in the top's placement (`BUS_DEF`); a picture of the top's placement coloured by unit |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-10 min 28 s at commit d3555e2 (the README of Release 2.0; the one later
-commit changes a run table only), and in 10 min 47 s at 7cab7ae. `make signoff SIGNOFF_RUN_FLAGS=--release` of
+10 min 11 s at commit 10c5547 (Release 2.1's full pass and freeze; the later
+commits change documents only), and in 10 min 28 s at d3555e2 for Release
+2.0. `make signoff SIGNOFF_RUN_FLAGS=--release` of
 Release 2.0 from a clean clone ran as its release record gives, and rebuilt
 every layout byte for byte. `build/` may be a link to a cache folder; every
 stage reruns when the content of its inputs changes.
