@@ -263,9 +263,14 @@ doc/images/caf_slice.png: $(PICTURE_SLICE)/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	WIDTH=400 MACROS="$(SLICE_MACROS)" SLICE_LEF=none DEF=$< IMAGE=$@ $(PICTURE) > $(PICTURE_SLICE)/picture.log 2>&1 || (tail -5 $(PICTURE_SLICE)/picture.log; exit 1)
 
-doc/images/kluang_caf.png: $(PICTURE_TOP)/final.def flow/lib/picture.tcl
+# the top drawn by its parts, slices, SRAMs and the strip's units each in a colour of its own,
+# with KLayout's Python module; the supply grid would hide them
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(SRAM_KIT)/lef/$(macro).lef) $(PICTURE_SLICE)/views/caf_slice.lef
+
+doc/images/kluang_caf.png: $(PICTURE_TOP)/final.def scripts/layout_picture.py
 	@mkdir -p $(@D)
-	WIDTH=1000 MACROS="$(TOP_MACROS)" SLICE_LEF=$(PICTURE_SLICE)/views/caf_slice.lef DEF=$< IMAGE=$@ $(PICTURE) > $(PICTURE_TOP)/picture.log 2>&1 || (tail -5 $(PICTURE_TOP)/picture.log; exit 1)
+	$(PICTURE_PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS) --width 1000 > $(PICTURE_TOP)/picture.log 2>&1 || (tail -5 $(PICTURE_TOP)/picture.log; exit 1)
 
 pictures: doc/images/caf_slice.png doc/images/kluang_caf.png
 
