@@ -50,3 +50,18 @@ endpoint-compare:
 	done; exit $$status
 
 .PHONY: endpoint-compare
+
+# power by unit, register group and clock gate from a build's finished sign-off runs,
+# at the corner that the power check reads
+POWER_BUILD ?= build
+POWER_TABLE_OUT ?= build/power_table
+POWER_LEVELS ?= caf_slice kluang_caf
+POWER_LIBERTY ?= $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+power-table:
+	@status=0; for level in $(POWER_LEVELS); do \
+	  python3 scripts/power_table.py --build $(POWER_BUILD) --level $$level --liberty $(POWER_LIBERTY) \
+	    --out $(POWER_TABLE_OUT) || status=1; \
+	done; exit $$status
+
+.PHONY: power-table

@@ -234,6 +234,7 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 | `make density` | the kit's density rules on each level's final GDS, one PASS or FAIL line a rule (the layouts carry no fill, so the minimum densities fail) |
 | `make handoff-sums` | the SHA-256 of every hand-off view, written to `doc/handoff.sha256` (`HANDOFF` names another hand-off folder) |
 | `make reports` | the delivered report excerpts under `runs/reports/`, from the whole sign-off run of each level |
+| `make power-table` | each level's workload power by unit, register group and clock gate, from the finished sign-off runs of a build (`POWER_BUILD`, default `build`), with its totals held to the sign-off figures; written to `POWER_TABLE_OUT` (`build/power_table`) |
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 | `make unit-cells`, `make cell-classes`, `make bus-wires`, `make unit-map` | the top's synthesized cells by unit; a DEF's placed cells and area by class (`CLASS_DEFS`); the reach of the slices' result and write buses in the top's placement (`BUS_DEF`); a picture of the top's placement coloured by unit |
 
