@@ -501,6 +501,27 @@ and then its high half.
 users and the BIST port are both idle in the cycle before and the cycle after
 it changes, as the SRAM datasheet requires, and each wrapper asserts this.
 
+Most BIST registers are clocked through clock gates, which stop them outside
+a run and are always open while ``test_mode`` is 1:
+
+==================  =====================================  ====================
+gate                registers                              open while
+==================  =====================================  ====================
+each engine         address, read register, read and       start, or the engine
+                    expect pipelines, spill word, fail     is not idle
+                    bit, MISR
+``slice_bist``      selection of the run                   start
+``mbist_ctrl``      wait counter, done history, copies     ``BIST_ACTIVE``
+                    of the slices' done and fail bits
+==================  =====================================  ====================
+
+An engine's gate opens in the start cycle, because the edge at its end clears
+the MISR and the fail bit. It closes once the engine is back in idle, and the
+signature and fail bit then hold their final values. The state, the element
+and step counters and ``BIST_EN`` stay on the free-running ``clk_core``, as do
+the SRAM enables decoded from them and every register that the TAP or the
+slices read.
+
 MBIST is started from the TAP. It waits until no batch is running, holds the
 channelizer and the batch sequencer for its duration, and runs every selected
 SRAM at once. Afterwards no capture is held and the SRAM contents are

@@ -5,6 +5,7 @@ module march_engine #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 start,
   output logic                 busy,
   output logic                 done,
@@ -70,12 +71,23 @@ module march_engine #(
 
   assign busy = state != IDLE;
 
+  // run clock for the address and the read data path
+  // state, element, step and bist_en stay on clk, so the memory enables and
+  // BIST_EN never depend on the gate
+  logic run_clk;
+
+  clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (start || busy),
+    .test_mode (test_mode),
+    .gated_clk (run_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
       element <= 3'd0;
       step    <= 2'd0;
-      address <= '0;
       bist_en <= 1'b0;
       done    <= 1'b0;
     end else begin
@@ -85,7 +97,6 @@ module march_engine #(
             state   <= ENTER;
             element <= 3'd0;
             step    <= 2'd0;
-            address <= '0;
             done    <= 1'b0;
           end
         end
@@ -101,13 +112,10 @@ module march_engine #(
             step <= step + 2'd1;
           end else begin
             step <= 2'd0;
-            if (!last_address) begin
-              address <= descending ? address - 1'b1 : address + 1'b1;
-            end else if (element == 3'd5) begin
+            if (last_address && element == 3'd5) begin
               state <= DRAIN;
-            end else begin
+            end else if (last_address) begin
               element <= element + 3'd1;
-              address <= next_descending ? '1 : '0;
             end
           end
         end
@@ -128,6 +136,20 @@ module march_engine #(
     end
   end
 
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else if (state == IDLE && start) begin
+      address <= '0;
+    end else if (state == RUN && step == last_step) begin
+      if (!last_address) begin
+        address <= descending ? address - 1'b1 : address + 1'b1;
+      end else if (element != 3'd5) begin
+        address <= next_descending ? '1 : '0;
+      end
+    end
+  end
+
   // access ports
   assign rd_men  = state == RUN && has_read && step == 2'd0;
   assign wr_men  = state == RUN && has_write && step == last_step;
@@ -142,11 +164,11 @@ module march_engine #(
   logic                    compare_valid;
   logic                    compare_expect;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     rdata_q <= rdata;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe   <= '0;
       expect_pipe <= '0;
@@ -159,7 +181,7 @@ module march_engine #(
   assign compare_valid  = read_pipe[READ_LATENCY-1];
   assign compare_expect = expect_pipe[READ_LATENCY-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (state == IDLE && start) begin
@@ -182,7 +204,7 @@ module march_engine #(
       logic [DATA_BITS-33:0] spill;
       logic [WORDS-2:0]      spill_valid;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge run_clk) begin
         if (compare_valid) begin
           spill <= rdata_q[DATA_BITS-1:32];
         end else begin
@@ -190,7 +212,7 @@ module march_engine #(
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
           spill_valid <= '0;
         end else if (compare_valid) begin
@@ -210,7 +232,7 @@ module march_engine #(
   endgenerate
 
   misr32 u_misr (
-    .clk       (clk),
+    .clk       (run_clk),
     .rst_n     (rst_n),
     .clear     (state == IDLE && start),
     .enable    (misr_enable),

@@ -457,6 +457,7 @@ module caf_slice #(
   slice_bist u_bist (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .start           (bist_accept),
     .bist_sel        (bist_sel),
     .bist_sig_sel    (bist_sig_sel),

@@ -1,6 +1,7 @@
 module slice_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [1:0]  bist_sel,
   input  logic        bist_sig_sel,
@@ -56,6 +57,7 @@ module slice_bist (
   ) u_rover_engine (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .start     (start && select_q[0]),
     .busy      (rover_busy),
     .done      (rover_done_unused),
@@ -92,6 +94,7 @@ module slice_bist (
   ) u_ref_engine (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .start     (start && select_q[1]),
     .busy      (ref_busy),
     .done      (ref_done_unused),
@@ -113,24 +116,39 @@ module slice_bist (
 
   // run status, the engines leave bist_en low for a cycle before the run ends
   logic [1:0] selected;
+  logic       select_clk;
 
   assign finish = running && !rover_busy && !ref_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running   <= 1'b0;
-      selected  <= 2'd0;
       bist_done <= 1'b0;
       bist_fail <= 2'd0;
     end else if (start) begin
       running   <= 1'b1;
-      selected  <= select_q;
       bist_done <= 1'b0;
       bist_fail <= 2'd0;
     end else if (finish) begin
       running   <= 1'b0;
       bist_done <= 1'b1;
       bist_fail <= {ref_fail && selected[1], rover_fail && selected[0]};
+    end
+  end
+
+  // selection, loaded only at start
+  clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected <= 2'd0;
+    end else if (start) begin
+      selected <= select_q;
     end
   end
 

@@ -566,6 +566,7 @@ module kluang_caf #(
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
     .crossing_rst_n   (rst_mbist_crossing_n),
+    .test_mode        (test_mode),
     .update_toggle    (update_toggle),
     .update_start     (update_start),
     .update_select    (update_select),

@@ -2,6 +2,7 @@ module mbist_ctrl (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             crossing_rst_n,
+  input  logic             test_mode,
 
   // mbist register from the tap
   input  logic             update_toggle,
@@ -73,11 +74,21 @@ module mbist_ctrl (
 
   assign update = update_core != update_seen;
 
+  // run clock, open from PENDING to the end of FINISH
+  logic run_clk;
+
+  clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (bist_active),
+    .test_mode (test_mode),
+    .gated_clk (run_clk)
+  );
+
   // slice results, registered at the top side of the ports
   logic [3:0] slice_done;
   logic [7:0] slice_fail;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_done <= 4'd0;
       slice_fail <= 8'd0;
@@ -130,21 +141,15 @@ module mbist_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      select        <= 11'd0;
-      sig_sel       <= 4'd0;
-      count         <= 3'd0;
-      halt          <= 1'b0;
-      done          <= 1'b0;
-      fail          <= 11'd0;
-      done_seen_low <= 4'd0;
-      cmd_bist      <= 4'd0;
+      state    <= IDLE;
+      select   <= 11'd0;
+      sig_sel  <= 4'd0;
+      halt     <= 1'b0;
+      done     <= 1'b0;
+      fail     <= 11'd0;
+      cmd_bist <= 4'd0;
     end else begin
-      cmd_bist      <= 4'd0;
-      done_seen_low <= done_seen_low | ~slice_done;
-      if (count != 3'd7) begin
-        count <= count + 3'd1;
-      end
+      cmd_bist <= 4'd0;
       if (update) begin
         sig_sel <= update_sig_sel;
       end
@@ -162,7 +167,6 @@ module mbist_ctrl (
           if (!capture_busy && !run_busy) begin
             state <= HALT;
             halt  <= 1'b1;
-            count <= 3'd0;
           end
         end
         // mission users of the srams go idle before any bist_en changes
@@ -172,15 +176,12 @@ module mbist_ctrl (
           end
         end
         START: begin
-          state         <= RUN;
-          count         <= 3'd0;
-          done_seen_low <= 4'd0;
-          cmd_bist      <= slice_selected;
+          state    <= RUN;
+          cmd_bist <= slice_selected;
         end
         RUN: begin
           if (count == 3'd7 && !engines_busy && slices_finished) begin
             state <= FINISH;
-            count <= 3'd0;
             fail  <= select & {slice_fail, map1_fail, map0_fail, hist_fail};
           end
         end
@@ -194,6 +195,38 @@ module mbist_ctrl (
         end
         default: begin
           state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // wait counter and done history, read only from HALT to FINISH
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count         <= 3'd0;
+      done_seen_low <= 4'd0;
+    end else begin
+      done_seen_low <= done_seen_low | ~slice_done;
+      if (count != 3'd7) begin
+        count <= count + 3'd1;
+      end
+
+      case (state)
+        PENDING: begin
+          if (!capture_busy && !run_busy) begin
+            count <= 3'd0;
+          end
+        end
+        START: begin
+          count         <= 3'd0;
+          done_seen_low <= 4'd0;
+        end
+        RUN: begin
+          if (count == 3'd7 && !engines_busy && slices_finished) begin
+            count <= 3'd0;
+          end
+        end
+        default: begin
         end
       endcase
     end
@@ -221,6 +254,7 @@ module mbist_ctrl (
   ) u_hist_engine (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .start     (engine_start && select[0]),
     .busy      (hist_busy),
     .done      (hist_done_unused),
@@ -247,6 +281,7 @@ module mbist_ctrl (
   ) u_map0_engine (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .start     (engine_start && select[1]),
     .busy      (map0_busy),
     .done      (map0_done_unused),
@@ -268,6 +303,7 @@ module mbist_ctrl (
   ) u_map1_engine (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .start     (engine_start && select[2]),
     .busy      (map1_busy),
     .done      (map1_done_unused),
