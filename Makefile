@@ -391,3 +391,4 @@ include mk/reports.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/bist_timing.mk
+include mk/power.mk
