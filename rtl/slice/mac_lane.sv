@@ -18,12 +18,10 @@ module mac_lane (
   assign ref_i = reference[15:8];
   assign ref_q = reference[7:0];
 
-  // products
+  // sums of products
   logic               product_clk;
-  logic signed [17:0] ii;
-  logic signed [17:0] qq;
-  logic signed [17:0] qi;
-  logic signed [17:0] iq;
+  logic signed [18:0] product_i;
+  logic signed [18:0] product_q;
 
   clock_gate u_product_gate (
     .clk       (clk),
@@ -33,10 +31,8 @@ module mac_lane (
   );
 
   always_ff @(posedge product_clk) begin
-    ii <= 18'(rover_i) * 18'(ref_i);
-    qq <= 18'(rover_q) * 18'(ref_q);
-    qi <= 18'(rover_q) * 18'(ref_i);
-    iq <= 18'(rover_i) * 18'(ref_q);
+    product_i <= 19'(rover_i) * 19'(ref_i) + 19'(rover_q) * 19'(ref_q);
+    product_q <= 19'(rover_q) * 19'(ref_i) - 19'(rover_i) * 19'(ref_q);
   end
 
   // r' times conj(f), accumulated exactly
@@ -44,8 +40,8 @@ module mac_lane (
   logic signed [27:0] accumulator_i;
   logic signed [27:0] accumulator_q;
 
-  assign sum_i = accumulator_i + 28'(ii) + 28'(qq);
-  assign sum_q = accumulator_q + 28'(qi) - 28'(iq);
+  assign sum_i = accumulator_i + 28'(product_i);
+  assign sum_q = accumulator_q + 28'(product_q);
 
   clock_gate u_accumulate_gate (
     .clk       (clk),
