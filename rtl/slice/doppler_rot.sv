@@ -81,12 +81,10 @@ module doppler_rot (
     in_q      <= sample[7:0];
   end
 
-  // products
+  // sums of products
   logic               multiply_clk;
-  logic signed [17:0] i_cos;
-  logic signed [17:0] q_sin;
-  logic signed [17:0] q_cos;
-  logic signed [17:0] i_sin;
+  logic signed [18:0] sum_i;
+  logic signed [18:0] sum_q;
 
   clock_gate u_multiply_gate (
     .clk       (clk),
@@ -95,20 +93,14 @@ module doppler_rot (
     .gated_clk (multiply_clk)
   );
 
+  // synthesis keeps bits 17 to 7 of each sum, the only ones that the rounding reads
   always_ff @(posedge multiply_clk) begin
-    i_cos <= 18'(in_i) * 18'(cos_value);
-    q_sin <= 18'(in_q) * 18'(sin_value);
-    q_cos <= 18'(in_q) * 18'(cos_value);
-    i_sin <= 18'(in_i) * 18'(sin_value);
+    sum_i <= 19'(in_i) * 19'(cos_value) + 19'(in_q) * 19'(sin_value);
+    sum_q <= 19'(in_q) * 19'(cos_value) - 19'(in_i) * 19'(sin_value);
   end
 
-  // sum and round, at most 511 in magnitude
-  logic               round_clk;
-  logic signed [18:0] sum_i;
-  logic signed [18:0] sum_q;
-
-  assign sum_i = 19'(i_cos) + 19'(q_sin) + 19'sd128;
-  assign sum_q = 19'(q_cos) - 19'(i_sin) + 19'sd128;
+  // round, at most 511 in magnitude
+  logic round_clk;
 
   clock_gate u_round_gate (
     .clk       (clk),
@@ -118,8 +110,8 @@ module doppler_rot (
   );
 
   always_ff @(posedge round_clk) begin
-    rotated_i <= 10'(sum_i >>> 8);
-    rotated_q <= 10'(sum_q >>> 8);
+    rotated_i <= 10'((sum_i + 19'sd128) >>> 8);
+    rotated_q <= 10'((sum_q + 19'sd128) >>> 8);
   end
 
 endmodule
