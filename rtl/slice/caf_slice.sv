@@ -94,7 +94,17 @@ module caf_slice #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // address and data are read only with cfg_we_q, so they hold between writes
+  logic cfg_port_clk;
+
+  clock_gate u_cfg_port_gate (
+    .clk       (clk_core),
+    .enable    (cfg_we),
+    .test_mode (test_mode),
+    .gated_clk (cfg_port_clk)
+  );
+
+  always_ff @(posedge cfg_port_clk) begin
     cfg_addr_q  <= cfg_addr;
     cfg_wdata_q <= cfg_wdata[15:0];
   end
@@ -302,6 +312,7 @@ module caf_slice #(
   ref_port u_ref_port (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .ref_we    (ref_we),
     .ref_addr  (ref_addr),
     .ref_wdata (ref_wdata),

@@ -1,6 +1,7 @@
 module ref_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        ref_we,
   input  logic [8:0]  ref_addr,
   input  logic [31:0] ref_wdata,
@@ -30,7 +31,18 @@ module ref_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data are read only in the cycle after ref_we, so they load
+  // only with it and hold between writes.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (ref_we),
+    .test_mode (test_mode),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     addr_q  <= ref_addr;
     wdata_q <= ref_wdata;
   end

@@ -125,11 +125,26 @@ module ahb_slave (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      addr_q  <= 14'd0;
       write_q <= 1'b0;
     end else if (accept) begin
-      addr_q  <= haddr[15:2];
       write_q <= hwrite;
+    end
+  end
+
+  logic addr_clk;
+
+  clock_gate u_addr_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q <= 14'd0;
+    end else begin
+      addr_q <= haddr[15:2];
     end
   end
 

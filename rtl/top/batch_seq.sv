@@ -152,23 +152,13 @@ module batch_seq #(
       run_done      <= 1'b0;
       mark_req      <= 1'b0;
       cfg_we        <= 4'd0;
-      cfg_addr      <= 4'd0;
-      write_channel <= 2'd0;
       cmd_capture   <= 1'b0;
       cmd_pass      <= 1'b0;
       map_clear     <= 1'b0;
       peak_start    <= 1'b0;
       display       <= 1'b0;
-      rows          <= 8'd0;
-      run_cols      <= 8'd0;
-      run_shift     <= 4'd0;
       row           <= 7'd0;
-      row_base      <= 7'd0;
-      col_base      <= 8'd0;
-      pass_freq     <= 16'd0;
-      pass_delay    <= 10'd0;
       pass_count    <= 16'd0;
-      pass_cycles   <= 16'd0;
     end else begin
       capture_done  <= 1'b0;
       capture_error <= 1'b0;
@@ -204,18 +194,10 @@ module batch_seq #(
             capture_valid <= 1'b0;
             flush_seen    <= adc_flush;
           end else if (start_run) begin
-            state       <= RUN_FREQ;
-            run_busy    <= 1'b1;
-            map_clear   <= 1'b1;
-            rows        <= map_rows;
-            run_cols    <= map_cols;
-            run_shift   <= power_shift;
-            row         <= 7'd0;
-            row_base    <= 7'd0;
-            col_base    <= 8'd0;
-            pass_freq   <= doppler_start;
-            pass_delay  <= delay_start;
-            pass_cycles <= 16'd0;
+            state     <= RUN_FREQ;
+            run_busy  <= 1'b1;
+            map_clear <= 1'b1;
+            row       <= 7'd0;
           end
         end
 
@@ -223,8 +205,6 @@ module batch_seq #(
         CAPTURE_CONFIG: begin
           if (all_ready) begin
             cfg_we[config_slice] <= 1'b1;
-            cfg_addr             <= 4'd0;
-            write_channel        <= slice_channel[2 * config_slice +: 2];
             config_slice         <= config_slice + 2'd1;
             if (config_slice == 2'd3) begin
               state <= CAPTURE_ARM;
@@ -256,15 +236,13 @@ module batch_seq #(
         // one pass: doppler, first delay, start
         RUN_FREQ: begin
           if (all_idle) begin
-            cfg_we   <= 4'hF;
-            cfg_addr <= 4'd1;
-            state    <= RUN_DELAY;
+            cfg_we <= 4'hF;
+            state  <= RUN_DELAY;
           end
         end
         RUN_DELAY: begin
-          cfg_we   <= 4'hF;
-          cfg_addr <= 4'd2;
-          state    <= RUN_PASS;
+          cfg_we <= 4'hF;
+          state  <= RUN_PASS;
         end
         RUN_PASS: begin
           cmd_pass   <= 1'b1;
@@ -275,15 +253,6 @@ module batch_seq #(
         // the previous results are collected while the next pass runs
         RUN_WAIT: begin
           if (results_ready) begin
-            if (pass_count > pass_cycles) begin
-              pass_cycles <= pass_count;
-            end
-            if (row_end) begin
-              pass_freq  <= pass_freq + doppler_step;
-              pass_delay <= delay_start;
-            end else begin
-              pass_delay <= pass_delay + 10'(LANES);
-            end
             state <= last_pass ? RUN_DRAIN : RUN_FREQ;
           end
         end
@@ -306,14 +275,8 @@ module batch_seq #(
       endcase
 
       // the map position is that of the pass being collected
-      if (collect_end) begin
-        if (row_end) begin
-          row      <= row + 7'd1;
-          row_base <= row_base + run_cols[6:0];
-          col_base <= 8'd0;
-        end else begin
-          col_base <= col_base + LANE_STEP;
-        end
+      if (collect_end && row_end) begin
+        row <= row + 7'd1;
       end
 
       // an abort wins over the capture's own next state, also in the
@@ -327,7 +290,6 @@ module batch_seq #(
         mark_req      <= 1'b0;
         cmd_capture   <= 1'b0;
         cfg_we        <= 4'hF;
-        cfg_addr[1:0] <= 2'd3;
       end
     end
   end
@@ -359,6 +321,114 @@ module batch_seq #(
   assign present        = collecting && !fresh && valid_selected && (!waiting || lane_q != lane_taken);
   assign slice_end      = collecting && !fresh && waiting && !valid_selected;
   assign collect_end    = slice_end && collect_slice == 2'd3;
+
+  // settings and map position on gated clocks, each gate open exactly in the
+  // cycles where one of its registers loads
+  logic run_load;
+  logic progress_load;
+  logic write_load;
+  logic run_clk;
+  logic progress_clk;
+  logic write_clk;
+
+  assign run_load      = state == IDLE && !start_capture && start_run;
+  assign progress_load = run_load || collect_start || collect_end;
+  assign write_load    = (state == CAPTURE_CONFIG && all_ready) || (state == RUN_FREQ && all_idle)
+                      || state == RUN_DELAY || abort;
+
+  clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (run_load),
+    .test_mode (test_mode),
+    .gated_clk (run_clk)
+  );
+
+  clock_gate u_progress_gate (
+    .clk       (clk),
+    .enable    (progress_load),
+    .test_mode (test_mode),
+    .gated_clk (progress_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  // run settings
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows      <= 8'd0;
+      run_cols  <= 8'd0;
+      run_shift <= 4'd0;
+    end else begin
+      rows      <= map_rows;
+      run_cols  <= map_cols;
+      run_shift <= power_shift;
+    end
+  end
+
+  // pass settings and map position
+  always_ff @(posedge progress_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_base    <= 7'd0;
+      col_base    <= 8'd0;
+      pass_freq   <= 16'd0;
+      pass_delay  <= 10'd0;
+      pass_cycles <= 16'd0;
+    end else begin
+      if (run_load) begin
+        row_base    <= 7'd0;
+        col_base    <= 8'd0;
+        pass_freq   <= doppler_start;
+        pass_delay  <= delay_start;
+        pass_cycles <= 16'd0;
+      end
+      if (collect_start) begin
+        if (pass_count > pass_cycles) begin
+          pass_cycles <= pass_count;
+        end
+        if (row_end) begin
+          pass_freq  <= pass_freq + doppler_step;
+          pass_delay <= delay_start;
+        end else begin
+          pass_delay <= pass_delay + 10'(LANES);
+        end
+      end
+      if (collect_end) begin
+        if (row_end) begin
+          row_base <= row_base + run_cols[6:0];
+          col_base <= 8'd0;
+        end else begin
+          col_base <= col_base + LANE_STEP;
+        end
+      end
+    end
+  end
+
+  // address and channel of the next slice write
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr      <= 4'd0;
+      write_channel <= 2'd0;
+    end else begin
+      if (state == CAPTURE_CONFIG && all_ready) begin
+        cfg_addr      <= 4'd0;
+        write_channel <= slice_channel[2 * config_slice +: 2];
+      end
+      if (state == RUN_FREQ && all_idle) begin
+        cfg_addr <= 4'd1;
+      end
+      if (state == RUN_DELAY) begin
+        cfg_addr <= 4'd2;
+      end
+      if (abort) begin
+        cfg_addr[1:0] <= 2'd3;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
