@@ -331,7 +331,7 @@ CHECK_TOP = LEVEL=kluang_caf BUILD_DIR=$(TOP) DEF=$(TOP)/3_place.def MACROS="$(T
 check-floorplan-top: $(TOP)/3_place.odb
 	REGIONS=$(TOP)/3_place.regions $(CHECK_TOP) > $(TOP)/check_floorplan.log 2>&1 || (grep -v '^\[INFO' $(TOP)/check_floorplan.log; exit 1)
 	@grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(TOP)/check_floorplan.log
-	awk '$$1 == "channelizer" { $$0 = "channelizer u_channelizer/* {{3000.0 931.98 3685.49 1087.69}}" } { print }' $(TOP)/3_place.regions > $(TOP)/moved.regions
+	awk '$$1 == "channelizer" { $$0 = "channelizer u_channelizer/* {{3000.0 894.18 3685.49 1049.89}}" } { print }' $(TOP)/3_place.regions > $(TOP)/moved.regions
 	@grep -q '^channelizer u_channelizer/\* {{3000' $(TOP)/moved.regions || { echo "the channelizer's region was not moved"; exit 1; }
 	@if REGIONS=$(TOP)/moved.regions $(CHECK_TOP) > $(TOP)/check_moved.log 2>&1; then \
 	  echo "floorplan check passed a channelizer outside its region"; exit 1; fi

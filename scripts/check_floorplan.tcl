@@ -277,8 +277,12 @@ proc check_pin_order {} {
         fail "pin order: $pin is on $layer, not [join $layers +]"
       }
       if {$previous eq ""} {
-        if {$start ne "+" && abs($coordinate - $start) > 0.005} {
-          fail [format "pin order: %s is at %.2f um, not at its start %.2f" $pin $coordinate $start]
+        set expected $start
+        if {$start ne "+" && $start < 0} {
+          set expected [expr {$side in {north south} ? $::die_right + $start : $::die_top + $start}]
+        }
+        if {$start ne "+" && abs($coordinate - $expected) > 0.005} {
+          fail [format "pin order: %s is at %.2f um, not at its start %.2f" $pin $coordinate $expected]
         }
       } else {
         lassign $previous other other_coordinate other_layer

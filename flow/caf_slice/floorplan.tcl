@@ -30,11 +30,12 @@ set halo_x 10.0
 set halo_y 5.04
 set utilization 0.52
 
-# outline fixed at 2.0's RTL freeze, so that a netlist change cannot move the top's floorplan.
+# outline fixed at 2.2's RTL freeze, so that a netlist change cannot move the top's floorplan:
+# 2.0's width, and the whole rows that the synthesized netlist's 409,692 um2 needs at 52%.
 # The rails stop short of the die edges, where they would become supply pins or stick out.
 set width 904.80
-set height 911.82
-set core [list 1.44 3.78 903.36 910.98]
+set height 874.02
+set core [list 1.44 3.78 903.36 873.18]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site CoreSite
 kit_tracks
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%% of the die, target %.0f%%" \

@@ -17,7 +17,7 @@ foreach driver [concat $reset_roots [list [[ord::get_db_block] findBTerm scan_en
 
 # spare clusters for metal-only ECOs, fixed before the placer sees the netlist
 set spare_cells {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_dfrbp_1 1}
-set spare_pitch 185.0
+set spare_pitch 170.0
 place_spare_clusters $spare_cells $spare_pitch 10.0 5.04
 
 # each march engine along its memory's pin row, because its BIST clock is the

@@ -33,14 +33,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline set from the 2.1 placement, so that a netlist change moves neither
-# the die, the taps nor the pins of the hand-off abstract. The placed cells by
-# class fill 55% of 102 rows outside the memories and their halos, but at 102
-# rows the outermost topmetal2 vdd strap is cut by the north edge and the
-# north vdd taps fall one pitch inside, so the strip holds 104 rows. The rails
-# stop short of the die edges, where they would become supply pins or stick out.
-set height 1327.62
-set core [list 1.44 0.42 3758.88 1327.20]
+# outline set at 2.2's RTL freeze, so that a netlist change moves neither
+# the die, the taps nor the pins of the hand-off abstract. The placed cells of
+# a 2.2 layout by class need 101 rows at 55% outside the memories and their
+# halos, and at 101 rows the outermost full topmetal2 straps of both supplies
+# lie within 50 um of the north edge, where the taps go. The rails stop short
+# of the die edges, where they would become supply pins or stick out.
+set height 1278.48
+set core [list 1.44 0.42 3758.88 1278.06]
 set strip_bottom [expr {$south_margin + $slice_height}]
 set strip_height [expr {[lindex $core 3] - $strip_bottom}]
 set west_margin [expr {($width - [llength $slices] * $slice_width - ([llength $slices] - 1) * $channel) / 2}]

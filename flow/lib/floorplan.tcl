@@ -115,6 +115,9 @@ proc place_pin_order {path keepouts width height} {
       set exact 0
     } else {
       set position $start
+      if {$start < 0} {
+        set position [expr {($side in {north south} ? $width : $height) + $start}]
+      }
       set exact 1
     }
     set index 0

@@ -124,14 +124,14 @@ proc check_slice {} {
   }
 }
 
-# top: the die set from the 2.1 placement, and the strip over the slices in
+# top: the die set at 2.2's freeze, and the strip over the slices in
 # whole rows, where the final layout's placed cells (every class but fill and
 # decap) fill at most 55% of the rows outside the memories and their halos
 proc check_top {} {
   set width [expr {$::die_right - $::die_left}]
   set height [expr {$::die_top - $::die_bottom}]
-  set message [format "die %.2f x %.2f um, frozen 3760.32 x 1327.62 um" $width $height]
-  if {abs($width - 3760.32) > 0.005 || abs($height - 1327.62) > 0.005} {
+  set message [format "die %.2f x %.2f um, frozen 3760.32 x 1278.48 um" $width $height]
+  if {abs($width - 3760.32) > 0.005 || abs($height - 1278.48) > 0.005} {
     fail $message
   } else {
     pass $message
