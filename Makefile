@@ -392,3 +392,4 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/bist_timing.mk
 include mk/power.mk
+include mk/collide.mk
