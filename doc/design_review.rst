@@ -520,3 +520,101 @@ faults found there. T4 is the one change to the RTL after the freeze.
        extraction gives a little more capacitance (run record Closure of
        Release 2.1). The release build of 553d42d reads the same 20, so the
        0.05 ns agreement is not met and stays listed, on the safe side.
+
+Release 2.2 keeps the function, ports, register map and 150 MHz grade of
+2.1 and brings the top's workload power to 140.0 mW or less (147.955 mW in
+the 2.1 release build). Its plan was read against the requirements, the 2.1
+sources and the 2.1 release reports, hunting what the power changes break
+where they meet the rest of the design. Rows P1 to P5 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 24 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - P1
+     - The plan kept the 2.1 slice outline, but the requirements fix the
+       slice at 52% of its synthesized area at the RTL freeze. The 2.1 slice
+       synthesizes to 52.27% of its core, and the lane change alone takes
+       out 204 flip-flops (about 10,000 um2), which leaves about 51.1%, so
+       the outline rule fails once about 17 flip-flops are gone.
+     - high
+     - Both outlines are set again at the 2.2 freeze by the 2.0 and 2.1
+       rules, the floorplans follow the new sizes through their queries,
+       and the die-area goals move to the new outlines after the freeze.
+       Until then a 2.2 layout that leaves the 2.1 goals is listed.
+     - The own utilization check at the freeze, and the die-area goals of
+       both levels in the release run.
+     - Closed at the freeze. The frozen RTL of 16e0438 synthesizes to 409,692
+       um2, and the outlines are 904.80 x 874.02 um (52.25%) and 3,760.32 x
+       1,278.48 um with a strip of 101 rows at 53.97% (22fb75a). The
+       die-area goals are still 2.1's and are listed until they move.
+   * - P2
+     - The plan's figure of 13 uW a flip-flop divided the slice's
+       sequential power by about 1,050 flip-flops. About 1,530 clock in
+       every pass cycle, and about 430 of them have no gate and do nothing
+       in a pass (the two march engines alone about 300). The lane change
+       was worth about 1.8 mW a slice at zero delay, not 2.6, and the idle
+       registers were not ranked at all.
+     - medium
+     - The first step is a table by unit, register group and gate from the
+       2.1 layouts, with the flip-flops counted from the netlist. Gating the
+       idle BIST logic becomes the first lever.
+     - ``make power-table`` on the 2.1 release build, and the sign-off
+       power at the 2.2 full pass.
+     - Closed. The table of the 2.1 release build ranked the BIST gates
+       first (12.96 mW estimated at the top), then the lane sums (11.07 mW
+       at zero delay). The BIST gates measured 14.65 mW at the top
+       (run record Power table of Release 2.1).
+   * - P3
+     - Sign-off power rests on activity without cell delays. Moving the
+       adders behind the multipliers removes the registers that stop their
+       glitches, and the zero-delay table credits the removed flip-flops
+       while charging none of the new glitches. The goal could be met on
+       paper with no real saving, and IR and EM would be sized on that
+       figure.
+     - medium
+     - The lane and rotator changes are judged on a delay-annotated
+       gate-level run of one routed slice over a pass, before and after,
+       in the same window, with the glitch share stated beside the power.
+     - ``make timed-power`` on the 2.1 slice and on the 2.2 slice.
+     - Closed. On one pass, the 2.1 slice reads 25.865 mW at zero delay
+       and 33.215 mW timed (22.1% glitches); the slice with both changes
+       reads 23.234 and 30.398 mW (23.6%), so both changes keep their gain
+       with the glitches charged. The lanes' glitch share rose from 34.1% to
+       35.9%.
+   * - P4
+     - A rule that gates every register that holds for long stretches
+       selects the top's write stages, whose inputs change about twice a
+       pass. A gate's latency put these buses about 0.05 ns short at
+       150 MHz in the 2.0 trial, and a gate enabled by ``cfg_we`` leaves
+       ``cfg_we_q`` at 1 after a write, so an ABORT write repeats in every
+       cycle, arming is cancelled and the batch never starts.
+     - medium
+     - The write stages stay on the free-running ``clk_core``, as the
+       specification requires. Valid bits, counters and handshake state
+       stay ungated everywhere.
+     - The locked bench's abort, batch and collide runs at both grades,
+       and the slice's ``delay_with_pass`` assertion.
+     - Closed. The write stages and every valid, counter and handshake
+       register stay on the free-running clocks. The gates of the holding
+       registers open on their load conditions, or at the slice on the
+       port strobes that qualify every read of the port registers. The
+       bench passes all 12 runs at both grades in both simulators at 16e0438.
+   * - P5
+     - The channelizer had almost nothing left to gate: every data register
+       of the mixer and the FIR is gated to its used slots. What still
+       clocks in idle slots is valids, counters and the history port's
+       registers (about 0.1 mW), and a gated valid chain would hold
+       ``data_valid`` at 1, add the last word again, and keep the history
+       SRAM's ``MEN`` high across a ``BIST_EN`` change.
+     - low
+     - No channelizer lever.
+     - The locked bench's channel runs and the ``bist_switch_idle``
+       assertion.
+     - Closed. The channelizer is unchanged in 2.2.
