@@ -79,4 +79,8 @@ run                                    commit   level       stage      WNS     T
 2026-12-26_closure_2_1 (top)           afbfa80  kluang_caf  sign-off   +0.519  0.000    +0.084  not read                0      --
 2026-12-26_release_2_1 (slice)         553d42d  caf_slice   sign-off   +0.829  0.000    +0.071  not read                0      --
 2026-12-26_release_2_1 (top)           553d42d  kluang_caf  sign-off   +0.519  0.000    +0.084  not read                0      --
+2026-12-26_full_pass_2_2 (slice)       22fb75a  caf_slice   placement  +0.421  0.000    --      not read                --     --
+2026-12-26_full_pass_2_2 (top)         22fb75a  kluang_caf  placement  +0.345  0.000    --      not read                --     --
+2026-12-26_full_pass_2_2 (slice)       22fb75a  caf_slice   sign-off   +0.636  0.000    +0.064  not read                0      474,727
+2026-12-26_full_pass_2_2 (top)         22fb75a  kluang_caf  sign-off   +0.275  0.000    +0.074  not read                0      4,092,091
 =====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========

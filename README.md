@@ -33,12 +33,12 @@ checksums (`2026-12-25_release.rst`, `2026-12-25_release_1_1.rst`,
 `2026-12-25_release_1_2.rst`, `2026-12-26_release_2_0.rst`,
 `2026-12-26_release_2_1.rst`). The checksums of the 2.1 views are in
 `doc/handoff.sha256`. The sign-off command's `lock` item compares a checkout
-with the limits that are locked today, which are 2.1's: `clk_core` at
-6.666 ns in func and bist, the slice's die area of 824,400 to 825,600 um2,
-and the top's goals of at most 24,000 cells after synthesis, at most
-150.0 mW and a die area of 4,991,600 to 4,992,900 um2. A rebuilt 1.0, 1.1,
-1.2 or 2.0 therefore fails `lock` against them, and its other checks judge
-it by its own committed limits.
+with the limits that are locked today: `clk_core` at 6.666 ns in func and
+bist, the slice's die area of 824,400 to 825,600 um2, and the top's goals of
+at most 24,000 cells after synthesis, at most 140.0 mW (2.2's goal; 150.0 mW
+for 2.1) and a die area of 4,991,600 to 4,992,900 um2. A rebuilt 1.0 to 2.1
+therefore fails `lock` against them, and its other checks judge it by its
+own committed limits.
 
 ## Status
 
@@ -171,7 +171,9 @@ lists and trials, and the byte-for-byte rebuild. Open for 2.1, each listed:
   floorplan is frozen.
 - The sign-off command's RTL check leaves 63 of 16,211 compare points of the
   top (27 FIR product bits, 28 mixer outputs and 8 bits of the power unit's
-  product) to 20,000 random cycles.
+  product) and 392 of 6,999 of the slice (the lanes' and the rotator's
+  product bits) to 20,000 random cycles; the equivalence check proves both
+  final netlists in full.
 - Seven units stand over their cell budgets of the specification while the
   top is 1,734 cells under the budgets' total of 23,814 (`make unit-cells` on
   the synthesized netlist of 553d42d): the top-level glue 553 against 290,
@@ -201,6 +203,102 @@ every run, because the last map write lands one cycle before the swap
 only, and it passes a slice that goes idle early (review S7). The power-shift
 check reaches its offsets by stretching one low phase of `clk_fab`, and it
 runs on the RTL alone.
+
+## Release 2.2, in progress
+
+Release 2.2 keeps the function, ports, register map, testbench and 150 MHz
+grade of 2.1 and brings the top's workload power to the specification's
+goal of 140.0 mW or less (147.955 mW in the 2.1 release build). Its RTL is
+frozen at 16e0438, and both outlines were set again at 22fb75a. It is not
+released: 2.1 stays the current release until 2.2's release run.
+
+![kluang_caf layout, full pass of 2.2](runs/images/full_pass_2_2_kluang_caf.png)
+
+The power table of the 2.1 release build (`make power-table`,
+`runs/2026-12-26_power_table_2_2.rst`) ranked the levers, and each lever
+was measured with the sign-off power check on a layout of that change alone
+(`runs/2026-12-26_full_pass_2_2.rst`):
+
+| lever | commit | slice, mW | top, mW |
+|---|---|---|---|
+| 2.1 release build | 553d42d | 29.820 | 147.955 |
+| a: gates for the idle memory-BIST logic (11 march engines, `slice_bist`, `mbist_ctrl`), open from a run's start to its done | e6ef273 | 27.100 | 133.31 (sum of both levels' runs) |
+| b: `mac_lane` registers its two 19-bit sums of products | 6de5f40 | 27.333 | about 138.0 |
+| c: `doppler_rot` registers its two sums of products | 8151b23 | 28.569 | about 143.0 |
+| b and c together | | 26.547 | 135.105 |
+| d: gates for the registers that hold through the workload | 16e0438 | 28.955 | 143.55 (sum) |
+| all four, full pass | 22fb75a | 23.520 | 119.314 |
+
+The lane and rotator changes put their adders behind the multipliers, so
+they were also judged with delays (`make timed-power`: one pass of slice 0's
+ports replayed into the routed slice with the typical SDF and without
+delays, `runs/2026-12-26_timed_power_2_1.rst`). On that pass the slice reads
+30.005 mW at zero delay and 38.822 mW timed in 2.1 (a glitch share of
+22.7%), 26.704 and 34.905 mW with both changes (23.5%), and 23.628 and
+32.020 mW frozen (26.2%), so both changes keep their gain with the glitches
+charged. Merging gates (e) and clustering gated flip-flops in placement (f)
+were not made: the table gives them 0.42 and at most 0.88 mW, and the goal
+is met without them. The channelizer has no lever (review P5).
+
+The slice synthesizes to 409,692 um2, so at the 52% of the requirements in
+whole rows it shrinks from 904.80 x 911.82 um to 904.80 x 874.02 um
+(790,813 um2). The top keeps the slices' row and channels, and its strip of
+101 rows holds the placed cells at 53.97% against 55%: 3,760.32 x
+1,278.48 um (4,807,494 um2) against 3,760.32 x 1,327.62 um. The channel pins
+of the slice now count from its north edge, and its spare grid pitch is
+170 um (26 clusters, 338 cells).
+
+### Full pass of 2.2
+
+`make signoff THREADS=8 SIGNOFF_RUN_FLAGS=--record` from a clean clone of
+22fb75a with an empty build folder and an empty HOME took 58 min 54 s. Both
+levels are open on the die-area goal alone, since the specification's goals
+are still 2.1's outlines until they move to 2.2's: **caf_slice SIGNOFF
+OPEN**, 28 checks passed; **kluang_caf SIGNOFF OPEN**, 28 checks passed, its
+`levels` item open because the slice's run is. The first top run of the pass
+failed only on the pending row of its mutant draw, which the new draw no
+longer needed (26 of 30 against 26); the row went in d5e6e79 and the top's
+sign-off ran again on the same layouts. Own checks 17 of 17 and every own
+simulation check passed on the final netlists.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| power, batch window | goal 140.0 mW | **119.314 mW**, each slice 23.520 mW (2.1: 147.955, 29.820); zero delay, and one slice pass shows a glitch share of 26.2% | sign-off, power and goals; make timed-power |
+| clk_core setup, slow, func and bist | slack >= 0 | slice +0.636 ns, top +0.275 ns, flat +0.197 ns | sign-off, slack; own-flat |
+| hold, fast | slack >= 0 after 50 ps | slice +0.064 ns, top +0.074 ns, flat +0.095 ns | sign-off, slack; own-flat |
+| scan shift | slack >= 0 | flat +3.907 ns setup, +0.095 ns hold | own-flat |
+| workload pass | at most 1,040 cycles | 1,036 at both levels | sign-off, goals |
+| top cells after synthesis | goal 24,000 | 21,967; 82,882 logic cells over all levels | sign-off, goals and size |
+| slice and top outlines | 52% at the freeze; strip at 55% | 52.25%; strip of 101 rows at 53.97% | own-utilization |
+| die-area goals | 2.1's outlines | both below them, listed in `signoff/pending` until the goals move | sign-off, goals |
+| static IR at 1x | slice 0.6%, top 1.0% | slice 0.076% VDD, 0.081% VSS; top 0.311% VDD, 0.243% VSS | sign-off, ir |
+| static IR at 1.25x, both levels | 2% per rail | 0.48% VDD, 0.41% VSS | make reports |
+| EM at 1.25x | 35% of the LEF DC limit | top 20.5% (Metal1 VDD), slice 17.7% (Metal1 VSS) | own-em |
+| clock-path slew | 0.35 ns | top 0.244 ns, slice 0.195 ns | own-clock-slew |
+| scan and memory BIST on the final netlists | every chain, every SRAM at 150 MHz | 4 + 23 chains; 11 SRAMs, 11 fault runs | own-sim-checks |
+| coverage | 90% lines and branches | slice 99.38% / 99.06%, top 99.00% / 98.34% | sign-off, coverage |
+| mutants | sign-off bar | slice 26 of 30 and 15 of 20; top 26 of 30 and 17 of 20 | sign-off, mutants |
+| RTL check, random compare points | a full proof | slice 226 of 6,237 (the lanes' and rotator's sum bits, 392 of 6,999 product bits in 2.1), top 63 of 16,211 | sign-off, rtl |
+| collide run margin | no negative margin | 63 / 21 cycles before and after the end of a run at 6.666 ns, 58 / 9 at 8.333 ns | make collide-margin |
+| path classes | every class met | every class of both levels met from the clock trees on | make path-classes |
+| bench CPU time | 40 s guidance | slice 64 s, top 62 s | sign-off, bench |
+
+Open for 2.2, each with its reason in `signoff/pending` where the sign-off
+command judges it:
+
+- The die-area goals of both levels are 2.1's outlines until they move to
+  the 2.2 outlines.
+- The bench's runs take 62 to 64 s of CPU in all against the 40 s guidance,
+  more than in 2.1 (44.9 to 47.2 s), because the new gates add to the
+  simulator's clock-gate handling.
+- The top's own logic was not simulated with delays, so its glitch share is
+  not known.
+- A copy of the design whose `RUN_BUSY` falls 88 cycles before the end of a
+  run passes the bench at 8.333 ns; only the collide monitor catches it
+  (`runs/2026-12-26_collide_margin_2_2.rst`).
+- Not run in this part, and left for the release: the hand-off views, spare
+  lists and trials, density, the stricter antenna deck, the memory BIST
+  read timing and the flow-to-sign-off endpoint compare.
 
 ## Release 2.0
 
@@ -236,6 +334,7 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 | `make handoff-sums` | the SHA-256 of every hand-off view, written to `doc/handoff.sha256` (`HANDOFF` names another hand-off folder) |
 | `make reports` | the delivered report excerpts under `runs/reports/`, from the whole sign-off run of each level |
 | `make power-table` | each level's workload power by unit, register group and clock gate, from the finished sign-off runs of a build (`POWER_BUILD`, default `build`), with its totals held to the sign-off figures; written to `POWER_TABLE_OUT` (`build/power_table`) |
+| `make timed-power`, `make timed-power-check` | one pass of slice 0's ports from the workload run replayed into a routed slice (`TIMED_BUILD`) with the typical corner's SDF and without delays, the outputs checked against the RTL run, and the power of both with the glitch share; seen to fail with the inputs a cycle late and with one gate changed |
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
 | `make unit-cells`, `make cell-classes`, `make bus-wires`, `make unit-map` | the top's synthesized cells by unit; a DEF's placed cells and area by class (`CLASS_DEFS`); the reach of the slices' result and write buses in the top's placement (`BUS_DEF`); a picture of the top's placement coloured by unit |
 
