@@ -257,9 +257,13 @@ are still 2.1's outlines until they move to 2.2's: **caf_slice SIGNOFF
 OPEN**, 28 checks passed; **kluang_caf SIGNOFF OPEN**, 28 checks passed, its
 `levels` item open because the slice's run is. The first top run of the pass
 failed only on the pending row of its mutant draw, which the new draw no
-longer needed (26 of 30 against 26); the row went in d5e6e79 and the top's
-sign-off ran again on the same layouts. Own checks 17 of 17 and every own
-simulation check passed on the final netlists.
+longer needed (26 of 30 against 26). The row went in d5e6e79, and the top's
+sign-off ran again on the same layouts in the same clone (`make
+signoff-kluang_caf SIGNOFF_RUN_FLAGS=--record`, 33 min 15 s), followed by
+`make own-checks` and `make reports`. Own checks 17 of 17 and every own
+simulation check passed on the final netlists. Report excerpts are in
+`runs/reports/full_pass_2_2/`, and `runs/signoff.csv` holds the figures that
+the pass recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -278,9 +282,9 @@ simulation check passed on the final netlists.
 | scan and memory BIST on the final netlists | every chain, every SRAM at 150 MHz | 4 + 23 chains; 11 SRAMs, 11 fault runs | own-sim-checks |
 | coverage | 90% lines and branches | slice 99.38% / 99.06%, top 99.00% / 98.34% | sign-off, coverage |
 | mutants | sign-off bar | slice 26 of 30 and 15 of 20; top 26 of 30 and 17 of 20 | sign-off, mutants |
-| RTL check, random compare points | a full proof | slice 226 of 6,237 (the lanes' and rotator's sum bits, 392 of 6,999 product bits in 2.1), top 63 of 16,211 | sign-off, rtl |
-| collide run margin | no negative margin | 63 / 21 cycles before and after the end of a run at 6.666 ns, 58 / 9 at 8.333 ns | make collide-margin |
-| path classes | every class met | every class of both levels met from the clock trees on | make path-classes |
+| RTL check, random compare points | none; a note of the check | slice 226 of 6,237 (the lanes' and rotator's sum bits, 392 of 6,999 product bits in 2.1), top 63 of 16,211 | sign-off, rtl |
+| collide run margin | no negative margin (own check) | 63 / 21 cycles before and after the end of a run at 6.666 ns, 58 / 9 at 8.333 ns | make collide-margin |
+| path classes | slack >= 0 in every class | every class of both levels met from the clock trees on | make path-classes |
 | bench CPU time | 40 s guidance | slice 64 s, top 62 s | sign-off, bench |
 
 Open for 2.2, each with its reason in `signoff/pending` where the sign-off
