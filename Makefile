@@ -393,3 +393,4 @@ include mk/grade.mk
 include mk/bist_timing.mk
 include mk/power.mk
 include mk/collide.mk
+include mk/formal.mk

@@ -266,5 +266,16 @@ Not run or open
   density, the stricter antenna deck, the memory BIST read timing from the
   BIST clock pin, and the flow-to-sign-off endpoint compare, which belong to
   the release.
-- The formal comparison of the gated march engine with 2.1's, which passed
-  at all three sizes, ran outside the repository and is not committed.
+- ``make march-engine-proof`` proves with PDR and no depth bound that every
+  port of the gated march engine equals that of the 2.1 engine at the
+  design's three sizes (256x64 and 256x32 single-port, 512x32 two-port), with
+  reset and start at any rising edge and ``test_mode`` at 0. It passed in
+  26 s of wall time on b8606b6 (23, 7 and 17 s a size, two jobs at a time),
+  and ``make march-engine-proof-check`` (44 s) fails the same proof on a
+  copy whose gate opens on ``busy`` alone. That copy differs only after a
+  whole march, 5,600 solver steps or more at the design's sizes, and PDR
+  reached 200 to 290 frames in the first minute of a trial there, slowing,
+  so the trial was stopped and the check runs at 2 address bits, where the
+  current engine passes and the copy fails at every size. The engine's two
+  concurrent assertions are left to simulation, because the proof's reader
+  does not take them, and ``test_mode`` at 1 is not proved.

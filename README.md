@@ -321,6 +321,7 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 | `make bench`, `make bench BENCH_PERIOD=8.333` | the twelve testbench runs at 6.666 ns or at the period given, in Verilator; `make bench-four-state` in the four-state simulator |
 | `make bench-wrong-design`, `make bench-edge-check` | the testbench seen to fail at both grades on a wrong design and with the sweeps' stretch taken out |
 | `make collide-margin`, `make collide-margin-check` | the collide run at both grades with a monitor of the reference writes around the end of the run, failing on a negative margin; seen to fail on a copy where `RUN_BUSY` falls early and on the bench without the monitor (`make collide-margin-four-state` in the four-state simulator) |
+| `make march-engine-proof`, `make march-engine-proof-check` | a proof with sby (abc pdr, no depth bound) that every port of the gated march engine equals that of the 2.1 engine (553d42d, from git) at the three engine sizes of the design, with reset and start at any rising edge and `test_mode` at 0; seen to fail on a copy whose gate opens on `busy` alone, at 2 address bits with the data width and ports of each size |
 | `make wrong-design-checks` | the design's assertions (`delay_with_pass`, `no_write_after_swap`) seen to fail in the batch runs at both grades on wrong copies of the sources, and the gate-level abort run on a top with a second configuration register |
 | `make slice`, `make top` | each level from RTL to GDS and its views, under `build/`, at the period of `constraints/grade.sdc` |
 | `make signoff` | both levels from the sources to GDS, the equivalence of each level's final netlist with the RTL, the sign-off command at each level and the project's own checks; `SIGNOFF_RUN_FLAGS=--release` makes both sign-off runs release runs, and `build/signoff/times.log` gives each step's wall time |
@@ -355,6 +356,7 @@ when the content of its inputs changes.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the IHP SG13G2 kit with its SRAM macros, OpenROAD, Verilator
-and KLayout. Synthesis, place and route, simulation and equivalence use the
-tools named in `tools/README.rst`, which also gives their versions and the
-step that each runs; every command line of theirs is kept in `tools/`.
+and KLayout, and sby with Yosys for the march engine proof. Synthesis, place
+and route, simulation and equivalence use the tools named in
+`tools/README.rst`, which also gives their versions and the step that each
+runs; every command line of theirs is kept in `tools/`.
