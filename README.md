@@ -344,7 +344,8 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 | `make unit-cells`, `make cell-classes`, `make bus-wires`, `make unit-map` | the top's synthesized cells by unit; a DEF's placed cells and area by class (`CLASS_DEFS`); the reach of the slices' result and write buses in the top's placement (`BUS_DEF`); a picture of the top's placement coloured by unit |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-11 min 18 s at 991e9e7 (the later commits change documents only), in
+12 min 29 s at 574fba3 (2.2 in progress, the later commits change documents
+only), in 11 min 18 s at 991e9e7 (the later commits change documents only), in
 12 min 40 s at 553d42d, the 2.1 release commit, while the release build ran
 beside it, and in 10 min 28 s at d3555e2 for Release 2.0. `make signoff
 SIGNOFF_RUN_FLAGS=--release` of Release 2.1 from a clean clone ran as its
