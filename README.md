@@ -345,7 +345,7 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
 12 min 29 s at 574fba3 (2.2 in progress, the later commits change documents
-only), in 11 min 18 s at 991e9e7 (the later commits change documents only), in
+only), in 11 min 18 s at 991e9e7 (2.1 with its documents), in
 12 min 40 s at 553d42d, the 2.1 release commit, while the release build ran
 beside it, and in 10 min 28 s at d3555e2 for Release 2.0. `make signoff
 SIGNOFF_RUN_FLAGS=--release` of Release 2.1 from a clean clone ran as its
