@@ -377,6 +377,7 @@ early-kluang_caf: top-place slice-views
 ci:
 	$(MAKE) -j 2 function-caf_slice function-kluang_caf SIGNOFF_JOBS=6
 	$(MAKE) ci-flow
+	$(MAKE) collide-margin
 	$(MAKE) early-caf_slice early-kluang_caf
 	@echo "ci: all steps passed"
 .PHONY: ci early-caf_slice early-kluang_caf

@@ -26,8 +26,18 @@ mkdir -p $(2); status=0; for period in $(BENCH_GRADES); do \
 done; exit $$status
 endef
 
+# As one of the own simulation checks of make signoff, the run's summary goes
+# to $(SIM_CHECKS)/collide-margin with the sources that it read, and ends with
+# one verdict line.
+COLLIDE_CHECK := $(SIM_CHECKS)/collide-margin
+
 collide-margin: $(COLLIDE_EXE)
-	@$(call collide_margin,$(COLLIDE_EXE),$(COLLIDE_DIR)/logs)
+	@mkdir -p $(COLLIDE_CHECK)
+	@printf '%s\n' $(BENCH_RTL) $(COLLIDE_MONITOR) > $(COLLIDE_CHECK)/files.f
+	@( $(call collide_margin,$(COLLIDE_EXE),$(COLLIDE_DIR)/logs) ) > $(COLLIDE_CHECK)/sim.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "COLLIDE MARGIN PASS: grades $(BENCH_GRADES) ns" >> $(COLLIDE_CHECK)/sim.log; \
+	else echo "COLLIDE MARGIN FAIL: see $(COLLIDE_DIR)/logs" >> $(COLLIDE_CHECK)/sim.log; fi; \
+	cat $(COLLIDE_CHECK)/sim.log; exit $$status
 
 # the same runs in the four-state simulator
 COLLIDE_FOUR_STATE := $(COLLIDE_DIR)/four_state

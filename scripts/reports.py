@@ -551,6 +551,13 @@ SIM_CHECKS = {
         "The netlists (the expected values are read from probes at the power unit's inputs), shifts other than "
         "3 and 6, saturated cells, and nominal clocks: the offsets are reached by stretching one low phase of "
         "clk_fab after each run command."),
+    "collide-margin": (
+        "The locked bench's collide run on the RTL in Verilator at both grades, with tests/collide's monitor bound "
+        "into the top. Each grade must give BENCH PASS and a margin line for each run whose refused, accepted and "
+        "read margins (clk_core cycles between the refusal window, the end of the run and the passes' last "
+        "reference read) are all zero or more.",
+        "The netlists, the four-state simulator (make collide-margin-four-state) and runs other than the collide "
+        "run's second batch."),
 }
 DEFAULT_SIM_CHECKS = list(SIM_CHECKS) + ["mbist-faults"]
 SIM_LINES = {
@@ -568,6 +575,9 @@ SIM_LINES = {
     "reset": [r"before reset: .*", r"ID read: (0x[0-9a-f]{8}), resp (\d), (\d+) wait states, .*",
               r"UNKNOWN .*", r"MISMATCH .*", r"RESET X (PASS|FAIL): .*"],
     "power": [r"captured at .*", r"run \d+: .*", r"offsets reached: .*", r"MISMATCH .*", r"POWER SHIFT (PASS|FAIL): .*"],
+    "collide": [r"collide at [0-9.]+ ns: .*", r"COLLIDE MARGIN run \d+ .*", r"MISMATCH.*", r"%Error.*",
+                r".*Assertion failed.*", r"no margin line", r"\d+ margin line\(s\) negative or incomplete",
+                r"COLLIDE MARGIN (PASS|FAIL): .*"],
     "abort": [r"STATUS after the (capture command|abort): (0x[0-9a-f]{8})", r"stalled: .*", r"aborted: .*",
               r"abort decoded in core cycle \d+ by .*", r"abort, cycles after the decode: .*",
               r"captured: .*", r"run: .*", r"write order, slices 0 to 3: .*", r"WRITE ORDER FAIL .*",
@@ -575,7 +585,7 @@ SIM_LINES = {
 }
 
 
-def read_sim(folder, name, origin, kind=None, verdict_pattern=r"(SCAN|MBIST|RESET X|ABORT|POWER SHIFT) (PASS|FAIL)"):
+def read_sim(folder, name, origin, kind=None, verdict_pattern=r"(SCAN|MBIST|RESET X|ABORT|POWER SHIFT|COLLIDE MARGIN) (PASS|FAIL)"):
     log = folder / name / "sim.log"
     files = folder / name / "files.f"
     need(log.is_file() and files.is_file(), f"{folder / name}: no sim.log or files.f")
@@ -668,9 +678,13 @@ def simulation_report(runs, origin, folder, checks):
         title = "Scan, MBIST, reset and abort simulations"
     if "power-shift-check" in checks:
         title = "Scan, MBIST, reset, abort and power shift simulations"
+    if "collide-margin" in checks:
+        title = "Scan, MBIST, reset, abort, power shift and collide margin simulations"
     lines = heading(title, origin) + source_line(runs, origin, extra)
     lines += [f"Four-state runs of ``make {origin['sim_target']}`` with the kit's cell and SRAM models and no "
-              "timing, from an all-X start.", ""]
+              "timing, from an all-X start"
+              + (", except collide-margin, which runs the locked bench in Verilator." if "collide-margin" in checks
+                 else "."), ""]
     rows = []
     details = []
     for name in checks:
