@@ -8,7 +8,7 @@ BIST_SLICE_VIEWS ?= $(LAYOUT_caf_slice)/views
 
 # a database of an earlier stage, such as 4_clock, is timed on placement parasitics
 BIST_STAGE ?= final
-BIST_SPEF_caf_slice ?= $(if $(filter final,$(BIST_STAGE)),$(LAYOUT_caf_slice)/final.spef,placement)
+BIST_SPEF_caf_slice ?= $(if $(filter final,$(BIST_STAGE)),$(LAYOUT_caf_slice)/final_$(BIST_CORNER).spef,placement)
 BIST_SPEF_kluang_caf ?= $(if $(filter final,$(BIST_STAGE)),$(LAYOUT_kluang_caf)/final_$(BIST_CORNER).spef,placement)
 BIST_MACROS_caf_slice := $(SLICE_MACROS)
 BIST_MACROS_kluang_caf := $(TOP_MACROS)

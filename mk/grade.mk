@@ -7,12 +7,12 @@ PATH_STAGES ?= 3_place 4_clock
 path-classes:
 	@mkdir -p $(PATHS_DIR)
 	@for stage in $(PATH_STAGES); do for corner in slow fast; do \
-	  spef=; if [ $$stage = final ]; then spef=final.spef; fi; \
+	  spef=; if [ $$stage = final ]; then spef=final_$$corner.spef; fi; \
 	  LEVEL=caf_slice BUILD_DIR=$(SLICE) STAGE=$$stage CORNER=$$corner SDC=$(SLICE_SDC) THREADS=$(THREADS) SPEF=$${spef:+$(SLICE)/$$spef} \
 	  REPORT=$(PATHS_DIR)/caf_slice_$${stage}_$$corner.rpt $(PNR) scripts/path_classes.tcl > $(PATHS_DIR)/caf_slice_$${stage}_$$corner.log 2>&1 \
 	    || { tail -5 $(PATHS_DIR)/caf_slice_$${stage}_$$corner.log; exit 1; }; \
 	  grep '^class\|^worst' $(PATHS_DIR)/caf_slice_$${stage}_$$corner.log; \
-	  LEVEL=kluang_caf BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/views STAGE=$$stage CORNER=$$corner SDC=$(TOP_SDC) THREADS=$(THREADS) SPEF=$${spef:+$(TOP)/final_$$corner.spef} \
+	  LEVEL=kluang_caf BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/views STAGE=$$stage CORNER=$$corner SDC=$(TOP_SDC) THREADS=$(THREADS) SPEF=$${spef:+$(TOP)/$$spef} \
 	  REPORT=$(PATHS_DIR)/kluang_caf_$${stage}_$$corner.rpt $(PNR) scripts/path_classes.tcl > $(PATHS_DIR)/kluang_caf_$${stage}_$$corner.log 2>&1 \
 	    || { tail -5 $(PATHS_DIR)/kluang_caf_$${stage}_$$corner.log; exit 1; }; \
 	  grep '^class\|^worst' $(PATHS_DIR)/kluang_caf_$${stage}_$$corner.log; \

@@ -18,7 +18,7 @@ TIMED_LAYOUT := $(TIMED_BUILD)/caf_slice
 TIMED_NETLIST ?= $(TIMED_LAYOUT)/final.v
 
 # the sign-off run's typical extraction where there is one, else the flow's own
-TIMED_SPEF ?= $(or $(wildcard $(TIMED_BUILD)/signoff/caf_slice/parasitics/typ_1p20V_25C.spef),$(TIMED_LAYOUT)/final.spef)
+TIMED_SPEF ?= $(or $(wildcard $(TIMED_BUILD)/signoff/caf_slice/parasitics/typ_1p20V_25C.spef),$(TIMED_LAYOUT)/final_typ.spef)
 
 TIMED_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SLICE_MACROS:%=$(SRAM_KIT)/lib/%_typ_1p20V_25C.lib)
 TIMED_MODELS := $(SIM_CELL_MODELS)/sg13g2_udp.v $(SIM_CELL_MODELS)/sg13g2_stdcell.v \

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/clock.tcl
+source [file dirname [info script]]/../lib/eco.tcl
 
 load_stage 4_clock
 set ::clock_tree_built 1
@@ -12,6 +13,12 @@ set_routing_layers -signal Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+# The estimates on the global routes are taken from the extraction's rules
+# and the technology's cut resistances, as at the top, so that repair here
+# sees the wires that the extraction and sign-off see.
+kit_cut_rc
+source $::env(ESTIMATE_HOOK)
+estimate_from_rules $::platform_dir/rcx_patterns.rules
 global_route -congestion_report_file [build_path 5_1_global_route.congestion.rpt]
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route
@@ -47,8 +54,18 @@ global_connect
 check_placement -verbose
 save_stage 5_route
 
-set rules $::platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+# timing from the extraction at the technology's cut resistances, each corner
+# read back as sign-off scales it
+kit_extract_corners [build_path final]
+report_stage_timing 5_route_extracted
+
+# hold is repaired once more on the extraction, with the top's margin
+if {[repair_routed_hold 0.06 [build_path 5_3_hold.drc.rpt]]} {
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  check_placement -verbose
+  kit_extract_corners [build_path final]
+}
 report_stage_timing 5_route
 report_clock_trees 5_route $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -59,6 +76,5 @@ puts "route: [regexp -all {violation type} [read $file]] design rule violations"
 close $file
 report_design_area
 
-write_spef [build_path final.spef]
 save_stage final
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} [build_path final.v]

@@ -7,7 +7,8 @@ load_stage final
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 kit_wire_rc
-read_spef [build_path final.spef]
+# the corner's own extraction, scaled as sign-off scales it
+read_spef [build_path final_$corner.spef]
 report_clock_trees views $corners
 
 file mkdir [build_path views]

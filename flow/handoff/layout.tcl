@@ -11,9 +11,9 @@ write_verilog -remove_cells $fill_cells $out/$design.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/${design}_pg.v
 
 # parasitics
-# The flow's extraction of each corner is handed on where the layout has one.
-# The slice's layout is Release 2.0's, with one extraction for every corner, so
-# its files come from the same extraction as before.
+# The flow's extraction of each corner is handed on where the layout has one;
+# both levels have one since Release 2.2. A layout of an earlier release
+# without them gets one extraction written under every corner's name.
 if {[file exists [build_path final_slow.spef]]} {
   foreach rc_corner {slow typ fast} {
     file copy -force [build_path final_$rc_corner.spef] $out/${design}_$rc_corner.spef

@@ -96,11 +96,7 @@ check_placement -verbose
 save_stage 5_route
 
 # timing from the extraction, each corner read back as sign-off scales it
-kit_extract [build_path final.spef]
-foreach rc_corner {slow typ fast} {
-  kit_corner_spef [build_path final.spef] $rc_corner [build_path final_$rc_corner.spef]
-}
-kit_read_spef [build_path final]
+kit_extract_corners [build_path final]
 report_stage_timing 5_route_extracted
 
 # The estimates on global routes read a few short paths into flops up to 0.08
@@ -111,11 +107,7 @@ if {[repair_routed_hold 0.06 [build_path 5_3_hold.drc.rpt]]} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   global_connect
   check_placement -verbose
-  kit_extract [build_path final.spef]
-  foreach rc_corner {slow typ fast} {
-    kit_corner_spef [build_path final.spef] $rc_corner [build_path final_$rc_corner.spef]
-  }
-  kit_read_spef [build_path final]
+  kit_extract_corners [build_path final]
 }
 report_stage_timing 5_route
 report_clock_trees 5_route $corners

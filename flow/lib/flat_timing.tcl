@@ -16,10 +16,10 @@ link_design -hier kluang_caf
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::platform_dir/setRC.tcl
-# the top's own extraction of the corner; the slice's layout has one for all
+# each level's own extraction of the corner
 read_spef [build_path final_$corner.spef]
 foreach slice [get_cells {u_slice0 u_slice1 u_slice2 u_slice3}] {
-  read_spef -path [get_full_name $slice] $slice_dir/final.spef
+  read_spef -path [get_full_name $slice] $slice_dir/final_$corner.spef
 }
 
 # paths that cross a slice edge, both ways, and the worst of all

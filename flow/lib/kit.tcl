@@ -130,6 +130,16 @@ proc kit_corner_spef {plain corner out} {
   close $file
 }
 
+# the extraction, each corner's file scaled as sign-off scales it, and every
+# corner read back into the timer
+proc kit_extract_corners {prefix} {
+  kit_extract ${prefix}.spef
+  foreach rc_corner {slow typ fast} {
+    kit_corner_spef ${prefix}.spef $rc_corner ${prefix}_$rc_corner.spef
+  }
+  kit_read_spef $prefix
+}
+
 # the timer keeps its estimates until the extraction is read back
 proc kit_read_spef {prefix} {
   set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {}}]
