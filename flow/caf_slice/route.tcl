@@ -47,6 +47,7 @@ widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [
 # trunks, so the widening runs once more
 reroute_trunk_neighbours clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 0.5 3
 widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
+reroute_left_trunks clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
 
 # plain fill cells only, since decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -140,6 +140,15 @@ save_stage 3_1_global
 release_regions [build_path 3_place.regions]
 check_constraints
 
+# The write stages are legalized in their regions now and held there while
+# repair fills the strip, because legalization after repair moved their
+# registers up to 0.5 mm out of so small a region.
+detailed_placement
+set stage_cells [unit_cells {u_write_stage_west/* u_write_stage_east/*}]
+foreach inst $stage_cells {
+  $inst setPlacementStatus LOCKED
+}
+
 # every port behind a buffer of its own
 [[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 0
 buffer_ports -inputs -outputs
@@ -161,6 +170,9 @@ set_placement_derates
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+foreach inst $stage_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

@@ -88,6 +88,7 @@ widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [
 # trunks, so the widening runs once more
 reroute_trunk_neighbours clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 0.5 3
 widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
+reroute_left_trunks clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
 
 # plain fill cells only, since decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -104,6 +105,9 @@ report_stage_timing 5_route_extracted
 # by 0.018 ns at sign-off, so hold is repaired once more on the extraction.
 # The margin covers the 0.043 ns that sign-off read below the flow there.
 if {[repair_routed_hold 0.06 [build_path 5_3_hold.drc.rpt]]} {
+  # the repair's routing can move trunk runs, so their tapers are widened again
+  widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_3_widen.drc.rpt]
+  reroute_left_trunks clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_3_widen.drc.rpt]
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   global_connect
   check_placement -verbose

@@ -528,8 +528,28 @@ proc widen_trunk_tapers {rule_name layers longest keeps report} {
   if {[llength $nets]} {
     detailed_route -check_only -output_drc $report
   }
+  set ::trunks_left [lmap net $nets {$net getName}]
   puts "clock: [dict size $originals] trunk nets widened towards their pins, [llength $nets] left as routed"
   return [dict size $originals]
+}
+
+# A trunk that the checker lets widen at no keep length is routed again on
+# its own, since the router then finds another way into the pin; a supply
+# via stack beside the pin held one such taper at 6.9 um.
+proc reroute_left_trunks {rule_name layers longest keeps report} {
+  if {[llength $::trunks_left] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set names $::trunks_left
+  global_route -start_incremental
+  foreach name $names {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -verbose 0
+  puts "clock: [llength $names] trunk nets routed again on their own: [join $names {, }]"
+  widen_trunk_tapers $rule_name $layers $longest $keeps $report
 }
 
 # nets whose wires keep a trunk's runs narrow, by trunk; a supply shape or a
