@@ -17,27 +17,30 @@ the derivation of the main sizes are at the end of this document.
 RTL status
 ----------
 
-The sources are those of Release 2.1, and its RTL is frozen at commit
-0e3b799: the RTL of Release 2.0 (frozen at 8a7675d) with the top's area
-recovered unit by unit, the CIC's integrators and combs each in one cycle,
-the mixer's shared table read and three-product multiply, the FIR's shared
-multiplier, the power unit's one multiplier at the pace of the collection,
-the peak unit's shared adder and its own read of the peak registers, and
-smaller register file, BIST and sequencer logic. The slice's RTL is Release
-2.0's. The full passes of 2.1 called for layout and constraint changes only.
-Later RTL changes need a reason from a report, a review or a failing test.
-Release 2.0 builds from its own commit, and Release 1.2 made the abort in
-metal alone on the Release 1.1 layouts and builds from its own commit.
+The sources are those of Release 2.2, and its RTL is frozen at commit
+16e0438: the RTL of Release 2.1 (frozen at 293c997) with four power levers
+and no change of function, ports or registers. The BIST logic of both
+levels sits behind clock gates that open only while a memory test runs, the
+lanes of ``mac_lane`` and the rotator of ``doppler_rot`` register their two
+19-bit sums of products in place of the four 18-bit products, and the
+registers that hold through the workload are gated on their load
+conditions: the slice's reference and configuration port registers, and at
+the top the batch sequencer's run geometry, shift, pass parameters and
+configuration write address and the bus slave's address register. The write
+stages, the synchronizers and every valid, counter and handshake register
+stay on the free-running clocks. Later RTL
+changes need a reason from a report, a review or a failing test. Earlier
+releases build from their own commits.
 
-At the freeze the slice synthesized to 16,451 cells (241,350 um2 of standard
-cells) with ``LANES`` of 6, and its outline was set again from 52%
-utilization:
+At the freeze the slice synthesized to 15,740 cells (409,692 um2 of
+standard cells and SRAMs) with ``LANES`` of 6, and its outline was set again
+from 52% utilization:
 
 ==========  =====================  ====================
 outline     width x height (um)    area (um2)
 ==========  =====================  ====================
-die         904.80 x 911.82        825,015
-core        901.92 x 907.20        818,222
+die         904.80 x 874.02        790,813
+core        901.92 x 869.40        784,129
 ==========  =====================  ====================
 
 Batch
@@ -582,12 +585,15 @@ Floorplan and sizes
 The slice is a rectangle at 52% utilization of its synthesized cells and two
 SRAMs of 93,180 um2 each. Its width is the SRAM's 784.48 um, a 10 um halo and
 the port column, and its height is the whole rows that this area needs at
-52%, with the rails' inset of 0.42 um at both edges. At 2.0's RTL freeze the
-slice synthesized to 241,350 um2 of cells at 6.666 ns, which needs 240.49
-rows, so the slice is 904.80 by 911.82 um (825,015 um2), one row taller than
-the 904.80 by 908.04 um of Releases 1.0 to 1.2. The outline is fixed at the
-freeze, and the floorplan takes it as given figures, so that a later netlist
-moves neither the slice nor the top's floorplan.
+52%, with the rails' inset of 0.42 um at both edges. At 2.2's RTL freeze
+(16e0438) the slice synthesizes to 409,692 um2 of cells and SRAMs at 6.666
+ns, so the slice is 904.80 by 874.02 um (790,813 um2) with 230 rows in its
+core, which holds the netlist at 52.25%. Releases 2.0 and 2.1 were 904.80 by
+911.82 um, and Releases 1.0 to 1.2 904.80 by 908.04 um. The outline is fixed
+at the freeze, and the floorplan takes it as given figures, so that a later
+netlist moves neither the slice nor the top's floorplan. The channel pins
+are placed from the north edge, starting 183.12 um below it, so that they
+keep their distance from the reference SRAM's halo in any outline.
 The plan's 1,050 um assumed 17,000 cells of 18 um2, where the synthesized
 cells average about 15 um2. The reference
 SRAM lies along the north edge at the west corner (R0), pins facing south.
@@ -598,25 +604,23 @@ wide east of the reference SRAM carries the north ports, clock and reset,
 because only Metal5 crosses an SRAM. The feedthrough runs just below the
 reference SRAM with its west and east pins at the same heights.
 
-The top is 3,760.32 by 1,327.62 um, with its core from (1.44, 0.42) to
-(3,758.88, 1,327.20) um, the outline of Releases 1.0 to 1.2 (Release 2.0:
-3,760.32 by 1,346.52 um). The slices form a row along the south, all R0,
-with channels of 20.16 um, and the north strip above them is 395.22 um high
-and holds 104 whole rows. The strip's height is set from a placement of the
-2.1 sources on the 2.0 outline: its placed cells of every class but fill and
-decap (logic, repair and hold buffers, the clock, reset and scan-enable
-trees, port buffers, spares, ties and antenna diodes), 585,521 um2, must fill
-at most 55% of the rows outside the SRAMs and their halos (370,492 um2 in the
-strip), which takes 101.04 rows and so 102. The TopMetal2 pairs repeat every
-16 rows from the slices' south edge, and at 102 rows the outermost VDD strap
-is cut by the north edge, which moves the north VDD taps one pitch into the
-die; 104 rows are the fewest that keep a full pair at the north edge, and
-the placed cells then fill 52.2% of them. The 2.0 rule, 55% of the
-synthesized cells with scan after 15% of repair, sized the strip for far
-fewer cells than were placed: 2.0's final layout fills 56.47% of its 109
-rows by this rule. The outline is fixed, and the floorplan takes it as given
-figures, so that a netlist change moves neither the die, the supply taps nor
-the pins of the abstract handed to chip integration.
+The top is 3,760.32 by 1,278.48 um (4,807,494 um2), with its core top at
+1,278.06 um. Release 2.1 was 3,760.32 by 1,327.62 um, the outline of
+Releases 1.0 to 1.2, and Release 2.0 3,760.32 by 1,346.52 um. The slices
+form a row along the south, all R0, 20.16 um above the south edge and with
+channels of 20.16 um, and the north strip above them holds 101 whole rows.
+The strip's height is set at the freeze from a placement with the 2.2
+slice: its placed cells of every class but fill and decap (logic, repair and
+hold buffers, the clock, reset and scan-enable trees, port buffers, spares,
+ties and antenna diodes) must fill at most 55% of the rows outside the SRAMs
+and their halos, which takes 101 rows, where they fill 53.97%. The TopMetal2
+pairs repeat every 16 rows from the slices' south edge, and the outermost
+full pair of both supplies must lie within 50 um of the north edge, where the
+north taps go. That holds from 98 to 104 rows, so 101 rows keep it. Release
+2.1 set 104 rows by the same rule from 585,521 um2 of placed cells. The
+outline is fixed, and the floorplan takes it as given figures, so that a
+netlist change moves neither the die, the supply taps nor the pins of the
+abstract handed to chip integration.
 
 The strip is laid out along its data flow. Synthesis keeps the top's units
 as modules and names every cell by its unit's path, and the placement

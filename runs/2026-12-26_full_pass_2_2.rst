@@ -93,7 +93,7 @@ Outlines
 
 The frozen RTL synthesizes to 409,692 um2 of slice cells and memories.
 At 52% in whole rows of 3.78 um at 2.0's width with the rails' 0.42 um
-inset, the slice is 904.80 x 874.02 um (231 rows) against 904.80 x 911.82 um
+inset, the slice is 904.80 x 874.02 um (230 rows in its core) against 904.80 x 911.82 um
 in 2.1, and its core holds the netlist at 52.25%. The top keeps the slices'
 row at 20.16 um above its south edge and its 20.16 um channels. A layout
 with the new slice needed 101 strip rows at 55% of its placed cells outside
