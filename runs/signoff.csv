@@ -2,33 +2,33 @@ name,figure,value
 caf_slice,bench_batch_end_ns,978516
 caf_slice,bench_batch_start_ns,809840
 caf_slice,bench_pass_cycles,1036
-caf_slice,cell_area_um2,288366
+caf_slice,cell_area_um2,282698
 caf_slice,core_area_um2,784129
 caf_slice,die_area_um2,790813
 caf_slice,excepted_endpoints,1396
 caf_slice,exceptions,8
-caf_slice,hold_slack_ns,0.06407
+caf_slice,hold_slack_ns,0.095116
 caf_slice,max_delays_ns,46.666
 caf_slice,period_ns,6.666
-caf_slice,power_mw,23.5205
-caf_slice,setup_slack_ns,0.635608
+caf_slice,power_mw,23.1179
+caf_slice,setup_slack_ns,0.656609
 caf_slice,synth_cells,15740
 caf_slice,timed_endpoints,14704
-caf_slice,wire_length_um,986487
+caf_slice,wire_length_um,967472
 kluang_caf,bench_batch_end_ns,978516
 kluang_caf,bench_batch_start_ns,809840
 kluang_caf,bench_pass_cycles,1036
-kluang_caf,cell_area_um2,578050
+kluang_caf,cell_area_um2,589007
 kluang_caf,core_area_um2,4.78645e+06
 kluang_caf,die_area_um2,4.80749e+06
 kluang_caf,excepted_endpoints,10770
 kluang_caf,exceptions,42
-kluang_caf,hold_slack_ns,0.0739
+kluang_caf,hold_slack_ns,0.080867
 kluang_caf,max_delays_ns,108.822
 kluang_caf,multicycles,3
 kluang_caf,period_ns,6.666
-kluang_caf,power_mw,119.314
-kluang_caf,setup_slack_ns,0.274603
-kluang_caf,synth_cells,21967
+kluang_caf,power_mw,118.212
+kluang_caf,setup_slack_ns,0.234694
+kluang_caf,synth_cells,21819
 kluang_caf,timed_endpoints,39545
-kluang_caf,wire_length_um,2.6909e+06
+kluang_caf,wire_length_um,2.70936e+06
