@@ -400,5 +400,6 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/bist_timing.mk
 include mk/power.mk
+include mk/power_top.mk
 include mk/collide.mk
 include mk/formal.mk

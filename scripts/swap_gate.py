@@ -10,6 +10,7 @@ parser.add_argument("--cell", default="sg13g2_nand2_1")
 parser.add_argument("--to", default="sg13g2_and2_1")
 parser.add_argument("--pins", default="Y:X", help="the output pin of the old cell and of the new one")
 parser.add_argument("--instance", help="the instance to change; by default the first of the cell")
+parser.add_argument("--within", help="the first instance of the cell whose name begins so")
 args = parser.parse_args()
 old_pin, new_pin = args.pins.split(":")
 
@@ -19,7 +20,8 @@ lines = open(args.netlist).read().split("\n")
 swapped = None
 for index, line in enumerate(lines):
     match = start.match(line)
-    if match and (args.instance is None or match.group(2) == args.instance):
+    if match and (args.instance is None or match.group(2) == args.instance) and \
+            (args.within is None or match.group(2).lstrip("\\").startswith(args.within)):
         swapped = match.group(2)
         break
 if swapped is None:

@@ -102,7 +102,7 @@ def unit_of_name(name):
 # A cell whose name carries a path (registers, clock gates, macros) belongs to
 # the unit of its first path component, and other logic to the unit whose
 # registers, clock gates or macros it feeds.
-def assign_units(instances, cells):
+def assign_units(instances, cells, level="caf_slice", blocks=()):
     drivers = {}
     loads = defaultdict(list)
     for name, (cell, pins) in instances.items():
@@ -126,10 +126,13 @@ def assign_units(instances, cells):
         return [net for pin, nets in pins.items()
                 if (pin in library["outputs"]) == outputs and pin not in library["clocks"] for net in nets]
 
+    # a hardened block is a unit of its own, by its instance name
     units = {}
     for name in instances:
-        if is_endpoint(name):
-            units[name] = unit_of_name(name) or "caf_slice"
+        if instances[name][0] in blocks:
+            units[name] = name
+        elif is_endpoint(name):
+            units[name] = unit_of_name(name) or level
 
     # the units that each logic cell feeds, and those that feed it
     sinks = defaultdict(set)
@@ -236,6 +239,9 @@ def main():
     parser.add_argument("--zero", required=True, help="prefix of the reports without delays")
     parser.add_argument("--timed", required=True, help="prefix of the reports with delays")
     parser.add_argument("--unit", action="append", default=[], help="LABEL=GLOB on unit names")
+    parser.add_argument("--rest", help="label of a row with every unit that no --unit matches")
+    parser.add_argument("--level", default="caf_slice", help="unit of the registers named without a path")
+    parser.add_argument("--block", action="append", default=[], help="cell of a hardened block")
     parser.add_argument("--max-unannotated", type=int, default=0)
     parser.add_argument("--table", required=True)
     parser.add_argument("--units-out", required=True)
@@ -243,7 +249,7 @@ def main():
 
     cells = read_liberty(args.liberty)
     instances = read_netlist(args.netlist)
-    units = assign_units(instances, cells)
+    units = assign_units(instances, cells, args.level, args.block)
 
     runs = {}
     for run in ("zero", "timed"):
@@ -265,14 +271,19 @@ def main():
 
     rows = [(group.lower(), runs["zero"][0][group][3], runs["timed"][0][group][3])
             for group in ("Total", "Clock", "Sequential", "Combinational", "Macro")]
+    claimed = set()
     for label_glob in args.unit:
         label, glob = label_glob.split("=", 1)
         matched = sorted(unit for unit in set(units.values()) if pattern(glob).match(unit))
         if not matched:
             fail("no unit matches %s" % glob)
+        claimed.update(matched)
         rows.append(("%s (%s)" % (label, glob),
                      sum(runs["zero"][1][unit] for unit in matched),
                      sum(runs["timed"][1][unit] for unit in matched)))
+    if args.rest:
+        rest = sorted(set(units.values()) - claimed)
+        rows.append((args.rest, sum(runs["zero"][1][unit] for unit in rest), sum(runs["timed"][1][unit] for unit in rest)))
 
     width = max(len(row[0]) for row in rows)
     rule = "=" * width + "  " + "  ".join("=" * 12 for _ in range(4))

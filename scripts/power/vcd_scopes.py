@@ -12,6 +12,7 @@ def main():
     parser.add_argument("copy")
     parser.add_argument("--cycles", type=int, required=True)
     parser.add_argument("--delays", choices=["zero", "timed"], required=True)
+    parser.add_argument("--plain-instants", type=int, help="instants of a run without delays, where the bench drives other clocks")
     args = parser.parse_args()
 
     # The flat netlist's instance names keep the slashes and brackets of the
@@ -43,8 +44,9 @@ def main():
           % (args.copy, renamed, instants, changes, args.cycles))
     # Without delays every change falls on a clock edge or on the instant the
     # inputs are driven, so the dump has at most three instants a cycle and its
-    # first and last. A timed dump with no more had its delays dropped.
-    plain = 3 * args.cycles + 2
+    # first and last, or with several clocks the instants that the bench
+    # drives. A timed dump with no more had its delays dropped.
+    plain = args.plain_instants if args.plain_instants else 3 * args.cycles + 2
     if args.delays == "zero" and instants > plain:
         sys.exit("vcd_scopes: %d instants in a run without delays, at most %d expected" % (instants, plain))
     if args.delays == "timed" and instants <= plain:

@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
-// bound into every caf_slice; only the one whose path ends in +stimulus_scope writes
+// bound into every caf_slice; only the one whose path ends in +stimulus_scope
+// writes, or with the scope * every one, to the file name and its instance name
 module slice_stimulus (
   input logic        clk_core,
   input logic        rst_core_n,
@@ -38,6 +39,7 @@ module slice_stimulus (
   string scope;
   string parent;
   string file_name;
+  string instance_name;
   int    file = 0;
 
   initial begin
@@ -48,11 +50,20 @@ module slice_stimulus (
         parent = parent.substr(0, i - 1);
         break;
       end
-    if ($value$plusargs("stimulus_file=%s", file_name) &&
-        (parent == scope || parent.substr(parent.len() - scope.len() - 1, parent.len() - 1) == {".", scope})) begin
-      file = $fopen(file_name, "w");
-      if (file == 0) $fatal(1, "STIMULUS cannot open %s", file_name);
-      $display("STIMULUS %s to %s", parent, file_name);
+    instance_name = parent;
+    for (int i = parent.len() - 1; i > 0; i--)
+      if (parent[i] == ".") begin
+        instance_name = parent.substr(i + 1, parent.len() - 1);
+        break;
+      end
+    if ($value$plusargs("stimulus_file=%s", file_name)) begin
+      if (scope == "*") file_name = {file_name, ".", instance_name};
+      if (scope == "*" || parent == scope ||
+          parent.substr(parent.len() - scope.len() - 1, parent.len() - 1) == {".", scope}) begin
+        file = $fopen(file_name, "w");
+        if (file == 0) $fatal(1, "STIMULUS cannot open %s", file_name);
+        $display("STIMULUS %s to %s", parent, file_name);
+      end
     end
   end
 
