@@ -6,8 +6,9 @@ inside it. ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/`` from the final databases in ``build/LEVEL``, then
 checks that they agree. ``HANDOFF_LAYOUT_caf_slice`` and
 ``HANDOFF_LAYOUT_kluang_caf`` name other layout folders. The views of
-Release 2.1 are written in its release build at 553d42d from
-``build/LEVEL``, as were those of Release 2.0 at 3ea584b. Those of Release 1.2 are written at 6b5fc8a from the
+Release 2.2 are written in its release build at 2e167d7 from
+``build/LEVEL``, as were those of Release 2.1 at 553d42d and Release 2.0 at
+3ea584b. Those of Release 1.2 are written at 6b5fc8a from the
 change's layouts in ``build/eco/LEVEL`` after ``make eco-top``. Every view is
 written afresh on each call, and none is committed. ``make handoff-sums``
 writes the SHA-256 of every view to ``doc/handoff.sha256``, which is
@@ -71,12 +72,15 @@ level, which the written file names as a ``-reference_pin``. The timing model
 carries the tree delay of each clock pin. With ideal clocks the timer counts
 a port budget from the block's registers, as the constraints do. With
 propagated clocks it counts from the block's clock pin, and the input hold
-slack drops by about the clock latency. In the slow model of Release 2.1 the top's
-registers are reached 2.072 to 2.400 ns after ``clk_core``, 0.622 to
-0.650 ns after ``clk_fab``, 0.885 to 0.912 ns after ``clk_adc`` and 0.435 to
-0.460 ns after ``tck``, at an ideal input slew (``make handoff`` in the
-release build of 553d42d). The port slacks of both clock settings against
-sign-off are in the run record Release 2.1.
+slack drops by about the clock latency. In the slow model of Release 2.2 the top's
+registers are reached 2.061 to 2.252 ns after ``clk_core``, 0.643 to
+0.652 ns after ``clk_fab``, 0.874 to 0.942 ns after ``clk_adc`` and 0.448 to
+0.465 ns after ``tck``, and the slice's 1.137 to 1.321 ns after its
+``clk_core``, at an ideal input slew (``make handoff`` in the release build
+of 2e167d7). Each level's three SPEF views are its own extraction of that
+corner, scaled as sign-off scales it; in Release 2.1 the slice's three were
+one extraction. The port slacks of both clock settings against sign-off are
+in the run record Release 2.2.
 
 Agreement check
 ---------------
@@ -115,46 +119,45 @@ run (``SIGNOFF_RUN_kluang_caf``). Scan ports are timed on the clock of their
 chain, and in func only for hold. Resets, ``test_mode`` and ``scan_en`` carry
 no budget in the wrapper.
 
-Release 2.1 views
+Release 2.2 views
 -----------------
 
 Sizes in bytes and the first 16 hex digits of each file's SHA-256, from
-``build/handoff`` of the release build of 553d42d (``make handoff``, then
+``build/handoff`` of the release build of 2e167d7 (``make handoff``, then
 ``make handoff-sums``, which wrote ``doc/handoff.sha256`` with the full
 checksums). The timer writes the date into the third line of each SDC file,
-so those six checksums change on every call. A second clean build of 553d42d
+so those six checksums change on every call. A second clean build of 2e167d7
 wrote every other view with the same checksum, and the six SDC files equal
-but for that line. The slice's views are Release 2.0's, SDC files aside.
-The views of Release 2.0 are listed in this document at its release commit
-(``git show 553d42d:doc/handoff.rst``).
+but for that line. The views of Release 2.1 are listed in this document as
+it stood before 2.2's release (``git show 2e167d7:doc/handoff.rst``).
 
 ==========  ======================  ==========  ================
 level       view                    bytes       SHA-256
 ==========  ======================  ==========  ================
-caf_slice   caf_slice.gds           23,741,288  844958e6124f6bfa
-caf_slice   caf_slice.lef           105,842     cdac7ca649b0ea28
-caf_slice   caf_slice.v             2,369,049   9ac4cdc65cd29dad
-caf_slice   caf_slice_pg.v          2,961,199   a4bd62214caf3c5b
-caf_slice   caf_slice_slow.lib      702,550     a814a32a2a3baff1
-caf_slice   caf_slice_typ.lib       705,917     c305fa83e9946823
-caf_slice   caf_slice_fast.lib      711,966     aa1daeaf5c63931b
-caf_slice   caf_slice_slow.spef     25,055,238  1f3c59f96a883baa
-caf_slice   caf_slice_typ.spef      25,055,238  1f3c59f96a883baa
-caf_slice   caf_slice_fast.spef     25,055,238  1f3c59f96a883baa
-caf_slice   caf_slice_func.sdc      101,156     a879b327070abdf1
-caf_slice   caf_slice_shift.sdc     101,041     dd9cc54feb08e27d
-caf_slice   caf_slice_bist.sdc      101,156     0da009b7825a4fdd
-kluang_caf  kluang_caf.gds          67,617,266  8fb845b09436f035
-kluang_caf  kluang_caf.lef          80,805      9befd5f58ddb9634
-kluang_caf  kluang_caf.v            5,774,586   e75f7d3c4134f4fc
-kluang_caf  kluang_caf_pg.v         6,711,165   ad0ad6ad81981a49
-kluang_caf  kluang_caf_slow.lib     554,330     b4c9b7879ed9ff97
-kluang_caf  kluang_caf_typ.lib      563,719     7024f216cba38c7e
-kluang_caf  kluang_caf_fast.lib     569,958     ed78a03b5771cdab
-kluang_caf  kluang_caf_slow.spef    56,347,240  a7c0eff38896aab5
-kluang_caf  kluang_caf_typ.spef     56,347,239  5a9b3819057c68de
-kluang_caf  kluang_caf_fast.spef    56,347,240  6932a055fc8550f9
-kluang_caf  kluang_caf_func.sdc     145,441     5360fa5879aaeb1c
-kluang_caf  kluang_caf_shift.sdc    143,517     21b1a704e87cc12e
-kluang_caf  kluang_caf_bist.sdc     145,441     91cde3f72f27e802
+caf_slice   caf_slice.gds           22,711,892  3a28bb0818337034
+caf_slice   caf_slice.lef           105,720     7c1363ddf5388541
+caf_slice   caf_slice.v             2,194,716   fbb8d58d12ee5e57
+caf_slice   caf_slice_pg.v          2,748,256   5c4687aa4765df2a
+caf_slice   caf_slice_slow.lib      705,740     7a3baf4d51f258bb
+caf_slice   caf_slice_typ.lib       707,961     4ec8b595a236ca8e
+caf_slice   caf_slice_fast.lib      713,986     ec36f88138ce1c8c
+caf_slice   caf_slice_slow.spef     26,036,840  fea45c0b545bea0f
+caf_slice   caf_slice_typ.spef      26,036,839  4a80046b376cc5a6
+caf_slice   caf_slice_fast.spef     26,036,840  8d9e0d1c905fe293
+caf_slice   caf_slice_func.sdc      99,734      be2339f0a6d09224
+caf_slice   caf_slice_shift.sdc     99,619      bb05849289c47ca5
+caf_slice   caf_slice_bist.sdc      99,734      38bfe9b66dcd3633
+kluang_caf  kluang_caf.gds          68,142,424  64e1c381722227ff
+kluang_caf  kluang_caf.lef          79,343      89b408f7316d79de
+kluang_caf  kluang_caf.v            5,918,224   9168ccf8a5c7c931
+kluang_caf  kluang_caf_pg.v         6,890,743   45c5efe9cf8f67a5
+kluang_caf  kluang_caf_slow.lib     563,033     2d7433a63fa5d863
+kluang_caf  kluang_caf_typ.lib      569,176     ec7299292891df26
+kluang_caf  kluang_caf_fast.lib     578,905     db7929911227ddf8
+kluang_caf  kluang_caf_slow.spef    59,195,297  ed1379999d02e68c
+kluang_caf  kluang_caf_typ.spef     59,195,296  4b4f77bde4360799
+kluang_caf  kluang_caf_fast.spef    59,195,297  7f603ac415eaeceb
+kluang_caf  kluang_caf_func.sdc     145,771     548383d1320f57f9
+kluang_caf  kluang_caf_shift.sdc    143,847     5dd3436958865b38
+kluang_caf  kluang_caf_bist.sdc     145,771     a7872efde2a0257a
 ==========  ======================  ==========  ================
