@@ -550,10 +550,12 @@ where they meet the rest of the design. Rows P1 to P5 are the faults found.
        Until then a 2.2 layout that leaves the 2.1 goals is listed.
      - The own utilization check at the freeze, and the die-area goals of
        both levels in the release run.
-     - Closed at the freeze. The frozen RTL of 16e0438 synthesizes to 409,692
-       um2, and the outlines are 904.80 x 874.02 um (52.25%) and 3,760.32 x
-       1,278.48 um with a strip of 101 rows at 53.97% (22fb75a). The
-       die-area goals are still 2.1's and are listed until they move.
+     - Closed at the release. The frozen RTL of 16e0438 synthesizes to
+       409,692 um2, and the outlines are 904.80 x 874.02 um (52.25%) and
+       3,760.32 x 1,278.48 um with a strip of 101 rows (22fb75a). The
+       die-area goals moved to these outlines (7bd5251), their pending rows
+       went, and both release runs of 2e167d7 pass them: 790,813 and
+       4,807,494 um2. The strip's final cells fill 54.99% of it against 55%.
    * - P2
      - The plan's figure of 13 uW a flip-flop divided the slice's
        sequential power by about 1,050 flip-flops. About 1,530 clock in
@@ -570,7 +572,9 @@ where they meet the rest of the design. Rows P1 to P5 are the faults found.
      - Closed. The table of the 2.1 release build ranked the BIST gates
        first (12.96 mW estimated at the top), then the lane sums (11.07 mW
        at zero delay). The BIST gates measured 14.65 mW at the top
-       (run record Power table of Release 2.1).
+       (run record Power table of Release 2.1). At the release the top reads
+       118.212 mW and each slice 23.118 mW in the sign-off power check
+       (147.955 and 29.820 mW at 2.1).
    * - P3
      - Sign-off power rests on activity without cell delays. Moving the
        adders behind the multipliers removes the registers that stop their
@@ -583,11 +587,21 @@ where they meet the rest of the design. Rows P1 to P5 are the faults found.
        gate-level run of one routed slice over a pass, before and after,
        in the same window, with the glitch share stated beside the power.
      - ``make timed-power`` on the 2.1 slice and on the 2.2 slice.
-     - Closed. On one pass, the 2.1 slice reads 25.865 mW at zero delay
-       and 33.215 mW timed (22.1% glitches); the slice with both changes
-       reads 23.234 and 30.398 mW (23.6%), so both changes keep their gain
-       with the glitches charged. The lanes' glitch share rose from 34.1% to
-       35.9%.
+     - Closed. On one pass, in the router's timer, the 2.1 slice reads
+       25.865 mW at zero delay and 33.215 mW timed (22.1% glitches), and the
+       slice with both changes 23.234 and 30.398 mW (23.6%). In OpenROAD,
+       which the sign-off power check runs, the same passes read 30.005 and
+       38.822 mW (22.7%) and 26.704 and 34.905 mW (23.5%), so both changes
+       keep their gain with the glitches charged. The frozen slice reads
+       23.628 and 32.020 mW in OpenROAD (26.2%), and the release slice of
+       2e167d7 23.233 and 31.489 mW in OpenROAD (26.2%) and 20.698 and
+       27.920 mW in the router's timer (25.9%), with the lanes at 36.3%
+       glitches. The top's own logic has a glitch share of 37.4% with
+       delays (25.958 and 41.443 mW in OpenROAD), so the chip reads 167.4 mW
+       timed against 118.2 mW at sign-off (run record Timed power of the 2.2
+       top). IR and EM are checked at 1.25 times the zero-delay figure, and
+       at the timed figure, 1.41 times it, both still lie inside their
+       limits.
    * - P4
      - A rule that gates every register that holds for long stretches
        selects the top's write stages, whose inputs change about twice a
@@ -605,7 +619,9 @@ where they meet the rest of the design. Rows P1 to P5 are the faults found.
        register stay on the free-running clocks. The gates of the holding
        registers open on their load conditions, or at the slice on the
        port strobes that qualify every read of the port registers. The
-       bench passes all 12 runs at both grades in both simulators at 16e0438.
+       bench passes all 12 runs at both grades in both simulators at 16e0438,
+       and in both release runs of 2e167d7; the collide margin at both
+       grades is one of the own simulation checks of make signoff.
    * - P5
      - The channelizer had almost nothing left to gate: every data register
        of the mixer and the FIR is gated to its used slots. What still
@@ -617,4 +633,6 @@ where they meet the rest of the design. Rows P1 to P5 are the faults found.
      - No channelizer lever.
      - The locked bench's channel runs and the ``bist_switch_idle``
        assertion.
-     - Closed. The channelizer is unchanged in 2.2.
+     - Closed. The channelizer is unchanged in 2.2. With delays it holds
+       most of the top's glitch power (run record Timed power of the 2.2
+       top), which no lever of 2.2 addresses.

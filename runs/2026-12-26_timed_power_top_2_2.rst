@@ -232,6 +232,41 @@ of the first 60 us took 78 s with its compile. Without delays the replay
 takes 73 s, of which all but 9 s is the dump. The dumps take 71 MB without
 delays and 248 MB with them.
 
+On the release layouts
+----------------------
+
+The top was laid out again after these runs (c2a87e7: the write stages held
+in their regions through repair, and the clock trunks that could not be
+widened routed again), and the slice is unchanged. Both targets ran again
+at 415a12d on the release build of 2e167d7 (run record Release 2.2), with
+the sign-off runs' typical parasitics of both levels::
+
+    make timed-power TIMED_BUILD=/var/cache/kluang-caf/build-release22 TIMED_OUT=build/timed_power_release
+    make timed-power-top TOP_TIMED_BUILD=/var/cache/kluang-caf/build-release22 TOP_TIMED_OUT=build/timed_power_top_release TOP_TIMED_SLICE_OUT=build/timed_power_release
+
+Both replays passed: 4,576 checks equal to the recorded run without delays,
+and with delays one status read a ``clk_fab`` cycle early at 891,752.862 ns,
+the one slip of the earlier run. No timing check of the top's own cells
+failed from the first reset release on. In mW over the pass:
+
+==========================  =======  =======  ======  ========  ========  ======
+group                       router   router   share   OpenROAD  OpenROAD  share
+                            zero     timed            zero      timed
+==========================  =======  =======  ======  ========  ========  ======
+top's own logic             21.833   33.435   34.7%   25.958    41.443    37.4%
+channelizer                 12.437   23.987   48.1%   15.330    30.744    50.1%
+other units of the top      9.396    9.448    0.5%    10.628    10.699    0.7%
+slice                       20.698   27.920   25.9%   23.233    31.489    26.2%
+chip, top and four slices   104.625  145.115  27.9%   118.890   167.399   29.0%
+==========================  =======  =======  ======  ========  ========  ======
+
+The chip reads 118.890 mW at zero delay against 118.212 mW at sign-off over
+the whole batch window, and 167.399 mW with delays, 1.41 times as much and
+above the specification's 140.0 mW goal, which sign-off judges at zero delay.
+The channelizer holds 15.41 of the top's 15.49 mW of glitch power, 8.0 mW of
+it at the registers' data pins. The timed replay took 1,828 s from reset and
+the whole target 2,145 s.
+
 Not covered
 -----------
 

@@ -7,7 +7,11 @@ the early clock taps and hold cells. Routed rows give setup at the slow corner
 and hold at the worse of the slow and fast corners, on extracted wires, or on
 global routes where the route did not finish. Overflow is of global routing,
 and area is the placed cell area with the memories. Sign-off rows give the
-sign-off command's slack on the routed layout of the commit named.
+sign-off command's slack on the routed layout of the commit named. An entry
+in edges counts the gcell edges whose use passes their layer's adjustment
+(0.65 on Metal2, 0.5 on Metal3, 0.15 above), as the router reports them;
+each of them has free tracks, so no layout from 2.1's release on has an
+overflow. "at GR" is the global route after repair.
 
 =====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========
 run                                    commit   level       stage      WNS     TNS      hold    overflow                DRC    area (um2)
@@ -77,10 +81,20 @@ run                                    commit   level       stage      WNS     T
 2026-12-26_full_pass_2_1 (top)         c9c904b  kluang_caf  sign-off   +0.191  0.000    +0.068  not read                0      4,228,771
 2026-12-26_closure_2_1 (slice)         afbfa80  caf_slice   sign-off   +0.829  0.000    +0.071  not read                0      --
 2026-12-26_closure_2_1 (top)           afbfa80  kluang_caf  sign-off   +0.519  0.000    +0.084  not read                0      --
+2026-12-26_release_2_1 (top)           553d42d  kluang_caf  placement  +0.350  0.000    -0.597  460 edges, free         --     4,216,140
+2026-12-26_release_2_1 (top)           553d42d  kluang_caf  routed     +0.553  0.000    +0.098  582 edges at GR, free   0      4,233,629
 2026-12-26_release_2_1 (slice)         553d42d  caf_slice   sign-off   +0.829  0.000    +0.071  not read                0      --
 2026-12-26_release_2_1 (top)           553d42d  kluang_caf  sign-off   +0.519  0.000    +0.084  not read                0      --
-2026-12-26_full_pass_2_2 (slice)       22fb75a  caf_slice   placement  +0.421  0.000    --      not read                --     --
-2026-12-26_full_pass_2_2 (top)         22fb75a  kluang_caf  placement  +0.345  0.000    --      not read                --     --
+2026-12-26_full_pass_2_2 (slice)       22fb75a  caf_slice   placement  +0.421  0.000    -0.577  none; 5 edges at GR     --     458,423
+2026-12-26_full_pass_2_2 (top)         22fb75a  kluang_caf  placement  +0.345  0.000    -0.616  775 edges, free         --     4,070,627
 2026-12-26_full_pass_2_2 (slice)       22fb75a  caf_slice   sign-off   +0.636  0.000    +0.064  not read                0      474,727
 2026-12-26_full_pass_2_2 (top)         22fb75a  kluang_caf  sign-off   +0.275  0.000    +0.074  not read                0      4,092,091
+2026-12-26_slice_route_2_2 (slice)     0d1240b  caf_slice   routed     +0.545  0.000    +0.098  none                    0      469,059
+2026-12-26_slice_route_2_2 (slice)     0d1240b  caf_slice   sign-off   +0.657  0.000    +0.095  none                    0      --
+2026-12-26_release_2_2 (slice)         2e167d7  caf_slice   placement  +0.421  0.000    -0.577  none                    --     458,423
+2026-12-26_release_2_2 (top)           2e167d7  kluang_caf  placement  +0.253  0.000    -0.489  1,097 edges, free       --     4,084,353
+2026-12-26_release_2_2 (slice)         2e167d7  caf_slice   routed     +0.545  0.000    +0.098  none                    0      469,059
+2026-12-26_release_2_2 (top)           2e167d7  kluang_caf  routed     +0.142  0.000    +0.107  1,960 edges at GR        0      4,103,049
+2026-12-26_release_2_2 (slice)         2e167d7  caf_slice   sign-off   +0.657  0.000    +0.095  none                    0      --
+2026-12-26_release_2_2 (top)           2e167d7  kluang_caf  sign-off   +0.235  0.000    +0.081  1,960 edges at GR        0      --
 =====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========
