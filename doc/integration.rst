@@ -8,78 +8,111 @@ figures add to the top's, as for supply drop and clock insertion. Ports and
 registers are in the interface document (Kluang-CAF interface), and the
 function is in the specification (Kluang-CAF specification).
 
-The deliverable is Release 2.1, the 150 MHz grade of Release 2.0. Its RTL is
-frozen at commit 293c997, and its layouts are those of the release build of
-commit 553d42d, made from a clean clone with an empty build folder (run
-record Release 2.1). The slice is Release 2.0's layout byte for byte. What
-2.1 changes for a chip team is under Release 2.1 below. Each figure names its
-run in the run column of its table or in parentheses, and the runs are listed
-under Sources.
+The deliverable is Release 2.2, a power recovery of Release 2.1 at the same
+150 MHz grade. Its RTL is frozen at commit 16e0438 and both outlines were set
+at commit 22fb75a. Its layouts are those of the release build of commit
+2e167d7, made from a clean clone with an empty build folder and an empty
+HOME (run R). What 2.2 changes for a chip team is under Release 2.2 below.
+Each figure names its run in the run column of its table or in parentheses,
+and the runs are listed under Sources.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps the function, ports, register map and speed grade of
+Release 2.1 and brings the top's workload power from 147.95 mW to
+118.21 mW, under the specification's goal of 140.0 mW (run T). The RTL
+gains clock gates for the idle memory BIST logic and for registers that hold
+through the workload, and ``mac_lane`` and ``doppler_rot`` register their
+sums of products in place of the products. Both levels synthesize smaller,
+the slice to 15,740 cells and the top to 21,819 against 16,451 and 22,080
+in 2.1 (runs S and T), and both outlines were set again on the smaller
+netlists. Every view of both levels handed over for 2.1 is therefore
+replaced. Release 2.2 is also the first release whose top passes its release
+sign-off. Releases 1.0 to 2.1 failed there on the mutant draw alone.
+
+The slice loses 37.80 um and the top 49.14 um at the north edge. No pin moves
+along its edge, but the pins and taps that are placed from a north edge move
+with it:
+
+==============================  ===================================  ===================================
+item                            Release 2.1                          Release 2.2
+==============================  ===================================  ===================================
+slice outline                   904.80 x 911.82 um (825,015 um2)     904.80 x 874.02 um (790,813 um2)
+slice core top                  y = 910.98 um                        y = 873.18 um
+slice north pins                y = 911.82 um                        y = 874.02 um
+slice channel pins, west and    y 728.70 to 779.10 um                y 690.90 to 741.30 um
+east edges
+top outline                     3,760.32 x 1,327.62 um               3,760.32 x 1,278.48 um
+                                (4,992,276 um2)                      (4,807,494 um2)
+top core top                    y = 1,327.20 um                      y = 1,278.06 um
+north strip                     104 rows above y = 931.98 um         101 rows above y = 894.18 um
+top north pins                  y = 1,327.62 um                      y = 1,278.48 um
+x of every top north pin        as under Pin order                   unchanged
+group, ADC pins, slice places
+north VDD taps                  y = 1,319.24 um                      y = 1,258.76 um
+north VSS taps                  y = 1,297.24 um                      y = 1,236.76 um
+south taps, x of every tap      as under Supply                      unchanged
+slice feed points, VDD / VSS    180 / 192                            180 / 180
+slice scan chains 0 to 3        526, 526, 526 and 527 flops          462, 463, 463 and 463 flops
+top scan chains 16 to 22        as under Scan                        unchanged
+slice spare cells               325 in 25 clusters, pitch 185 um,    338 in 26 clusters, pitch 170 um,
+                                reach 181.7 um                       reach 167.6 um
+top spare cells                 464 in 29 clusters, pitch 224 um,    the same grid, 41.58 to 49.14 um
+                                reach 227.6 um                       lower, reach 223.8 um
+==============================  ===================================  ===================================
+
+The 2.2 figures are those of the final layouts, their placement logs and the
+spare lists (runs L and P), and the feed points those of the slice's sign-off
+(run S). The 2.1
+figures are those of the 2.1 release build. The slice's channel pins are now
+placed from its north edge, 183.12 um below it as in 2.1, because at their
+2.1 height they would run into the reference SRAM. The north taps stand one
+TopMetal2 pitch (60.48 um) lower than in 2.1, on the outermost full strap
+pair under the new edge, 19.72 um (VDD) and 41.72 um (VSS) inside it against
+8.38 and 30.38 um in 2.1. Scan patterns must be generated again on the 2.2
+netlists, whose slice chains hold 1,851 flops against 2,105.
+
+A host sees no change. The interface document (Kluang-CAF interface) reads
+as it did for 2.1, and the specification adds only the clock gates of the
+memory BIST logic (Kluang-CAF specification, Memory BIST). These gates are
+open while a run is active and whenever ``test_mode`` is 1, and the signature
+and FAIL bits hold their final values after a run. What was checked:
+
+==================================  ========================================  ================================
+item                                Release 2.2 against 2.1                   checked in
+==================================  ========================================  ================================
+ports, directions and widths        unchanged, and every pin on its 2.1       Kluang-CAF interface, Top ports
+                                    layer and at its 2.1 place along its      and Slice ports, run L
+                                    edge
+register map, reset values and      unchanged                                 Kluang-CAF interface, Address
+commands                                                                      map, Registers and Commands
+the four events that 2.1 changed    unchanged, and ``PASS_CYCLES`` reads      Kluang-CAF interface,
+(``RUN_DONE``, map swap,            1,036 in the workload run                 Registers, runs S, T and M
+``POWER_SHIFT``, ``NCO_FREQ_c``)
+clocks and speed grade              ``clk_core`` at 6.666 ns in ``func`` and  the specification's limits
+                                    ``bist``, shift at 25 MHz, ``clk_fab``,
+                                    ``clk_adc`` and ``tck`` unchanged
+port budgets                        unchanged                                 the specification's limits
+TAP, IDCODE, MBIST register and     unchanged, every SRAM reading its 2.1     Kluang-CAF interface, Test
+good signatures                     signature                                 access port and MBIST register,
+                                                                              run M
+function                            the locked testbench passes at both       runs S and T
+                                    levels
+==================================  ========================================  ================================
+
+The march engine behind its gate was also proved equal to the 2.1 engine at
+every port, at the design's three SRAM sizes and with ``test_mode`` at 0
+(run record Power recovery and full pass of Release 2.2, Not run or open).
 
 Release 2.1
 -----------
 
-Release 2.1 keeps the function, ports, register map and speed grade of Release
-2.0, with ``clk_core`` at 150 MHz (6.666 ns) in ``func`` and ``bist``, shift
-at 25 MHz, and ``clk_fab``, ``clk_adc`` and ``tck`` as they were. The top is
-synthesized smaller, to 22,080 cells against 27,696 in 2.0 (run T), and is
-laid out anew on a lower outline, so every view of the top handed over for 2.0
-is replaced. The slice views keep the checksums of 2.0's but for their three
-SDC files, whose header carries the time at which they were written (run H).
-
-The outline loses 18.90 um at the north edge, and the bus, TAP and test pins
-move west, where they now lie together between x = 1,300.80 and 1,669.44 um:
-
-=============================  ==================================  ==================================
-item                           Release 2.0                         Release 2.1
-=============================  ==================================  ==================================
-top outline                    3,760.32 x 1,346.52 um              3,760.32 x 1,327.62 um
-core top                       y = 1,346.10 um                     y = 1,327.20 um
-north pins                     y = 1,346.52 um                     y = 1,327.62 um
-``clk_core``, ``rst_core_n``   x 1,880.16 and 1,884.96 um          unchanged
-``test_mode``, ``scan_en``,    x 1,726.08 to 1,824.00 um           x 1,300.80 to 1,408.32 um
-scan pins
-``clk_fab``, ``rst_fab_n``     x 2,790.72 and 2,795.52 um          x 1,420.80 and 1,425.60 um
-AHB request, response, irq     x 2,798.40 to 3,011.52 um           x 1,428.48 to 1,643.52 um
-``tck``, JTAG pins             x 1,715.52 to 1,724.16 um           x 1,660.80 to 1,669.44 um
-ADC pins, ``clk_adc``,         west edge, y 1,058.40 to            unchanged
-``rst_adc_n``                  1,131.90 um
-supply taps                    as under Supply                     unchanged
-top ``clk_core`` chains        1,259 flops each                    1,119, 1,119, 1,119 and 1,120 flops
-top spare cells                480, pitch 208 um, reach 275.3 um   464, pitch 224 um, reach 227.6 um
-=============================  ==================================  ==================================
-
-The 2.1 figures are those of the final layout (runs T, M, L and P). The outline
-is that of Releases 1.0 to 1.2. Its strip keeps a full TopMetal2 pair at the
-north edge, so every supply tap stands where it stood in Release 2.0 (run C).
-
-A host sees four changes, each given in the interface document:
-
-============================  ===================================  ==================================  ==============================
-event                         Release 2.1                          Release 2.0                         source
-============================  ===================================  ==================================  ==============================
-end of a run                  ``RUN_DONE`` is set in the cycle in  ``RUN_BUSY`` fell one cycle         Kluang-CAF interface,
-                              which ``RUN_BUSY`` falls             before ``RUN_DONE`` was set         Registers
-map buffer swap after the     at most 298 cycles after the         at most 106 cycles                  Kluang-CAF interface,
-last pass                     sequencer sees its results                                               Registers
-``POWER_SHIFT``               taken once per run, with ``ROWS``    read for each result, in the cycle  Kluang-CAF interface,
-                              and ``COLS``, when ``CMD.RUN`` is    in which it was squared             Registers
-                              accepted
-``NCO_FREQ_c`` written while  the phase of channel ``c`` advances  the phase advanced in slot ``c``    Kluang-CAF interface,
-the channelizer runs          in the cycle after its slot          itself                              Registers
-============================  ===================================  ==================================  ==============================
-
-A write of ``POWER_SHIFT`` during a run therefore takes effect at the next
-run, and every cell of a map is scaled by one shift. A new ``NCO_FREQ_c`` that
-is held by the cycle after slot ``c`` of sample ``n`` gives ``phi_c`` of
-sample ``n + 1``, where in 2.0 a value arriving in that cycle was first used
-one sample later (Kluang-CAF interface, Registers). The own power-shift check
-on the RTL reads every map cell at the shift held when the run was accepted,
-with writes landing from 1 cycle before to 8 cycles after a result enters the
-power unit (run M). The later swap comes from the power unit, which now forms
-the results' power with one multiplier while the next pass runs. The pass
-itself is unchanged, and ``PASS_CYCLES`` reads 1,036 in the workload run
-against the budget of 1,040 (runs S and T).
+Release 2.1 (commit 553d42d) was the 150 MHz grade of Release 2.0 with a
+smaller top on a lower outline. What it changed against 2.0, in the top's
+outline, north pins and spare cells and in four events that a host sees, is
+given in the 2.1 edition of these notes (``git show
+5c3ece5:doc/integration.rst``).
 
 Release 2.0
 -----------
@@ -111,33 +144,42 @@ release  commit   grade    rebuild                                              
                                                                                                    FAIL on the mutant draw alone
 2.1      553d42d  150 MHz  ``git checkout 553d42d && make signoff SIGNOFF_RUN_FLAGS=--release``    caf_slice PASS, kluang_caf
                                                                                                    FAIL on the mutant draw alone
-                                                                                                   (runs S and T)
+2.2      2e167d7  150 MHz  ``git checkout 2e167d7 && make signoff SIGNOFF_RUN_FLAGS=--release``    caf_slice PASS (30 passed),
+                                                                                                   kluang_caf PASS (31 passed)
 =======  =======  =======  ======================================================================  ==============================
 
+A second build of 2e167d7 from a clean clone gave the same 87 stage, final,
+SPEF and view files as run R, byte for byte. Of the 26 hand-off views, 20
+were identical, and the six SDC files differed only in their date line (run
+B).
+
 The sign-off command's ``lock`` item compares a checkout with the limits that
-are locked today. These are 2.1's. They hold ``clk_core`` at 6.666 ns in
-``func`` and ``bist`` and the slice's die area at 824,400 to 825,600 um2, and
+are locked today. These are 2.2's. They hold ``clk_core`` at 6.666 ns in
+``func`` and ``bist`` and the slice's die area at 790,200 to 791,400 um2, and
 they give the top three goals: at most 24,000 cells after synthesis
-(``synth_cells``), at most 150.0 mW in the workload window (``power_mw``) and
-a die area of 4,991,600 to 4,992,900 um2 (``die_area_um2``). A rebuilt 2.0
-therefore fails ``signoff lock`` on the top's goals, and a rebuilt 1.0, 1.1
-or 1.2 on its clock period and the slice's die-area goal as well. The other
-checks of a rebuilt release judge it by the limits committed with it.
+(``synth_cells``), at most 140.0 mW in the workload window (``power_mw``) and
+a die area of 4,806,900 to 4,808,100 um2 (``die_area_um2``). A rebuilt 2.1
+therefore fails ``signoff lock`` on both die-area goals and on the power goal,
+since it gave 147.95 mW. A rebuilt 2.0 fails on the top's cell goal as well,
+and a rebuilt 1.0, 1.1 or 1.2 on its clock period too. The other checks of a
+rebuilt release judge it by the limits committed with it.
 
 Outline
 -------
 
 The slices stand in a row along the south edge of the top, all R0, at
-x = 40.32, 965.28, 1,890.24 and 2,815.20 um and y = 20.16 um (run T), with
-channels of 20.16 um between them (run C). A strip of 104 rows along the
-north edge, above y = 931.98 um, holds the rest of the top. Its placed cells
-fill 52.33% of the strip outside the SRAMs and their halos (run C).
+x = 40.32, 965.28, 1,890.24 and 2,815.20 um and y = 20.16 um, with channels
+of 20.16 um between them (run L). A strip of 101 rows along the north edge,
+above y = 894.18 um, holds the rest of the top. Its placed cells fill
+54.99% of the strip outside the SRAMs and their halos, against the
+specification's 55% (run C), which leaves room for about 105 um2 of cells
+more.
 
 ==========  ==========================  ==========================  ===========  ===
 level       die, width x height (um)    core, width x height (um)   die (um2)    run
 ==========  ==========================  ==========================  ===========  ===
-caf_slice   904.80 x 911.82             901.92 x 907.20             825,015      S
-kluang_caf  3,760.32 x 1,327.62         3,757.44 x 1,323.00         4,992,276    T
+caf_slice   904.80 x 874.02             901.92 x 869.40             790,813      S
+kluang_caf  3,760.32 x 1,278.48         3,757.44 x 1,273.86         4,807,494    T
 ==========  ==========================  ==========================  ===========  ===
 
 Pin order
@@ -145,22 +187,24 @@ Pin order
 
 The pins of each level are placed from the pin order file beside its
 floorplan script (``flow/LEVEL/pin_order.txt``), grouped by interface and in
-bit order. The tables give them as placed in the final layouts (runs S and T),
-with the position of the first and the last pin centre of each group. North
-pins run west to east, and west and east pins run south to north.
+bit order. The tables give them as placed in the final layouts (run L), with
+the position of the first and the last pin centre of each group. North pins
+run west to east, and west and east pins run south to north.
 
 In the slice, a north row on Metal2 and Metal4 places two pins at every
 position, the first on Metal2 and the next on Metal4, and a group goes on at
 the position after the previous one. North pins of the slice lie on its top
-edge (y = 911.82 um), and they skip the via stacks of the VDD and VSS
+edge (y = 874.02 um), and they skip the via stacks of the VDD and VSS
 straps at x = 851.04 and 860.04 um and the clearance of the clock from
-898.02 to 901.02 um.
+898.02 to 901.02 um. The channel rows start 183.12 um below the north edge,
+so that they keep their distance below the reference SRAM when the outline
+changes.
 
 =====  ================  ==================  ======  ===========  ============================================
 edge   layer             position (um)       pitch   interface    pins, in order
 =====  ================  ==================  ======  ===========  ============================================
-west   Metal3            y 728.70 to 779.10  2.52    channel      ``ch_in_data[0:19]``, ``ch_in_valid``
-east   Metal3            y 728.70 to 779.10  2.52    channel      ``ch_out_data[0:19]``, ``ch_out_valid``
+west   Metal3            y 690.90 to 741.30  2.52    channel      ``ch_in_data[0:19]``, ``ch_in_valid``
+east   Metal3            y 690.90 to 741.30  2.52    channel      ``ch_out_data[0:19]``, ``ch_out_valid``
 north  Metal4            x 899.52            none    clock        ``clk_core``, 1.5 um clear on each side
 north  Metal2, Metal4    x 796.80 to 816.00  0.96    reference    ``ref_we``, ``ref_addr[0:8]``,
                                                                   ``ref_wdata[0:31]``
@@ -179,7 +223,7 @@ north  Metal2, Metal4    x 897.60 to 901.44  0.96    status       ``sts_ready``,
                                                                   ``sts_error``
 =====  ================  ==================  ======  ===========  ============================================
 
-At the top every north pin is on Metal4 at the top edge (y = 1,327.62 um) and
+At the top every north pin is on Metal4 at the top edge (y = 1,278.48 um) and
 every west pin on Metal3. Groups skip the via stacks of the supply straps, so
 a group can span more than its pin count times the pitch.
 
@@ -229,8 +273,9 @@ tck       north edge  x = 1,660.80     40         40        0.5 / 0.05
 
 ``clk_core`` lies at the centre of the north edge (run C). Every clock path
 of both levels is limited to 0.35 ns of slew in every mode. The worst as
-built is 0.245 ns at the top and 0.163 ns in the slice, each at the input of
-a leaf buffer of the ``clk_core`` tree at the slow corner (run C).
+built is 0.218 ns at the top, at the input of a buffer of the ``clk_core``
+tree (``clkbuf_4_0_0_clk_core``), and 0.189 ns in the slice, at the BIST
+clock pin of the rover SRAM, each at the slow corner (run C).
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
 At the top it is taken over the top's own registers, and in the slice from
@@ -241,43 +286,85 @@ clock pin (run H).
 ==================  ======  ==================  =========  ===
 clock               corner  insertion (ns)      skew (ns)  run
 ==================  ======  ==================  =========  ===
-clk_core, top       slow    2.072 to 2.400      0.327      H
-clk_core, top       typ     1.282 to 1.525      0.243      H
-clk_core, top       fast    0.843 to 1.041      0.198      H
-clk_fab             slow    0.622 to 0.650      0.028      H
-clk_fab             typ     0.395 to 0.422      0.027      H
-clk_fab             fast    0.263 to 0.296      0.033      H
-clk_adc             slow    0.885 to 0.912      0.027      H
-clk_adc             typ     0.568 to 0.587      0.019      H
-clk_adc             fast    0.389 to 0.406      0.017      H
-tck                 slow    0.435 to 0.460      0.025      H
-tck                 typ     0.285 to 0.305      0.020      H
-tck                 fast    0.199 to 0.219      0.019      H
-clk_core, slice     slow    1.158 to 1.277      0.119      H
-clk_core, slice     typ     0.740 to 0.815      0.075      H
-clk_core, slice     fast    0.504 to 0.548      0.044      H
+clk_core, top       slow    2.061 to 2.252      0.190      H
+clk_core, top       typ     1.306 to 1.403      0.098      H
+clk_core, top       fast    0.871 to 0.933      0.062      H
+clk_fab             slow    0.643 to 0.652      0.009      H
+clk_fab             typ     0.407 to 0.419      0.012      H
+clk_fab             fast    0.270 to 0.289      0.019      H
+clk_adc             slow    0.874 to 0.942      0.068      H
+clk_adc             typ     0.557 to 0.596      0.039      H
+clk_adc             fast    0.387 to 0.405      0.018      H
+tck                 slow    0.448 to 0.465      0.017      H
+tck                 typ     0.295 to 0.306      0.010      H
+tck                 fast    0.207 to 0.216      0.009      H
+clk_core, slice     slow    1.137 to 1.321      0.184      H
+clk_core, slice     typ     0.723 to 0.823      0.100      H
+clk_core, slice     fast    0.485 to 0.543      0.058      H
 ==================  ======  ==================  =========  ===
 
 The own skew check, on its own extraction and with the port drivers, reads
-2.116 to 2.443 ns for the top's ``clk_core`` at the slow corner and 0.858 to
-1.056 ns at the fast one, and 1.323 to 1.436 ns and 0.549 to 0.605 ns in the
+2.258 to 2.449 ns for the top's ``clk_core`` at the slow corner and 0.931 to
+0.994 ns at the fast one, and 1.206 to 1.390 ns and 0.507 to 0.565 ns in the
 slice (run C). At the typical corner the mean arrival at the top's registers
-is 1.338 ns for ``clk_core``, 0.459 ns for ``clk_fab``, 0.585 ns for
-``clk_adc`` and 0.315 ns for ``tck`` (run T).
+is 1.364 ns for ``clk_core``, 0.480 ns for ``clk_fab``, 0.583 ns for
+``clk_adc`` and 0.344 ns for ``tck`` (run T).
 
 The flow puts ``sg13g2_buf_4`` cells in front of a slice's ``clk_core`` pin
-until the slice's registers come within 0.05 ns of the mean latency of the
-top's registers at the slow corner. Slices 0 and 2 have one buffer each and
-slices 1 and 3 none, and after clock tree synthesis the slices' registers
-reach 1.999 to 2.057 ns against the top's 2.020 ns (run L). The SRAM clock
-pins at the top are tapped early on purpose, at 0.731 to 1.701 ns at the
-slow corner, and the slice's at 0.370 to 0.574 ns (run C). Each SRAM's BIST
-clock pins hang on the same tap as its function clock pins (run K).
+while the slice's registers, by the latency of its slow timing view, lie
+ahead of the mean latency of the top's registers at the slow corner by at
+least 0.05 ns and at least half the last buffer's delay. Each of the four
+slices has one buffer, and after clock tree synthesis the slices' registers
+reach 2.048 to 2.106 ns against the top's 2.063 ns (run L). The SRAM clock
+pins at the top are tapped early on purpose, at 0.823 to 1.594 ns at the slow
+corner, and the slice's at 0.441 to 0.466 ns (run C). The latest, the history
+SRAM's at 1.594 ns, lies 0.66 ns ahead of the earliest of the top's registers,
+as every tap did by at least 0.4 ns in 2.1. Each SRAM's BIST clock pins hang
+on the same net as its function clock pins in the final netlists of both
+levels (runs L and K).
 
-Timing of both levels flattened keeps +0.445 ns of setup at the slow corner
-and +0.084 ns of hold at the fast one in ``func`` and ``bist``, and +3.990 ns
-of setup in ``shift`` (run C). Each level alone keeps +0.829 ns (slice) and
-+0.519 ns (top) of setup and +0.071 ns and +0.084 ns of hold (runs S and T).
+Timing of both levels flattened keeps +0.142 ns of setup at the slow corner
+and +0.085 ns of hold at the fast one in ``func`` and ``bist``, and
++3.983 ns of setup in ``shift`` (run C). Each level alone keeps +0.657 ns
+(slice) and +0.235 ns (top) of setup and +0.095 ns and +0.081 ns of hold
+(runs S and T). The flattened figures come from the layout flow's timer,
+which at the top's 20 worst setup endpoints reads 0.065 to 0.096 ns less
+slack than the sign-off (run Q).
+
+The flow's timer also gives the worst setup slack of each class of paths at
+the top, on the final layout at the slow corner in ``func`` (run Q). The
+channelizer's arithmetic is the critical class, and every path between the
+top and the slices keeps more than 1.3 ns:
+
+========================================  ==========
+path class                                slack (ns)
+========================================  ==========
+channelizer mixer                         +0.142
+channelizer CIC                           +0.164
+channelizer FIR                           +0.349
+``peak_refine``                           +0.587
+``power_calc``                            +0.707
+BIST reads, every SRAM                    +0.938
+history SRAM reads                        +0.943
+AHB request fields                        +0.986
+``collect_slice`` into ``u_result_data``  +1.271
+top to slice inputs other than            +1.345
+``ref_wdata`` and ``cfg_wdata``
+slice outputs into the top                +1.352
+map SRAM BIST inputs                      +2.000
+history SRAM BIST inputs                  +2.301
+top to slice ``ref_wdata``                +3.090
+top to slice ``cfg_wdata``                +3.146
+map SRAM inputs                           +3.219
+history SRAM inputs                       +4.486
+map SRAM reads on port B                  +4.880
+AHB request toggle                        +5.841
+========================================  ==========
+
+At the fast corner the worst hold slack is +0.085 ns over every path, and
++0.107 ns at the SRAM inputs (the history SRAM's). In the slice the worst
+class is the Doppler rotator at +0.545 ns and the BIST reads keep +0.785 ns
+(run Q).
 
 Resets
 ------
@@ -346,34 +433,39 @@ registered slice port leaves 60% of the period to the top side (4.0 ns of
 
 The top's timing models were timed inside a wrapper with these budgets, once
 with ideal and once with propagated clocks. The table gives the worst slack
-of each interface in ns beside the top's sign-off (run H).
+of each interface in ns beside the top's sign-off (runs H and T).
 
 =================  =====  =======  ==========  ========  =======  ==========  ========
 interface          check  slow,    slow,       slow,     fast,    fast,       fast,
                           ideal    propagated  sign-off  ideal    propagated  sign-off
 =================  =====  =======  ==========  ========  =======  ==========  ========
-ADC inputs         setup  +18.229  +19.166     +18.241   +20.273  +20.674     +20.274
-ADC inputs         hold   +0.972   +0.006      +0.854    +0.295   -0.123      +0.242
-AHB-Lite inputs    setup  +4.840   +5.630      +4.854    +6.697   +7.009      +6.679
-AHB-Lite inputs    hold   +0.454   -0.366      +0.343    +0.126   -0.217      +0.084
-AHB-Lite outputs   setup  +7.529   +6.711      +7.416    +8.262   +7.920      +8.221
-AHB-Lite outputs   hold   +0.544   +1.339      +0.549    +0.198   +0.512      +0.176
-JTAG inputs        setup  +29.790  +30.294     +29.800   +30.652  +30.872     +30.647
-JTAG inputs        hold   +0.649   +0.117      +0.568    +0.218   -0.022      +0.182
-JTAG output        setup  +11.341  +10.822     +11.274   +11.743  +11.508     +11.714
-JTAG output        hold   +20.605  +21.100     +20.581   +20.215  +20.431     +20.199
-scan inputs        hold   +0.504   -1.495      +0.393    +0.138   -0.732      +0.095
-scan outputs       hold   +0.992   +1.498      +0.897    +0.354   +0.575      +0.298
+ADC inputs         setup  +18.027  +18.960     +18.056   +20.234  +20.636     +20.247
+ADC inputs         hold   +0.992   -0.009      +0.845    +0.290   -0.129      +0.236
+AHB-Lite inputs    setup  +4.266   +5.146      +4.321    +6.511   +6.848      +6.509
+AHB-Lite inputs    hold   +0.435   -0.460      +0.305    +0.124   -0.231      +0.081
+AHB-Lite outputs   setup  +7.546   +6.654      +7.411    +8.248   +7.894      +8.206
+AHB-Lite outputs   hold   +0.520   +1.401      +0.549    +0.198   +0.536      +0.187
+JTAG inputs        setup  +29.524  +30.090     +29.525   +30.592  +30.836     +30.583
+JTAG inputs        hold   +0.729   +0.142      +0.629    +0.250   -0.003      +0.215
+JTAG output        setup  +11.293  +10.728     +11.228   +11.720  +11.476     +11.700
+JTAG output        hold   +20.638  +21.186     +20.615   +20.225  +20.461     +20.210
+scan inputs        hold   +0.576   -1.458      +0.449    +0.163   -0.662      +0.120
+scan outputs       hold   +0.922   +1.536      +0.895    +0.322   +0.595      +0.308
 =================  =====  =======  ==========  ========  =======  ==========  ========
 
+Against 2.1 the AHB-Lite inputs keep 0.53 ns less setup in the sign-off at
+the slow corner (+4.854 ns in 2.1) and 0.17 ns less at the fast one, and the
+JTAG inputs 0.28 ns less at the slow corner. No hold slack fell by more than
+0.04 ns.
+
 With ideal clocks the models count a budget from the block's registers, as
-the constraints do, and they stay within 0.12 ns of the sign-off. With
+the constraints do, and they stay within 0.15 ns of the sign-off. With
 propagated clocks they count from the clock pin, so the input hold slack
-drops by about the clock latency. It goes negative for the AHB-Lite and scan
-inputs at both corners and for the ADC and JTAG inputs at the fast corner. A
+drops by about the clock latency. It goes negative for the ADC, AHB-Lite and
+scan inputs at both corners and for the JTAG inputs at the fast corner. A
 chip that balances its clocks to the block's clock pins rather than to the
-mean register arrival (at the slow corner 0.722 ns for ``clk_fab``,
-0.900 ns for ``clk_adc`` and 0.479 ns for ``tck``, run H) must add that hold
+mean register arrival (at the slow corner 0.769 ns for ``clk_fab``,
+0.898 ns for ``clk_adc`` and 0.528 ns for ``tck``, run H) must add that hold
 margin outside. Resets, ``test_mode`` and ``scan_en`` carry no budget in the
 wrapper.
 
@@ -413,10 +505,10 @@ inactive. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 ================  ==============  ======  =============  ===
 chains            origin          flops   shift cycles   run
 ================  ==============  ======  =============  ===
-4 k, 4 k + 1,     chains 0 to 2   526     526            M
-4 k + 2           of slice k
-4 k + 3           chain 3 of      527     527            M
+4 k               chain 0 of      462     462            M
                   slice k
+4 k + 1 to        chains 1 to 3   463     463            M
+4 k + 3           of slice k
 16 to 18          top clk_core    1,119   1,119          M
 19                top clk_core    1,120   1,120          M
 20                top clk_fab     113     113            M
@@ -426,7 +518,8 @@ chains            origin          flops   shift cycles   run
 
 Chain 22 starts at the falling-edge ``tdo`` flop, which takes its bit in the
 cycle in which it is driven, so it shifts in one cycle less than its flop
-count.
+count. The slice chains are 63 or 64 flops shorter than in 2.1 (526 and
+527), and the top's chains are unchanged.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -519,9 +612,11 @@ inwards (run C).
 
 The kit's timing model times a BIST read from the SRAM's function clock pin,
 which shares its tap with the BIST clock pins. Timed from each BIST clock
-pin's own arrival, the reads keep +1.269 ns (reference SRAM), +1.058 ns
-(rover SRAM), +0.970 ns (history SRAM) and +5.901 and +6.052 ns (the map
-SRAMs' B ports, two-cycle reads) of setup at the slow corner (run K).
+pin's own arrival, the reads keep +0.785 ns (reference SRAM), +0.915 ns
+(rover SRAM), +0.938 ns (history SRAM) and +6.545 and +6.393 ns (the B ports
+of ``u_map0`` and ``u_map1``, two-cycle reads) of setup at the slow corner
+(run K). The history SRAM kept +0.970 ns in 2.1. The map SRAMs' A ports
+drive no read.
 
 Supply
 ------
@@ -530,19 +625,22 @@ The block is supplied through ten taps on TopMetal2, five for VDD and five
 for VSS, each 20 um of the outermost full TopMetal2 strap. They alternate
 along the north and south edges at a tenth, three tenths, a half, seven
 tenths and nine tenths of the die width (run C). The tap centres are those of
-the layout of run T:
+the final layout (run L):
 
 ====  ===============================  =========  ===============================  =========
 rail  north edge, x (um)               y (um)     south edge, x (um)               y (um)
 ====  ===============================  =========  ===============================  =========
-VDD   376.03, 1,880.16, 3,384.29       1,319.24   1,128.10, 2,632.22               49.16
-VSS   1,128.10, 2,632.22               1,297.24   376.03, 1,880.16, 3,384.29       27.16
+VDD   376.03, 1,880.16, 3,384.29       1,258.76   1,128.10, 2,632.22               49.16
+VSS   1,128.10, 2,632.22               1,236.76   376.03, 1,880.16, 3,384.29       27.16
 ====  ===============================  =========  ===============================  =========
 
-TopMetal2 straps 12 um wide run in VDD and VSS pairs at a pitch of 60.48 um
-across the whole die. Each slice takes its supply on its TopMetal1 straps,
-which the top's TopMetal2 pairs feed through TopVia2. The slice's sign-off
-run feeds it at those crossings, 180 points for VDD and 192 for VSS (run S).
+Every x and the south taps are those of 2.1. The north taps lie one strap
+pitch lower than in 2.1, on the outermost full pair under the lower north
+edge. TopMetal2 straps 12 um wide run in VDD and VSS pairs at a pitch of
+60.48 um across the whole die. Each slice takes its supply on its TopMetal1
+straps, which the top's TopMetal2 pairs feed through TopVia2. The slice's
+sign-off run feeds it at those crossings, 180 points for VDD and 180 for VSS
+(run S).
 
 Power
 ~~~~~
@@ -551,17 +649,41 @@ Power, drop and current are judged at the peak workload of the specification
 (Kluang-CAF specification, Peak workload). Each sign-off run averages the
 power of the workload test over the batch of 8 rows by 16 columns, from
 809,840 ns to 978,516 ns of the run (168.7 us), with all four slices
-correlating and the channelizer running at 150 MHz. The batch ends 867 ns
-later than in Release 2.0, because the maps swap later after the last pass.
-The corner is typical (1.20 V, 25 C) in ``func``. The top's figure counts
-each slice at the slice's own 29.82 mW.
+correlating and the channelizer running at 150 MHz. The window is that of
+2.1. The corner is typical (1.20 V, 25 C) in ``func``, and the activity comes
+from a simulation without cell delays. The top's figure counts each slice at
+the slice's own 23.12 mW.
 
 ==========  ==========  ===================================  ===
 level       power (mW)  of which                             run
 ==========  ==========  ===================================  ===
-caf_slice   29.82       clock network 6.31                   S
-kluang_caf  147.95      macros 121.76, the slices included   T
+caf_slice   23.12       clock network 4.21                   S
+kluang_caf  118.21      macros 94.95, the slices included    T
 ==========  ==========  ===================================  ===
+
+Against 2.1 (29.82 and 147.95 mW) the slice is 22.5% and the top 20.1%
+lower. Without cell delays a net changes at most once a cycle, so glitches
+are not charged, and the specification's power goal is judged this way, at
+zero delay. Pass 12 of the workload (1,040 cycles) was replayed into the
+routed top and into a slice with the typical corner's cell delays and without
+them. The figures are OpenROAD's, which the sign-off power check runs, and
+the glitch share is the part of the timed power that the delays add (run W):
+
+==========================  ===============  ==========  ============
+part                        zero delay (mW)  timed (mW)  glitch share
+==========================  ===============  ==========  ============
+top's own logic             25.958           41.443      37.4%
+one slice                   23.233           31.489      26.2%
+whole block                 118.890          167.399     29.0%
+==========================  ===============  ==========  ============
+
+The whole block is the top's own logic and four slices. With delays it takes
+167.4 mW, above the specification's goal of 140.0 mW, so supply planning
+should use the timed figure. Of the 15.49 mW
+that the delays add to the top's own logic, 15.41 mW lie in the channelizer,
+and of the slice's 8.26 mW, 6.94 mW in its lanes. The router's timer
+reads the whole block at 104.6 mW without and 145.1 mW with delays (27.9%).
+Without delays the pass lies within 0.7 mW of the sign-off's batch figure.
 
 IR drop
 ~~~~~~~
@@ -574,12 +696,12 @@ specification gives each level a share of the 2% limit at 1.25 times peak.
 ==========  ====  ==========  ===========  =============  ==============  ====
 level       rail  drop at 1x  share at 1x  drop at 1.25x  share at 1.25x  run
 ==========  ====  ==========  ===========  =============  ==============  ====
-caf_slice   VDD   0.0925%     0.6%         0.1156%        0.75%           S
-caf_slice   VSS   0.0984%     0.6%         0.1230%        0.75%           S
-kluang_caf  VDD   0.4601%     1.0%         0.5751%        1.25%           T
-kluang_caf  VSS   0.3135%     1.0%         0.3919%        1.25%           T
-both        VDD   0.5526%     none         0.6907%        2%              S, T
-both        VSS   0.4119%     none         0.5149%        2%              S, T
+caf_slice   VDD   0.0757%     0.6%         0.0946%        0.75%           S
+caf_slice   VSS   0.0817%     0.6%         0.1021%        0.75%           S
+kluang_caf  VDD   0.3077%     1.0%         0.3846%        1.25%           T
+kluang_caf  VSS   0.2625%     1.0%         0.3281%        1.25%           T
+both        VDD   0.3833%     none         0.4792%        2%              S, T
+both        VSS   0.3442%     none         0.4302%        2%              S, T
 ==========  ====  ==========  ===========  =============  ==============  ====
 
 VDD is the worse rail of both levels together. The top's worst VDD drop is
@@ -592,13 +714,15 @@ Electromigration
 Every supply wire and via of each level is held, at 1.25 times the peak
 workload's current, to 35% of the average DC current density of the
 technology LEF (per um of width for a wire, per cut for a via, for example
-1 mA/um on Metal1). The worst use of the limit is 21.5% at the top, on the
-TopMetal1 VDD pin of ``u_slice1`` beside the south tap at x = 1,128.10 um,
-and 20.6% in the slice, on a VSS Metal1 rail, against the specification's
-bound of 35% (run C). The worst TopVia2 array at the top has six cuts beside
-the same tap and uses 10.0%. The worst TopMetal2 wire is a VDD strap beside
-the south tap at x = 2,632.22 um, at 16.0%. The LEF names no temperature for
-its limits, so the margin at 125 C is not checked beyond that bound.
+1 mA/um on Metal1). The worst use of the limit is 24.3% at the top, on a VDD
+Metal1 rail under the north edge at (1,605.53, 1,270.08) um, and 17.6% in
+the slice, on a VSS Metal1 rail, against the specification's bound of 35%
+(run C). The TopMetal1 VDD pin of ``u_slice1`` beside the south tap at
+x = 1,128.10 um uses 14.3%, and the worst TopVia2 array at the top, with six
+cuts beside the same tap, 6.7%. The worst TopMetal2 wire is a VDD strap
+beside the south tap at x = 2,632.22 um, at 10.3%. The LEF names no
+temperature for its limits, so the margin at 125 C is not checked beyond
+that bound.
 
 Layers
 ------
@@ -613,24 +737,45 @@ kluang_caf  Metal2 to TopMetal1          Metal1 rails, Metal5 over the       T
 ==========  ===========================  ==================================  ===
 
 No signal uses TopMetal2, and the slice has no TopMetal2 at all (run C).
-TopMetal2 at the top carries power only, with lines at least 5 um apart
+TopMetal2 at the top carries power only, with lines at least 5.00 um apart
 beside wide lines, so the TM2.bR spacing rule holds (run C).
 
 The trunk of every clock tree, from the port down to the nets that feed the
 leaf drivers, is routed at twice the minimum width and spacing, and it may
 run at the default width for at most 2 um where it enters a load pin
 (Kluang-CAF specification, Clock trees). Every trunk wire of both levels
-holds the rule. The longest taper is 1.67 um over 163 trunk nets in the
-slice and 2.00 um over 461 trunk nets at the top (run C).
+holds the rule. The longest taper is 1.67 um over 113 trunk nets in the
+slice and 1.98 um over 550 trunk nets at the top (run C). The top's route
+stage widens the tapers once more after its hold repair. One trunk,
+``clknet_0_u_channelizer_u_fir__0012_``, could not be widened at its pins,
+because the router's checker objected, so the stage routed it again on its
+own and then widened it (run L).
 
 Neither level carries metal fill, and chip integration must fill the block
-with the chip. The kit's density rules then fail every minimum density and
-pass every maximum (run D). The slice's Metal2 covers 14.91% and the top's
-14.46% of the die, Metal5 10.13% and 12.22%, and TopMetal1 9.78% and 9.76%,
-against minimums of 35% on Metal1 to Metal5 and 25% on TopMetal1. Activ at
-the top covers 33.93% against 35%. In 800 um windows, Metal2 to Metal5 fall
-to 8.08% (top, Metal5) against 25%. The sign-off timing carries no fill, so
-the fill's coupling on the block's nets is not in the timing figures.
+with the chip. The kit's density rules then fail the minimums below and pass
+every maximum, while the minimums of GatPoly and of Activ and Metal1 in
+800 um windows pass (run D):
+
+==============================  ==============  ==============  =======
+rule                            caf_slice       kluang_caf      minimum
+==============================  ==============  ==============  =======
+Activ, whole die (AFil.g)       34.97%          33.85%          35%
+Metal1, whole die (M1.j)        28.49%          27.99%          35%
+Metal2 (M2.j)                   15.11%          14.73%          35%
+Metal3 (M3.j)                   17.32%          18.50%          35%
+Metal4 (M4.j)                   17.82%          17.05%          35%
+Metal5 (M5.j)                   10.56%          12.83%          35%
+TopMetal1 (TM1.c)               9.47%           9.91%           25%
+TopMetal2 (TM2.c)               0.00%, none     pass            25%
+Metal2 to Metal5 in 800 um      3 windows a     26 or 27        25%
+windows (M2Fil.h to M5Fil.h)    layer, worst    windows a
+                                10.23%          layer, worst
+                                (Metal5)        8.83% (Metal5)
+==============================  ==============  ==============  =======
+
+The slice's Activ now falls just under its minimum, where 2.1's passed. The
+sign-off timing carries no fill, so the fill's coupling on the block's nets
+is not in the timing figures.
 
 Spare cells
 -----------
@@ -651,32 +796,33 @@ buffering, and they are on no scan chain.
 level       cells of one cluster                             clusters  cells  share  area       pitch  reach  run
                                                                                      (um2)      (um)   (um)
 ==========  ===============================================  ========  =====  =====  =========  =====  =====  ====
-caf_slice   2 ``inv_2``, ``buf_2``, 2 ``nand2_1``,           25        325    1.98%  3,856      185    181.7  P, L
+caf_slice   2 ``inv_2``, ``buf_2``, 2 ``nand2_1``,           26        338    2.15%  4,010      170    167.6  L
             ``nor2_1``, ``a21oi_1``, ``mux2_1``,
             ``dfrbp_1``, 3 ``tielo``, ``tiehi``
-kluang_caf  2 ``inv_2``, 2 ``buf_2``, 2 ``nand2_1``,         29        464    2.10%  6,472      224    227.6  P, L
+kluang_caf  2 ``inv_2``, 2 ``buf_2``, 2 ``nand2_1``,         29        464    2.13%  6,472      224    223.8  L
             2 ``nor2_1``, ``a21oi_1``, ``mux2_1``,
             2 ``dfrbp_1``, 3 ``tielo``, ``tiehi``
 ==========  ===============================================  ========  =====  =====  =========  =====  =====  ====
 
-The share is of the level's synthesized cells (16,451 and 22,080, runs S and
-T). The pitches are the placement scripts' settings. At the top the 224 um
-pitch gives a grid of 17 by 2 points over the strip, 29 of them clear of the
-SRAMs and their halos, and 2.10% against the specification's figure of about
-2%. The reach is the longest Manhattan distance from a row of the logic area
-to the centre of the nearest cluster, sampled every 10 um along every fourth
-row, as the flow prints it in its placement log (run L). In the slice the
-farthest point is at (361.44, 364.77) um. At the top it lies under the north
-edge at (2,620.32, 1,313.55) um, just east of the halo of ``u_map0`` in the
-gap between the map SRAMs, because the grid's upper line gets no cluster over
-the map and history SRAMs.
+The share is of the level's synthesized cells (15,740 and 21,819, runs S and
+T). The pitches are the placement scripts' settings. In the slice the 170 um
+pitch gives a grid of 6 by 6 points, 26 of them clear of the SRAMs and their
+halos. At the top the 224 um pitch gives a grid of 17 by 2 points over the
+strip, 29 of them clear of the SRAMs and their halos. Both shares lie near the
+specification's figure of about 2%. The reach is the longest Manhattan
+distance from a row of the logic area to the centre of the nearest cluster,
+sampled every 10 um along every fourth row, as the flow prints it in its
+placement log (run L). In the slice the farthest point is at (451.44, 440.37)
+um. At the top it lies under the north edge at (2,620.32, 1,268.19) um, just
+east of the halo of ``u_map0`` in the gap between the map SRAMs, because the
+grid's upper line gets no cluster over the map and history SRAMs.
 
 A spare cell is named ``spare_C_N``, cluster ``C`` and cell ``N`` in the
 order of the table, ties last, and its tie nets ``spare_tie_C_N``. The lists
 ``doc/spares/caf_slice.csv`` and ``doc/spares/kluang_caf.csv`` give every
 spare cell with its cell, the lower left corner of its place in um and its
 orientation. ``make spare-lists`` writes them from the final DEFs. In
-Release 2.1 no spare is wired in (run P).
+Release 2.2 no spare is wired in (run P).
 
 A metal-only change uses the spares as follows:
 
@@ -699,14 +845,14 @@ layout.
 an inverter's input moved from its tie to a design net, and judges it by the
 sign-off command's ``frozen``, routing and antenna checks. In the slice it
 moved input A of ``spare_12_0`` from its tie net to the net of the nearest
-cell input, 3.78 um away, and at the top input A of ``spare_9_0``, 6.18 um
+cell input, 5.22 um away, and at the top input A of ``spare_9_0``, 6.18 um
 away, and rerouted those nets. The base layers kept 0 changes, and routing
 and antenna were clean at both levels (run P).
 
 The spares' pins are on Metal1, so a change touches Metal1 and Via1 at least.
 Signal routing of both levels uses Metal2 to TopMetal1. Metal1 carries no
-signal wire, only pins and rails, and TopMetal1 little: 9.0 mm in the slice
-and 19.3 mm at the top, against 209 to 982 mm on each of Metal2 to Metal5
+signal wire, only pins and rails, and TopMetal1 little: 7.2 mm in the slice
+and 29.5 mm at the top, against 210 to 1,011 mm on each of Metal2 to Metal5
 (runs S and T), so a long connection goes on TopMetal1 between its supply
 straps. TopMetal2 belongs to the top's supply and takes no signal. A spare
 flip-flop wired in by a change is on no scan chain, and the own scan check
@@ -715,141 +861,203 @@ passes one only when ``doc/spares/wired_flops.txt`` lists it.
 Limitations and open items
 --------------------------
 
-The top ends its release sign-off in SIGNOFF FAIL, and its non-release runs in
-SIGNOFF OPEN, on its mutant draw alone, and it is therefore not signed off.
-The slice passes (SIGNOFF PASS).
+Both levels end their release sign-off in SIGNOFF PASS, the slice with 30
+checks passed and the top with 31 (run R). The project's 17 own checks pass,
+and so do its own simulation checks, the collide margin among them (runs C
+and M). What stays open at 2.2 is below, each item with the reason it is
+left.
 
-============================  ===============================================  =======
-item                          figure                                           run
-============================  ===============================================  =======
-mutant draw of the top        24 of 30 caught (80%) against a bar of 26        T
-                              (85%), none proved equivalent. One survivor
-                              inverts ``mark_done`` in the channel output,
-                              which moves ``CAPTURE_TIME`` by one cycle that
-                              no port marks. Five remove the reset of a
-                              register (the west write stage's
-                              ``cfg_wdata_q``, a slice's ``cfg_we_q``, a
-                              reference march engine's ``expect_pipe``, the
-                              bridge's ``held_wdata`` and the batch
-                              sequencer's ``run_cols``), and none of these
-                              reaches a port after a reset
-testbench run time            the twelve runs' CPU times summed to 47.2 s      S, T
-                              (slice) and 44.9 s (top) in the release runs,
-                              against the sign-off command's guidance of
-                              40 s, beyond which the gate-level and mutant
-                              runs slow down (39.65 s for the top in the
-                              full pass before the release, run record
-                              Closure of Release 2.1). Most of the time goes
-                              to the simulator's handling of the design's
-                              208 clock gates, so no margin under 40 s is
-                              kept without a change to the RTL
-crowding of the strip         460 gcell edges over their adjusted capacity     L, T
-                              at placement and 582 after the routing repair,
-                              every one with free tracks. Of the 347 edges
-                              that the placement report lists, 219 lie
-                              between x = 1,750 and 2,000 um, where the wires
-                              to the result path enter the strip under
-                              ``u_map0``. The router completes the top with
-                              no violation
-unit cell budgets             seven units stand over their budgets of the      K
-                              specification, while the top is 1,734 cells
-                              under the budgets' total of 23,814. They are
-                              the top-level glue (553 against 290),
-                              ``mbist_ctrl`` (1,496 against 1,450),
-                              ``batch_seq`` (1,157 against 1,150),
-                              ``power_calc`` (915 against 900),
-                              ``chan_out`` (205 against 200), ``adc_cdc``
-                              (502 against 500) and the reset and
-                              synchronizer wrappers (21 against 14)
-RTL proof                     392 of 6,999 compare points of the slice and 63  S, T
-                              of 16,211 of the top rest on 20,000 random
-                              cycles in the sign-off's rtl check. At the top
-                              they are 27 bits of the FIR's products, 28 of
-                              the mixer's outputs and 8 of the power unit's
-                              product
-collide run margin            the bench's collide run passed with 22 to 26     none
-                              cycles to spare around the end of a run in the
-                              RTL runs of the recovery before the freeze. It
-                              was not measured for the release
-map drain                     a drain that skips its wait for ``map_busy``     S, T
+============================  ==================================================  =======
+item                          figure                                              run
+============================  ==================================================  =======
+block power with delays       with the typical corner's cell delays the whole     W
+                              block (the top's own logic and four slices) takes
+                              167.4 mW in a pass of the workload, against 118.9
+                              mW without them, so it stands above the
+                              specification's goal of 140.0 mW, which is judged
+                              at zero delay. Supply planning should use the
+                              timed figure. Drop and current density were judged
+                              at 1.25 times the zero-delay power only, and
+                              neither was run at the timed power, 1.41 times it.
+                              The extra power lies mostly in the channelizer and
+                              in the slices' lanes
+registers behind closed       the 2.1 power table gave 4.32 mW to registers       none
+gates                         behind gates of 10% duty or less whose ``D``
+                              inputs still toggle, the largest ``u_result_hold``
+                              and the CIC's comb stages (run record Power table
+                              of Release 2.1 for 2.2). Holding those inputs
+                              still was not among the levers of 2.2's plan, and
+                              it is left for a later release
+testbench run time            the twelve runs' CPU times summed to 58.9 s         S, T
+                              (slice) and 63.7 s (top), against the sign-off
+                              command's guidance of 40 s, beyond which the
+                              gate-level and mutant runs slow down (47.2 and
+                              44.9 s in 2.1). The new clock gates add to the
+                              simulator's handling of the design's clock gates,
+                              so no margin under 40 s is kept without a change
+                              to the RTL
+flow against sign-off         at the top's 20 worst setup endpoints at the slow   Q
+                              corner the flow's timer reads 0.065 to 0.096 ns
+                              less slack than the sign-off in ``func`` and
+                              ``bist``, every one beyond the compare's 0.05 ns,
+                              as in 2.1 (0.066 to 0.108 ns). The flow's repair
+                              and the flattened timing therefore work to a
+                              pessimistic figure. The sign-off's figures are the
+                              block's, and the cause of the difference was not
+                              traced
+crowding of the strip         1,097 gcell edges over their adjusted capacity at   L, T
+                              placement, 1,932 at global routing and 1,960 after
+                              the routing repair, every one with free tracks
+                              (460, 615 and 582 in 2.1). Of the 841 edges that
+                              the placement report lists, 753 lie between x =
+                              1,750 and 2,500 um, where the wires to the result
+                              path enter the strip under and beside ``u_map0``.
+                              The router completes the top with no violation,
+                              but a change that adds wires there has little room
+strip fill                    the placed cells fill 54.99% of the strip outside   C
+                              the SRAMs and their halos, against the
+                              specification's 55%, so about 105 um2 more of
+                              cells would reach the limit. The own check counts
+                              102 rows needed at 55%, since it rounds up a fill
+                              of 101.54 rows in a strip of 101 whole rows and
+                              part of another. A change through the spare cells
+                              adds no cell
+metal fill                    none in either layout. The global minimums of       D
+                              Activ and Metal1 to TopMetal1 fail, the slice's
+                              Activ among them, and every maximum passes. Chip
+                              integration must fill the block, and the timing
+                              has no fill parasitics
+DRC rule set                  the release runs ran 590 rules of the kit's deck,   S, T, E
+                              since the sign-off command leaves the kit's extra
+                              rules out of a release of over 10,000 cells. With
+                              them, 862 rules ran clean on the release layouts
+                              of both levels
+antenna, stricter deck        the sign-off command's stricter antenna deck gave   A
+                              no marker in its 31 rule categories on the top's
+                              GDS with the slices merged, run by hand, not from
+                              make
+unit cell budgets             five units stand over their budgets of the          K
+                              specification, while the top is 1,995 cells under
+                              the budgets' total of 23,814. They are the
+                              top-level glue (536 against 290), ``mbist_ctrl``
+                              (1,522 against 1,450), ``power_calc`` (922 against
+                              900), ``adc_cdc`` (502 against 500) and the reset
+                              and synchronizer wrappers (21 against 14)
+RTL proof                     226 of 6,237 compare points of the slice and 62 of  S, T
+                              16,211 of the top rest on 20,000 random cycles in
+                              the sign-off's rtl check. In the slice they are
+                              bits of the lanes' and the rotator's registered
+                              sums, and at the top 26 bits of the FIR's
+                              products, 28 of the mixer's outputs and 8 of the
+                              power unit's product. The slice's count changes
+                              between runs on the same netlist, 209 in an
+                              earlier run
+mutant survivors              both draws pass, with 26 of 30 and 15 of 20 caught  S, T
+                              in the slice and 26 of 30 (one more proved
+                              equivalent) and 17 of 20 at the top. Two survivors
+                              are of kinds new in 2.2, the slice's BIST run
+                              selection (``u_bist.selected[0]``) stuck at 1,
+                              which matters only when an SRAM fails, and a
+                              slice's ``cfg_we_q`` stuck at 1 in its channel
+                              write, which repeats a write with the value
+                              already held
+collide run margin            the bench's collide run keeps 63 cycles before and  M
+                              21 after the end of a run at 6.666 ns, and 58 and
+                              9 at 8.333 ns. The bench passes a copy of the RTL
+                              whose ``RUN_BUSY`` falls 88 cycles early at 8.333
+                              ns, which only the collide monitor catches (run
+                              record Collide margin of the 2.2 RTL)
+map drain                     a drain that skips its wait for ``map_busy``        S, T
                               survives every bench run, because the last map
                               write lands one cycle before the swap
-abort at gate level           the abort run covers an abort of armed slices    M
-                              only, and it passes a slice that goes idle
-                              early
-abort windows                 the bench's aborts after CAPTURE reach core      S, T, M
-                              cycles 9 to 16 after it, the earliest that a
-                              bus write can reach at 6.666 ns, and no run
-                              aborts slices that are being configured
-crossing alignment            the align run covers five sample offsets of a    S, T
+abort at gate level           the abort run covers an abort of armed slices       M
+                              only, and it passes a slice that goes idle early
+abort windows                 the bench's aborts after CAPTURE reach core cycles  S, T, M
+                              9 to 16 after it, the earliest that a bus write
+                              can reach at 6.666 ns, and no run aborts slices
+                              that are being configured
+crossing alignment            the align run covers five sample offsets of a       S, T
                               transfer between clocks, not every cycle
-resets from a random start    run on the netlists only, from three random      S, T, M
-                              starts and all ones in the sign-off gate runs
-                              and from all-X in the reset check
-DRC rule set                  the release runs ran 590 rules of the kit's      S, T, E
-                              deck, since the sign-off command leaves the
-                              kit's extra rules out of a release of over
-                              10,000 cells. With them, 862 rules ran clean
-                              on the release layouts of both levels
-metal fill                    none in either layout. Every minimum density     D
-                              of the kit's deck fails and every maximum
-                              passes, and the timing has no fill parasitics
-antenna, stricter deck        the sign-off command's stricter antenna deck     A
-                              gave no marker in its 31 rule categories on
-                              the top's GDS with the slices merged, run by
-                              hand, not from make
-EM at temperature             the LEF's limits name no temperature             C
-============================  ===============================================  =======
+resets from a random start    run on the netlists only, from three random starts  S, T, M
+                              and all ones in the sign-off gate runs and from
+                              all-X in the reset check
+noise on a reset net          the route stage's repair reports that switching     L
+                              neighbours could move
+                              ``u_channelizer_u_flush_reset__05__tree_010986``,
+                              ahead of reset pins, by 0.70 of the supply (0.71
+                              on the same tree in 2.1). Neither the sign-off nor
+                              the own checks analyse noise, so it is not checked
+EM at temperature             the LEF's limits name no temperature                C
+============================  ==================================================  =======
 
-The netlist simulations carry no delays and cover no scan capture cycle, no
-single MBIST engine started alone and no reset applied alone on the netlist.
-SRAM faults are run one at a time, as stuck pins of the macros. The
-testbench runs each reset alone and the MBIST selections on the RTL.
+The netlist simulations of the sign-off and the own checks carry no delays,
+and they cover no scan capture cycle, no single MBIST engine started alone and
+no reset applied alone on the netlist. SRAM faults are run one at a time, as
+stuck pins of the macros. The testbench runs each reset alone and the MBIST
+selections on the RTL.
 
 Sources
 -------
 
-Runs S, T, C, M, F, H, L, P, D, E and A are of the release build of commit
-553d42d, made from a clean clone with an empty build folder and recorded in
-the run record "Release 2.1". Its slice is Release 2.0's layout byte for
-byte. Run K is of the same layouts in a rebuild of 553d42d, whose final
-files and synthesized netlists equal the release build's, and gives only what
-the release build does not make.
+Run R is the release build of commit 2e167d7, made from a clean clone with an
+empty build folder and an empty HOME. Runs S, T, C, M, F, L, H, P, K, Q and D
+are parts of it. Runs E, A and W are of its layouts, and run B is a second
+build of the same commit.
 
 =====  ==========================================================================
 run    source
 =====  ==========================================================================
+R      ``git checkout 2e167d7 && make signoff SIGNOFF_RUN_FLAGS=--release`` in a
+       clean clone with an empty build folder and an empty HOME, followed in
+       the same clone by ``make handoff``, ``make handoff-wrapper``,
+       ``make handoff-sums``, ``make reports``, ``make pictures``,
+       ``make congestion-map``, ``make spare-lists``, ``make spare-trial``,
+       ``make path-classes``, ``make bist-read-timing``,
+       ``make endpoint-compare``, ``make timed-power`` and ``make density``.
+       The release verdicts of both levels
 S      the slice's whole sign-off run (``signoff run signoff/caf_slice.toml
-       --release`` inside ``make signoff SIGNOFF_RUN_FLAGS=--release``,
+       --release`` inside the ``make signoff`` of run R,
        build/signoff/caf_slice), SIGNOFF PASS with 30 checks passed
 T      the top's whole sign-off run (``signoff run signoff/kluang_caf.toml
        --release`` in the same ``make signoff``, build/signoff/kluang_caf),
-       SIGNOFF FAIL on the mutant draw alone, 30 checks passed
+       SIGNOFF PASS with 31 checks passed
 C      ``make own-checks`` in the same ``make signoff`` (build/checks), 17 run
        and passing
 M      ``make own-sim-checks`` in the same ``make signoff`` on the final
-       netlists of both levels (build/simchecks)
+       netlists of both levels (build/simchecks), the collide margin included
 F      ``make mbist-faults``, part of ``make own-sim-checks``, on the same
        netlists (build/simchecks/mbist-faults)
+L      the layout flow's stage logs, final DEFs and netlists of the same
+       ``make signoff`` (build/LEVEL)
 H      ``make handoff`` and ``make handoff-wrapper`` on the same layouts
        (build/handoff)
-L      the layout flow's stage logs of the same ``make signoff``
-       (build/LEVEL)
 P      ``make spare-lists`` and ``make spare-trial`` on the same layouts
        (doc/spares, build/spare_trial)
-D      ``make density-caf_slice`` and ``make density-kluang_caf`` on the same
-       final GDS files (build/density)
+K      ``make bist-read-timing`` on the same layouts (build/bist_timing), and
+       the top's synthesized cells by unit (``scripts/unit_cells.py``, as
+       ``make unit-cells`` runs it) on run R's synthesized netlist
+Q      ``make path-classes`` at placement, after clock tree synthesis and on
+       the final layouts, and ``make endpoint-compare``, on the same layouts
+       (build/paths, build/endpoint_compare)
+D      ``make density`` on the same final GDS files (build/density), which
+       exits with an error because the density minimums fail
 E      the sign-off command's drc check alone at each level, without
        ``--release`` (``signoff run signoff/LEVEL.toml --only drc``), on the
        same layouts, which takes in the kit's extra rules
-A      the stricter antenna deck of the sign-off command's notes, run by hand on
-       the top's final GDS of the release build
-K      ``make bist-read-timing`` on the same layouts in a rebuild of 553d42d
-       (build/bist_timing), and the top's synthesized cells by unit
-       (``scripts/unit_cells.py``, as ``make unit-cells`` runs it) on the
-       rebuild's synthesized netlist
+A      the stricter antenna deck of the sign-off command's notes, run by hand
+       on the top's final GDS of run R
+W      pass 12 of the workload (1,040 cycles) replayed once with the typical
+       corner's SDF and once without delays, each replay checked against the
+       RTL run and powered on the typical parasitics: slice 0's ports into the
+       routed slice by the ``make timed-power`` of run R, and the top's ports
+       into the routed top by ``make timed-power-top`` on run R's layouts and
+       sign-off parasitics, which wrote its results outside run R's folder
+B      a second build of 2e167d7 from a clean clone, its build folder and
+       hand-off views compared file by file with run R's
 =====  ==========================================================================
 
 The report excerpts (Timing of both levels, Static IR drop, Supply current
 density, Power by group, and Scan, MBIST, reset, abort and power shift
 simulations) are generated from runs S, T, C and M by ``make reports``.
+Their heading reads "working tree with uncommitted changes", because the
+release step before it had written the hand-off checksums into the clone.
