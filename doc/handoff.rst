@@ -107,6 +107,68 @@ constraints                    every port, pin and cell of each mode's SDC is a 
                                in the same file
 =============================  ==============================================================
 
+Supply netlist against the GDS
+------------------------------
+
+``make handoff-lvs`` compares each level's ``LEVEL_pg.v`` with its
+``LEVEL.gds`` in the kit's KLayout LVS deck (``sg13g2.lvs`` of the kit's
+``libs.tech/klayout/tech/lvs``), in deep mode and with the deck's own
+defaults, and ``make handoff-lvs-LEVEL`` runs one level. Each run writes
+into ``build/handoff/lvs/LEVEL/`` the deck's log, its database
+(``LEVEL.lvsdb``, which KLayout's netlist browser opens), the extracted
+netlist, ``time.log`` and ``summary.log``. The deck exits 0 whether or not
+the netlists match, so the step fails unless the deck's log reports
+``INFO : Congratulations! Netlists match.``. ``summary.log`` gives the device
+and net counts of both netlists and the status of every circuit pair.
+
+The schematic is written by ``scripts/handoff/spice_netlist.py``. It takes the
+supply view's named connections into the pin order of the kit's CDL
+subcircuits, gives every unconnected pin a net of its own, and adds the
+subcircuits of the standard cells and SRAM macros that the design uses, read
+from the kit at run time. The top's schematic holds the slice as a
+subcircuit written from the slice's own supply view. Circuits are paired by
+name, so the deck extracts and compares ``caf_slice`` once, and the top
+with the four slices as instances of that block.
+
+=====================  =========================================================
+item                   treatment
+=====================  =========================================================
+pin labels             the flow's GDS carries them on datatype 25 of each
+                       metal, where the deck reads them, so none is copied
+fill and via cells     dissolved into their parents in a copy of the GDS in the
+                       run folder, because the deck's netlist purge slows
+                       sharply with the number of their instances
+tap and decap cells    none in the design; the kit's cells tap their own wells
+antenna diodes         the one ``sg13g2_antennanp`` is in the supply view and
+                       is compared with its two diodes
+SRAM macros            compared at their named pins (``LVS_SRAM=pins``)
+unloaded inputs        dropped from both netlists by the deck's simplification
+                       and not compared (``cfg_wdata[31:16]`` of the slice;
+                       ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and
+                       ``ahb_htrans[0]`` of the top)
+open macro pins        a macro pin with no net, such as ``A_DOUT`` of the
+                       two-port macros, whose port A only writes, has no pin in
+                       the layout's black box and is not compared
+=====================  =========================================================
+
+The deck extracts the SRAM macros to the transistor, and the kit's
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` does not match its own CDL there: its
+cells ``RSC_IHPSG13_CDLYX1_DUMMY`` and ``RSC_IHPSG13_WLDRVX8`` mismatch, and
+the deck then skips every circuit above them, so the design itself is never
+compared. Each macro is therefore made a black box with KLayout's
+``blank_circuit``, written with the deck's include into ``deck.lvs`` in the
+run folder. The name is given both as it is and in upper case, because the
+SPICE reader stores names in upper case and the blank matches names
+case-sensitively. A black box is compared by its pins, which must match by
+name, from the labels of the macro's own GDS. ``LVS_SRAM=devices`` leaves the
+macros at the transistor level, as the deck has them.
+
+``make handoff-lvs-check`` runs the slice with two bad copies of its supply
+view, made by ``scripts/handoff/bad_view.py``: the first ``sg13g2_inv_1``
+with its ``A`` and ``Y`` nets swapped, and the first ``sg13g2_nand2_1``
+taken out. Each must end with ``ERROR : Netlists don't match``. The check
+first runs the slice with its own view, which must match.
+
 Wrapper timing of the top
 -------------------------
 

@@ -100,3 +100,76 @@ handoff-sums: FORCE
 	  printf '%-12s %-24s %12s  %s\n' $${file%%/*} $${file#*/} $$(stat -c %s $$file | sed ':a;s/\B[0-9]\{3\}\>/,&/;ta') $$(sha256sum $$file | cut -c1-16); done
 
 .PHONY: handoff-sums
+
+# supply netlists against the GDS in the kit's LVS deck
+LVS_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs/sg13g2.lvs
+LVS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_LVS ?= $(HANDOFF)/lvs
+HANDOFF_LVS_LEVELS ?= $(HANDOFF_LEVELS)
+STDCELL_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+LVS_MACROS_caf_slice := $(SLICE_MACROS)
+LVS_MACROS_kluang_caf := $(TOP_MACROS)
+LVS_VERILOG_caf_slice := $(HANDOFF)/caf_slice/caf_slice_pg.v
+LVS_VERILOG_kluang_caf := $(HANDOFF)/kluang_caf/kluang_caf_pg.v $(HANDOFF)/caf_slice/caf_slice_pg.v
+LVS_LIBRARIES = $(STDCELL_CDL) $(LVS_MACROS_$(1):%=$(SRAM_KIT)/cdl/%.cdl)
+
+# The kit's SRAM macros do not match their own CDL at the transistor level
+# (RSC_IHPSG13_CDLYX1_DUMMY and RSC_IHPSG13_WLDRVX8), and the comparison then
+# stops below the design, so the macros are black boxes compared at their
+# named pins unless LVS_SRAM=devices.
+LVS_SRAM ?= pins
+
+# The deck's netlist purge slows sharply with the number of instances of
+# cells that hold no device, so the fill and via cells are dissolved into
+# their parents in a copy of the GDS.
+LVS_FLATTEN := sg13g2_fill_* VIA_*
+LVS_MATCH := INFO : Congratulations! Netlists match.
+LVS_MISMATCH := ERROR : Netlists don't match
+
+# arguments: level, netlist, run folder and the deck line that the run must
+# report. The deck exits 0 whatever the comparison gives, and it takes
+# relative paths from its own folder.
+define handoff_lvs_run
+	@case "$(LVS_SRAM)" in pins|devices) ;; *) echo "LVS_SRAM must be pins or devices"; exit 1;; esac
+	rm -rf $(3) && mkdir -p $(3)
+	$(LVS_PYTHON) scripts/handoff/lvs_layout.py --input $(HANDOFF)/$(1)/$(1).gds --output $(3)/$(1).gds --top $(1) $(LVS_FLATTEN:%=--flatten '%')
+	@{ if [ "$(LVS_SRAM)" = pins ]; then for macro in $(LVS_MACROS_$(1)); do \
+	  printf 'blank_circuit("%s")\nblank_circuit("%s")\n' $$macro $$(echo $$macro | tr a-z A-Z); done; fi; \
+	  printf '# %%include %s\n' $(LVS_DECK); } > $(3)/deck.lvs
+	/usr/bin/time -v -o $(3)/time.log klayout -b -r $(3)/deck.lvs -rd run_mode=deep -rd topcell=$(1) \
+	  -rd input=$(abspath $(3)/$(1).gds) -rd schematic=$(abspath $(2)) -rd report=$(abspath $(3)/$(1).lvsdb) \
+	  -rd log=$(abspath $(3)/$(1).log) -rd target_netlist=$(abspath $(3)/$(1)_extracted.cir) > $(3)/run.log 2>&1 || { tail -20 $(3)/run.log; exit 1; }
+	@test -f $(3)/$(1).log || { echo "$(1): the deck wrote no $(3)/$(1).log"; exit 1; }
+	@grep -h 'Elapsed (wall clock)\|Maximum resident' $(3)/time.log
+	@$(LVS_PYTHON) scripts/handoff/lvs_summary.py --lvsdb $(3)/$(1).lvsdb --top $(1) > $(3)/summary.log || { cat $(3)/summary.log; exit 1; }
+	@cat $(3)/summary.log
+	@if grep -q "$(4)" $(3)/$(1).log; then grep -h "$(4)" $(3)/$(1).log; else grep -h 'Netlists' $(3)/$(1).log; \
+	  echo "$(1): the deck did not report \"$(4)\""; exit 1; fi
+endef
+
+# The views are not prerequisites, because their own rules would rebuild them
+# from the flow's build folder. The netlist is written afresh on every run.
+handoff-lvs-%: FORCE
+	@for file in $(HANDOFF)/$*/$*.gds $(LVS_VERILOG_$*); do test -f $$file || { echo "handoff-lvs: no $$file (make handoff)"; exit 1; }; done
+	@mkdir -p $(HANDOFF_LVS)
+	python3 scripts/handoff/spice_netlist.py --top $* $(LVS_VERILOG_$*:%=--verilog %) $(patsubst %,--library %,$(call LVS_LIBRARIES,$*)) --output $(HANDOFF_LVS)/$*.cdl
+	$(call handoff_lvs_run,$*,$(HANDOFF_LVS)/$*.cdl,$(HANDOFF_LVS)/$*,$(LVS_MATCH))
+
+handoff-lvs: $(HANDOFF_LVS_LEVELS:%=handoff-lvs-%)
+
+# a slice view with an inverter's input and output swapped, and one with a
+# gate taken out, must each be reported as a mismatch
+LVS_BAD := $(HANDOFF_LVS)/bad
+
+handoff-lvs-check: handoff-lvs-caf_slice FORCE
+	@for file in $(HANDOFF)/caf_slice/caf_slice.gds $(LVS_VERILOG_caf_slice); do test -f $$file || { echo "handoff-lvs-check: no $$file (make handoff)"; exit 1; }; done
+	@mkdir -p $(LVS_BAD)
+	python3 scripts/handoff/bad_view.py --netlist $(LVS_VERILOG_caf_slice) --output $(LVS_BAD)/swapped_pg.v --cell sg13g2_inv_1 --swap A Y
+	python3 scripts/handoff/bad_view.py --netlist $(LVS_VERILOG_caf_slice) --output $(LVS_BAD)/removed_pg.v --cell sg13g2_nand2_1 --remove
+	for view in swapped removed; do python3 scripts/handoff/spice_netlist.py --top caf_slice --verilog $(LVS_BAD)/$${view}_pg.v \
+	  $(patsubst %,--library %,$(call LVS_LIBRARIES,caf_slice)) --output $(LVS_BAD)/$$view.cdl || exit 1; done
+	$(call handoff_lvs_run,caf_slice,$(LVS_BAD)/swapped.cdl,$(LVS_BAD)/swapped,$(LVS_MISMATCH))
+	$(call handoff_lvs_run,caf_slice,$(LVS_BAD)/removed.cdl,$(LVS_BAD)/removed,$(LVS_MISMATCH))
+	@echo "handoff-lvs-check: both bad views reported as mismatches"
+
+.PHONY: handoff-lvs handoff-lvs-check
