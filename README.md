@@ -7,9 +7,9 @@ snapshot of each, correlates it against a downloaded reference capture over a
 grid of Doppler and delay bins in four hardened correlator slices
 (`caf_slice`), and reports the power map and an interpolated delay peak per
 channel over AHB-Lite. The top level is `kluang_caf`. The current release,
-2.1, runs the core clock at 150 MHz.
+2.2, runs the core clock at 150 MHz.
 
-![kluang_caf layout, Release 2.1](doc/images/kluang_caf.png)
+![kluang_caf layout, Release 2.2](doc/images/kluang_caf.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the notes for chip integration in
@@ -26,171 +26,179 @@ decided something in `runs/`.
 | 1.2 | 6b5fc8a | 120 MHz | caf_slice_eco PASS; kluang_caf_eco FAIL on the mutant draw alone | `git checkout 6b5fc8a && make signoff` (rebuilds 1.1, then the change) |
 | 2.0 | 3ea584b | 150 MHz | caf_slice PASS; kluang_caf FAIL on the mutant draw alone | `git checkout 3ea584b && make signoff SIGNOFF_RUN_FLAGS=--release` |
 | 2.1 | 553d42d | 150 MHz | caf_slice PASS; kluang_caf FAIL on the mutant draw alone | `git checkout 553d42d && make signoff SIGNOFF_RUN_FLAGS=--release` |
+| 2.2 | 2e167d7 | 150 MHz | **caf_slice PASS; kluang_caf PASS** | `git checkout 2e167d7 && make signoff SIGNOFF_RUN_FLAGS=--release` |
 
 Each release builds from its own commit with an empty build folder, and its
 record in `runs/` gives the commands, times, verdicts and the views' sizes and
 checksums (`2026-12-25_release.rst`, `2026-12-25_release_1_1.rst`,
 `2026-12-25_release_1_2.rst`, `2026-12-26_release_2_0.rst`,
-`2026-12-26_release_2_1.rst`). The checksums of the 2.1 views are in
-`doc/handoff.sha256`. The sign-off command's `lock` item compares a checkout
-with the limits that are locked today: `clk_core` at 6.666 ns in func and
-bist, the slice's die area of 824,400 to 825,600 um2, and the top's goals of
-at most 24,000 cells after synthesis, at most 140.0 mW (2.2's goal; 150.0 mW
-for 2.1) and a die area of 4,991,600 to 4,992,900 um2. A rebuilt 1.0 to 2.1
-therefore fails `lock` against them, and its other checks judge it by its
-own committed limits.
+`2026-12-26_release_2_1.rst`, `2026-12-26_release_2_2.rst`). The checksums
+of the 2.2 views are in `doc/handoff.sha256`. The sign-off command's `lock`
+item compares a checkout with the limits that are locked today, which are
+2.2's: `clk_core` at 6.666 ns in func and bist, the slice's die area of
+790,200 to 791,400 um2, and the top's goals of at most 24,000 cells after
+synthesis, at most 140.0 mW in the workload window and a die area of
+4,806,900 to 4,808,100 um2. A rebuilt 1.0 to 2.1 therefore fails `lock`
+against them, and its other checks judge it by its own committed limits.
 
 ## Status
 
-**Release 2.1 is the current release.** It keeps the function, ports,
-register map and 150 MHz grade of Release 2.0 with a smaller top. Its RTL is
-frozen at 293c997, and the release build of 553d42d, from a clean clone with
-an empty build folder, built and judged both levels with `make signoff
-SIGNOFF_RUN_FLAGS=--release` in 29 minutes
-(`runs/2026-12-26_release_2_1.rst`):
+**Release 2.2 is the current release, and both levels are signed off.** It
+keeps the function, ports, register map, testbench and 150 MHz grade of
+Release 2.1 and brings the top's workload power from 147.955 to 118.212 mW,
+under the specification's goal of 140.0 mW. Its RTL is frozen at 16e0438,
+both outlines were set at 22fb75a, and the release build of 2e167d7, from a
+clean clone with an empty build folder and an empty HOME, built and judged
+both levels with `make signoff SIGNOFF_RUN_FLAGS=--release` in 39 minutes
+(`runs/2026-12-26_release_2_2.rst`):
 
-- **caf_slice SIGNOFF PASS**, 30 checks passed. Its layout is
-  Release 2.0's, byte for byte.
-- **kluang_caf SIGNOFF FAIL on the mutant draw alone**: 24 of 30 caught
-  against a bar of 26, with the other 30 checks passing, the top's
-  three goals (cells, power and die area) among them. The same draw is OPEN
-  in a run without `--release`, and it is the one row of `signoff/pending`.
-- Own checks 17 of 17, own simulation checks all passing, both final
-  netlists EQUIVALENT, hand-off views of both levels agreeing.
-- A second clean build of 553d42d gave every stage, final and view file of
-  both levels with the release build's SHA-256.
+- **caf_slice SIGNOFF PASS**, 30 checks passed.
+- **kluang_caf SIGNOFF PASS**, 31 checks passed, the first signed-off top
+  of any release. Its mutant draw catches 26 of 30 against the bar of 26,
+  and its three goals (cells, power and die area) pass.
+- Own checks 17 of 17, own simulation checks all passing with the collide
+  margin among them, both final netlists EQUIVALENT, hand-off views of both
+  levels agreeing.
+- A second clean build of 2e167d7 gave all 87 synthesis, stage, final, SPEF
+  and view files with the release build's SHA-256, and 20 of the 26
+  hand-off views; the six SDC views differ only in the date line that the
+  timer writes.
 
-The top is therefore not signed off. The RTL freeze moved from 0e3b799 to
-293c997 for one finding: the power unit read `POWER_SHIFT` in each cycle of
-a result's squaring, so a write during a run gave a map cell on neither the
-old nor the new scale (review T4). What 2.1 changed against 2.0:
+What 2.2 changed against 2.1:
 
-- Area by unit (`runs/2026-12-26_area_by_unit_2_0.rst`): synthesis keeps the
-  top's units as modules and names every cell by its unit, and the
-  specification gives each unit a cell budget (23,814 in all). The CIC
-  updates a channel's integrators and combs in one cycle each; the mixer
-  reads each half of the sine table once and forms the complex product from
-  three multipliers; the FIR pre-adds tap pairs into one multiplier; the
-  power unit uses one 8x8 multiplier at the pace of the collection, which
-  overlaps the next pass; the peak unit shares one adder. The top
-  synthesizes to 22,080 cells (27,696 at 2.0, goal 24,000).
-- Seen by a host (interface document): `RUN_DONE` is set in the cycle in
-  which `RUN_BUSY` falls; after the last pass the buffers swap at most 298
-  cycles after the results (106 in 2.0); `POWER_SHIFT` is taken with `ROWS`
-  and `COLS` when `CMD.RUN` is accepted (293c997, checked by `make
-  power-shift-check`, which fails on 0e3b799); the mixer reads `NCO_FREQ_c`
-  in the cycle after channel `c`'s slot, one cycle later than 2.0, so a
-  write that lands in that cycle takes effect one sample sooner.
-  `PASS_CYCLES` stays at 1,036.
-- Layout (`runs/2026-12-26_strip_placement_2_1.rst`): the channelizer from
-  the west edge over slices 0 and 1, the map SRAMs over slices 2 and 3 with
-  the result path under their pin rows, the register file, bus and TAP
-  between the channelizer and `u_map0` with their pins in the centre of the
-  north edge. The strip holds 104 rows, and the top is 3,760.32 by 1,327.62
-  um (4,992,276 um2), the outline of Releases 1.0 to 1.2.
-- Constraints (c0ca403): every query by pattern or filter in the
-  constraints of both levels stops with an error that names the pattern when
-  it matches nothing; a misspelt crossing pattern was seen to stop both
-  timers (review T6).
-- Flow (24665fc, 4dd3ac4, afbfa80): the top's routing stage extracts at the
-  technology LEF's via resistances and writes each corner's parasitics scaled
-  as sign-off scales them, and repair on global routes estimates from the
-  extraction rules (review T7): the repair buffers at global route fell from
-  1,148 to none, and the top's setup at sign-off rose from +0.191 to +0.519
-  ns. The register file, the bus bridge and the synchronizers keep hard borders
-  in synthesis, and a last hold repair runs on the extracted parasitics.
-- The review of 2.1 is rows T1 to T7 of `doc/design_review.rst`, each with
-  its failing case, fix, check and state (`runs/2026-12-26_closure_2_1.rst`).
+- Power (`runs/2026-12-26_power_table_2_2.rst`,
+  `runs/2026-12-26_full_pass_2_2.rst`): `make power-table` ranked the
+  levers from the 2.1 release build, and each was measured with the sign-off
+  power check on a layout of that change alone.
 
-### Release 2.1 figures
+  | lever | commit | slice, mW | top, mW |
+  |---|---|---|---|
+  | 2.1 release build | 553d42d | 29.820 | 147.955 |
+  | a: gates for the idle memory-BIST logic, open from a run's start to its done | e6ef273 | 27.100 | 133.31 (sum of both levels' runs) |
+  | b: `mac_lane` registers its two 19-bit sums of products | 6de5f40 | 27.333 | about 138.0 |
+  | c: `doppler_rot` registers its two sums of products | 8151b23 | 28.569 | about 143.0 |
+  | b and c together | | 26.547 | 135.105 |
+  | d: gates for the registers that hold through the workload | 16e0438 | 28.955 | 143.55 (sum) |
+  | all four, release build | 2e167d7 | 23.118 | 118.212 |
 
-Every figure is from the release build of 553d42d
-(`runs/2026-12-26_release_2_1.rst`): its sign-off runs (`signoff run
-signoff/NAME.toml --release` inside `make signoff`), `make own-checks` and
-`make own-sim-checks` in the same build, its flow logs, and `make handoff`,
-`make spare-lists`, `make spare-trial`, `make density` and `make
-endpoint-compare` on its layouts. Power, drop and current density are read in the batch window of the workload
-run at 150 MHz. Report excerpts are in `runs/reports/`.
+  The lane and rotator changes put their adders behind the multipliers, so
+  they were judged with delays as well (`make timed-power`): they keep their
+  gain with the glitches charged (review P3).
+- Outlines: at the freeze the slice synthesizes to 409,692 um2, so at the
+  requirements' 52% in whole rows it is 904.80 x 874.02 um (790,813 um2;
+  2.1 904.80 x 911.82 um), and its channel pins now count from its north
+  edge. The top keeps the slices' row and channels, and its strip of 101 rows
+  makes it 3,760.32 x 1,278.48 um (4,807,494 um2; 2.1 3,760.32 x 1,327.62
+  um). The north supply taps stand one TopMetal2 pitch lower; every pin keeps
+  its place along its edge (`doc/integration.rst`, Release 2.2).
+- Flow: the slice's routing stage is now the top's (review T7): extraction at
+  the technology's cut resistances, each corner's parasitics scaled as
+  sign-off scales them, repair on estimates from the extraction rules, and a
+  last hold repair on the extraction. Repair at global route inserts no
+  buffer where it inserted 968, and the slice's three corner SPEF views now
+  differ (`runs/2026-12-26_slice_route_2_2.rst`). The top's placement holds
+  the write stages in their regions through repair, and a clock trunk that
+  cannot be widened into its pin is routed again on its own (c2a87e7), after
+  both own checks failed on the first layout with the new slice.
+- Checks: `make signoff` runs the collide margin at both grades among its
+  own simulation checks, so a copy whose `RUN_BUSY` falls 88 cycles early,
+  which the locked bench passes at 8.333 ns, fails it. `make timed-power-top`
+  times the top's own logic with delays, and `make march-engine-proof` proves
+  the gated march engine equal to 2.1's at every port.
+- The review of 2.2 is rows P1 to P5 of `doc/design_review.rst`, each with
+  its state at the release.
+
+### Release 2.2 figures
+
+Every figure is from the release build of 2e167d7
+(`runs/2026-12-26_release_2_2.rst`) unless its run says otherwise: its
+sign-off runs (`signoff run signoff/NAME.toml --release` inside `make
+signoff`), `make own-checks` and `make own-sim-checks` in the same build, its
+flow logs, and the targets named on its layouts. Power, drop and current
+density are read in the batch window of the workload run at 150 MHz. Report
+excerpts are in `runs/reports/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner, func and bist | 150 MHz, slack >= 0 | slice +0.829 ns, top +0.519 ns, flat +0.445 ns | sign-off, slack; own-flat |
-| hold, fast corner | slack >= 0 after 50 ps | slice +0.071 ns, top +0.084 ns, flat +0.084 ns | sign-off, slack; own-flat |
-| scan shift, 25 MHz | slack >= 0 | slice +13.609 ns, top +3.990 ns setup, flat +3.990 ns; hold as above | sign-off, slack; own-flat |
-| flow against sign-off | the top's 20 worst setup ends within 0.05 ns, or explained | all 20 read 0.066 to 0.108 ns worse in the flow, in func and bist, from short nets' capacitance (explained, listed) | make endpoint-compare |
+| clk_core setup, slow corner, func and bist | 150 MHz, slack >= 0 | slice +0.657 ns, top +0.235 ns, flat +0.142 ns (2.1: +0.829, +0.519, +0.445) | sign-off, slack; own-flat |
+| hold, fast corner | slack >= 0 after 50 ps | slice +0.095 ns, top +0.081 ns, flat +0.085 ns | sign-off, slack; own-flat |
+| scan shift, 25 MHz | slack >= 0 | flat +3.983 ns setup, +0.085 ns hold | own-flat |
+| flow against sign-off | the top's 20 worst setup ends within 0.05 ns, or explained | all 20 read 0.065 to 0.096 ns worse in the flow in func and bist (2.1: 0.066 to 0.108), on the safe side (listed) | make endpoint-compare |
 | workload pass | at most 1,040 cycles | 1,036 cycles at both levels | sign-off, goals |
-| top cells after synthesis | goal 24,000 (2.1) | 22,080 (2.0: 27,696); placed 31,208; 84,839 logic cells over all levels, buffers and ties aside | sign-off, goals and size |
-| power, batch window | goal 150.0 mW (2.1) | 147.95 mW with the four slices at 29.82 mW each (2.0: 152.11) | sign-off, goals and power; runs/reports/power.rst |
-| top outline | goal 4,991,600 to 4,992,900 um2 (2.1) | 3,760.32 x 1,327.62 um, 4,992,276 um2; 104 strip rows at 52.33% against 55% | sign-off, goals; own-utilization |
-| slice outline | Release 2.0's, byte for byte | 904.80 x 911.82 um (825,015 um2), every file with 2.0's checksum | sign-off, goals; rebuild |
-| units in their regions | 95% of each unit's cells | 99.0% or more in the final layout (result path 99.0%) | own-floorplan; CI floorplan check |
-| static IR at peak, per level | slice 0.6%, top 1.0% | slice 0.093% VDD, 0.098% VSS; top 0.460% VDD, 0.314% VSS | sign-off, ir; runs/reports/ir.rst |
-| static IR at 1.25 x peak, both levels | 2% per rail | 0.69% VDD, 0.51% VSS | runs/reports/ir.rst |
-| EM at 1.25 x peak | 35% of the LEF DC limit | top 21.5% (TopMetal1 VDD beside a south tap), slice 20.6% (Metal1 VSS) | own-em; runs/reports/em.rst |
-| clock trunks | 2 x width and spacing, 2 um taper at a pin | every trunk wire at twice the rule; longest taper 2.00 um top, 1.67 um slice | own-trunks |
-| clock-path slew | 0.35 ns | worst 0.245 ns top, 0.163 ns slice, each at a `clk_core` leaf buffer (slow corner) | own-clock-slew |
-| TopMetal2, supply taps | top only, power only; 5 VDD and 5 VSS | slice none; top 5.00 um beside wide lines; 5 + 5 taps alternating at 2.0's places | own-topmetal2, own-taps |
-| memory BIST reads from the BIST clock pin | slack >= 0 | worst +0.970 ns (history SRAM); slice SRAMs +1.058 ns and more, map SRAMs +5.901 ns | make bist-read-timing on a byte-for-byte rebuild of 553d42d |
-| scan, MBIST, reset, abort, power shift | every chain shifts; every SRAM passes at 150 MHz; one shift per run | 4 + 23 chains; 11 SRAMs; 870 reset samples; abort +2/+4 cycles; every map cell at one shift, writes at offsets -1 to 8 | own-sim-checks; runs/reports/simulations.rst |
-| coverage | 90% lines and branches | slice 99.37% / 99.28%, top 98.98% / 98.37% | sign-off, coverage |
-| mutants | sign-off bar | slice 90% and 75% (pass); top 24 of 30 against 26 (fails the release run) | sign-off, mutants |
-| DRC, LVS, antenna, router | clean | clean at both levels; the kit's extra DRC rules, which a release run leaves out, ran clean on the release layouts in a drc-only run (862 rules); the stricter antenna deck gave no marker on the top's GDS with the slices merged | sign-off; runs/2026-12-26_release_2_1.rst |
-| spare cells | about 2% of each level's cells | slice 325 (1.98%), pitch 185 um, reach 181.7 um; top 464 (2.10%), pitch 224 um, reach 227.6 um; a trial change in metal alone at each level passes frozen, routing and antenna | flow spare report; make spare-lists, spare-trial |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC at 6.666 ns | both levels, views agree; wrapper port slacks with the specification's budgets within 0.12 ns of sign-off with ideal clocks | make handoff, handoff-wrapper; doc/handoff.rst |
-| rebuild | byte for byte | a second clean build of 553d42d: all 84 stage, final, SPEF and view files and 20 hand-off views equal, the 6 SDC files but for their date line | runs/2026-12-26_release_2_1.rst |
-| bench wall time | 40 s guidance | sum of the runs' CPU times 47.2 s slice, 44.9 s top (full pass of afbfa80: 39.65 s top); margin not kept | sign-off, bench |
+| top cells after synthesis | goal 24,000 | 21,819 (2.1: 22,080) | sign-off, goals and size |
+| power, batch window | goal 140.0 mW | **118.212 mW**, each slice 23.118 mW (2.1: 147.955 and 29.820), at zero delay | sign-off, goals and power; runs/reports/power.rst |
+| power with cell delays, one pass | none (the goal is judged at zero delay) | OpenROAD over slice 0's pass 12: top's own logic 25.958 mW zero delay, 41.443 mW timed (37.4%, the channelizer 50.1%); slice 23.233 / 31.489 mW (26.2%); chip 118.890 / **167.399 mW** (29.0%); the router's timer reads the chip 145.115 mW timed | make timed-power, timed-power-top; runs/2026-12-26_timed_power_top_2_2.rst | make timed-power, timed-power-top |
+| outlines | goals 790,200 to 791,400 um2 (slice), 4,806,900 to 4,808,100 um2 (top) | slice 904.80 x 874.02 um (790,813 um2) at 52.25%; top 3,760.32 x 1,278.48 um (4,807,494 um2), strip of 101 rows at 54.99% against 55% | sign-off, goals; own-utilization |
+| units in their regions | 95% of each unit's cells | write stages 100%, every region 99.3% or more | own-floorplan; CI floorplan check |
+| static IR at peak, per level | slice 0.6%, top 1.0% | slice 0.076% VDD, 0.082% VSS; top 0.308% VDD, 0.263% VSS | sign-off, ir; runs/reports/ir.rst |
+| static IR at 1.25 x peak, both levels | 2% per rail | 0.48% VDD, 0.43% VSS | runs/reports/ir.rst |
+| EM at 1.25 x peak | 35% of the LEF DC limit | top 24.3% (Metal1 VDD), slice 17.6% (Metal1 VSS) | own-em; runs/reports/em.rst |
+| clock trunks | 2 x width and spacing, 2 um taper at a pin | every trunk wire at twice the rule; longest taper 1.98 um top, 1.67 um slice | own-trunks |
+| clock-path slew | 0.35 ns | worst 0.218 ns top (a `clk_core` buffer), 0.189 ns slice (the rover SRAM's BIST clock pin), slow corner | own-clock-slew |
+| TopMetal2, supply taps | top only, power only; 5 VDD and 5 VSS | slice none; top 5.00 um beside wide lines; 5 + 5 taps alternating, the north ones one pitch lower than 2.1 | own-topmetal2, own-taps |
+| memory BIST reads from the BIST clock pin | slack >= 0 | worst +0.785 ns (slice reference SRAM), top +0.938 ns (history SRAM) | make bist-read-timing |
+| path classes | slack >= 0 in every class | every class of both levels met at placement, after the trees and routed; worst routed class the mixer, +0.142 ns | make path-classes |
+| scan, MBIST, reset, abort, power shift, collide margin | every chain shifts; every SRAM passes at 150 MHz; one shift per run; no negative margin | 4 + 23 chains; 11 SRAMs and 11 fault runs; every map cell at one shift; margins 63 / 21 / 292 cycles at 6.666 ns and 58 / 9 / 277 at 8.333 ns | own-sim-checks; runs/reports/simulations.rst |
+| coverage | 90% lines and branches | slice 99.38% / 99.06%, top 99.00% / 98.34% | sign-off, coverage |
+| mutants | sign-off bar (85%, control 70%) | slice 26 of 30 and 15 of 20; top 26 of 30 and 17 of 20 | sign-off, mutants |
+| DRC, LVS, antenna, router | clean | clean at both levels; the kit's extra DRC rules, which a release run leaves out, ran clean on the release layouts in drc-only runs (862 rules, 1,359 s slice, 2,154 s top); the stricter antenna deck gave no marker in its 31 rules on the top's GDS with the slices merged | sign-off; runs/2026-12-26_release_2_2.rst |
+| supply netlist view against GDS | LVS match | both levels' `LEVEL_pg.v` match their GDS in the kit's KLayout LVS deck with the SRAMs compared at their pins: slice 174,038 devices (14 min), top 1,046,492 with the slices (56 min, 1.7 GB); not run for 2.1 | make handoff-lvs; runs/2026-12-26_handoff_lvs_2_2.rst |
+| global route crowding | no overflow | no overflow; top 1,097 gcell edges over their adjustment at placement, 1,932 at global route and 1,960 after repair, all with free tracks (2.1: 460, 615, 582); slice none | flow logs; `runs/images/congestion_2_2_kluang_caf.png` |
+| spare cells | about 2% of each level's cells | slice 338 in 26 clusters, pitch 170 um; top 464 in 29 clusters, pitch 224 um; a trial change in metal alone at each level passes frozen, routing and antenna | make spare-lists, spare-trial |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC at 6.666 ns | both levels, views agree; wrapper port slacks with the specification's budgets within 0.15 ns of sign-off with ideal clocks | make handoff, handoff-wrapper; doc/handoff.rst |
+| rebuild | byte for byte | a second clean build of 2e167d7: all 87 stage, final, SPEF and view files and 20 hand-off views equal, the 6 SDC views but for their date line | runs/2026-12-26_release_2_2.rst |
+| bench CPU time | 40 s guidance | 59 s slice, 64 s top in the release runs (2.1: 47.2 and 44.9); margin not kept | sign-off, bench |
 
-Closed at 2.1: the three goals of the top (cells, power and die area), one
-power shift per run (T4), the `NCO_FREQ` slot in the interface document
-(T5), the guarded crossing and other pattern constraints (T6), the flow's
-extraction and wire estimate (T7), every timing, power, drop, EM, clock, tap
-and layout check of both levels with flat timing, the hand-off views, spare
-lists and trials, and the byte-for-byte rebuild. Open for 2.1, each listed:
+Closed at 2.2: the top's power goal and both die-area goals on the 2.2
+outlines, the top's sign-off (its mutant draw now reaches the bar), the
+slice's corner parasitics (review T7 at the slice), the collide margin in
+`make signoff`, the top's glitch share (measured), LVS of both levels'
+supply netlist views against their GDS and the byte-for-byte rebuild. Open
+for 2.2, each with its reason:
 
-- The top is not signed off: its mutant draw catches 24 of 30 against 26.
-  The survivors are `mark_done` inverted, as in 1.x, and five registers
-  with their reset removed (`cfg_wdata_q`, `cfg_we_q`, `expect_pipe`,
-  `held_wdata`, `run_cols`), which the bench's runs from an all-zero start
-  cannot tell apart; the testbench is locked, so no test can be added there
-  (`signoff/pending`).
-- The bench's time: the sum of its runs' CPU times was 39.65 s in the full
-  pass and 44.9 s (top) and 47.2 s (slice) in the release runs, against the
-  sign-off command's 40 s guidance, so no margin is kept. A fixed count of
-  instructions goes mostly to the simulator's handling of the design's 208
-  clock gates and to the clock-gate model; replacing 44 of them by enable
-  flops took 14.5% of the instructions in a trial copy, but it is an RTL
-  change after the freeze with a clock-power cost that was not measured, so
-  it was not made (`runs/2026-12-26_closure_2_1.rst`).
-- The flow reads the top's 20 worst setup ends 0.066 to 0.108 ns worse than
-  sign-off, against the 0.05 ns asked, because its extraction gives nets
-  under 20 fF 0.15 to 0.48 fF more; the error is on the safe side.
-- The strip is crowded at global route (460 gcell edges over their
-  adjustment at placement against 127 in 2.0, 582 after repair), mostly
-  where the east-west wires cross into the result path under `u_map0`; every
-  edge has free tracks and the router finishes with no violation, and the
-  floorplan is frozen.
-- The sign-off command's RTL check leaves 63 of 16,211 compare points of the
-  top (27 FIR product bits, 28 mixer outputs and 8 bits of the power unit's
-  product) and 392 of 6,999 of the slice (the lanes' and the rotator's
-  product bits) to 20,000 random cycles; the equivalence check proves both
-  final netlists in full.
-- Seven units stand over their cell budgets of the specification while the
-  top is 1,734 cells under the budgets' total of 23,814 (`make unit-cells` on
-  the synthesized netlist of 553d42d): the top-level glue 553 against 290,
-  `mbist_ctrl` 1,496 against 1,450, `batch_seq` 1,157 against 1,150,
-  `power_calc` 915 against 900, `chan_out` 205 against 200, `adc_cdc` 502
-  against 500, and the reset and synchronizer wrappers 21 against 14.
-- The bench's collide run passed with 22 to 26 cycles to spare around the
-  end of a run in the RTL runs before the freeze; the margin was not
-  measured for the release.
+- The bench's runs take 59 to 64 s of CPU in all against the sign-off
+  command's 40 s guidance, more than in 2.1 (44.9 to 47.2 s), because the
+  new clock gates add to the simulator's clock-gate handling. Cutting it
+  needs an RTL change, which the freeze rules out without a failing check.
+- With cell delays the chip reads 167.4 mW over one workload pass in
+  OpenROAD (145.1 mW in the router's timer), above the 140.0 mW goal that
+  sign-off judges at zero delay; the top's own logic has a glitch share of
+  37.4%, and 15.4 of its 15.5 mW of glitches are in the channelizer (run
+  record Timed power of the 2.2 top). IR and EM are checked at 1.25 times
+  the zero-delay figure; at the timed figure, 1.41 times it, both levels'
+  drop is about 0.54% against 2% and the worst EM about 27.5% against 35%.
+  The chip's supply is to be planned on the timed figure. A lever on the
+  channelizer's glitches is an RTL change, which the freeze leaves to a later
+  release.
+- 4.32 mW of the 2.1 table sit in registers behind closed gates whose data
+  pins still toggle (`u_result_hold` and the CIC's comb stages). It was not
+  a lever of the plan and is left for a later release.
+- The flow reads the top's 20 worst setup ends 0.065 to 0.096 ns worse than
+  sign-off, against the 0.05 ns asked, from its extraction of short nets;
+  the error is on the safe side.
+- The strip is crowded at global route where the east-west wires cross into
+  the result path under `u_map0` (x 1,750 to 2,750 um): 1,097 gcell edges
+  over their adjustment at placement against 460 in 2.1, because the strip
+  is 3 rows lower and the top's netlist follows the slice's new timing
+  views. Every edge has free tracks, the router finishes with no violation,
+  and the floorplan is frozen (`runs/images/congestion_2_2_kluang_caf.png`
+  beside `congestion_2_1_kluang_caf.png`).
+- The strip's final cells fill 54.99% of its rows against the 55% of the
+  outline rule, so the 2.2 outline has no room for more repair or spares.
 - Metal fill: the layouts carry none, so every minimum density of the kit's
-  deck fails at both levels while every maximum passes (`make density`);
-  chip integration fills the block, and the sign-off timing has no fill
+  deck fails at both levels while every maximum passes (`make density`), and
+  the slice's whole-die Activ now fails too (34.97% against 35%); chip
+  integration fills the block, and the sign-off timing has no fill
   parasitics.
-- Not run for the release: LVS of the supply netlist against the GDS, and
-  the path classes on the release layouts. The memory BIST read timing ran
-  on a byte-for-byte rebuild of the release layouts (worst +0.970 ns, the
-  history SRAM).
+- The sign-off command's RTL check leaves 226 of the slice's 1,851 register
+  next states and 62 of the top's 4,979 to 20,000 random cycles (the lanes'
+  and rotator's sums, and the FIR, mixer and power-unit products); the
+  equivalence check proves both final netlists in full.
+- The supply netlist LVS compares the kit's SRAM macros at their pins: at
+  the transistor level the kit's 256x64 macro does not match its own CDL,
+  and the deck then compares nothing above it. The top's other macros were
+  not run at the transistor level. The LVS takes about 70 minutes for both
+  levels and is not part of CI.
 
 Weaknesses of the bench found so far: the edge check follows the bench's own
 model of the AHB crossing, so a design with one more synchronizer stage would
@@ -202,107 +210,20 @@ every run, because the last map write lands one cycle before the swap
 (review S8, open). The gate-level abort run covers an abort of armed slices
 only, and it passes a slice that goes idle early (review S7). The power-shift
 check reaches its offsets by stretching one low phase of `clk_fab`, and it
-runs on the RTL alone.
+runs on the RTL alone. A copy whose `RUN_BUSY` falls 88 cycles early passes
+the locked bench at 8.333 ns; the collide margin of `make signoff` fails it.
+The top's timed replay lets a bus check or a channel word match one cycle
+early or late at a crossing, capped per transfer and per word; its
+late-input copy fails on other mismatches, within 3 of the channel cap.
 
-## Release 2.2, in progress
+## Release 2.1
 
-Release 2.2 keeps the function, ports, register map, testbench and 150 MHz
-grade of 2.1 and brings the top's workload power to the specification's
-goal of 140.0 mW or less (147.955 mW in the 2.1 release build). Its RTL is
-frozen at 16e0438, and both outlines were set again at 22fb75a. It is not
-released: 2.1 stays the current release until 2.2's release run.
-
-![kluang_caf layout, full pass of 2.2](runs/images/full_pass_2_2_kluang_caf.png)
-
-The power table of the 2.1 release build (`make power-table`,
-`runs/2026-12-26_power_table_2_2.rst`) ranked the levers, and each lever
-was measured with the sign-off power check on a layout of that change alone
-(`runs/2026-12-26_full_pass_2_2.rst`):
-
-| lever | commit | slice, mW | top, mW |
-|---|---|---|---|
-| 2.1 release build | 553d42d | 29.820 | 147.955 |
-| a: gates for the idle memory-BIST logic (11 march engines, `slice_bist`, `mbist_ctrl`), open from a run's start to its done | e6ef273 | 27.100 | 133.31 (sum of both levels' runs) |
-| b: `mac_lane` registers its two 19-bit sums of products | 6de5f40 | 27.333 | about 138.0 |
-| c: `doppler_rot` registers its two sums of products | 8151b23 | 28.569 | about 143.0 |
-| b and c together | | 26.547 | 135.105 |
-| d: gates for the registers that hold through the workload | 16e0438 | 28.955 | 143.55 (sum) |
-| all four, full pass | 22fb75a | 23.520 | 119.314 |
-
-The lane and rotator changes put their adders behind the multipliers, so
-they were also judged with delays (`make timed-power`: one pass of slice 0's
-ports replayed into the routed slice with the typical SDF and without
-delays, `runs/2026-12-26_timed_power_2_1.rst`). On that pass the slice reads
-30.005 mW at zero delay and 38.822 mW timed in 2.1 (a glitch share of
-22.7%), 26.704 and 34.905 mW with both changes (23.5%), and 23.628 and
-32.020 mW frozen (26.2%), so both changes keep their gain with the glitches
-charged. Merging gates (e) and clustering gated flip-flops in placement (f)
-were not made: the table gives them 0.42 and at most 0.88 mW, and the goal
-is met without them. The channelizer has no lever (review P5).
-
-The slice synthesizes to 409,692 um2, so at the 52% of the requirements in
-whole rows it shrinks from 904.80 x 911.82 um to 904.80 x 874.02 um
-(790,813 um2). The top keeps the slices' row and channels, and its strip of
-101 rows holds the placed cells at 53.97% against 55%: 3,760.32 x
-1,278.48 um (4,807,494 um2) against 3,760.32 x 1,327.62 um. The channel pins
-of the slice now count from its north edge, and its spare grid pitch is
-170 um (26 clusters, 338 cells).
-
-### Full pass of 2.2
-
-`make signoff THREADS=8 SIGNOFF_RUN_FLAGS=--record` from a clean clone of
-22fb75a with an empty build folder and an empty HOME took 58 min 54 s. Both
-levels are open on the die-area goal alone, since the specification's goals
-are still 2.1's outlines until they move to 2.2's: **caf_slice SIGNOFF
-OPEN**, 28 checks passed; **kluang_caf SIGNOFF OPEN**, 28 checks passed, its
-`levels` item open because the slice's run is. The first top run of the pass
-failed only on the pending row of its mutant draw, which the new draw no
-longer needed (26 of 30 against 26). The row went in d5e6e79, and the top's
-sign-off ran again on the same layouts in the same clone (`make
-signoff-kluang_caf SIGNOFF_RUN_FLAGS=--record`, 33 min 15 s), followed by
-`make own-checks` and `make reports`. Own checks 17 of 17 and every own
-simulation check passed on the final netlists. Report excerpts are in
-`runs/reports/full_pass_2_2/`, and `runs/signoff.csv` holds the figures that
-the pass recorded.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| power, batch window | goal 140.0 mW | **119.314 mW**, each slice 23.520 mW (2.1: 147.955, 29.820); zero delay, and one slice pass shows a glitch share of 26.2% | sign-off, power and goals; make timed-power |
-| clk_core setup, slow, func and bist | slack >= 0 | slice +0.636 ns, top +0.275 ns, flat +0.197 ns | sign-off, slack; own-flat |
-| hold, fast | slack >= 0 after 50 ps | slice +0.064 ns, top +0.074 ns, flat +0.095 ns | sign-off, slack; own-flat |
-| scan shift | slack >= 0 | flat +3.907 ns setup, +0.095 ns hold | own-flat |
-| workload pass | at most 1,040 cycles | 1,036 at both levels | sign-off, goals |
-| top cells after synthesis | goal 24,000 | 21,967; 82,882 logic cells over all levels | sign-off, goals and size |
-| slice and top outlines | 52% at the freeze; strip at 55% | 52.25%; strip of 101 rows at 53.97% | own-utilization |
-| die-area goals | 2.1's outlines | both below them, listed in `signoff/pending` until the goals move | sign-off, goals |
-| static IR at 1x | slice 0.6%, top 1.0% | slice 0.076% VDD, 0.081% VSS; top 0.311% VDD, 0.243% VSS | sign-off, ir |
-| static IR at 1.25x, both levels | 2% per rail | 0.48% VDD, 0.41% VSS | make reports |
-| EM at 1.25x | 35% of the LEF DC limit | top 20.5% (Metal1 VDD), slice 17.7% (Metal1 VSS) | own-em |
-| clock-path slew | 0.35 ns | top 0.244 ns, slice 0.195 ns | own-clock-slew |
-| scan and memory BIST on the final netlists | every chain, every SRAM at 150 MHz | 4 + 23 chains; 11 SRAMs, 11 fault runs | own-sim-checks |
-| coverage | 90% lines and branches | slice 99.38% / 99.06%, top 99.00% / 98.34% | sign-off, coverage |
-| mutants | sign-off bar | slice 26 of 30 and 15 of 20; top 26 of 30 and 17 of 20 | sign-off, mutants |
-| RTL check, random compare points | none; a note of the check | slice 226 of 6,237 (the lanes' and rotator's sum bits, 392 of 6,999 product bits in 2.1), top 63 of 16,211 | sign-off, rtl |
-| collide run margin | no negative margin (own check) | 63 / 21 cycles before and after the end of a run at 6.666 ns, 58 / 9 at 8.333 ns | make collide-margin |
-| path classes | slack >= 0 in every class | every class of both levels met from the clock trees on | make path-classes |
-| bench CPU time | 40 s guidance | slice 64 s, top 62 s | sign-off, bench |
-
-Open for 2.2, each with its reason in `signoff/pending` where the sign-off
-command judges it:
-
-- The die-area goals of both levels are 2.1's outlines until they move to
-  the 2.2 outlines.
-- The bench's runs take 62 to 64 s of CPU in all against the 40 s guidance,
-  more than in 2.1 (44.9 to 47.2 s), because the new gates add to the
-  simulator's clock-gate handling.
-- The top's own logic was not simulated with delays, so its glitch share is
-  not known.
-- A copy of the design whose `RUN_BUSY` falls 88 cycles before the end of a
-  run passes the bench at 8.333 ns; only the collide monitor catches it
-  (`runs/2026-12-26_collide_margin_2_2.rst`).
-- Not run in this part, and left for the release: the hand-off views, spare
-  lists and trials, density, the stricter antenna deck, the memory BIST
-  read timing and the flow-to-sign-off endpoint compare.
+Release 2.1 (553d42d) shrank the top at the 150 MHz grade of 2.0 and passed
+the slice, with the top failing its release run on the mutant draw alone
+(24 of 30 against 26; `runs/2026-12-26_release_2_1.rst`). Its figures,
+closed and open items are in this README as it stood before 2.2's release
+(`git show 2e167d7:README.md`), and its views in `git show
+2e167d7:doc/handoff.rst`.
 
 ## Release 2.0
 
@@ -328,7 +249,7 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 | `make grade-trial` | both levels at another core period (`GRADE_PERIOD`, 6.666 ns) on the same floorplans, the slice to its views and the top through its trees, under `build/grade_PERIOD` |
 | `make path-classes`, `make bist-read-timing` | the worst path of each class of both levels, and every memory BIST read timed from its BIST clock pin (`BUILD`, `CORE_PERIOD`, `PATH_STAGES`, `BIST_STAGE` choose the layouts) |
 | `make eco-change` | a change in metal alone on a level's final database, from an edit list of spare cells (`LEVEL`, `ECO_EDITS`) |
-| `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make |
+| `make own-checks`, `make own-sim-checks` | the checks that the sign-off command does not make; the simulation checks include the collide margin at both grades |
 | `make power-shift-check` | `POWER_SHIFT` written during runs at every cycle offset of a result's squaring, every map cell against the specification's formula at one shift (part of `make own-sim-checks`) |
 | `make endpoint-compare` | the top's 20 worst setup endpoints in func and bist from the flow's timer on the final layout, beside those of a finished sign-off run |
 | `make spare-lists` | the spare cells of both levels, from the final DEFs, written to `doc/spares/LEVEL.csv` |
@@ -340,8 +261,11 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 | `make reports` | the delivered report excerpts under `runs/reports/`, from the whole sign-off run of each level |
 | `make power-table` | each level's workload power by unit, register group and clock gate, from the finished sign-off runs of a build (`POWER_BUILD`, default `build`), with its totals held to the sign-off figures; written to `POWER_TABLE_OUT` (`build/power_table`) |
 | `make timed-power`, `make timed-power-check` | one pass of slice 0's ports from the workload run replayed into a routed slice (`TIMED_BUILD`) with the typical corner's SDF and without delays, the outputs checked against the RTL run, and the power of both with the glitch share; seen to fail with the inputs a cycle late and with one gate changed |
+| `make timed-power-top`, `make timed-power-top-check` | the top's pins from the workload run replayed into the routed top (`TOP_TIMED_BUILD`) with the slices as RTL, with the typical corner's SDF and without delays, the bus outputs and the ports of all four slices checked against the RTL run over slice 0's pass, and the power of the top's own logic in both with the glitch share, and the chip's timed figure with four slices of a finished `make timed-power` (`TOP_TIMED_SLICE_OUT`); seen to fail with the bus and ADC inputs a clock period late and with one gate of the CIC filter changed |
 | `make handoff-wrapper` | the top's timing models in a wrapper with the specification's port budgets, against the top's sign-off |
+| `make handoff-lvs`, `make handoff-lvs-check` | each level's hand-off supply netlist against its hand-off GDS with the kit's KLayout LVS deck, the SRAM macros compared at their pins (`LVS_SRAM=devices` to the transistor), and seen to fail on a slice view with an inverter's input and output swapped and on one with a gate taken out (`doc/handoff.rst`) |
 | `make unit-cells`, `make cell-classes`, `make bus-wires`, `make unit-map` | the top's synthesized cells by unit; a DEF's placed cells and area by class (`CLASS_DEFS`); the reach of the slices' result and write buses in the top's placement (`BUS_DEF`); a picture of the top's placement coloured by unit |
+| `make congestion-map` | a picture of the top's crowded gcells at placement over its cells and macros, with their count by 250 um column (`CONGESTION_LAYOUT` another top) |
 
 `.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
 12 min 29 s at 574fba3 (2.2 in progress, the later commits change documents
