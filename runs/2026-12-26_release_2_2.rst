@@ -153,10 +153,12 @@ bench, sum of CPU times, top / slice          44.9 / 47.2 s                     
 
 Setup lost 0.28 ns at the top and 0.30 ns flat. The worst paths are the
 channelizer's mixer and CIC comb at the slow corner (+0.142 ns flat, +0.235
-ns at the top's sign-off), and their placement is the one that the write
-stages' fix gave (run record Slice routing stage of Release 2.2, and the
-commit message of c2a87e7). The strip's cells now fill 54.99% of its rows,
-where the outline rule allows 55%.
+ns at the top's sign-off). The top's setup at sign-off was +0.398 ns on the
+layout of 0d1240b and +0.235 ns once the placement stage legalized the strip
+as the regions are released and held the write stages through repair
+(c2a87e7); the extra legalization moved the channelizer's cells as well.
+The strip's cells now fill 54.99% of its rows, where the outline rule allows
+55%.
 
 Rebuild
 -------
