@@ -267,12 +267,13 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 | `make unit-cells`, `make cell-classes`, `make bus-wires`, `make unit-map` | the top's synthesized cells by unit; a DEF's placed cells and area by class (`CLASS_DEFS`); the reach of the slices' result and write buses in the top's placement (`BUS_DEF`); a picture of the top's placement coloured by unit |
 | `make congestion-map` | a picture of the top's crowded gcells at placement over its cells and macros, with their count by 250 um column (`CONGESTION_LAYOUT` another top) |
 
-`.ci/run` calls `make ci`; from a clean clone with an empty HOME it passed in
-12 min 29 s at 574fba3 (2.2 in progress, the later commits change documents
-only), in 11 min 18 s at 991e9e7 (2.1 with its documents), in
-12 min 40 s at 553d42d, the 2.1 release commit, while the release build ran
-beside it, and in 10 min 28 s at d3555e2 for Release 2.0. `make signoff
-SIGNOFF_RUN_FLAGS=--release` of Release 2.1 from a clean clone ran as its
+`.ci/run` calls `make ci`, which now runs the collide margin as well; from a
+clean clone with an empty HOME it passed in 14 min 48 s at 50af176 (2.2 with
+its documents; the later commits change documents only), in 17 min 0 s at
+2b8fbac while the release's LVS and timed runs shared the machine, in
+12 min 29 s at 574fba3, in 12 min 40 s at 553d42d, the 2.1 release commit,
+and in 10 min 28 s at d3555e2 for Release 2.0. `make signoff
+SIGNOFF_RUN_FLAGS=--release` of Release 2.2 from a clean clone ran as its
 release record gives, and a second clean build rebuilt every layout and view
 byte for byte. `build/` may be a link to a cache folder; every stage reruns
 when the content of its inputs changes.
