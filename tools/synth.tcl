@@ -33,7 +33,7 @@ set_keep_registers
 set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
 if {$keep_hierarchy} {
   set_keep_hierarchy -all -across
-  set_keep_hierarchy {csr ahb_bridge reset_sync sync_2ff}
+  set_keep_hierarchy {csr ahb_bridge reset_sync reset_cross sync_2ff}
 }
 
 set blackboxes {}
