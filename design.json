@@ -38,6 +38,7 @@
     "rtl/top/mbist_ctrl.sv",
     "rtl/top/peak_refine.sv",
     "rtl/top/power_calc.sv",
+    "rtl/top/reset_cross.sv",
     "rtl/top/slice_write_stage.sv"
   ],
   "inc": [],

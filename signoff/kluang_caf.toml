@@ -53,7 +53,7 @@ reason = "each slice releases rst_core_n through its own reset synchronizer, che
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n", "rst_adc_n", "trst_n"]
 modes = ["func", "bist"]
-reason = "asynchronous assertion, released through a reset synchronizer in each domain"
+reason = "asserted asynchronously in its own domain; every release, and the assertion in each other domain's crossing half, pass a reset synchronizer on that clock"
 
 [[crossing]]
 scheme = "other"

@@ -9,5 +9,5 @@ set_output_delay {*}$fabric_arrival -min 0.0 $ahb_outputs
 # rst_fab_n is asynchronous and only reaches reset synchronizers (and every
 # clk_fab register's reset in scan), so it is bounded to one period instead
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fab_n]
-# the release of rst_fab_n is resynchronized, so it needs no removal check
+# rst_fab_n is resynchronized wherever it is released, so it needs no removal check
 set_false_path -hold -from [get_ports rst_fab_n]

@@ -1,7 +1,7 @@
 # rst_core_n is asynchronous and only reaches reset synchronizers (and every
 # clk_core register's reset in scan), so it is bounded to one period instead
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
-# the release of rst_core_n is resynchronized, so it needs no removal check
+# rst_core_n is resynchronized wherever it is released, so it needs no removal check
 set_false_path -hold -from [get_ports rst_core_n]
 
 # each slice synchronizes rst_core_n itself, so its reset pin gets the same

@@ -98,8 +98,22 @@ set_max_delay $core_period -ignore_clock_latency -from $update_fields -to [get_c
 # held update fields need no hold check at the core side
 set_false_path -hold -from $update_fields -to [get_clocks clk_core]
 
-# each status bit is held in the core while the tap samples it
+# each status bit is held in the core while the tap samples it. FAIL is set a
+# clk_core cycle before DONE, so every bit is bounded to one clk_core period
+# to keep that order at the tap, where a capture must never see DONE without
+# the FAIL of the same run
 set status [synchronizer_inputs *u_jtag_tap?g_status_sync*u_sync?stage1*]
-set_max_delay $test_period -ignore_clock_latency -from [get_clocks clk_core] -to $status
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $status
 # hold has no meaning between unrelated clocks at a synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to $status
+
+# reset crossings
+
+# another domain's raw reset reaches a crossing half only at the first stage
+# of the synchronizer that asserts and releases it on the half's clock, so
+# both flops of a handshake clear on one edge. It is bounded to one clk_core
+# period, as the toggles are
+set core_reset_stages [synchronizer_inputs {*u_rst_bridge_core?stage1* *u_rst_mbist_crossing?stage1* *u_flush_reset?stage1*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_fab_n trst_n rst_adc_n}] -to $core_reset_stages
+# hold has no meaning between unrelated clocks at a synchronizer
+set_false_path -hold -from [get_ports {rst_fab_n trst_n rst_adc_n}] -to $core_reset_stages

@@ -5,8 +5,8 @@ set_input_delay {*}$test_arrival -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$test_arrival -max 7.5 [get_ports tdo]
 set_output_delay {*}$test_arrival -min 0.0 [get_ports tdo]
 
-# trst_n is asynchronous and only reaches its reset synchronizer (and every
+# trst_n is asynchronous and only reaches reset synchronizers (and every
 # tck register's reset in scan), so it is bounded to one period instead
 set_max_delay $test_period -ignore_clock_latency -from [get_ports trst_n]
-# the release of trst_n is resynchronized, so it needs no removal check
+# trst_n is resynchronized wherever it is released, so it needs no removal check
 set_false_path -hold -from [get_ports trst_n]

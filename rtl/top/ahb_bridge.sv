@@ -55,7 +55,9 @@ module ahb_bridge (
 
   assign xfer_done = waiting && acknowledge_fab == request;
 
-  // request fields stay put until the acknowledge returns
+  // request fields stay put until the acknowledge returns. They have no reset,
+  // because a reset of this side alone must not change them while the core side
+  // can still take them
   logic held_clk;
 
   clock_gate u_held_gate (
@@ -65,16 +67,10 @@ module ahb_bridge (
     .gated_clk (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
-      held_write <= 1'b0;
-      held_addr  <= 14'd0;
-      held_wdata <= 32'd0;
-    end else begin
-      held_write <= xfer_write;
-      held_addr  <= xfer_addr;
-      held_wdata <= xfer_wdata;
-    end
+  always_ff @(posedge held_clk) begin
+    held_write <= xfer_write;
+    held_addr  <= xfer_addr;
+    held_wdata <= xfer_wdata;
   end
 
   // core half
@@ -110,7 +106,8 @@ module ahb_bridge (
     end
   end
 
-  // response stays put until the next request
+  // response stays put until the next request, also through a core reset, which
+  // the fabric side sees only some cycles later
   logic response_clk;
 
   clock_gate u_response_gate (
@@ -120,14 +117,9 @@ module ahb_bridge (
     .gated_clk (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      response_error <= 1'b0;
-      response_rdata <= 32'd0;
-    end else begin
-      response_error <= rsp_error;
-      response_rdata <= rsp_rdata;
-    end
+  always_ff @(posedge response_clk) begin
+    response_error <= rsp_error;
+    response_rdata <= rsp_rdata;
   end
 
   assign xfer_error = response_error;

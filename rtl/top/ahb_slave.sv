@@ -25,7 +25,6 @@ module ahb_slave (
 );
 
   typedef enum logic [2:0] {
-    WARM,
     IDLE,
     WRITE_DATA,
     BRIDGE_WAIT,
@@ -58,11 +57,6 @@ module ahb_slave (
   always_comb begin
     state_next = state;
     case (state)
-      WARM: begin
-        if (count == 3'd3) begin
-          state_next = IDLE;
-        end
-      end
       IDLE, ERROR_LAST: begin
         if (accept && !decode_ok) begin
           state_next = ERROR_FIRST;
@@ -102,12 +96,12 @@ module ahb_slave (
     endcase
   end
 
-  // hreadyout stays low through reset and until the bridge half has left its own reset.
-  // a transfer that finds the core side in reset waits up to seven cycles, so that one
-  // arriving just as the core reset is released is still served
+  // hreadyout is low through reset. a transfer taken before the bridge half is up,
+  // or while the core side is in reset, waits up to seven cycles, so that one
+  // arriving just as either reset is released is still served
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= WARM;
+      state     <= IDLE;
       count     <= 3'd0;
       hreadyout <= 1'b0;
       hresp     <= 1'b0;

@@ -33,6 +33,7 @@ module batch_seq #(
   // channelizer
   output logic             mark_req,
   input  logic             adc_flush,
+  input  logic             chan_restart,
 
   // slices
   output logic [3:0]       cfg_we,
@@ -118,6 +119,7 @@ module batch_seq #(
   logic [1:0]  config_slice;
   logic [1:0]  write_channel;
   logic        flush_seen;
+  logic        channel_cleared;
   logic [7:0]  rows;
   logic [6:0]  row;
   logic [6:0]  row_base;
@@ -131,9 +133,10 @@ module batch_seq #(
   logic        row_end;
   logic        last_pass;
 
-  assign results_ready = &valid_q && !collecting;
-  assign row_end       = col_base + LANE_STEP >= run_cols;
-  assign last_pass     = row_end && {1'b0, row} == rows - 8'd1;
+  assign results_ready   = &valid_q && !collecting;
+  assign channel_cleared = adc_flush || chan_restart;
+  assign row_end         = col_base + LANE_STEP >= run_cols;
+  assign last_pass       = row_end && {1'b0, row} == rows - 8'd1;
 
   // The write data is selected from the registers that hold it, by the
   // registered address. The data of an abort is ignored by the slices.
@@ -169,7 +172,8 @@ module batch_seq #(
       cmd_pass      <= 1'b0;
       map_clear     <= 1'b0;
       peak_start    <= 1'b0;
-      if (capture_busy && adc_flush) begin
+      // an ADC flush or the clear at CHAN_EN rising breaks the capture
+      if (capture_busy && channel_cleared) begin
         flush_seen <= 1'b1;
       end
       if (halt) begin
@@ -192,7 +196,7 @@ module batch_seq #(
             config_slice  <= 2'd0;
             capture_busy  <= 1'b1;
             capture_valid <= 1'b0;
-            flush_seen    <= adc_flush;
+            flush_seen    <= channel_cleared;
           end else if (start_run) begin
             state     <= RUN_FREQ;
             run_busy  <= 1'b1;
@@ -370,6 +374,13 @@ module batch_seq #(
     end
   end
 
+  // the next row's frequency from the registers as that row starts
+  logic [7:0]  next_row;
+  logic [15:0] next_row_freq;
+
+  assign next_row      = {1'b0, row} + 8'd1;
+  assign next_row_freq = doppler_start + 16'(next_row) * doppler_step;
+
   // pass settings and map position
   always_ff @(posedge progress_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -391,7 +402,7 @@ module batch_seq #(
           pass_cycles <= pass_count;
         end
         if (row_end) begin
-          pass_freq  <= pass_freq + doppler_step;
+          pass_freq  <= next_row_freq;
           pass_delay <= delay_start;
         end else begin
           pass_delay <= pass_delay + 10'(LANES);

@@ -107,7 +107,8 @@ module chan_out (
     end
   end
 
-  // channel bus
+  // channel bus, kept through a flush like the mark state, so a marked word
+  // taken in the cycle before the flush still reaches its slices
   logic data_clk;
 
   clock_gate u_data_gate (
@@ -117,16 +118,16 @@ module chan_out (
     .gated_clk (data_clk)
   );
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge data_clk or negedge rst_mark_n) begin
+    if (!rst_mark_n) begin
       ch_data <= 20'd0;
     end else begin
       ch_data <= {word_channel, marker, word_saturated, word_i, word_q};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_mark_n) begin
+    if (!rst_mark_n) begin
       ch_valid <= 1'b0;
     end else begin
       ch_valid <= take;

@@ -28,6 +28,7 @@ module channelizer (
   output logic        mark_done,
   output logic [31:0] capture_time,
   output logic        adc_flush,
+  output logic        chan_restart,
   output logic        fifo_overflow,
   output logic        ch_valid,
   output logic [19:0] ch_data,
@@ -39,26 +40,25 @@ module channelizer (
   input  logic [31:0] hist_dout
 );
 
-  // both halves of the crossing are reset by either port reset
-  logic both_reset_n;
+  // each half of the crossing takes the other side's reset on its own clock
   logic rst_adc_side_n;
   logic rst_flush_n;
   logic rst_mark_n;
 
-  assign both_reset_n = rst_adc_n & rst_core_n;
-
-  reset_sync u_adc_reset (
-    .clk       (clk_adc),
-    .rst_in_n  (both_reset_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_adc_side_n)
+  reset_cross u_adc_reset (
+    .clk         (clk_adc),
+    .own_rst_n   (rst_adc_n),
+    .other_rst_n (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_adc_side_n)
   );
 
-  reset_sync u_flush_reset (
-    .clk       (clk_core),
-    .rst_in_n  (both_reset_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_flush_n)
+  reset_cross u_flush_reset (
+    .clk         (clk_core),
+    .own_rst_n   (rst_core_n),
+    .other_rst_n (rst_adc_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_flush_n)
   );
 
   reset_sync u_mark_reset (
@@ -78,6 +78,7 @@ module channelizer (
 
   assign access_enable = chan_en & !halt;
   assign restart = enable & !running;
+  assign chan_restart = restart;
 
   always_ff @(posedge clk_core or negedge rst_flush_n) begin
     if (!rst_flush_n) begin

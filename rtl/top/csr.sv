@@ -453,9 +453,11 @@ module csr (
 
   access_t    access;
   logic [1:0] ref_slice;
+  logic       reference_take;
   logic       reference_go;
 
-  assign reference_go = access == REFERENCE && slice_ready[ref_slice];
+  assign reference_take = access == IDLE && req_valid && reference_window && !run_busy && !bist_active;
+  assign reference_go   = access == REFERENCE && slice_ready[ref_slice];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -466,7 +468,7 @@ module csr (
       ref_we <= 4'd0;
       case (access)
         IDLE: begin
-          if (req_valid && reference_window && !run_busy && !bist_active) begin
+          if (reference_take) begin
             access    <= REFERENCE;
             ref_slice <= req_addr[10:9];
           end else if (req_valid && map_window && !bist_active) begin
@@ -491,11 +493,13 @@ module csr (
     end
   end
 
+  // address and data are taken with the request, because after a fabric reset
+  // the bridge can take the next transfer while this write still waits for its slice
   gated_register #(.WIDTH(41)) u_reference_data (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .load      (reference_go),
+    .load      (reference_take),
     .d         ({req_addr[8:0], req_wdata}),
     .q         ({ref_addr, ref_wdata})
   );
@@ -506,8 +510,7 @@ module csr (
   // response
   logic immediate;
 
-  assign immediate = access == IDLE && req_valid && !map_read
-                     && !(reference_window && !run_busy && !bist_active);
+  assign immediate = access == IDLE && req_valid && !map_read && !reference_take;
 
   always_comb begin
     rsp_valid = 1'b0;

@@ -143,12 +143,16 @@ module jtag_tap #(
   // successive updates are at least four tck periods apart, far longer than the core side needs
   always_ff @(posedge tck or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
-      update_toggle  <= 1'b0;
-      update_start   <= 1'b0;
-      update_select  <= 11'd0;
-      update_sig_sel <= 4'd0;
+      update_toggle <= 1'b0;
     end else if (state == UPDATE_DR && select_mbist) begin
-      update_toggle  <= ~update_toggle;
+      update_toggle <= ~update_toggle;
+    end
+  end
+
+  // the fields have no reset, so a test reset never changes them while the
+  // core side can still take them
+  always_ff @(posedge tck) begin
+    if (state == UPDATE_DR && select_mbist) begin
       update_start   <= dr_shift[0];
       update_select  <= dr_shift[11:1];
       update_sig_sel <= dr_shift[15:12];

@@ -42,7 +42,7 @@ module kluang_caf #(
   // must equal the lane count of caf_slice
   localparam int LANES = caf_pkg::LANES;
 
-  // resets, each crossing half also by a synchronized copy of the other side
+  // resets; each crossing half takes the other side's reset on its own clock
   logic rst_core_sync_n;
   logic rst_fab_sync_n;
   logic rst_bridge_fab_n;
@@ -65,19 +65,20 @@ module kluang_caf #(
     .rst_out_n (rst_fab_sync_n)
   );
 
-  // released two cycles after the slave, which waits for it before it takes a transfer
-  reset_sync u_rst_bridge_fab (
-    .clk       (clk_fab),
-    .rst_in_n  (rst_fab_sync_n & rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_bridge_fab_n)
+  reset_cross u_rst_bridge_fab (
+    .clk         (clk_fab),
+    .own_rst_n   (rst_fab_n),
+    .other_rst_n (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_bridge_fab_n)
   );
 
-  reset_sync u_rst_bridge_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n & rst_fab_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_bridge_core_n)
+  reset_cross u_rst_bridge_core (
+    .clk         (clk_core),
+    .own_rst_n   (rst_core_n),
+    .other_rst_n (rst_fab_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_bridge_core_n)
   );
 
   reset_sync u_rst_tap (
@@ -87,18 +88,20 @@ module kluang_caf #(
     .rst_out_n (rst_tap_n)
   );
 
-  reset_sync u_rst_tap_crossing (
-    .clk       (tck),
-    .rst_in_n  (trst_n & rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_tap_crossing_n)
+  reset_cross u_rst_tap_crossing (
+    .clk         (tck),
+    .own_rst_n   (trst_n),
+    .other_rst_n (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_tap_crossing_n)
   );
 
-  reset_sync u_rst_mbist_crossing (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n & trst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_mbist_crossing_n)
+  reset_cross u_rst_mbist_crossing (
+    .clk         (clk_core),
+    .own_rst_n   (rst_core_n),
+    .other_rst_n (trst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_mbist_crossing_n)
   );
 
   // ahb slave and its crossing
@@ -208,6 +211,7 @@ module kluang_caf #(
   logic             mark_done;
   logic [31:0]      capture_time;
   logic             adc_flush;
+  logic             chan_restart;
   logic [15:0]      pass_cycles;
   logic [31:0]      batch_count;
   logic [3:0]       peak_index;
@@ -354,6 +358,7 @@ module kluang_caf #(
     .mark_done     (mark_done),
     .capture_time  (capture_time),
     .adc_flush     (adc_flush),
+    .chan_restart  (chan_restart),
     .fifo_overflow (fifo_overflow),
     .ch_valid      (ch_valid),
     .ch_data       (ch_data),
@@ -427,6 +432,7 @@ module kluang_caf #(
     .display       (display),
     .mark_req      (mark_req),
     .adc_flush     (adc_flush),
+    .chan_restart  (chan_restart),
     .cfg_we        (cfg_we),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
