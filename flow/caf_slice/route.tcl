@@ -49,6 +49,11 @@ reroute_trunk_neighbours clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 0.5 3
 widen_trunk_tapers clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
 reroute_left_trunks clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
 
+
+# a trunk that the router ran within the rule's spacing of a supply shape is
+# routed again on its own, clear of that shape
+reroute_beside_supply clock_trunk {Metal2 Metal3 Metal4 Metal5} 1.5 {0.5 1.0 1.4} [build_path 5_2_widen.drc.rpt]
+
 # plain fill cells only, since decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect

@@ -616,3 +616,107 @@ proc reroute_trunk_neighbours {rule_name layers longest keep rounds} {
     puts "clock: round $round, [llength $nets] nets routed again around [dict size $found] trunk nets: [join $nets {, }]"
   }
 }
+
+# The router can end a full-width trunk run within the rule's spacing of a
+# supply shape at a corner, such as the fill of a via stack that it tapers
+# past; returns a dict from each such trunk net to the supply shapes, each
+# {layer x0 y0 x1 y1 spacing}
+proc trunks_beside_supply {rule_name layers} {
+  set block [ord::get_db_block]
+  set bucket [ord::microns_to_dbu 10.0]
+
+  # supply shapes by layer and bucket
+  set supply [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni $layers} {
+          continue
+        }
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        for {set ix [expr {[$sbox xMin] / $bucket}]} {$ix <= [$sbox xMax] / $bucket} {incr ix} {
+          for {set iy [expr {[$sbox yMin] / $bucket}]} {$iy <= [$sbox yMax] / $bucket} {incr iy} {
+            dict lappend supply [list [[$sbox getTechLayer] getName] $ix $iy] [list [$net getName] $box]
+          }
+        }
+      }
+    }
+  }
+
+  set found [dict create]
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {$ndr eq "NULL" || [$ndr getName] ne $rule_name || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach path [wire_paths [$net getWire]] {
+      lassign $path layer type rule items
+      if {$rule eq "NULL" || [$layer getName] ni $layers || [llength $items] != 2 || [lsearch -exact -index 0 -not $items point] >= 0} {
+        continue
+      }
+      lassign [lindex $items 0] - x0 y0
+      lassign [lindex $items 1] - x1 y1
+      set half [expr {[$rule getWidth] / 2}]
+      set spacing [$rule getSpacing]
+      set left [expr {min($x0, $x1) - $half}]
+      set bottom [expr {min($y0, $y1) - $half}]
+      set right [expr {max($x0, $x1) + $half}]
+      set top [expr {max($y0, $y1) + $half}]
+      for {set ix [expr {($left - $spacing) / $bucket}]} {$ix <= ($right + $spacing) / $bucket} {incr ix} {
+        for {set iy [expr {($bottom - $spacing) / $bucket}]} {$iy <= ($top + $spacing) / $bucket} {incr iy} {
+          set key [list [$layer getName] $ix $iy]
+          if {![dict exists $supply $key]} {
+            continue
+          }
+          foreach item [dict get $supply $key] {
+            lassign [lindex $item 1] sx0 sy0 sx1 sy1
+            set dx [expr {max(0, max($sx0 - $right, $left - $sx1))}]
+            set dy [expr {max(0, max($sy0 - $top, $bottom - $sy1))}]
+            set gap [expr {hypot($dx, $dy)}]
+            if {$gap < $spacing} {
+              dict lappend found [$net getName] [list [$layer getName] {*}[lindex $item 1] $spacing]
+              puts [format "clock: %s on %s at %.2f %.2f, %s is %.3f um away" [$net getName] [$layer getName] \
+                [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [lindex $item 0] [ord::dbu_to_microns [expr {round($gap)}]]]
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "clock: [dict size $found] trunk nets with a full-width run beside a supply shape"
+  return $found
+}
+
+# such trunks are routed again on their own with each supply shape grown by
+# the rule's spacing as a routing obstruction, which is then taken away
+proc reroute_beside_supply {rule_name layers longest keeps report} {
+  set found [trunks_beside_supply $rule_name $layers]
+  if {[dict size $found] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set obstructions {}
+  dict for {name shapes} $found {
+    foreach shape [lsort -unique $shapes] {
+      lassign $shape layer x0 y0 x1 y1 spacing
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    }
+  }
+  global_route -start_incremental
+  foreach name [dict keys $found] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -verbose 0
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "clock: [dict size $found] trunk nets routed again clear of [llength $obstructions] supply shapes: [join [dict keys $found] {, }]"
+  widen_trunk_tapers $rule_name $layers $longest $keeps $report
+  trunks_beside_supply $rule_name $layers
+}
