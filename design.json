@@ -111,7 +111,13 @@
       "+test=collide",
       "+test=abort_capture",
       "+test=abort_end",
-      "+test=abort_batch"
+      "+test=abort_batch",
+      "+test=fabric_reset_exit",
+      "+test=fabric_reset_reference",
+      "+test=capture_chan_en",
+      "+test=flush_mark",
+      "+test=doppler_row",
+      "+test=reset_skew"
     ]
   },
   "spec": "doc/specification.rst",

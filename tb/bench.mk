@@ -11,7 +11,8 @@ BENCH_MODELS := tb/models/sg13g2_slgcp_1.v \
   $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 BENCH_FILES := tb/caf_model_pkg.sv tb/kluang_caf_bus.sv tb/caf_bench_pkg.sv tb/kluang_caf_tb.sv
-BENCH_RUNS := workload align geometry peaks resets reset_sweep mbist fifo_full collide abort_capture abort_end abort_batch
+BENCH_RUNS := workload align geometry peaks resets reset_sweep mbist fifo_full collide abort_capture abort_end abort_batch \
+  fabric_reset_exit fabric_reset_reference capture_chan_en flush_mark doppler_row reset_skew
 BENCH_EXE := $(BENCH_DIR)/verilator/Vkluang_caf_tb
 
 # clk_core period of every run in ns (make bench BENCH_PERIOD=8.333); left empty,
@@ -46,7 +47,7 @@ define bench_run
 start=$$(date +%s.%N); $(BENCH_EXE) +test=$(1) $(BENCH_ARGS) > $(BENCH_LOGS)/$(1).log 2>&1; \
   end=$$(date +%s.%N); \
   result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$(1).log | tail -1); \
-  printf '%-14s %6.1f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$${result:-no verdict}"; \
+  printf '%-22s %6.1f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$${result:-no verdict}"; \
   grep -q '^BENCH PASS' $(BENCH_LOGS)/$(1).log && ! grep -q -E '^BENCH FAIL|%Error|Assertion failed' $(BENCH_LOGS)/$(1).log
 endef
 
@@ -62,7 +63,7 @@ bench-four-state: $(BENCH_DIR)/files.f
 	@mkdir -p $(BENCH_LOGS)
 	@status=0; for run in $(BENCH_RUNS); do \
 	  $(call BENCH_SIM,$(BENCH_DIR)/files.f,+test=$$run $(BENCH_ARGS)) > $(BENCH_LOGS)/$$run.four_state.log 2>&1 || status=1; \
-	  printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$$run.four_state.log | tail -1)"; \
+	  printf '%-22s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LOGS)/$$run.four_state.log | tail -1)"; \
 	  grep -q '^BENCH PASS' $(BENCH_LOGS)/$$run.four_state.log || status=1; \
 	done; exit $$status
 
