@@ -526,10 +526,10 @@ Memory BIST
 
 Each of the 11 SRAMs has its own March C- engine on ``clk_core``, started
 through the TAP. A run waits for a batch to end and holds the channelizer and
-the batch sequencer while it runs. Afterwards no capture is held and the SRAM
-contents are undefined. Every scan below starts and ends in Run-Test/Idle,
-and registers shift least significant bit first. A tester runs MBIST as
-follows:
+the batch sequencer while it runs. Afterwards no capture is held, and the
+SRAMs that the run selected hold undefined contents. Every scan below starts
+and ends in Run-Test/Idle, and registers shift least significant bit first.
+A tester runs MBIST as follows:
 
 #. Reset the TAP, with ``trst_n`` low or five ``tck`` cycles with ``tms``
    at 1, and go to Run-Test/Idle.

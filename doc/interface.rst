@@ -120,7 +120,9 @@ offset  name             access  reset        fields
 
 The peak registers of slice ``s`` are at ``0x80 + 0x10 s``. ``FIR_COEF6``
 resets to 16384 and the others to 0, so that after reset the FIR passes its
-input scaled by 2^-8 (with ``FIR_SHIFT`` 22).
+input scaled by 2^-8 (with ``FIR_SHIFT`` 22). Bits outside a register's
+fields read 0 and are ignored on writes, so ``FIR_COEF_k`` reads back
+without sign extension.
 
 ``CTRL.CHAN_EN`` rising clears the channelizer state (see the specification,
 Flush), and the first ADC sample accepted after it is input sample 0.
@@ -156,6 +158,11 @@ therefore gives ``phi_c`` of sample ``n + 1``. In Release 2.0 the phase was
 advanced in slot ``c`` itself, one cycle earlier, so a value that arrived in
 the cycle after slot ``c`` was first used one sample later.
 
+``CIC_SHIFT``, ``FIR_SHIFT`` and ``FIR_COEF_k`` written while the channelizer
+runs are used from the next cycle that reads them, so the output instant
+formed across the write may mix old and new values. ``DECIM`` must be written
+only while ``CHAN_EN`` is 0.
+
 STATUS
 ~~~~~~
 
@@ -176,6 +183,16 @@ bit    name             access  meaning
 16     DISPLAY          R       buffer (0 or 1) that the map window shows
 =====  ===============  ======  =========================================
 
+After ``rst_core_n``, ``STATUS`` reads 0, and ``SLICE_READY`` then rises as
+each slice leaves reset (0x0000F000). ``CAPTURE_VALID`` rises with
+``CAPTURE_BUSY`` falling after a good capture, and ``CAPTURE_DONE`` and
+``CAPTURE_ERROR`` are set one ``clk_core`` cycle after ``CAPTURE_BUSY`` falls,
+so a host that polls reads ``STATUS`` again after it sees ``CAPTURE_BUSY``
+fall. ``CAPTURE_ERROR`` is thus set at the end of the capture, not at the
+flush that broke it. An abort before that sets no flag, also after a flush.
+
+Display buffer ``b`` is ``u_mapb``, MBIST SRAM ``1 + b``.
+
 ``irq`` is ``IRQ_EN and (CAPTURE_DONE or CAPTURE_ERROR or RUN_DONE)``, carried
 to ``clk_fab`` through a synchronizer, so it follows the bits with a delay of
 up to three ``clk_fab`` cycles.
@@ -188,7 +205,8 @@ MBIST is active, or while ``CHAN_EN`` is 0. Otherwise it clears
 ``CAPTURE_VALID``, writes each slice's channel from ``SLICE_CHANNEL`` and arms
 the slices. ``CMD.RUN`` is refused with ERROR while a capture or run is busy,
 while MBIST is active, when ``CAPTURE_VALID`` is 0, or when ``ROWS`` or
-``COLS`` is 0 or ``ROWS * COLS`` exceeds 128. A write with both bits set is
+``COLS`` is 0 or ``ROWS * COLS`` exceeds 128. A run leaves ``CAPTURE_VALID``
+set, so runs can repeat on one capture. A write with both bits set is
 refused. A write of 0 does nothing.
 
 ``CMD.ABORT`` ends a capture in progress, that is while ``CAPTURE_BUSY`` is 1,
@@ -338,11 +356,12 @@ bits     on Update-DR        on Capture-DR
 SRAM numbers: 0 ``u_fir_hist``, 1 ``u_map0``, 2 ``u_map1``, ``3 + 2 s`` the
 rover SRAM of slice ``s``, ``4 + 2 s`` its reference SRAM. Every Update-DR
 sets ``SIG_SEL``. A run starts only when ``START`` is 1, on the SRAMs that
-``SELECT`` names, so a host can poll with ``START`` at 0. ``DONE`` falls when
-a run starts and rises when it ends. ``FAIL`` bits of unselected SRAMs read 0.
-An Update-DR with ``START`` at 1 while a run is pending or running is
-ignored. A ``SIG_SEL`` of 11 to 15 reads a signature of 0. Every MBIST run
-clears ``STATUS.CAPTURE_VALID``.
+``SELECT`` names, so a host can poll with ``START`` at 0. ``DONE`` falls at
+the Update-DR that requests a run, also while the run waits for a batch, and
+rises when the run ends. ``FAIL`` bits of unselected SRAMs read 0. An
+Update-DR with ``START`` at 1 while a run is pending or running starts nothing
+but sets ``SIG_SEL``. A ``SIG_SEL`` of 11 to 15 reads a signature of 0. Every
+MBIST run clears ``STATUS.CAPTURE_VALID``.
 
 The status bits cross to ``tck`` through a synchronizer each. ``SIG_SEL``
 reaches them up to 3 ``clk_core`` cycles after the Update-DR that sets it, the
@@ -379,7 +398,7 @@ capture
 abort in the cycle the capture ends        capture ended, no flag set, no
                                            ``CAPTURE_VALID``
 abort during a core reset                  ERROR, as every transfer
-abort during a fabric reset                not accepted
+abort during a fabric reset                as every AHB transfer
 run command without a good capture         ERROR
 ``POWER_SHIFT`` write during a run         written, read back at once; the
                                            run keeps the shift taken when it
@@ -391,13 +410,23 @@ port B                                     read waits
 host map read and the buffer swap          the buffer that is display when
                                            the core serves the read
 AHB transfer during a core reset           ERROR
-AHB transfer during a fabric reset         not accepted (``hreadyout`` low)
+AHB transfer during a fabric reset         none is started. Where HREADY is
+                                           ``ahb_hreadyout`` alone, one held
+                                           through the reset is served after
+                                           the release
 MBIST start during a batch                 waits for the batch to end;
                                            commands get ERROR meanwhile
-MBIST and channelizer                      channelizer output stopped
+MBIST and channelizer                      channelizer held, then restarted
+                                           (Kluang-CAF specification, Memory
+                                           BIST)
 JTAG and functional mode                   independent, but for MBIST
-ADC reset during a capture                 capture failed, CAPTURE_ERROR
-host map read during MBIST                 ERROR
+ADC reset during a capture                 capture failed (CAPTURE_ERROR)
+                                           when the flush begins at least one
+                                           ``clk_core`` cycle before
+                                           CAPTURE_BUSY falls
+W1C write in the cycle that sets its flag  the flag stays set
+host map read while MBIST is active        ERROR
+(``BIST_ACTIVE`` 1, pending or running)
 =========================================  ==================================
 
 A capture needs the channelizer to run until its last sample. If

@@ -196,7 +196,10 @@ Channel output (``chan_out``)
 Each FIR output becomes one channel word, ``ch_valid`` high for one cycle
 with ``ch_data = {channel[1:0], marker, saturated, I[7:0], Q[7:0]}``. The four
 words of an output instant leave in the order of channels 0 to 3. Output
-instants are numbered from 0 at the enable or flush, modulo 2^32.
+instants are numbered from 0 at the enable or flush, modulo 2^32. The
+channel-0 word of an instant leaves 31 to 32 ``clk_core`` cycles after the
+``clk_adc`` edge that takes the instant's last sample, and a capture ends
+(``CAPTURE_BUSY`` falls) at most 11 cycles after its last word leaves.
 
 When the batch sequencer asks for a mark, the marker bit is set on all four
 words of the first output instant whose channel-0 word leaves in the cycle
@@ -387,9 +390,12 @@ tck        40 ns               40 ns     0.5 / 0.05 ns
 =========  ==================  ========  ======================
 
 The four clocks are mutually asynchronous. The test clock runs at the scan
-rate, since no other rate is required. Crossings use ``sync_2ff`` behind its
-wrapper, Gray pointers in ``adc_cdc``, and toggle handshakes with held data
-elsewhere.
+rate, since no other rate is required. The FIR takes 14 cycles for each of
+the four words of an output instant, so ``clk_core`` must run at
+56 x 24.576 MHz / ``DECIM`` or faster (114.7 MHz at ``DECIM`` 12). Below
+that, output instants are lost without a flag. Crossings use ``sync_2ff``
+behind its wrapper, Gray pointers in ``adc_cdc``, and toggle handshakes with
+held data elsewhere.
 
 Each domain has its own reset, asserted asynchronously and released through
 a ``reset_sync`` of its own domain. Both halves of a crossing are reset
@@ -404,14 +410,19 @@ rst_core_n  Core logic and all four slices return to their reset state
             is abandoned. The SRAM contents stay, but no capture is held.
             An AHB transfer open or started meanwhile ends with ERROR.
             The ADC FIFO drops its samples. A running MBIST stops, and its
-            done bit reads 0.
-rst_fab_n   The AHB slave and its crossing return to reset. A transfer
-            whose request had reached the core domain may still take
-            effect. Registers keep their values. ``irq`` is low.
+            done bit reads 0. An Update-DR while ``rst_core_n`` is low is
+            dropped, ``SIG_SEL`` included.
+rst_fab_n   ``rst_fab_n`` is the bus's HRESETn. The masters drive IDLE
+            while it is low, as AHB-Lite requires. The AHB slave and its
+            crossing return to reset. A transfer whose request had
+            reached the core domain may still take effect. Registers
+            keep their values. ``irq`` is low.
 rst_adc_n   The ADC FIFO is emptied and the channelizer is flushed (see
             Flush). A capture in progress is reported as failed.
 trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected. A
-            running MBIST goes on; its result stays readable.
+            running MBIST goes on; its result stays readable. An
+            Update-DR less than 4 ``clk_core`` cycles before ``trst_n``
+            falls may be lost.
 ==========  ===========================================================
 
 Every reset must be held low for at least 200 ns with its clock running,
@@ -527,8 +538,11 @@ slices read.
 
 MBIST is started from the TAP. It waits until no batch is running, holds the
 channelizer and the batch sequencer for its duration, and runs every selected
-SRAM at once. Afterwards no capture is held and the SRAM contents are
-undefined.
+SRAM at once. While MBIST holds the channelizer the popped samples are
+discarded, as with ``CHAN_EN`` at 0, and when the run ends the channelizer
+restarts as at the enable, so instants count from 0 again. Afterwards no
+capture is held. The contents of the SRAMs that a run selects are then
+undefined, and the others keep theirs.
 
 Peak workload
 ~~~~~~~~~~~~~
