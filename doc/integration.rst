@@ -371,11 +371,12 @@ Resets
 
 Every reset is active low and asserted asynchronously, and each is released
 through a reset synchronizer of its own domain on the second rising edge of
-its clock after the pin rises. A reset must be held low for at least 200 ns
-with its clock running. While a domain is in reset its port accepts nothing:
-``ahb_hreadyout`` stays low, ADC samples are dropped and the TAP stays in
-Test-Logic-Reset. The TAP leaves Test-Logic-Reset at the earliest on the
-third rising edge of ``tck``.
+its clock after the pin rises. The crossing halves of the other domains take
+it through a synchronizer on their own clocks, two to three edges later, so a
+reset must be held low for at least 200 ns with every clock running. While a
+domain is in reset its port accepts nothing: ``ahb_hreadyout`` stays low, ADC
+samples are dropped and the TAP stays in Test-Logic-Reset. The TAP leaves
+Test-Logic-Reset at the earliest on the third rising edge of ``tck``.
 
 ==========  =========  ===============================================
 reset       entry pin  effect of this reset alone
@@ -386,10 +387,10 @@ rst_core_n  north      The core and all four slices return to their
                        open AHB transfer ends with ERROR, the ADC FIFO
                        drops its samples, and a running MBIST stops with
                        DONE at 0.
-rst_fab_n   north      The AHB slave and its half of the crossing return
-                       to reset. A transfer that has reached the core
-                       may still take effect. Registers keep their
-                       values and ``irq`` is low.
+rst_fab_n   north      It is the bus's HRESETn. The AHB slave and its
+                       half of the crossing return to reset. A transfer
+                       that has reached the core may still take effect.
+                       Registers keep their values and ``irq`` is low.
 rst_adc_n   west       The ADC FIFO is emptied and the channelizer is
                        flushed. A capture in progress is reported as
                        failed (``STATUS.CAPTURE_ERROR``).
@@ -398,8 +399,10 @@ trst_n      north      The TAP returns to Test-Logic-Reset with IDCODE
                        stays readable.
 ==========  =========  ===============================================
 
-Each reset pin is timed to one period of its own clock, and its release
-needs no removal check at the pin.
+Each reset pin is timed to one period of its own clock, and ``rst_fab_n``,
+``rst_adc_n`` and ``trst_n`` also to one ``clk_core`` period where they
+enter a crossing half on ``clk_core``. No release needs a removal check at
+the pin.
 
 Port budgets
 ------------

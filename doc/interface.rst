@@ -56,14 +56,21 @@ an address that is not word aligned, to an unmapped address, of the wrong
 direction for its window (below) or refused by the core gets a two-cycle
 ERROR response. Every NONSEQ or SEQ transfer has at least one wait state,
 because it is carried out in the core domain. IDLE and BUSY transfers get a
-zero-wait OKAY. While its own reset is held or being released, the slave
-holds ``ahb_hreadyout`` low, so that no transfer is accepted. While the core
-domain is in reset, every transfer ends with ERROR: the slave waits up to
-seven ``clk_fab`` cycles for the core side, so that a transfer just after
-``rst_core_n`` rises is still served, and answers ERROR after that. Size,
-alignment, address and direction errors are answered in the ``clk_fab``
-domain without a core access. A reference write waits until its slice
-reports ``sts_ready``.
+zero-wait OKAY. Size, alignment, address and direction errors are answered
+in the ``clk_fab`` domain without a core access.
+
+The slave holds ``ahb_hreadyout`` low while ``rst_fab_n`` is low. It leaves
+reset on the second rising edge of ``clk_fab`` after ``rst_fab_n`` rises, so
+an address phase on the third edge or later is taken, and the fabric half of
+the bridge to the core is up one edge later. A transfer taken before the
+bridge is up, or while the core domain is in reset, waits with
+``ahb_hreadyout`` low for up to seven ``clk_fab`` cycles, so that one
+arriving just as either reset is released is still served, and then ends
+with ERROR if the core side is still not up.
+
+A reference write waits until its slice reports ``sts_ready``. The register
+file takes its address and data in the cycle it accepts the write, so a
+fabric reset after that changes neither, and the write completes.
 
 Address map
 ~~~~~~~~~~~
@@ -171,7 +178,9 @@ bit    name             access  meaning
 =====  ===============  ======  =========================================
 0      CAPTURE_BUSY     R       a capture is in progress
 1      CAPTURE_DONE     W1C     a capture ended well (sticky)
-2      CAPTURE_ERROR    W1C     a capture was broken by an ADC reset
+2      CAPTURE_ERROR    W1C     a capture was broken by an ADC flush or
+                                by the channelizer's clear at
+                                ``CHAN_EN`` rising
 3      CAPTURE_VALID    R       a good capture is held, RUN is allowed
 4      RUN_BUSY         R       a run is in progress
 5      RUN_DONE         W1C     a run ended and its peaks are ready
@@ -189,7 +198,8 @@ each slice leaves reset (0x0000F000). ``CAPTURE_VALID`` rises with
 ``CAPTURE_ERROR`` are set one ``clk_core`` cycle after ``CAPTURE_BUSY`` falls,
 so a host that polls reads ``STATUS`` again after it sees ``CAPTURE_BUSY``
 fall. ``CAPTURE_ERROR`` is thus set at the end of the capture, not at the
-flush that broke it. An abort before that sets no flag, also after a flush.
+flush or clear that broke it. An abort before that sets no flag, also after
+a flush or clear.
 
 Display buffer ``b`` is ``u_mapb``, MBIST SRAM ``1 + b``.
 
@@ -363,10 +373,12 @@ Update-DR with ``START`` at 1 while a run is pending or running starts nothing
 but sets ``SIG_SEL``. A ``SIG_SEL`` of 11 to 15 reads a signature of 0. Every
 MBIST run clears ``STATUS.CAPTURE_VALID``.
 
-The status bits cross to ``tck`` through a synchronizer each. ``SIG_SEL``
-reaches them up to 3 ``clk_core`` cycles after the Update-DR that sets it, the
-signature of a top SRAM a cycle later and that of a slice SRAM 4 cycles
-later. A capture can therefore show the new ``SIG_SEL`` beside the previous
+The status bits cross to ``tck`` through a synchronizer each, timed to one
+``clk_core`` period. ``FAIL`` is set a ``clk_core`` cycle before ``DONE``
+rises, so a capture that shows ``DONE`` at 1 also shows the ``FAIL`` bits of
+that run. ``SIG_SEL`` reaches the synchronizers up to 3 ``clk_core`` cycles
+after the Update-DR that sets it, the signature of a top SRAM a cycle later
+and that of a slice SRAM 4 cycles later. A capture can therefore show the new ``SIG_SEL`` beside the previous
 signature. A signature is read by a Capture-DR that follows the Update-DR
 selecting it by at least 8 ``clk_core`` periods in Run-Test/Idle. In
 March C- every word read is all zeros or all ones, so the good signature is
@@ -420,10 +432,10 @@ MBIST and channelizer                      channelizer held, then restarted
                                            (Kluang-CAF specification, Memory
                                            BIST)
 JTAG and functional mode                   independent, but for MBIST
-ADC reset during a capture                 capture failed (CAPTURE_ERROR)
-                                           when the flush begins at least one
-                                           ``clk_core`` cycle before
-                                           CAPTURE_BUSY falls
+ADC reset or ``CHAN_EN`` rising during     capture failed (CAPTURE_ERROR)
+a capture                                  when the flush or clear begins at
+                                           least two ``clk_core`` cycles
+                                           before CAPTURE_BUSY falls
 W1C write in the cycle that sets its flag  the flag stays set
 host map read while MBIST is active        ERROR
 (``BIST_ACTIVE`` 1, pending or running)
@@ -431,9 +443,10 @@ host map read while MBIST is active        ERROR
 
 A capture needs the channelizer to run until its last sample. If
 ``CHAN_EN`` is cleared or the ADC domain is held in reset after
-``CMD.CAPTURE``, the capture stays busy until the channelizer runs again or
-the host writes ``CMD.ABORT``, and a pending MBIST waits with it. An abort
-there lets the pending MBIST start, with ``BIST_ACTIVE`` staying 1.
+``CMD.CAPTURE``, the capture stays busy until the channelizer runs again,
+and then ends failed, or until the host writes ``CMD.ABORT``. A pending
+MBIST waits with it. An abort there lets the pending MBIST start, with
+``BIST_ACTIVE`` staying 1.
 
 ``CMD.ABORT`` was added in Release 1.2 as a change in metal alone. Release
 1.1 and earlier ignore bit 2 of ``CMD`` and address 3 of the slice

@@ -204,10 +204,12 @@ channel-0 word of an instant leaves 31 to 32 ``clk_core`` cycles after the
 When the batch sequencer asks for a mark, the marker bit is set on all four
 words of the first output instant whose channel-0 word leaves in the cycle
 after the request or later, and that instant's number is latched in
-``CAPTURE_TIME``. Exactly one instant is marked per request. A pending mark
-survives a flush. If the flush falls after the marked channel-0 word, the
-next words of channels 1 to 3 carry the marker, so every armed slice still
-finishes its capture (which is reported as failed). An abort clears the
+``CAPTURE_TIME``. Exactly one instant is marked per request. The mark state
+and the output register (``ch_valid``, ``ch_data``) are kept through a flush
+and cleared only by ``rst_core_n``, so a word that stands in the register at
+the flush still leaves. If the flush falls after the marked channel-0 word,
+the next words of channels 1 to 3 carry the marker, so every armed slice
+still finishes its capture (which is reported as failed). An abort clears the
 pending mark and the marks not yet given to channels 1 to 3, so that no
 slice of a later capture starts on a mark of the aborted one.
 
@@ -216,10 +218,13 @@ Flush
 
 A reset of the ADC domain alone flushes the channelizer: the FIFO is emptied,
 the phases, CIC and FIR states, the instant counter and the FIR fill counts
-are cleared, exactly as at the enable. If it happens between ``CMD.CAPTURE``
-and the end of that capture, the capture is reported as failed
-(``STATUS.CAPTURE_ERROR``) and ``CMD.RUN`` is refused until a good capture.
-The slices still finish recording, so the batch sequencer returns to idle.
+are cleared, exactly as at the enable. The flush begins on the second or
+third ``clk_core`` edge after ``rst_adc_n`` falls (Clocks, resets and modes).
+A flush, or the channelizer's clear at ``CTRL.CHAN_EN`` rising or as MBIST
+releases it, between ``CMD.CAPTURE`` and the end of that capture fails the
+capture: ``CAPTURE_ERROR`` is set, ``CAPTURE_VALID`` stays 0 and ``CMD.RUN``
+is refused until a good capture. The slices still finish recording, so the
+batch sequencer returns to idle.
 
 Correlator slice
 ----------------
@@ -397,10 +402,17 @@ that, output instants are lost without a flag. Crossings use ``sync_2ff``
 behind its wrapper, Gray pointers in ``adc_cdc``, and toggle handshakes with
 held data elsewhere.
 
-Each domain has its own reset, asserted asynchronously and released through
-a ``reset_sync`` of its own domain. Both halves of a crossing are reset
-together: each takes its own reset and a synchronized copy of the other
-side's. In scan mode every reset synchronizer passes its raw reset.
+Each domain has its own reset, asserted asynchronously and released through a
+``reset_sync`` of its own domain. Each half of a crossing takes its own
+domain's raw reset asynchronously, and the other domain's raw reset through
+``reset_cross``, a two-flop synchronizer on the half's clock that asserts as
+well as releases it, so both flops of a handshake clear on one edge of that
+clock. A reset of one domain alone therefore reaches the other domain's halves
+two to three edges of their clocks later. The crossing halves are those of the
+AHB bridge (``clk_fab`` and ``clk_core``), of the TAP's MBIST update (``tck``
+and ``clk_core``) and of the ADC FIFO (``clk_adc``, and on ``clk_core`` the
+channelizer with the inputs of the FIR history SRAM). In scan mode every
+synchronizer passes its raw resets.
 
 ==========  ===========================================================
 reset       what a reset of this domain alone does
@@ -411,7 +423,8 @@ rst_core_n  Core logic and all four slices return to their reset state
             An AHB transfer open or started meanwhile ends with ERROR.
             The ADC FIFO drops its samples. A running MBIST stops, and its
             done bit reads 0. An Update-DR while ``rst_core_n`` is low is
-            dropped, ``SIG_SEL`` included.
+            dropped, ``SIG_SEL`` included, and so is one on the first
+            two or three rising edges of ``tck`` after it rises.
 rst_fab_n   ``rst_fab_n`` is the bus's HRESETn. The masters drive IDLE
             while it is low, as AHB-Lite requires. The AHB slave and its
             crossing return to reset. A transfer whose request had
@@ -421,16 +434,16 @@ rst_adc_n   The ADC FIFO is emptied and the channelizer is flushed (see
             Flush). A capture in progress is reported as failed.
 trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected. A
             running MBIST goes on; its result stays readable. An
-            Update-DR less than 4 ``clk_core`` cycles before ``trst_n``
+            Update-DR less than 2 ``clk_core`` cycles before ``trst_n``
             falls may be lost.
 ==========  ===========================================================
 
-Every reset must be held low for at least 200 ns with its clock running,
-which is more than four periods of the slowest clock that any crossing half
-of the domain runs on (``clk_adc``, 40.69 ns). No port accepts a transfer
-while the logic behind it is in reset: the AHB slave holds ``ahb_hreadyout``
-low until its reset has been released, ADC samples are dropped, and the TAP
-stays in Test-Logic-Reset. Each reset synchronizer releases its domain on the
+Every reset must be held low for at least 200 ns with every clock running,
+which is more than four periods of the slowest clock (``clk_adc``,
+40.69 ns), because the other domains' crossing halves take it on their own
+clocks. No port accepts a transfer while the logic behind it is in reset:
+the AHB slave holds ``ahb_hreadyout`` low until its reset has been released,
+ADC samples are dropped, and the TAP stays in Test-Logic-Reset. Each reset synchronizer releases its domain on the
 second rising edge of its clock after the raw reset rises, so the first two
 edges after a reset are not acted on: the TAP leaves Test-Logic-Reset at the
 earliest on the third rising edge of ``tck``, and an ADC sample on either of
