@@ -117,7 +117,10 @@
       "+test=capture_chan_en",
       "+test=flush_mark",
       "+test=doppler_row",
-      "+test=reset_skew"
+      "+test=reset_skew",
+      "+test=capture_time_cycle",
+      "+test=scan_adc_reset",
+      "+test=slice_config_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,7 +12,8 @@ BENCH_MODELS := tb/models/sg13g2_slgcp_1.v \
 BENCH_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 BENCH_FILES := tb/caf_model_pkg.sv tb/kluang_caf_bus.sv tb/caf_bench_pkg.sv tb/kluang_caf_tb.sv
 BENCH_RUNS := workload align geometry peaks resets reset_sweep mbist fifo_full collide abort_capture abort_end abort_batch \
-  fabric_reset_exit fabric_reset_reference capture_chan_en flush_mark doppler_row reset_skew
+  fabric_reset_exit fabric_reset_reference capture_chan_en flush_mark doppler_row reset_skew \
+  capture_time_cycle scan_adc_reset slice_config_reset
 BENCH_EXE := $(BENCH_DIR)/verilator/Vkluang_caf_tb
 
 # clk_core period of every run in ns (make bench BENCH_PERIOD=8.333); left empty,
