@@ -111,16 +111,7 @@
       "+test=collide",
       "+test=abort_capture",
       "+test=abort_end",
-      "+test=abort_batch",
-      "+test=fabric_reset_exit",
-      "+test=fabric_reset_reference",
-      "+test=capture_chan_en",
-      "+test=flush_mark",
-      "+test=doppler_row",
-      "+test=reset_skew",
-      "+test=capture_time_cycle",
-      "+test=scan_adc_reset",
-      "+test=slice_config_reset"
+      "+test=abort_batch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,7 +29,7 @@ TIMED_BENCH := $(BENCH_DIR)/power
 TIMED_BENCH_EXE := $(TIMED_BENCH)/verilator/Vkluang_caf_tb
 TIMED_STIMULUS := $(TIMED_BENCH)/workload.stimulus
 
-$(TIMED_BENCH_EXE): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) tests/power/slice_stimulus.sv
+$(TIMED_BENCH_EXE): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_PROBES) tests/power/slice_stimulus.sv
 	@mkdir -p $(TIMED_BENCH)
 	@start=$$(date +%s.%N); \
 	  $(call bench_verilate,$(TIMED_BENCH),$(BENCH_RTL) tests/power/slice_stimulus.sv) || exit 1; \

@@ -31,7 +31,7 @@ TOP_TIMED_BENCH := $(BENCH_DIR)/power_top
 TOP_TIMED_BENCH_EXE := $(TOP_TIMED_BENCH)/verilator/Vkluang_caf_tb
 TOP_TIMED_RECORD := $(TOP_TIMED_BENCH)/workload.top
 
-$(TOP_TIMED_BENCH_EXE): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) tests/power/slice_stimulus.sv tests/power/top_stimulus.sv
+$(TOP_TIMED_BENCH_EXE): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_PROBES) tests/power/slice_stimulus.sv tests/power/top_stimulus.sv
 	@mkdir -p $(TOP_TIMED_BENCH)
 	@start=$$(date +%s.%N); \
 	  $(call bench_verilate,$(TOP_TIMED_BENCH),$(BENCH_RTL) tests/power/slice_stimulus.sv tests/power/top_stimulus.sv) || exit 1; \

@@ -240,6 +240,7 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 |---|---|
 | `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the slice flow through placement with equivalence and the floorplan check, the top through placement with its floorplan check (units in their regions, seen to fail with the channelizer's region moved), early sign-off of both levels |
 | `make bench`, `make bench BENCH_PERIOD=8.333` | every testbench run at 6.666 ns or at the period given, in Verilator; `make bench-four-state` in the four-state simulator |
+| `make bench-added`, `make bench-added-check` | the nine runs added after Release 2.2 at both grades in Verilator and the four-state simulator, with the design probes of `tests/bench/design_probes.sv` bound into the testbench; the six written for the defects of 2.2 seen to fail at both grades on its RTL (47c9e48, from git). The sign-off command builds the testbench without the probes and runs the twelve others, and the added runs stop at once in such a build |
 | `make bench-wrong-design`, `make bench-edge-check` | the testbench seen to fail at both grades on a wrong design and with the sweeps' stretch taken out |
 | `make collide-margin`, `make collide-margin-check` | the collide run at both grades with a monitor of the reference writes around the end of the run, failing on a negative margin; seen to fail on a copy where `RUN_BUSY` falls early and on the bench without the monitor (`make collide-margin-four-state` in the four-state simulator) |
 | `make march-engine-proof`, `make march-engine-proof-check` | a proof with sby (abc pdr, no depth bound) that every port of the gated march engine equals that of the 2.1 engine (553d42d, from git) at the three engine sizes of the design, with reset and start at any rising edge and `test_mode` at 0; seen to fail on a copy whose gate opens on `busy` alone, at 2 address bits with the data width and ports of each size |
