@@ -385,6 +385,7 @@ ci:
 	$(MAKE) -j 2 function-caf_slice function-kluang_caf SIGNOFF_JOBS=6
 	$(MAKE) ci-flow
 	$(MAKE) collide-margin
+	$(MAKE) bench-added bench-added-check
 	$(MAKE) early-caf_slice early-kluang_caf
 	@echo "ci: all steps passed"
 .PHONY: ci early-caf_slice early-kluang_caf

@@ -26,7 +26,7 @@ SIM_CHECK_MODELS := $(SIM_CELL_MODELS)/sg13g2_udp.v $(SIM_CELL_MODELS)/sg13g2_st
   $(SIM_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_TOP_RTL := $(addprefix $(SIM_SOURCE_DIR:%=%/),$(call design_files,kluang_caf,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/slice/*.sv)))
 
-OWN_SIM_CHECKS := scan-check-slice scan-check-top mbist-check mbist-faults reset-check-rtl reset-check-top abort-check power-shift-check collide-margin
+OWN_SIM_CHECKS := scan-check-slice scan-check-top mbist-check mbist-faults reset-check-rtl reset-check-top abort-check power-shift-check collide-margin bench-added bench-added-check
 
 .PHONY: own-sim-checks $(OWN_SIM_CHECKS) abort-check-wrong-design wrong-design-checks
 
