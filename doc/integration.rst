@@ -384,9 +384,9 @@ reset       entry pin  effect of this reset alone
 rst_core_n  north      The core and all four slices return to their
                        reset state. A batch is abandoned and no capture
                        is held, though the SRAMs keep their contents. An
-                       open AHB transfer ends with ERROR, the ADC FIFO
-                       drops its samples, and a running MBIST stops with
-                       DONE at 0.
+                       open AHB transfer ends with ERROR unless the core
+                       had already answered it, the ADC FIFO drops its
+                       samples, and a running MBIST stops with DONE at 0.
 rst_fab_n   north      It is the bus's HRESETn. The AHB slave and its
                        half of the crossing return to reset. A transfer
                        that has reached the core may still take effect.

@@ -378,12 +378,12 @@ The status bits cross to ``tck`` through a synchronizer each, timed to one
 rises, so a capture that shows ``DONE`` at 1 also shows the ``FAIL`` bits of
 that run. ``SIG_SEL`` reaches the synchronizers up to 3 ``clk_core`` cycles
 after the Update-DR that sets it, the signature of a top SRAM a cycle later
-and that of a slice SRAM 4 cycles later. A capture can therefore show the new ``SIG_SEL`` beside the previous
-signature. A signature is read by a Capture-DR that follows the Update-DR
-selecting it by at least 8 ``clk_core`` periods in Run-Test/Idle. In
-March C- every word read is all zeros or all ones, so the good signature is
-the same for every SRAM of one size. A signature tells a failing SRAM from a
-good one. The ``FAIL`` bits name the SRAM.
+and that of a slice SRAM 4 cycles later. A capture can therefore show the new
+``SIG_SEL`` beside the previous signature. A signature is read by a Capture-DR
+that follows the Update-DR selecting it by at least 8 ``clk_core`` periods in
+Run-Test/Idle. In March C- every word read is all zeros or all ones, so the
+good signature is the same for every SRAM of one size. A signature tells a
+failing SRAM from a good one. The ``FAIL`` bits name the SRAM.
 
 The instruction register and the MBIST register act on the rising edge of
 ``tck`` that leaves Update-IR or Update-DR. ``tdo`` is 0 outside Shift-IR and

@@ -17,20 +17,21 @@ the derivation of the main sizes are at the end of this document.
 RTL status
 ----------
 
-The sources are those of Release 2.2, and its RTL is frozen at commit
-16e0438: the RTL of Release 2.1 (frozen at 293c997) with four power levers
-and no change of function, ports or registers. The BIST logic of both
-levels sits behind clock gates that open only while a memory test runs, the
-lanes of ``mac_lane`` and the rotator of ``doppler_rot`` register their two
-19-bit sums of products in place of the four 18-bit products, and the
-registers that hold through the workload are gated on their load
-conditions: the slice's reference and configuration port registers, and at
-the top the batch sequencer's run geometry, shift, pass parameters and
-configuration write address and the bus slave's address register. The write
-stages, the synchronizers and every valid, counter and handshake register
-stay on the free-running clocks. Later RTL
-changes need a reason from a report, a review or a failing test. Earlier
-releases build from their own commits.
+The sources are those of Release 2.3. Its RTL is that of Release 2.2 (frozen
+at 16e0438: the RTL of Release 2.1 with four power levers) with the top's
+reset exits, crossing resets, reference writes, capture failures and per-row
+Doppler frequency mended at 0e4408d, and no change of ports or registers.
+The BIST logic of both levels sits behind clock gates that open only while a
+memory test runs, the lanes of ``mac_lane`` and the rotator of
+``doppler_rot`` register their two 19-bit sums of products in place of the
+four 18-bit products, and the registers that hold through the workload are
+gated on their load conditions: the slice's reference and configuration port
+registers, and at the top the batch sequencer's run geometry, shift, pass
+parameters and configuration write address and the bus slave's address
+register. The write stages, the synchronizers and every valid, counter and
+handshake register stay on the free-running clocks. Later RTL changes need a
+reason from a report, a review or a failing test. Earlier releases build
+from their own commits.
 
 At the freeze the slice synthesized to 15,740 cells (409,692 um2 of
 standard cells and SRAMs) with ``LANES`` of 6, and its outline was set again
@@ -420,8 +421,10 @@ reset       what a reset of this domain alone does
 rst_core_n  Core logic and all four slices return to their reset state
             and all registers to their reset values. A batch in progress
             is abandoned. The SRAM contents stay, but no capture is held.
-            An AHB transfer open or started meanwhile ends with ERROR.
-            The ADC FIFO drops its samples. A running MBIST stops, and its
+            An AHB transfer open or started meanwhile ends with ERROR,
+            or with the core's answer where the core answered it before
+            the reset. The ADC FIFO drops its samples. A running MBIST
+            stops, and its
             done bit reads 0. An Update-DR while ``rst_core_n`` is low is
             dropped, ``SIG_SEL`` included, and so is one on the first
             two or three rising edges of ``tck`` after it rises.
@@ -439,15 +442,15 @@ trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected. A
 ==========  ===========================================================
 
 Every reset must be held low for at least 200 ns with every clock running,
-which is more than four periods of the slowest clock (``clk_adc``,
-40.69 ns), because the other domains' crossing halves take it on their own
-clocks. No port accepts a transfer while the logic behind it is in reset:
-the AHB slave holds ``ahb_hreadyout`` low until its reset has been released,
-ADC samples are dropped, and the TAP stays in Test-Logic-Reset. Each reset synchronizer releases its domain on the
-second rising edge of its clock after the raw reset rises, so the first two
-edges after a reset are not acted on: the TAP leaves Test-Logic-Reset at the
-earliest on the third rising edge of ``tck``, and an ADC sample on either of
-the first two edges of ``clk_adc`` is dropped.
+which is more than four periods of the slowest clock (``clk_adc``, 40.69 ns),
+because the other domains' crossing halves take it on their own clocks. No
+port accepts a transfer while the logic behind it is in reset: the AHB slave
+holds ``ahb_hreadyout`` low until its reset has been released, ADC samples are
+dropped, and the TAP stays in Test-Logic-Reset. Each reset synchronizer
+releases its domain on the second rising edge of its clock after the raw reset
+rises, so the first two edges after a reset are not acted on: the TAP leaves
+Test-Logic-Reset at the earliest on the third rising edge of ``tck``, and an
+ADC sample on either of the first two edges of ``clk_adc`` is dropped.
 
 The modes are ``func``, ``shift`` and ``bist``. In ``shift``, ``test_mode``
 and ``scan_en`` are 1 and every clock runs at 25 MHz. In ``bist``,
