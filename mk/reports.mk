@@ -8,7 +8,9 @@ REPORT_LAYOUT_caf_slice ?= $(SLICE)
 REPORT_LAYOUT_kluang_caf ?= $(TOP)
 REPORT_CHECKS ?= $(CHECKS)
 REPORT_SIM_CHECKS ?= $(SIM_CHECKS)
-REPORT_SIM_NAMES ?= $(OWN_SIM_CHECKS)
+# the added bench runs keep their logs with the bench's (build/tb), so the
+# excerpt holds the checks that write build/simchecks
+REPORT_SIM_NAMES ?= $(filter-out bench-added bench-added-check,$(OWN_SIM_CHECKS))
 # commit of the layouts and sources that the runs read, when the excerpts are written at a later one
 REPORT_COMMIT ?= HEAD
 REPORT_OPTIONS ?=
