@@ -97,4 +97,8 @@ run                                    commit   level       stage      WNS     T
 2026-12-26_release_2_2 (top)           2e167d7  kluang_caf  routed     +0.142  0.000    +0.107  1,960 edges at GR        0      4,103,049
 2026-12-26_release_2_2 (slice)         2e167d7  caf_slice   sign-off   +0.657  0.000    +0.095  none                    0      --
 2026-12-26_release_2_2 (top)           2e167d7  kluang_caf  sign-off   +0.235  0.000    +0.081  1,960 edges at GR        0      --
+2026-12-27_release_2_3 (top, first)    0e4408d  kluang_caf  routed     +0.297  0.000    +0.101  2,863 edges at GR       0      4,102,194
+2026-12-27_release_2_3 (top)           4508fab  kluang_caf  placement  +0.342  0.000    -0.567  962 edges, free         --     4,077,437
+2026-12-27_release_2_3 (top)           4508fab  kluang_caf  routed     +0.297  0.000    +0.101  2,863 edges at GR       0      4,102,194
+2026-12-27_release_2_3 (top)           4508fab  kluang_caf  sign-off   +0.361  0.000    +0.084  2,863 edges at GR       0      --
 =====================================  =======  ==========  =========  ======  =======  ======  ======================  =====  ===========

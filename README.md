@@ -7,9 +7,9 @@ snapshot of each, correlates it against a downloaded reference capture over a
 grid of Doppler and delay bins in four hardened correlator slices
 (`caf_slice`), and reports the power map and an interpolated delay peak per
 channel over AHB-Lite. The top level is `kluang_caf`. The current release,
-2.2, runs the core clock at 150 MHz.
+2.3, runs the core clock at 150 MHz.
 
-![kluang_caf layout, Release 2.2](doc/images/kluang_caf.png)
+![kluang_caf layout, Release 2.3](doc/images/kluang_caf.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the notes for chip integration in
@@ -27,15 +27,16 @@ decided something in `runs/`.
 | 2.0 | 3ea584b | 150 MHz | caf_slice PASS; kluang_caf FAIL on the mutant draw alone | `git checkout 3ea584b && make signoff SIGNOFF_RUN_FLAGS=--release` |
 | 2.1 | 553d42d | 150 MHz | caf_slice PASS; kluang_caf FAIL on the mutant draw alone | `git checkout 553d42d && make signoff SIGNOFF_RUN_FLAGS=--release` |
 | 2.2 | 2e167d7 | 150 MHz | **caf_slice PASS; kluang_caf PASS** | `git checkout 2e167d7 && make signoff SIGNOFF_RUN_FLAGS=--release` |
+| 2.3 | 4508fab | 150 MHz | **caf_slice PASS; kluang_caf PASS** | `git checkout 4508fab && make signoff SIGNOFF_RUN_FLAGS=--release` |
 
 Each release builds from its own commit with an empty build folder, and its
 record in `runs/` gives the commands, times, verdicts and the views' sizes and
 checksums (`2026-12-25_release.rst`, `2026-12-25_release_1_1.rst`,
 `2026-12-25_release_1_2.rst`, `2026-12-26_release_2_0.rst`,
-`2026-12-26_release_2_1.rst`, `2026-12-26_release_2_2.rst`). The checksums
-of the 2.2 views are in `doc/handoff.sha256`. The sign-off command's `lock`
-item compares a checkout with the limits that are locked today, which are
-2.2's: `clk_core` at 6.666 ns in func and bist, the slice's die area of
+`2026-12-26_release_2_1.rst`, `2026-12-26_release_2_2.rst`,
+`2026-12-27_release_2_3.rst`). The checksums of the 2.3 views are in
+`doc/handoff.sha256`. The sign-off command's `lock` item compares a checkout
+with the limits that are locked today, which are those of 2.2 and 2.3: `clk_core` at 6.666 ns in func and bist, the slice's die area of
 790,200 to 791,400 um2, and the top's goals of at most 24,000 cells after
 synthesis, at most 140.0 mW in the workload window and a die area of
 4,806,900 to 4,808,100 um2. A rebuilt 1.0 to 2.1 therefore fails `lock`
@@ -43,162 +44,133 @@ against them, and its other checks judge it by its own committed limits.
 
 ## Status
 
-**Release 2.2 is the current release, and both levels are signed off.** It
-keeps the function, ports, register map, testbench and 150 MHz grade of
-Release 2.1 and brings the top's workload power from 147.955 to 118.212 mW,
-under the specification's goal of 140.0 mW. Its RTL is frozen at 16e0438,
-both outlines were set at 22fb75a, and the release build of 2e167d7, from a
-clean clone with an empty build folder and an empty HOME, built and judged
-both levels with `make signoff SIGNOFF_RUN_FLAGS=--release` in 39 minutes
-(`runs/2026-12-26_release_2_2.rst`):
+**Release 2.3 is the current release, and both levels are signed off.** It
+mends seven defects of Release 2.2 that were found at the top's ports against
+the specification and the interface document, with the slice, the outlines,
+the ports, the register map and the 150 MHz grade of 2.2. The RTL and
+constraints of the top changed in one commit (0e4408d), the top was laid out
+again, and the release build of 4508fab, from a clean clone with an empty build
+folder and an empty HOME, built and judged both levels with `make signoff
+SIGNOFF_RUN_FLAGS=--release` in 43 minutes
+(`runs/2026-12-27_release_2_3.rst`):
 
-- **caf_slice SIGNOFF PASS**, 30 checks passed.
-- **kluang_caf SIGNOFF PASS**, 31 checks passed, the first signed-off top
-  of any release. Its mutant draw catches 26 of 30 against the bar of 26,
-  and its three goals (cells, power and die area) pass.
-- Own checks 17 of 17, own simulation checks all passing with the collide
-  margin among them, both final netlists EQUIVALENT, hand-off views of both
-  levels agreeing.
-- A second clean build of 2e167d7 gave all 87 synthesis, stage, final, SPEF
-  and view files with the release build's SHA-256, and 20 of the 26
-  hand-off views; the six SDC views differ only in the date line that the
-  timer writes.
+- **caf_slice SIGNOFF PASS**, 30 checks passed. Its layout and views are
+  those of 2.2 byte for byte.
+- **kluang_caf SIGNOFF PASS**, 31 checks passed, with its goals (cells,
+  power and die area) met.
+- Own checks 17 of 17, own simulation checks all passing, both final
+  netlists EQUIVALENT, hand-off views of both levels agreeing.
 
-What 2.2 changed against 2.1:
+What 2.3 changes against 2.2 (each defect has a testbench run that fails on
+47c9e48, the last 2.2 commit, and passes now; `make bench-added-check` shows
+the failures again):
 
-- Power (`runs/2026-12-26_power_table_2_2.rst`,
-  `runs/2026-12-26_full_pass_2_2.rst`): `make power-table` ranked the
-  levers from the 2.1 release build, and each was measured with the sign-off
-  power check on a layout of that change alone.
+| defect of 2.2 | mend | run |
+|---|---|---|
+| after `rst_fab_n`, address phases on the third to fifth `clk_fab` edge were ignored, and on a shared bus their data phases ended OKAY with no data | the slave's reset state is IDLE; a transfer taken before the bridge half is up waits, as one during a core reset does | `fabric_reset_exit` |
+| a fabric reset while a reference write waited for its slice wrote 0 to half-word 0 | the register file takes the address and data as it accepts the write | `fabric_reset_reference` |
+| a capture across `CTRL.CHAN_EN` cleared and set again was reported good | the channelizer's clear at the enable fails the capture as an ADC flush does | `capture_chan_en` |
+| an ADC reset in the cycle after the marked channel-0 word left the capture busy for good | the channel output register is kept through a flush, like the mark state | `flush_mark` |
+| `DOPPLER_START` written during a run was never used, and `DOPPLER_STEP` accumulated | each row starts at `DOPPLER_START + r * DOPPLER_STEP` from the registers of that moment | `doppler_row` |
+| a reset of one domain cleared both flops of a crossing half asynchronously to its clock, so reset-tree skew could pass a pulse to logic that is not reset | each half takes the other domain's reset through `reset_cross`, on its own clock, and the crossings' held data have no reset | `reset_skew` |
+| the MBIST status bits into the TAP were bounded to 40 ns, while FAIL must lead DONE by one `clk_core` cycle | bounded to one `clk_core` period, with the reason in the constraint | constraints |
 
-  | lever | commit | slice, mW | top, mW |
-  |---|---|---|---|
-  | 2.1 release build | 553d42d | 29.820 | 147.955 |
-  | a: gates for the idle memory-BIST logic, open from a run's start to its done | e6ef273 | 27.100 | 133.31 (sum of both levels' runs) |
-  | b: `mac_lane` registers its two 19-bit sums of products | 6de5f40 | 27.333 | about 138.0 |
-  | c: `doppler_rot` registers its two sums of products | 8151b23 | 28.569 | about 143.0 |
-  | b and c together | | 26.547 | 135.105 |
-  | d: gates for the registers that hold through the workload | 16e0438 | 28.955 | 143.55 (sum) |
-  | all four, release build | 2e167d7 | 23.118 | 118.212 |
+Beside the mends, the route stage now routes a clock trunk again, clear of
+the shape, where the router ran it within the rule's spacing of a supply
+shape (6224167; the first layout of the mended top failed the trunk check
+there), and three added runs catch mutants that the twelve runs of 2.2 let
+survive. The testbench's reaches into the design, which the added runs need,
+sit in `tests/bench/design_probes.sv`, outside the files that the sign-off
+command reads.
 
-  The lane and rotator changes put their adders behind the multipliers, so
-  they were judged with delays as well (`make timed-power`): they keep their
-  gain with the glitches charged (review P3).
-- Outlines: at the freeze the slice synthesizes to 409,692 um2, so at the
-  requirements' 52% in whole rows it is 904.80 x 874.02 um (790,813 um2;
-  2.1 904.80 x 911.82 um), and its channel pins now count from its north
-  edge. The top keeps the slices' row and channels, and its strip of 101 rows
-  makes it 3,760.32 x 1,278.48 um (4,807,494 um2; 2.1 3,760.32 x 1,327.62
-  um). The north supply taps stand one TopMetal2 pitch lower; every pin keeps
-  its place along its edge (`doc/integration.rst`, Release 2.2).
-- Flow: the slice's routing stage is now the top's (review T7): extraction at
-  the technology's cut resistances, each corner's parasitics scaled as
-  sign-off scales them, repair on estimates from the extraction rules, and a
-  last hold repair on the extraction. Repair at global route inserts no
-  buffer where it inserted 968, and the slice's three corner SPEF views now
-  differ (`runs/2026-12-26_slice_route_2_2.rst`). The top's placement holds
-  the write stages in their regions through repair, and a clock trunk that
-  cannot be widened into its pin is routed again on its own (c2a87e7), after
-  both own checks failed on the first layout with the new slice.
-- Checks: `make signoff` runs the collide margin at both grades among its
-  own simulation checks, so a copy whose `RUN_BUSY` falls 88 cycles early,
-  which the locked bench passes at 8.333 ns, fails it. `make timed-power-top`
-  times the top's own logic with delays, and `make march-engine-proof` proves
-  the gated march engine equal to 2.1's at every port.
-- The review of 2.2 is rows P1 to P5 of `doc/design_review.rst`, each with
-  its state at the release.
+### Release 2.3 figures
 
-### Release 2.2 figures
-
-Every figure is from the release build of 2e167d7
-(`runs/2026-12-26_release_2_2.rst`) unless its run says otherwise: its
+Every figure is from the release build of 4508fab
+(`runs/2026-12-27_release_2_3.rst`) unless its run says otherwise: its
 sign-off runs (`signoff run signoff/NAME.toml --release` inside `make
 signoff`), `make own-checks` and `make own-sim-checks` in the same build, its
-flow logs, and the targets named on its layouts. Power, drop and current
-density are read in the batch window of the workload run at 150 MHz. Report
-excerpts are in `runs/reports/`.
+flow logs, and the targets named on its layouts. The slice's layout and
+views are those of 2.2 byte for byte, so its figures are 2.2's. Power, drop
+and current density are read in the batch window of the workload run at
+150 MHz. Report excerpts are in `runs/reports/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner, func and bist | 150 MHz, slack >= 0 | slice +0.657 ns, top +0.235 ns, flat +0.142 ns (2.1: +0.829, +0.519, +0.445) | sign-off, slack; own-flat |
-| hold, fast corner | slack >= 0 after 50 ps | slice +0.095 ns, top +0.081 ns, flat +0.085 ns | sign-off, slack; own-flat |
-| scan shift, 25 MHz | slack >= 0 | flat +3.983 ns setup, +0.085 ns hold | own-flat |
-| flow against sign-off | the top's 20 worst setup ends within 0.05 ns, or explained | all 20 read 0.065 to 0.096 ns worse in the flow in func and bist (2.1: 0.066 to 0.108), on the safe side (listed) | make endpoint-compare |
+| clk_core setup, slow corner, func and bist | 150 MHz, slack >= 0 | slice +0.657 ns, top +0.361 ns, flat +0.297 ns (2.2: +0.657, +0.235, +0.142) | sign-off, slack; own-flat |
+| hold, fast corner | slack >= 0 after 50 ps | slice +0.095 ns, top +0.084 ns, flat +0.090 ns | sign-off, slack; own-flat |
+| scan shift, 25 MHz | slack >= 0 | flat +3.982 ns setup, +0.090 ns hold | own-flat |
+| flow against sign-off | the top's 20 worst setup ends within 0.05 ns, or explained | all 20 read 0.051 to 0.125 ns worse in the flow in func and bist (2.2: 0.065 to 0.096), on the safe side (listed) | make endpoint-compare |
 | workload pass | at most 1,040 cycles | 1,036 cycles at both levels | sign-off, goals |
-| top cells after synthesis | goal 24,000 | 21,819 (2.1: 22,080) | sign-off, goals and size |
-| power, batch window | goal 140.0 mW | **118.212 mW**, each slice 23.118 mW (2.1: 147.955 and 29.820), at zero delay | sign-off, goals and power; runs/reports/power.rst |
-| power with cell delays, one pass | none (the goal is judged at zero delay) | OpenROAD over slice 0's pass 12: top's own logic 25.958 mW zero delay, 41.443 mW timed (37.4%, the channelizer 50.1%); slice 23.233 / 31.489 mW (26.2%); chip 118.890 / **167.399 mW** (29.0%); the router's timer reads the chip 145.115 mW timed | make timed-power, timed-power-top; runs/2026-12-26_timed_power_top_2_2.rst | make timed-power, timed-power-top |
-| outlines | goals 790,200 to 791,400 um2 (slice), 4,806,900 to 4,808,100 um2 (top) | slice 904.80 x 874.02 um (790,813 um2) at 52.25%; top 3,760.32 x 1,278.48 um (4,807,494 um2), strip of 101 rows at 54.99% against 55% | sign-off, goals; own-utilization |
-| units in their regions | 95% of each unit's cells | write stages 100%, every region 99.3% or more | own-floorplan; CI floorplan check |
-| static IR at peak, per level | slice 0.6%, top 1.0% | slice 0.076% VDD, 0.082% VSS; top 0.308% VDD, 0.263% VSS | sign-off, ir; runs/reports/ir.rst |
+| top cells after synthesis | goal 24,000 | 22,265 (2.2: 21,819; the per-row product and the crossing resets) | sign-off, goals and size |
+| power, batch window | goal 140.0 mW | **117.613 mW**, each slice 23.118 mW (2.2: 118.212), at zero delay | sign-off, goals and power; runs/reports/power.rst |
+| power with cell delays, one pass | none (the goal is judged at zero delay) | OpenROAD over slice 0's pass 12: top's own logic 25.371 mW zero delay, 39.008 mW timed (35.0%, the channelizer 47.9%); slice 23.233 / 31.489 mW; chip 118.303 / **164.964 mW** (28.3%); the router's timer reads the chip 142.883 mW timed | make timed-power, timed-power-top on the build of 6224167 (the same layouts) |
+| outlines | goals 790,200 to 791,400 um2 (slice), 4,806,900 to 4,808,100 um2 (top) | slice 904.80 x 874.02 um (790,813 um2); top 3,760.32 x 1,278.48 um (4,807,494 um2), strip of 101 rows at 54.91% against 55% | sign-off, goals; own-utilization |
+| units in their regions | 95% of each unit's cells | write stages 100%, every region 98.2% or more | own-floorplan; CI floorplan check |
+| static IR at peak, per level | slice 0.6%, top 1.0% | slice 0.076% VDD, 0.082% VSS; top 0.308% VDD, 0.260% VSS | sign-off, ir; runs/reports/ir.rst |
 | static IR at 1.25 x peak, both levels | 2% per rail | 0.48% VDD, 0.43% VSS | runs/reports/ir.rst |
-| EM at 1.25 x peak | 35% of the LEF DC limit | top 24.3% (Metal1 VDD), slice 17.6% (Metal1 VSS) | own-em; runs/reports/em.rst |
-| clock trunks | 2 x width and spacing, 2 um taper at a pin | every trunk wire at twice the rule; longest taper 1.98 um top, 1.67 um slice | own-trunks |
-| clock-path slew | 0.35 ns | worst 0.218 ns top (a `clk_core` buffer), 0.189 ns slice (the rover SRAM's BIST clock pin), slow corner | own-clock-slew |
-| TopMetal2, supply taps | top only, power only; 5 VDD and 5 VSS | slice none; top 5.00 um beside wide lines; 5 + 5 taps alternating, the north ones one pitch lower than 2.1 | own-topmetal2, own-taps |
-| memory BIST reads from the BIST clock pin | slack >= 0 | worst +0.785 ns (slice reference SRAM), top +0.938 ns (history SRAM) | make bist-read-timing |
-| path classes | slack >= 0 in every class | every class of both levels met at placement, after the trees and routed; worst routed class the mixer, +0.142 ns | make path-classes |
-| scan, MBIST, reset, abort, power shift, collide margin | every chain shifts; every SRAM passes at 150 MHz; one shift per run; no negative margin | 4 + 23 chains; 11 SRAMs and 11 fault runs; every map cell at one shift; margins 63 / 21 / 292 cycles at 6.666 ns and 58 / 9 / 277 at 8.333 ns | own-sim-checks; runs/reports/simulations.rst |
-| coverage | 90% lines and branches | slice 99.38% / 99.06%, top 99.00% / 98.34% | sign-off, coverage |
+| EM at 1.25 x peak | 35% of the LEF DC limit | top 17.6% (Metal1 VDD), slice 17.6% (Metal1 VSS) | own-em; runs/reports/em.rst |
+| clock trunks | 2 x width and spacing, 2 um taper at a pin | every trunk wire at twice the rule, nearest Metal5 neighbour 0.420 um; longest taper 1.98 um top, 1.67 um slice | own-trunks |
+| clock-path slew | 0.35 ns | worst 0.206 ns top (a `clk_core` buffer), 0.189 ns slice (the rover SRAM's BIST clock pin), slow corner | own-clock-slew |
+| TopMetal2, supply taps | top only, power only; 5 VDD and 5 VSS | slice none; top 5.00 um beside wide lines; 5 + 5 taps alternating | own-topmetal2, own-taps |
+| memory BIST reads from the BIST clock pin | slack >= 0 | worst +0.785 ns (slice reference SRAM), top +1.085 ns (history SRAM) | make bist-read-timing |
+| path classes | slack >= 0 in every class | every class of both levels met at placement, after the trees and routed; worst routed class the mixer, +0.297 ns | make path-classes |
+| scan, MBIST, reset, abort, power shift, collide margin, added runs | every chain shifts; every SRAM passes at 150 MHz; one shift per run; no negative margin; the added runs pass and fail on 2.2 | 4 + 23 chains; 11 SRAMs and 11 fault runs; every map cell at one shift; margins 63 / 21 / 292 cycles at 6.666 ns and 58 / 9 / 277 at 8.333 ns; the nine added runs pass at both grades in both simulators, and the six for the 2.2 defects fail on 47c9e48 | own-sim-checks; runs/reports/simulations.rst |
+| coverage | 90% lines and branches | slice 99.38% / 99.06%, top 99.00% / 98.23% | sign-off, coverage |
 | mutants | sign-off bar (85%, control 70%) | slice 26 of 30 and 15 of 20; top 26 of 30 and 17 of 20 | sign-off, mutants |
-| DRC, LVS, antenna, router | clean | clean at both levels; the kit's extra DRC rules, which a release run leaves out, ran clean on the release layouts in drc-only runs (862 rules, 1,359 s slice, 2,154 s top); the stricter antenna deck gave no marker in its 31 rules on the top's GDS with the slices merged | sign-off; runs/2026-12-26_release_2_2.rst |
-| supply netlist view against GDS | LVS match | both levels' `LEVEL_pg.v` match their GDS in the kit's KLayout LVS deck with the SRAMs compared at their pins: slice 174,038 devices (14 min), top 1,046,492 with the slices (56 min, 1.7 GB); not run for 2.1 | make handoff-lvs; runs/2026-12-26_handoff_lvs_2_2.rst |
-| global route crowding | no overflow | no overflow; top 1,097 gcell edges over their adjustment at placement, 1,932 at global route and 1,960 after repair, all with free tracks (2.1: 460, 615, 582); slice none | flow logs; `runs/images/congestion_2_2_kluang_caf.png` |
+| DRC, LVS, antenna, router | clean | clean at both levels; the kit's extra DRC rules, which a release run leaves out, ran clean on these layouts in non-release runs (590 rules and the extra deck, slice 786 s, top 2,197 s); the stricter antenna deck was not run again | sign-off; runs/2026-12-27_release_2_3.rst |
+| supply netlist view against GDS | LVS match | not run again for 2.3; the slice's views are 2.2's, whose LVS matched (runs/2026-12-26_handoff_lvs_2_2.rst) | make handoff-lvs |
+| global route crowding | no overflow | no overflow; top 962 gcell edges over their adjustment at placement, 1,813 at global route and 2,863 after repair, all with free tracks (2.2: 1,097, 1,932, 1,960); slice none | flow logs |
 | spare cells | about 2% of each level's cells | slice 338 in 26 clusters, pitch 170 um; top 464 in 29 clusters, pitch 224 um; a trial change in metal alone at each level passes frozen, routing and antenna | make spare-lists, spare-trial |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC at 6.666 ns | both levels, views agree; wrapper port slacks with the specification's budgets within 0.15 ns of sign-off with ideal clocks | make handoff, handoff-wrapper; doc/handoff.rst |
-| rebuild | byte for byte | a second clean build of 2e167d7: all 87 stage, final, SPEF and view files and 20 hand-off views equal, the 6 SDC views but for their date line | runs/2026-12-26_release_2_2.rst |
-| bench CPU time | 40 s guidance | 59 s slice, 64 s top in the release runs (2.1: 47.2 and 44.9); margin not kept | sign-off, bench |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC at 6.666 ns | both levels, views agree; wrapper port slacks with the specification's budgets within 0.11 ns of sign-off with ideal clocks at every functional interface, but the scan outputs' hold reads 0.437 ns (slow) and 0.190 ns (fast) above sign-off | make handoff, handoff-wrapper; doc/handoff.rst |
+| rebuild | byte for byte | the release build's layouts equal a build of 6224167 on the same machine, and the slice's equal 2.2's; no second clean build of 4508fab was made | runs/2026-12-27_release_2_3.rst |
+| bench CPU time | 40 s guidance | 60 s top, 62 s slice for the twelve runs of the sign-off command (2.2: 64 and 59); margin not kept | sign-off, bench |
 
-Closed at 2.2: the top's power goal and both die-area goals on the 2.2
-outlines, the top's sign-off (its mutant draw now reaches the bar), the
-slice's corner parasitics (review T7 at the slice), the collide margin in
-`make signoff`, the top's glitch share (measured), LVS of both levels'
-supply netlist views against their GDS and the byte-for-byte rebuild. Open
-for 2.2, each with its reason:
+Closed at 2.3: the seven defects of the 2.2 top, each with a run that fails
+on 47c9e48 (the MBIST status bound in the constraints), a clock trunk that
+the router ran within the rule's spacing of a supply shape, and three
+mutants that the bench let survive, each caught by an added run. Open for
+2.3, each with its reason:
 
-- The bench's runs take 59 to 64 s of CPU in all against the sign-off
-  command's 40 s guidance, more than in 2.1 (44.9 to 47.2 s), because the
-  new clock gates add to the simulator's clock-gate handling. Cutting it
-  needs an RTL change, which the freeze rules out without a failing check.
-- With cell delays the chip reads 167.4 mW over one workload pass in
-  OpenROAD (145.1 mW in the router's timer), above the 140.0 mW goal that
-  sign-off judges at zero delay; the top's own logic has a glitch share of
-  37.4%, and 15.4 of its 15.5 mW of glitches are in the channelizer (run
-  record Timed power of the 2.2 top). IR and EM are checked at 1.25 times
-  the zero-delay figure; at the timed figure, 1.41 times it, both levels'
-  drop is about 0.54% against 2% and the worst EM about 27.5% against 35%.
-  The chip's supply is to be planned on the timed figure. A lever on the
-  channelizer's glitches is an RTL change, which the freeze leaves to a later
-  release.
-- 4.32 mW of the 2.1 table sit in registers behind closed gates whose data
-  pins still toggle (`u_result_hold` and the CIC's comb stages). It was not
-  a lever of the plan and is left for a later release.
-- The flow reads the top's 20 worst setup ends 0.065 to 0.096 ns worse than
-  sign-off, against the 0.05 ns asked, from its extraction of short nets;
-  the error is on the safe side.
-- The strip is crowded at global route where the east-west wires cross into
-  the result path under `u_map0` (x 1,750 to 2,750 um): 1,097 gcell edges
-  over their adjustment at placement against 460 in 2.1, because the strip
-  is 3 rows lower and the top's netlist follows the slice's new timing
-  views. Every edge has free tracks, the router finishes with no violation,
-  and the floorplan is frozen (`runs/images/congestion_2_2_kluang_caf.png`
-  beside `congestion_2_1_kluang_caf.png`).
-- The strip's final cells fill 54.99% of its rows against the 55% of the
-  outline rule, so the 2.2 outline has no room for more repair or spares.
+- The sign-off command takes twelve bench runs and refuses a bench that
+  reaches inside the design, so its bench, coverage, gate-level and mutant
+  items see the twelve runs of 2.2; the nine added runs, whose probes reach
+  inside, are judged by `make own-sim-checks` and CI. The three mutants that
+  they catch therefore still survive the sign-off draw, which passes at 26 of
+  30 against 26; the fourth survivor (`cfg_wdata_q` of a write stage without
+  its reset) is equivalent.
+- The bench's twelve runs take 60 to 62 s of CPU against the 40 s guidance.
+- With cell delays the chip reads 165.0 mW over one workload pass in
+  OpenROAD (142.9 mW in the router's timer), above the 140.0 mW goal that
+  sign-off judges at zero delay; the channelizer holds most of the top's
+  glitches. IR and EM are checked at 1.25 times the zero-delay figure.
+- A crossing half is cleared by another domain's reset two stages after that
+  reset reaches it, and the toggle that the same reset clears on the far
+  side passes more cells to the half's synchronizer, so at worst both arrive
+  at one edge. That order is argued in the run record, not timed: the
+  constraints bound the reset's path from above only.
+- A TAP held without `tck` through a `rst_core_n` pulse that follows an odd
+  number of MBIST Update-DRs lets the core take the last update again; the
+  specification asks for every clock running during a reset.
+- `rst_core_n` asserts asynchronously in the core, so a register that drives
+  an SRAM input can clear at any point of a cycle; an access in flight then
+  was not analysed against the specification's promise that the SRAM
+  contents stay.
+- The flow reads the top's worst setup ends 0.051 to 0.125 ns worse than
+  sign-off, on the safe side, against the 0.05 ns asked.
+- The top's timing models, in the wrapper with ideal clocks, read the scan
+  outputs' hold 0.437 ns (slow) and 0.190 ns (fast) above sign-off; every
+  functional interface lies within 0.11 ns.
+- The strip is crowded at global route (2,863 edges after repair, all with
+  free tracks) and its cells fill 54.91% of its rows against 55%.
 - Metal fill: the layouts carry none, so every minimum density of the kit's
-  deck fails at both levels while every maximum passes (`make density`), and
-  the slice's whole-die Activ now fails too (34.97% against 35%); chip
-  integration fills the block, and the sign-off timing has no fill
-  parasitics.
+  deck fails (not run again for 2.3); chip integration fills the block.
 - The sign-off command's RTL check leaves 226 of the slice's 1,851 register
-  next states and 62 of the top's 4,979 to 20,000 random cycles (the lanes'
-  and rotator's sums, and the FIR, mixer and power-unit products); the
-  equivalence check proves both final netlists in full.
-- The supply netlist LVS compares the kit's SRAM macros at their pins: at
-  the transistor level the kit's 256x64 macro does not match its own CDL,
-  and the deck then compares nothing above it. The top's other macros were
-  not run at the transistor level. The LVS takes about 70 minutes for both
-  levels and is not part of CI.
+  next states and 73 of the top's 16,211 compare points to 20,000 random
+  cycles; the equivalence check proves both final netlists in full.
+- The supply netlist LVS, the stricter antenna deck and `make density` were
+  not run again for 2.3, and the LVS compares the kit's SRAMs at their pins.
+- The specification's FIR section gives the 120 MHz figure of 14.6 cycles an
+  output (18.3 at 150 MHz).
 
 Weaknesses of the bench found so far: the edge check follows the bench's own
 model of the AHB crossing, so a design with one more synchronizer stage would
@@ -211,10 +183,20 @@ every run, because the last map write lands one cycle before the swap
 only, and it passes a slice that goes idle early (review S7). The power-shift
 check reaches its offsets by stretching one low phase of `clk_fab`, and it
 runs on the RTL alone. A copy whose `RUN_BUSY` falls 88 cycles early passes
-the locked bench at 8.333 ns; the collide margin of `make signoff` fails it.
-The top's timed replay lets a bus check or a channel word match one cycle
-early or late at a crossing, capped per transfer and per word; its
-late-input copy fails on other mismatches, within 3 of the channel cap.
+the bench at 8.333 ns; the collide margin of `make signoff` fails it. The
+top's timed replay lets a bus check or a channel word match one cycle early
+or late at a crossing, capped per transfer and per word. The `doppler_row`
+run relies on its write landing in row 1, `flush_mark` prints CAPTURE_TIME
+without checking it, and `reset_skew` models the skew of one flop's clear
+(and of the bridge's request fields) in zero-delay simulation.
+
+## Release 2.2
+
+Release 2.2 (2e167d7) brought the top's workload power from 147.955 to
+118.212 mW and was the first release whose top passed its release sign-off
+(`runs/2026-12-26_release_2_2.rst`). Its figures, closed and open items are
+in this README as it stood before 2.3's release (`git show 47c9e48:README.md`),
+and its views in `git show 47c9e48:doc/handoff.rst`.
 
 ## Release 2.1
 
@@ -238,7 +220,7 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the slice flow through placement with equivalence and the floorplan check, the top through placement with its floorplan check (units in their regions, seen to fail with the channelizer's region moved), early sign-off of both levels |
+| `make ci` | the CI checks: RTL, testbench, coverage and mutants of both levels, the added bench runs and their check against 2.2, the slice flow through placement with equivalence and the floorplan check, the top through placement with its floorplan check (units in their regions, seen to fail with the channelizer's region moved), early sign-off of both levels |
 | `make bench`, `make bench BENCH_PERIOD=8.333` | every testbench run at 6.666 ns or at the period given, in Verilator; `make bench-four-state` in the four-state simulator |
 | `make bench-added`, `make bench-added-check` | the nine runs added after Release 2.2 at both grades in Verilator and the four-state simulator, with the design probes of `tests/bench/design_probes.sv` bound into the testbench; the six written for the defects of 2.2 seen to fail at both grades on its RTL (47c9e48, from git). The sign-off command builds the testbench without the probes and runs the twelve others, and the added runs stop at once in such a build |
 | `make bench-wrong-design`, `make bench-edge-check` | the testbench seen to fail at both grades on a wrong design and with the sweeps' stretch taken out |
@@ -268,16 +250,15 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 | `make unit-cells`, `make cell-classes`, `make bus-wires`, `make unit-map` | the top's synthesized cells by unit; a DEF's placed cells and area by class (`CLASS_DEFS`); the reach of the slices' result and write buses in the top's placement (`BUS_DEF`); a picture of the top's placement coloured by unit |
 | `make congestion-map` | a picture of the top's crowded gcells at placement over its cells and macros, with their count by 250 um column (`CONGESTION_LAYOUT` another top) |
 
-`.ci/run` calls `make ci`, which now runs the collide margin as well; from a
-clean clone with an empty HOME it passed in 14 min 48 s at 50af176 (2.2 with
-its documents; the later commits change documents only), in 17 min 0 s at
-2b8fbac while the release's LVS and timed runs shared the machine, in
-12 min 29 s at 574fba3, in 12 min 40 s at 553d42d, the 2.1 release commit,
-and in 10 min 28 s at d3555e2 for Release 2.0. `make signoff
-SIGNOFF_RUN_FLAGS=--release` of Release 2.2 from a clean clone ran as its
-release record gives, and a second clean build rebuilt every layout and view
-byte for byte. `build/` may be a link to a cache folder; every stage reruns
-when the content of its inputs changes.
+`.ci/run` calls `make ci`, which runs the collide margin and the added bench
+runs with their check against 2.2 as well; from a clean clone with an empty
+HOME it passed in 16 min 58 s at 4508fab, the 2.3 release commit, while the
+release build shared the machine (the later commits change documents and
+the report target only), in 14 min 48 s at 50af176 (2.2), in 12 min 40 s at
+553d42d (2.1) and in 10 min 28 s at d3555e2 (2.0). `make signoff
+SIGNOFF_RUN_FLAGS=--release` of Release 2.3 from a clean clone ran as its
+release record gives. `build/` may be a link to a cache folder; every stage
+reruns when the content of its inputs changes.
 
 ## Tools
 
