@@ -6,9 +6,9 @@ inside it. ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/`` from the final databases in ``build/LEVEL``, then
 checks that they agree. ``HANDOFF_LAYOUT_caf_slice`` and
 ``HANDOFF_LAYOUT_kluang_caf`` name other layout folders. The views of
-Release 2.2 are written in its release build at 2e167d7 from
-``build/LEVEL``, as were those of Release 2.1 at 553d42d and Release 2.0 at
-3ea584b. Those of Release 1.2 are written at 6b5fc8a from the
+Release 2.3 are written in its release build at 4508fab from
+``build/LEVEL``, as were those of Release 2.2 at 2e167d7, Release 2.1 at
+553d42d and Release 2.0 at 3ea584b. Those of Release 1.2 are written at 6b5fc8a from the
 change's layouts in ``build/eco/LEVEL`` after ``make eco-top``. Every view is
 written afresh on each call, and none is committed. ``make handoff-sums``
 writes the SHA-256 of every view to ``doc/handoff.sha256``, which is
@@ -72,15 +72,15 @@ level, which the written file names as a ``-reference_pin``. The timing model
 carries the tree delay of each clock pin. With ideal clocks the timer counts
 a port budget from the block's registers, as the constraints do. With
 propagated clocks it counts from the block's clock pin, and the input hold
-slack drops by about the clock latency. In the slow model of Release 2.2 the top's
-registers are reached 2.061 to 2.252 ns after ``clk_core``, 0.643 to
-0.652 ns after ``clk_fab``, 0.874 to 0.942 ns after ``clk_adc`` and 0.448 to
-0.465 ns after ``tck``, and the slice's 1.137 to 1.321 ns after its
+slack drops by about the clock latency. In the slow model of Release 2.3 the
+top's registers are reached 2.173 to 2.461 ns after ``clk_core``, 0.795 to
+0.847 ns after ``clk_fab``, 0.519 to 0.666 ns after ``clk_adc`` and 0.449 to
+0.462 ns after ``tck``, and the slice's 1.137 to 1.321 ns after its
 ``clk_core``, at an ideal input slew (``make handoff`` in the release build
-of 2e167d7). Each level's three SPEF views are its own extraction of that
+of 4508fab). Each level's three SPEF views are its own extraction of that
 corner, scaled as sign-off scales it; in Release 2.1 the slice's three were
 one extraction. The port slacks of both clock settings against sign-off are
-in the run record Release 2.2.
+in the run record Release 2.3.
 
 Agreement check
 ---------------
@@ -181,17 +181,16 @@ run (``SIGNOFF_RUN_kluang_caf``). Scan ports are timed on the clock of their
 chain, and in func only for hold. Resets, ``test_mode`` and ``scan_en`` carry
 no budget in the wrapper.
 
-Release 2.2 views
+Release 2.3 views
 -----------------
 
 Sizes in bytes and the first 16 hex digits of each file's SHA-256, from
-``build/handoff`` of the release build of 2e167d7 (``make handoff``, then
+``build/handoff`` of the release build of 4508fab (``make handoff``, then
 ``make handoff-sums``, which wrote ``doc/handoff.sha256`` with the full
 checksums). The timer writes the date into the third line of each SDC file,
-so those six checksums change on every call. A second clean build of 2e167d7
-wrote every other view with the same checksum, and the six SDC files equal
-but for that line. The views of Release 2.1 are listed in this document as
-it stood before 2.2's release (``git show 2e167d7:doc/handoff.rst``).
+so those six checksums change on every call. The slice's other views equal
+those of Release 2.2. The views of Release 2.2 are listed in this document as
+it stood before 2.3's release (``git show 47c9e48:doc/handoff.rst``).
 
 ==========  ======================  ==========  ================
 level       view                    bytes       SHA-256
@@ -206,20 +205,20 @@ caf_slice   caf_slice_fast.lib      713,986     ec36f88138ce1c8c
 caf_slice   caf_slice_slow.spef     26,036,840  fea45c0b545bea0f
 caf_slice   caf_slice_typ.spef      26,036,839  4a80046b376cc5a6
 caf_slice   caf_slice_fast.spef     26,036,840  8d9e0d1c905fe293
-caf_slice   caf_slice_func.sdc      99,734      be2339f0a6d09224
-caf_slice   caf_slice_shift.sdc     99,619      bb05849289c47ca5
-caf_slice   caf_slice_bist.sdc      99,734      38bfe9b66dcd3633
-kluang_caf  kluang_caf.gds          68,142,424  64e1c381722227ff
-kluang_caf  kluang_caf.lef          79,343      89b408f7316d79de
-kluang_caf  kluang_caf.v            5,918,224   9168ccf8a5c7c931
-kluang_caf  kluang_caf_pg.v         6,890,743   45c5efe9cf8f67a5
-kluang_caf  kluang_caf_slow.lib     563,033     2d7433a63fa5d863
-kluang_caf  kluang_caf_typ.lib      569,176     ec7299292891df26
-kluang_caf  kluang_caf_fast.lib     578,905     db7929911227ddf8
-kluang_caf  kluang_caf_slow.spef    59,195,297  ed1379999d02e68c
-kluang_caf  kluang_caf_typ.spef     59,195,296  4b4f77bde4360799
-kluang_caf  kluang_caf_fast.spef    59,195,297  7f603ac415eaeceb
-kluang_caf  kluang_caf_func.sdc     145,771     548383d1320f57f9
-kluang_caf  kluang_caf_shift.sdc    143,847     5dd3436958865b38
-kluang_caf  kluang_caf_bist.sdc     145,771     a7872efde2a0257a
+caf_slice   caf_slice_func.sdc      99,734      9d816befc46b739e
+caf_slice   caf_slice_shift.sdc     99,619      46ca55abde7a3295
+caf_slice   caf_slice_bist.sdc      99,734      300569d00a791b73
+kluang_caf  kluang_caf.gds          67,573,236  6010a171ccd3d704
+kluang_caf  kluang_caf.lef          73,511      3d355b1922ef8ca2
+kluang_caf  kluang_caf.v            5,925,586   ddbebdac6c319f41
+kluang_caf  kluang_caf_pg.v         6,893,845   62d1ce74760f6beb
+kluang_caf  kluang_caf_slow.lib     566,302     94f97cb58fa98d98
+kluang_caf  kluang_caf_typ.lib      569,851     a4e3290b75dc26e4
+kluang_caf  kluang_caf_fast.lib     574,218     c974af6b0c9af87e
+kluang_caf  kluang_caf_slow.spef    57,336,568  abb0284b09e6c7cf
+kluang_caf  kluang_caf_typ.spef     57,336,567  06c31bdf61a327f0
+kluang_caf  kluang_caf_fast.spef    57,336,568  00174e397fd87043
+kluang_caf  kluang_caf_func.sdc     147,392     22282c767d2838b3
+kluang_caf  kluang_caf_shift.sdc    145,470     c8f04ce3101f9702
+kluang_caf  kluang_caf_bist.sdc     147,392     f623848263f205f8
 ==========  ======================  ==========  ================
