@@ -8,102 +8,126 @@ figures add to the top's, as for supply drop and clock insertion. Ports and
 registers are in the interface document (Kluang-CAF interface), and the
 function is in the specification (Kluang-CAF specification).
 
-The deliverable is Release 2.2, a power recovery of Release 2.1 at the same
-150 MHz grade. Its RTL is frozen at commit 16e0438 and both outlines were set
-at commit 22fb75a. Its layouts are those of the release build of commit
-2e167d7, made from a clean clone with an empty build folder and an empty
-HOME (run R). What 2.2 changes for a chip team is under Release 2.2 below.
-Each figure names its run in the run column of its table or in parentheses,
-and the runs are listed under Sources.
+The deliverable is Release 2.3, which mends seven defects of the top of
+Release 2.2 at the same 150 MHz grade. Its slice is that of 2.2 byte for
+byte. The top's RTL is that of 2.2 (frozen at commit 16e0438) with the mends
+of commit 0e4408d, and both outlines are those set at commit 22fb75a. Its
+layouts are those of the release build of commit 4508fab, made from a clean
+clone with an empty build folder and an empty HOME (run R). What 2.3 changes
+for a chip team is under Release 2.3 below. Each figure names its run in the
+run column of its table or in parentheses, and the runs are listed under
+Sources.
+
+Release 2.3
+-----------
+
+Release 2.3 keeps the ports, register map, speed grade and port budgets of
+Release 2.2 and mends seven defects of its top, each found at the ports
+against the specification and the interface document. The slice is unchanged.
+Its final layout, netlist and parasitics are those of 2.2 byte for byte
+(``final.def`` 73bf4eab), and so are its hand-off views other than the three
+SDC files, which carry the date they were written. Every slice figure in these
+notes therefore stands with its 2.2 run. The top was synthesized and laid out
+again on the outline, pins, supply taps and floorplan of 2.2. Every view of
+the top handed over for 2.2 is therefore replaced, and scan patterns for the
+top's chains must be generated again.
+
+A chip team must take note of the following. The rules are given in full in
+the interface document (Kluang-CAF interface, AHB-Lite slave, Registers and
+STATUS) and in the specification (Kluang-CAF specification, Clocks, resets
+and modes, Channel output, Flush and Map).
+
+- ``rst_fab_n`` is the bus's HRESETn, and the masters drive IDLE while it is
+  low. After it rises, an address phase on the third rising edge of
+  ``clk_fab`` or later is taken and served. In 2.2 phases on the third to
+  fifth edges were ignored.
+- Every reset must be held low for at least 200 ns with every clock
+  running, where 2.2 asked for its own clock only, because each crossing
+  half takes the other domain's reset on its own clock.
+- A capture across ``CTRL.CHAN_EN`` cleared and set again fails
+  (``STATUS.CAPTURE_ERROR``), as one across an ADC reset does. An ADC reset
+  just after the marked word no longer hangs the capture.
+- The ``PASS_FREQ`` of row ``r`` is ``DOPPLER_START + r * DOPPLER_STEP``,
+  taken from the registers as the row starts.
+- A reference write cut by a fabric reset keeps its address and data.
+- An AHB transfer that the core answered just before a core reset ends with
+  that answer and not with ERROR.
+
+Inside the block, the MBIST status bits into the TAP are now timed to one
+``clk_core`` period, and so are the raw resets where they enter the reset
+synchronizers of the crossing halves on ``clk_core``. The port budgets are
+unchanged. The top's main figures compare with 2.2 as follows, and the
+sections below give them in full:
+
+==========================  ==========================  ==========================  ===
+top figure                  Release 2.2                 Release 2.3                 run
+==========================  ==========================  ==========================  ===
+cells after synthesis       21,819                      22,265                      T
+setup at sign-off, slow     +0.235 ns                   +0.361 ns                   T
+hold at sign-off, fast      +0.081 ns                   +0.084 ns                   T
+setup and hold, both        +0.142 and +0.085 ns        +0.297 and +0.090 ns        C
+levels flattened
+power in the workload       118.21 mW                   117.61 mW                   T
+window
+whole block with cell       167.4 mW                    165.0 mW                    W
+delays
+``clk_core`` insertion,     2.061 to 2.252 ns, skew     2.173 to 2.461 ns, skew     H
+slow                        0.190 ns                    0.288 ns
+``clk_fab`` insertion,      0.643 to 0.652 ns           0.795 to 0.847 ns           H
+slow
+``clk_adc`` insertion,      0.874 to 0.942 ns           0.519 to 0.666 ns           H
+slow
+ADC input hold at           +0.845 and +0.236 ns        +0.344 and +0.101 ns        T
+sign-off, slow and fast
+AHB-Lite input setup at     +4.321 ns                   +4.701 ns                   T
+sign-off, slow
+static IR drop at 1x, VDD   0.3077% and 0.2625%         0.3083% and 0.2598%         T
+and VSS
+worst EM at 1.25 times      24.3%                       17.6%                       C
+peak
+strip fill                  54.99%                      54.91%                      C
+scan chains 16 to 22        1,119, 1,119, 1,119,        the same lengths on the     M
+                            1,120, 113, 211 and 178     new netlist
+                            flops
+spare cells                 464 in 29 clusters, reach   the same cells at the same  P
+                            223.8 um                    places
+==========================  ==========================  ==========================  ===
+
+What did not change was checked as follows:
+
+==================================  ========================================  ================================
+item                                Release 2.3 against 2.2                   checked in
+==================================  ========================================  ================================
+slice layout, netlist, parasitics   byte for byte, ``final.def`` 73bf4eab,    runs R and H
+and views                           ``final.gds`` 3a28bb08, ``final.v``
+                                    fbb8d58d, ``final.spef`` 68167753, and
+                                    every hand-off view but the SDC files
+outlines of both levels             unchanged                                 run L
+pins, layers and places             unchanged at both levels                  run L
+supply taps and slice feed points   unchanged                                 runs L and S
+ports, directions and widths        unchanged                                 Kluang-CAF interface, Top ports
+                                                                              and Slice ports
+register map, reset values and      unchanged                                 Kluang-CAF interface, Address
+commands                                                                      map, Registers and Commands
+clocks, speed grade and port        unchanged                                 the specification's limits
+budgets
+TAP, IDCODE, MBIST register and     unchanged                                 run M
+good signatures
+function                            the locked testbench passes at both       runs S, T and M
+                                    levels, and the nine runs added for
+                                    the mends pass at 6.666 and 8.333 ns
+==================================  ========================================  ================================
 
 Release 2.2
 -----------
 
-Release 2.2 keeps the function, ports, register map and speed grade of
-Release 2.1 and brings the top's workload power from 147.95 mW to
-118.21 mW, under the specification's goal of 140.0 mW (run T). The RTL
-gains clock gates for the idle memory BIST logic and for registers that hold
-through the workload, and ``mac_lane`` and ``doppler_rot`` register their
-sums of products in place of the products. Both levels synthesize smaller,
-the slice to 15,740 cells and the top to 21,819 against 16,451 and 22,080
-in 2.1 (runs S and T), and both outlines were set again on the smaller
-netlists. Every view of both levels handed over for 2.1 is therefore
-replaced. Release 2.2 is also the first release whose top passes its release
-sign-off. Releases 1.0 to 2.1 failed there on the mutant draw alone.
-
-The slice loses 37.80 um and the top 49.14 um at the north edge. No pin moves
-along its edge, but the pins and taps that are placed from a north edge move
-with it:
-
-==============================  ===================================  ===================================
-item                            Release 2.1                          Release 2.2
-==============================  ===================================  ===================================
-slice outline                   904.80 x 911.82 um (825,015 um2)     904.80 x 874.02 um (790,813 um2)
-slice core top                  y = 910.98 um                        y = 873.18 um
-slice north pins                y = 911.82 um                        y = 874.02 um
-slice channel pins, west and    y 728.70 to 779.10 um                y 690.90 to 741.30 um
-east edges
-top outline                     3,760.32 x 1,327.62 um               3,760.32 x 1,278.48 um
-                                (4,992,276 um2)                      (4,807,494 um2)
-top core top                    y = 1,327.20 um                      y = 1,278.06 um
-north strip                     104 rows above y = 931.98 um         101 rows above y = 894.18 um
-top north pins                  y = 1,327.62 um                      y = 1,278.48 um
-x of every top north pin        as under Pin order                   unchanged
-group, ADC pins, slice places
-north VDD taps                  y = 1,319.24 um                      y = 1,258.76 um
-north VSS taps                  y = 1,297.24 um                      y = 1,236.76 um
-south taps, x of every tap      as under Supply                      unchanged
-slice feed points, VDD / VSS    180 / 192                            180 / 180
-slice scan chains 0 to 3        526, 526, 526 and 527 flops          462, 463, 463 and 463 flops
-top scan chains 16 to 22        as under Scan                        unchanged
-slice spare cells               325 in 25 clusters, pitch 185 um,    338 in 26 clusters, pitch 170 um,
-                                reach 181.7 um                       reach 167.6 um
-top spare cells                 464 in 29 clusters, pitch 224 um,    the same grid, 41.58 to 49.14 um
-                                reach 227.6 um                       lower, reach 223.8 um
-==============================  ===================================  ===================================
-
-The 2.2 figures are those of the final layouts, their placement logs and the
-spare lists (runs L and P), and the feed points those of the slice's sign-off
-(run S). The 2.1
-figures are those of the 2.1 release build. The slice's channel pins are now
-placed from its north edge, 183.12 um below it as in 2.1, because at their
-2.1 height they would run into the reference SRAM. The north taps stand one
-TopMetal2 pitch (60.48 um) lower than in 2.1, on the outermost full strap
-pair under the new edge, 19.72 um (VDD) and 41.72 um (VSS) inside it against
-8.38 and 30.38 um in 2.1. Scan patterns must be generated again on the 2.2
-netlists, whose slice chains hold 1,851 flops against 2,105.
-
-A host sees no change. The interface document (Kluang-CAF interface) reads
-as it did for 2.1, and the specification adds only the clock gates of the
-memory BIST logic (Kluang-CAF specification, Memory BIST). These gates are
-open while a run is active and whenever ``test_mode`` is 1, and the signature
-and FAIL bits hold their final values after a run. What was checked:
-
-==================================  ========================================  ================================
-item                                Release 2.2 against 2.1                   checked in
-==================================  ========================================  ================================
-ports, directions and widths        unchanged, and every pin on its 2.1       Kluang-CAF interface, Top ports
-                                    layer and at its 2.1 place along its      and Slice ports, run L
-                                    edge
-register map, reset values and      unchanged                                 Kluang-CAF interface, Address
-commands                                                                      map, Registers and Commands
-the four events that 2.1 changed    unchanged, and ``PASS_CYCLES`` reads      Kluang-CAF interface,
-(``RUN_DONE``, map swap,            1,036 in the workload run                 Registers, runs S, T and M
-``POWER_SHIFT``, ``NCO_FREQ_c``)
-clocks and speed grade              ``clk_core`` at 6.666 ns in ``func`` and  the specification's limits
-                                    ``bist``, shift at 25 MHz, ``clk_fab``,
-                                    ``clk_adc`` and ``tck`` unchanged
-port budgets                        unchanged                                 the specification's limits
-TAP, IDCODE, MBIST register and     unchanged, every SRAM reading its 2.1     Kluang-CAF interface, Test
-good signatures                     signature                                 access port and MBIST register,
-                                                                              run M
-function                            the locked testbench passes at both       runs S and T
-                                    levels
-==================================  ========================================  ================================
-
-The march engine behind its gate was also proved equal to the 2.1 engine at
-every port, at the design's three SRAM sizes and with ``test_mode`` at 0
-(run record Power recovery and full pass of Release 2.2, Not run or open).
+Release 2.2 (commit 2e167d7) was a power recovery of Release 2.1 at the same
+grade. Clock gates and registered sums of products brought the top's
+workload power from 147.95 to 118.21 mW, and both levels were laid out again
+on outlines lowered at the north edge. It was the first release whose top
+passed its release sign-off. What it changed against 2.1, in outlines, north
+pins and taps, scan chains and spare cells, is given in the 2.2 edition of
+these notes (``git show 4508fab:doc/integration.rst``).
 
 Release 2.1
 -----------
@@ -146,23 +170,27 @@ release  commit   grade    rebuild                                              
                                                                                                    FAIL on the mutant draw alone
 2.2      2e167d7  150 MHz  ``git checkout 2e167d7 && make signoff SIGNOFF_RUN_FLAGS=--release``    caf_slice PASS (30 passed),
                                                                                                    kluang_caf PASS (31 passed)
+2.3      4508fab  150 MHz  ``git checkout 4508fab && make signoff SIGNOFF_RUN_FLAGS=--release``    caf_slice PASS (30 passed),
+                                                                                                   kluang_caf PASS (31 passed)
 =======  =======  =======  ======================================================================  ==============================
 
-A second build of 2e167d7 from a clean clone gave the same 87 stage, final,
-SPEF and view files as run R, byte for byte. Of the 26 hand-off views, 20
-were identical, and the six SDC files differed only in their date line (run
-B).
+No second clean build of 4508fab was made. The release build's top gave the
+same 68 synthesis, stage, final and SPEF files, byte for byte, as a build of
+commit 6224167 on the same machine, whose RTL, constraints and layout scripts
+are those of 4508fab (run B). The slice's final DEF, GDS, netlist and SPEF
+files equal those of the 2.2 release build.
 
 The sign-off command's ``lock`` item compares a checkout with the limits that
-are locked today. These are 2.2's. They hold ``clk_core`` at 6.666 ns in
-``func`` and ``bist`` and the slice's die area at 790,200 to 791,400 um2, and
-they give the top three goals: at most 24,000 cells after synthesis
-(``synth_cells``), at most 140.0 mW in the workload window (``power_mw``) and
-a die area of 4,806,900 to 4,808,100 um2 (``die_area_um2``). A rebuilt 2.1
-therefore fails ``signoff lock`` on both die-area goals and on the power goal,
-since it gave 147.95 mW. A rebuilt 2.0 fails on the top's cell goal as well,
-and a rebuilt 1.0, 1.1 or 1.2 on its clock period too. The other checks of a
-rebuilt release judge it by the limits committed with it.
+are locked today. They were set for 2.2 and are unchanged in 2.3. They hold
+``clk_core`` at 6.666 ns in ``func`` and ``bist`` and the slice's die area at
+790,200 to 791,400 um2, and they give the top three goals: at most 24,000
+cells after synthesis (``synth_cells``), at most 140.0 mW in the workload
+window (``power_mw``) and a die area of 4,806,900 to 4,808,100 um2
+(``die_area_um2``). A rebuilt 2.1 therefore fails ``signoff lock`` on both
+die-area goals and on the power goal, since it gave 147.95 mW. A rebuilt 2.0
+fails on the top's cell goal as well, and a rebuilt 1.0, 1.1 or 1.2 on its
+clock period too. The other checks of a rebuilt release judge it by the limits
+committed with it.
 
 Outline
 -------
@@ -171,8 +199,8 @@ The slices stand in a row along the south edge of the top, all R0, at
 x = 40.32, 965.28, 1,890.24 and 2,815.20 um and y = 20.16 um, with channels
 of 20.16 um between them (run L). A strip of 101 rows along the north edge,
 above y = 894.18 um, holds the rest of the top. Its placed cells fill
-54.99% of the strip outside the SRAMs and their halos, against the
-specification's 55% (run C), which leaves room for about 105 um2 of cells
+54.91% of the strip outside the SRAMs and their halos, against the
+specification's 55% (run C), which leaves room for about 960 um2 of cells
 more.
 
 ==========  ==========================  ==========================  ===========  ===
@@ -273,8 +301,8 @@ tck       north edge  x = 1,660.80     40         40        0.5 / 0.05
 
 ``clk_core`` lies at the centre of the north edge (run C). Every clock path
 of both levels is limited to 0.35 ns of slew in every mode. The worst as
-built is 0.218 ns at the top, at the input of a buffer of the ``clk_core``
-tree (``clkbuf_4_0_0_clk_core``), and 0.189 ns in the slice, at the BIST
+built is 0.206 ns at the top, at the input of a buffer of the ``clk_core``
+tree (``clkbuf_3_0__f_clk_core``), and 0.189 ns in the slice, at the BIST
 clock pin of the rover SRAM, each at the slow corner (run C).
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
@@ -286,83 +314,83 @@ clock pin (run H).
 ==================  ======  ==================  =========  ===
 clock               corner  insertion (ns)      skew (ns)  run
 ==================  ======  ==================  =========  ===
-clk_core, top       slow    2.061 to 2.252      0.190      H
-clk_core, top       typ     1.306 to 1.403      0.098      H
-clk_core, top       fast    0.871 to 0.933      0.062      H
-clk_fab             slow    0.643 to 0.652      0.009      H
-clk_fab             typ     0.407 to 0.419      0.012      H
-clk_fab             fast    0.270 to 0.289      0.019      H
-clk_adc             slow    0.874 to 0.942      0.068      H
-clk_adc             typ     0.557 to 0.596      0.039      H
-clk_adc             fast    0.387 to 0.405      0.018      H
-tck                 slow    0.448 to 0.465      0.017      H
-tck                 typ     0.295 to 0.306      0.010      H
-tck                 fast    0.207 to 0.216      0.009      H
+clk_core, top       slow    2.173 to 2.461      0.288      H
+clk_core, top       typ     1.404 to 1.564      0.161      H
+clk_core, top       fast    0.942 to 1.048      0.107      H
+clk_fab             slow    0.795 to 0.847      0.051      H
+clk_fab             typ     0.495 to 0.529      0.033      H
+clk_fab             fast    0.326 to 0.358      0.032      H
+clk_adc             slow    0.519 to 0.666      0.147      H
+clk_adc             typ     0.326 to 0.420      0.095      H
+clk_adc             fast    0.215 to 0.285      0.070      H
+tck                 slow    0.449 to 0.462      0.013      H
+tck                 typ     0.295 to 0.306      0.011      H
+tck                 fast    0.207 to 0.218      0.010      H
 clk_core, slice     slow    1.137 to 1.321      0.184      H
 clk_core, slice     typ     0.723 to 0.823      0.100      H
 clk_core, slice     fast    0.485 to 0.543      0.058      H
 ==================  ======  ==================  =========  ===
 
 The own skew check, on its own extraction and with the port drivers, reads
-2.258 to 2.449 ns for the top's ``clk_core`` at the slow corner and 0.931 to
-0.994 ns at the fast one, and 1.206 to 1.390 ns and 0.507 to 0.565 ns in the
+2.292 to 2.581 ns for the top's ``clk_core`` at the slow corner and 0.981 to
+1.088 ns at the fast one, and 1.206 to 1.390 ns and 0.507 to 0.565 ns in the
 slice (run C). At the typical corner the mean arrival at the top's registers
-is 1.364 ns for ``clk_core``, 0.480 ns for ``clk_fab``, 0.583 ns for
+is 1.465 ns for ``clk_core``, 0.509 ns for ``clk_fab``, 0.423 ns for
 ``clk_adc`` and 0.344 ns for ``tck`` (run T).
 
 The flow puts ``sg13g2_buf_4`` cells in front of a slice's ``clk_core`` pin
 while the slice's registers, by the latency of its slow timing view, lie
 ahead of the mean latency of the top's registers at the slow corner by at
-least 0.05 ns and at least half the last buffer's delay. Each of the four
-slices has one buffer, and after clock tree synthesis the slices' registers
-reach 2.048 to 2.106 ns against the top's 2.063 ns (run L). The SRAM clock
-pins at the top are tapped early on purpose, at 0.823 to 1.594 ns at the slow
-corner, and the slice's at 0.441 to 0.466 ns (run C). The latest, the history
-SRAM's at 1.594 ns, lies 0.66 ns ahead of the earliest of the top's registers,
-as every tap did by at least 0.4 ns in 2.1. Each SRAM's BIST clock pins hang
+least 0.05 ns and at least half the last buffer's delay. Slices 1 to 3 have
+one buffer each. Slice 0 has none, because its registers lie only 0.048 ns
+ahead. After clock tree synthesis the slices' registers reach 2.116 to
+2.242 ns against the top's 2.164 ns (run L). The SRAM clock pins at the top
+are tapped early on purpose, at 0.902 to 1.645 ns at the slow corner, and the
+slice's at 0.441 to 0.466 ns (run C). The latest tap lies 0.65 ns ahead of
+the earliest of the top's registers. Each SRAM's BIST clock pins hang
 on the same net as its function clock pins in the final netlists of both
 levels (runs L and K).
 
-Timing of both levels flattened keeps +0.142 ns of setup at the slow corner
-and +0.085 ns of hold at the fast one in ``func`` and ``bist``, and
-+3.983 ns of setup in ``shift`` (run C). Each level alone keeps +0.657 ns
-(slice) and +0.235 ns (top) of setup and +0.095 ns and +0.081 ns of hold
+Timing of both levels flattened keeps +0.297 ns of setup at the slow corner
+and +0.090 ns of hold at the fast one in ``func`` and ``bist``, and
++3.982 ns of setup in ``shift`` (run C). Each level alone keeps +0.657 ns
+(slice) and +0.361 ns (top) of setup and +0.095 ns and +0.084 ns of hold
 (runs S and T). The flattened figures come from the layout flow's timer,
-which at the top's 20 worst setup endpoints reads 0.065 to 0.096 ns less
+which at the top's 20 worst setup endpoints reads 0.051 to 0.125 ns less
 slack than the sign-off (run Q).
 
 The flow's timer also gives the worst setup slack of each class of paths at
 the top, on the final layout at the slow corner in ``func`` (run Q). The
 channelizer's arithmetic is the critical class, and every path between the
-top and the slices keeps more than 1.3 ns:
+top and the slices keeps more than 1.2 ns:
 
 ========================================  ==========
 path class                                slack (ns)
 ========================================  ==========
-channelizer mixer                         +0.142
-channelizer CIC                           +0.164
-channelizer FIR                           +0.349
-``peak_refine``                           +0.587
-``power_calc``                            +0.707
-BIST reads, every SRAM                    +0.938
-history SRAM reads                        +0.943
-AHB request fields                        +0.986
-``collect_slice`` into ``u_result_data``  +1.271
-top to slice inputs other than            +1.345
+channelizer mixer                         +0.297
+channelizer CIC                           +0.332
+channelizer FIR                           +0.454
+``peak_refine``                           +0.611
+``power_calc``                            +0.625
+``collect_slice`` into ``u_result_data``  +0.841
+AHB request fields                        +0.916
+BIST reads, every SRAM                    +1.085
+history SRAM reads                        +1.109
+slice outputs into the top                +1.291
+map SRAM BIST inputs                      +1.501
+top to slice inputs other than            +1.628
 ``ref_wdata`` and ``cfg_wdata``
-slice outputs into the top                +1.352
-map SRAM BIST inputs                      +2.000
-history SRAM BIST inputs                  +2.301
-top to slice ``ref_wdata``                +3.090
-top to slice ``cfg_wdata``                +3.146
-map SRAM inputs                           +3.219
-history SRAM inputs                       +4.486
-map SRAM reads on port B                  +4.880
-AHB request toggle                        +5.841
+history SRAM BIST inputs                  +2.158
+top to slice ``ref_wdata``                +2.984
+top to slice ``cfg_wdata``                +3.027
+map SRAM inputs                           +3.336
+history SRAM inputs                       +3.668
+map SRAM reads on port B                  +4.621
+AHB request toggle                        +5.816
 ========================================  ==========
 
-At the fast corner the worst hold slack is +0.085 ns over every path, and
-+0.107 ns at the SRAM inputs (the history SRAM's). In the slice the worst
+At the fast corner the worst hold slack is +0.090 ns over every path, and
++0.101 ns at the SRAM inputs (the history SRAM's). In the slice the worst
 class is the Doppler rotator at +0.545 ns and the BIST reads keep +0.785 ns
 (run Q).
 
@@ -442,35 +470,37 @@ of each interface in ns beside the top's sign-off (runs H and T).
 interface          check  slow,    slow,       slow,     fast,    fast,       fast,
                           ideal    propagated  sign-off  ideal    propagated  sign-off
 =================  =====  =======  ==========  ========  =======  ==========  ========
-ADC inputs         setup  +18.027  +18.960     +18.056   +20.234  +20.636     +20.247
-ADC inputs         hold   +0.992   -0.009      +0.845    +0.290   -0.129      +0.236
-AHB-Lite inputs    setup  +4.266   +5.146      +4.321    +6.511   +6.848      +6.509
-AHB-Lite inputs    hold   +0.435   -0.460      +0.305    +0.124   -0.231      +0.081
-AHB-Lite outputs   setup  +7.546   +6.654      +7.411    +8.248   +7.894      +8.206
-AHB-Lite outputs   hold   +0.520   +1.401      +0.549    +0.198   +0.536      +0.187
-JTAG inputs        setup  +29.524  +30.090     +29.525   +30.592  +30.836     +30.583
-JTAG inputs        hold   +0.729   +0.142      +0.629    +0.250   -0.003      +0.215
-JTAG output        setup  +11.293  +10.728     +11.228   +11.720  +11.476     +11.700
-JTAG output        hold   +20.638  +21.186     +20.615   +20.225  +20.461     +20.210
-scan inputs        hold   +0.576   -1.458      +0.449    +0.163   -0.662      +0.120
-scan outputs       hold   +0.922   +1.536      +0.895    +0.322   +0.595      +0.308
+ADC inputs         setup  +19.411  +20.036     +19.320   +20.681  +20.924     +20.625
+ADC inputs         hold   +0.453   -0.325      +0.344    +0.142   -0.173      +0.101
+AHB-Lite inputs    setup  +4.703   +5.545      +4.701    +6.639   +6.977      +6.624
+AHB-Lite inputs    hold   +0.485   -0.409      +0.387    +0.141   -0.228      +0.100
+AHB-Lite outputs   setup  +7.540   +6.648      +7.433    +8.259   +7.890      +8.219
+AHB-Lite outputs   hold   +0.614   +1.457      +0.577    +0.213   +0.552      +0.186
+JTAG inputs        setup  +29.590  +30.156     +29.601   +30.590  +30.834     +30.585
+JTAG inputs        hold   +0.806   +0.223      +0.722    +0.275   +0.020      +0.245
+JTAG output        setup  +10.992  +10.431     +10.903   +11.630  +11.384     +11.600
+JTAG output        hold   +20.892  +21.441     +20.868   +20.304  +20.540     +20.287
+scan inputs        hold   +0.596   -1.688      +0.477    +0.165   -0.803      +0.123
+scan outputs       hold   +1.750   +2.594      +1.313    +0.641   +0.980      +0.452
 =================  =====  =======  ==========  ========  =======  ==========  ========
 
-Against 2.1 the AHB-Lite inputs keep 0.53 ns less setup in the sign-off at
-the slow corner (+4.854 ns in 2.1) and 0.17 ns less at the fast one, and the
-JTAG inputs 0.28 ns less at the slow corner. No hold slack fell by more than
-0.04 ns.
+Against 2.2 the ADC inputs lose 0.50 ns of hold in the sign-off at the slow
+corner and 0.14 ns at the fast one, where they keep +0.101 ns, and their setup
+grows by 1.26 and 0.38 ns. The AHB-Lite inputs gain 0.38 ns of setup at the
+slow corner (+4.321 ns in 2.2), the JTAG output loses 0.33 ns of setup there,
+and the scan outputs gain 0.42 and 0.14 ns of hold. No other sign-off slack
+under 10 ns moved by more than 0.12 ns.
 
-With ideal clocks the models count a budget from the block's registers, as
-the constraints do, and they stay within 0.15 ns of the sign-off. With
-propagated clocks they count from the clock pin, so the input hold slack
-drops by about the clock latency. It goes negative for the ADC, AHB-Lite and
-scan inputs at both corners and for the JTAG inputs at the fast corner. A
-chip that balances its clocks to the block's clock pins rather than to the
-mean register arrival (at the slow corner 0.769 ns for ``clk_fab``,
-0.898 ns for ``clk_adc`` and 0.528 ns for ``tck``, run H) must add that hold
-margin outside. Resets, ``test_mode`` and ``scan_en`` carry no budget in the
-wrapper.
+With ideal clocks the models count a budget from the block's registers, as the
+constraints do, and they stay within 0.12 ns of the sign-off, except for the
+hold of the scan outputs, which they read 0.44 ns (slow) and 0.19 ns (fast)
+above it. With propagated clocks they count from the clock pin, so the input
+hold slack drops by about the clock latency. It goes negative for the ADC,
+AHB-Lite and scan inputs at both corners. A chip that balances its clocks to
+the block's clock pins rather than to the mean register arrival (at the slow
+corner 0.806 ns for ``clk_fab``, 0.675 ns for ``clk_adc`` and 0.526 ns for
+``tck``, run H) must add that hold margin outside. Resets, ``test_mode`` and
+``scan_en`` carry no budget in the wrapper.
 
 Test access
 -----------
@@ -521,8 +551,8 @@ chains            origin          flops   shift cycles   run
 
 Chain 22 starts at the falling-edge ``tdo`` flop, which takes its bit in the
 cycle in which it is driven, so it shifts in one cycle less than its flop
-count. The slice chains are 63 or 64 flops shorter than in 2.1 (526 and
-527), and the top's chains are unchanged.
+count. The top's chains hold as many flops as in 2.2, on the new netlist,
+and the slice's chains are those of 2.2.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -616,9 +646,9 @@ inwards (run C).
 The kit's timing model times a BIST read from the SRAM's function clock pin,
 which shares its tap with the BIST clock pins. Timed from each BIST clock
 pin's own arrival, the reads keep +0.785 ns (reference SRAM), +0.915 ns
-(rover SRAM), +0.938 ns (history SRAM) and +6.545 and +6.393 ns (the B ports
+(rover SRAM), +1.085 ns (history SRAM) and +6.310 and +6.314 ns (the B ports
 of ``u_map0`` and ``u_map1``, two-cycle reads) of setup at the slow corner
-(run K). The history SRAM kept +0.970 ns in 2.1. The map SRAMs' A ports
+(run K). The history SRAM kept +0.938 ns in 2.2. The map SRAMs' A ports
 drive no read.
 
 Supply
@@ -661,11 +691,11 @@ the slice's own 23.12 mW.
 level       power (mW)  of which                             run
 ==========  ==========  ===================================  ===
 caf_slice   23.12       clock network 4.21                   S
-kluang_caf  118.21      macros 94.95, the slices included    T
+kluang_caf  117.61      macros 94.95, the slices included    T
 ==========  ==========  ===================================  ===
 
-Against 2.1 (29.82 and 147.95 mW) the slice is 22.5% and the top 20.1%
-lower. Without cell delays a net changes at most once a cycle, so glitches
+The top takes 0.60 mW less than in 2.2 (118.21 mW), and the slice is
+unchanged. Without cell delays a net changes at most once a cycle, so glitches
 are not charged, and the specification's power goal is judged this way, at
 zero delay. Pass 12 of the workload (1,040 cycles) was replayed into the
 routed top and into a slice with the typical corner's cell delays and without
@@ -675,18 +705,18 @@ the glitch share is the part of the timed power that the delays add (run W):
 ==========================  ===============  ==========  ============
 part                        zero delay (mW)  timed (mW)  glitch share
 ==========================  ===============  ==========  ============
-top's own logic             25.958           41.443      37.4%
+top's own logic             25.371           39.008      35.0%
 one slice                   23.233           31.489      26.2%
-whole block                 118.890          167.399     29.0%
+whole block                 118.303          164.964     28.3%
 ==========================  ===============  ==========  ============
 
 The whole block is the top's own logic and four slices. With delays it takes
-167.4 mW, above the specification's goal of 140.0 mW, so supply planning
-should use the timed figure. Of the 15.49 mW
-that the delays add to the top's own logic, 15.41 mW lie in the channelizer,
-and of the slice's 8.26 mW, 6.94 mW in its lanes. The router's timer
-reads the whole block at 104.6 mW without and 145.1 mW with delays (27.9%).
-Without delays the pass lies within 0.7 mW of the sign-off's batch figure.
+165.0 mW, above the specification's goal of 140.0 mW, so supply planning
+should use the timed figure. Of the 13.64 mW that the delays add to the
+top's own logic, 13.57 mW lie in the channelizer, and of the slice's
+8.26 mW, 6.94 mW in its lanes. The router's timer reads the whole block at
+104.0 mW without and 142.9 mW with delays (27.2%). Without delays the pass
+lies within 0.7 mW of the sign-off's batch figure.
 
 IR drop
 ~~~~~~~
@@ -701,10 +731,10 @@ level       rail  drop at 1x  share at 1x  drop at 1.25x  share at 1.25x  run
 ==========  ====  ==========  ===========  =============  ==============  ====
 caf_slice   VDD   0.0757%     0.6%         0.0946%        0.75%           S
 caf_slice   VSS   0.0817%     0.6%         0.1021%        0.75%           S
-kluang_caf  VDD   0.3077%     1.0%         0.3846%        1.25%           T
-kluang_caf  VSS   0.2625%     1.0%         0.3281%        1.25%           T
-both        VDD   0.3833%     none         0.4792%        2%              S, T
-both        VSS   0.3442%     none         0.4302%        2%              S, T
+kluang_caf  VDD   0.3083%     1.0%         0.3854%        1.25%           T
+kluang_caf  VSS   0.2598%     1.0%         0.3248%        1.25%           T
+both        VDD   0.3840%     none         0.4800%        2%              S, T
+both        VSS   0.3415%     none         0.4269%        2%              S, T
 ==========  ====  ==========  ===========  =============  ==============  ====
 
 VDD is the worse rail of both levels together. The top's worst VDD drop is
@@ -717,8 +747,8 @@ Electromigration
 Every supply wire and via of each level is held, at 1.25 times the peak
 workload's current, to 35% of the average DC current density of the
 technology LEF (per um of width for a wire, per cut for a via, for example
-1 mA/um on Metal1). The worst use of the limit is 24.3% at the top, on a VDD
-Metal1 rail under the north edge at (1,605.53, 1,270.08) um, and 17.6% in
+1 mA/um on Metal1). The worst use of the limit is 17.6% at the top, on a VDD
+Metal1 rail under the north edge at (1,603.13, 1,270.08) um, and 17.6% in
 the slice, on a VSS Metal1 rail, against the specification's bound of 35%
 (run C). The TopMetal1 VDD pin of ``u_slice1`` beside the south tap at
 x = 1,128.10 um uses 14.3%, and the worst TopVia2 array at the top, with six
@@ -748,16 +778,21 @@ leaf drivers, is routed at twice the minimum width and spacing, and it may
 run at the default width for at most 2 um where it enters a load pin
 (Kluang-CAF specification, Clock trees). Every trunk wire of both levels
 holds the rule. The longest taper is 1.67 um over 113 trunk nets in the
-slice and 1.98 um over 550 trunk nets at the top (run C). The top's route
-stage widens the tapers once more after its hold repair. One trunk,
-``clknet_0_u_channelizer_u_fir__0012_``, could not be widened at its pins,
-because the router's checker objected, so the stage routed it again on its
-own and then widened it (run L).
+slice and 1.98 um over 487 trunk nets at the top (run C). The top's route
+stage widens the tapers once more after its hold repair. Where the router's
+checker objects to a widened pin, 0.5 um next to that pin stays at the
+default width. A trunk run at full width closer to a supply shape than the
+rule's spacing is routed again on its own, clear of that shape, and then
+widened. At the top this moved ``clknet_4_1_0_clk_core`` away from the
+Metal5 of a supply via stack, where its run had ended 0.416 um from it
+against the rule's 0.42 um, and the nearest Metal5 neighbour of a trunk is
+now 0.420 um away (runs L and C).
 
 Neither level carries metal fill, and chip integration must fill the block
 with the chip. The kit's density rules then fail the minimums below and pass
 every maximum, while the minimums of GatPoly and of Activ and Metal1 in
-800 um windows pass (run D):
+800 um windows pass (run D). The rules were not run on the 2.3 top, so the
+top's column is that of the 2.2 top:
 
 ==============================  ==============  ==============  =======
 rule                            caf_slice       kluang_caf      minimum
@@ -776,7 +811,7 @@ windows (M2Fil.h to M5Fil.h)    layer, worst    windows a
                                 (Metal5)        8.83% (Metal5)
 ==============================  ==============  ==============  =======
 
-The slice's Activ now falls just under its minimum, where 2.1's passed. The
+The slice's Activ falls just under its minimum, where 2.1's passed. The
 sign-off timing carries no fill, so the fill's coupling on the block's nets
 is not in the timing figures.
 
@@ -802,12 +837,12 @@ level       cells of one cluster                             clusters  cells  sh
 caf_slice   2 ``inv_2``, ``buf_2``, 2 ``nand2_1``,           26        338    2.15%  4,010      170    167.6  L
             ``nor2_1``, ``a21oi_1``, ``mux2_1``,
             ``dfrbp_1``, 3 ``tielo``, ``tiehi``
-kluang_caf  2 ``inv_2``, 2 ``buf_2``, 2 ``nand2_1``,         29        464    2.13%  6,472      224    223.8  L
+kluang_caf  2 ``inv_2``, 2 ``buf_2``, 2 ``nand2_1``,         29        464    2.08%  6,472      224    223.8  L
             2 ``nor2_1``, ``a21oi_1``, ``mux2_1``,
             2 ``dfrbp_1``, 3 ``tielo``, ``tiehi``
 ==========  ===============================================  ========  =====  =====  =========  =====  =====  ====
 
-The share is of the level's synthesized cells (15,740 and 21,819, runs S and
+The share is of the level's synthesized cells (15,740 and 22,265, runs S and
 T). The pitches are the placement scripts' settings. In the slice the 170 um
 pitch gives a grid of 6 by 6 points, 26 of them clear of the SRAMs and their
 halos. At the top the 224 um pitch gives a grid of 17 by 2 points over the
@@ -824,8 +859,9 @@ A spare cell is named ``spare_C_N``, cluster ``C`` and cell ``N`` in the
 order of the table, ties last, and its tie nets ``spare_tie_C_N``. The lists
 ``doc/spares/caf_slice.csv`` and ``doc/spares/kluang_caf.csv`` give every
 spare cell with its cell, the lower left corner of its place in um and its
-orientation. ``make spare-lists`` writes them from the final DEFs. In
-Release 2.2 no spare is wired in (run P).
+orientation. ``make spare-lists`` writes them from the final DEFs. The top's
+464 spares stand where they stood in 2.2, and in Release 2.3 no spare is
+wired in (run P).
 
 A metal-only change uses the spares as follows:
 
@@ -848,14 +884,14 @@ layout.
 an inverter's input moved from its tie to a design net, and judges it by the
 sign-off command's ``frozen``, routing and antenna checks. In the slice it
 moved input A of ``spare_12_0`` from its tie net to the net of the nearest
-cell input, 5.22 um away, and at the top input A of ``spare_9_0``, 6.18 um
+cell input, 5.22 um away, and at the top input A of ``spare_9_0``, 4.26 um
 away, and rerouted those nets. The base layers kept 0 changes, and routing
 and antenna were clean at both levels (run P).
 
 The spares' pins are on Metal1, so a change touches Metal1 and Via1 at least.
 Signal routing of both levels uses Metal2 to TopMetal1. Metal1 carries no
 signal wire, only pins and rails, and TopMetal1 little: 7.2 mm in the slice
-and 29.5 mm at the top, against 210 to 1,011 mm on each of Metal2 to Metal5
+and 21.4 mm at the top, against 210 to 959 mm on each of Metal2 to Metal5
 (runs S and T), so a long connection goes on TopMetal1 between its supply
 straps. TopMetal2 belongs to the top's supply and takes no signal. A spare
 flip-flop wired in by a change is on no scan chain, and the own scan check
@@ -866,22 +902,22 @@ Limitations and open items
 
 Both levels end their release sign-off in SIGNOFF PASS, the slice with 30
 checks passed and the top with 31 (run R). The project's 17 own checks pass,
-and so do its own simulation checks, the collide margin among them (runs C
-and M). What stays open at 2.2 is below, each item with the reason it is
-left.
+and so do its own simulation checks, the collide margin and the bench runs
+added for 2.3 among them (runs C and M). What stays open at 2.3 is below, each
+item with the reason it is left.
 
 ============================  ==================================================  =======
 item                          figure                                              run
 ============================  ==================================================  =======
 block power with delays       with the typical corner's cell delays the whole     W
                               block (the top's own logic and four slices) takes
-                              167.4 mW in a pass of the workload, against 118.9
-                              mW without them, so it stands above the
+                              165.0 mW in a pass of the workload, against
+                              118.3 mW without them, so it stands above the
                               specification's goal of 140.0 mW, which is judged
                               at zero delay. Supply planning should use the
                               timed figure. Drop and current density were judged
                               at 1.25 times the zero-delay power only, and
-                              neither was run at the timed power, 1.41 times it.
+                              neither was run at the timed power, 1.39 times it.
                               The extra power lies mostly in the channelizer and
                               in the slices' lanes
 registers behind closed       the 2.1 power table gave 4.32 mW to registers       none
@@ -889,81 +925,97 @@ gates                         behind gates of 10% duty or less whose ``D``
                               inputs still toggle, the largest ``u_result_hold``
                               and the CIC's comb stages (run record Power table
                               of Release 2.1 for 2.2). Holding those inputs
-                              still was not among the levers of 2.2's plan, and
-                              it is left for a later release
-testbench run time            the twelve runs' CPU times summed to 58.9 s         S, T
-                              (slice) and 63.7 s (top), against the sign-off
-                              command's guidance of 40 s, beyond which the
-                              gate-level and mutant runs slow down (47.2 and
-                              44.9 s in 2.1). The new clock gates add to the
-                              simulator's handling of the design's clock gates,
-                              so no margin under 40 s is kept without a change
-                              to the RTL
+                              still was not among the levers of 2.2's plan, nor
+                              among the mends of 2.3, and it is left for a later
+                              release
+testbench run time            the twelve runs' CPU times summed to 62.1 s         S, T
+                              (slice) and 60.3 s (top) in the sign-off runs of
+                              2.3, against the sign-off command's guidance of
+                              40 s, beyond which the gate-level and mutant runs
+                              slow down (58.9 and 63.7 s in 2.2). The clock
+                              gates of 2.2 add to the simulator's handling of
+                              the design's clock gates, so no margin under 40 s
+                              is kept without a change to the RTL
 flow against sign-off         at the top's 20 worst setup endpoints at the slow   Q
-                              corner the flow's timer reads 0.065 to 0.096 ns
+                              corner the flow's timer reads 0.051 to 0.125 ns
                               less slack than the sign-off in ``func`` and
                               ``bist``, every one beyond the compare's 0.05 ns,
-                              as in 2.1 (0.066 to 0.108 ns). The flow's repair
+                              as in 2.2 (0.065 to 0.096 ns). The flow's repair
                               and the flattened timing therefore work to a
                               pessimistic figure. The sign-off's figures are the
                               block's, and the cause of the difference was not
                               traced
-crowding of the strip         1,097 gcell edges over their adjusted capacity at   L, T
-                              placement, 1,932 at global routing and 1,960 after
+crowding of the strip         962 gcell edges over their adjusted capacity at     L, T
+                              placement, 1,813 at global routing and 2,863 after
                               the routing repair, every one with free tracks
-                              (460, 615 and 582 in 2.1). Of the 841 edges that
-                              the placement report lists, 753 lie between x =
-                              1,750 and 2,500 um, where the wires to the result
-                              path enter the strip under and beside ``u_map0``.
-                              The router completes the top with no violation,
-                              but a change that adds wires there has little room
-strip fill                    the placed cells fill 54.99% of the strip outside   C
+                              (1,097, 1,932 and 1,960 in 2.2). Of the 750 edges
+                              that the placement report lists, 621 lie between
+                              x = 1,750 and 2,500 um, where the wires to the
+                              result path enter the strip under and beside
+                              ``u_map0``. The router completes the top with no
+                              violation, but a change that adds wires there has
+                              little room
+strip fill                    the placed cells fill 54.91% of the strip outside   C
                               the SRAMs and their halos, against the
-                              specification's 55%, so about 105 um2 more of
+                              specification's 55%, so about 960 um2 more of
                               cells would reach the limit. The own check counts
                               102 rows needed at 55%, since it rounds up a fill
-                              of 101.54 rows in a strip of 101 whole rows and
+                              of 101.43 rows in a strip of 101 whole rows and
                               part of another. A change through the spare cells
                               adds no cell
 metal fill                    none in either layout. The global minimums of       D
                               Activ and Metal1 to TopMetal1 fail, the slice's
-                              Activ among them, and every maximum passes. Chip
+                              Activ among them, and every maximum passes. These
+                              figures are of the 2.2 layouts, and the density
+                              rules were not run on the 2.3 top. Chip
                               integration must fill the block, and the timing
                               has no fill parasitics
 DRC rule set                  the release runs ran 590 rules of the kit's deck,   S, T, E
                               since the sign-off command leaves the kit's extra
                               rules out of a release of over 10,000 cells. With
-                              them, 862 rules ran clean on the release layouts
-                              of both levels
+                              them the deck ran clean on the 2.3 top's layout
+                              and, with 862 rules, on the slice's
 antenna, stricter deck        the sign-off command's stricter antenna deck gave   A
-                              no marker in its 31 rule categories on the top's
-                              GDS with the slices merged, run by hand, not from
-                              make
-unit cell budgets             five units stand over their budgets of the          K
-                              specification, while the top is 1,995 cells under
+                              no marker in its 31 rule categories on the 2.2
+                              top's GDS with the slices merged, run by hand, not
+                              from make. It was not run on the 2.3 top
+supply netlist LVS            ``make handoff-lvs`` matched each level's supply    none
+                              netlist view with its hand-off GDS for 2.2 (run
+                              record LVS of the hand-off supply netlists, 2.2).
+                              The slice's views are those of 2.2, and the top's
+                              new views were not compared
+unit cell budgets             eight units stand over their budgets of the         K
+                              specification, while the top is 1,549 cells under
                               the budgets' total of 23,814. They are the
-                              top-level glue (536 against 290), ``mbist_ctrl``
-                              (1,522 against 1,450), ``power_calc`` (922 against
-                              900), ``adc_cdc`` (502 against 500) and the reset
-                              and synchronizer wrappers (21 against 14)
-RTL proof                     226 of 6,237 compare points of the slice and 62 of  S, T
+                              top-level glue (534 against 290), ``batch_seq``
+                              (1,499 against 1,150), ``mbist_ctrl`` (1,506
+                              against 1,450), ``power_calc`` (943 against 900),
+                              ``chan_mixer`` (3,133 against 3,100), the reset
+                              and synchronizer wrappers (25 against 14),
+                              ``adc_cdc`` (501 against 500) and ``chan_out``
+                              (201 against 200)
+RTL proof                     226 of 6,237 compare points of the slice and 73 of  S, T
                               16,211 of the top rest on 20,000 random cycles in
                               the sign-off's rtl check. In the slice they are
                               bits of the lanes' and the rotator's registered
-                              sums, and at the top 26 bits of the FIR's
-                              products, 28 of the mixer's outputs and 8 of the
-                              power unit's product. The slice's count changes
-                              between runs on the same netlist, 209 in an
-                              earlier run
+                              sums, and at the top 27 bits of the FIR's
+                              products, 28 of the mixer's outputs, 8 of the
+                              power unit's product and 10 of the batch
+                              sequencer's ``pass_freq``. The slice's count
+                              changes between runs on the same netlist, 209 in
+                              an earlier run
 mutant survivors              both draws pass, with 26 of 30 and 15 of 20 caught  S, T
                               in the slice and 26 of 30 (one more proved
-                              equivalent) and 17 of 20 at the top. Two survivors
-                              are of kinds new in 2.2, the slice's BIST run
-                              selection (``u_bist.selected[0]``) stuck at 1,
-                              which matters only when an SRAM fails, and a
-                              slice's ``cfg_we_q`` stuck at 1 in its channel
-                              write, which repeats a write with the value
-                              already held
+                              equivalent) and 17 of 20 at the top. One survivor
+                              is of a kind new in 2.3, the scan path of the ADC
+                              half's crossing reset with ``rst_adc_n`` stuck
+                              inactive (``u_channelizer.u_adc_reset``), which
+                              matters only with ``test_mode`` at 1. The slice's
+                              survivors include its BIST run selection
+                              (``u_bist.selected[0]``) stuck at 1, which matters
+                              only when an SRAM fails, and a slice's
+                              ``cfg_we_q`` stuck at 1, which repeats a write
+                              with the value already held
 collide run margin            the bench's collide run keeps 63 cycles before and  M
                               21 after the end of a run at 6.666 ns, and 58 and
                               9 at 8.333 ns. The bench passes a copy of the RTL
@@ -986,10 +1038,11 @@ resets from a random start    run on the netlists only, from three random starts
                               all-X in the reset check
 noise on a reset net          the route stage's repair reports that switching     L
                               neighbours could move
-                              ``u_channelizer_u_flush_reset__05__tree_010986``,
-                              ahead of reset pins, by 0.70 of the supply (0.71
-                              on the same tree in 2.1). Neither the sign-off nor
-                              the own checks analyse noise, so it is not checked
+                              ``u_channelizer_u_flush_reset__07__tree_010922``,
+                              ahead of reset pins, by 0.64 of the supply (0.70
+                              on another tree of the same reset in 2.2).
+                              Neither the sign-off nor the own checks analyse
+                              noise, so it is not checked
 EM at temperature             the LEF's limits name no temperature                C
 ============================  ==================================================  =======
 
@@ -1002,32 +1055,43 @@ selections on the RTL.
 Sources
 -------
 
-Run R is the release build of commit 2e167d7, made from a clean clone with an
-empty build folder and an empty HOME. Runs S, T, C, M, F, L, H, P, K, Q and D
-are parts of it. Runs E, A and W are of its layouts, and run B is a second
-build of the same commit.
+Run R is the release build of commit 4508fab, made from a clean clone with an
+empty build folder and an empty HOME. Runs S, T, C, M, F, L, H, P, K and Q are
+parts of it. Runs E and W are of layouts equal to its own, runs D and A are of
+the 2.2 layouts and were not repeated, and run B compares its top with a build
+of commit 6224167.
 
-=====  ==========================================================================
+The slice is that of 2.2 byte for byte, so a figure given for the slice alone
+is that of the 2.2 release build of commit 2e167d7 and its run of the same
+letter, as the 2.2 edition of these notes lists them. Runs S, C, H, K, P and Q
+of 2.3 repeat the slice's sign-off, own checks, timing views, BIST reads,
+spare list and path classes and give the same figures. The testbench's run
+time is the exception, since the bench was changed for 2.3, and its row under
+Limitations and open items gives the 2.3 figure.
+
+=====  =======================================================================
 run    source
-=====  ==========================================================================
-R      ``git checkout 2e167d7 && make signoff SIGNOFF_RUN_FLAGS=--release`` in a
-       clean clone with an empty build folder and an empty HOME, followed in
+=====  =======================================================================
+R      ``git checkout 4508fab && make signoff SIGNOFF_RUN_FLAGS=--release`` in
+       a clean clone with an empty build folder and an empty HOME, followed in
        the same clone by ``make handoff``, ``make handoff-wrapper``,
        ``make handoff-sums``, ``make reports``, ``make pictures``,
-       ``make congestion-map``, ``make spare-lists``, ``make spare-trial``,
-       ``make path-classes``, ``make bist-read-timing``,
-       ``make endpoint-compare``, ``make timed-power`` and ``make density``.
-       The release verdicts of both levels
-S      the slice's whole sign-off run (``signoff run signoff/caf_slice.toml
-       --release`` inside the ``make signoff`` of run R,
-       build/signoff/caf_slice), SIGNOFF PASS with 30 checks passed
-T      the top's whole sign-off run (``signoff run signoff/kluang_caf.toml
-       --release`` in the same ``make signoff``, build/signoff/kluang_caf),
-       SIGNOFF PASS with 31 checks passed
+       ``make congestion-map``, ``make spare-lists``, ``make path-classes``,
+       ``make bist-read-timing``, ``make endpoint-compare`` and
+       ``make spare-trial``. The release verdicts of both levels
+S      the slice's whole sign-off run
+       (``signoff run signoff/caf_slice.toml --release`` inside the
+       ``make signoff`` of run R, build/signoff/caf_slice), SIGNOFF PASS with
+       30 checks passed
+T      the top's whole sign-off run
+       (``signoff run signoff/kluang_caf.toml --release`` in the same
+       ``make signoff``, build/signoff/kluang_caf), SIGNOFF PASS with 31
+       checks passed
 C      ``make own-checks`` in the same ``make signoff`` (build/checks), 17 run
        and passing
 M      ``make own-sim-checks`` in the same ``make signoff`` on the final
-       netlists of both levels (build/simchecks), the collide margin included
+       netlists of both levels (build/simchecks), the collide margin and the
+       added bench runs included
 F      ``make mbist-faults``, part of ``make own-sim-checks``, on the same
        netlists (build/simchecks/mbist-faults)
 L      the layout flow's stage logs, final DEFs and netlists of the same
@@ -1037,30 +1101,40 @@ H      ``make handoff`` and ``make handoff-wrapper`` on the same layouts
 P      ``make spare-lists`` and ``make spare-trial`` on the same layouts
        (doc/spares, build/spare_trial)
 K      ``make bist-read-timing`` on the same layouts (build/bist_timing), and
-       the top's synthesized cells by unit (``scripts/unit_cells.py``, as
-       ``make unit-cells`` runs it) on run R's synthesized netlist
+       the top's synthesized cells by unit from ``scripts/unit_cells.py``, run
+       as ``make unit-cells`` runs it on run R's synthesized netlist
 Q      ``make path-classes`` at placement, after clock tree synthesis and on
        the final layouts, and ``make endpoint-compare``, on the same layouts
        (build/paths, build/endpoint_compare)
-D      ``make density`` on the same final GDS files (build/density), which
-       exits with an error because the density minimums fail
-E      the sign-off command's drc check alone at each level, without
-       ``--release`` (``signoff run signoff/LEVEL.toml --only drc``), on the
-       same layouts, which takes in the kit's extra rules
+D      ``make density`` on the final GDS files of the 2.2 release build (its
+       build/density), which exits with an error because the density minimums
+       fail. It was not run for 2.3
+E      the sign-off command's drc check without ``--release``, which takes in
+       the kit's extra rules. For the top it ran in a record run of the top's
+       sign-off (``--record``) on the layout of the 6224167 build of run B,
+       equal to run R's, and its drc item passed there, while that run failed
+       on the bench checks of the checkout it ran from. For the slice it is
+       the ``--only drc`` run of 2.2 on the same slice layout
 A      the stricter antenna deck of the sign-off command's notes, run by hand
-       on the top's final GDS of run R
+       on the 2.2 release build's top GDS. It was not run for 2.3
 W      pass 12 of the workload (1,040 cycles) replayed once with the typical
        corner's SDF and once without delays, each replay checked against the
        RTL run and powered on the typical parasitics: slice 0's ports into the
-       routed slice by the ``make timed-power`` of run R, and the top's ports
-       into the routed top by ``make timed-power-top`` on run R's layouts and
-       sign-off parasitics, which wrote its results outside run R's folder
-B      a second build of 2e167d7 from a clean clone, its build folder and
-       hand-off views compared file by file with run R's
-=====  ==========================================================================
+       routed slice by ``make timed-power``, and the top's ports into the
+       routed top by ``make timed-power-top``, both on the layouts of the
+       6224167 build of run B, equal to run R's. The release build did not
+       repeat them
+B      a build of commit 6224167 on the same machine, whose top synthesis,
+       stage, final and SPEF files were compared file by file with run R's. No
+       second clean build of 4508fab was made
+=====  =======================================================================
 
 The report excerpts (Timing of both levels, Static IR drop, Supply current
 density, Power by group, and Scan, MBIST, reset, abort and power shift
-simulations) are generated from runs S, T, C and M by ``make reports``.
-Their heading reads "working tree with uncommitted changes", because the
-release step before it had written the hand-off checksums into the clone.
+simulations) are generated from runs S, T, C and M by ``make reports``. At
+4508fab that target stops with a usage error, because the report script does
+not take the two bench checks that ``make own-sim-checks`` added for 2.3. The
+excerpts were written from the same runs by a later run of the script without
+those two checks. Their heading reads "working tree with uncommitted changes",
+because the release steps before it had written the hand-off checksums into
+the clone.
