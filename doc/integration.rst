@@ -1133,8 +1133,8 @@ The report excerpts (Timing of both levels, Static IR drop, Supply current
 density, Power by group, and Scan, MBIST, reset, abort and power shift
 simulations) are generated from runs S, T, C and M by ``make reports``. At
 4508fab that target stops with a usage error, because the report script does
-not take the two bench checks that ``make own-sim-checks`` added for 2.3. The
-excerpts were written from the same runs by a later run of the script without
-those two checks. Their heading reads "working tree with uncommitted changes",
-because the release steps before it had written the hand-off checksums into
-the clone.
+not take the two bench checks that ``make own-sim-checks`` added for 2.3. It
+ran again in the same clone with the report target of 96d68bb, which leaves
+them out. The excerpts' heading reads "working tree with uncommitted
+changes", because the hand-off checksums, the layout picture and that target
+had changed in the clone.
