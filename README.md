@@ -117,7 +117,7 @@ and current density are read in the batch window of the workload run at
 | scan, MBIST, reset, abort, power shift, collide margin, added runs | every chain shifts; every SRAM passes at 150 MHz; one shift per run; no negative margin; the added runs pass and fail on 2.2 | 4 + 23 chains; 11 SRAMs and 11 fault runs; every map cell at one shift; margins 63 / 21 / 292 cycles at 6.666 ns and 58 / 9 / 277 at 8.333 ns; the nine added runs pass at both grades in both simulators, and the six for the 2.2 defects fail on 47c9e48 | own-sim-checks; runs/reports/simulations.rst |
 | coverage | 90% lines and branches | slice 99.38% / 99.06%, top 99.00% / 98.23% | sign-off, coverage |
 | mutants | sign-off bar (85%, control 70%) | slice 26 of 30 and 15 of 20; top 26 of 30 and 17 of 20 | sign-off, mutants |
-| DRC, LVS, antenna, router | clean | clean at both levels; the kit's extra DRC rules, which a release run leaves out, ran clean on these layouts in non-release runs (590 rules and the extra deck, slice 786 s, top 2,197 s); the stricter antenna deck was not run again | sign-off; runs/2026-12-27_release_2_3.rst |
+| DRC, LVS, antenna, router | clean | clean at both levels; the kit's extra DRC rules, which a release run leaves out, passed on these layouts in non-release runs (slice 786 s at 0e4408d, top 2,197 s at 0c51f74); the stricter antenna deck was not run again | sign-off; runs/2026-12-27_release_2_3.rst |
 | supply netlist view against GDS | LVS match | not run again for 2.3; the slice's views are 2.2's, whose LVS matched (runs/2026-12-26_handoff_lvs_2_2.rst) | make handoff-lvs |
 | global route crowding | no overflow | no overflow; top 962 gcell edges over their adjustment at placement, 1,813 at global route and 2,863 after repair, all with free tracks (2.2: 1,097, 1,932, 1,960); slice none | flow logs |
 | spare cells | about 2% of each level's cells | slice 338 in 26 clusters, pitch 170 um; top 464 in 29 clusters, pitch 224 um; a trial change in metal alone at each level passes frozen, routing and antenna | make spare-lists, spare-trial |
