@@ -252,9 +252,9 @@ show 553d42d:README.md`), and Release 1.2's before 2.0's (`git show
 
 `.ci/run` calls `make ci`, which runs the collide margin and the added bench
 runs with their check against 2.2 as well; from a clean clone with an empty
-HOME it passed in 16 min 58 s at 4508fab, the 2.3 release commit, while the
-release build shared the machine (the later commits change documents and
-the report target only), in 14 min 48 s at 50af176 (2.2), in 12 min 40 s at
+HOME it passed in 16 min 52 s at 63d83c7 (2.3 with its documents; the later
+commits change the README only) and in 16 min 58 s at 4508fab, the 2.3
+release commit, while the release build shared the machine, in 14 min 48 s at 50af176 (2.2), in 12 min 40 s at
 553d42d (2.1) and in 10 min 28 s at d3555e2 (2.0). `make signoff
 SIGNOFF_RUN_FLAGS=--release` of Release 2.3 from a clean clone ran as its
 release record gives. `build/` may be a link to a cache folder; every stage
